@@ -1,0 +1,371 @@
+Interface specification
+=======================
+
+The density engine takes 256-bin complex spectra from the FFT block, draws each spectrum as a vertical trace into a persistence bitmap of 16-bit hit counts, and raises a trigger when a bin breaks a per-bin mask. The bitmap is read out on a 64-bit stream, and a request/acknowledge register port loads the mask and the settings. This document gives everything that is visible at the ports and in the registers. NUM_BANKS is 12, so the bitmap has ROWS = 8 x NUM_BANKS = 96 rows of 256 columns.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table, except the resets, which are asynchronous, and the test ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register-port clock, 50 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - Register-port reset, active low
+   * - ``fft_valid``
+     - in
+     - 1
+     - clk
+     - A bin is offered
+   * - ``fft_last``
+     - in
+     - 1
+     - clk
+     - The offered bin is the last of its spectrum
+   * - ``fft_i``, ``fft_q``
+     - in
+     - 18 each
+     - clk
+     - Bin real and imaginary parts, two's complement
+   * - ``fft_ready``
+     - out
+     - 1
+     - clk
+     - The engine accepts the offered bin
+   * - ``bmp_valid``
+     - out
+     - 1
+     - clk
+     - A bitmap word is offered
+   * - ``bmp_last``
+     - out
+     - 1
+     - clk
+     - The offered word is the last of the readout
+   * - ``bmp_data``
+     - out
+     - 64
+     - clk
+     - Four 16-bit counts
+   * - ``bmp_ready``
+     - in
+     - 1
+     - clk
+     - The receiver accepts the offered word
+   * - ``trig_hit``
+     - out
+     - 1
+     - clk
+     - One-cycle trigger pulse
+   * - ``trig_bin``
+     - out
+     - 8
+     - clk
+     - Bin index of the trigger, valid with ``trig_hit``
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - Request level
+   * - ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - Write when high, read when low
+   * - ``reg_addr``
+     - in
+     - 12
+     - reg_clk
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - Acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, low in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, low in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Streams
+-------
+
+The FFT input and the bitmap readout are valid/ready streams. A transfer happens at a rising edge of ``clk`` where valid and ready are both high. The sender holds its data and ``last`` stable while valid is high and ready is low. ``fft_ready`` may be high in consecutive cycles, so bins can be accepted back to back. The engine never waits for ``fft_valid`` before raising ``fft_ready``, and ``bmp_valid`` never waits for ``bmp_ready``.
+
+Spectrum framing
+----------------
+
+The engine numbers the bins of each spectrum from 0. The bin index restarts at 0 after every accepted bin with ``fft_last`` high, and after bin 255.
+
+- A spectrum normally ends with ``fft_last`` on bin 255.
+- ``fft_last`` on a bin below 255 ends the spectrum early. The bins received are drawn and compared as usual, and FRAMING_ERRORS is incremented.
+- Bin 255 accepted without ``fft_last`` ends the spectrum as well, and FRAMING_ERRORS is incremented. The next bin is bin 0 of a new spectrum.
+- After ``rst_n`` the engine is unsynchronized. It accepts bins and discards them, including the bin that carries ``fft_last``, and becomes synchronized with the next bin, which is bin 0. Discarded bins are neither drawn nor compared, and they count in no register. STATUS.synced shows the state.
+
+Every spectrum that is framed in this way, early or not, increments SPECTRUM_COUNT once its last bin has been drawn.
+
+Bin processing
+--------------
+
+Each accepted bin is turned into a level in dB and a bitmap row. All arithmetic is unsigned unless stated, and the figures below define the result bit for bit.
+
+Power and log
+~~~~~~~~~~~~~
+
+1. P = I x I + Q x Q, from the signed 18-bit inputs, at most 2^35.
+2. If P = 0, the log value L is 0. Otherwise e is the position of the leading one of P (0 to 35), and F is the 10 bits below the leading one, left aligned: F = ((P << (35 - e)) >> 25) & 0x3FF. Bits below the top ten are dropped.
+3. The table T has 33 entries, T[j] = round(1024 x log2(1 + j / 32)) for j = 0 to 32, rounded half up. The top five bits of F select j = F[9:5], and the low five bits t = F[4:0] interpolate: frac = T[j] + (((T[j+1] - T[j]) x t) >> 5).
+4. L = 1024 x e + frac, a log2 value in units of 1/1024.
+5. The level is dB = (L x 49321) >> 16, in units of 1/256 dB relative to P = 1 (16 bits, at most 27,742). The constant 49321 is round(2^16 x 10 log10(2) x 256 / 1024).
+
+The table is listed in rtl/log2_table.v, which scripts/gen_log2_table.py regenerates.
+
+Row
+~~~
+
+The row is measured down from the reference level. Row 0 is at or above REF_LEVEL, and the rows increase towards lower levels.
+
+1. d = REF_LEVEL - dB, as a signed 17-bit value.
+2. If d <= 0, the row is 0.
+3. Otherwise q = (d x ROW_SCALE) >> 16, and the row is q, or ROWS - 1 if q is larger.
+
+ROW_SCALE is the number of rows per dB in units of 1/256 (8.8 fixed point). With the reset values (REF_LEVEL = 108 dB, ROW_SCALE = 1.0), one row is one dB and row 95 holds every level below 13 dB.
+
+Trace segments
+~~~~~~~~~~~~~~
+
+Each bin k of a spectrum draws into column k. Bin 0 draws its own row only. Bin k > 0 draws every row from min(r(k-1), r(k)) to max(r(k-1), r(k)), inclusive, where r is the bin's row. Every pixel drawn has its count incremented by one, saturating at 65,535. A pixel is drawn once per bin.
+
+Mask trigger
+~~~~~~~~~~~~
+
+Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. When CONTROL.trigger_enable is set, the first violating bin of each spectrum raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
+
+The mask has no reset value. It must be written before the trigger is enabled.
+
+Persistence decay
+~~~~~~~~~~~~~~~~~
+
+A decay sweep replaces every count c of the bitmap by c - ceil(c / 2^k), where k = DECAY_SHIFT. The result is floor(c x (1 - 2^-k)), so every count reaches zero in time, and k = 0 clears the bitmap. A sweep is requested by COMMAND.decay, and every DECAY_PERIOD spectra when DECAY_PERIOD is not zero. The periodic request is raised when SPECTRUM_COUNT reaches a multiple of DECAY_PERIOD counted from the last write of DECAY_PERIOD or reset.
+
+Readout
+~~~~~~~
+
+COMMAND.readout sends the whole bitmap on the ``bmp_*`` stream: ROWS x 64 = 6,144 words, row 0 first, and in each row word w = 0 to 63 holding columns 4w to 4w + 3. ``bmp_data[16 l + 15 : 16 l]`` is the count of column 4w + l. ``bmp_last`` is high on the last word. A readout does not change the bitmap. While ``bmp_ready`` is high the engine sends one word per cycle. While ``bmp_ready`` is low the readout waits, the banks stay with the readout, and the input stalls once the row buffer is full. The trigger keeps running.
+
+Scheduling of bank work
+-----------------------
+
+The bitmap banks serve one kind of work at a time: drawing, a decay sweep, a readout, or the memory BIST.
+
+- A request for a decay sweep, a readout or a BIST run is held pending until it is served. A request for work that is already pending has no further effect. A request for work that is running is held and served again once it ends.
+- Pending work starts only at a spectrum boundary of the drawing: after the last row of one spectrum and before the first row of the next, or at once when no spectrum is partly drawn.
+- When several are pending at a boundary they run one after the other in the order BIST, readout, decay sweep, each to its end.
+- Rows of later spectra wait in the row buffer, and the input stalls once it is full. The trigger path never stalls.
+- A readout therefore shows every spectrum completed before it started and nothing of later spectra. A decay sweep likewise applies to every spectrum before it and none after.
+
+Throughput
+~~~~~~~~~~
+
+The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles. A decay sweep takes 1,024 cycles, and a readout 6,144 cycles plus the cycles in which ``bmp_ready`` is low.
+
+Memory BIST
+-----------
+
+COMMAND.bist runs a March C- test over all 13 SRAMs through their functional ports, with solid all-zero and all-one backgrounds. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
+
+BIST_INJECT lets software check the fail path: while its enable bit is set, the compare of the selected SRAM expects the inverse data, so that SRAM fails and the others pass.
+
+Register port
+-------------
+
+The port uses a four-phase level handshake on ``reg_clk``:
+
+1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
+2. The engine performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The master lowers ``reg_req``. It may change the other inputs from then on.
+4. The engine lowers ``reg_ack``. The master may start the next access once it sees ``reg_ack`` low.
+
+An access takes about 4 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The wait is bounded, since the row buffer limits back-to-back bins.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x44450C01
+     - [31:16] 0x4445, [15:8] NUM_BANKS, [7:0] version 1
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0
+     - [0] trigger_enable
+   * - 0x002
+     - COMMAND
+     - WO
+     - 0
+     - [0] decay, [1] readout, [2] bist, [3] clear_counters. Writing 1 requests, reads 0
+   * - 0x003
+     - STATUS
+     - RO
+     - 0
+     - [0] decay pending or running, [1] readout pending or running, [2] BIST pending or running, [3] synced
+   * - 0x004
+     - REF_LEVEL
+     - RW
+     - 0x6C00
+     - [15:0] reference level, 1/256 dB (0x6C00 is 108 dB)
+   * - 0x005
+     - ROW_SCALE
+     - RW
+     - 0x0100
+     - [15:0] rows per dB, 8.8 fixed point
+   * - 0x006
+     - DECAY_SHIFT
+     - RW
+     - 4
+     - [3:0] k of the decay
+   * - 0x007
+     - DECAY_PERIOD
+     - RW
+     - 0
+     - [15:0] spectra between decay sweeps, 0 for none
+   * - 0x008
+     - SPECTRUM_COUNT
+     - RO
+     - 0
+     - [31:0] spectra drawn, wraps
+   * - 0x009
+     - TRIGGER_COUNT
+     - RO
+     - 0
+     - [31:0] triggers raised, wraps
+   * - 0x00A
+     - FRAMING_ERRORS
+     - RO
+     - 0
+     - [15:0] early or missing ``fft_last``, saturates
+   * - 0x00B
+     - LAST_TRIGGER
+     - RO
+     - 0
+     - [7:0] bin of the last trigger
+   * - 0x00C
+     - BIST_STATUS
+     - RO
+     - 0
+     - [12:0] fail flag per SRAM (bit b for bank b, bit 12 for the mask), [16] done
+   * - 0x00D
+     - BIST_INJECT
+     - RW
+     - 0
+     - [3:0] SRAM index (0 to 11 banks, 12 mask), [8] enable
+   * - 0x100 to 0x1FF
+     - MASK
+     - RW
+     - none
+     - [31:16] upper, [15:0] lower limit of bin (address - 0x100)
+
+COMMAND.clear_counters clears SPECTRUM_COUNT, TRIGGER_COUNT, FRAMING_ERRORS and LAST_TRIGGER. BIST_STATUS.done and the fail flags clear when a new BIST run starts.
+
+Settings in flight
+~~~~~~~~~~~~~~~~~~
+
+- REF_LEVEL and ROW_SCALE are taken once per spectrum, when its bin 0 reaches the row stage. A spectrum uses one pair of values for all its bins. A write acknowledged before the accepting edge of a spectrum's bin 0 applies to that spectrum. A write acknowledged later applies from the next spectrum, or from this one if the write reached the core within 8 cycles of bin 0's acceptance. The order there is free.
+- DECAY_SHIFT is taken when a sweep starts.
+- CONTROL.trigger_enable applies to bins that reach the compare stage after the write. For bins in flight at that moment the order is free.
+- A mask read and a mask write can meet on the mask SRAM. A bin always reads its mask word in the cycle after it is accepted, and a register access uses the next cycle that no bin needs. A bin accepted after a mask write is acknowledged uses the new word. A bin accepted while the write is in progress may use the old or the new word.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and are taken into each clock domain by a two-register synchronizer that registers both their assertion and their release. Inside the engine every register is reset only by these synchronized resets, so no SRAM enable or address changes between clock edges, and ``fft_ready`` and ``reg_ack`` fall at a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Holds
+   * - ``rst_n``
+     - 80 ns (4 ``reg_clk`` cycles and 9 ``clk`` cycles)
+     - The core: pipelines, row buffer, scheduler, readout, BIST, registers, counters, trigger; STATUS.synced
+     - ``fft_ready``, ``bmp_valid``, ``trig_hit`` low; ``reg_ack`` low and new register requests refused
+   * - ``reg_rst_n``
+     - 80 ns (4 ``reg_clk`` cycles)
+     - The port side of the register port
+     - ``reg_ack`` low
+
+Both clocks must run while a reset is low. No port accepts a transfer while the logic behind it is in reset.
+
+- ``rst_n`` alone: the core starts again unsynchronized with default registers. The bitmap and mask SRAMs keep their contents. A register access in progress is either completed or not acknowledged. The master sees ``reg_ack`` stay low until the core is out of reset and the access is then served, or, if it had been acknowledged already, sees ``reg_ack`` fall as usual. A readout in progress stops without ``bmp_last``.
+- ``reg_rst_n`` alone: the port side forgets the access in progress. A write that reached the core completes there in full, and any other access is not performed. After the reset, a new request is taken only once the acknowledge of the old one has gone low, so an acknowledge is never given for the wrong access. The core keeps running.
+- Both together: as ``rst_n`` and ``reg_rst_n`` each alone.
+- ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, and the first register access after either reset is acknowledged within 16 ``reg_clk`` cycles of ``reg_req`` when the core is idle.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are held low in functional operation. With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the registers directly, and every clock gate is held open by ``scan_en``. The eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``, shifted at 25 MHz.
