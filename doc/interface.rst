@@ -196,7 +196,7 @@ The mask has no reset value. It must be written before the trigger is enabled.
 Persistence decay
 ~~~~~~~~~~~~~~~~~
 
-A decay sweep replaces every count c of the bitmap by c - ceil(c / 2^k), where k = DECAY_SHIFT. The result is floor(c x (1 - 2^-k)), so every count reaches zero in time, and k = 0 clears the bitmap. A sweep is requested by COMMAND.decay, and every DECAY_PERIOD spectra when DECAY_PERIOD is not zero. The periodic request is raised when SPECTRUM_COUNT reaches a multiple of DECAY_PERIOD counted from the last write of DECAY_PERIOD or reset.
+A decay sweep replaces every count c of the bitmap by c - ceil(c / 2^k), where k = DECAY_SHIFT. The result is floor(c x (1 - 2^-k)), so every count reaches zero in time, and k = 0 clears the bitmap. A sweep is requested by COMMAND.decay, and periodically when DECAY_PERIOD is not zero. With DECAY_PERIOD = n, a sweep runs right after every n-th spectrum drawn, counted from reset or from the last write of DECAY_PERIOD, and before any row of the next spectrum is drawn.
 
 Readout
 ~~~~~~~
@@ -210,14 +210,14 @@ The bitmap banks serve one kind of work at a time: drawing, a decay sweep, a rea
 
 - A request for a decay sweep, a readout or a BIST run is held pending until it is served. A request for work that is already pending has no further effect. A request for work that is running is held and served again once it ends.
 - Pending work starts only at a spectrum boundary of the drawing: after the last row of one spectrum and before the first row of the next, or at once when no spectrum is partly drawn.
-- When several are pending at a boundary they run one after the other in the order BIST, readout, decay sweep, each to its end.
+- When several are pending at a boundary they run one after the other in the order BIST, readout, decay sweep, each to its end. A pending BIST holds back a pending readout or decay sweep until the BIST has run, so such a readout shows the cleared bitmap and the spectra drawn after the BIST.
 - Rows of later spectra wait in the row buffer, and the input stalls once it is full. The trigger path never stalls.
 - A readout therefore shows every spectrum completed before it started and nothing of later spectra. A decay sweep likewise applies to every spectrum before it and none after.
 
 Throughput
 ~~~~~~~~~~
 
-The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles. A decay sweep takes 1,024 cycles, and a readout 6,144 cycles plus the cycles in which ``bmp_ready`` is low.
+The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles. A decay sweep takes 1,024 cycles and a readout 6,144 cycles, each plus a few cycles to start and drain, and a readout also the cycles in which ``bmp_ready`` is low.
 
 Memory BIST
 -----------

@@ -117,13 +117,13 @@ Signals between units
    * - ``row_fifo_free``
      - 5
      - rasterizer
-     - magnitude
+     - magnitude, frame_scheduler
      - Free entries of the 16-entry row FIFO after this edge. The magnitude unit raises ``fft_ready`` only while the free entries cover every bin already accepted and not yet in the FIFO, plus the bin that the raised ready can take, so no row is lost (review R3)
    * - ``input_stop``
      - 1
      - frame_scheduler
      - magnitude
-     - Level. A BIST run is pending, so the input stops at its next spectrum boundary
+     - Level. A BIST run is pending or running, so the input stops at its next spectrum boundary and stays stopped until the run ends
    * - ``input_idle``
      - 1
      - magnitude
@@ -213,7 +213,17 @@ Signals between units
      - 1 each
      - control_registers
      - frame_scheduler
-     - Pulses. COMMAND writes, and the periodic decay
+     - Pulses. COMMAND writes
+   * - ``decay_period``
+     - 16
+     - control_registers
+     - frame_scheduler
+     - DECAY_PERIOD. The scheduler counts spectra and raises the periodic sweep itself, at the boundary after every n-th spectrum
+   * - ``decay_period_write``
+     - 1
+     - control_registers
+     - frame_scheduler
+     - Pulse. DECAY_PERIOD was written, so the spectrum count restarts
    * - ``decay_shift``
      - 4
      - control_registers
@@ -232,8 +242,8 @@ Signals between units
    * - ``bist_inject_enable``, ``bist_inject_select``
      - 1, 4
      - control_registers
-     - memory_bist
-     - BIST_INJECT
+     - memory_bist, every bitmap_bank
+     - BIST_INJECT. Each bank inverts its own expected data
    * - ``bist_done``
      - 1
      - memory_bist

@@ -1,0 +1,157 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := density_engine
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+THREADS ?= 8
+
+# DESIGN INPUTS
+RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+SETTINGS ?= flow/settings.tcl
+OUTLINE_FILE ?=
+CHECK_STAGE ?= 6_scan_chains
+SDC_func = $(SDC_FUNC)
+SDC_shift = $(SDC_SHIFT)
+
+# KIT VIEWS
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACRO_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+
+export DESIGN THREADS RTL_FILES SDC_FUNC SDC_SHIFT SDC_HELPER_DIR SETTINGS OUTLINE_FILE
+export MACRO_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_FILE
+export FLOW_DIR := flow
+export BUILD_DIR := $(BUILD)
+export REPORTS_DIR := $(REPORTS)
+export SYNTH_NETLIST := $(BUILD)/1_synth.v
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan_swap power_grid global_place scan_chains repair detail_place place \
+        ci-place flow-checks check-floorplan clean FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan_swap: $(BUILD)/3_scan_swap.odb
+power_grid: $(BUILD)/4_power_grid.odb
+global_place: $(BUILD)/5_global_place.odb
+scan_chains: $(BUILD)/6_scan_chains.odb
+repair: $(BUILD)/7_repair.odb
+detail_place: $(BUILD)/8_detail_place.odb
+place: detail_place $(REPORTS)/8_detail_place_timing_func.rpt $(REPORTS)/8_detail_place_timing_shift.rpt \
+       $(REPORTS)/8_detail_place_utilization.rpt $(REPORTS)/8_detail_place.png
+
+# INPUT HASHES
+# A stage runs again when the content of its inputs changes, not their dates: each
+# hash file is rewritten only when the sums in it differ.
+VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
+CONSTRAINTS := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc))
+LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) tools/tools.mk $(VIEWS) $(RC_FILE) $(CONSTRAINTS) \
+                 $(BUILD)/hash/versions
+
+INPUTS_synth := tools/synth.tcl $(SETTINGS) tools/tools.mk $(VIEWS) $(RTL_FILES) $(CONSTRAINTS) \
+                $(BUILD)/hash/versions
+INPUTS_floorplan := flow/floorplan.tcl $(LAYOUT_INPUTS) $(BUILD)/1_synth.v $(OUTLINE_FILE)
+INPUTS_scan_swap := flow/scan_swap.tcl $(LAYOUT_INPUTS) $(BUILD)/2_floorplan.odb
+INPUTS_power_grid := flow/power_grid.tcl $(LAYOUT_INPUTS) $(BUILD)/3_scan_swap.odb
+INPUTS_global_place := flow/global_place.tcl $(LAYOUT_INPUTS) $(BUILD)/4_power_grid.odb
+INPUTS_scan_chains := flow/scan_chains.tcl $(LAYOUT_INPUTS) $(BUILD)/5_global_place.odb
+INPUTS_repair := flow/repair.tcl $(LAYOUT_INPUTS) $(BUILD)/6_scan_chains.odb
+INPUTS_detail_place := flow/detail_place.tcl $(LAYOUT_INPUTS) $(BUILD)/7_repair.odb
+
+$(BUILD)/hash/versions: FORCE
+	@mkdir -p $(@D)
+	@($(tool_versions)) > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/hash/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/hash/floorplan: $(BUILD)/1_synth.v
+$(BUILD)/hash/scan_swap: $(BUILD)/2_floorplan.odb
+$(BUILD)/hash/power_grid: $(BUILD)/3_scan_swap.odb
+$(BUILD)/hash/global_place: $(BUILD)/4_power_grid.odb
+$(BUILD)/hash/scan_chains: $(BUILD)/5_global_place.odb
+$(BUILD)/hash/repair: $(BUILD)/6_scan_chains.odb
+$(BUILD)/hash/detail_place: $(BUILD)/7_repair.odb
+$(BUILD)/hash/synth $(BUILD)/hash/floorplan $(BUILD)/hash/scan_swap $(BUILD)/hash/power_grid \
+$(BUILD)/hash/global_place $(BUILD)/hash/scan_chains $(BUILD)/hash/repair \
+$(BUILD)/hash/detail_place: $(BUILD)/hash/versions
+
+# STAGES
+# Each stage writes its log and its run time, and its database last.
+run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
+      $(2) 2>&1 | tee $(LOGS)/$(1).log && \
+      echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+$(BUILD)/1_synth.v: $(BUILD)/hash/synth
+	@test -n "$(RTL_FILES)" || (echo "no RTL files"; exit 1)
+	@$(call run,1_synth,$(synthesize))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/hash/floorplan
+	@$(call run,2_floorplan,$(layout) flow/floorplan.tcl)
+
+$(BUILD)/3_scan_swap.odb: $(BUILD)/hash/scan_swap
+	@$(call run,3_scan_swap,$(layout) flow/scan_swap.tcl)
+
+$(BUILD)/4_power_grid.odb: $(BUILD)/hash/power_grid
+	@$(call run,4_power_grid,$(layout) flow/power_grid.tcl)
+
+$(BUILD)/5_global_place.odb: $(BUILD)/hash/global_place
+	@$(call run,5_global_place,$(layout) flow/global_place.tcl)
+
+$(BUILD)/6_scan_chains.odb: $(BUILD)/hash/scan_chains
+	@$(call run,6_scan_chains,$(layout) flow/scan_chains.tcl)
+
+$(BUILD)/7_repair.odb: $(BUILD)/hash/repair
+	@$(call run,7_repair,$(layout) flow/repair.tcl)
+
+$(BUILD)/8_detail_place.odb: $(BUILD)/hash/detail_place
+	@$(call run,8_detail_place,$(layout) flow/detail_place.tcl)
+
+# REPORTS
+$(REPORTS)/8_detail_place_timing_%.rpt: $(BUILD)/8_detail_place.odb flow/report_timing.tcl $(CONSTRAINTS)
+	@$(call run,8_timing_$*,STAGE=8_detail_place MODE=$* MODE_SDC=$(SDC_$*) $(layout) flow/report_timing.tcl)
+
+$(REPORTS)/8_detail_place_utilization.rpt: $(BUILD)/8_detail_place.odb flow/report_place.tcl
+	@$(call run,8_report_place,STAGE=8_detail_place $(layout) flow/report_place.tcl)
+
+$(REPORTS)/8_detail_place.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
+	@$(call run,8_picture,STAGE=8_detail_place QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl)
+
+# CONTINUOUS INTEGRATION
+# The flow through global placement and scan stitching, held to the constraints in
+# both modes and to the floorplan targets.
+ci-place: flow-checks check-floorplan
+
+flow-checks: flow-check-func flow-check-shift
+
+flow-check-%: $(BUILD)/6_scan_chains.odb flow/flow_checks.tcl
+	@$(call run,6_checks_$*,STAGE=6_scan_chains MODE=$* MODE_SDC=$(SDC_$*) $(layout) flow/flow_checks.tcl)
+
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb checks/floorplan.tcl
+	@$(call run,$(CHECK_STAGE)_check_floorplan,STAGE=$(CHECK_STAGE) $(layout) checks/floorplan.tcl)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

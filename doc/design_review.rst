@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A decay of count - (count >> k) never takes counts below 2^k to zero, so a trace never fades (k = 3 leaves 7 for ever).
+     - serious
+     - The decay subtracts ceil(count / 2^k), giving floor(count x (1 - 2^-k)). k = 0 clears.
+     - ``decay``: k = 0, 1, 3 and 15 from counts 1 to 2^k and at saturation, word by word against the model.
+   * - R2
+     - Columns of three facing pairs with 160 um channels do not fit the outline, and the channels would be 70% full.
+     - serious
+     - Three columns of two facing pairs, 250 um channels, two spines and a south band. Other bank counts are arranged before they are chosen.
+     - The floorplan check in CI and the first placement record in runs/.
+   * - R3
+     - ``fft_ready`` from free row-buffer entries alone accepts four rows too many while bins are in flight, and they are lost in a decay stall.
+     - serious
+     - ``fft_ready`` from credits: free entries less the bins in flight. The row buffer holds at least the magnitude latency plus two.
+     - ``stalls``: decay and readout started with the row buffer full under back-to-back input, long segments, ``bmp_ready`` held low.
+   * - R4
+     - Forwarding on address match alone gives slot B a stale word when slot A of the same bank is idle (rows 5, 7, 8, 8, 7 in columns 4 to 7 lose a hit).
+     - serious
+     - Forward only where slot A's operation in that bank writes and the word addresses match.
+     - Bank frame protocol model, and ``forwarding``.
+   * - R5
+     - Holding ``scan_en`` constant in both modes fails the sign-off constraint check and leaves its tree untimed.
+     - serious
+     - ``shift`` holds only ``test_mode`` = 1 and times ``scan_en`` with its port budget.
+     - ``signoff run --early`` in CI, and the sign-off timing in both modes.
+   * - R6
+     - A reset on one side of the register port can complete a transfer with cleared data or corrupt the held words.
+     - serious
+     - ``rst_n`` also held on the port side, held words without reset, a new request only after the synchronized acknowledge reads low, minimum reset lengths in the specification.
+     - Register-port protocol model, and ``resets``.
+   * - R7
+     - An engine reset while bin 100 is offered renumbers it as bin 0 and compares it with mask word 0, and every later spectrum stays shifted.
+     - serious
+     - The index restarts at every accepted ``fft_last``, bins are discarded after ``rst_n`` until the first ``fft_last``, and early or missing ``fft_last`` ends the spectrum and is counted.
+     - ``framing``: a reset in mid-spectrum, early, late and missing ``fft_last``.
+   * - R8
+     - A BIST started in mid-spectrum mixes March operations with hits and feeds March data to the trigger compare.
+     - minor
+     - BIST waits for a spectrum boundary with the input stopped and the pipeline drained, owns all 13 SRAMs and holds ``trig_hit`` low.
+     - ``bist``: BIST requested mid-spectrum, and the BIST run on the final netlist.
+   * - R9
+     - Hold on the SRAMs' DIN and address pins needs 900 to 1,800 delay cells that the area budget left out.
+     - minor
+     - Counted in the bank area and the layout's cell budget.
+     - Hold slack at both corners in the first routed run, with the count of hold buffers in runs/.
+   * - S1
+     - ``rst_n`` falling just before a ``clk`` edge clears the SRAM enable and address registers inside the SRAM's setup window, which can disturb stored words. ``fft_ready`` and ``reg_ack`` fall at any time into logic that is still running.
+     - serious
+     - Both resets are registered on assertion as well as release in each domain, only the synchronized resets are used inside, and clock gates are open during reset.
+     - ``resets``, and recovery and removal timing at sign-off.
+   * - S2
+     - Bins accepted in consecutive cycles read the mask SRAM in consecutive cycles. A register access given the cycle after each bin's read would take a bin's read, and the bin would be compared with the wrong limits.
+     - serious
+     - Bins may be accepted back to back. A bin's mask read always wins, and a register access waits unacknowledged for a free cycle.
+     - ``registers``: a mask write during back-to-back bins.

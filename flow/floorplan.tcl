@@ -1,0 +1,187 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN)
+read_constraints $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SYNTHESIZED AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+# The core holds the macros and the synthesized cells at the starting utilization,
+# as a landscape rectangle. Its width is rounded up so that the die is a whole
+# number of steps, and its height to whole rows.
+set site [core_site]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+if {$::env(OUTLINE_FILE) ne ""} {
+  source $::env(OUTLINE_FILE)
+} else {
+  set core_area [expr {($macro_area + $cell_area) / $target_utilization}]
+  set width [expr {sqrt($core_area * $aspect_ratio)}]
+  set die_width [expr {ceil(($width + 2 * $core_margin_x) / $die_width_step) * $die_width_step}]
+  set core_width [expr {$die_width - 2 * $core_margin_x}]
+  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+}
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+set outline [open $build/2_outline.tcl w]
+puts $outline [format "set core_width %.2f" $core_width]
+puts $outline [format "set core_height %.2f" $core_height]
+close $outline
+
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] \
+    [expr {$die_height - $core_margin_y}]]
+
+# TRACKS
+foreach layer $track_layers {
+  make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+set_routing_layers -signal $signal_layers
+
+# BANK SRAMS
+# Three columns of facing pairs fill the north of the core, flush with its west,
+# north and east edges. In each pair the lower SRAM is mirrored so that its pins
+# face up, and the upper one keeps its pins down, across a shared logic channel.
+# Pairs stand back to back, and the two spines between the columns are what is
+# left of the width. Bank numbers rise up each column, from west to east.
+set banks {}
+set masks {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] \
+    $bank_sram {
+      if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> number]} {
+        error "bank SRAM $name has no bank number"
+      }
+      lappend banks $number $inst
+    } \
+    $mask_sram {
+      lappend masks $inst
+    }
+}
+set bank_count [expr {[llength $banks] / 2}]
+set pairs [expr {$bank_count / (2 * $bank_columns)}]
+if {$bank_count == 0 || $pairs * 2 * $bank_columns != $bank_count} {
+  error "$bank_count banks do not fill $bank_columns columns of facing pairs"
+}
+if {[llength $masks] != 1} {
+  error "expected one mask SRAM, found [llength $masks]"
+}
+
+set bank_master [[ord::get_db] findMaster $bank_sram]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set spine [expr {($core_width - $bank_columns * $bank_width) / ($bank_columns - 1)}]
+set pair_pitch [expr {2 * $bank_height + $pair_channel + $pair_gap}]
+set stack_height [expr {$pairs * $pair_pitch - $pair_gap}]
+set stack_bottom [expr {$core_margin_y + $core_height - $stack_height}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set grid [expr {double([[ord::get_db_tech] getManufacturingGrid]) / $dbu}]
+
+foreach {number inst} $banks {
+  set column [expr {$number / (2 * $pairs)}]
+  set pair [expr {($number / 2) % $pairs}]
+  set upper [expr {$number % 2}]
+  set x [expr {$core_margin_x + $column * ($bank_width + $spine)}]
+  set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+  set y [expr {$stack_bottom + $pair * $pair_pitch + $upper * ($bank_height + $pair_channel)}]
+  set orientation [expr {$upper ? "R0" : "MX"}]
+  place_macro -macro_name [$inst getName] -location [list $x [snap $y $grid]] -orientation $orientation -exact
+}
+
+# MASK SRAM
+# The mask SRAM stands in the south band under the east end of the west column,
+# pins up, with rows above it for the magnitude output and the trigger compare.
+set mask [lindex $masks 0]
+set mask_master [$mask getMaster]
+set mask_width [expr {double([$mask_master getWidth]) / $dbu}]
+set mask_height [expr {double([$mask_master getHeight]) / $dbu}]
+set mask_x [snap [expr {$core_margin_x + $bank_width - $mask_width}] $site_width]
+set mask_y [expr {$stack_bottom - 2 * $macro_halo - $mask_sram_clearance - $mask_height}]
+place_macro -macro_name [$mask getName] -location [list $mask_x [snap $mask_y $grid]] -orientation MX -exact
+
+# HALOS AND KEEP-OUTS
+# Each halo is written into the database, its rows are cut, and a hard blockage
+# keeps the global placer out of it.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    set area {}
+    foreach corner [list [$box xMin] [$box yMin]] {
+      lappend area [expr {double($corner - $halo) / $dbu}]
+    }
+    foreach corner [list [$box xMax] [$box yMax]] {
+      lappend area [expr {double($corner + $halo) / $dbu}]
+    }
+    create_blockage -region $area
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The spines carry the bank buses, so the placer may fill them only partly.
+set south_band_top [expr {$stack_bottom - $macro_halo}]
+for {set column 0} {$column < $bank_columns - 1} {incr column} {
+  set west [expr {$core_margin_x + $column * ($bank_width + $spine) + $bank_width + $macro_halo}]
+  set east [expr {$west + $spine - 2 * $macro_halo}]
+  create_blockage -region [list $west $south_band_top $east [expr {$core_margin_y + $core_height}]] \
+    -max_density $spine_max_density
+}
+
+check_macros
+
+# PINS
+# Clock and core reset enter at the middle of the south edge, the FFT input on the
+# west and the readout and trigger on the east, all within the south band. The
+# register port takes the west half of the south edge, and the test ports the
+# north edge.
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + $clock_pin_spacing}] 0] \
+  -force_to_die_boundary
+
+set band [format "%.2f-%.2f" $core_margin_y $south_band_top]
+set_io_pin_constraint -pin_names [get_ports fft_*] -region left:$band
+set_io_pin_constraint -pin_names [concat [get_ports bmp_*] [get_ports trig_*]] -region right:$band
+set_io_pin_constraint -pin_names [get_ports reg_*] \
+  -region [format "bottom:%.2f-%.2f" $core_margin_x [expr {$middle - 2 * $clock_pin_spacing}]]
+set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+report_to 2_floorplan.rpt {
+  puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+  puts [format "synthesized cells %.1f um2, macros %.1f um2, starting utilization %.2f%%" $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  puts [format "spines %.2f um, south band %.2f um" [expr {$spine - 2 * $macro_halo}] \
+    [expr {$south_band_top - $core_margin_y}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts [format "%-45s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+}
+
+save_design 2_floorplan

@@ -1,0 +1,69 @@
+# SYNTHESIS
+# Scan flops are swapped in after the floorplan, and the only clock gates are the
+# ones the RTL instantiates, so synthesis maps to plain flops without latches.
+set synth_dont_use {
+  sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dfrbp_2
+  sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*
+}
+set synth_buffer_cells {sg13g2_buf_*}
+set synth_tie_cells {sg13g2_tiehi sg13g2_tielo}
+
+# FLOORPLAN
+set target_utilization 0.53
+set aspect_ratio 1.6                 ;# core width over height
+set core_margin_x 20.16              ;# holds the ring; whole sites and Metal2 tracks
+set core_margin_y 22.68              ;# whole rows
+set die_width_step 11.52             ;# 24 sites, so that every sixth of the die lands on a site
+set bank_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set mask_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set bank_columns 3
+set macro_halo 20.0
+set pair_channel 250.0               ;# logic channel between the facing SRAMs of a pair
+set pair_gap 30.0                    ;# routing gap between two pairs back to back
+set spine_max_density 40             ;# percent, leaves the spines room for the bank buses
+set mask_sram_clearance 100.0        ;# rows between the mask SRAM's halo and the banks' halo
+
+# TRACKS AND LAYERS
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set signal_layers Metal2-TopMetal1
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# PINS
+set clock_pin_spacing 10.0           ;# clk and rst_n side by side at the middle of the south edge
+
+# POWER GRID
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 3.0
+set rail_width 0.44
+set strap_width 6.0
+set strap_spacing 4.0
+set straps_per_tap 4                 ;# TopMetal1 strap pairs in each sixth of the die
+set tap_count 6
+set tap_pin_length 10.0
+set tap_line_width 12.0              ;# Metal5 pair along the tap line
+set tap_line_spacing 4.0
+set tap_line_clearance 4.0           ;# rows kept clear of the tap line
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+set sram_grid_halo 1.0
+
+# SCAN
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chains {clk 7 reg_clk 1}   ;# chains 0 to 6 on clk, chain 7 on reg_clk
+
+# PLACEMENT
+set layout_dont_use {
+  sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+  sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+}
+set place_density 0.60
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

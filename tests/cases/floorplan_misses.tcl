@@ -1,0 +1,7 @@
+source flow/settings.tcl
+
+# A floorplan that misses its targets: a tighter outline, halos half as wide as
+# required and narrower channels between the facing SRAMs.
+set target_utilization 0.60
+set macro_halo 10.0
+set pair_channel 200.0
