@@ -1,0 +1,88 @@
+{
+  "top": "density_engine",
+  "files": [
+    "rtl/density_engine.v",
+    "rtl/magnitude.v",
+    "rtl/log2_table.v",
+    "rtl/mask_trigger.v",
+    "rtl/rasterizer.v",
+    "rtl/frame_scheduler.v",
+    "rtl/bitmap_bank.v",
+    "rtl/bitmap_readout.v",
+    "rtl/memory_bist.v",
+    "rtl/register_port.v",
+    "rtl/control_registers.v",
+    "rtl/sram_512x64.v",
+    "rtl/sram_256x32.v",
+    "rtl/clock_gate.v",
+    "rtl/synchronizer.v",
+    "rtl/reset_synchronizer.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "density_engine_tb",
+    "files": [
+      "model/density_model.sv",
+      "tb/density_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=throughput",
+      "+test=trigger",
+      "+test=workload",
+      "+test=decay",
+      "+test=stalls",
+      "+test=forwarding_framing",
+      "+test=resets",
+      "+test=bist",
+      "+test=registers",
+      "+test=arithmetic"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/density_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spectrum_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
