@@ -59,13 +59,15 @@ place: detail_place $(REPORTS)/8_detail_place_timing_func.rpt $(REPORTS)/8_detai
 
 # INPUT HASHES
 # A stage runs again when the content of its inputs changes, not their dates: each
-# hash file is rewritten only when the sums in it differ.
+# hash file is rewritten only when the sums in it differ. A settings file given in
+# place of the flow's own sources it first, so both count.
+SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
 VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
 CONSTRAINTS := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc))
-LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) tools/tools.mk $(VIEWS) $(RC_FILE) $(CONSTRAINTS) \
+LAYOUT_INPUTS := flow/common.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(RC_FILE) $(CONSTRAINTS) \
                  $(BUILD)/hash/versions
 
-INPUTS_synth := tools/synth.tcl $(SETTINGS) tools/tools.mk $(VIEWS) $(RTL_FILES) $(CONSTRAINTS) \
+INPUTS_synth := tools/synth.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(RTL_FILES) $(CONSTRAINTS) \
                 $(BUILD)/hash/versions
 INPUTS_floorplan := flow/floorplan.tcl $(LAYOUT_INPUTS) $(BUILD)/1_synth.v $(OUTLINE_FILE)
 INPUTS_scan_swap := flow/scan_swap.tcl $(LAYOUT_INPUTS) $(BUILD)/2_floorplan.odb

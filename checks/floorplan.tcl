@@ -8,6 +8,7 @@ set aspect_tolerance 0.02
 set least_halo 20.0
 set required_channel 250.0           ;# between the facing SRAMs of a pair
 set required_gap 30.0                ;# between pairs back to back
+set least_lone_band 125.0            ;# rows above the lone bank for its logic
 set plan_tolerance 0.1
 set least_core_margin 20.0
 set top_signal_layer TopMetal1
@@ -45,6 +46,7 @@ judge [expr {$macro_halo >= $least_halo}] "macro halo setting $macro_halo um"
 judge [expr {abs($pair_channel - $required_channel) <= $plan_tolerance * $required_channel}] \
   "pair channel setting $pair_channel um"
 judge [expr {abs($pair_gap - $required_gap) <= $plan_tolerance * $required_gap}] "pair gap setting $pair_gap um"
+judge [expr {$lone_bank_band >= $least_lone_band}] "lone bank band setting $lone_bank_band um"
 lassign [split $signal_layers -] lowest highest
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 judge [expr {[$tech findLayer $highest] ne "NULL" && [[$tech findLayer $highest] getRoutingLevel] <= $top_level}] \
@@ -98,13 +100,27 @@ foreach inst [$block getInsts] {
     $bank_sram {lappend banks $inst} \
     $mask_sram {lappend masks $inst}
 }
-judge [expr {[llength $banks] % (2 * $bank_columns) == 0 && [llength $banks] > 0}] \
-  "[llength $banks] bank SRAMs in $bank_columns columns of facing pairs"
 judge [expr {[llength $masks] == 1}] "[llength $masks] mask SRAM"
+
+# Banks numbered beyond the pairs stand alone; a name without a number counts
+# as a bank of the pairs.
+set pairs [expr {[llength $banks] / (2 * $bank_columns)}]
+set paired [expr {2 * $pairs * $bank_columns}]
+set stacked {}
+set lone {}
+foreach bank $banks {
+  if {[regexp {g_bank\\?\[(\d+)\\?\]} [$bank getName] -> number] && $number >= $paired} {
+    lappend lone $bank
+  } else {
+    lappend stacked $bank
+  }
+}
+judge [expr {$pairs > 0 && [llength $stacked] == $paired && [llength $lone] <= 1}] \
+  "[llength $stacked] bank SRAMs in $bank_columns columns of facing pairs, [llength $lone] alone"
 
 # Columns from west to east, each a stack from south to north of facing pairs.
 set columns {}
-foreach bank $banks {
+foreach bank $stacked {
   dict lappend columns [[$bank getBBox] xMin] $bank
 }
 judge [expr {[dict size $columns] == $bank_columns}] "[dict size $columns] bank columns"
@@ -127,6 +143,20 @@ foreach x [lsort -integer [dict keys $columns]] {
     }
   }
 }
+
+# The lone bank stands flush with the south edge of the core under the east
+# column, pins up, below a band of rows for its logic.
+set east_column [expr {[dict size $columns] ? [tcl::mathfunc::max {*}[dict keys $columns]] : -1}]
+set halo [expr {round($least_halo * $dbu)}]
+foreach bank $lone {
+  set box [$bank getBBox]
+  set name [$bank getName]
+  judge [expr {[pins_face $bank] eq "up" && [$bank getOrient] eq "MX"}] "$name [$bank getOrient], pins up"
+  judge [expr {[$box yMin] == [$core yMin] && [$box xMin] == $east_column}] \
+    [format "%s at (%.2f, %.2f), on the south edge under the east column" $name [um [$box xMin]] [um [$box yMin]]]
+  set band [um [expr {$lowest_bank - [$box yMax] - 2 * $halo}]]
+  judge [expr {$band >= $least_lone_band}] [format "%s: %.2f um of rows above it" $name $band]
+}
 foreach mask $masks {
   set box [$mask getBBox]
   judge [expr {[pins_face $mask] eq "up" && [um [expr {$lowest_bank - [$box yMax]}]] >= 2 * $macro_halo}] \
@@ -134,7 +164,6 @@ foreach mask $masks {
 }
 
 # HALOS AND KEEP-OUTS
-set halo [expr {round($least_halo * $dbu)}]
 set keep_outs {}
 foreach inst [concat $banks $masks] {
   set box [$inst getBBox]
@@ -224,6 +253,10 @@ judge [expr {$spines == $bank_columns - 1}] "$spines partial blockages over the 
 
 # PINS
 set south_band [list [$core yMin] [expr {$lowest_bank - round($macro_halo * $dbu)}]]
+set readout_band $south_band
+foreach bank $lone {
+  set readout_band [list [expr {[[$bank getBBox] yMax] + $halo}] [lindex $south_band 1]]
+}
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 proc edge {box} {
   set die $::die
@@ -262,7 +295,7 @@ foreach port [$block getBTerms] {
       if {[string match fft_* $name]} {
         set ok [expr {$side eq "west" && $in_band}]
       } elseif {[string match bmp_* $name] || [string match trig_* $name]} {
-        set ok [expr {$side eq "east" && $in_band}]
+        set ok [expr {$side eq "east" && $y >= [lindex $readout_band 0] && $y <= [lindex $readout_band 1]}]
       } elseif {$name eq "clk" || $name eq "rst_n"} {
         set ok [expr {$side eq "south" && abs($x - $middle) <= 2 * $clock_pin_spacing * $dbu}]
       } elseif {[string match reg_* $name]} {

@@ -1,7 +1,7 @@
 Interface specification
 =======================
 
-The density engine takes 256-bin complex spectra from the FFT block, draws each spectrum as a vertical trace into a persistence bitmap of 16-bit hit counts, and raises a trigger when a bin breaks a per-bin mask. The bitmap is read out on a 64-bit stream, and a request/acknowledge register port loads the mask and the settings. This document gives everything that is visible at the ports and in the registers. NUM_BANKS is 12, so the bitmap has ROWS = 8 x NUM_BANKS = 96 rows of 256 columns.
+The density engine takes 256-bin complex spectra from the FFT block, draws each spectrum as a vertical trace into a persistence bitmap of 16-bit hit counts, and raises a trigger when a bin breaks a per-bin mask. The bitmap is read out on a 64-bit stream, and a request/acknowledge register port loads the mask and the settings. This document gives everything that is visible at the ports and in the registers. NUM_BANKS is 13, so the bitmap has ROWS = 8 x NUM_BANKS = 104 rows of 256 columns.
 
 Ports
 -----
@@ -179,7 +179,7 @@ The row is measured down from the reference level. Row 0 is at or above REF_LEVE
 2. If d <= 0, the row is 0.
 3. Otherwise q = (d x ROW_SCALE) >> 16, and the row is q, or ROWS - 1 if q is larger.
 
-ROW_SCALE is the number of rows per dB in units of 1/256 (8.8 fixed point). With the reset values (REF_LEVEL = 108 dB, ROW_SCALE = 1.0), one row is one dB and row 95 holds every level below 13 dB.
+ROW_SCALE is the number of rows per dB in units of 1/256 (8.8 fixed point). With the reset values (REF_LEVEL = 108 dB, ROW_SCALE = 1.0), one row is one dB and row 103 holds every level of 5 dB and below.
 
 Trace segments
 ~~~~~~~~~~~~~~
@@ -201,7 +201,7 @@ A decay sweep replaces every count c of the bitmap by c - ceil(c / 2^k), where k
 Readout
 ~~~~~~~
 
-COMMAND.readout sends the whole bitmap on the ``bmp_*`` stream: ROWS x 64 = 6,144 words, row 0 first, and in each row word w = 0 to 63 holding columns 4w to 4w + 3. ``bmp_data[16 l + 15 : 16 l]`` is the count of column 4w + l. ``bmp_last`` is high on the last word. A readout does not change the bitmap. While ``bmp_ready`` is high the engine sends one word per cycle. While ``bmp_ready`` is low the readout waits, the banks stay with the readout, and the input stalls once the row buffer is full. The trigger keeps running.
+COMMAND.readout sends the whole bitmap on the ``bmp_*`` stream: ROWS x 64 = 6,656 words, row 0 first, and in each row word w = 0 to 63 holding columns 4w to 4w + 3. ``bmp_data[16 l + 15 : 16 l]`` is the count of column 4w + l. ``bmp_last`` is high on the last word. A readout does not change the bitmap. While ``bmp_ready`` is high the engine sends one word per cycle. While ``bmp_ready`` is low the readout waits, the banks stay with the readout, and the input stalls once the row buffer is full. The trigger keeps running.
 
 Scheduling of bank work
 -----------------------
@@ -217,12 +217,12 @@ The bitmap banks serve one kind of work at a time: drawing, a decay sweep, a rea
 Throughput
 ~~~~~~~~~~
 
-The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles. A decay sweep takes 1,024 cycles and a readout 6,144 cycles, each plus a few cycles to start and drain, and a readout also the cycles in which ``bmp_ready`` is low.
+The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles. A decay sweep takes 1,024 cycles and a readout 6,656 cycles, each plus a few cycles to start and drain, and a readout also the cycles in which ``bmp_ready`` is low.
 
 Memory BIST
 -----------
 
-COMMAND.bist runs a March C- test over all 13 SRAMs through their functional ports, with solid all-zero and all-one backgrounds. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
+COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks and the mask) through their functional ports, with solid all-zero and all-one backgrounds. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
 
 BIST_INJECT lets software check the fail path: while its enable bit is set, the compare of the selected SRAM expects the inverse data, so that SRAM fails and the others pass.
 
@@ -254,7 +254,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
    * - 0x000
      - ID
      - RO
-     - 0x44450C01
+     - 0x44450D01
      - [31:16] 0x4445, [15:8] NUM_BANKS, [7:0] version 1
    * - 0x001
      - CONTROL
@@ -315,12 +315,12 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
      - BIST_STATUS
      - RO
      - 0
-     - [12:0] fail flag per SRAM (bit b for bank b, bit 12 for the mask), [16] done
+     - [13:0] fail flag per SRAM (bit b for bank b, bit 13 for the mask), [16] done
    * - 0x00D
      - BIST_INJECT
      - RW
      - 0
-     - [3:0] SRAM index (0 to 11 banks, 12 mask), [8] enable
+     - [3:0] SRAM index (0 to 12 banks, 13 mask), [8] enable
    * - 0x100 to 0x1FF
      - MASK
      - RW

@@ -250,7 +250,7 @@ Signals between units
      - control_registers
      - Level. Cleared when a run starts, set when it ends
    * - ``bist_fail``
-     - 13
+     - 14
      - memory_bist
      - control_registers
      - Fail flag per SRAM, bit NUM_BANKS for the mask

@@ -79,8 +79,9 @@ foreach inst [$block getInsts] {
 }
 set bank_count [expr {[llength $banks] / 2}]
 set pairs [expr {$bank_count / (2 * $bank_columns)}]
-if {$bank_count == 0 || $pairs * 2 * $bank_columns != $bank_count} {
-  error "$bank_count banks do not fill $bank_columns columns of facing pairs"
+set paired [expr {2 * $pairs * $bank_columns}]
+if {$pairs == 0 || $bank_count - $paired > 1} {
+  error "$bank_count banks do not fill $bank_columns columns of facing pairs and one lone bank"
 }
 if {[llength $masks] != 1} {
   error "expected one mask SRAM, found [llength $masks]"
@@ -96,7 +97,12 @@ set stack_bottom [expr {$core_margin_y + $core_height - $stack_height}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set grid [expr {double([[ord::get_db_tech] getManufacturingGrid]) / $dbu}]
 
+set lone {}
 foreach {number inst} $banks {
+  if {$number >= $paired} {
+    lappend lone $inst
+    continue
+  }
   set column [expr {$number / (2 * $pairs)}]
   set pair [expr {($number / 2) % $pairs}]
   set upper [expr {$number % 2}]
@@ -105,6 +111,26 @@ foreach {number inst} $banks {
   set y [expr {$stack_bottom + $pair * $pair_pitch + $upper * ($bank_height + $pair_channel)}]
   set orientation [expr {$upper ? "R0" : "MX"}]
   place_macro -macro_name [$inst getName] -location [list $x [snap $y $grid]] -orientation $orientation -exact
+}
+if {[llength $lone] != $bank_count - $paired} {
+  error "bank numbers are not 0 to [expr {$bank_count - 1}]"
+}
+
+# LONE BANK
+# A bank beyond the pairs has no partner. It stands flush with the south edge of
+# the core under the east column, mirrored so that its pins face its own logic in
+# the band above it, next to the readout gather. That band must hold at least one
+# bank's logic.
+set readout_bottom $core_margin_y
+foreach inst $lone {
+  set x [expr {$core_margin_x + ($bank_columns - 1) * ($bank_width + $spine)}]
+  set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_margin_y] -orientation MX -exact
+  set readout_bottom [expr {$core_margin_y + $bank_height + $macro_halo}]
+  set lone_band [expr {$stack_bottom - $macro_halo - $readout_bottom}]
+  if {$lone_band < $lone_bank_band} {
+    error [format "%.2f um of rows above the lone bank, less than %.1f" $lone_band $lone_bank_band]
+  }
 }
 
 # MASK SRAM
@@ -152,17 +178,23 @@ check_macros
 
 # PINS
 # Clock and core reset enter at the middle of the south edge, the FFT input on the
-# west and the readout and trigger on the east, all within the south band. The
-# register port takes the west half of the south edge, and the test ports the
-# north edge.
+# west within the south band, and the readout and trigger on the east within the
+# band above the lone bank. The register port takes the west half of the south
+# edge, and the test ports the north edge.
 set middle [expr {$die_width / 2}]
+foreach inst $lone {
+  if {$middle + 2 * $clock_pin_spacing > [[$inst getBBox] xMin] / double($dbu) - $macro_halo} {
+    error "the clock pins at the middle of the south edge run into the lone bank"
+  }
+}
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + $clock_pin_spacing}] 0] \
   -force_to_die_boundary
 
-set band [format "%.2f-%.2f" $core_margin_y $south_band_top]
-set_io_pin_constraint -pin_names [get_ports fft_*] -region left:$band
-set_io_pin_constraint -pin_names [concat [get_ports bmp_*] [get_ports trig_*]] -region right:$band
+set_io_pin_constraint -pin_names [get_ports fft_*] \
+  -region [format "left:%.2f-%.2f" $core_margin_y $south_band_top]
+set_io_pin_constraint -pin_names [concat [get_ports bmp_*] [get_ports trig_*]] \
+  -region [format "right:%.2f-%.2f" $readout_bottom $south_band_top]
 set_io_pin_constraint -pin_names [get_ports reg_*] \
   -region [format "bottom:%.2f-%.2f" $core_margin_x [expr {$middle - 2 * $clock_pin_spacing}]]
 set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region top:*
@@ -174,6 +206,9 @@ report_to 2_floorplan.rpt {
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
   puts [format "spines %.2f um, south band %.2f um" [expr {$spine - 2 * $macro_halo}] \
     [expr {$south_band_top - $core_margin_y}]]
+  if {[llength $lone] > 0} {
+    puts [format "band above the lone bank %.2f um" [expr {$south_band_top - $readout_bottom}]]
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]

@@ -160,6 +160,72 @@ close $sources
 
 # CHECKS
 check_supplies
+
+# Every Metal4 supply pin of every SRAM must carry a via up to a Metal5 strap of
+# its own net. The SRAMs only join the grid there, and the grid check above would
+# pass with one via on each net.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      if {[$via getBottomLayer] eq $metal4} {
+        dict lappend vias $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set sram_pins 0
+set bare {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[lsearch {POWER GROUND} [[$iterm getMTerm] getSigType]] < 0 || $net eq "NULL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $metal4} {
+          continue
+        }
+        set pin [$shape getBox]
+        $transform apply $pin
+        set crossed 0
+        foreach via [dict get $vias [$net getName]] {
+          lassign $via x_min y_min x_max y_max
+          if {$x_min >= [$pin xMin] && $x_max <= [$pin xMax] && $y_min >= [$pin yMin] && $y_max <= [$pin yMax]} {
+            set crossed 1
+            break
+          }
+        }
+        incr sram_pins
+        if {!$crossed} {
+          lappend bare [format "%s/%s at (%.2f, %.2f)" [$inst getName] [[$iterm getMTerm] getName] \
+            [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin]) / $dbu}]]
+        }
+      }
+    }
+  }
+}
+foreach pin [lrange $bare 0 9] {
+  puts "Error: no Metal5 strap on $pin"
+}
+if {[llength $bare] > 0} {
+  error "[llength $bare] of $sram_pins Metal4 supply pins of the SRAMs have no Metal5 strap"
+}
+puts "$sram_pins Metal4 supply pins of the SRAMs, each under a Metal5 strap"
+
 report_to 4_power_grid.rpt {
   foreach {name x y} $taps {
     puts [format "%-4s TopMetal1 %10.3f %10.3f" $name $x $y]

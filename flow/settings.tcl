@@ -20,6 +20,7 @@ set bank_columns 3
 set macro_halo 20.0
 set pair_channel 250.0               ;# logic channel between the facing SRAMs of a pair
 set pair_gap 30.0                    ;# routing gap between two pairs back to back
+set lone_bank_band 125.0             ;# least rows above the lone bank, half a pair channel
 set spine_max_density 40             ;# percent, leaves the spines room for the bank buses
 set mask_sram_clearance 100.0        ;# rows between the mask SRAM's halo and the banks' halo
 
@@ -66,4 +67,6 @@ set layout_dont_use {
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 }
 set place_density 0.60
+set sram_input_slew 0.45             ;# ns, aim at SRAM inputs, three quarters of their limit
+set sram_input_buffer sg13g2_buf_2
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

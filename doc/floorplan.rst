@@ -1,0 +1,206 @@
+Floorplan
+=========
+
+The engine is placed flat in a landscape core of 2,736.00 x 1,697.22 um. Twelve
+of the 13 bank SRAMs stand in three columns of two facing pairs in the north of
+the core, and the thirteenth stands alone at the south edge under the east
+column. Everything that is not a bank lies in the south band below the columns,
+in data-flow order from the FFT input at the west edge to the readout and
+trigger at the east edge.
+
+.. image:: images/placement.png
+   :width: 100%
+
+All coordinates below are die coordinates in um. The core's lower left corner
+is at (20.16, 22.68).
+
+Outline
+-------
+
+We size the core from the first 13-bank synthesis at the specification's 53%
+starting utilization and 1.6:1 aspect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bank SRAMs
+     - 13 x 784.48 x 191.34 = 1,951,331 um2
+   * - Mask SRAM
+     - 416.64 x 118.78 = 49,488 um2
+   * - Synthesized cells
+     - 30,508 cells, 458,354 um2
+   * - Core area at 53%
+     - (2,000,820 + 458,354) / 0.53 = 4,639,951 um2
+   * - Ideal core at 1.6:1
+     - 2,724.7 x 1,702.9 um
+   * - Core
+     - 2,736.00 x 1,697.22 um (449 rows of 3.78 um), aspect 1.612
+   * - Die
+     - 2,776.32 x 1,742.58 um (margins 20.16 um east and west, 22.68 um north and south)
+   * - Starting utilization
+     - 52.96%
+
+The core width is rounded up so that the die is a whole number of 11.52 um steps
+(24 sites), which puts every sixth of the die width on a site for the supply
+taps. The height is then rounded to whole rows. The margins hold the supply
+ring.
+
+Bank arrangement
+----------------
+
+Each column is two facing pairs, flush with the north edge. In a pair the lower
+SRAM is mirrored (MX, pins up) and the upper one unrotated (R0, pins down), so
+that both pin edges face a shared logic channel. The two pairs of a column stand
+back to back. The west and east columns are flush with the core's west and east
+edges, and the spines are what is left of the width.
+
+The bank number is read from the instance name (``g_bank[n]``). Banks 0 to 3 are
+the west column, 4 to 7 the middle one and 8 to 11 the east one, numbered up
+each column. Bank 12, the only one beyond the pairs, is the lone bank.
+
+The lone bank has no partner. It stands flush with the south edge of the core
+under the east column (at x = 1,971.36), mirrored so that its pins face up into
+the band above it. That band holds its own bank logic, next to the readout
+gather and output FIFO in the east of the south band, so its readout tap is
+short. The band must hold at least one bank's logic, which half a pair channel
+(125 um) does; it is 170.52 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Pair channel
+     - between the facing SRAMs of a pair
+     - 250 um (210 um of rows inside the halos)
+   * - Gap between pairs
+     - back to back, inside the overlapping halos
+     - 30 um, no rows
+   * - Stack
+     - 2 x (2 x 191.34 + 250 + 30) - 30
+     - 1,295.36 um
+   * - Stack bottom
+     - 1,697.22 - 1,295.36 above the core's south edge
+     - 401.86 um (y = 424.54)
+   * - South band
+     - stack bottom less one halo
+     - 381.86 um
+   * - Spines
+     - (2,736.00 - 3 x 784.48) / 2, less two halos
+     - 191.28 um, 151.28 um clear
+   * - Lone bank
+     - flush with the south edge, under the east column
+     - y = 22.68 to 214.02
+   * - Band above the lone bank
+     - south band less the lone bank and its halo
+     - 381.86 - 191.34 - 20 = 170.52 um
+   * - Mask SRAM
+     - under the east end of the west column, pins up, 100 um of rows between its halo and the banks' halo
+     - x = 387.84 to 804.48, y = 165.76 to 284.54
+
+Every SRAM has a 20 um halo. Its rows are cut and a hard placement blockage
+covers it. The spines above the south band take cells at 40% density at most,
+so that the request buses up from the south band and the readout data down to
+it keep their tracks.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``fft_*``
+     - west
+     - y = 22.68 to 404.54, the south band
+   * - ``bmp_*``, ``trig_*``
+     - east
+     - y = 234.02 to 404.54, the band above the lone bank
+   * - ``reg_*``
+     - south
+     - x = 20.16 to 1,368.16, the west half
+   * - ``clk``, ``rst_n``
+     - south
+     - x = 1,388.16 and 1,398.16, the middle
+   * - ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - north
+     - each scan port above the first or last flop of its chain
+
+The readout and trigger pins stay above the lone bank's halo, because the bank
+reaches the east edge of the core below it. The clock and reset pins keep the
+middle of the south edge, since the lone bank's halo begins at x = 1,951.68, 553
+um east of them.
+
+Power grid and taps
+-------------------
+
+- VDD and VSS, with each SRAM's VDDARRAY! on VDD.
+- A Metal5 and TopMetal1 ring, 5 um wide, 2 um apart, 3 um outside the core.
+- Metal1 followpins on every row.
+- TopMetal1 straps, 6 um wide and 4 um apart, in pairs centred on every 24th of
+  the die width (115.68 um).
+- Metal5 straps, 3 um wide at a 20 um pitch, over every SRAM. They cross each
+  of the SRAMs' Metal4 supply pins (2,704 of them, the lone bank's among them),
+  and the power grid script stops if one of these pins has no via up to a
+  strap of its net.
+- A Metal5 pair (two 12 um straps, 4 um apart) along the tap line between the
+  SRAMs, which ties the TopMetal1 straps together. The rows within 4 um of it
+  are removed.
+
+The chip grid feeds each net at six taps on the tap line at mid-height (y =
+871.29), at x = (i + 0.5) W / 6 with W = 2,776.32. The block's supply pins are
+10 um TopMetal1 shapes on the strap pair nearest each tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - VDD x
+     - 226.36
+     - 689.08
+     - 1,151.80
+     - 1,614.52
+     - 2,077.24
+     - 2,539.96
+   * - VSS x
+     - 236.36
+     - 699.08
+     - 1,161.80
+     - 1,624.52
+     - 2,087.24
+     - 2,549.96
+
+The lone bank needs no grid of its own. It is fed through the TopMetal1 straps
+that cross it, whose nearest taps (x = 2,077 and 2,540) lie about 660 um north
+of its top edge. Its drop is therefore the largest of the banks' and must be
+read in the static IR analysis.
+
+Floorplan check
+---------------
+
+The floorplan check holds the placed design and the flow's settings to these
+rules, each as a line of its report:
+
+- starting utilization within 0.01 of 0.53, and a core aspect within 0.02 of 1.6;
+- 20 um halos at least, each under a hard placement blockage, with no row and
+  no legalized cell inside;
+- three columns of facing pairs, the lower SRAM MX with pins up and the upper R0
+  with pins down, 250 um channels and 30 um gaps;
+- at most one lone bank, MX with pins up, flush with the core's south edge under
+  the east column, with at least 125 um of rows between its halo and the pairs'
+  halo;
+- the mask SRAM with pins up in the south band;
+- every port on its edge and span as in the table above, on TopMetal1 or below;
+- six TopMetal1 supply pins per net at the taps, and nothing on TopMetal2;
+- the scan chains, once stitched.
