@@ -1,0 +1,171 @@
+// One bitmap bank with its read-modify-write update loop.
+module bitmap_bank #(
+    parameter BANK = 0
+) (
+    input  wire        clk,
+    input  wire        reset_n,
+    input  wire        scan_en,
+
+    // SLOT BUS
+    input  wire        slot_valid,
+    input  wire        slot_update,
+    input  wire        slot_write,
+    input  wire        slot_check,
+    input  wire [2:0]  slot_low_bank_row,
+    input  wire [3:0]  slot_low_bank,
+    input  wire [2:0]  slot_high_bank_row,
+    input  wire [3:0]  slot_high_bank,
+    input  wire [5:0]  slot_word,
+    input  wire [1:0]  slot_lane,
+    input  wire        slot_decay,
+    input  wire [3:0]  slot_shift,
+    input  wire        slot_pattern,
+    input  wire        slot_expect,
+
+    // BIST
+    input  wire        bist_inject_enable,
+    input  wire [3:0]  bist_inject_select,
+    output reg         bank_fail,
+
+    // READOUT TAP
+    output reg  [63:0] bank_read_data
+);
+
+    localparam [3:0] BANK_INDEX = BANK[3:0];
+
+    // SLOT DECODE
+    // The slot names a row range of at most one row per bank, so this bank
+    // takes the row of the range that falls in it, if any.
+    wire       below_low = BANK_INDEX < slot_low_bank;
+    wire [3:0] bank_row = {1'b0, slot_low_bank_row} + {3'b000, below_low};
+    wire       in_range = (bank_row < {1'b0, slot_high_bank_row})
+                        | ((bank_row == {1'b0, slot_high_bank_row}) & (BANK_INDEX <= slot_high_bank));
+    wire       selected = slot_valid & in_range;
+    wire       next_read = selected & ~slot_update;
+    wire       next_write = selected & slot_update & slot_write;
+    wire       next_check = selected & slot_update & slot_check;
+
+    // REQUEST REGISTER
+    reg        request_read;
+    reg        request_write;
+    reg        request_check;
+    reg        read_pending;
+    reg [2:0]  request_bank_row;
+    reg [5:0]  request_word;
+    reg [3:0]  request_increment;
+    reg        request_decay;
+    reg [3:0]  request_shift;
+    reg        request_pattern;
+    reg        request_expect;
+    reg        request_forward;
+
+    // Slot B of a frame follows slot A's write beat, so the forward select
+    // is settled one cycle ahead, out of the update loop.
+    wire next_forward = request_write & next_write
+                      & (bank_row[2:0] == request_bank_row) & (slot_word == request_word);
+
+    // CLOCK GATE
+    wire gated_clk;
+    wire gate_enable = selected | request_read | request_write | request_check | read_pending;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (gate_enable | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    always @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            request_read <= 1'b0;
+            request_write <= 1'b0;
+            request_check <= 1'b0;
+            read_pending <= 1'b0;
+        end else begin
+            request_read <= next_read;
+            request_write <= next_write;
+            request_check <= next_check;
+            read_pending <= request_read;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        request_bank_row <= bank_row[2:0];
+        request_word <= slot_word;
+        request_increment[0] <= ~slot_decay & (slot_lane == 2'd0);
+        request_increment[1] <= ~slot_decay & (slot_lane == 2'd1);
+        request_increment[2] <= ~slot_decay & (slot_lane == 2'd2);
+        request_increment[3] <= ~slot_decay & (slot_lane == 2'd3);
+        request_decay <= slot_decay;
+        request_pattern <= slot_pattern;
+        request_expect <= slot_expect;
+        request_shift <= slot_shift;
+        request_forward <= next_forward;
+    end
+
+    // SRAM
+    wire [63:0] sram_read_data;
+    wire [63:0] write_data;
+
+    sram_512x64 u_sram (
+        .clk        (gated_clk),
+        .enable     (request_read | request_write),
+        .write      (request_write),
+        .address    ({request_bank_row, request_word}),
+        .write_data (write_data),
+        .read_data  (sram_read_data)
+    );
+
+    // READ DATA AND FORWARD REGISTERS
+    // Nothing may sit between DOUT and this register: the read path has
+    // about 1 ns of slack.
+    reg [63:0] forward_data;
+
+    always @(posedge gated_clk) begin
+        bank_read_data <= sram_read_data;
+        forward_data <= write_data;
+    end
+
+    // UPDATE LOOP
+    // Forwarding only ever joins two hits: the two decay slots of a frame
+    // are different words, so the decay takes the read data directly and
+    // keeps the forward mux off its longer path.
+    wire [15:0] low_mask = ~(16'hffff << request_shift);
+    wire [63:0] update_data;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            wire [15:0] count = request_forward ? forward_data[16*lane +: 16] : bank_read_data[16*lane +: 16];
+            wire        full = &count;
+            wire [15:0] incremented = count + 16'd1;
+            wire [15:0] hit_count = (request_increment[lane] & ~full) ? incremented : count;
+
+            wire [15:0] stored = bank_read_data[16*lane +: 16];
+            wire [15:0] shifted = stored >> request_shift;
+            wire        remainder = |(stored & low_mask);
+            wire [15:0] decayed = stored - shifted - {15'd0, remainder};
+
+            assign update_data[16*lane +: 16] = request_decay ? decayed : hit_count;
+        end
+    endgenerate
+
+    // A BIST write is the inverse of the background its slot expects.
+    assign write_data = request_pattern ? {64{~request_expect}} : update_data;
+
+    // BIST COMPARE
+    wire invert = bist_inject_enable & (bist_inject_select == BANK_INDEX);
+    wire mismatch = |(bank_read_data ^ {64{request_expect ^ invert}});
+
+    // The first March element writes without a check, and clears the flag.
+    always @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            bank_fail <= 1'b0;
+        end else if (request_write & request_pattern & ~request_check) begin
+            bank_fail <= 1'b0;
+        end else if (request_check & mismatch) begin
+            bank_fail <= 1'b1;
+        end
+    end
+
+endmodule

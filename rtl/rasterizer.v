@@ -1,0 +1,131 @@
+// Row buffer and trace segment split into bank passes.
+module rasterizer #(
+    parameter NUM_BANKS = 13
+) (
+    input  wire       clk,
+    input  wire       reset_n,
+    input  wire       scan_en,
+
+    // ROWS FROM MAGNITUDE
+    input  wire       row_valid,
+    input  wire [6:0] row,
+    input  wire [7:0] row_column,
+    input  wire       row_first,
+    input  wire       row_last,
+    output reg  [4:0] row_fifo_free,
+
+    // PASSES TO FRAME SCHEDULER
+    output reg        pass_valid,
+    output reg  [2:0] pass_low_bank_row,
+    output reg  [3:0] pass_low_bank,
+    output reg  [2:0] pass_high_bank_row,
+    output reg  [3:0] pass_high_bank,
+    output reg  [7:0] pass_column,
+    output reg        pass_last,
+    input  wire       pass_take
+);
+
+    // ROW TO BANK AND ROW IN BANK
+    // at_least[m] is row >= m x NUM_BANKS, a thermometer code of the row in
+    // bank. The bank is below 16, so four bits of the difference suffice.
+    wire [7:1] at_least;
+
+    genvar multiple;
+    generate
+        for (multiple = 1; multiple < 8; multiple = multiple + 1) begin : g_multiple
+            assign at_least[multiple] = ({25'd0, row} >= multiple * NUM_BANKS);
+        end
+    endgenerate
+
+    wire [2:0] in_bank_row = {at_least[4],
+                              (at_least[2] & ~at_least[4]) | at_least[6],
+                              (at_least[1] & ~at_least[2]) | (at_least[3] & ~at_least[4]) | (at_least[5] & ~at_least[6]) | at_least[7]};
+    wire [3:0] in_bank_base = in_bank_row * NUM_BANKS[3:0];
+    wire [3:0] in_bank = row[3:0] - in_bank_base;
+
+    // ROW FIFO
+    // An entry holds {last, first, column, row in bank, bank}.
+    reg [16:0] fifo_entry [0:15];
+    reg [3:0]  write_pointer;
+    reg [3:0]  read_pointer;
+    wire       fifo_empty = row_fifo_free[4];
+    wire       fifo_pop;
+
+    always @(posedge clk) begin
+        if (row_valid) begin
+            fifo_entry[write_pointer] <= {row_last, row_first, row_column, in_bank_row, in_bank};
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            row_fifo_free <= 5'd16;
+        end else begin
+            if (row_valid) begin
+                write_pointer <= write_pointer + 4'd1;
+            end
+            if (fifo_pop) begin
+                read_pointer <= read_pointer + 4'd1;
+            end
+            row_fifo_free <= row_fifo_free + {4'd0, fifo_pop} - {4'd0, row_valid};
+        end
+    end
+
+    // SEGMENT OF THE HEAD ENTRY
+    wire [16:0] head = fifo_entry[read_pointer];
+    wire        head_last = head[16];
+    wire        head_first = head[15];
+    wire [7:0]  head_column = head[14:7];
+    wire [6:0]  head_row = head[6:0];
+
+    // Rows are kept as {row in bank, bank}, which orders like the row.
+    reg  [6:0]  previous_row;
+    wire        head_above = head_row < previous_row;
+    wire [6:0]  head_low = (head_first | head_above) ? head_row : previous_row;
+    wire [6:0]  head_high = (head_first | ~head_above) ? head_row : previous_row;
+
+    // PASS REGISTER
+    // A pass covers NUM_BANKS rows from its low row. The next pass of the
+    // same segment starts one row in bank further on.
+    reg         pass_more;
+    reg         pass_bin_last;
+    wire        advance = pass_take & pass_more;
+    wire        load = ~fifo_empty & (~pass_valid | (pass_take & ~pass_more));
+    wire [2:0]  next_low_bank_row = advance ? pass_low_bank_row + 3'd1 : head_low[6:4];
+    wire [3:0]  next_low_bank = advance ? pass_low_bank : head_low[3:0];
+    wire [6:0]  next_high = advance ? {pass_high_bank_row, pass_high_bank} : head_high;
+    wire        next_bin_last = advance ? pass_bin_last : head_last;
+    wire [3:0]  next_after_row = {1'b0, next_low_bank_row} + 4'd1;
+    wire        next_more = ({next_after_row, next_low_bank} <= {1'b0, next_high});
+
+    assign fifo_pop = load;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pass_valid <= 1'b0;
+        end else if (advance | load) begin
+            pass_valid <= 1'b1;
+        end else if (pass_take) begin
+            pass_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance | load) begin
+            pass_low_bank_row <= next_low_bank_row;
+            pass_low_bank <= next_low_bank;
+            pass_high_bank_row <= next_high[6:4];
+            pass_high_bank <= next_high[3:0];
+            pass_more <= next_more;
+            pass_bin_last <= next_bin_last;
+            pass_last <= next_bin_last & ~next_more;
+        end
+        if (load) begin
+            pass_column <= head_column;
+            previous_row <= head_row;
+        end
+    end
+
+endmodule
