@@ -22,7 +22,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FUNC)
 
-synthesize
+synthesize -stages $::env(SYNTH_STAGES)
 report_results > $reports/1_synth_results.rpt
 report_cell_usage -flat > $reports/1_synth_cells.rpt
 report_estimate > $reports/1_synth_estimate.rpt

@@ -1,4 +1,6 @@
 # SYNTHESIS
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+export SYNTH_STAGES := $(BUILD)/1_synth_stages
 synthesize = gatesyn tools/synth.tcl
 
 # LAYOUT
