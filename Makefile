@@ -42,7 +42,7 @@ export SYNTH_NETLIST := $(BUILD)/1_synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid global_place scan_chains repair detail_place place \
-        ci-place flow-checks check-floorplan clean FORCE
+        ci ci-place flow-checks check-floorplan clean FORCE
 
 all: place
 
@@ -141,6 +141,8 @@ $(REPORTS)/8_detail_place.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl)
 
 # CONTINUOUS INTEGRATION
+include tools/equivalence.mk
+
 # The flow through global placement and scan stitching, held to the constraints in
 # both modes and to the floorplan targets.
 ci-place: flow-checks check-floorplan
@@ -152,6 +154,36 @@ flow-check-%: $(BUILD)/6_scan_chains.odb flow/flow_checks.tcl
 
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb checks/floorplan.tcl
 	@$(call run,$(CHECK_STAGE)_check_floorplan,STAGE=$(CHECK_STAGE) $(layout) checks/floorplan.tcl)
+
+# The checks of every landing, in order, stopping at the first failure. A sign-off
+# run with --only or --early exits 0 on SIGNOFF PARTIAL, so its verdict line and
+# check lines are read as well.
+CI_THREADS ?= 4
+CI_STAGE := 6_scan_chains
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff
+CI_TIMES := $(LOGS)/ci_times.txt
+CI_MAKE := $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
+
+ci_step = printf '\n==== %s ====\n' "$(1)" && start=$$(date +%s) && $(2) && \
+          echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(CI_TIMES)
+
+signoff_partial = mkdir -p $(SIGNOFF_OUT) && \
+  signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log && \
+  if grep -Eq '^(FAIL|ERROR) ' $(SIGNOFF_OUT)/$(1).log || \
+     ! grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PARTIAL '; then \
+    echo "sign-off run $(1) did not end on SIGNOFF PARTIAL without a failed check"; exit 1; fi
+
+ci:
+	@mkdir -p $(LOGS) && rm -f $(CI_TIMES) && begin=$$(date +%s) && \
+	$(call ci_step,FUNCTION,$(call signoff_partial,ci-function,--only $(CI_FUNCTION_CHECKS))) && \
+	$(call ci_step,FLOW THROUGH SCAN STITCHING,$(CI_MAKE) flow-checks) && \
+	$(call ci_step,EQUIVALENCE WITH THE RTL,$(CI_MAKE) EQUIVALENCE_STAGE=$(CI_STAGE) equivalence) && \
+	$(call ci_step,EARLY SIGN-OFF,$(call signoff_partial,ci-early,--early $(BUILD)/$(CI_STAGE).def)) && \
+	$(call ci_step,FLOORPLAN AND SCAN TARGETS,$(CI_MAKE) CHECK_STAGE=$(CI_STAGE) check-floorplan) && \
+	printf '\n==== TIMES ====\n' && cat $(CI_TIMES) && echo "total: $$(( $$(date +%s) - begin )) s" && \
+	echo "ci: 5 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
