@@ -189,7 +189,7 @@ Each bin k of a spectrum draws into column k. Bin 0 draws its own row only. Bin 
 Mask trigger
 ~~~~~~~~~~~~
 
-Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. When CONTROL.trigger_enable is set, the first violating bin of each spectrum raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
+Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
 
 The mask has no reset value. It must be written before the trigger is enabled.
 
@@ -222,7 +222,7 @@ The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin 
 Memory BIST
 -----------
 
-COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks and the mask) through their functional ports, with solid all-zero and all-one backgrounds. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
+COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks and the mask) through their functional ports, with solid all-zero and all-one backgrounds. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. ``fft_ready`` is a register, so a bin can still be accepted in the cycle in which the request reaches the input. Such a bin opens a spectrum, which is taken to its end before the input stops. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
 
 BIST_INJECT lets software check the fail path: while its enable bit is set, the compare of the selected SRAM expects the inverse data, so that SRAM fails and the others pass.
 
@@ -236,7 +236,7 @@ The port uses a four-phase level handshake on ``reg_clk``:
 3. The master lowers ``reg_req``. It may change the other inputs from then on.
 4. The engine lowers ``reg_ack``. The master may start the next access once it sees ``reg_ack`` low.
 
-An access takes about 4 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The wait is bounded, since the row buffer limits back-to-back bins.
+An access takes 5 to 7 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The wait is bounded, since the row buffer limits back-to-back bins.
 
 Register map
 ~~~~~~~~~~~~
@@ -327,7 +327,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
      - none
      - [31:16] upper, [15:0] lower limit of bin (address - 0x100)
 
-COMMAND.clear_counters clears SPECTRUM_COUNT, TRIGGER_COUNT, FRAMING_ERRORS and LAST_TRIGGER. BIST_STATUS.done and the fail flags clear when a new BIST run starts.
+COMMAND.clear_counters clears SPECTRUM_COUNT, TRIGGER_COUNT, FRAMING_ERRORS and LAST_TRIGGER, and wins over an event in the same cycle. It does not restart the count of the periodic decay. BIST_STATUS.done and the fail flags clear when a new BIST run starts.
 
 Settings in flight
 ~~~~~~~~~~~~~~~~~~
@@ -368,4 +368,4 @@ Both clocks must run while a reset is low. No port accepts a transfer while the 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are held low in functional operation. With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the registers directly, and every clock gate is held open by ``scan_en``. The eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``, shifted at 25 MHz.
+``test_mode`` and ``scan_en`` are held low in functional operation. With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the registers directly, and every clock gate is held open by ``scan_en``. The eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``, shifted at 25 MHz. With ``test_mode`` low, ``scan_out`` carries no defined value.

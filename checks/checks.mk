@@ -1,0 +1,106 @@
+# SETTINGS
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_SEED ?= 1
+CHECK_TIMEOUT_S ?= 1800
+CHECK_CORNERS ?= slow typ fast
+CHECK_FINAL := $(BUILD)/final
+CHECK_STAGE_FINAL ?= 11_finish
+
+include tools/checks_tools.mk
+check_openroad = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# KIT MODELS
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/verilog/$(macro).v)
+KIT_MODELS := $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
+
+# INPUTS
+SCAN_ORDER ?= $(BUILD)/6_scan_chains.txt
+CHECK_NETLIST ?= $(CHECK_FINAL)/$(DESIGN).v
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_LAYOUT_DEF ?= $(CHECK_FINAL)/$(DESIGN).def
+SIGNOFF_RUN_OUT ?= $(CHECKS_DIR)/signoff
+SIGNOFF_RUN_ARGS ?=
+
+.PHONY: check-scan check-x check-targets signoff
+
+# STEPS
+# $(call check_step,NAME,VERDICT,COMMAND[,TIMEOUT_S]) keeps the log under CHECKS_DIR,
+# appends a result line to the target's summary and counts a failure in the shell
+# variable failed. A step passes only with exit 0, its verdict line and no FAIL line,
+# so a check that cannot run fails.
+check_step = start=$$(date +%s); status=0; log=$(CHECKS_DIR)/$(1).log; \
+  { timeout $(or $(4),$(CHECK_TIMEOUT_S)) env $(3); } > $$log 2>&1 || status=$$?; \
+  if [ $$status -eq 0 ] && grep -Eq '$(2)' $$log && ! grep -q '^FAIL' $$log; then result=PASS; \
+  else result=FAIL; failed=$$((failed + 1)); fi; \
+  verdict="$$({ grep -E '$(2)|^FAIL|ERROR|^SIGNOFF |^[a-z-]+: [0-9]+ failed$$' $$log || true; } | tail -n 1)"; \
+  if [ $$status -ne 0 ]; then verdict="exit $$status $$verdict"; fi; \
+  printf '%-4s  %-18s %5d s  %s\n' $$result $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $$summary; \
+  if [ $$result = FAIL ]; then tail -n 15 $$log | sed 's/^/      /'; fi
+
+check_begin = mkdir -p $(CHECKS_DIR) && summary=$(CHECKS_DIR)/$(1).summary && rm -f $$summary && failed=0
+check_end = echo "$(1): $$failed failed" | tee -a $$summary; [ $$failed -eq 0 ]
+
+# SCAN SHIFT
+# The bench is written from the stitching stage's chain order, checked against the
+# final netlist, and shifts every chain at once in shift mode.
+SCAN_BENCH := $(CHECKS_DIR)/scan/scan_shift_tb.sv
+
+check-scan: $(SCAN_ORDER) $(CHECK_NETLIST) checks/scan_shift.tcl checks/scan_shift_tb.sv.in
+	@$(call check_begin,check-scan); mkdir -p $(dir $(SCAN_BENCH)); rm -f $(SCAN_BENCH); \
+	$(call check_step,scan_bench,^scan_shift: ,tclsh checks/scan_shift.tcl $(SCAN_ORDER) $(CHECK_NETLIST) \
+	  checks/scan_shift_tb.sv.in $(SCAN_BENCH)); \
+	$(call check_step,scan_shift,^SCAN SHIFT PASS,$(call four_state,scan_shift_tb,$(KIT_MODELS) $(CHECK_NETLIST) \
+	  $(SCAN_BENCH))); \
+	$(call check_end,check-scan)
+
+# UNKNOWN OUTPUTS AFTER RESET
+check-x: $(CHECK_RTL) $(CHECK_NETLIST) checks/x_after_reset.sv
+	@$(call check_begin,check-x); \
+	$(call check_step,x_rtl,^X AFTER RESET PASS,$(call four_state,x_after_reset_tb,$(KIT_MODELS) $(CHECK_RTL) \
+	  checks/x_after_reset.sv)); \
+	$(call check_step,x_netlist,^X AFTER RESET PASS,$(call four_state,x_after_reset_tb,$(KIT_MODELS) \
+	  $(CHECK_NETLIST) checks/x_after_reset.sv)); \
+	$(call check_end,check-x)
+
+# TARGETS
+# The clock tree at every corner, decap, spares and the floorplan and scan targets,
+# all on the final layout. Every check runs, whatever the one before gave.
+check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb checks/clock_tree.tcl checks/decap.tcl \
+               checks/spares.tcl checks/floorplan.tcl
+	@$(call check_begin,check-targets); \
+	$(foreach corner,$(CHECK_CORNERS),$(call check_step,clock_tree_$(corner),^PASS clk [a-z]+:,\
+	  CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=$(corner) $(check_openroad) checks/clock_tree.tcl);) \
+	$(call check_step,decap,^PASS decap,CHECK_DEF=$(CHECK_LAYOUT_DEF) \
+	  $(check_openroad) checks/decap.tcl); \
+	$(call check_step,spares,^PASS spares,CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=slow \
+	  $(check_openroad) checks/spares.tcl); \
+	$(call check_step,floorplan,^0 misses$$,STAGE=$(CHECK_STAGE_FINAL) REPORTS_DIR=$(CHECKS_DIR) \
+	  $(check_layout) checks/floorplan.tcl); \
+	$(call check_end,check-targets)
+
+# SIGN-OFF
+# The whole sign-off run, then every project check. Only SIGNOFF PASS counts as a
+# pass here: OPEN means misses that are listed, not a signed-off design.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_TIMEOUT_S ?= 14400
+
+signoff: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
+	@$(call check_begin,signoff); begin=$$(date +%s); \
+	rm -f $(foreach target,check-scan check-x check-targets,$(CHECKS_DIR)/$(target).summary); \
+	$(call check_step,signoff_run,^SIGNOFF PASS( |$$),signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) \
+	  $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_RUN_OUT),$(SIGNOFF_TIMEOUT_S)); \
+	$(foreach target,check-scan check-x check-targets,$(call check_step,$(target),^$(target): 0 failed$$,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(target),$(SIGNOFF_TIMEOUT_S));) \
+	printf '\n==== SIGN-OFF SUMMARY ====\n'; \
+	while IFS= read -r line; do \
+	  echo "$$line"; step=$$(echo "$$line" | awk '{print $$2}'); \
+	  if [ -f $(CHECKS_DIR)/$$step.summary ]; then \
+	    grep -Ev '^[a-z-]+: [0-9]+ failed$$' $(CHECKS_DIR)/$$step.summary | sed 's/^/      /' || true; fi; \
+	done < $$summary; \
+	echo "$$(( $$(date +%s) - begin )) s in all"; \
+	$(call check_end,signoff)
