@@ -52,17 +52,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=throughput",
-      "+test=trigger",
-      "+test=workload",
-      "+test=decay",
-      "+test=stalls",
-      "+test=forwarding_framing",
-      "+test=resets",
-      "+test=bist",
-      "+test=registers",
-      "+test=arithmetic"
-    ]
+      "+test=throughput +seed=1",
+      "+test=trigger +seed=2",
+      "+test=workload +seed=3",
+      "+test=decay +seed=4",
+      "+test=stalls +seed=5",
+      "+test=forwarding_framing +seed=6",
+      "+test=resets +seed=7",
+      "+test=bist +seed=8",
+      "+test=registers +seed=9",
+      "+test=arithmetic +seed=10"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "model/density_model.sv",

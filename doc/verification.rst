@@ -1,0 +1,151 @@
+Verification
+============
+
+The engine is checked at its ports by one self-checking testbench, ``density_engine_tb``, against a bit-exact reference model written from the interface specification. Neither was written from the RTL. The bench drives the FFT input, the readout's ``bmp_ready`` and the register port, and the model predicts every bin's level, row and trigger, every count of the bitmap, every register and every readout word. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first mismatch, its cycle, the step of the run and the expected and actual values.
+
+Reference model
+---------------
+
+The package ``density_model`` holds the model. Its sizes follow from ``NUM_BANKS`` alone, which is 13, so the bitmap has 104 rows and a readout 6,656 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it models
+   * - Arithmetic
+     - P = I x I + Q x Q, the leading one, the 33-entry log2 table computed from its definition, interpolation, dB = (L x 49321) >> 16, and the row with its signed difference and clamp
+   * - Framing
+     - Bin numbering, early and missing ``fft_last``, the unsynchronized state after ``rst_n``
+   * - Bitmap
+     - Segments of each bin, saturation at 65,535, the decay c - ceil(c / 2^k), readout words and their lanes, passes per segment and the bank and address of each row
+   * - Registers
+     - Reset values, writable bits, read-only and unlisted addresses, COMMAND side effects, counters, the periodic decay count and the BIST end state
+   * - Bank work
+     - Decay, readout and BIST requests in spectrum order, with the scheduling rules of the specification
+
+Bank work starts at a spectrum boundary of the drawing, which the bench does not see. A request is known to start no earlier than the boundary that drawing may still be at when the request is raised, and no later than the boundary after the spectrum being accepted when the request is acknowledged. The model keeps one bitmap for each order of work and spectra inside these windows, and every readout word removes the candidates that it does not match. Spectra are held back until no request can start before them, then committed. The number of candidates is printed at the end of each run. A periodic decay has an exact boundary and adds no candidate.
+
+Testbench
+---------
+
+Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
+
+These checks run in every cycle of every run:
+
+- No control output is unknown: ``fft_ready``, ``bmp_valid``, ``bmp_last`` and ``trig_hit`` at each ``clk`` edge, ``reg_ack`` at each ``reg_clk`` edge.
+- From the third edge of a reset on, ``fft_ready``, ``bmp_valid`` and ``trig_hit`` are low under ``rst_n`` and ``reg_ack`` under either reset. ``fft_ready`` rises within 8 cycles after ``rst_n`` rises.
+- ``trig_hit`` is high in exactly the cycles 11 edges after the accepting edge of a spectrum's first violation with the trigger enabled, with ``trig_bin`` set to that bin. ``trig_bin`` changes only with ``trig_hit``.
+- A readout word offered and not taken stays offered with the same data and ``bmp_last``. ``bmp_valid`` is never high without a readout request, a readout has 6,656 words and ``bmp_last`` is on the last one only.
+- ``reg_ack`` rises only while ``reg_req`` is high and falls only after it, ``reg_rdata`` is stable while ``reg_ack`` is high, and an access away from resets takes 5 to 7 ``reg_clk`` cycles (a mask access may take longer).
+- Every readout word matches the model, and every register read matches it where the bench reads it with the engine idle.
+
+The bench changes settings and the trigger enable only while the input is idle, or in the middle of a spectrum well after its bin 0, so that the outcome is defined. Each run has a watchdog in ``clk`` cycles.
+
+Runs
+----
+
+Each run is one entry of the bench's plus-arguments, with a fixed seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Covers
+     - Figures
+   * - ``+test=throughput +seed=1``
+     - Twelve spectra back to back with every segment at most NUM_BANKS rows and no other work. The mean cycles per spectrum from the third bin 0 to the twelfth must not exceed 512. Then a readout compared with the model, and the counters.
+     - Throughput; Trace segments
+     - ``spectrum_cycles``
+   * - ``+test=trigger +seed=2``
+     - Mask of a quarter dB around a base spectrum. Violations above and below with the trigger disabled, then enabled: first violation only, at bin 0, at bin 255, none, short spectra back to back, violations with the row FIFO full and during a readout held by ``bmp_ready``. TRIGGER_COUNT, LAST_TRIGGER and clear_counters.
+     - Mask trigger; Settings in flight
+     - ``trigger_latency`` (cycles from the accepting edge to ``trig_hit``, from spectra started on an idle input)
+   * - ``+test=workload +seed=3``
+     - Broadband noise whose segments span one to three whole passes of NUM_BANKS rows, decay sweeps every second spectrum and a readout during the traffic, with the trigger on. Compared with the model by a final readout. Its window gives the activity for power.
+     - Throughput; Persistence decay; Readout; R3
+     - ``workload_start_ns``, ``workload_end_ns``
+   * - ``+test=decay +seed=4``
+     - Counts 1 to 8 and a pixel driven past 65,535 by one-bin spectra, then sweeps at k = 15, 3, 1, 15 around 2^15 and 0, each compared word by word. FRAMING_ERRORS saturates on the way. Periodic sweeps counted from the DECAY_PERIOD write, and DECAY_SHIFT taken when a sweep starts.
+     - Persistence decay; Trace segments; R1
+     -
+   * - ``+test=stalls +seed=5``
+     - Back-to-back input with full-height segments, so the row FIFO stays full, while a decay sweep and a readout start. ``bmp_ready`` low for 5,000 cycles, then sparse. A second request for pending work, decay and readout pending together in either order of request, a request during a running readout and sweep. Inputs that raise valid only after ready and ready only after valid.
+     - Scheduling of bank work; Streams; R3
+     -
+   * - ``+test=forwarding_framing +seed=6``
+     - Rows 5, 7, 8, 8, 7 in columns 3 to 7 of every word, repeated in other bank rows and with three input timings, and spectra of one-row steps. Early, late and missing ``fft_last``, ``fft_last`` on bin 0, with a mask that marks bin 5. ``rst_n`` while bin 100 is offered, the rest of that spectrum discarded, STATUS.synced, and the mask kept through the reset.
+     - Spectrum framing; Resets; R4, R7
+     -
+   * - ``+test=resets +seed=7``
+     - Each reset alone and both together, 80 ns long, starting in each of 12 ``reg_clk`` cycles of a transfer (a REF_LEVEL write, a mask write, a mask read), followed in the next cycle by a read of ID that must be acknowledged within 16 cycles. The written word is whole, old or new as the reset rules allow. A sweep at the reset DECAY_SHIFT. Each reset alone and both together in traffic with a readout, the trigger and a mask write running, each followed by an access and bins in the first cycle.
+     - Resets; Register port; R6
+     -
+   * - ``+test=bist +seed=8``
+     - A passing run from idle that leaves every count and mask word at zero, BIST_INJECT on banks 0, 7 and 12 and on the mask with only that SRAM flagged, a run with the enable bit clear. BIST requested in the middle of a spectrum: the input stops after its ``fft_last`` and takes no bin until STATUS shows the run done. BIST and readout requested together, and a mask write during a run.
+     - Memory BIST; Register map; R8
+     -
+   * - ``+test=registers +seed=9``
+     - Reset values of every register, the first read within 16 cycles, read and write of four patterns in every register, reserved bits, read-only registers, unlisted addresses and their aliases. The whole mask written and read back. A mask write racing bins accepted back to back, with every other bin on its limits. Counters, clear_counters, and ``rst_n`` restoring every register but not the mask. This is also the four-state run.
+     - Register map; Settings in flight; Resets
+     -
+   * - ``+test=arithmetic +seed=10``
+     - Corner bins (P = 0, 1, 2^35, powers of two, extreme negative parts) and random bins under eight REF_LEVEL and ROW_SCALE pairs, with a setting written in the middle of a spectrum that must apply from the next one, compared by readouts. Mask compares at dB = upper, upper + 1, lower and lower - 1.
+     - Power and log; Row; Mask trigger; Settings in flight
+     -
+
+Every run also prints ``FIGURE cycles``, its length in ``clk`` cycles. Review rows R2, R5 and R9 concern the floorplan, the constraints and hold buffering, and are covered by the layout and timing checks, not by this bench.
+
+Four-state check
+----------------
+
+The four-state simulator runs ``+test=registers +seed=9 +period_ns=8.333`` from unknown start values. The bench tests ``fft_ready``, ``bmp_valid``, ``bmp_last`` and ``trig_hit`` for unknown values at every ``clk`` step and ``reg_ack`` at every ``reg_clk`` step, from the third edge of the first reset to the end, and stops with ``BENCH FAIL`` and ``$error`` on the first one. The registers run reads no bitmap word, since the SRAMs start unknown in that simulator and a decay sweep keeps an unknown count unknown, and it loads the whole mask before it enables the trigger. The check passes only when the last line is ``BENCH PASS``; the command line is in ``tools/``.
+
+Protocol model cases
+--------------------
+
+Each counterexample from the protocol models becomes a directed case: in the resets run when it comes from the register-port model, in the stalls run when it comes from the bank frame model, or, where it needs its own stimulus file, as a file in ``tests/cases/`` with a run of its own. Two runs are left for these within the limit of twelve.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+- The row FIFO depth is not stated, so the bench allows up to 40 bins between acceptance and drawing when it places bank work (the plan gives 16 rows and a magnitude latency of 8).
+- A mask access during a BIST run waits and is performed after the run.
+- ``bmp_valid`` stays high until its word is taken, as on any valid/ready stream, unless ``rst_n`` falls.
+- Under ``rst_n`` alone, a write acknowledged before ``rst_n`` rises was performed before the reset and is cleared by it, and one acknowledged later was served after it.
+- The value of ``trig_bin`` after ``rst_n`` is not stated. The bench checks only that it holds between triggers.
+- An access within 32 ``reg_clk`` cycles of a reset is held only to the 16-cycle limit for the first access after a reset.
+
+Results
+-------
+
+The bench was run in Verilator on the RTL at 13 banks, with the seeds of the table above. Every run fails on the RTL, so each stands in ``tb/pending`` with its first mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result on the RTL
+   * - throughput
+     - ``spectrum_cycles`` 512.0; readout word 320 (row 5, column 3) is 2, model 1
+   * - trigger
+     - ``trig_hit`` with ``trig_bin`` 255, 12 cycles after bin 0 of a spectrum in which no bin violates
+   * - workload
+     - No ``trig_hit`` 11 cycles after a violating bin 0
+   * - decay
+     - Row 5, column 10 reads 1, model 0
+   * - stalls
+     - ``bmp_data`` changes while ``bmp_valid`` is high and ``bmp_ready`` low
+   * - forwarding_framing
+     - The readout after the review case R4 spectra never ends
+   * - resets
+     - Row 3, column 0 reads 5, model 0, after a sweep at DECAY_SHIFT 4
+   * - bist
+     - STATUS shows BIST busy for 300,000 cycles after a request from idle
+   * - registers
+     - ``trig_hit`` with ``trig_bin`` 0 while a mask write races back-to-back bins, with no violation 11 cycles before
+   * - arithmetic
+     - A readout requested with the engine idle never starts

@@ -1,0 +1,2154 @@
+`timescale 1ns / 1ps
+
+module density_engine_tb;
+  import density_model::*;
+
+  // CLOCKS AND RESETS
+  localparam real REG_CLK_PERIOD_NS = 20.0;
+  localparam real RESET_LOW_NS = 80.0;
+  localparam real SAMPLE_DELAY_NS = 0.1;
+  localparam int QUIET_CYCLES = 320;         // longest drain of a full row FIFO, 16 rows of 8 passes
+  localparam int DRAWING_LAG_BINS = 40;      // bins accepted but not drawn: row FIFO, magnitude pipeline, margin
+  localparam int RESET_ACTS_EDGES = 3;       // two synchronizer stages and one for the reset tree
+  localparam int READY_AFTER_RESET = 8;
+  localparam int FIRST_ACCESS_LIMIT = 16;
+  localparam int ACCESS_MIN = 5;             // reg_clk cycles from reg_req to reg_ack
+  localparam int ACCESS_MAX = 7;
+  localparam int MASK_ACCESS_LIMIT = 400;    // bins of a whole spectrum may take the mask first
+
+  real clk_period_ns = 8.333;
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+
+  // PORTS
+  logic fft_valid = 0;
+  logic fft_last = 0;
+  logic signed [17:0] fft_i = 0;
+  logic signed [17:0] fft_q = 0;
+  wire fft_ready;
+  wire bmp_valid;
+  wire bmp_last;
+  wire [63:0] bmp_data;
+  logic bmp_ready = 0;
+  wire trig_hit;
+  wire [7:0] trig_bin;
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [11:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  density_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .fft_valid(fft_valid),
+    .fft_last(fft_last),
+    .fft_i(fft_i),
+    .fft_q(fft_q),
+    .fft_ready(fft_ready),
+    .bmp_valid(bmp_valid),
+    .bmp_last(bmp_last),
+    .bmp_data(bmp_data),
+    .bmp_ready(bmp_ready),
+    .trig_hit(trig_hit),
+    .trig_bin(trig_bin),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "";
+  string phase_name = "start";
+  bit verbose = 0;
+  int seed = 1;
+  longint cycle = 0;
+  longint reg_cycle = 0;
+  longint watchdog_cycles = 100000;
+  bit failed = 0;
+  bit checks_on = 0;
+  bit reg_checks_on = 0;
+
+  // FFT INPUT
+  typedef struct {
+    logic signed [17:0] i;
+    logic signed [17:0] q;
+    bit last;
+    int idle_before;
+  } fft_bin;
+
+  typedef enum {INPUT_FULL, INPUT_RANDOM, INPUT_AFTER_READY} input_policy;
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_AFTER_VALID} ready_policy;
+
+  fft_bin bin_queue [$];
+  fft_bin offered_bin;
+  input_policy input_mode = INPUT_FULL;
+  int input_gap_percent = 0;
+  bit fft_ready_seen = 0;
+  longint last_drawn_cycle = 0;              // last bin of a framed spectrum
+  longint accepted_bins = 0;
+  longint discarded_bins = 0;
+
+  // READOUT STREAM
+  ready_policy ready_mode = READY_HIGH;
+  int ready_percent = 100;
+  bit bmp_valid_seen = 0;
+  bit bmp_last_seen = 0;
+  logic [63:0] bmp_data_seen = 0;
+  bit stream_active = 0;
+  int stream_work = 0;
+  int stream_word = 0;
+  int readouts_completed = 0;
+
+  // MODEL
+  spectrum_framer framer;
+  register_model registers;
+  bitmap_history history;
+  int spectrum_rows [$];
+  int spectrum_id = 0;
+  bit spectrum_open = 0;
+  bit [15:0] spectrum_ref_level = 0;
+  bit [15:0] spectrum_row_scale = 0;
+  longint spectrum_start_edges [$];
+  int framed_bins = 0;
+  int boundary_after_bin [DRAWING_LAG_BINS];   // spectra completed after each of the last framed bins
+  int spectra_completed = 0;
+  bit trigger_enable_model = 0;
+  bit [31:0] mask_before_write [int];
+  bit mask_before_known [int];
+
+  // TRIGGER CHECK
+  typedef struct {
+    longint at_cycle;
+    int spectrum;
+    int index;
+    bit optional;
+  } trigger_expectation;
+
+  typedef struct {
+    longint at_cycle;
+    int index;
+  } violation_record;
+
+  trigger_expectation expected_triggers [$];
+  violation_record violation_log [$];
+  bit spectrum_triggered [int];
+  logic [7:0] trig_bin_seen = 0;
+  longint trigger_relax_until = -1;
+  longint triggers_seen = 0;
+  int latency_min = 1000;
+  int latency_max = 0;
+
+  // BIST INPUT STOP
+  bit bist_stop_pending = 0;
+  bit bist_stopped = 0;
+  longint first_accept_after_stop = 0;
+  bit bist_passing = 1;
+
+  // RESET TRACKING
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int port_low_reg_edges = 0;
+  int core_low_reg_edges = 0;
+  bit ready_after_reset_due = 0;
+
+  // REGISTER PORT
+  bit ack_seen = 0;
+  bit [31:0] rdata_seen = 0;
+  bit access_busy = 0;
+  bit access_is_read = 0;
+  int reg_cycles_since_reset = 0;            // accesses soon after a reset have their own limit
+  longint access_request_cycle = 0;
+  int access_latency_max = 0;
+
+  // TESTBENCH
+  // Its methods use the signals and state above
+
+  class testbench;
+
+    // RANDOM NUMBERS
+    // A generator of its own keeps every run the same in any simulator for one +seed
+    longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function automatic bit [31:0] random_word();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0] ^ random_state[63:32];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function automatic bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    // FAILURE AND NOTES
+
+    function automatic void fail(string message);
+      if (failed)
+        return;
+      failed = 1;
+      $display("BENCH FAIL %s (%s): %s at clk cycle %0d (%0.1f ns)", test_name, phase_name, message, cycle, $realtime);
+      $error("%s", message);
+      $finish;
+    endfunction
+
+    // The phase names the step of a run in its messages
+    function automatic void phase(string name);
+      phase_name = name;
+      if (verbose)
+        $display("%s: %s at clk cycle %0d", test_name, name, cycle);
+    endfunction
+
+    // CORE CLOCK STEP
+
+    function automatic void clock_step();
+      bit fft_transfer;
+      bit bmp_transfer;
+      bit ready_now;
+      bit valid_now;
+      cycle++;
+      if (cycle > watchdog_cycles)
+        fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+
+      // reset edges
+      if (!rst_n) begin
+        core_low_edges++;
+        core_high_edges = 0;
+      end else begin
+        core_high_edges++;
+        if (core_low_edges > 0)
+          core_reset_end();
+        core_low_edges = 0;
+      end
+      if (core_low_edges == 1)
+        core_reset_begin();
+      if (core_low_edges >= RESET_ACTS_EDGES && !checks_on) begin
+        checks_on = 1;
+        trig_bin_seen = trig_bin;
+      end
+
+      // transfers of this edge
+      fft_transfer = fft_valid && fft_ready_seen;
+      bmp_transfer = bmp_valid_seen && bmp_ready;
+      if (fft_transfer) begin
+        handle_accept(offered_bin, cycle);
+        fft_valid = 0;
+      end
+      if (bmp_transfer && checks_on)
+        handle_readout_word(bmp_data_seen, bmp_last_seen);
+
+      // outputs after this edge
+      ready_now = fft_ready;
+      valid_now = bmp_valid;
+      if (checks_on) begin
+        check_unknown_outputs();
+        check_reset_holds();
+        check_stream_hold(bmp_transfer);
+        check_trigger();
+        if (valid_now && !stream_active && history.first_readout() == 0 && core_low_edges == 0)
+          fail("bmp_valid without a readout request");
+      end
+      if (ready_after_reset_due) begin
+        if (ready_now === 1'b1)
+          ready_after_reset_due = 0;
+        else if (core_high_edges >= READY_AFTER_RESET)
+          fail($sformatf("fft_ready still low %0d cycles after rst_n rose", core_high_edges));
+      end
+
+      drive_input(ready_now === 1'b1);
+      drive_ready(valid_now === 1'b1);
+      fft_ready_seen = ready_now === 1'b1;
+      bmp_valid_seen = valid_now === 1'b1;
+      bmp_last_seen = bmp_last === 1'b1;
+      bmp_data_seen = bmp_data;
+      trig_bin_seen = trig_bin;
+    endfunction
+
+    function automatic void check_unknown_outputs();
+      if ($isunknown(fft_ready))
+        fail("fft_ready is unknown");
+      if ($isunknown(bmp_valid))
+        fail("bmp_valid is unknown");
+      if ($isunknown(bmp_last))
+        fail("bmp_last is unknown");
+      if ($isunknown(trig_hit))
+        fail("trig_hit is unknown");
+    endfunction
+
+    function automatic void check_reset_holds();
+      if (core_low_edges < RESET_ACTS_EDGES)
+        return;
+      if (fft_ready !== 1'b0)
+        fail("fft_ready high while rst_n is low");
+      if (bmp_valid !== 1'b0)
+        fail("bmp_valid high while rst_n is low");
+      if (trig_hit !== 1'b0)
+        fail("trig_hit high while rst_n is low");
+    endfunction
+
+    // A word offered and not taken stays offered, unchanged
+    function automatic void check_stream_hold(bit taken);
+      if (!bmp_valid_seen || taken || core_low_edges > 0)
+        return;
+      if (bmp_valid !== 1'b1)
+        fail("bmp_valid fell before the word was taken");
+      else if (bmp_data !== bmp_data_seen || bmp_last !== bmp_last_seen)
+        fail($sformatf("bitmap word changed while waiting for bmp_ready: %h to %h", bmp_data_seen, bmp_data));
+    endfunction
+
+    // INPUT DRIVER
+
+    function automatic void drive_input(bit ready_now);
+      bit offer;
+      if (fft_valid)
+        return;
+      offer = 0;
+      if (bin_queue.size() > 0) begin
+        if (bin_queue[0].idle_before > 0) begin
+          bin_queue[0].idle_before--;
+        end else begin
+          case (input_mode)
+            INPUT_FULL:        offer = 1;
+            INPUT_RANDOM:      offer = !chance(input_gap_percent);
+            INPUT_AFTER_READY: offer = ready_now;
+          endcase
+        end
+      end
+      if (offer) begin
+        offered_bin = bin_queue.pop_front();
+        fft_valid = 1;
+        fft_i = offered_bin.i;
+        fft_q = offered_bin.q;
+        fft_last = offered_bin.last;
+      end else begin
+        fft_i = 18'(random_word());
+        fft_q = 18'(random_word());
+        fft_last = 1'(random_word());
+      end
+    endfunction
+
+    function automatic void drive_ready(bit valid_now);
+      case (ready_mode)
+        READY_HIGH:        bmp_ready = 1;
+        READY_LOW:         bmp_ready = 0;
+        READY_RANDOM:      bmp_ready = chance(ready_percent);
+        READY_AFTER_VALID: bmp_ready = valid_now && chance(ready_percent);
+      endcase
+    endfunction
+
+    // ACCEPTED BINS
+
+    function automatic int mask_verdict(int index, int unsigned level);
+      bit now_violates;
+      bit before_violates;
+      if (!registers.mask_known[index])
+        return 2;
+      now_violates = violates(level, registers.mask[index]);
+      if (mask_before_write.exists(index)) begin
+        if (!mask_before_known[index])
+          return 2;
+        before_violates = violates(level, mask_before_write[index]);
+        if (before_violates != now_violates)
+          return 2;
+      end
+      return now_violates ? 1 : 0;
+    endfunction
+
+    function automatic void handle_accept(fft_bin accepted, longint at_cycle);
+      framing_result framing;
+      int unsigned level;
+      int row;
+      int verdict;
+      accepted_bins++;
+      if (core_low_edges > 0)
+        return;
+      if (bist_stopped && first_accept_after_stop == 0)
+        first_accept_after_stop = at_cycle;
+      framing = framer.accept(accepted.last);
+      if (framing.discard) begin
+        discarded_bins++;
+        return;
+      end
+      last_drawn_cycle = at_cycle;
+      framed_bins++;
+      boundary_after_bin[framed_bins % DRAWING_LAG_BINS] = history.accepted();
+      if (framing.first) begin
+        spectrum_id++;
+        spectrum_rows.delete();
+        spectrum_open = 1;
+        spectrum_ref_level = registers.ref_level;
+        spectrum_row_scale = registers.row_scale;
+        spectrum_start_edges.push_back(at_cycle);
+      end
+      level = bin_level(accepted.i, accepted.q);
+      row = row_of(level, spectrum_ref_level, spectrum_row_scale);
+      spectrum_rows.push_back(row);
+      if (verbose)
+        $display("cycle %0d: spectrum %0d bin %0d (%0d, %0d) level %0d row %0d%s", at_cycle, spectrum_id,
+                 framing.index, accepted.i, accepted.q, level, row, framing.ends ? ", last" : "");
+      if (trigger_enable_model) begin
+        verdict = mask_verdict(framing.index, level);
+        if (verdict != 0) begin
+          expected_triggers.push_back('{at_cycle: at_cycle + TRIGGER_LATENCY, spectrum: spectrum_id,
+                                         index: framing.index, optional: verdict == 2});
+          violation_log.push_back('{at_cycle: at_cycle, index: framing.index});
+          if (violation_log.size() > 64)
+            void'(violation_log.pop_front());
+        end
+      end
+      if (framing.ends) begin
+        spectrum_open = 0;
+        history.complete_spectrum(spectrum_rows);
+        boundary_after_bin[framed_bins % DRAWING_LAG_BINS] = history.accepted();
+        if (!history.commit(earliest_boundary()))
+          fail($sformatf("spectrum %0d: %s", spectrum_id, history.last_error));
+        spectra_completed++;
+        if (registers.spectrum_done(framing.framing_error)) begin
+          int id = history.request(WORK_DECAY, registers.decay_shift);
+          history.set_window(id, history.accepted(), history.accepted());
+        end
+        if (bist_stop_pending) begin
+          bist_stop_pending = 0;
+          bist_input_stops();
+        end
+      end
+    endfunction
+
+    function automatic void bist_input_stops();
+      bist_stopped = 1;
+      first_accept_after_stop = 0;
+      if (bist_passing)
+        registers.clear_mask();
+      else
+        registers.forget_mask();
+    endfunction
+
+    // READOUT WORDS
+
+    function automatic void handle_readout_word(logic [63:0] data, bit last);
+      readout_check result;
+      if (core_low_edges > 0)
+        return;
+      if (!stream_active) begin
+        stream_work = history.first_readout();
+        if (stream_work == 0) begin
+          fail("bitmap word taken without a readout request");
+          return;
+        end
+        if (!history.start_readout(stream_work)) begin
+          fail($sformatf("readout started outside its window (after spectrum %0d): %s", history.accepted(), history.last_error));
+          return;
+        end
+        stream_active = 1;
+        stream_word = 0;
+      end
+      result = history.check_word(stream_work, stream_word, data);
+      if (result.compared && $isunknown(data)) begin
+        fail($sformatf("readout word %0d is unknown: %h", stream_word, data));
+        return;
+      end
+      if (!result.ok) begin
+        int row = stream_word / WORDS_PER_ROW;
+        int column = (stream_word % WORDS_PER_ROW) * 4;
+        fail($sformatf("readout word %0d (row %0d, columns %0d to %0d) is %h, model %h (%0d candidates)",
+                       stream_word, row, column, column + 3, data, result.expected, result.candidates));
+        return;
+      end
+      if (last != (stream_word == READOUT_WORDS - 1))
+        fail($sformatf("bmp_last is %0d on readout word %0d", last, stream_word));
+      stream_word++;
+      if (last) begin
+        stream_active = 0;
+        history.finish_readout(stream_work);
+        readouts_completed++;
+      end
+    endfunction
+
+    // TRIGGER
+
+    function automatic void check_trigger();
+      trigger_expectation due;
+      bit required = 0;
+      bit allowed = 0;
+      while (expected_triggers.size() > 0 && expected_triggers[0].at_cycle < cycle)
+        void'(expected_triggers.pop_front());
+      if (expected_triggers.size() > 0 && expected_triggers[0].at_cycle == cycle) begin
+        due = expected_triggers.pop_front();
+        if (!spectrum_triggered.exists(due.spectrum)) begin
+          allowed = 1;
+          required = !due.optional && cycle > trigger_relax_until;
+        end
+      end
+      if (trig_hit === 1'b1) begin
+        if (!allowed) begin
+          fail($sformatf("trig_hit with trig_bin %0d, no first violation accepted %0d cycles before",
+                         trig_bin, TRIGGER_LATENCY));
+          return;
+        end
+        if (trig_bin !== due.index[7:0]) begin
+          fail($sformatf("trig_bin %0d, model %0d", trig_bin, due.index));
+          return;
+        end
+        if (verbose)
+          $display("cycle %0d: trig_hit bin %0d", cycle, due.index);
+        spectrum_triggered[due.spectrum] = 1;
+        registers.trigger(due.index);
+        triggers_seen++;
+        measure_latency();
+      end else begin
+        if (required)
+          fail($sformatf("no trig_hit for bin %0d accepted at cycle %0d", due.index, cycle - TRIGGER_LATENCY));
+        if (core_low_edges == 0 && trig_bin !== trig_bin_seen)
+          fail($sformatf("trig_bin moved from %0d to %0d without trig_hit", trig_bin_seen, trig_bin));
+      end
+    endfunction
+
+    // Latency from the accepting edge of the bin that trig_bin names
+    function automatic void measure_latency();
+      int latency = -1;
+      for (int n = violation_log.size() - 1; n >= 0; n--)
+        if (violation_log[n].index == int'(trig_bin) && violation_log[n].at_cycle < cycle) begin
+          latency = int'(cycle - violation_log[n].at_cycle);
+          break;
+        end
+      if (latency < 0)
+        return;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+    endfunction
+
+    // CORE RESET
+
+    function automatic bit engine_quiet();
+      return cycle - last_drawn_cycle > QUIET_CYCLES;
+    endfunction
+
+    // The core drops all work; counts drawn before are kept, rows and sweeps in flight are lost
+    function automatic void core_reset_begin();
+      bit lost = !engine_quiet() || history.open_work.size() > 0 || stream_active;
+      if (!lost && spectrum_open)
+        history.draw_partial(spectrum_rows);
+      history.reset(lost);
+      framer.reset();
+      spectrum_open = 0;
+      spectrum_rows.delete();
+      registers.reset();
+      trigger_enable_model = 0;
+      mask_before_write.delete();
+      mask_before_known.delete();
+      stream_active = 0;
+      bist_stop_pending = 0;
+      bist_stopped = 0;
+      trigger_relax_until = cycle + 1;
+      while (expected_triggers.size() > 0 && expected_triggers[$].at_cycle > trigger_relax_until)
+        void'(expected_triggers.pop_back());
+      ready_after_reset_due = 0;
+    endfunction
+
+    function automatic void core_reset_end();
+      ready_after_reset_due = 1;
+    endfunction
+
+    // REGISTER CLOCK STEP
+
+    function automatic void reg_step();
+      bit ack_now;
+      bit [31:0] rdata_now;
+      reg_cycle++;
+      port_low_reg_edges = reg_rst_n ? 0 : port_low_reg_edges + 1;
+      core_low_reg_edges = rst_n ? 0 : core_low_reg_edges + 1;
+      if (port_low_reg_edges > 0 || core_low_reg_edges > 0)
+        reg_cycles_since_reset = 0;
+      else
+        reg_cycles_since_reset++;
+      if (port_low_reg_edges >= RESET_ACTS_EDGES && core_low_reg_edges >= RESET_ACTS_EDGES)
+        reg_checks_on = 1;
+      ack_now = reg_ack === 1'b1;
+      rdata_now = reg_rdata;
+      if (reg_checks_on) begin
+        if ($isunknown(reg_ack))
+          fail("reg_ack is unknown");
+        if ((port_low_reg_edges >= RESET_ACTS_EDGES || core_low_reg_edges >= RESET_ACTS_EDGES) && ack_now)
+          fail("reg_ack high while a reset is low");
+        if (ack_now && !ack_seen && !reg_req)
+          fail("reg_ack rose without reg_req");
+        if (!ack_now && ack_seen && reg_req && port_low_reg_edges == 0 && core_low_reg_edges == 0)
+          fail("reg_ack fell while reg_req was high");
+        if (ack_now && ack_seen && access_is_read && rdata_now !== rdata_seen)
+          fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_seen, rdata_now));
+      end
+      ack_seen = ack_now;
+      rdata_seen = rdata_now;
+    endfunction
+
+    // REGISTER ACCESSES
+
+    task automatic wait_clock(int cycles);
+      repeat (cycles) next_cycle();
+    endtask
+
+    // The step counters are waited on, since an event waited for late still counts as seen
+    task automatic next_cycle();
+      longint start = cycle;
+      wait (cycle != start);
+    endtask
+
+    task automatic next_reg_cycle();
+      longint start = reg_cycle;
+      wait (reg_cycle != start);
+    endtask
+
+    task automatic wait_reg_clock(int cycles);
+      repeat (cycles) next_reg_cycle();
+    endtask
+
+    // One four-phase transfer. The master gives it up when its own port reset acts.
+    task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data, output bit acknowledged, input int limit = 64);
+      int waited = 0;
+      bit disturbed = reg_cycles_since_reset < 32;
+      if (access_busy)
+        fail("two register accesses at once in the testbench");
+      access_busy = 1;
+      acknowledged = 0;
+      read_data = 0;
+      while (ack_seen) begin
+        next_reg_cycle();
+        if (++waited > limit)
+          fail("reg_ack of the previous access stayed high");
+      end
+      reg_req = 1;
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      access_is_read = !write;
+      access_request_cycle = cycle;
+      waited = 0;
+      forever begin
+        next_reg_cycle();
+        waited++;
+        if (port_low_reg_edges > 0 || core_low_reg_edges > 0)
+          disturbed = 1;
+        if (port_low_reg_edges >= RESET_ACTS_EDGES)
+          break;
+        if (ack_seen) begin
+          acknowledged = 1;
+          break;
+        end
+        if (waited > limit) begin
+          fail($sformatf("register access to %03h not acknowledged within %0d reg_clk cycles", address, limit));
+          break;
+        end
+      end
+      if (acknowledged) begin
+        read_data = rdata_seen;
+        if (waited > access_latency_max)
+          access_latency_max = waited;
+        if (!disturbed && (waited < ACCESS_MIN || (waited > ACCESS_MAX && !is_mask_address(address))))
+          fail($sformatf("access to %03h acknowledged after %0d reg_clk cycles, the specification's range is %0d to %0d",
+                         address, waited, ACCESS_MIN, ACCESS_MAX));
+      end
+
+      // the master may change the other inputs once the request falls
+      reg_req = 0;
+      reg_we = 1'(random_word());
+      reg_addr = 12'(random_word());
+      reg_wdata = random_word();
+      waited = 0;
+      while (ack_seen) begin
+        next_reg_cycle();
+        if (++waited > limit)
+          fail("reg_ack stayed high after reg_req fell");
+      end
+      access_busy = 0;
+    endtask
+
+    function automatic bit is_mask_address(bit [11:0] address);
+      return address >= ADDR_MASK && address < ADDR_MASK + COLUMNS;
+    endfunction
+
+    // A bin accepted while a mask write is in progress may use either word
+    function automatic void mask_write_begins(int index, bit [31:0] data);
+      mask_before_write[index] = registers.mask[index];
+      mask_before_known[index] = registers.mask_known[index];
+      void'(registers.write(ADDR_MASK + 12'(index), data));
+    endfunction
+
+    function automatic void mask_write_ends(int index);
+      mask_before_write.delete(index);
+      mask_before_known.delete(index);
+    endfunction
+
+    task automatic write_register(bit [11:0] address, bit [31:0] data, int limit = 64);
+      bit [31:0] ignored;
+      bit acknowledged;
+      if (address == ADDR_COMMAND)
+        fail("testbench: COMMAND goes through the command task");
+      if (is_mask_address(address))
+        mask_write_begins(address - ADDR_MASK, data);
+      reg_access(1, address, data, ignored, acknowledged, limit);
+      if (!acknowledged)
+        fail($sformatf("write to %03h given up", address));
+      if (is_mask_address(address)) begin
+        mask_write_ends(address - ADDR_MASK);
+      end else begin
+        void'(registers.write(address, data));
+        if (address == ADDR_CONTROL)
+          trigger_enable_model = data[0];
+      end
+    endtask
+
+    task automatic read_register(bit [11:0] address, output bit [31:0] data, input int limit = 64);
+      bit acknowledged;
+      reg_access(0, address, 0, data, acknowledged, limit);
+      if (!acknowledged)
+        fail($sformatf("read of %03h given up", address));
+    endtask
+
+    task automatic expect_register(bit [11:0] address, bit [31:0] value, input int limit = 64);
+      bit [31:0] data;
+      read_register(address, data, limit);
+      if (data !== value)
+        fail($sformatf("register %03h reads %h, model %h", address, data, value));
+    endtask
+
+    function automatic bit [31:0] idle_status();
+      return framer.synced ? STATUS_SYNCED : 0;
+    endfunction
+
+    task automatic expect_model_register(bit [11:0] address);
+      expect_register(address, registers.read(address, idle_status()));
+    endtask
+
+    task automatic expect_counters();
+      expect_model_register(ADDR_SPECTRUM_COUNT);
+      expect_model_register(ADDR_TRIGGER_COUNT);
+      expect_model_register(ADDR_FRAMING_ERRORS);
+      expect_model_register(ADDR_LAST_TRIGGER);
+    endtask
+
+    // Work raised by one write runs in the order BIST, readout, decay. Bits in
+    // merged join work that is already pending and add none.
+    // Work can start at a drawing boundary that lags the accepted spectra by the rows still queued
+    function automatic int earliest_boundary();
+      if (framed_bins < DRAWING_LAG_BINS)
+        return 0;
+      return boundary_after_bin[(framed_bins + 1) % DRAWING_LAG_BINS];
+    endfunction
+
+    task automatic command(bit [31:0] bits, bit [31:0] merged = 0, int limit = 64,
+                           output int readout_id, output int decay_id);
+      int bist_id = 0;
+      int first_boundary;
+      bit [31:0] ignored;
+      bit acknowledged;
+      readout_id = 0;
+      decay_id = 0;
+      first_boundary = earliest_boundary();
+      if (bits[2] && !merged[2]) begin
+        bist_id = history.request(WORK_BIST, 0, 0, bist_passing);
+        if (framer.between_spectra())
+          bist_input_stops();
+        else
+          bist_stop_pending = 1;
+      end
+      if (bits[1] && !merged[1])
+        readout_id = history.request(WORK_READOUT, 0, bist_id);
+      if (bits[0] && !merged[0])
+        decay_id = history.request(WORK_DECAY, registers.decay_shift, readout_id != 0 ? readout_id : bist_id);
+      reg_access(1, ADDR_COMMAND, bits, ignored, acknowledged, limit);
+      if (!acknowledged)
+        fail("COMMAND write given up");
+      if (bist_id != 0)
+        history.acknowledge(bist_id, spectrum_open);
+      if (readout_id != 0) begin
+        history.acknowledge(readout_id, spectrum_open);
+        history.set_first(readout_id, first_boundary);
+      end
+      if (decay_id != 0) begin
+        history.acknowledge(decay_id, spectrum_open);
+        history.set_first(decay_id, first_boundary);
+      end
+      if (verbose)
+        $display("cycle %0d: COMMAND %h, work from boundary %0d to %0d", cycle, bits, first_boundary,
+                 history.accepted() + (spectrum_open ? 1 : 0));
+      if (bits[3])
+        void'(registers.write(ADDR_COMMAND, COMMAND_CLEAR));
+    endtask
+
+    task automatic request(bit [31:0] bits);
+      int readout_id;
+      int decay_id;
+      command(bits, 0, 64, readout_id, decay_id);
+    endtask
+
+    // WAITING
+
+    task automatic wait_input_drained(int limit = 400000);
+      longint start = cycle;
+      while (bin_queue.size() > 0 || fft_valid) begin
+        next_cycle();
+        if (cycle - start > limit)
+          fail($sformatf("%0d bins still waiting for fft_ready", bin_queue.size()));
+      end
+    endtask
+
+    task automatic wait_accepted(longint count, int limit = 400000);
+      longint start = cycle;
+      while (accepted_bins < count) begin
+        next_cycle();
+        if (cycle - start > limit)
+          fail("bins not accepted");
+      end
+    endtask
+
+    // Input drained, rows drawn and no bank work pending or running
+    task automatic wait_idle(int limit = 400000);
+      longint start = cycle;
+      bit [31:0] status;
+      wait_input_drained(limit);
+      while (!engine_quiet())
+        next_cycle();
+      forever begin
+        read_register(ADDR_STATUS, status);
+        if (verbose)
+          $display("cycle %0d: STATUS %h, readout stream %0d", cycle, status, stream_active);
+        if (status[2:0] == 0 && !stream_active)
+          break;
+        if (cycle - start > limit)
+          fail($sformatf("engine still busy, STATUS %h", status));
+        wait_clock(24);
+      end
+      if (history.open_count(WORK_READOUT) > 0)
+        fail("readout request not served");
+      if (!history.settle())
+        fail(history.last_error);
+      if (status !== idle_status())
+        fail($sformatf("idle STATUS %h, model %h", status, idle_status()));
+    endtask
+
+    // BIST owns the banks until STATUS shows it done; no bin may be taken before that
+    task automatic wait_bist(bit [31:0] fail_flags, bit busy_first = 1, int limit = 400000);
+      longint start = cycle;
+      bit [31:0] status;
+      bit first = 1;
+      forever begin
+        longint asked;
+        read_register(ADDR_STATUS, status);
+        asked = access_request_cycle;
+        if (!status[2]) begin
+          if (first && busy_first)
+            fail("STATUS shows no BIST pending right after the request");
+          break;
+        end
+        first = 0;
+        if (bist_stopped && first_accept_after_stop != 0 && first_accept_after_stop < asked)
+          fail($sformatf("bin accepted at cycle %0d while BIST was pending or running", first_accept_after_stop));
+        if (cycle - start > limit)
+          fail("BIST did not end");
+        wait_clock(40);
+      end
+      if (bist_stop_pending)
+        fail("testbench: BIST ended before the input stopped");
+      bist_stopped = 0;
+      first_accept_after_stop = 0;
+      registers.bist_end(fail_flags);
+      expect_model_register(ADDR_BIST_STATUS);
+    endtask
+
+    task automatic readout_and_compare(ready_policy mode = READY_HIGH, int percent = 100);
+      int earlier = readouts_completed;
+      longint start = cycle;
+      if (!history.known())
+        fail("testbench: the model bitmap is unknown before a readout");
+      ready_mode = mode;
+      ready_percent = percent;
+      request(COMMAND_READOUT);
+      while (readouts_completed == earlier) begin
+        next_cycle();
+        if (cycle - start > 200000)
+          fail("readout did not end");
+      end
+      ready_mode = READY_HIGH;
+      ready_percent = 100;
+    endtask
+
+    task automatic decay_sweep(int shift);
+      write_register(ADDR_DECAY_SHIFT, shift);
+      request(COMMAND_DECAY);
+      wait_idle();
+    endtask
+
+    task automatic clear_bitmap();
+      decay_sweep(0);
+      if (!history.known())
+        fail("testbench: bitmap not known after clearing");
+      write_register(ADDR_DECAY_SHIFT, DECAY_SHIFT_RESET);
+    endtask
+
+    // STIMULUS
+
+    int level_amplitude [ROWS];   // amplitude (I, with Q = 0) that lands on a row, -1 for none
+    int long_segments = 0;
+
+    function automatic int row_of_amplitude(int amplitude);
+      return row_of(bin_level(18'(amplitude), 18'd0), registers.ref_level, registers.row_scale);
+    endfunction
+
+    function automatic void build_level_table();
+      for (int row = 0; row < ROWS; row++) begin
+        int low = 0;
+        int high = 131071;
+        if (row_of_amplitude(high) > row) begin
+          level_amplitude[row] = -1;
+          continue;
+        end
+        while (low < high) begin
+          int middle = (low + high) / 2;
+          if (row_of_amplitude(middle) <= row)
+            high = middle;
+          else
+            low = middle + 1;
+        end
+        level_amplitude[row] = row_of_amplitude(low) == row ? low : -1;
+      end
+    endfunction
+
+    // 100 dB and 1.125 rows per dB reach every row from 0 to ROWS - 1
+    task automatic full_range_settings();
+      write_register(ADDR_REF_LEVEL, 16'h6400);
+      write_register(ADDR_ROW_SCALE, 16'h0120);
+      build_level_table();
+    endtask
+
+    function automatic int reachable_row(int row);
+      for (int distance = 0; distance < ROWS; distance++) begin
+        if (row - distance >= 0 && level_amplitude[row - distance] >= 0)
+          return row - distance;
+        if (row + distance < ROWS && level_amplitude[row + distance] >= 0)
+          return row + distance;
+      end
+      return ROWS - 1;
+    endfunction
+
+    function automatic fft_bin make_bin(int i, int q, bit last = 0, int idle_before = 0);
+      fft_bin made;
+      made.i = 18'(i);
+      made.q = 18'(q);
+      made.last = last;
+      made.idle_before = idle_before;
+      return made;
+    endfunction
+
+    // The four quadrant axes give the same power
+    function automatic fft_bin bin_at_row(int row);
+      int amplitude = level_amplitude[reachable_row(row)];
+      case (random_range(0, 3))
+        0:       return make_bin(amplitude, 0);
+        1:       return make_bin(0, amplitude);
+        2:       return make_bin(-amplitude, 0);
+        default: return make_bin(0, -amplitude);
+      endcase
+    endfunction
+
+    function automatic fft_bin noise_bin(int row);
+      real amplitude = real'(level_amplitude[reachable_row(row)]);
+      real angle = real'(random_range(0, 62831)) / 10000.0;
+      return make_bin(int'($rtoi(amplitude * $cos(angle))), int'($rtoi(amplitude * $sin(angle))));
+    endfunction
+
+    function automatic int row_of_bin(fft_bin made);
+      return row_of(bin_level(made.i, made.q), registers.ref_level, registers.row_scale);
+    endfunction
+
+    // Rows that move by at most max_step, inside [low, high]
+    function automatic void random_walk(ref int rows[$], input int count, int max_step, int low = 0, int high = ROWS - 1);
+      int row = reachable_row(random_range(low, high));
+      rows.delete();
+      for (int k = 0; k < count; k++) begin
+        int next = reachable_row(row + random_range(-max_step, max_step));
+        if (next < low || next > high || (next > row ? next - row : row - next) > max_step)
+          next = row;
+        rows.push_back(next);
+        row = next;
+      end
+    endfunction
+
+    function automatic void rows_to_bins(ref fft_bin batch[$], input int rows[$], bit last = 1, int idle_before = 0);
+      batch.delete();
+      foreach (rows[k]) begin
+        fft_bin made = bin_at_row(rows[k]);
+        made.last = last && k == rows.size() - 1;
+        made.idle_before = k == 0 ? idle_before : 0;
+        batch.push_back(made);
+      end
+    endfunction
+
+    function automatic void send_bins(fft_bin batch[$]);
+      int previous = 0;
+      foreach (batch[k]) begin
+        int row = row_of_bin(batch[k]);
+        if (k > 0 && segment_passes(previous, row, 0) > 1)
+          long_segments++;
+        previous = row;
+        bin_queue.push_back(batch[k]);
+      end
+    endfunction
+
+    function automatic void send_rows(int rows[$], bit last = 1, int idle_before = 0);
+      fft_bin batch [$];
+      rows_to_bins(batch, rows, last, idle_before);
+      send_bins(batch);
+    endfunction
+
+    function automatic void send_sync_bin();
+      bin_queue.push_back(make_bin(0, 0, 1));
+    endfunction
+
+    function automatic int unsigned level_of(fft_bin made);
+      return bin_level(made.i, made.q);
+    endfunction
+
+    // A mask word that passes level with the given margin on both sides
+    function automatic bit [31:0] mask_around(int unsigned level, int margin);
+      int upper = int'(level) + margin;
+      int lower = int'(level) - margin;
+      if (upper > 65535)
+        upper = 65535;
+      if (lower < 0)
+        lower = 0;
+      return {16'(upper), 16'(lower)};
+    endfunction
+
+    task automatic load_mask(bit [31:0] words [COLUMNS]);
+      for (int k = 0; k < COLUMNS; k++)
+        write_register(ADDR_MASK + 12'(k), words[k]);
+    endtask
+
+    task automatic load_mask_for(fft_bin batch[$], int margin);
+      bit [31:0] words [COLUMNS];
+      foreach (words[k])
+        words[k] = k < batch.size() ? mask_around(level_of(batch[k]), margin) : 32'hFFFF_0000;
+      load_mask(words);
+    endtask
+
+    // START AND END OF A RUN
+
+    task automatic release_resets();
+      #(101.3);
+      rst_n = 1;
+      reg_rst_n = 1;
+    endtask
+
+    task automatic start_engine();
+      bit [31:0] data;
+      release_resets();
+      read_register(ADDR_ID, data, FIRST_ACCESS_LIMIT);
+      if (data !== ID_VALUE)
+        fail($sformatf("ID reads %h after reset, model %h", data, ID_VALUE));
+      send_sync_bin();
+      wait_input_drained();
+      if (!framer.synced)
+        fail("testbench: engine not synchronized");
+    endtask
+
+    task automatic finish_run();
+      if (failed)
+        return;
+      $display("%s: %0d bins accepted, %0d discarded, %0d triggers, %0d readouts, widest model history %0d, slowest register access %0d reg_clk cycles",
+               test_name, accepted_bins, discarded_bins, triggers_seen, readouts_completed,
+               history.most_candidates, access_latency_max);
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // THROUGHPUT
+    // Back-to-back spectra whose segments span at most NUM_BANKS rows, with no other bank work
+
+    task automatic run_throughput();
+      localparam int SPECTRA = 12;
+      localparam int SETTLED = 3;
+      int rows [$];
+      real mean;
+      watchdog_cycles = 40000;
+      start_engine();
+      clear_bitmap();
+      build_level_table();
+      spectrum_start_edges.delete();
+      long_segments = 0;
+      input_mode = INPUT_FULL;
+      phase("back-to-back spectra");
+      for (int s = 0; s < SPECTRA; s++) begin
+        random_walk(rows, COLUMNS, NUM_BANKS - 1);
+        send_rows(rows);
+      end
+      if (long_segments != 0)
+        fail("testbench: a throughput segment spans more than NUM_BANKS rows");
+      while (spectrum_start_edges.size() < SPECTRA)
+        next_cycle();
+      mean = real'(spectrum_start_edges[SPECTRA - 1] - spectrum_start_edges[SETTLED - 1]) / real'(SPECTRA - SETTLED);
+      $display("FIGURE spectrum_cycles %0.1f", mean);
+      if (mean > 512.0)
+        fail($sformatf("%0.1f cycles per spectrum, the specification's figure is 512", mean));
+      wait_idle();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    // TRIGGER
+
+    fft_bin trigger_base [$];
+
+    // Bin k moved two rows up or down, outside a mask of a quarter dB
+    function automatic fft_bin shifted_bin(int k, int rows);
+      return bin_at_row(row_of_bin(trigger_base[k]) + rows);
+    endfunction
+
+    function automatic void send_trigger_spectrum(int high [$], int low [$], int count = COLUMNS, int idle_before = 0);
+      fft_bin batch [$];
+      batch = trigger_base[0:count - 1];
+      foreach (high[n])
+        batch[high[n]] = shifted_bin(high[n], -3);
+      foreach (low[n])
+        batch[low[n]] = shifted_bin(low[n], 3);
+      foreach (batch[k])
+        batch[k].last = k == count - 1;
+      batch[0].idle_before = idle_before;
+      send_bins(batch);
+    endfunction
+
+    task automatic run_trigger();
+      int rows [$];
+      int none [$];
+      int quiet_latency_min;
+      int quiet_latency_max;
+      watchdog_cycles = 90000;
+      start_engine();
+      clear_bitmap();
+      build_level_table();
+
+      phase("mask around the base spectrum");
+      random_walk(rows, COLUMNS, NUM_BANKS - 4, 12, 84);
+      for (int k = 128; k < 192; k++)
+        rows[k] = k % 2 ? 84 : 12;
+      rows_to_bins(trigger_base, rows, 0);
+      load_mask_for(trigger_base, 64);
+
+      phase("trigger disabled");
+      send_trigger_spectrum('{10}, '{20});
+      wait_idle();
+      write_register(ADDR_CONTROL, 1);
+
+      phase("first violation from idle input");
+      latency_min = 1000;
+      latency_max = 0;
+      send_trigger_spectrum('{37, 200}, '{100}, COLUMNS, 400);
+      send_trigger_spectrum(none, '{0}, COLUMNS, 400);
+      send_trigger_spectrum('{255}, none, COLUMNS, 400);
+      send_trigger_spectrum(none, none, COLUMNS, 400);
+      send_trigger_spectrum('{90}, '{91, 92}, COLUMNS, 400);
+      wait_idle();
+      quiet_latency_min = latency_min;
+      quiet_latency_max = latency_max;
+      if (quiet_latency_max == 0)
+        fail("no trigger measured");
+      $display("FIGURE trigger_latency %0d", quiet_latency_max);
+      if (quiet_latency_min != TRIGGER_LATENCY || quiet_latency_max != TRIGGER_LATENCY)
+        fail($sformatf("trigger latency %0d to %0d cycles, the specification's is exactly %0d",
+                       quiet_latency_min, quiet_latency_max, TRIGGER_LATENCY));
+
+      phase("short spectra back to back");
+      for (int s = 0; s < 8; s++)
+        send_trigger_spectrum('{1}, '{2}, 3);
+      send_trigger_spectrum(none, '{128}, COLUMNS);
+
+      phase("violations with the row FIFO full");
+      send_trigger_spectrum('{150}, none);
+      send_trigger_spectrum(none, '{191, 193});
+      wait_idle();
+      expect_counters();
+
+      phase("trigger during a held readout");
+      fork
+        begin
+          send_trigger_spectrum('{30}, none);
+          send_trigger_spectrum(none, '{140});
+          send_trigger_spectrum('{3}, none);
+        end
+        begin
+          wait_accepted(accepted_bins + 20);
+          readout_and_compare(READY_LOW);
+        end
+        begin
+          wait_clock(2500);
+          ready_mode = READY_RANDOM;
+          ready_percent = 30;
+        end
+      join
+      wait_idle();
+      expect_counters();
+
+      phase("clear counters and disable");
+      request(COMMAND_CLEAR);
+      expect_counters();
+      write_register(ADDR_CONTROL, 0);
+      send_trigger_spectrum('{5, 6}, '{7});
+      wait_idle();
+      expect_counters();
+      expect_model_register(ADDR_CONTROL);
+    endtask
+
+    // WORKLOAD
+    // Broadband noise whose segments cover whole passes of NUM_BANKS rows, with a readout
+    // and periodic decay sweeps running; it gives the activity for power
+
+    function automatic void noise_rows(ref int rows[$]);
+      int row = random_range(0, ROWS - 1);
+      rows.delete();
+      for (int k = 0; k < COLUMNS; k++) begin
+        int span = NUM_BANKS * random_range(1, 3);
+        int up = row - (span - 1);
+        int down = row + (span - 1);
+        if (k > 0) begin
+          if (up < 0 && down > ROWS - 1)
+            row = random_range(0, ROWS - 1);
+          else if (up < 0)
+            row = down;
+          else if (down > ROWS - 1)
+            row = up;
+          else
+            row = chance(50) ? up : down;
+        end
+        rows.push_back(row);
+      end
+    endfunction
+
+    task automatic run_workload();
+      localparam int SPECTRA = 6;
+      int rows [$];
+      bit [31:0] words [COLUMNS];
+      int first;
+      watchdog_cycles = 70000;
+      start_engine();
+      clear_bitmap();
+      full_range_settings();
+      foreach (words[k])
+        words[k] = {16'h6000, 16'h0800};
+      load_mask(words);
+      write_register(ADDR_CONTROL, 1);
+      write_register(ADDR_DECAY_SHIFT, 3);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      ready_mode = READY_RANDOM;
+      ready_percent = 85;
+      input_mode = INPUT_FULL;
+      first = spectra_completed;
+      phase("noise with readout and decay");
+      $display("FIGURE workload_start_ns %0d", longint'($realtime));
+      for (int s = 0; s < SPECTRA; s++) begin
+        fft_bin batch [$];
+        noise_rows(rows);
+        foreach (rows[k]) begin
+          fft_bin made = noise_bin(rows[k]);
+          made.last = k == COLUMNS - 1;
+          batch.push_back(made);
+        end
+        send_bins(batch);
+      end
+      while (spectra_completed < first + 2)
+        next_cycle();
+      request(COMMAND_READOUT);
+      wait_idle();
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      ready_mode = READY_HIGH;
+      write_register(ADDR_DECAY_PERIOD, 0);
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    // DECAY
+    // Counts are built in column 0 by spectra of one bin, each ended by fft_last
+
+    function automatic void pixel_hits(int row, int hits);
+      fft_bin made = bin_at_row(row);
+      made.last = 1;
+      repeat (hits)
+        bin_queue.push_back(made);
+    endfunction
+
+    // Counts 1 to 8 in rows 10 to 17, added to what is there
+    function automatic void count_ladder(int highest = 8);
+      for (int n = 0; n < highest; n++)
+        pixel_hits(10 + n, n + 1);
+    endfunction
+
+    task automatic decay_and_compare(int shift);
+      decay_sweep(shift);
+      readout_and_compare();
+    endtask
+
+    task automatic run_decay();
+      localparam int PIXEL = 40;
+      int rows [$];
+      watchdog_cycles = 400000;
+      start_engine();
+      clear_bitmap();
+      build_level_table();
+      if (level_amplitude[PIXEL] < 0)
+        fail("testbench: row not reachable");
+
+      phase("build counts and saturate");
+      count_ladder();
+      for (int s = 0; s < 2; s++) begin
+        random_walk(rows, COLUMNS, 6);
+        send_rows(rows);
+      end
+      pixel_hits(PIXEL, MAX_COUNT + 2);
+      wait_idle();
+      if (history.count(PIXEL, 0) != MAX_COUNT)
+        fail("testbench: pixel not saturated");
+      readout_and_compare();
+      expect_counters();
+
+      phase("k = 15 from saturation");
+      decay_and_compare(15);
+
+      phase("k = 3 from saturation");
+      pixel_hits(PIXEL, 3);
+      count_ladder();
+      decay_and_compare(3);
+
+      phase("k = 1 from saturation");
+      pixel_hits(PIXEL, 8200);
+      count_ladder(2);
+      wait_idle();
+      if (history.count(PIXEL, 0) != MAX_COUNT)
+        fail("testbench: pixel not saturated");
+      decay_and_compare(1);
+
+      phase("k = 15 around 2^15");
+      pixel_hits(PIXEL, 1);
+      count_ladder(1);
+      decay_and_compare(15);
+      pixel_hits(PIXEL, 2);
+      decay_and_compare(15);
+
+      phase("k = 0 from saturation");
+      pixel_hits(PIXEL, 32768);
+      count_ladder();
+      wait_idle();
+      if (history.count(PIXEL, 0) != MAX_COUNT)
+        fail("testbench: pixel not saturated");
+      decay_and_compare(0);
+
+      phase("periodic sweeps");
+      write_register(ADDR_DECAY_SHIFT, 2);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      for (int s = 0; s < 5; s++) begin
+        random_walk(rows, COLUMNS, 6);
+        send_rows(rows, 1, 300);
+      end
+      wait_idle();
+      write_register(ADDR_DECAY_PERIOD, 3);
+      for (int s = 0; s < 4; s++) begin
+        random_walk(rows, COLUMNS, 6);
+        send_rows(rows, 1, 300);
+      end
+      wait_idle();
+      write_register(ADDR_DECAY_PERIOD, 0);
+      readout_and_compare();
+
+      phase("shift taken at sweep start");
+      write_register(ADDR_DECAY_SHIFT, 1);
+      request(COMMAND_DECAY);
+      write_register(ADDR_DECAY_SHIFT, 3);
+      wait_idle();
+      request(COMMAND_DECAY);
+      wait_idle();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    // STALLS AND SCHEDULING
+
+    function automatic void full_height_rows(ref int rows[$], input int count = COLUMNS);
+      rows.delete();
+      for (int k = 0; k < count; k++)
+        rows.push_back(k % 2 ? ROWS - 1 : 0);
+    endfunction
+
+    // A spectrum left partly drawn, so that requested work stays pending
+    task automatic send_partial(ref int rows[$], input int count);
+      random_walk(rows, COLUMNS, 8);
+      send_rows(rows[0:count - 1], 0);
+      wait_input_drained();
+      wait_clock(QUIET_CYCLES);
+    endtask
+
+    task automatic send_rest(int rows[$], int count);
+      send_rows(rows[count:COLUMNS - 1], 1);
+    endtask
+
+    task automatic run_stalls();
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      int earlier;
+      watchdog_cycles = 150000;
+      start_engine();
+      clear_bitmap();
+      full_range_settings();
+      if (level_amplitude[0] < 0 || level_amplitude[ROWS - 1] < 0)
+        fail("testbench: rows 0 and ROWS - 1 not reachable");
+
+      phase("full row FIFO, decay");
+      input_mode = INPUT_FULL;
+      full_height_rows(rows);
+      send_rows(rows);
+      full_height_rows(rows);
+      send_rows(rows);
+      for (int k = 0; k < COLUMNS; k++)
+        rows[k] = random_range(0, ROWS - 1);
+      send_rows(rows);
+      wait_accepted(accepted_bins + 60);
+      write_register(ADDR_DECAY_SHIFT, 2);
+      request(COMMAND_DECAY);
+      wait_accepted(accepted_bins + 300);
+
+      phase("readout with bmp_ready low");
+      ready_mode = READY_LOW;
+      request(COMMAND_READOUT);
+      wait_clock(3000);
+      ready_mode = READY_RANDOM;
+      ready_percent = 20;
+      wait_clock(2000);
+      ready_mode = READY_AFTER_VALID;
+      ready_percent = 50;
+      wait_idle();
+      ready_mode = READY_HIGH;
+      readout_and_compare(READY_RANDOM, 60);
+
+      phase("pending request merged");
+      earlier = readouts_completed;
+      send_partial(rows, 100);
+      request(COMMAND_READOUT);
+      command(COMMAND_READOUT, COMMAND_READOUT, 64, readout_id, decay_id);
+      expect_register(ADDR_STATUS, COMMAND_READOUT | STATUS_SYNCED);
+      send_rest(rows, 100);
+      wait_idle();
+      if (readouts_completed != earlier + 1)
+        fail($sformatf("%0d readouts for two requests of pending work", readouts_completed - earlier));
+
+      phase("readout before decay");
+      write_register(ADDR_DECAY_SHIFT, 1);
+      send_partial(rows, 100);
+      request(COMMAND_DECAY | COMMAND_READOUT);
+      expect_register(ADDR_STATUS, COMMAND_DECAY | COMMAND_READOUT | STATUS_SYNCED);
+      send_rest(rows, 100);
+      wait_idle();
+      send_partial(rows, 60);
+      command(COMMAND_DECAY, 0, 64, readout_id, decay_id);
+      command(COMMAND_READOUT, 0, 64, readout_id, earlier);
+      history.set_after(decay_id, readout_id);
+      send_rest(rows, 60);
+      wait_idle();
+      readout_and_compare();
+
+      phase("running work served again");
+      earlier = readouts_completed;
+      ready_mode = READY_LOW;
+      request(COMMAND_READOUT);
+      while (!bmp_valid_seen)
+        next_cycle();
+      request(COMMAND_READOUT);
+      wait_clock(200);
+      ready_mode = READY_HIGH;
+      wait_idle();
+      if (readouts_completed != earlier + 2)
+        fail($sformatf("%0d readouts for a request during a readout", readouts_completed - earlier));
+      request(COMMAND_DECAY);
+      request(COMMAND_DECAY);
+      wait_idle();
+      readout_and_compare();
+
+      phase("ready never waits for valid");
+      input_mode = INPUT_AFTER_READY;
+      random_walk(rows, COLUMNS, 20);
+      send_rows(rows);
+      wait_idle();
+      input_mode = INPUT_FULL;
+      readout_and_compare(READY_AFTER_VALID, 70);
+      expect_counters();
+    endtask
+
+    // FORWARDING AND FRAMING
+
+    // Rows 5 in column 8m + 3, then 7, 8, 8, 7 in the next word, all in row 0 of their banks
+    function automatic void forwarding_rows(ref int rows[$], input int offset);
+      int pattern [8] = '{5, 5, 5, 5, 7, 8, 8, 7};
+      rows.delete();
+      for (int k = 0; k < COLUMNS; k++)
+        rows.push_back(pattern[k % 8] + offset);
+    endfunction
+
+    task automatic run_forwarding_framing();
+      int rows [$];
+      fft_bin batch [$];
+      bit [31:0] words [COLUMNS];
+      bit [31:0] data;
+      watchdog_cycles = 120000;
+      start_engine();
+      clear_bitmap();
+      full_range_settings();
+
+      phase("review case R4");
+      for (int pass = 0; pass < 6; pass++) begin
+        input_mode = pass % 3 == 0 ? INPUT_FULL : INPUT_RANDOM;
+        input_gap_percent = 25 * (pass % 3);
+        forwarding_rows(rows, NUM_BANKS * (pass % 3) + (pass / 3));
+        send_rows(rows);
+        wait_input_drained();
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        input_gap_percent = 20 * pass;
+        random_walk(rows, COLUMNS, 1);
+        send_rows(rows);
+        wait_input_drained();
+      end
+      input_mode = INPUT_FULL;
+      wait_idle();
+      readout_and_compare();
+
+      phase("mask marking bin 5");
+      foreach (words[k])
+        words[k] = 32'hFFFF_0000;
+      words[5] = 32'h0000_0000;
+      words[77] = 32'h0000_0000;
+      load_mask(words);
+      write_register(ADDR_CONTROL, 1);
+      random_walk(rows, COLUMNS, 6);
+      rows_to_bins(batch, rows, 0);
+      batch[5] = bin_at_row(20);
+      batch[77] = bin_at_row(30);
+
+      phase("early and missing fft_last");
+      send_bins(batch[0:99]);
+      bin_queue[$].last = 1;
+      batch[COLUMNS - 1].last = 1;
+      send_bins(batch);
+      batch[COLUMNS - 1].last = 0;
+      send_bins(batch);
+      batch[COLUMNS - 1].last = 1;
+      send_bins(batch);
+
+      phase("late fft_last");
+      batch[COLUMNS - 1].last = 0;
+      send_bins(batch);
+      bin_queue.push_back(make_bin(0, 0, 1));
+      batch[COLUMNS - 1].last = 1;
+
+      phase("fft_last on bin 0");
+      repeat (3)
+        bin_queue.push_back(bin_at_row(40));
+      for (int n = 3; n > 0; n--)
+        bin_queue[bin_queue.size() - n].last = 1;
+      send_bins(batch);
+      input_mode = INPUT_RANDOM;
+      input_gap_percent = 50;
+      send_bins(batch);
+      wait_idle();
+      input_mode = INPUT_FULL;
+      expect_counters();
+      readout_and_compare();
+
+      phase("review case R7");
+      send_bins(batch[0:99]);
+      wait_input_drained();
+      wait_clock(QUIET_CYCLES + 10);
+      #(3.1);
+      rst_n = 0;
+      send_bins(batch[100:COLUMNS - 1]);
+      #(RESET_LOW_NS);
+      rst_n = 1;
+      read_register(ADDR_STATUS, data, FIRST_ACCESS_LIMIT);
+      if (data !== 0)
+        fail($sformatf("STATUS reads %h just after rst_n, model 0", data));
+      wait_input_drained();
+      expect_model_register(ADDR_REF_LEVEL);
+      expect_model_register(ADDR_CONTROL);
+      full_range_settings();
+      write_register(ADDR_CONTROL, 1);
+      wait_idle();
+      expect_counters();
+
+      phase("mask kept through rst_n");
+      send_bins(batch);
+      send_bins(batch);
+      wait_idle();
+      expect_counters();
+      expect_register(ADDR_MASK + 5, 0);
+      expect_register(ADDR_MASK + 6, 32'hFFFF_0000);
+      readout_and_compare();
+    endtask
+
+    // RESETS
+
+    typedef enum {RESET_CORE, RESET_PORT, RESET_BOTH} reset_kind;
+    typedef enum {TARGET_WRITE_SETTING, TARGET_WRITE_MASK, TARGET_READ_MASK} reset_target;
+
+    real reset_release_time = 0.0;
+
+    task automatic pulse_reset(reset_kind kind);
+      if (kind != RESET_PORT)
+        rst_n = 0;
+      if (kind != RESET_CORE)
+        reg_rst_n = 0;
+      #(RESET_LOW_NS);
+      rst_n = 1;
+      reg_rst_n = 1;
+      reset_release_time = $realtime;
+    endtask
+
+    // Review case R6: a reset at its minimum length in one cycle of a register transfer,
+    // then an access in the first cycle after it
+    task automatic reset_in_transfer(reset_kind kind, reset_target target, int offset);
+      localparam bit [11:0] WRITTEN_MASK = ADDR_MASK + 12'h40;
+      localparam bit [11:0] READ_MASK = ADDR_MASK + 12'h41;
+      bit [11:0] address;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] data;
+      bit [31:0] value;
+      bit acknowledged;
+      real ack_time;
+
+      phase($sformatf("%s in cycle %0d of %s", kind.name(), offset, target.name()));
+
+      // known values before the transfer
+      old_value = target == TARGET_WRITE_SETTING ? 32'h5A3C : 32'h1234_5678 ^ (offset << 8);
+      new_value = target == TARGET_WRITE_SETTING ? (~old_value & 32'hFFFF) : ~old_value;
+      address = target == TARGET_WRITE_SETTING ? ADDR_REF_LEVEL : target == TARGET_WRITE_MASK ? WRITTEN_MASK : READ_MASK;
+      if (target == TARGET_READ_MASK)
+        new_value = old_value;
+      write_register(address, old_value);
+      wait_reg_clock(2);
+
+      fork
+        begin
+          reg_access(target != TARGET_READ_MASK, address, new_value, data, acknowledged, 200);
+          ack_time = $realtime;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait_reg_clock(offset);
+          #(7.0);
+          pulse_reset(kind);
+          if (kind != RESET_PORT)
+            send_sync_bin();
+        end
+      join
+
+      if (acknowledged && target == TARGET_READ_MASK && data !== old_value)
+        fail($sformatf("read of %03h under reset gave %h, model %h", address, data, old_value));
+      if (kind != RESET_PORT && !acknowledged && target != TARGET_READ_MASK && kind == RESET_CORE)
+        fail("access not served after rst_n alone");
+
+      // the first access after the reset ends must be its own
+      read_register(ADDR_ID, data, FIRST_ACCESS_LIMIT);
+      if (data !== ID_VALUE)
+        fail($sformatf("first read after the reset gave %h, model ID %h", data, ID_VALUE));
+      read_register(address, value);
+      // Under rst_n alone a write acknowledged before the release was done before the reset, which clears it
+      case (target)
+        TARGET_WRITE_SETTING: begin
+          bit [31:0] allowed_first;
+          bit [31:0] allowed_second;
+          if (kind == RESET_PORT) begin
+            allowed_first = acknowledged ? new_value : old_value;
+            allowed_second = new_value;
+          end else if (kind == RESET_BOTH || ack_time < reset_release_time) begin
+            allowed_first = REF_LEVEL_RESET;
+            allowed_second = REF_LEVEL_RESET;
+          end else begin
+            allowed_first = new_value;
+            allowed_second = new_value;
+          end
+          if (value !== allowed_first && value !== allowed_second)
+            fail($sformatf("REF_LEVEL reads %h after a reset in cycle %0d of a write, model %h or %h",
+                           value, offset, allowed_first, allowed_second));
+          registers.ref_level = value[15:0];
+        end
+        TARGET_WRITE_MASK: begin
+          if (value !== new_value && (value !== old_value || acknowledged || kind == RESET_CORE))
+            fail($sformatf("mask word reads %h after a reset in cycle %0d of a write, model %h%s",
+                           value, offset, new_value, acknowledged || kind == RESET_CORE ? "" : " or the old word"));
+          registers.mask[WRITTEN_MASK - ADDR_MASK] = value;
+        end
+        TARGET_READ_MASK:
+          if (value !== old_value)
+            fail($sformatf("mask word reads %h after a reset, model %h", value, old_value));
+      endcase
+      wait_input_drained();
+    endtask
+
+    // Each reset alone and both together in the middle of traffic
+    task automatic reset_in_traffic(reset_kind kind);
+      int rows [$];
+      bit [31:0] data;
+      bit acknowledged;
+      int index = random_range(0, COLUMNS - 1);
+      bit [31:0] earlier = registers.mask[index];
+      phase($sformatf("%s in traffic", kind.name()));
+      for (int s = 0; s < 3; s++) begin
+        random_walk(rows, COLUMNS, 14);
+        send_rows(rows);
+      end
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+      wait_accepted(accepted_bins + 300);
+      request(COMMAND_READOUT);
+      wait_clock(random_range(200, 900));
+
+      // a mask write is in flight when the reset falls
+      fork
+        begin
+          mask_write_begins(index, ~earlier);
+          reg_access(1, ADDR_MASK + 12'(index), ~earlier, data, acknowledged, MASK_ACCESS_LIMIT);
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait_reg_clock(random_range(0, 5));
+          #(3.3);
+          pulse_reset(kind);
+        end
+      join
+      read_register(ADDR_ID, data, FIRST_ACCESS_LIMIT);
+      if (data !== ID_VALUE)
+        fail($sformatf("first read after the reset gave %h, model ID %h", data, ID_VALUE));
+      read_register(ADDR_MASK + 12'(index), data, MASK_ACCESS_LIMIT);
+      if (data !== ~earlier && (data !== earlier || acknowledged || kind == RESET_CORE))
+        fail($sformatf("mask word %0d reads %h after a reset during its write, model %h", index, data, ~earlier));
+      registers.mask[index] = data;
+      mask_write_ends(index);
+      wait_idle();
+      ready_mode = READY_HIGH;
+    endtask
+
+    task automatic run_resets();
+      bit [31:0] words [COLUMNS];
+      watchdog_cycles = 150000;
+      start_engine();
+      clear_bitmap();
+      build_level_table();
+
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
+        for (int target = TARGET_WRITE_SETTING; target <= TARGET_READ_MASK; target++)
+          for (int offset = 0; offset < 12; offset++)
+            reset_in_transfer(reset_kind'(kind), reset_target'(target), offset);
+
+      phase("sweep at the reset DECAY_SHIFT");
+      for (int s = 0; s < 3; s++) begin
+        int rows [$];
+        random_walk(rows, COLUMNS, 10);
+        send_rows(rows);
+      end
+      pixel_hits(30, 20);
+      pixel_hits(31, 33);
+      wait_idle();
+      if (registers.decay_shift != DECAY_SHIFT_RESET)
+        fail("testbench: DECAY_SHIFT not at its reset value");
+      request(COMMAND_DECAY);
+      wait_idle();
+      readout_and_compare();
+
+      phase("resets in traffic");
+      foreach (words[k])
+        words[k] = k % 3 == 0 ? 32'h4000_1000 : 32'hFFFF_0000;
+      write_register(ADDR_REF_LEVEL, REF_LEVEL_RESET);
+      load_mask(words);
+      write_register(ADDR_CONTROL, 1);
+
+      reset_in_traffic(RESET_PORT);
+      readout_and_compare();
+      expect_counters();
+
+      reset_in_traffic(RESET_CORE);
+      expect_counters();
+      clear_bitmap();
+      write_register(ADDR_CONTROL, 1);
+      reset_in_traffic(RESET_BOTH);
+      clear_bitmap();
+      write_register(ADDR_CONTROL, 1);
+      for (int s = 0; s < 2; s++) begin
+        int rows [$];
+        random_walk(rows, COLUMNS, 10);
+        send_rows(rows);
+      end
+      wait_idle();
+      expect_counters();
+      for (int k = 0; k < COLUMNS; k += 37)
+        expect_model_register(ADDR_MASK + 12'(k));
+      readout_and_compare();
+    endtask
+
+    // MEMORY BIST
+
+    task automatic run_bist_case(bit [31:0] inject, bit [31:0] fail_flags);
+      write_register(ADDR_BIST_INJECT, inject);
+      bist_passing = fail_flags == 0;
+      request(COMMAND_BIST);
+      wait_bist(fail_flags);
+      wait_idle();
+      bist_passing = 1;
+    endtask
+
+    task automatic run_bist();
+      int rows [$];
+      fft_bin batch [$];
+      bit [31:0] words [COLUMNS];
+      watchdog_cycles = 300000;
+      start_engine();
+      build_level_table();
+
+      phase("passing BIST from idle");
+      random_walk(rows, COLUMNS, 10);
+      send_rows(rows);
+      wait_idle();
+      run_bist_case(0, 0);
+      for (int k = 0; k < COLUMNS; k++)
+        expect_register(ADDR_MASK + 12'(k), 0);
+      readout_and_compare();
+
+      phase("BIST_INJECT");
+      foreach (words[k])
+        words[k] = {16'h7000, 16'h0100};
+      run_bist_case(BIST_INJECT_ENABLE | 0, 32'h1 << 0);
+      run_bist_case(BIST_INJECT_ENABLE | 7, 32'h1 << 7);
+      run_bist_case(BIST_INJECT_ENABLE | (NUM_BANKS - 1), 32'h1 << (NUM_BANKS - 1));
+      run_bist_case(BIST_INJECT_ENABLE | NUM_BANKS, 32'h1 << NUM_BANKS);
+      run_bist_case(7, 0);
+      expect_model_register(ADDR_BIST_INJECT);
+      write_register(ADDR_BIST_INJECT, 0);
+      run_bist_case(0, 0);
+
+      phase("review case R8");
+      load_mask(words);
+      write_register(ADDR_CONTROL, 1);
+      random_walk(rows, COLUMNS, 10);
+      rows_to_bins(batch, rows);
+      send_bins(batch);
+      send_bins(batch);
+      wait_accepted(accepted_bins + 100);
+      request(COMMAND_BIST);
+      wait_bist(0);
+      wait_idle();
+      readout_and_compare();
+      expect_counters();
+
+      phase("BIST before readout");
+      send_bins(batch[0:149]);
+      wait_input_drained();
+      wait_clock(QUIET_CYCLES);
+      request(COMMAND_BIST | COMMAND_READOUT);
+      send_bins(batch[150:COLUMNS - 1]);
+      wait_bist(0);
+      wait_idle();
+
+      // No register access reaches the mask while BIST runs; we read that as the access waiting for its end
+      phase("mask write during BIST");
+      load_mask(words);
+      request(COMMAND_BIST);
+      wait_clock(100);
+      write_register(ADDR_MASK + 3, 32'h0123_4567, 100000);
+      wait_bist(0, 0);
+      registers.mask[3] = 32'h0123_4567;
+      expect_model_register(ADDR_MASK + 3);
+      expect_model_register(ADDR_MASK + 4);
+      wait_idle();
+      expect_counters();
+    endtask
+
+    // REGISTER MAP
+
+    task automatic run_registers();
+      bit [11:0] unlisted [$] = '{12'h00E, 12'h00F, 12'h010, 12'h0FF, 12'h200, 12'h201, 12'h2FF,
+                                  12'h300, 12'h401, 12'h555, 12'h801, 12'h904, 12'hAAA, 12'hFFF};
+      bit [11:0] listed [$] = '{ADDR_ID, ADDR_CONTROL, ADDR_COMMAND, ADDR_STATUS, ADDR_REF_LEVEL,
+                                ADDR_ROW_SCALE, ADDR_DECAY_SHIFT, ADDR_DECAY_PERIOD, ADDR_SPECTRUM_COUNT,
+                                ADDR_TRIGGER_COUNT, ADDR_FRAMING_ERRORS, ADDR_LAST_TRIGGER,
+                                ADDR_BIST_STATUS, ADDR_BIST_INJECT};
+      bit [31:0] patterns [$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+      bit [31:0] words [COLUMNS];
+      bit [31:0] data;
+      int rows [$];
+      fft_bin batch [$];
+      watchdog_cycles = 120000;
+      release_resets();
+
+      phase("reset values");
+      read_register(ADDR_ID, data, FIRST_ACCESS_LIMIT);
+      if (data !== ID_VALUE)
+        fail($sformatf("ID reads %h, model %h", data, ID_VALUE));
+      foreach (listed[n])
+        expect_model_register(listed[n]);
+
+      phase("read and write behaviour");
+      foreach (patterns[p])
+        foreach (listed[n])
+          if (listed[n] != ADDR_COMMAND) begin
+            write_register(listed[n], patterns[p]);
+            expect_model_register(listed[n]);
+          end
+      foreach (listed[n])
+        if (registers.writable_bits(listed[n]) != 0 && listed[n] != ADDR_COMMAND)
+          write_register(listed[n], registers.read(listed[n], 0) & 0);
+      write_register(ADDR_REF_LEVEL, REF_LEVEL_RESET);
+      write_register(ADDR_ROW_SCALE, ROW_SCALE_RESET);
+      write_register(ADDR_DECAY_SHIFT, DECAY_SHIFT_RESET);
+      request(0);
+      expect_model_register(ADDR_COMMAND);
+      expect_model_register(ADDR_STATUS);
+
+      phase("whole mask");
+      send_sync_bin();
+      wait_input_drained();
+      build_level_table();
+      random_walk(rows, COLUMNS, 9, 10, 80);
+      rows_to_bins(batch, rows);
+      foreach (words[k])
+        words[k] = mask_around(level_of(batch[k]), k % 7);
+      load_mask(words);
+      for (int k = 0; k < COLUMNS; k++)
+        expect_model_register(ADDR_MASK + 12'(k));
+      expect_model_register(ADDR_STATUS);
+
+      phase("unlisted addresses");
+      foreach (unlisted[n]) begin
+        expect_register(unlisted[n], 0);
+        write_register(unlisted[n], 32'hFFFF_FFFF);
+        expect_register(unlisted[n], 0);
+      end
+      foreach (listed[n])
+        expect_model_register(listed[n]);
+      foreach (unlisted[n])
+        expect_model_register(ADDR_MASK + 12'(unlisted[n][7:0]));
+
+      phase("mask write racing bins");
+      write_register(ADDR_CONTROL, 1);
+      for (int trial = 0; trial < 12; trial++) begin
+        int target = 8 + 2 * trial;
+        bit [31:0] tight = mask_around(level_of(batch[target]), 0);
+        bit [31:0] failing = trial % 2 ? {16'(level_of(batch[target]) - 1), 16'h0000} : {16'hFFFF, 16'(level_of(batch[target]) + 1)};
+        batch[0].idle_before = trial;
+        if (trial % 3 == 2)
+          write_register(ADDR_MASK + 12'(target), failing);
+        fork
+          send_bins(batch);
+          begin
+            wait_clock(2);
+            write_register(ADDR_MASK + 12'(target), trial % 3 == 2 ? tight : failing, MASK_ACCESS_LIMIT);
+            expect_model_register(ADDR_MASK + 12'(target + 1));
+          end
+        join
+        wait_idle();
+        write_register(ADDR_MASK + 12'(target), words[target]);
+      end
+      batch[0].idle_before = 0;
+
+      phase("counters and clear");
+      batch[30] = bin_at_row(row_of_bin(batch[30]) + 4);
+      send_bins(batch);
+      send_bins(batch[0:40]);
+      wait_idle();
+      expect_counters();
+      expect_model_register(ADDR_STATUS);
+      request(COMMAND_CLEAR);
+      expect_counters();
+
+      phase("rst_n restores registers");
+      write_register(ADDR_ROW_SCALE, 16'h0233);
+      write_register(ADDR_DECAY_PERIOD, 16'h0005);
+      write_register(ADDR_BIST_INJECT, 32'h103);
+      rst_n = 0;
+      #(RESET_LOW_NS);
+      rst_n = 1;
+      foreach (listed[n])
+        expect_model_register(listed[n]);
+      for (int k = 0; k < COLUMNS; k += 17)
+        expect_model_register(ADDR_MASK + 12'(k));
+    endtask
+
+    // ARITHMETIC
+
+    function automatic void corner_bins(ref fft_bin batch[$]);
+      int values [$] = '{0, 1, -1, 2, -2, 3, 131071, -131072, -131071, 131070, 65536, -65536, 46341, -46341};
+      batch.delete();
+      foreach (values[a])
+        foreach (values[b])
+          if (batch.size() < 160)
+            batch.push_back(make_bin(values[a], values[b]));
+      for (int n = 0; n < 17; n++) begin
+        batch.push_back(make_bin(1 << n, 0));
+        batch.push_back(make_bin((1 << n) - 1, (1 << n) - 1));
+        batch.push_back(make_bin(-(1 << n), 1 << (16 - n)));
+      end
+      while (batch.size() < COLUMNS)
+        batch.push_back(make_bin(int'(random_word() % 262144) - 131072, int'(random_word() % 262144) - 131072));
+      batch[COLUMNS - 1].last = 1;
+    endfunction
+
+    task automatic run_arithmetic();
+      bit [15:0] settings [$] = '{16'h6C00, 16'h0100, 16'h6400, 16'h0180, 16'hFFFF, 16'h0040,
+                                  16'h0000, 16'h0100, 16'h7000, 16'hFFFF, 16'h3000, 16'h0000,
+                                  16'h8000, 16'h0001, 16'h5A00, 16'h0355};
+      fft_bin batch [$];
+      fft_bin shuffled [$];
+      bit [31:0] words [COLUMNS];
+      int probes [$] = '{0, 1, 6, 13, 100, 159, 160, 200, 255};
+      watchdog_cycles = 150000;
+      start_engine();
+      clear_bitmap();
+      corner_bins(batch);
+
+      phase("settings per spectrum");
+      input_mode = INPUT_RANDOM;
+      input_gap_percent = 30;
+      for (int s = 0; s < settings.size(); s += 2) begin
+        write_register(ADDR_REF_LEVEL, settings[s]);
+        write_register(ADDR_ROW_SCALE, settings[s + 1]);
+        send_bins(batch);
+        wait_accepted(accepted_bins + 60);
+        write_register(ADDR_REF_LEVEL, settings[(s + 2) % settings.size()]);
+        shuffled = batch;
+        shuffled.shuffle();
+        foreach (shuffled[k])
+          shuffled[k].last = k == COLUMNS - 1;
+        wait_input_drained();
+        send_bins(shuffled);
+        wait_input_drained();
+        if (s % 6 == 4) begin
+          wait_idle();
+          readout_and_compare();
+        end
+      end
+      wait_idle();
+      readout_and_compare();
+      input_mode = INPUT_FULL;
+
+      phase("mask limits");
+      write_register(ADDR_REF_LEVEL, REF_LEVEL_RESET);
+      write_register(ADDR_ROW_SCALE, ROW_SCALE_RESET);
+      foreach (words[k])
+        words[k] = mask_around(level_of(batch[k]), 0);
+      load_mask(words);
+      write_register(ADDR_CONTROL, 1);
+      send_bins(batch);
+      foreach (probes[n]) begin
+        int k = probes[n];
+        int unsigned level = level_of(batch[k]);
+        wait_idle();
+        if (level > 0) begin
+          write_register(ADDR_MASK + 12'(k), {16'(level), 16'(level + 1)});
+          send_bins(batch);
+          wait_idle();
+        end
+        if (level < 65535) begin
+          write_register(ADDR_MASK + 12'(k), {16'(level - 1), 16'(level)});
+          send_bins(batch);
+          wait_idle();
+        end
+        write_register(ADDR_MASK + 12'(k), {16'(level + 1), 16'(level - 1)});
+        send_bins(batch);
+        wait_idle();
+        write_register(ADDR_MASK + 12'(k), words[k]);
+      end
+      wait_idle();
+      expect_counters();
+      readout_and_compare();
+    endtask
+
+  endclass
+
+  testbench bench = new;
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.333;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts out of phase so that its edges sweep across the core clock
+  initial begin
+    #(3.7);
+    forever #(REG_CLK_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // CLOCK STEPS
+  // A step runs just after each rising edge: it takes the transfers of that
+  // edge, samples the outputs, checks them and drives the next inputs.
+  initial begin
+    framer = new;
+    registers = new;
+    history = new;
+    forever begin
+      @(posedge clk);
+      #(SAMPLE_DELAY_NS);
+      bench.clock_step();
+    end
+  end
+
+  initial forever begin
+    @(posedge reg_clk);
+    #(SAMPLE_DELAY_NS);
+    bench.reg_step();
+  end
+
+  // RUN SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    bench.random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    wait (history != null);
+    case (test_name)
+      "throughput":         bench.run_throughput();
+      "trigger":            bench.run_trigger();
+      "workload":           bench.run_workload();
+      "decay":              bench.run_decay();
+      "stalls":             bench.run_stalls();
+      "forwarding_framing": bench.run_forwarding_framing();
+      "resets":             bench.run_resets();
+      "bist":               bench.run_bist();
+      "registers":          bench.run_registers();
+      "arithmetic":         bench.run_arithmetic();
+      default:              bench.fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    bench.finish_run();
+  end
+
+endmodule
