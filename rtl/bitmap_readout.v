@@ -149,6 +149,22 @@ module bitmap_readout #(
     wire [2:0] write_next = (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
     wire [2:0] read_next = (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
 
+    // FIFO HEAD
+    // The pointer never passes DEPTH - 1, but its codes 6 and 7 are decoded to
+    // entry 0 so that the read is defined for every pointer value.
+    reg [64:0] fifo_head;
+
+    always @(*) begin
+        case (read_pointer)
+            3'd1: fifo_head = fifo_entry[1];
+            3'd2: fifo_head = fifo_entry[2];
+            3'd3: fifo_head = fifo_entry[3];
+            3'd4: fifo_head = fifo_entry[4];
+            3'd5: fifo_head = fifo_entry[5];
+            default: fifo_head = fifo_entry[0];
+        endcase
+    end
+
     // Every arriving word is written at the write pointer, which moves on
     // only when the word is not taken straight into the output register.
     // This keeps bmp_ready, which arrives late, off the storage enables.
@@ -175,7 +191,7 @@ module bitmap_readout #(
             fifo_count <= fifo_count + {2'd0, to_fifo} - {2'd0, from_fifo};
             if (output_load) begin
                 bmp_valid <= ~fifo_empty | arrive;
-                bmp_last <= fifo_empty ? arrive_last : fifo_entry[read_pointer][64];
+                bmp_last <= fifo_empty ? arrive_last : fifo_head[64];
             end
         end
     end
@@ -183,7 +199,7 @@ module bitmap_readout #(
     // OUTPUT REGISTER
     always @(posedge gated_clk) begin
         if (output_load) begin
-            bmp_data <= fifo_empty ? gathered : fifo_entry[read_pointer][63:0];
+            bmp_data <= fifo_empty ? gathered : fifo_head[63:0];
         end
     end
 

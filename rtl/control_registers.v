@@ -19,6 +19,8 @@ module control_registers #(
     output reg  [15:0]          ref_level,
     output reg  [15:0]          row_scale,
     output reg  [3:0]           decay_shift,
+    output reg  [15:0]          decay_period,
+    output reg                  decay_period_write,
     output reg                  bist_inject_enable,
     output reg  [3:0]           bist_inject_select,
 
@@ -63,7 +65,7 @@ module control_registers #(
     wire ref_level_write = register_write & (access_address == 12'h004);
     wire row_scale_write = register_write & (access_address == 12'h005);
     wire decay_shift_write = register_write & (access_address == 12'h006);
-    wire decay_period_write = register_write & (access_address == 12'h007);
+    wire period_write = register_write & (access_address == 12'h007);
     wire bist_inject_write = register_write & (access_address == 12'h00D);
 
     // CLOCK GATE
@@ -77,8 +79,6 @@ module control_registers #(
     );
 
     // WRITABLE REGISTERS
-    reg [15:0] decay_period;
-
     always @(posedge register_clk or negedge reset_n) begin
         if (!reset_n) begin
             trigger_enable <= 1'b0;
@@ -101,7 +101,7 @@ module control_registers #(
             if (decay_shift_write) begin
                 decay_shift <= access_write_data[3:0];
             end
-            if (decay_period_write) begin
+            if (period_write) begin
                 decay_period <= access_write_data[15:0];
             end
             if (bist_inject_write) begin
@@ -117,11 +117,8 @@ module control_registers #(
     reg [31:0] trigger_count;
     reg [15:0] framing_errors;
     reg [7:0]  last_trigger;
-    reg [15:0] period_count;
 
     wire clear_counters = command_write & access_write_data[3];
-    wire period_enabled = (decay_period != 16'd0);
-    wire period_reached = spectrum_done & period_enabled & (period_count + 16'd1 == decay_period);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -129,7 +126,6 @@ module control_registers #(
             trigger_count <= 32'd0;
             framing_errors <= 16'd0;
             last_trigger <= 8'd0;
-            period_count <= 16'd0;
         end else begin
             if (clear_counters) begin
                 spectrum_count <= 32'd0;
@@ -148,22 +144,21 @@ module control_registers #(
                     framing_errors <= framing_errors + 16'd1;
                 end
             end
-            if (decay_period_write | period_reached) begin
-                period_count <= 16'd0;
-            end else if (spectrum_done & period_enabled) begin
-                period_count <= period_count + 16'd1;
-            end
         end
     end
 
     // COMMANDS
+    // The frame scheduler counts the spectra of the periodic decay itself and
+    // restarts its count on the DECAY_PERIOD write pulse.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             decay_request <= 1'b0;
             readout_request <= 1'b0;
             bist_request <= 1'b0;
+            decay_period_write <= 1'b0;
         end else begin
-            decay_request <= (command_write & access_write_data[0]) | period_reached;
+            decay_request <= command_write & access_write_data[0];
+            decay_period_write <= period_write;
             readout_request <= command_write & access_write_data[1];
             bist_request <= command_write & access_write_data[2];
         end

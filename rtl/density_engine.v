@@ -201,6 +201,8 @@ module density_engine #(
     wire        readout_request;
     wire        bist_request;
     wire [3:0]  decay_shift;
+    wire [15:0] decay_period;
+    wire        decay_period_write;
     wire        decay_busy;
     wire        readout_busy;
     wire        bist_busy;
@@ -253,6 +255,8 @@ module density_engine #(
         .readout_request    (readout_request),
         .bist_request       (bist_request),
         .decay_shift        (decay_shift),
+        .decay_period       (decay_period),
+        .decay_period_write (decay_period_write),
         .decay_busy         (decay_busy),
         .readout_busy       (readout_busy),
         .bist_busy          (bist_busy),
@@ -422,6 +426,8 @@ module density_engine #(
         .ref_level          (ref_level),
         .row_scale          (row_scale),
         .decay_shift        (decay_shift),
+        .decay_period       (decay_period),
+        .decay_period_write (decay_period_write),
         .bist_inject_enable (bist_inject_enable),
         .bist_inject_select (bist_inject_select),
         .mask_request       (mask_request),

@@ -22,6 +22,8 @@ module frame_scheduler #(
     input  wire       readout_request,
     input  wire       bist_request,
     input  wire [3:0] decay_shift,
+    input  wire [15:0] decay_period,
+    input  wire       decay_period_write,
     output reg        decay_busy,
     output reg        readout_busy,
     output reg        bist_busy,
@@ -101,6 +103,25 @@ module frame_scheduler #(
 
     assign pass_take = drawing & slot_phase & ~work_ready & pass_valid;
 
+    // PERIODIC DECAY
+    // The sweep is made pending at the edge that takes the last pass of the
+    // n-th spectrum, so the next spectrum's first pass already waits behind it.
+    reg  [15:0] period_count;
+    wire        spectrum_drawn = pass_take & pass_last;
+    wire        period_enabled = (decay_period != 16'd0);
+    wire        period_reached = spectrum_drawn & period_enabled & ~decay_period_write
+                               & (period_count + 16'd1 == decay_period);
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            period_count <= 16'd0;
+        end else if (decay_period_write | period_reached) begin
+            period_count <= 16'd0;
+        end else if (spectrum_drawn & period_enabled) begin
+            period_count <= period_count + 16'd1;
+        end
+    end
+
     wire take_bist = (mode == MODE_BIST) & (phase == 2'd0) & bist_slot_valid;
     wire bist_end = bist_was_active & ~bist_active;
     wire sweep_end = (mode == MODE_DECAY) & (phase == 2'd3) & (sweep_pair == 8'd0);
@@ -142,7 +163,7 @@ module frame_scheduler #(
             end
 
             // A request for pending work has no further effect.
-            decay_pending <= ~start_decay & (decay_pending | decay_request);
+            decay_pending <= ~start_decay & (decay_pending | decay_request | period_reached);
             readout_pending <= ~start_readout & (readout_pending | readout_request);
             bist_pending <= ~start_bist & (bist_pending | bist_request);
 
@@ -158,7 +179,7 @@ module frame_scheduler #(
             readout_start <= start_readout;
             bist_start <= start_bist;
             bist_take <= take_bist;
-            spectrum_done <= pass_take & pass_last;
+            spectrum_done <= spectrum_drawn;
 
             decay_busy <= decay_pending | decay_request | (mode == MODE_DECAY);
             readout_busy <= readout_pending | readout_request | (mode == MODE_READOUT);

@@ -32,7 +32,10 @@ module register_port (
     // previous one, which after a port reset may still be on its way.
     wire take = reg_req & ~request_level & ~served & ~acknowledge_seen & core_port_reset_n;
     wire finish = request_level & acknowledge_seen;
-    wire served_next = finish | (served & reg_req);
+
+    // reg_ack stays high until the core has dropped its acknowledge as well, so
+    // that the request that follows its fall is taken at the next edge.
+    wire served_next = finish | (served & (reg_req | acknowledge_seen));
 
     always @(posedge reg_clk or negedge port_reset_n) begin
         if (!port_reset_n) begin

@@ -45,31 +45,69 @@ module density_engine_tb;
   logic [7:0] scan_in = 0;
   wire [7:0] scan_out;
 
+  // PORT DRIVE
+  // The class methods below write the inputs, and Verilator does not re-evaluate
+  // the design's combinational logic on such a write, so the design would see the
+  // new value only at a later clock edge. This process copies the inputs onto the ports.
+  logic port_rst_n;
+  logic port_reg_rst_n;
+  logic port_fft_valid;
+  logic port_fft_last;
+  logic [17:0] port_fft_i;
+  logic [17:0] port_fft_q;
+  logic port_bmp_ready;
+  logic port_reg_req;
+  logic port_reg_we;
+  logic [11:0] port_reg_addr;
+  logic [31:0] port_reg_wdata;
+  logic port_test_mode;
+  logic port_scan_en;
+  logic [7:0] port_scan_in;
+
+  initial forever begin
+    port_rst_n = rst_n;
+    port_reg_rst_n = reg_rst_n;
+    port_fft_valid = fft_valid;
+    port_fft_last = fft_last;
+    port_fft_i = fft_i;
+    port_fft_q = fft_q;
+    port_bmp_ready = bmp_ready;
+    port_reg_req = reg_req;
+    port_reg_we = reg_we;
+    port_reg_addr = reg_addr;
+    port_reg_wdata = reg_wdata;
+    port_test_mode = test_mode;
+    port_scan_en = scan_en;
+    port_scan_in = scan_in;
+    @(rst_n or reg_rst_n or fft_valid or fft_last or fft_i or fft_q or bmp_ready or reg_req or reg_we
+      or reg_addr or reg_wdata or test_mode or scan_en or scan_in);
+  end
+
   density_engine dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
-    .fft_valid(fft_valid),
-    .fft_last(fft_last),
-    .fft_i(fft_i),
-    .fft_q(fft_q),
+    .reg_rst_n(port_reg_rst_n),
+    .fft_valid(port_fft_valid),
+    .fft_last(port_fft_last),
+    .fft_i(port_fft_i),
+    .fft_q(port_fft_q),
     .fft_ready(fft_ready),
     .bmp_valid(bmp_valid),
     .bmp_last(bmp_last),
     .bmp_data(bmp_data),
-    .bmp_ready(bmp_ready),
+    .bmp_ready(port_bmp_ready),
     .trig_hit(trig_hit),
     .trig_bin(trig_bin),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_req(port_reg_req),
+    .reg_we(port_reg_we),
+    .reg_addr(port_reg_addr),
+    .reg_wdata(port_reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .test_mode(port_test_mode),
+    .scan_en(port_scan_en),
+    .scan_in(port_scan_in),
     .scan_out(scan_out)
   );
 
