@@ -160,7 +160,7 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb checks/floorplan.tcl
 # check lines are read as well.
 CI_THREADS ?= 4
 CI_STAGE := 6_scan_chains
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff
 CI_TIMES := $(LOGS)/ci_times.txt

@@ -122,30 +122,43 @@ Where the specification leaves a choice, the bench takes the reading below.
 Results
 -------
 
-The bench was run in Verilator on the RTL at 13 banks, with the seeds of the table above. Every run fails on the RTL, so each stands in ``tb/pending`` with its first mismatch.
+The bench was run by the sign-off command's bench check (Verilator) on the RTL at 13 banks, with the seeds of the table above, at commit 188a696. Every run passes, and the ten runs take 14 s together.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result on the RTL
+     - Figures
    * - throughput
-     - ``spectrum_cycles`` 512.0; readout word 320 (row 5, column 3) is 2, model 1
+     - pass
+     - ``spectrum_cycles`` 512.0
    * - trigger
-     - ``trig_hit`` with ``trig_bin`` 255, 12 cycles after bin 0 of a spectrum in which no bin violates
+     - pass
+     - ``trigger_latency`` 11
    * - workload
-     - No ``trig_hit`` 11 cycles after a violating bin 0
+     - pass
+     - power window of about 17,000 cycles
    * - decay
-     - Row 5, column 10 reads 1, model 0
+     - pass
+     -
    * - stalls
-     - ``bmp_data`` changes while ``bmp_valid`` is high and ``bmp_ready`` low
+     - pass
+     -
    * - forwarding_framing
-     - The readout after the review case R4 spectra never ends
+     - pass
+     -
    * - resets
-     - Row 3, column 0 reads 5, model 0, after a sweep at DECAY_SHIFT 4
+     - pass
+     -
    * - bist
-     - STATUS shows BIST busy for 300,000 cycles after a request from idle
+     - pass
+     -
    * - registers
-     - ``trig_hit`` with ``trig_bin`` 0 while a mask write races back-to-back bins, with no violation 11 cycles before
+     - pass
+     - register access 5 to 7 ``reg_clk`` cycles, mask access racing bins up to 16
    * - arithmetic
-     - A readout requested with the engine idle never starts
+     - pass
+     -
+
+The first run of the bench on the integrated RTL failed in all ten runs. Two causes were found. The bench drove the ports from class methods, and the simulator does not re-evaluate the design's logic after a class method writes a signal, so the design saw some inputs one edge late. The bench now drives the ports from a module process, and no check or stimulus changed. The register port lowered ``reg_ack`` before the core's acknowledge had cleared, so an access that followed another took 8 cycles, and the RTL was fixed.
