@@ -222,7 +222,7 @@ The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin 
 Memory BIST
 -----------
 
-COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks and the mask) through their functional ports, with solid all-zero and all-one backgrounds. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. ``fft_ready`` is a register, so a bin can still be accepted in the cycle in which the request reaches the input. Such a bin opens a spectrum, which is taken to its end before the input stops. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
+COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks and the mask) through their functional ports, with solid all-zero and all-one backgrounds. The ascending elements run over each SRAM's word addresses from 0 upward and the descending ones from the last address down. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. ``fft_ready`` is a register, so a bin can still be accepted in the cycle in which the request reaches the input. Such a bin opens a spectrum, which is taken to its end before the input stops. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
 
 BIST_INJECT lets software check the fail path: while its enable bit is set, the compare of the selected SRAM expects the inverse data, so that SRAM fails and the others pass.
 

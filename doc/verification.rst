@@ -79,15 +79,15 @@ Each run is one entry of the bench's plus-arguments, with a fixed seed.
      - Spectrum framing; Resets; R4, R7
      -
    * - ``+test=resets +seed=7``
-     - Each reset alone and both together, 80 ns long, starting in each of 12 ``reg_clk`` cycles of a transfer (a REF_LEVEL write, a mask write, a mask read), followed in the next cycle by a read of ID that must be acknowledged within 16 cycles. The written word is whole, old or new as the reset rules allow. A sweep at the reset DECAY_SHIFT. Each reset alone and both together in traffic with a readout, the trigger and a mask write running, each followed by an access and bins in the first cycle.
-     - Resets; Register port; R6
+     - Each reset alone and both together, 80 ns long, starting in each of 12 ``reg_clk`` cycles of a transfer (a REF_LEVEL write, a mask write, a mask read), followed in the next cycle by a read of ID that must be acknowledged within 16 cycles. The written word is whole, old or new as the reset rules allow. A sweep at the reset DECAY_SHIFT. Each reset alone and both together in traffic with a readout, the trigger and a mask write running, each followed by an access and bins in the first cycle. ``rst_n`` alone and both resets while readout words wait for a slow receiver, then a readout through a slow receiver compared with the model, which keeps the bitmap because a readout changes no count.
+     - Resets; Register port; Readout; R6
      -
    * - ``+test=bist +seed=8``
-     - A passing run from idle that leaves every count and mask word at zero, BIST_INJECT on banks 0, 7 and 12 and on the mask with only that SRAM flagged, a run with the enable bit clear. BIST requested in the middle of a spectrum: the input stops after its ``fft_last`` and takes no bin until STATUS shows the run done. BIST and readout requested together, and a mask write during a run.
-     - Memory BIST; Register map; R8
+     - A passing run from idle that leaves every count and mask word at zero, BIST_INJECT on banks 0, 7 and 12 and on the mask with only that SRAM flagged, a run with the enable bit clear. BIST requested in the middle of a spectrum: the input stops after its ``fft_last`` and takes no bin until STATUS shows the run done. BIST and readout requested together, and a mask write during a run. ``rst_n`` in the middle of eight runs, at four consecutive ``clk`` offsets from the last release in an ascending and in a descending element, then STATUS and BIST_STATUS at 0, a readout and a read of the whole mask. Every bank and the mask must hold solid backgrounds that change at most once along their word addresses.
+     - Memory BIST; Resets; R8
      -
    * - ``+test=registers +seed=9``
-     - Reset values of every register, the first read within 16 cycles, read and write of four patterns in every register, reserved bits, read-only registers, unlisted addresses and their aliases. The whole mask written and read back. A mask write racing bins accepted back to back, with every other bin on its limits. Counters, clear_counters, and ``rst_n`` restoring every register but not the mask. This is also the four-state run.
+     - Reset values of every register, the first read within 16 cycles, read and write of four patterns in every register, reserved bits, read-only registers, unlisted addresses and their aliases. The whole mask written and read back. A mask write racing bins accepted back to back, with every other bin on its limits. Counters, clear_counters, and ``rst_n`` restoring every register but not the mask. A master that keeps ``reg_req`` high for 1 to 12 ``reg_clk`` cycles after it sees ``reg_ack``. This is also the four-state run.
      - Register map; Settings in flight; Resets
      -
    * - ``+test=arithmetic +seed=10``
@@ -118,11 +118,12 @@ Where the specification leaves a choice, the bench takes the reading below.
 - Under ``rst_n`` alone, a write acknowledged before ``rst_n`` rises was performed before the reset and is cleared by it, and one acknowledged later was served after it.
 - The value of ``trig_bin`` after ``rst_n`` is not stated. The bench checks only that it holds between triggers.
 - An access within 32 ``reg_clk`` cycles of a reset is held only to the 16-cycle limit for the first access after a reset.
+- March C- is read with its usual address order: an ascending element walks each SRAM's word addresses from 0 up, a descending one from the top down. A bank's word address is row in bank x 64 + column div 4, as the design plan gives it (Main figures). After ``rst_n`` in the middle of a run, each SRAM therefore holds at most one change of background along its addresses. The specification names March C- but not the order.
 
 Results
 -------
 
-The bench was run by the sign-off command's bench check (Verilator) on the RTL at 13 banks, with the seeds of the table above, at commit 188a696. Every run passes, and the ten runs take 14 s together.
+The bench was run by the sign-off command's bench check (Verilator) on the RTL at 13 banks of commit 188a696, with the seeds of the table above. Every run passes. The ten runs take 5.6 s of simulation together, and the whole bench check, with its build, 28 s.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,68 @@ The bench was run by the sign-off command's bench check (Verilator) on the RTL a
      -
 
 The first run of the bench on the integrated RTL failed in all ten runs. Two causes were found. The bench drove the ports from class methods, and the simulator does not re-evaluate the design's logic after a class method writes a signal, so the design saw some inputs one edge late. The bench now drives the ports from a module process, and no check or stimulus changed. The register port lowered ``reg_ack`` before the core's acknowledge had cleared, so an access that followed another took 8 cycles, and the RTL was fixed.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and counts one as caught when a run fails or hangs. The RTL is that of commit 188a696 in both columns below, so the draw is the same. The first column is the bench before the tests below were added, the second the bench described here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught before
+     - Caught now
+     - Bar
+   * - All modules
+     - 26 of 30
+     - 28 of 30
+     - 26
+   * - Control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+We repeated each survivor on a copy of the RTL with the change made by hand. The three that now fail do so in exactly one run each, and the other four pass every run, as in the sign-off check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+     - Test, or why no port shows it
+   * - 9
+     - ``register_port``: ``reg_req`` stuck at 0 in the term that keeps ``served`` high
+     - caught in registers
+     - The master keeps ``reg_req`` high after ``reg_ack``. The mutant drops ``reg_ack`` once the core's acknowledge has cleared, with ``reg_req`` still high.
+   * - 23
+     - ``frame_scheduler``: ``bist_lsb`` inverted, so the two words of a BIST frame swap
+     - caught in bist
+     - ``rst_n`` in a BIST run. The offset that falls between the two writes of a frame leaves the later word of the pair written and the earlier one not, so every bank changes background three times along its addresses.
+   * - 100
+     - ``bitmap_readout``: ``write_pointer`` without reset
+     - caught in resets
+     - ``rst_n`` while words wait for a slow receiver. The next readout, held by ``bmp_ready`` again, sends words from the wrong FIFO entries.
+   * - 18
+     - ``frame_scheduler``: ``bist_start`` without reset
+     - survives
+     - No test at the ports
+   * - 29
+     - ``bitmap_bank`` of bank 7: SRAM enable stuck at 1
+     - survives
+     - No test at the ports that the specification supports
+   * - 103
+     - ``bitmap_bank`` of bank 1: ``read_pending`` without reset
+     - survives
+     - No test at the ports
+   * - 108
+     - ``register_port``: ``access_request`` without reset
+     - survives
+     - No test at the ports
+
+The four survivors are weaknesses of the check that we cannot answer at the ports:
+
+- Mutants 18, 103 and 108 take away the reset of a register whose next value is a plain function of reset registers. Such a register takes 0 at the first ``clk`` edge of a reset, so it differs from the design only in the first cycle of a reset. In that cycle every register that reads it is held in reset too, and every clock gate that reads it is held open by the reset. The one exception is the held read data in ``control_registers``, which mutant 108 can load, but every access writes it again before its acknowledge, so ``reg_rdata`` never shows it. Under the specification's reset rules (at least 80 ns, both clocks running) no input makes a port differ. The check's proof takes any inputs, resets of a single cycle included, and did not show them equivalent, so they stand as survivors.
+- Mutant 29 makes bank 7 read its SRAM in idle cycles. The extra reads change no count, and they reach the bank's read-data register only in cycles in which no update, BIST compare or readout word takes it. They show only on ``bmp_data`` while ``bmp_valid`` is low, where the readout's output register follows the gather registers. In the resets run that happens in three cycles. The specification does not define ``bmp_data`` outside a valid word, so the bench does not check it. A test would need a rule for ``bmp_data`` while ``bmp_valid`` is low, and the design has none.
+- The bench cannot put a fault into an SRAM, and BIST_INJECT inverts every compare of one SRAM. The address order of the March elements is therefore seen only through the contents that a reset in the middle of a run leaves, and the check of mutant 23 rests on the reading of March C- order above.

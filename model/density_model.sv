@@ -534,6 +534,14 @@ package density_model;
       return count;
     endfunction
 
+    // Open work that changes counts, which a readout never does
+    function bit counts_open();
+      foreach (open_work[n])
+        if (open_work[n].kind != WORK_READOUT)
+          return 1;
+      return 0;
+    endfunction
+
     local function bit eligible(history_candidate candidate, bank_work work);
       if (candidate.applied.exists(work.id))
         return 0;

@@ -153,6 +153,8 @@ module density_engine_tb;
   int stream_work = 0;
   int stream_word = 0;
   int readouts_completed = 0;
+  bit raw_readout = 0;                       // words kept for a check of their own, not the model's
+  logic [63:0] raw_words [$];
 
   // MODEL
   spectrum_framer framer;
@@ -205,6 +207,7 @@ module density_engine_tb;
   int port_low_reg_edges = 0;
   int core_low_reg_edges = 0;
   bit ready_after_reset_due = 0;
+  longint core_release_cycle = 0;
 
   // REGISTER PORT
   bit ack_seen = 0;
@@ -214,6 +217,7 @@ module density_engine_tb;
   int reg_cycles_since_reset = 0;            // accesses soon after a reset have their own limit
   longint access_request_cycle = 0;
   int access_latency_max = 0;
+  int release_hold_max = 0;                  // reg_clk cycles that the master may keep reg_req after reg_ack
 
   // TESTBENCH
   // Its methods use the signals and state above
@@ -303,7 +307,7 @@ module density_engine_tb;
         check_reset_holds();
         check_stream_hold(bmp_transfer);
         check_trigger();
-        if (valid_now && !stream_active && history.first_readout() == 0 && core_low_edges == 0)
+        if (valid_now && !stream_active && !raw_readout && history.first_readout() == 0 && core_low_edges == 0)
           fail("bmp_valid without a readout request");
       end
       if (ready_after_reset_due) begin
@@ -487,6 +491,18 @@ module density_engine_tb;
       readout_check result;
       if (core_low_edges > 0)
         return;
+      if (raw_readout) begin
+        if ($isunknown(data))
+          fail($sformatf("readout word %0d is unknown: %h", raw_words.size(), data));
+        if (last != (raw_words.size() == READOUT_WORDS - 1))
+          fail($sformatf("bmp_last is %0d on readout word %0d", last, raw_words.size()));
+        raw_words.push_back(data);
+        if (last) begin
+          raw_readout = 0;
+          readouts_completed++;
+        end
+        return;
+      end
       if (!stream_active) begin
         stream_work = history.first_readout();
         if (stream_work == 0) begin
@@ -585,7 +601,7 @@ module density_engine_tb;
 
     // The core drops all work; counts drawn before are kept, rows and sweeps in flight are lost
     function automatic void core_reset_begin();
-      bit lost = !engine_quiet() || history.open_work.size() > 0 || stream_active;
+      bit lost = !engine_quiet() || history.counts_open();
       if (!lost && spectrum_open)
         history.draw_partial(spectrum_rows);
       history.reset(lost);
@@ -607,6 +623,7 @@ module density_engine_tb;
 
     function automatic void core_reset_end();
       ready_after_reset_due = 1;
+      core_release_cycle = cycle;
     endfunction
 
     // REGISTER CLOCK STEP
@@ -708,6 +725,10 @@ module density_engine_tb;
           fail($sformatf("access to %03h acknowledged after %0d reg_clk cycles, the specification's range is %0d to %0d",
                          address, waited, ACCESS_MIN, ACCESS_MAX));
       end
+
+      // a slow master keeps reg_req high after it has seen reg_ack
+      if (acknowledged && release_hold_max > 0)
+        wait_reg_clock(random_range(1, release_hold_max));
 
       // the master may change the other inputs once the request falls
       reg_req = 0;
@@ -1794,6 +1815,29 @@ module density_engine_tb;
       ready_mode = READY_HIGH;
     endtask
 
+    // rst_n while readout words wait inside the engine for a slow receiver. A readout
+    // changes no count, so the next readout, through a slow receiver again, shows them all.
+    task automatic reset_in_held_readout(reset_kind kind);
+      int rows [$];
+      phase($sformatf("%s in a readout held by bmp_ready", kind.name()));
+      for (int s = 0; s < 4; s++) begin
+        random_walk(rows, COLUMNS, 12);
+        send_rows(rows);
+      end
+      wait_idle();
+      ready_mode = READY_RANDOM;
+      ready_percent = 40;
+      request(COMMAND_READOUT);
+      wait_clock(random_range(400, 4000));
+      if (!stream_active)
+        fail("testbench: no readout word taken before the reset");
+      #(2.3);
+      pulse_reset(kind);
+      send_sync_bin();
+      wait_input_drained();
+      readout_and_compare(READY_RANDOM, 30);
+    endtask
+
     task automatic run_resets();
       bit [31:0] words [COLUMNS];
       watchdog_cycles = 150000;
@@ -1849,6 +1893,11 @@ module density_engine_tb;
       for (int k = 0; k < COLUMNS; k += 37)
         expect_model_register(ADDR_MASK + 12'(k));
       readout_and_compare();
+
+      reset_in_held_readout(RESET_CORE);
+      reset_in_held_readout(RESET_BOTH);
+      reset_in_held_readout(RESET_CORE);
+      expect_counters();
     endtask
 
     // MEMORY BIST
@@ -1860,6 +1909,83 @@ module density_engine_tb;
       wait_bist(fail_flags);
       wait_idle();
       bist_passing = 1;
+    endtask
+
+    // RESET IN A BIST RUN
+    // The SRAMs keep what the March C- elements wrote before rst_n. An element walks the
+    // word addresses up or down, so each SRAM holds solid backgrounds that change at most
+    // once along its addresses.
+
+    task automatic check_march_state(string name, bit [63:0] words [$], bit [63:0] ones);
+      int changes = 0;
+      foreach (words[a]) begin
+        if (words[a] !== 0 && words[a] !== ones)
+          fail($sformatf("%s address %0d holds %h after rst_n in BIST, not a solid background", name, a, words[a]));
+        if (a > 0 && words[a] !== words[a - 1])
+          changes++;
+      end
+      if (verbose)
+        foreach (words[a])
+          if (a > 0 && words[a] !== words[a - 1])
+            $display("%s: change at address %0d to %h", name, a, words[a]);
+      if (changes > 1)
+        fail($sformatf("%s changes background %0d times along its addresses after rst_n in BIST", name, changes));
+    endtask
+
+    // Row r lies in bank r mod NUM_BANKS at word address (r div NUM_BANKS) x 64 + column div 4
+    task automatic check_banks_after_bist_reset();
+      bit [31:0] ignored;
+      bit acknowledged;
+      int earlier = readouts_completed;
+      longint start = cycle;
+      raw_words.delete();
+      raw_readout = 1;
+      reg_access(1, ADDR_COMMAND, COMMAND_READOUT, ignored, acknowledged);
+      if (!acknowledged)
+        fail("COMMAND write given up");
+      while (readouts_completed == earlier) begin
+        next_cycle();
+        if (cycle - start > 200000)
+          fail("readout did not end");
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bit [63:0] bank_words [$];
+        for (int address = 0; address < 8 * WORDS_PER_ROW; address++)
+          bank_words.push_back(raw_words[(address / WORDS_PER_ROW * NUM_BANKS + b) * WORDS_PER_ROW + address % WORDS_PER_ROW]);
+        check_march_state($sformatf("bank %0d", b), bank_words, {64{1'b1}});
+      end
+    endtask
+
+    task automatic check_mask_after_bist_reset();
+      bit [63:0] words [$];
+      bit [31:0] data;
+      for (int k = 0; k < COLUMNS; k++) begin
+        read_register(ADDR_MASK + 12'(k), data);
+        words.push_back(64'(data));
+      end
+      check_march_state("mask", words, 64'hFFFF_FFFF);
+    endtask
+
+    // Four offsets in consecutive clk cycles from the last release put one reset between
+    // any two writes of adjacent cycles, well inside an element that writes
+    task automatic reset_in_bist(int offset, int run_cycles);
+      longint target;
+      bit [31:0] data;
+      phase($sformatf("rst_n %0d cycles into BIST, offset %0d", run_cycles, offset));
+      request(COMMAND_BIST);
+      target = cycle + run_cycles;
+      target += ((offset - (target - core_release_cycle)) % 4 + 4) % 4;
+      while (cycle < target)
+        next_cycle();
+      #(3.1);
+      pulse_reset(RESET_CORE);
+      registers.forget_mask();
+      read_register(ADDR_STATUS, data, FIRST_ACCESS_LIMIT);
+      if (data !== 0)
+        fail($sformatf("STATUS reads %h after rst_n in BIST, model 0", data));
+      expect_model_register(ADDR_BIST_STATUS);
+      check_banks_after_bist_reset();
+      check_mask_after_bist_reset();
     endtask
 
     task automatic run_bist();
@@ -1926,6 +2052,16 @@ module density_engine_tb;
       expect_model_register(ADDR_MASK + 4);
       wait_idle();
       expect_counters();
+
+      phase("rst_n in BIST");
+      for (int trial = 0; trial < 8; trial++)
+        reset_in_bist(trial % 4, trial < 4 ? 2600 : 4600);
+      run_bist_case(0, 0);
+      send_sync_bin();
+      wait_input_drained();
+      readout_and_compare();
+      for (int k = 0; k < COLUMNS; k += 29)
+        expect_model_register(ADDR_MASK + 12'(k));
     endtask
 
     // REGISTER MAP
@@ -2036,6 +2172,20 @@ module density_engine_tb;
         expect_model_register(listed[n]);
       for (int k = 0; k < COLUMNS; k += 17)
         expect_model_register(ADDR_MASK + 12'(k));
+
+      phase("reg_req held after reg_ack");
+      release_hold_max = 12;
+      for (int n = 0; n < 16; n++) begin
+        bit [11:0] address = n % 2 ? ADDR_ROW_SCALE : ADDR_DECAY_PERIOD;
+        write_register(address, random_word());
+        expect_model_register(address);
+        expect_model_register(ADDR_ID);
+      end
+      request(0);
+      write_register(ADDR_ROW_SCALE, ROW_SCALE_RESET);
+      write_register(ADDR_DECAY_PERIOD, 0);
+      release_hold_max = 0;
+      expect_model_register(ADDR_STATUS);
     endtask
 
     // ARITHMETIC
