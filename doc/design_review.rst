@@ -67,3 +67,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Bins may be accepted back to back. A bin's mask read always wins, and a register access waits unacknowledged for a free cycle.
      - ``registers``: a mask write during back-to-back bins.
+   * - A1
+     - The first synthesis put 13 banks nearest the planned cell count, but a thirteenth SRAM has no partner. A seventh pair in a column makes the stack 1,295 + 2 x 191 + 250 = 1,927 um tall in a core of 1,697 um, and a fourth column does not fit the width.
+     - serious
+     - The lone bank stands mirrored at the south edge under the east column, with 171 um of rows above it for its logic and the east pins above its halo. It is also the SRAM farthest from the supply tap line (657 um), so its drop is checked.
+     - The floorplan check in CI (the lone bank's place and orientation), the 13-bank placement record in runs/, and the static IR check of the sign-off run.

@@ -135,12 +135,13 @@ Timing budgets
 Floorplan
 ---------
 
-The outline is set from the first synthesis as core area = (macro area + cell area) / 0.53, a landscape rectangle of 1.6:1.
+The outline is set from the first synthesis as core area = (macro area + cell area) / 0.53, a landscape rectangle of 1.6:1. At 13 banks that is (2,000,820 + 458,354) / 0.53 = 4.64 mm2, and the core is 2,736.00 x 1,697.22 um (aspect 1.612) inside a die of 2,776.32 x 1,742.58 um. The Floorplan note derives every figure below.
 
-- Three columns of two facing bank pairs fill the north of the core. In a pair the lower SRAM is mirrored (pins up) and the upper one unrotated (pins down), so both pin edges face a shared logic channel of about 250 um that holds the two banks' logic. Pairs stand back to back with a routing gap of about 30 um. The stack is 4 x 191.34 + 2 x 250 + 30 = 1,295 um tall and 3 x 784.48 = 2,353 um wide.
-- Two vertical spines of about 150 um between the columns carry the request buses up from the south band and the readout data down to it.
-- A south band of about 390 um holds everything that is not a bank, in data-flow order from west to east: the input register at the west pins, the magnitude pipeline, the mask SRAM (pins up) and trigger compare, the rasterizer and frame scheduler under the middle column, the readout gather and output FIFO, and the trigger output registers at the east pins. The register port, register file, reset synchronizers and memory BIST sit along the south edge next to the register-port pins.
-- Pins: ``fft_*`` on the west edge within the south band, ``bmp_*`` and ``trig_*`` on the east edge within the south band, ``reg_*`` on the south edge in the west half, ``clk`` and ``rst_n`` at the middle of the south edge, test ports on the north edge.
+- Twelve banks stand in three columns of two facing pairs in the north of the core. In a pair the lower SRAM is mirrored (pins up) and the upper one unrotated (pins down), so both pin edges face a shared logic channel of 250 um that holds the two banks' logic. Pairs stand back to back 30 um apart. The stack is 4 x 191.34 + 2 x 250 + 30 = 1,295 um tall and 3 x 784.48 = 2,353 um wide.
+- The two spines between the columns are 191 um wide (151 um clear of halos) and carry the request buses up from the south band and the readout data down to it.
+- The south band below the stack is 382 um high. It holds everything that is not a bank, in data-flow order from west to east: the input register at the west pins, the magnitude pipeline, the mask SRAM (pins up) and trigger compare, the rasterizer and frame scheduler under the middle column, the readout gather and output FIFO, and the trigger output registers at the east pins. The register port, register file, reset synchronizers and memory BIST sit along the south edge next to the register-port pins.
+- The thirteenth bank stands alone, mirrored (pins up), at the south edge under the east column. Its logic uses the 171 um of rows above it, next to the readout gather.
+- Pins: ``fft_*`` on the west edge within the south band, ``bmp_*`` and ``trig_*`` on the east edge above the lone bank, ``reg_*`` on the south edge in the west half, ``clk`` and ``rst_n`` at the middle of the south edge, test ports on the north edge.
 - A 20 um halo surrounds every SRAM.
 
 Power
