@@ -185,6 +185,15 @@ ci:
 	printf '\n==== TIMES ====\n' && cat $(CI_TIMES) && echo "total: $$(( $$(date +%s) - begin )) s" && \
 	echo "ci: 5 passed, 0 failed"
 
+# BACK END, OWN CHECKS AND PROTOCOL MODELS
+include flow/backend.mk
+include checks/checks.mk
+include model/model.mk
+
+# The sign-off target builds the hand-off views too, so that a clean checkout
+# ends with every deliverable.
+signoff: backend
+
 clean:
 	rm -rf $(BUILD)
 

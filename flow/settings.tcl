@@ -70,3 +70,50 @@ set place_density 0.60
 set sram_input_slew 0.45             ;# ns, aim at SRAM inputs, three quarters of their limit
 set sram_input_buffer sg13g2_buf_2
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8             ;# Liberty's fanout limit binds clock nets too
+set clock_cluster_diameter 100.0
+set clock_buffer_distance 900.0      ;# um between tree stages; at 200 um the tree took 22 levels and 3.3 ns
+set clock_layers Metal4-TopMetal1    ;# TopMetal1 is the only vertical layer that crosses the SRAMs
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_lead 0.15             ;# ns, an SRAM clocked ahead of the flops around it
+set sram_clock_radius 400.0          ;# um, flops that set an SRAM's clock target
+
+# PORT BUFFERS AND FANOUT TREES
+set port_buffer sg13g2_buf_2
+set fanout_leaf_buffer sg13g2_buf_4
+set fanout_trunk_buffer sg13g2_buf_8
+set fanout_root_buffer sg13g2_buf_16
+set fanout_inverter sg13g2_inv_8
+set fanout_limit 8
+
+# TIMING REPAIR
+set slew_margin 20                   ;# percent of each slew limit kept in hand
+set setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_extra 0.05             ;# more hold margin at SRAM inputs, whose hold times vary most between views
+set routed_hold_margin 0.03
+
+# SPARE CELLS
+set spare_pitch 180.0                ;# grid of groups, a square's centre 127 um from its corners
+set spare_reach 140.0                ;# a group is added at any flop farther than this
+set spare_share 0.01
+set spare_cells {
+  sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+  sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_buf_2
+}
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set antenna_margin 20                ;# percent below the antenna ratio
+set detail_route_iterations 64
+
+# DECAP
+set decap_share 0.06                 ;# of the standard-cell area, against a floor of 5%
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
+# FINISH
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
