@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is a run that decided something. Setup figures are at the slow corner
-with wires estimated from placement and ideal clocks, so hold is not timed
-before the clock tree. Overflow is that of a trial global route on the
-placement, and no run has been routed yet.
+Each row is a run that decided something. For the placements, setup figures
+are at the slow corner with wires estimated from placement and ideal clocks, so
+hold is not timed before the clock tree, and overflow is that of a trial global
+route. For the routed runs, setup is sign-off's at the slow corner and hold
+sign-off's at the fast corner, both on extracted wires, and DRC counts the
+router's own markers; runs judged at global route carry the router's figures.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,53 @@ placement, and no run has been routed yet.
      - not routed
      - 60.01% starting utilization
      - `floorplan_misses.rst <floorplan_misses.rst>`_
+   * - First routed run
+     - 13
+     - GDS with fill and views
+     - +0.961 / +7.213
+     - 0 / 0
+     - +0.063 ns
+     - 1 track on 1 gcell edge
+     - 0
+     - 40,531 cells, 611,520 um2, 56.9%
+     - `route_first.rst <route_first.rst>`_
+   * - Shallow clock tree, clocks on Metal4 and Metal5
+     - 13
+     - detailed route
+     - +0.84 / not reported (router)
+     - 0 / 0
+     - +0.08 ns (router)
+     - 1 track on 1 gcell edge
+     - 0
+     - not reported
+     - `route_close.rst <route_close.rst>`_
+   * - Shallow clock tree, clocks up to TopMetal1
+     - 13
+     - GDS with fill and views
+     - +0.966 / +7.185
+     - 0 / 0
+     - +0.057 ns
+     - none
+     - 0
+     - 39,154 cells, 601,327 um2, 56.7%
+     - `route_close.rst <route_close.rst>`_
+   * - Slews kept under 80% after placement, SRAM clock nets renamed, full sign-off
+     - 13
+     - GDS with fill and views
+     - +0.968 / +7.174
+     - 0 / 0
+     - +0.056 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 39,060 cells, 600,717 um2, 56.6%
+     - `route_close.rst <route_close.rst>`_
+   * - Register-port fix in the RTL, slews repaired on global routes, full sign-off
+     - 13
+     - GDS with fill and views
+     - +0.976 / +7.186
+     - 0 / 0
+     - +0.050 ns
+     - 1 track on 1 gcell edge
+     - 0 (DRC: TM2.c only)
+     - 39,109 cells, 601,896 um2, 56.7%
+     - `route_close.rst <route_close.rst>`_

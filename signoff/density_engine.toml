@@ -16,11 +16,14 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The timing views are the PDK's own, as the layout flow reads them.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # CROSSINGS
 [[crossing]]
@@ -54,9 +57,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=3"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-# Supply taps, filled in from the frozen outline: six TopMetal1 points per net at mid-height, x = (i + 0.5) W / 6.
-# sources.VDD = [["TopMetal1", X, Y], ...]
-# sources.VSS = [["TopMetal1", X, Y], ...]
+# Supply taps of the frozen outline: six TopMetal1 pins per net on the tap line at mid-height, on the strap pair
+# at each tap x = (i + 0.5) W / 6 with W = 2,776.32 um, VDD 5 um west of it and VSS 5 um east.
+sources.VDD = [["TopMetal1", 226.36, 871.29], ["TopMetal1", 689.08, 871.29], ["TopMetal1", 1151.80, 871.29], ["TopMetal1", 1614.52, 871.29], ["TopMetal1", 2077.24, 871.29], ["TopMetal1", 2539.96, 871.29]]
+sources.VSS = [["TopMetal1", 236.36, 871.29], ["TopMetal1", 699.08, 871.29], ["TopMetal1", 1161.80, 871.29], ["TopMetal1", 1624.52, 871.29], ["TopMetal1", 2087.24, 871.29], ["TopMetal1", 2549.96, 871.29]]
