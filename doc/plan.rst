@@ -158,3 +158,8 @@ Test
 - Full scan with eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``, stitched by location after placement. No chain ends on a synchronizer's first stage.
 - Memory BIST (March C-) over all 14 SRAMs through their functional ports, started and read through registers.
 - Clock gates with a test enable driven by ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are.
