@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Columns of three facing pairs with 160 um channels do not fit the outline, and the channels would be 70% full.
      - serious
      - Three columns of two facing pairs, 250 um channels, two spines and a south band. Other bank counts are arranged before they are chosen.
-     - The floorplan check in CI and the first placement record in runs/.
+     - The floorplan check in CI, and the placement records in runs/ (channels 31 to 45% used, one track of trial-route overflow).
    * - R3
      - ``fft_ready`` from free row-buffer entries alone accepts four rows too many while bins are in flight, and they are lost in a decay stall.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Hold on the SRAMs' DIN and address pins needs 900 to 1,800 delay cells that the area budget left out.
      - minor
      - Counted in the bank area and the layout's cell budget.
-     - Hold slack at both corners in the first routed run, with the count of hold buffers in runs/.
+     - Hold slack at both corners of the routed runs: 901 hold cells on SRAM inputs (1,033 in all) and +0.050 ns of hold at the fast corner in the sign-off run (runs/, the routing close record).
    * - S1
      - ``rst_n`` falling just before a ``clk`` edge clears the SRAM enable and address registers inside the SRAM's setup window, which can disturb stored words. ``fft_ready`` and ``reg_ack`` fall at any time into logic that is still running.
      - serious
      - Both resets are registered on assertion as well as release in each domain, only the synchronized resets are used inside, and clock gates are open during reset.
-     - ``resets``, and recovery and removal timing at sign-off.
+     - ``resets``, and recovery and removal timing at sign-off (+2.10 ns and +0.41 ns).
    * - S2
      - Bins accepted in consecutive cycles read the mask SRAM in consecutive cycles. A register access given the cycle after each bin's read would take a bin's read, and the bin would be compared with the wrong limits.
      - serious
