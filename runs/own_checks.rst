@@ -1,0 +1,43 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input that must fail, to see that it does. The bad inputs were copies in scratch build folders, except the floorplan misses, which stand in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - Floorplan check
+     - ``tests/cases/floorplan_misses.tcl``: 60% utilization, 10 um halos, 200 um channels, 100 um of rows above the lone bank
+     - 31 misses and a non-zero exit (the floorplan misses record)
+   * - Floorplan check
+     - the placed design with bank 12 turned to R0 and raised 20 um
+     - 15 misses, among them the lone bank's orientation and place
+   * - Flow checks
+     - an SDC naming a missing port, an SDC without ``scan_out`` delays, an SRAM 1 nm off grid, a VDD pin left open
+     - "2 names or constraints match nothing", "8 unconstrained endpoints", and both layout faults
+   * - Equivalence proof
+     - the placed netlist with one nand2 changed to a nor2
+     - exit 1, naming that cell
+   * - Clock tree check
+     - the placed design before the clock tree, and a missing DEF
+     - insertion 17.0 ns and skew 13.4 ns, exit 1; "cannot run", exit 1
+   * - Decap check
+     - the database after the clock tree, before decap
+     - 0%, exit 1
+   * - Spare check
+     - the same database, before spares
+     - "no spare cell", exit 1
+   * - Scan shift
+     - the final netlist with two scan inputs swapped between chains 1 and 4, with one flop of chain 2 bypassed, and an order file that puts chain 7 on ``clk``
+     - chains 1 and 4 fail with the two swapped flops named, chain 2 fails one bit short, and the wrong clock fails
+   * - Unknown outputs after reset
+     - the RTL with the reset of ``bmp_last`` removed
+     - ``bmp_last`` unknown in 267 samples from 25 ns on, and the check fails
+   * - CI sign-off steps
+     - a stand-in sign-off output with a FAIL line under SIGNOFF PARTIAL, and one that ends SIGNOFF OPEN
+     - both stop CI
+
+These runs were made while the checks were written and are not repeated in CI, except the floorplan misses, which any engineer can rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``.
