@@ -358,7 +358,7 @@ Both resets are asynchronous at the pins and are taken into each clock domain by
      - The port side of the register port
      - ``reg_ack`` low
 
-Both clocks must run while a reset is low. No port accepts a transfer while the logic behind it is in reset.
+Both clocks must run while a reset is low. No port accepts a transfer while the logic behind it is in reset. Because assertion passes the synchronizers too, a reset takes hold at the ports within three edges of the clock that the port uses: ``fft_ready``, ``bmp_valid`` and ``trig_hit`` fall within three ``clk`` edges after ``rst_n`` falls, and ``reg_ack`` within three ``reg_clk`` edges after either reset falls.
 
 - ``rst_n`` alone: the core starts again unsynchronized with default registers. The bitmap and mask SRAMs keep their contents. A register access in progress is either completed or not acknowledged. The master sees ``reg_ack`` stay low until the core is out of reset and the access is then served, or, if it had been acknowledged already, sees ``reg_ack`` fall as usual. A readout in progress stops without ``bmp_last``.
 - ``reg_rst_n`` alone: the port side forgets the access in progress. A write that reached the core completes there in full, and any other access is not performed. After the reset, a new request is taken only once the acknowledge of the old one has gone low, so an acknowledge is never given for the wrong access. The core keeps running.

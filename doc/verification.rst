@@ -105,7 +105,46 @@ The four-state simulator runs ``+test=registers +seed=9 +period_ns=8.333`` from 
 Protocol model cases
 --------------------
 
-Each counterexample from the protocol models becomes a directed case: in the resets run when it comes from the register-port model, in the stalls run when it comes from the bank frame model, or, where it needs its own stimulus file, as a file in ``tests/cases/`` with a run of its own. Two runs are left for these within the limit of twelve.
+Each counterexample of the protocol models is a directed phase of an existing run, checked at the ports against the model in every cycle. Bank frame cases are in the stalls run, or in the bist run where BIST is involved, and register-port cases are in the resets run. No run was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Run and phase
+     - Notes
+   * - Forward from an idle slot A, slow input after reset
+     - stalls, "forward from an idle slot A"
+     - ``rst_n``, then a row-0 spectrum with one bin every four cycles, four times with 0 to 3 idle cycles in front, each read out
+   * - Forward from an idle slot A, rows 5, 7, 8, 8, 7 (design review R4)
+     - stalls, "rows 5, 7, 8, 8, 7 at full rate", and forwarding_framing, "review case R4"
+     - The stalls phase is run with no bin and with a one-bin spectrum in front
+   * - Input held at a spectrum boundary
+     - stalls, "input held at a spectrum boundary"
+     - A readout requested during the sweep may run at the same boundary or after spectrum n + 1, see below
+   * - Requests during BIST, from an idle input
+     - bist, "readout and decay requested during BIST"
+     - A decay of the cleared bitmap changes nothing, so its order against BIST is not visible at the ports
+   * - Requests during BIST, BIST after ``fft_last``
+     - bist, "BIST after fft_last with readout and decay due"
+     - Full-height segments keep spectrum n drawing while the request crosses
+   * - Acknowledge during a core reset (design review R6)
+     - resets, "rst_n ... into cycle ... of a read", and "RESET_CORE in cycle ... of TARGET_WRITE_SETTING" for the write
+     - 18 reads, ``rst_n`` at 3 ns and 13 ns into each of the first 9 ``reg_clk`` cycles
+   * - Held words cleared by a port reset (design review R6)
+     - resets, "reg_rst_n at clk edge ... of a write"
+     - 36 writes, each followed by a write or a read in the first cycle that the master may use
+   * - Acknowledge of the previous transfer
+     - resets, "transfers back to back"
+     - Exactly one write is seen only through the value, because a second write of the same word changes nothing
+   * - Port reset shorter than two cycles
+     - not tested
+     - Shorter than the specification's minimum low time of 80 ns, so outside the specification. The same placements at the minimum length are in the case above.
+
+Two expectations of the protocol models are read against the specification here:
+
+- An acknowledge that the master sees within three ``reg_clk`` edges of ``rst_n`` falling is allowed, with the value from before the reset, because the reset synchronizer also registers the assertion. From the third edge until two edges after the release ``reg_ack`` must be low.
+- The bank frame model serves a request raised after its kind has run at a boundary only at the next boundary. The specification does not state this. The design serves a readout requested during the sweep at the same boundary, before spectrum n + 1 is drawn, so a stream of requests can hold the input off. The bench allows both.
 
 Readings of the specification
 -----------------------------
@@ -123,7 +162,7 @@ Where the specification leaves a choice, the bench takes the reading below.
 Results
 -------
 
-The bench was run by the sign-off command's bench check (Verilator) on the RTL at 13 banks of commit 188a696, with the seeds of the table above. Every run passes. The ten runs take 5.6 s of simulation together, and the whole bench check, with its build, 28 s.
+The bench was run by the sign-off command's bench check (Verilator) on the RTL at 13 banks of commit 188a696, with the seeds of the table above. Every run passes. With the protocol model cases the ten runs take 5.0 s of simulation together (bist 1.3 s, decay 1.3 s, stalls 0.7 s, resets 0.6 s, the others under 0.5 s each).
 
 .. list-table::
    :header-rows: 1

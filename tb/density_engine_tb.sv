@@ -817,6 +817,8 @@ module density_engine_tb;
       return boundary_after_bin[(framed_bins + 1) % DRAWING_LAG_BINS];
     endfunction
 
+    int last_bist_id = 0;
+
     task automatic command(bit [31:0] bits, bit [31:0] merged = 0, int limit = 64,
                            output int readout_id, output int decay_id);
       int bist_id = 0;
@@ -828,6 +830,7 @@ module density_engine_tb;
       first_boundary = earliest_boundary();
       if (bits[2] && !merged[2]) begin
         bist_id = history.request(WORK_BIST, 0, 0, bist_passing);
+        last_bist_id = bist_id;
         if (framer.between_spectra())
           bist_input_stops();
         else
@@ -1475,7 +1478,7 @@ module density_engine_tb;
       int readout_id;
       int decay_id;
       int earlier;
-      watchdog_cycles = 150000;
+      watchdog_cycles = 250000;
       start_engine();
       clear_bitmap();
       full_range_settings();
@@ -1560,6 +1563,98 @@ module density_engine_tb;
       input_mode = INPUT_FULL;
       readout_and_compare(READY_AFTER_VALID, 70);
       expect_counters();
+
+      forward_from_idle_slot();
+      held_at_boundary();
+      expect_counters();
+    endtask
+
+    // Bank frame model, forward from an idle slot A. After rst_n the request and forward
+    // registers hold zero, and a slow row-0 spectrum leaves slot A idle in every frame.
+    task automatic forward_from_idle_slot();
+      int rows [$];
+      fft_bin batch [$];
+      for (int front = 0; front < 4; front++) begin
+        phase($sformatf("forward from an idle slot A, %0d cycles in front", front));
+        wait_idle();
+        #(2.9);
+        rst_n = 0;
+        #(RESET_LOW_NS);
+        rst_n = 1;
+        send_sync_bin();
+        wait_input_drained();
+        full_range_settings();
+        if (level_amplitude[0] < 0)
+          fail("testbench: row 0 not reachable");
+        rows.delete();
+        for (int k = 0; k < COLUMNS; k++)
+          rows.push_back(0);
+        rows_to_bins(batch, rows);
+        foreach (batch[k])
+          batch[k].idle_before = k == 0 ? 3 + front : 3;
+        send_bins(batch);
+        wait_idle();
+        readout_and_compare();
+      end
+
+      // design review R4 at full rate, with one bin in front to move the critical bin by a slot
+      for (int front = 0; front < 2; front++) begin
+        phase($sformatf("rows 5, 7, 8, 8, 7 at full rate, %0d bins in front", front));
+        input_mode = INPUT_FULL;
+        if (front > 0) begin
+          fft_bin single = bin_at_row(5);
+          single.last = 1;
+          bin_queue.push_back(single);
+        end
+        forwarding_rows(rows, 0);
+        send_rows(rows);
+        wait_idle();
+        readout_and_compare();
+      end
+    endtask
+
+    // Bank frame model, input held at a spectrum boundary. A readout and a sweep are due
+    // at the end of spectrum n while spectrum n + 1 waits at full rate behind it.
+    task automatic held_at_boundary();
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      int second_readout;
+      int ignored;
+      longint base;
+      longint start;
+      int earlier;
+      phase("input held at a spectrum boundary");
+      write_register(ADDR_DECAY_SHIFT, 1);
+      input_mode = INPUT_FULL;
+      base = accepted_bins;
+      full_height_rows(rows);
+      send_rows(rows);
+      random_walk(rows, COLUMNS, 8);
+      send_rows(rows);
+      wait_accepted(base + 100);
+      earlier = readouts_completed;
+      command(COMMAND_READOUT | COMMAND_DECAY, 0, 64, readout_id, decay_id);
+
+      // Bin 100 is beyond the drawing lag, so the work cannot start before the end of spectrum n
+      history.set_first(readout_id, history.accepted() + 1);
+      history.set_first(decay_id, history.accepted() + 1);
+      start = cycle;
+      while (readouts_completed == earlier) begin
+        next_cycle();
+        if (cycle - start > 100000)
+          fail("readout at the spectrum boundary did not end");
+      end
+
+      // A readout requested during the sweep may run at this boundary or after spectrum n + 1
+      command(COMMAND_READOUT, 0, 64, second_readout, ignored);
+      if (!spectrum_open)
+        fail("testbench: spectrum n + 1 not open during the sweep");
+      history.set_first(second_readout, history.accepted());
+      wait_idle();
+      if (readouts_completed != earlier + 2)
+        fail($sformatf("%0d readouts for two requests across a boundary", readouts_completed - earlier));
+      write_register(ADDR_DECAY_SHIFT, DECAY_SHIFT_RESET);
     endtask
 
     // FORWARDING AND FRAMING
@@ -1840,7 +1935,7 @@ module density_engine_tb;
 
     task automatic run_resets();
       bit [31:0] words [COLUMNS];
-      watchdog_cycles = 150000;
+      watchdog_cycles = 200000;
       start_engine();
       clear_bitmap();
       build_level_table();
@@ -1898,6 +1993,127 @@ module density_engine_tb;
       reset_in_held_readout(RESET_BOTH);
       reset_in_held_readout(RESET_CORE);
       expect_counters();
+
+      for (int offset = 0; offset < 9; offset++) begin
+        core_reset_in_read(offset, 3.0);
+        core_reset_in_read(offset, 13.0);
+      end
+      for (int position = 0; position < 18; position++) begin
+        port_reset_in_write(position, 0);
+        port_reset_in_write(position, 1);
+      end
+      wait_reg_clock(40);
+      acknowledge_of_previous();
+      expect_counters();
+    endtask
+
+    // Register port model, acknowledge during a core reset (design review R6). The master
+    // keeps reg_req through rst_n and must see one acknowledge, from after the reset.
+    task automatic core_reset_in_read(int offset, real delay_ns);
+      localparam bit [15:0] SCALE = 16'h0133;
+      bit [31:0] data;
+      bit acknowledged;
+      real ack_time = 0.0;
+      real assert_time = 0.0;
+      phase($sformatf("rst_n %0.1f ns into cycle %0d of a read", delay_ns, offset));
+      write_register(ADDR_ROW_SCALE, SCALE);
+      wait_reg_clock(2);
+      fork
+        reg_access(0, ADDR_ROW_SCALE, 0, data, acknowledged, 200);
+        begin
+          wait (reg_req === 1'b1);
+          wait (ack_seen);
+          ack_time = $realtime;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait_reg_clock(offset);
+          #(delay_ns);
+          assert_time = $realtime;
+          pulse_reset(RESET_CORE);
+          send_sync_bin();
+          for (int edge_count = 0; edge_count < 2; edge_count++) begin
+            next_reg_cycle();
+            if (ack_seen)
+              fail($sformatf("reg_ack high %0d reg_clk edges after rst_n rose", edge_count + 1));
+          end
+        end
+      join
+      // The reset synchronizer lets an acknowledge through for RESET_ACTS_EDGES edges, and it carries the old value
+      if (!acknowledged)
+        fail("read not served after rst_n alone");
+      else if (ack_time < assert_time + RESET_ACTS_EDGES * REG_CLK_PERIOD_NS) begin
+        if (data !== SCALE)
+          fail($sformatf("ROW_SCALE read acknowledged before rst_n gave %h, model %h", data, SCALE));
+      end else if (data !== ROW_SCALE_RESET)
+        fail($sformatf("ROW_SCALE read served after rst_n gave %h, model the reset value %h", data, ROW_SCALE_RESET));
+      wait_input_drained();
+      expect_model_register(ADDR_ROW_SCALE);
+    endtask
+
+    // Register port model, held words and a port reset of the minimum length placed at
+    // each clk edge of a write, then a new transfer in the first cycle after the release
+    task automatic port_reset_in_write(int position, bit read_after);
+      localparam bit [15:0] OLD_LEVEL = 16'h5A00;
+      localparam bit [15:0] NEW_LEVEL = 16'h3C5A;
+      bit [15:0] scale = 16'h0140 + 16'(position);
+      bit [15:0] period = 16'h0300 + 16'(position);
+      bit [31:0] data;
+      bit acknowledged;
+      bit followed;
+      phase($sformatf("reg_rst_n at clk edge %0d of a write, then a %s", position, read_after ? "read" : "write"));
+      write_register(ADDR_REF_LEVEL, OLD_LEVEL);
+      write_register(ADDR_DECAY_PERIOD, period);
+      wait_reg_clock(2);
+      fork
+        reg_access(1, ADDR_REF_LEVEL, NEW_LEVEL, data, acknowledged, 200);
+        begin
+          wait (reg_req === 1'b1);
+          #(2.0 + clk_period_ns * position);
+          pulse_reset(RESET_PORT);
+        end
+      join
+
+      // the new transfer starts as soon as reg_ack reads low
+      if (read_after) begin
+        reg_access(0, ADDR_DECAY_PERIOD, 0, data, followed, FIRST_ACCESS_LIMIT);
+        if (followed && data !== period)
+          fail($sformatf("read after reg_rst_n gave %h, model DECAY_PERIOD %h", data, period));
+      end else begin
+        reg_access(1, ADDR_ROW_SCALE, scale, data, followed, FIRST_ACCESS_LIMIT);
+        if (followed)
+          void'(registers.write(ADDR_ROW_SCALE, scale));
+      end
+      if (!followed)
+        fail("transfer after reg_rst_n given up");
+      read_register(ADDR_REF_LEVEL, data);
+      if (data !== NEW_LEVEL && (data !== OLD_LEVEL || acknowledged))
+        fail($sformatf("REF_LEVEL reads %h after a port reset in its write, model %h%s",
+                       data, NEW_LEVEL, acknowledged ? "" : " or the old value"));
+      registers.ref_level = data[15:0];
+      expect_model_register(ADDR_ROW_SCALE);
+      expect_model_register(ADDR_DECAY_PERIOD);
+      expect_model_register(ADDR_ID);
+    endtask
+
+    // Register port model, acknowledge of the previous transfer. Each request is raised
+    // in the first reg_clk cycle after the acknowledge before it reads low.
+    task automatic acknowledge_of_previous();
+      bit [31:0] data;
+      phase("transfers back to back");
+      write_register(ADDR_REF_LEVEL, 1);
+      write_register(ADDR_ROW_SCALE, 2);
+      for (int trial = 0; trial < 8; trial++) begin
+        expect_register(ADDR_REF_LEVEL, 1);
+        expect_register(ADDR_ROW_SCALE, 2);
+        expect_register(ADDR_REF_LEVEL, 1);
+        write_register(ADDR_ROW_SCALE, 3 + trial);
+        expect_register(ADDR_ROW_SCALE, 3 + trial);
+        write_register(ADDR_ROW_SCALE, 2);
+      end
+      write_register(ADDR_REF_LEVEL, REF_LEVEL_RESET);
+      write_register(ADDR_ROW_SCALE, ROW_SCALE_RESET);
+      write_register(ADDR_DECAY_PERIOD, 0);
     endtask
 
     // MEMORY BIST
@@ -1992,7 +2208,7 @@ module density_engine_tb;
       int rows [$];
       fft_bin batch [$];
       bit [31:0] words [COLUMNS];
-      watchdog_cycles = 300000;
+      watchdog_cycles = 400000;
       start_engine();
       build_level_table();
 
@@ -2062,6 +2278,79 @@ module density_engine_tb;
       readout_and_compare();
       for (int k = 0; k < COLUMNS; k += 29)
         expect_model_register(ADDR_MASK + 12'(k));
+
+      requests_during_bist();
+      bist_after_last_bin();
+      expect_counters();
+    endtask
+
+    // Bank frame model, readout and decay requested while BIST runs from an idle input
+    task automatic requests_during_bist();
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      int earlier;
+      bit [31:0] status;
+      phase("readout and decay requested during BIST");
+      random_walk(rows, COLUMNS, 10);
+      send_rows(rows);
+      wait_idle();
+      earlier = readouts_completed;
+      request(COMMAND_BIST);
+      wait_clock(200);
+      command(COMMAND_READOUT | COMMAND_DECAY, 0, 64, readout_id, decay_id);
+      history.set_after(readout_id, last_bist_id);
+      // A word seen before a STATUS read that still shows BIST came out during the run
+      forever begin
+        bit words_before = stream_active || readouts_completed != earlier;
+        read_register(ADDR_STATUS, status);
+        if (status[2] && words_before)
+          fail("readout word before BIST ended");
+        if (!status[2])
+          break;
+        if (status[1:0] != 2'b11)
+          fail($sformatf("STATUS %h during BIST, readout and decay should be pending", status));
+        wait_clock(40);
+      end
+      wait_bist(0, 0);
+      wait_idle();
+      if (readouts_completed != earlier + 1)
+        fail($sformatf("%0d readouts for one request during BIST", readouts_completed - earlier));
+    endtask
+
+    // Bank frame model, BIST requested in the cycle after fft_last with a readout and a
+    // decay already due at that boundary. BIST runs first, so the readout shows zeros.
+    task automatic bist_after_last_bin();
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      longint base;
+      int earlier;
+      phase("BIST after fft_last with readout and decay due");
+      full_range_settings();
+      write_register(ADDR_DECAY_SHIFT, 1);
+      input_mode = INPUT_FULL;
+      base = accepted_bins;
+      full_height_rows(rows);
+      send_rows(rows);
+      wait_accepted(base + 100);
+      earlier = readouts_completed;
+      command(COMMAND_READOUT | COMMAND_DECAY, 0, 64, readout_id, decay_id);
+
+      // Bin 100 is beyond the drawing lag, so the work cannot start before this spectrum ends
+      history.set_first(readout_id, history.accepted() + 1);
+      history.set_first(decay_id, history.accepted() + 1);
+      wait_accepted(base + COLUMNS);
+      request(COMMAND_BIST);
+      history.set_after(readout_id, last_bist_id);
+      random_walk(rows, COLUMNS, 10);
+      send_rows(rows);
+      wait_bist(0);
+      wait_idle();
+      if (readouts_completed != earlier + 1)
+        fail($sformatf("%0d readouts for one request before BIST", readouts_completed - earlier));
+      write_register(ADDR_DECAY_SHIFT, DECAY_SHIFT_RESET);
+      readout_and_compare();
     endtask
 
     // REGISTER MAP
