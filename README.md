@@ -8,7 +8,7 @@ The design is **not signed off**. The full sign-off of the routed design ends wi
 
 ## Targets and results
 
-Measured on the routed 13-bank design by the full sign-off run recorded in `runs/signoff.csv` and `runs/route_close.rst` (RTL at 188a696, flow at 404d850), and by the project's own checks on the same layout. Timing is with extracted parasitics and 5% OCV.
+Measured on the routed 13-bank design by the full sign-off run whose figures stand in `runs/signoff.csv` and whose record is the routing close record in `runs/` (RTL at 188a696, flow at 404d850), and by the project's own checks on the same layout. Timing is with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -46,7 +46,7 @@ It runs the sign-off command's function checks (lock, design, testbench and muta
 | `make signoff` | the whole sign-off from a clean checkout to GDS, and the project's own checks |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 
-The project needs the sign-off command `signoff`, the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+The project needs the sign-off command `signoff`, the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the synthesis, layout, simulation and equivalence tools named in the tool notes under [tools/](tools/), which also say which tool runs each step.
 
 ## Contents
 
