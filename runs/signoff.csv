@@ -1,5 +1,5 @@
 name,figure,value
-density_engine,bench_cycles,14381
+density_engine,bench_cycles,32046
 density_engine,bench_spectrum_cycles,512
 density_engine,bench_trigger_latency,11
 density_engine,bench_workload_end_ns,210514
@@ -12,6 +12,7 @@ density_engine,exceptions,13
 density_engine,hold_slack_ns,0.050497
 density_engine,max_delays_ns,8.333
 density_engine,period_ns,8.333
+density_engine,power_mw,38.8639
 density_engine,setup_slack_ns,0.975927
 density_engine,synth_cells,30602
 density_engine,timed_endpoints,24543
