@@ -121,3 +121,13 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 39,123 cells, 601,896 um2, 56.0%
      - `signoff_clean.rst <signoff_clean.rst>`_
+   * - Clean checkout, make signoff again at b0d37d4
+     - 13
+     - full sign-off, SIGNOFF OPEN
+     - +0.976 / +7.186
+     - 0 / 0
+     - +0.050 ns
+     - 1 track on 1 gcell edge
+     - 0 (DRC: TM2.c only)
+     - 39,123 cells, 601,896 um2, 56.0%
+     - `signoff_clean.rst <signoff_clean.rst>`_

@@ -43,3 +43,18 @@ The project's own checks all passed::
      - 0 misses on the final layout
 
 Not run here: the stricter copy of the kit's antenna deck, and a release run of the sign-off command.
+
+Second run
+----------
+
+``make signoff`` was run again in the same clone, brought to commit b0d37d4 with the figures recorded again. The flow's checkpoints were up to date, so only the sign-off command and the checks ran (22 minutes)::
+
+    OPEN  drc          3 of 4 items passed, 1233 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN density_engine (not signed off): 29 passed; open: drc
+
+    PASS  check-scan             2 s  check-scan: 0 failed
+    PASS  check-x                2 s  check-x: 0 failed
+    PASS  check-targets         76 s  check-targets: 0 failed
+
+Every check of the sign-off command passes but drc, which stays open on TM2.c alone, and ``make signoff`` fails on that verdict, since only SIGNOFF PASS is signed off.

@@ -4,7 +4,7 @@ The density engine is the block of a real-time spectrum analyzer chip that sits 
 
 ![Final layout of the density engine, drawn by flow/picture.tcl from the routed design](doc/images/layout.png)
 
-The design is **not signed off**. The full sign-off of the routed design ends with one open item: the kit's TopMetal2 density rule (TM2.c) asks for 25% on a layer that the specification gives to the chip grid, so the block leaves it empty. Every other check passes, and `signoff/pending` lists the open item with its reason. RTL freeze is at commit 188a696, with the outline fixed in `flow/outline.tcl`.
+The design is **not signed off**. The full sign-off of the routed design ends with one open item: the kit's TopMetal2 density rule (TM2.c) asks for 25% on a layer that the specification gives to the chip grid, so the block leaves it empty. Every other check passes: `make signoff` from a clean checkout at commit b0d37d4 ended with SIGNOFF OPEN (29 checks passed, drc open), and every check of the project's own passed. `signoff/pending` lists the open item with its reason. RTL freeze is at commit 188a696, with the outline fixed in `flow/outline.tcl`.
 
 ## Targets and results
 
