@@ -70,6 +70,12 @@ top_supply_layer = "TopMetal1"
 [decks]
 density = true
 
+# OUTLINE
+# Fixed at RTL freeze: 53% starting utilization at about 1.6:1, a die of 2,776.32 by 1,742.58 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4838000
+
 # THROUGHPUT AND TRIGGER LATENCY
 [[goal]]
 figure = "bench_spectrum_cycles"
