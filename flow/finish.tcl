@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 
 # ROUTED TIMING
 # Setup and hold are judged again in a session of their own, on extracted wires, at both corners and in both
-# modes. Any end that still misses is repaired on the routed database: the changed nets are routed again by
-# incremental global routing and the detailed router, and the wires are extracted anew.
+# modes. Ends short of the routed margins are repaired on the routed database: the changed nets are routed again
+# by incremental global routing and the detailed router, and the wires are extracted anew. The margins cover the
+# difference between this timer and sign-off's, so that sign-off keeps what the flow sees.
 global_route_settings
 extract_for_timing 11_routed
 proc routed_slack {} {
@@ -15,14 +16,14 @@ proc routed_slack {} {
 for {set round 0} {$round < 3} {incr round} {
   lassign [routed_slack] setup hold
   puts [format "Routed timing, round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
-  if {$setup >= 0 && $hold >= $routed_hold_margin} {
+  if {$setup >= $routed_setup_margin && $hold >= $routed_hold_margin} {
     break
   }
   global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  if {$setup < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
   }
-  sram_hold_margin $sram_hold_extra
+  sram_hold_margin $routed_sram_hold_extra
   repair_timing -hold -hold_margin $routed_hold_margin -repair_tns 100
   sram_hold_margin 0
   detailed_placement

@@ -85,7 +85,9 @@ set strap_offset [expr {$strap_pitch - ($strap_spacing + $strap_width) / 2 - $co
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stack from each rail to a strap is kept to a few cut columns. A stack as wide as the strap, at every row,
+# shuts the Metal2 and Metal4 tracks under it and left three vertical tracks to a gcell there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

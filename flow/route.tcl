@@ -175,11 +175,22 @@ puts [format "Spare cells: %d groups, %d cells, %.2f%% of %d logic cells; %d flo
   [llength [uncovered $flops [group_centres $groups] $spare_reach]] $spare_reach]
 
 # GLOBAL ROUTE
-# The router writes a congestion report only when it has something to report.
+# The router writes a congestion report only when it has something to report. Any gcell edge over its capacity
+# stops the stage before the detailed router starts.
 file delete $::reports/10_congestion.rpt $::reports/10_congestion_repair.rpt
+proc stop_on_overflow {report} {
+  set path $::reports/$report
+  if {[file exists $path] && [file size $path] > 0} {
+    set file [open $path]
+    set edges [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    error "global route overflow on $edges gcell edges, see $path"
+  }
+}
 global_route_settings
 global_route -congestion_report_file $::reports/10_congestion.rpt -congestion_iterations 50 -verbose
 save_design 10_global_route
+stop_on_overflow 10_congestion.rpt
 
 # TIMING AFTER GLOBAL ROUTE
 # Nets between a pair's channels go round the SRAMs, so a tap that placement saw at 600 um can route at 1,400 um.
@@ -191,6 +202,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::reports/10_congestion_repair.rpt
+stop_on_overflow 10_congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

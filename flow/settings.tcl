@@ -42,6 +42,7 @@ set ring_offset 3.0
 set rail_width 0.44
 set strap_width 6.0
 set strap_spacing 4.0
+set rail_via_columns 2               ;# cut columns from a rail up to a strap; wider stacks shut the vertical tracks under it
 set straps_per_tap 4                 ;# TopMetal1 strap pairs in each sixth of the die
 set tap_count 6
 set tap_pin_length 10.0
@@ -95,7 +96,9 @@ set slew_margin 20                   ;# percent of each slew limit kept in hand
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_extra 0.05             ;# more hold margin at SRAM inputs, whose hold times vary most between views
-set routed_hold_margin 0.03
+set routed_setup_margin 1.05         ;# the router's timer reads setup about 0.05 ns above sign-off
+set routed_hold_margin 0.07          ;# and hold about 0.02 ns above it, at input ports
+set routed_sram_hold_extra 0.01      ;# SRAM inputs keep 0.08 ns after routing
 
 # SPARE CELLS
 set spare_pitch 180.0                ;# grid of groups, a square's centre 127 um from its corners
