@@ -22,10 +22,11 @@ SCAN_ORDER ?= $(BUILD)/6_scan_chains.txt
 CHECK_NETLIST ?= $(CHECK_FINAL)/$(DESIGN).v
 CHECK_RTL ?= $(RTL_FILES)
 CHECK_LAYOUT_DEF ?= $(CHECK_FINAL)/$(DESIGN).def
+CHECK_GDS ?= $(CHECK_FINAL)/$(DESIGN).gds
 SIGNOFF_RUN_OUT ?= $(CHECKS_DIR)/signoff
 SIGNOFF_RUN_ARGS ?=
 
-.PHONY: check-scan check-x check-targets signoff
+.PHONY: check-scan check-x check-targets test-cases signoff
 
 # STEPS
 # $(call check_step,NAME,VERDICT,COMMAND[,TIMEOUT_S]) keeps the log under CHECKS_DIR,
@@ -68,9 +69,14 @@ check-x: $(CHECK_RTL) $(CHECK_NETLIST) checks/x_after_reset.sv
 
 # TARGETS
 # The clock tree at every corner, decap, spares and the floorplan and scan targets,
-# all on the final layout. Every check runs, whatever the one before gave.
-check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb checks/clock_tree.tcl checks/decap.tcl \
-               checks/spares.tcl checks/floorplan.tcl
+# all on the final layout, and an empty TopMetal2 in the final GDS. Every check runs,
+# whatever the one before gave. TopMetal2 belongs to the chip grid, and sign-off's
+# density deck fails it on the block (TM2.c), so the GDS check stands in there.
+KIT_LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+topmetal2_check = klayout -zz -r checks/topmetal2.py -rd layers=$(KIT_LAYER_TABLE)
+
+check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_GDS) checks/clock_tree.tcl \
+               checks/decap.tcl checks/spares.tcl checks/floorplan.tcl checks/topmetal2.py
 	@$(call check_begin,check-targets); \
 	$(foreach corner,$(CHECK_CORNERS),$(call check_step,clock_tree_$(corner),^PASS clk [a-z]+:,\
 	  CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=$(corner) $(check_openroad) checks/clock_tree.tcl);) \
@@ -80,7 +86,24 @@ check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb checks/cloc
 	  $(check_openroad) checks/spares.tcl); \
 	$(call check_step,floorplan,^0 misses$$,STAGE=$(CHECK_STAGE_FINAL) REPORTS_DIR=$(CHECKS_DIR) \
 	  $(check_layout) checks/floorplan.tcl); \
+	$(call check_step,topmetal2,^PASS topmetal2:,$(topmetal2_check) -rd gds=$(CHECK_GDS)); \
 	$(call check_end,check-targets)
+
+# BAD CASES
+# A case passes only where the check fails on the fault that the case holds. A check
+# that cannot read its input fails too, but with another verdict.
+CASES_DIR := $(CHECKS_DIR)/cases
+TOPMETAL2_CASE := $(CASES_DIR)/topmetal2_shape.gds
+
+test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py
+	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE); \
+	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
+	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
+	$(topmetal2_check) -rd gds=$(TOPMETAL2_CASE) > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL topmetal2: 1 shape on layer' $$log; then \
+	  echo "test-cases: 0 failed"; \
+	else echo "test-cases: topmetal2 did not fail on tests/cases/topmetal2_shape.py"; exit 1; fi
 
 # SIGN-OFF
 # The whole sign-off run, then every project check. Only SIGNOFF PASS counts as a
