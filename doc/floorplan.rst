@@ -144,6 +144,11 @@ Power grid and taps
 - Metal1 followpins on every row.
 - TopMetal1 straps, 6 um wide and 4 um apart, in pairs centred on every 24th of
   the die width (115.68 um).
+- A via stack from each followpin to each strap it crosses, two cuts wide at
+  every level. A stack as wide as the strap would take every Metal2 and Metal4
+  track under it, because there is one in each row, and the gcells under the
+  straps would keep three vertical tracks. The static drop leaves room for the
+  fewer cuts.
 - Metal5 straps, 3 um wide at a 20 um pitch, over every SRAM. They cross each
   of the SRAMs' Metal4 supply pins (2,704 of them, the lone bank's among them),
   and the power grid script stops if one of these pins has no via up to a

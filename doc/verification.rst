@@ -206,7 +206,7 @@ The first run of the bench on the integrated RTL failed in all ten runs. Two cau
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and counts one as caught when a run fails or hangs. The RTL is that of commit 188a696 in both columns below, so the draw is the same. The first column is the bench before the tests below were added, the second the bench described here.
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and counts one as caught when a run fails or hangs. The RTL is that of commit 188a696 in every column below, so the draw is the same. The first column is the bench before the tests below were added, the second the bench described here. The third is the same bench under sign-off 1.6d (``signoff run signoff/density_engine.toml --only design,bench,coverage,mutants``), which sets aside mutant 6, a clock gate's test enable stuck at 0 that shows only when ``scan_en`` rises, and draws another in its place.
 
 .. list-table::
    :header-rows: 1
@@ -214,17 +214,20 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
    * - Draw
      - Caught before
      - Caught now
+     - Caught under 1.6d
      - Bar
    * - All modules
      - 26 of 30
+     - 28 of 30
      - 28 of 30
      - 26
    * - Control logic
      - 17 of 20
      - 18 of 20
+     - 18 of 20
      - 14
 
-We repeated each survivor on a copy of the RTL with the change made by hand. The three that now fail do so in exactly one run each, and the other four pass every run, as in the sign-off check.
+The survivors under 1.6d are the same four as before: 18 and 29 in the draw over all modules, 103 and 108 in control logic. We repeated each survivor on a copy of the RTL with the change made by hand. The three that now fail do so in exactly one run each, and the other four pass every run, as in the sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -248,22 +251,24 @@ We repeated each survivor on a copy of the RTL with the change made by hand. The
    * - 18
      - ``frame_scheduler``: ``bist_start`` without reset
      - survives
-     - No test at the ports
+     - Only the register itself differs, in the first cycle of a reset
    * - 29
      - ``bitmap_bank`` of bank 7: SRAM enable stuck at 1
      - survives
-     - No test at the ports that the specification supports
+     - Shows at a port only on ``bmp_data`` while ``bmp_valid`` is low, and otherwise only at the SRAM's pins
    * - 103
      - ``bitmap_bank`` of bank 1: ``read_pending`` without reset
      - survives
-     - No test at the ports
+     - Only the register itself differs, in the first cycle of a reset
    * - 108
      - ``register_port``: ``access_request`` without reset
      - survives
-     - No test at the ports
+     - Only the register itself differs, in the first cycle of a reset
 
 The four survivors are weaknesses of the check that we cannot answer at the ports:
 
 - Mutants 18, 103 and 108 take away the reset of a register whose next value is a plain function of reset registers. Such a register takes 0 at the first ``clk`` edge of a reset, so it differs from the design only in the first cycle of a reset. In that cycle every register that reads it is held in reset too, and every clock gate that reads it is held open by the reset. The one exception is the held read data in ``control_registers``, which mutant 108 can load, but every access writes it again before its acknowledge, so ``reg_rdata`` never shows it. Under the specification's reset rules (at least 80 ns, both clocks running) no input makes a port differ. The check's proof takes any inputs, resets of a single cycle included, and did not show them equivalent, so they stand as survivors.
-- Mutant 29 makes bank 7 read its SRAM in idle cycles. The extra reads change no count, and they reach the bank's read-data register only in cycles in which no update, BIST compare or readout word takes it. They show only on ``bmp_data`` while ``bmp_valid`` is low, where the readout's output register follows the gather registers. In the resets run that happens in three cycles. The specification does not define ``bmp_data`` outside a valid word, so the bench does not check it. A test would need a rule for ``bmp_data`` while ``bmp_valid`` is low, and the design has none.
+- A check that the register holds its reset value from the first cycle of a reset must name the register, and we found no form that works in every simulation that sign-off runs. References by the RTL's hierarchical names compile on the RTL and, on hand-made copies, fail mutants 103 (bist run) and 108 (resets run), but they do not elaborate on either netlist or on the mutant check's copy. Gate-level simulation flattens each netlist into numbered nets and registers, and the mutant check flattens the RTL into numbered registers as well, so the netlists' escaped names do not elaborate either. A checker bound to the module types ``frame_scheduler``, ``bitmap_bank`` and ``register_port`` compiles everywhere and fails 103 and 108 on the RTL copies, but it binds to no instance in the netlists or the mutant copy, so it can never catch these mutants in the check. Every build uses the same compiler options and defines, so no switch can choose a form per target. Sign-off's design check also fails a bench that reaches inside the design, binds included.
+- Mutant 29 makes bank 7 read its SRAM in every cycle in which the bank's clock runs. Outside a reset that clock is gated off whenever the bank has no work, so the extra reads fall in the cycles around an access and change no count. They reach a port only on ``bmp_data`` while ``bmp_valid`` is low, where the readout's output register follows the gather registers. In the resets run that happens in a few cycles. The specification does not define ``bmp_data`` outside a valid word, and the design itself changes ``bmp_data`` with ``bmp_valid`` low in 1 to 13 cycles of every run, so no rule for those cycles can be tested.
+- Under ``rst_n`` every clock gate is open, and mutant 29 enables bank 7 at every edge of the reset. A checker bound to the two SRAM macro modules, which keep their names in every netlist and in the mutant copy, flagged ``A_MEN`` high from the third ``clk`` edge of ``rst_n`` on. It failed all ten runs of mutant 29 in the mutant check's own copy, found no enable in reset in any run on the RTL or, from all four starts, on either netlist, and saw no extra enable outside resets while the engine was idle. We did not keep it. The specification says only that the SRAMs keep their contents through ``rst_n``, not that none is enabled, and sign-off's design check rejects the bind as reaching inside the design.
 - The bench cannot put a fault into an SRAM, and BIST_INJECT inverts every compare of one SRAM. The address order of the March elements is therefore seen only through the contents that a reset in the middle of a run leaves, and the check of mutant 23 rests on the reading of March C- order above.
