@@ -190,9 +190,9 @@ include flow/backend.mk
 include checks/checks.mk
 include model/model.mk
 
-# The sign-off target builds the hand-off views too, so that a clean checkout
+# The sign-off target builds the hand-off folder too, so that a clean checkout
 # ends with every deliverable.
-signoff: backend
+signoff: backend handoff
 
 clean:
 	rm -rf $(BUILD)

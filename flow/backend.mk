@@ -18,14 +18,15 @@ export FINAL_DIR := $(FINAL)
 
 include tools/backend_tools.mk
 
-.PHONY: cts route finish gds views backend check-backend
+.PHONY: cts route finish gds views backend handoff handoff-proof check-views check-views-cases
 
 cts: $(BUILD)/9_cts.odb
 route: $(BUILD)/10_route.odb
 finish: $(BUILD)/11_finish.odb
 gds: $(FINAL)/$(DESIGN).gds
-views: $(FINAL)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib)
-backend: gds views $(REPORTS)/11_finish.png check-backend
+views: $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).pins $(foreach mode,$(MODES),$(FINAL)/$(DESIGN)_$(mode).sdc) \
+       $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib $(FINAL)/$(DESIGN)_$(corner).spef)
+backend: gds views $(REPORTS)/11_finish.png
 
 BACKEND_INPUTS := flow/backend_load.tcl $(LAYOUT_INPUTS) $(FAST_LIBS) tools/backend_tools.mk flow/backend.mk
 INPUTS_cts := flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/8_detail_place.odb
@@ -69,7 +70,7 @@ $(BUILD)/views/func_undriven.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(FINAL)/$(DESIGN)_%.lib: $(BUILD)/11_finish.odb $(FINAL)/$(DESIGN).spef $(BUILD)/views/func_undriven.sdc \
+$(FINAL)/$(DESIGN)_%.lib: $(BUILD)/11_finish.odb $(FINAL)/$(DESIGN)_%.spef $(BUILD)/views/func_undriven.sdc \
                           flow/views.tcl
 	@$(call run,11_views_$*,VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views/func_undriven.sdc \
 	  $(views_layout) flow/views.tcl)
@@ -78,15 +79,86 @@ $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN).pins \
 $(foreach mode,$(MODES),$(FINAL)/$(DESIGN)_$(mode).sdc) &: $(BUILD)/11_finish.odb flow/views.tcl
 	@$(call run,11_views,VIEW=abstract $(views_layout) flow/views.tcl)
 
-# TARGET CHECKS
-# Targets that sign-off does not measure, on the final layout.
-check_env = CHECK_DEF=$(FINAL)/$(DESIGN).def
+# PARASITICS OF EACH CORNER
+# The kit's extraction rules hold one nominal model, so every corner's SPEF is the same extraction. The typical
+# file keeps it as it is. The slow file scales every capacitance by 1.12 and the fast file by 0.88 through its
+# C_UNIT, the max and min RC that sign-off times these corners with. Resistance stays nominal in all three.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
 
-check-backend: $(FINAL)/$(DESIGN).def checks/clock_tree.tcl checks/decap.tcl checks/spares.tcl
-	@status=0; \
-	$(foreach corner,$(CORNERS),($(call run,11_check_clock_$(corner),$(check_env) CHECK_CORNER=$(corner) \
-	  openroad -no_init -no_splash -exit checks/clock_tree.tcl)) || status=1;) \
-	($(call run,11_check_decap,$(check_env) openroad -no_init -no_splash -exit checks/decap.tcl)) || status=1; \
-	($(call run,11_check_spares,$(check_env) CHECK_CORNER=slow openroad -no_init -no_splash -exit checks/spares.tcl)) \
-	  || status=1; \
-	exit $$status
+$(FINAL)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).spef flow/backend.mk
+	@test -n "$(SPEF_SCALE_$*)" || (echo "no capacitance scale for the corner $*"; exit 1)
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.new
+	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@.new || (echo "$@: no C_UNIT of 1 PF to scale in $<"; exit 1)
+	@mv $@.new $@
+
+# HAND-OFF
+# One folder with every deliverable of the finished database, copied from the final views.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \
+                 $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+                 $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+$(HANDOFF)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# VIEWS AGAINST THE LAYOUT
+# The abstract is held to the final DEF, each Liberty view to flat timing of the final netlist with that corner's
+# SPEF and the view's own constraints, and the hand-off netlist to the one proved equal to the RTL. The bad inputs
+# under tests/cases run first, and each must fail.
+VIEWS_CHECK := $(BUILD)/views
+VIEW_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEW_CUTS := Via1 Via2 Via3 Via4 TopVia1
+VIEW_TAPS := 6
+# A view may be optimistic for the parent by 10 ps at most, a fifth of the hold uncertainty, and pessimistic by
+# 50 ps, which is the router's allowance for inputs that switch together on min delays (see runs/views.rst).
+VIEW_OPTIMISTIC_NS := 0.010
+VIEW_PESSIMISTIC_NS := 0.050
+
+check_abstract = python3 checks/views_abstract.py --layers '$(VIEW_LAYERS)' --cuts '$(VIEW_CUTS)' \
+  --supply-layer TopMetal1 --taps $(VIEW_TAPS)
+check_timing = python3 checks/views_timing.py --optimistic $(VIEW_OPTIMISTIC_NS) --pessimistic $(VIEW_PESSIMISTIC_NS)
+check_netlist = python3 checks/views_netlist.py --removed-ports '$(EQUIVALENCE_SCAN_OUTPUTS)' \
+  --free-cells 'sg13g2_fill_* sg13g2_decap_*'
+
+# The proof runs in a make of its own, which finds it up to date or runs it again.
+handoff-proof: $(BUILD)/11_finish.odb
+	@$(prove_handoff)
+
+check-views: handoff handoff-proof $(BUILD)/views/func_undriven.sdc checks/views_abstract.py checks/views_flat.tcl \
+             checks/views_timing.py checks/views_netlist.py check-views-cases
+	@$(call check_begin,check-views); \
+	$(call check_step,views_abstract,^PASS views_abstract,$(check_abstract) --lef $(HANDOFF)/$(DESIGN).lef \
+	  --def $(FINAL)/$(DESIGN).def); \
+	$(foreach corner,$(CORNERS),\
+	  $(call check_step,views_flat_$(corner),^views_flat: ,VIEW_CORNER=$(corner) VIEW_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	    VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef VIEW_SDC=$(BUILD)/views/func_undriven.sdc \
+	    VIEW_FLAT=$(VIEWS_CHECK)/flat_$(corner).tsv sta -no_init -exit checks/views_flat.tcl); \
+	  $(call check_step,views_timing_$(corner),^PASS views_timing,$(check_timing) \
+	    --lib $(HANDOFF)/$(DESIGN)_$(corner).lib --flat $(VIEWS_CHECK)/flat_$(corner).tsv \
+	    --sdc $(BUILD)/views/func_undriven.sdc --report $(REPORTS)/views_timing_$(corner).rpt);) \
+	$(call check_step,views_netlist,^PASS views_netlist,$(check_netlist) --handoff $(HANDOFF)/$(DESIGN).v \
+	  --proved $(HANDOFF_PROOF_DIR)/inputs/netlist.v --proof $(HANDOFF_PROOF)); \
+	$(call check_end,check-views)
+
+# Each bad case must fail its check, with exit 1 and the line named here.
+expect_failure = log=$(CHECKS_DIR)/$(1).log; status=0; $(3) > $$log 2>&1 || status=$$?; \
+  if [ $$status -eq 1 ] && grep -Eq '$(2)' $$log; then echo "PASS  $(1) fails: $$(grep -Em1 '$(2)' $$log)"; \
+  else echo "FAIL  $(1): exit $$status, no line '$(2)'"; tail -n 5 $$log | sed 's/^/      /'; \
+  failed=$$((failed + 1)); fi
+
+check-views-cases: checks/views_abstract.py checks/views_timing.py checks/views_netlist.py
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	$(call expect_failure,case_abstract,^FAIL views_abstract: pin fft_valid: ,$(check_abstract) \
+	  --lef tests/cases/views_bad.lef --def tests/cases/views_bad.def); \
+	$(call expect_failure,case_timing,^FAIL views_timing: hold fft_valid rise ,$(check_timing) \
+	  --lib tests/cases/views_bad.lib --flat tests/cases/views_bad_flat.tsv --sdc tests/cases/views_bad.sdc \
+	  --report $(CHECKS_DIR)/case_timing.rpt); \
+	$(call expect_failure,case_netlist,^FAIL views_netlist: instance u_capture pin D: ,$(check_netlist) \
+	  --handoff tests/cases/views_bad_handoff.v --proved tests/cases/views_bad_proved.v \
+	  --proof tests/cases/views_bad_proved.v); \
+	echo "check-views-cases: $$failed failed"; [ $$failed -eq 0 ]

@@ -12,7 +12,7 @@ if {$::env(VIEW) eq "liberty"} {
     read_liberty $lib
   }
   read_db $::build/11_finish.odb
-  read_spef $final/$name.spef
+  read_spef $final/${name}_$corner.spef
   read_constraints $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${name}_$corner -cell_name $name $final/${name}_$corner.lib
