@@ -36,8 +36,14 @@ Each of the project's own checks was run once on an input that must fail, to see
    * - Unknown outputs after reset
      - the RTL with the reset of ``bmp_last`` removed
      - ``bmp_last`` unknown in 267 samples from 25 ns on, and the check fails
+   * - Global-route overflow stop in the route stage
+     - the old supply via stacks, as wide as the straps (``rail_via_columns`` of 14)
+     - "global route overflow on 2 gcell edges", and the stage stops (the supply-via record)
+   * - TopMetal2 check of the final GDS
+     - ``tests/cases/topmetal2_shape.py``: a GDS with one TopMetal2 fill square in a cell below the top; also a missing GDS, a corrupt file, no top cell, two top cells, an empty top cell, and a layer table without TopMetal2
+     - "FAIL topmetal2: 1 shape on layer 134", exit 1, and exit 1 on each of the others
    * - CI sign-off steps
      - a stand-in sign-off output with a FAIL line under SIGNOFF PARTIAL, and one that ends SIGNOFF OPEN
      - both stop CI
 
-These runs were made while the checks were written and are not repeated in CI, except the floorplan misses, which any engineer can rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``.
+These runs were made while the checks were written and are not repeated in CI, except those with inputs under ``tests/cases/``. The floorplan misses rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``, and ``make test-cases`` runs the TopMetal2 check on its bad GDS and passes only when the check fails.
