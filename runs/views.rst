@@ -30,7 +30,7 @@ What was compared
 
 Flat figures are worked out as a timing model defines them. Setup is the data delay from the port, less the clock latency at the capturing register, plus its setup time, and hold the other way round. Neither holds uncertainty, the input delay or clock reconvergence. Clock to output is the arrival at the port after the launching edge, at the port's 20 fF.
 
-Two properties of the views showed in the first comparison, and the check now allows for both:
+Two properties of the views showed in the first comparison, on the layout of commit ffa9d7a, and the check now allows for both:
 
 - The view's clock-to-output arcs and clock tree paths carry no OCV derate, while its setup and hold values do. The parent's own 5% cell derate applies to the first two as to any cell, so the check multiplies them by the SDC's derates (0.95 early, 1.05 late) before the comparison. Without that, clock to output differed by up to 170 ps (``bmp_last``: 3.23 ns in the view, 3.40 ns latest and 3.08 ns earliest flat).
 - Each output pin's capacitance in the view is the block's own wire on that net, and the tables are indexed by total net capacitance. A parent's timer counts that pin capacitance into the net it drives (``report_dcalc`` on a one-cell parent read 0.0239 pF for 20 fF on ``bmp_last``), so the check looks the tables up at 20 fF plus the pin's capacitance. At 20 fF alone the view read 9 to 20 ps fast.
@@ -100,22 +100,22 @@ The one difference above a few picoseconds is the hold of ``bmp_ready``, from th
     hold                 bmp_ready      clk      rise     0.5889    0.5484    0.0406
     hold                 bmp_ready      clk      fall     0.5500    0.5171    0.0329
 
-``bmp_ready`` reaches two inputs of one a22oi gate on its way to the readout data registers. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together, by 28 ps on that gate at the slow corner. OpenSTA, like sign-off, does not, so the view asks for 41 ps more hold than flat timing does. The same effect gives up to 7 ps on a few ``reg_wdata`` bits. It is pessimistic for the parent and was left as it is.
+``bmp_ready`` reaches two inputs of one a22oi gate on its way to the readout data registers. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together, by 28 ps (rising input) and 35 ps (falling input) on that gate at the slow corner. OpenSTA, like sign-off, does not, so the view asks for 41 ps more hold than flat timing does. The same effect gives up to 7 ps on a few ``reg_wdata`` bits. It is pessimistic for the parent and was left as it is.
 
 Tolerance
 ---------
 
-A view figure may be optimistic for the parent by 10 ps at most and pessimistic by 50 ps at most. Optimistic means a smaller setup, hold or latest time, or a larger earliest time, than flat timing. 10 ps is a fifth of the 50 ps hold uncertainty, and the worst hold slack of the block is 50 ps at the fast corner, so an optimistic error must stay well inside it. Everything but the simultaneous switching above agrees within 2 ps. The 50 ps pessimistic bound lets that effect stand and still fails a view that would cost the parent more than its hold uncertainty.
+A view figure may be optimistic for the parent by 10 ps at most and pessimistic by 50 ps at most. Optimistic means a smaller setup, hold or latest time, or a larger earliest time, than flat timing. 10 ps is a fifth of the 50 ps hold uncertainty, and the worst hold slack recorded for the block is +0.050 ns at the fast corner, so an optimistic error must stay well inside it. Everything but the simultaneous switching above agrees within 2 ps. The 50 ps pessimistic bound lets that effect stand and still fails a view that would cost the parent more than its hold uncertainty.
 
 Parasitics of each corner
 -------------------------
 
-The kit's extraction rules hold one nominal model. The typical SPEF is that extraction, and the slow and fast files are the same extraction with every capacitance scaled by 1.12 and 0.88 through ``*C_UNIT``, as sign-off times those corners. Resistance is nominal in all three. The PDK also carries min, nominal and max rules for the LibreLane flow, but their nominal gives 842 pF of wire capacitance on this layout against 350 pF from the flow's rules, so they were not used.
+The kit's extraction rules hold one nominal model. The typical SPEF is that extraction, and the slow and fast files are the same extraction with every capacitance scaled by 1.12 and 0.88 through ``*C_UNIT``, as sign-off times those corners. Resistance is nominal in all three. The PDK also carries min, nominal and max rules for the LibreLane flow, but on the routed design of commit ffa9d7a their nominal gave 842 pF of wire capacitance against 350 pF from the flow's rules, so they were not used.
 
 Abstract
 --------
 
-The LEF passed against the DEF with no mismatch: a die of 2,776.32 x 1,742.58 um, 216 signal pins (101 on Metal2, 115 on Metal3) in the DEF's places, VDD and VSS with six TopMetal1 taps each, and obstructions over the whole die on Metal1 to TopMetal1. It has no shape on TopMetal2 or TopVia2. The antenna figures of some pins name TopVia2 (``ANTENNAMAXCUTCAR``), which describes a cut that the parent may add and is not a shape.
+The LEF passed against the DEF with no mismatch: a die of 2,776.32 x 1,742.58 um, 216 signal pins (101 on Metal2, 115 on Metal3) in the DEF's places, VDD and VSS with six TopMetal1 taps each, and obstructions over the whole die on Metal1 to TopMetal1. It has no shape on TopMetal2 or TopVia2. The antenna figures of some pins name TopVia2 (``ANTENNAMAXCUTCAR``). These are data for the parent's antenna check, not shapes.
 
 Netlist
 -------
