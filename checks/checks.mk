@@ -100,7 +100,7 @@ test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
 	$(topmetal2_check) -rd gds=$(TOPMETAL2_CASE) > $$log 2>&1 || status=$$?; \
-	cat $$log; \
+	sed "s/^/      /" $$log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL topmetal2: 1 shape on layer' $$log; then \
 	  echo "test-cases: 0 failed"; \
 	else echo "test-cases: topmetal2 did not fail on tests/cases/topmetal2_shape.py"; exit 1; fi
@@ -111,13 +111,15 @@ test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_TIMEOUT_S ?= 14400
+# Every project check on the final layout and its views, then the bad inputs that each must fail on.
+SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-views test-cases
 
 signoff: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
 	@$(call check_begin,signoff); begin=$$(date +%s); \
-	rm -f $(foreach target,check-scan check-x check-targets,$(CHECKS_DIR)/$(target).summary); \
+	rm -f $(foreach target,$(SIGNOFF_OWN_CHECKS),$(CHECKS_DIR)/$(target).summary); \
 	$(call check_step,signoff_run,^SIGNOFF PASS( |$$),signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) \
 	  $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_RUN_OUT),$(SIGNOFF_TIMEOUT_S)); \
-	$(foreach target,check-scan check-x check-targets,$(call check_step,$(target),^$(target): 0 failed$$,\
+	$(foreach target,$(SIGNOFF_OWN_CHECKS),$(call check_step,$(target),^$(target): 0 failed$$,\
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(target),$(SIGNOFF_TIMEOUT_S));) \
 	printf '\n==== SIGN-OFF SUMMARY ====\n'; \
 	while IFS= read -r line; do \
