@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``).
+The faults below were found in the plan before design work, and more in a second reading of it. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Holding ``scan_en`` constant in both modes fails the sign-off constraint check and leaves its tree untimed.
      - serious
      - ``shift`` holds only ``test_mode`` = 1 and times ``scan_en`` with its port budget.
-     - ``signoff run --early`` in CI, and the sign-off timing in both modes.
+     - ``signoff run --early`` in CI, and the sign-off timing in both modes in ``release``.
    * - R6
      - A reset on one side of the register port can complete a transfer with cleared data or corrupt the held words.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Hold on the SRAMs' DIN and address pins needs 900 to 1,800 delay cells that the area budget left out.
      - minor
      - Counted in the bank area and the layout's cell budget.
-     - Hold slack at both corners of the routed runs: 901 hold cells on SRAM inputs (1,033 in all) and +0.050 ns of hold at the fast corner in the sign-off run (runs/, the routing close record).
+     - Hold slack at both corners in ``release``: 1,121 hold cells on SRAM inputs (1,352 in all) and +0.100 ns of hold at the fast corner, the least margin being on an SRAM's data input. The earlier layout had 901 of 1,033 and +0.050 ns (runs/, the routing close and power-grid via records).
    * - S1
      - ``rst_n`` falling just before a ``clk`` edge clears the SRAM enable and address registers inside the SRAM's setup window, which can disturb stored words. ``fft_ready`` and ``reg_ack`` fall at any time into logic that is still running.
      - serious
      - Both resets are registered on assertion as well as release in each domain, only the synchronized resets are used inside, and clock gates are open during reset.
-     - ``resets``, and recovery and removal timing at sign-off (+2.10 ns and +0.41 ns).
+     - ``resets``, and recovery and removal timing in ``release``: least slack +2.07 ns for recovery and +0.27 ns for removal over both modes and every corner.
    * - S2
      - Bins accepted in consecutive cycles read the mask SRAM in consecutive cycles. A register access given the cycle after each bin's read would take a bin's read, and the bin would be compared with the wrong limits.
      - serious
@@ -71,4 +71,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The first synthesis put 13 banks nearest the planned cell count, but a thirteenth SRAM has no partner. A seventh pair in a column makes the stack 1,295 + 2 x 191 + 250 = 1,927 um tall in a core of 1,697 um, and a fourth column does not fit the width.
      - serious
      - The lone bank stands mirrored at the south edge under the east column, with 171 um of rows above it for its logic and the east pins above its halo. It is also the SRAM farthest from the supply tap line (657 um), so its drop is checked.
-     - The floorplan check in CI (the lone bank's place and orientation), the 13-bank placement record in runs/, and the static IR check of the sign-off run.
+     - The floorplan check in CI and in ``release`` (the lone bank's place and orientation), the 13-bank placement record in runs/, and the static IR check of ``release`` (0.35% on VDD and 0.39% on VSS against 1.6%).

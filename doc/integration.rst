@@ -3,7 +3,7 @@ Integration notes
 
 The density engine is one flat block, ``density_engine``, in IHP SG13G2. Its die is 2,776.32 x 1,742.58 um with the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges, and the origin of every coordinate below is the die's lower left corner. The block runs on the core clock ``clk`` at 120 MHz and on the register-port clock ``reg_clk`` at 50 MHz, which is asynchronous to it. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it at six taps per supply net.
 
-The block is not signed off. The full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). The layout is being rebuilt with a changed power grid and will be signed off again, so every layout figure here names the run that gave it and stands in the table under Layout figures, to be updated from the next record.
+The block is not signed off: its full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command and of the project passes. This is release 1.0, and every layout figure here names the run that gave it and stands in the table under Layout figures.
 
 Hand-off views
 --------------
@@ -41,6 +41,11 @@ Hand-off views
 The Liberty views carry the clock insertion as minimum and maximum clock tree path tables on ``clk`` and ``reg_clk``, so a chip clock tree tool that reads them can balance against the block's own tree. Each view is written in a session of its own corner from the functional constraints without their driving cell, because the chip's own drivers are timed at the chip. The views model the functional mode only. Scan shift at the chip is timed flat from the netlist, the SPEF and ``density_engine_shift.sdc``.
 
 The kit gives one set of nominal extraction rules. Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times it, and the chip's timing of the block should use the same corners.
+
+``make check-views``, a step of ``make signoff``, holds the views to the layout they came from: the abstract's size and pins to the final DEF, each Liberty view's 780 port figures to flat timing of the hand-off netlist with that corner's SPEF, and the hand-off netlist to the one that passed equivalence (``runs/views.rst``). In ``release`` no figure was more than 10 ps optimistic or 50 ps pessimistic for the chip. Two things the chip's timing must allow for:
+
+- The views' clock-to-output arcs and clock tree paths carry no OCV derate, while their setup and hold values do. The chip's own 5% cell derate then applies to them as to any cell, which is how the check compares them.
+- The hold of ``bmp_ready`` in the views is pessimistic by 41 ps at the slow corner, 25 ps at typical and 16 ps at fast, against flat timing. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together; OpenSTA and sign-off do not. A few ``reg_wdata`` bits carry up to 7 ps of the same.
 
 Ports and pins
 --------------
@@ -128,7 +133,7 @@ Clocks
 
 The chip's clock tree balances the engine with the FFT block and the acquisition controller, which exchange synchronous data with it. The latency that the chip's tree must match at the ``clk`` pin is the block's mean arrival at its port registers, the reference of every port budget, given per corner in Layout figures. The block's insertion over every sink and its skew are given there as well. The specification allows an insertion of at most 3.0 ns and a skew of 0.6 ns.
 
-The SRAM clocks were aimed 0.15 ns ahead of the flops around them. The mask SRAM's clock pin is the earliest sink at every corner, and it sets the skew. The hold check of ``fft_i`` into the input register has the least margin of any path (Layout figures), so the FFT block's clock should not lead the engine's registers by more than its own clock-to-output and wire delay.
+The SRAM clocks were aimed 0.15 ns ahead of the flops around them. The mask SRAM's clock pin is the earliest sink at every corner, and it sets the skew. At the fast corner the hold checks of the input ports come within a few picoseconds of the least margin inside the block: ``fft_q[9]`` into the input register has +0.106 ns and the register port's inputs +0.13 ns (Layout figures), so the FFT block's clock should not lead the engine's registers by more than its own clock-to-output and wire delay.
 
 Register-port clock and crossings
 ---------------------------------
@@ -287,7 +292,7 @@ Chip tasks over the block
 Layout figures
 --------------
 
-Each figure names its run. ``route_close`` is the last run of the routing close record (``runs/route_close.rst``), built from the RTL at 188a696 with the flow at 404d850, whose sign-off figures stand in ``runs/signoff.csv``. ``signoff_clean`` is ``runs/signoff_clean.rst``, ``make signoff`` from a clean checkout at 77ecf50 and again at b0d37d4, whose layout figures came out equal to those of ``route_close``. A figure that the record does not carry is marked with where it was read: the sign-off report or the clock check logs of the same run, or the pin order file that the run wrote. The tap currents were computed from that run's static IR analysis by summing, at each tap, the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Each figure names its run. ``release`` is ``make signoff`` from a clean checkout of commit 22f204a with an empty build folder at 8 threads, and ``--release`` the sign-off command's release run on its result (``runs/release_1_0.rst``). The flow repeats exactly: the run from a clean checkout of 401c2f3 that recorded ``runs/signoff.csv`` gave the same DEF, netlist and figures. A figure that the record's tables do not carry is marked with where it was read in the same run: the sign-off report, the clock check logs, the clock tree stage's log, or the pin order file. The tap currents were computed from that run's static IR analysis by ``scripts/tap_currents.py``, which sums at each tap the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
@@ -296,94 +301,101 @@ Each figure names its run. ``route_close`` is the last run of the routing close 
      - Value
      - Run
    * - Setup slack at the slow corner, ``func`` / ``shift``
-     - +0.976 / +7.186 ns
-     - ``route_close``, ``signoff_clean``
+     - +0.986 / +7.184 ns
+     - ``release``, ``runs/signoff.csv``
    * - Hold slack in both modes, fast / slow corner
-     - +0.050 / +0.208 ns, both on ``fft_i[15]`` into the input register
-     - ``route_close`` (slow: sign-off report)
+     - +0.100 ns on ``g_bank[9]`` into its SRAM's ``A_DIN[54]`` / +0.323 ns on ``g_bank[8]`` into its SRAM's ``A_ADDR[1]``
+     - ``release``, ``runs/signoff.csv`` (slow: sign-off report)
+   * - Worst hold slack of an input port, fast corner
+     - +0.106 ns on ``fft_q[9]``, +0.132 ns on ``reg_wdata[1]``
+     - ``release`` (sign-off report)
+   * - Recovery / removal slack of the resets, ``func``
+     - +2.07 ns (slow) / +0.41 ns (fast)
+     - ``release`` (sign-off report)
    * - ``clk`` insertion at the latest sink, slow / typical / fast
-     - 1.602 / 1.058 / 0.735 ns
-     - ``route_close``, ``signoff_clean``
+     - 1.600 / 1.046 / 0.727 ns
+     - ``release`` (clock check logs)
    * - ``clk`` earliest sink (mask SRAM clock pin), slow / typical / fast
-     - 1.175 / 0.759 / 0.526 ns
-     - ``route_close`` (typical and fast: clock check logs)
+     - 1.166 / 0.753 / 0.521 ns
+     - ``release`` (clock check logs)
    * - ``clk`` skew over 4,186 sinks with 14 SRAM clock pins, slow / typical / fast
-     - 0.427 / 0.299 / 0.210 ns
-     - ``route_close``, ``signoff_clean``
+     - 0.434 / 0.294 / 0.206 ns
+     - ``release`` (clock check logs)
    * - ``clk`` mean arrival at the port registers, the latency to match, slow / typical / fast
-     - 1.591 / 1.004 / 0.667 ns
-     - ``route_close`` (typical and fast: sign-off report)
+     - 1.579 / 0.997 / 0.661 ns
+     - ``release`` (sign-off report)
    * - ``clk`` skew over the 154 port registers, slow / typical / fast
-     - 0.066 / 0.043 / 0.029 ns
-     - ``route_close`` (sign-off report)
+     - 0.063 / 0.041 / 0.028 ns
+     - ``release`` (sign-off report)
    * - ``reg_clk`` insertion and skew over 86 sinks, slow / typical / fast
-     - 0.391 / 0.254 / 0.179 ns, skew 0.012 / 0.009 / 0.007 ns
-     - ``route_close`` (clock check logs)
+     - 0.390 / 0.254 / 0.178 ns, skew 0.012 / 0.009 / 0.007 ns
+     - ``release`` (clock check logs)
    * - ``reg_clk`` mean arrival at the port registers, slow / typical / fast
-     - 0.389 / 0.250 / 0.174 ns
-     - ``route_close`` (sign-off report)
-   * - ``clk`` tree
-     - 792 buffers, 8 levels
-     - ``route_close``
+     - 0.389 / 0.249 / 0.173 ns
+     - ``release`` (sign-off report)
+   * - Clock trees
+     - ``clk`` 792 buffers in 8 levels, ``reg_clk`` 14 buffers in 3 levels
+     - ``release`` (clock tree stage's log)
    * - Timing exceptions, endpoints they cover
      - 13, 322
-     - ``route_close``, ``runs/signoff.csv``
+     - ``release``, ``runs/signoff.csv``
    * - Power at the typical corner, workload run (``test=workload,seed=3``)
      - 38.86 mW
-     - ``route_close``, ``runs/signoff.csv`` at b0d37d4
+     - ``release``, ``runs/signoff.csv``
    * - Static drop at peak power, ``VDD`` / ``VSS``
-     - 0.233% (2.79 mV) / 0.273% (3.28 mV) of 1.20 V
-     - ``route_close``
+     - 0.350% (4.20 mV) / 0.390% (4.68 mV) of 1.20 V
+     - ``release``
    * - Block's share at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 0.291% / 0.341% (the drop above times 1.25)
-     - ``route_close`` (computed)
+     - 0.437% / 0.487% (the drop above times 1.25)
+     - ``release`` (computed)
    * - Left to the chip grid at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 1.709% (20.5 mV) / 1.659% (19.9 mV)
-     - ``route_close`` (computed)
+     - 1.563% (18.8 mV) / 1.513% (18.2 mV)
+     - ``release`` (computed)
    * - ``VDD`` current at taps 0 to 5, peak power
-     - 4.80, 5.01, 6.04, 6.14, 5.34, 5.05 mA (32.39 mA in all)
-     - ``route_close`` (computed)
+     - 4.77, 4.87, 6.20, 6.28, 5.19, 5.07 mA (32.38 mA in all)
+     - ``release`` (computed)
    * - ``VSS`` current at taps 0 to 5, peak power
-     - 4.87, 5.02, 6.05, 6.00, 5.39, 5.05 mA (32.38 mA in all)
-     - ``route_close`` (computed)
+     - 4.84, 4.89, 6.20, 6.17, 5.21, 5.06 mA (32.38 mA in all)
+     - ``release`` (computed)
    * - Pin spans, west edge
      - ``fft_*`` y = 131.46 to 364.98
-     - ``route_close`` (pin order file)
+     - ``release`` (pin order file)
    * - Pin spans, east edge
      - ``trig_*`` y = 234.78 to 252.42, ``bmp_*`` y = 349.02 to 404.46
-     - ``route_close`` (pin order file)
+     - ``release`` (pin order file)
    * - Pin spans, south edge
      - ``reg_*`` x = 819.36 to 1,022.88 (``reg_clk`` 917.28, ``reg_rst_n`` 1,020.96), ``clk`` 1,388.16, ``rst_n`` 1,398.24
-     - ``route_close`` (pin order file)
+     - ``release`` (pin order file)
    * - Pin spans, north edge
      - test ports x = 28.80 to 2,592.96
-     - ``route_close`` (pin order file)
+     - ``release`` (pin order file)
    * - Scan chains
      - 0 to 6 of 596 flops each on ``clk``, 7 of 86 flops on ``reg_clk``, 4,258 in all
-     - ``signoff_clean``
+     - ``release``
    * - Metal density, TopMetal2 / TopMetal1 / Metal5
-     - 0.00% / 39.62% / 50.16%
-     - ``route_close``
+     - 0.00% / 39.61% / 50.51%
+     - ``release`` (sign-off report)
    * - DRC, LVS on the GDS with fill, decap and spares
      - TM2.c alone, clean
-     - ``signoff_clean``
+     - ``release``
+   * - Antennas, the kit's deck in its stricter form on the final GDS
+     - 0 markers
+     - ``runs/release_1_0.rst``
    * - Decap, spares
-     - 6.00% of the standard-cell area, 90 spare groups with 0.92% of the cells
-     - ``signoff_clean``
+     - 5.98% of the standard-cell area, 90 spare groups with 0.91% of the logic cells
+     - ``release``
 
 Open items and estimates
 ------------------------
 
 - TopMetal2 density. Rule TM2.c fails at 0.00% against 25%, and it is the only open item of the full sign-off. The chip's grid and fill set it (see Chip tasks over the block).
-- Rebuild. The layout is being rebuilt with a changed power grid and will be signed off again, so every figure of Layout figures will be replaced. The tap positions follow the frozen outline.
-- Global-route overflow. One gcell edge at (1958, 655) stays one track over its adjusted capacity after the repairs at global route, and detailed routing ends with no violation. It is listed as open and does not reach the chip.
-- Power and static drop are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and power is taken at the typical corner only. The static drop assumes ideal supplies at the twelve taps, and no dynamic drop was analysed. In ``route_close`` both were measured with a copy of the sign-off configuration that named the workload run, and both passed in the ``signoff_clean`` run at b0d37d4.
+- Power and static drop are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and power is taken at the typical corner only. The static drop assumes ideal supplies at the twelve taps, and no dynamic drop was analysed. Both are measured by the sign-off command on the workload run named in the sign-off configuration, and both passed in ``release``.
 - IR split. The shares of the block and of the chip grid follow from the measured drop, not from a locked budget (see Supply taps).
 - Tap currents. They are computed from the static analysis and are not a figure of any record.
 - Clock figures at the typical and fast corners. The mean arrivals and the earliest sinks there come from the sign-off report and the clock check logs, not from a record.
-- Hold margin. The worst hold slack, at the fast corner, is on ``fft_i[15]``, and the chip's tree must not eat into it (see Clocks).
+- Hold margin. The worst hold slack, at the fast corner, is +0.100 ns inside the block and +0.106 ns on an input port, ``fft_q[9]``, and the chip's tree must not eat into the latter (see Clocks).
 - SRAMs. DRC and LVS treat the kit's SRAMs as black boxes and do not check inside them.
-- Antennas. The kit's stricter antenna deck was not run.
+- Antennas. The kit's antenna deck in the stricter form, which gives no credit for a diode that only a higher metal joins, found 0 markers on the final GDS. It is a probe recorded in ``runs/release_1_0.rst``, not a step of ``make signoff``.
 - Extraction. The kit's rules are nominal only, and the slow and fast corners scale their capacitance (see Hand-off views).
 - Liberty views. They model the functional mode only.
 - BIST run time. It is not recorded (see Memory BIST).
