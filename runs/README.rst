@@ -131,3 +131,43 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 39,123 cells, 601,896 um2, 56.0%
      - `signoff_clean.rst <signoff_clean.rst>`_
+   * - Supply via stacks of 2 columns, sign-off but the function group
+     - 13
+     - GDS with fill and views, sign-off without function checks and record
+     - +0.986 / +7.184
+     - 0 / 0
+     - +0.100 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 39,419 cells, 604,308 um2, 56.1%
+     - `power_grid_vias.rst <power_grid_vias.rst>`_
+   * - Hand-off views held to the layout
+     - 13
+     - hand-off folder, make check-views
+     - same layout
+     - same layout
+     - same layout
+     - none
+     - not a layout run
+     - same layout
+     - `views.rst <views.rst>`_
+   * - Clean checkout, make signoff with --record at 401c2f3
+     - 13
+     - full sign-off, SIGNOFF OPEN
+     - +0.986 / +7.184
+     - 0 / 0
+     - +0.100 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 39,419 cells, 604,308 um2, 56.1%
+     - `release_1_0.rst <release_1_0.rst>`_
+   * - Release 1.0: clean checkout, make signoff at 22f204a, then --release
+     - 13
+     - full sign-off, SIGNOFF OPEN; release run SIGNOFF FAIL on TM2.c alone
+     - +0.986 / +7.184
+     - 0 / 0
+     - +0.100 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 39,419 cells, 604,308 um2, 56.1%
+     - `release_1_0.rst <release_1_0.rst>`_

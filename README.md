@@ -4,7 +4,15 @@ The density engine is the block of a real-time spectrum analyzer chip that sits 
 
 ![Final layout of the density engine, drawn by flow/picture.tcl from the routed design](doc/images/layout.png)
 
-The design is **not signed off**. The layout was rebuilt at commit 149cdb7 with narrower supply via stacks, which removed the last global-route overflow (`runs/power_grid_vias.rst`). A sign-off run of that layout with every check but the function group and the record (`signoff run --only ...`, build of 149cdb7) passed 22 checks, with drc open on TM2.c alone and goals failing only for the bench figures that this run left out. TM2.c is the kit's global TopMetal2 density of 25% on a layer that the specification gives to the chip grid; `signoff/pending` lists it as a limitation of the sign-off command (`tool:`), and the project's TopMetal2 check of the final GDS stands in. The last complete `make signoff` from a clean checkout is that of b0d37d4 on the earlier layout (SIGNOFF OPEN, drc open on TM2.c). A clean `make signoff` and a `--release` run of the rebuilt layout were not run. RTL freeze is at commit 188a696, with the outline fixed in `flow/outline.tcl`.
+## Release 1.0
+
+Release 1.0 is commit 22f204a. Its figures come from `make signoff` run once from a clean checkout of that commit with an empty build folder at 8 threads, and its release verdict from `signoff run signoff/density_engine.toml --release` on that run's result (`runs/release_1_0.rst`). Later commits change documentation only. RTL freeze is at commit 188a696, with the outline fixed in `flow/outline.tcl`.
+
+- Sign-off: **SIGNOFF OPEN**, so the block is **not signed off**. Every check of the sign-off command passes but drc, and drc is open on rule TM2.c alone, the kit's global TopMetal2 density, on a layer that the specification gives to the chip grid (see TopMetal2). `signoff/pending` lists it as a limitation of the sign-off command for a block (`tool:`), and the project's TopMetal2 check of the final GDS stands in.
+- Release run: **SIGNOFF FAIL** on the same single item. Under the release bars nothing may stay open, so TM2.c fails there; the other 28 checks pass with the same figures, record included.
+- Project checks: all pass on the final layout (scan shift through the 8 chains, no unknown control output after reset, clock tree at three corners, decap, spares, floorplan, empty TopMetal2, hand-off views against the layout, and each check's bad input).
+- Passing, though not signed off while TM2.c stands: function (testbench, coverage, mutants, gate-level runs), equivalence, timing at three corners in both modes, electrical rules, clocks, crossings, constraints and exceptions, power and static IR drop, routing, antennas, LVS, and DRC but TM2.c.
+- Not checked by the block: TopMetal2 density over the block (the chip's), the inside of the kit's SRAMs (black boxes to DRC and LVS), dynamic IR drop and glitch power (not analysed), and the scan shift mode in the Liberty views (functional mode only).
 
 ## TopMetal2
 
@@ -12,25 +20,27 @@ TopMetal2 belongs to the chip grid, and the block's routing ends at TopMetal1, s
 
 ## Targets and results
 
-Measured on the rebuilt layout of commit 149cdb7 by the sign-off run described above and by the project's own checks, except where a row names the routing close run (RTL at 188a696, flow at 404d850, figures in `runs/signoff.csv`). Timing is with extracted parasitics and 5% OCV.
+Measured on release 1.0 by `make signoff` from a clean checkout of commit 22f204a: the sign-off command's figures (recorded in `runs/signoff.csv`) and the project's own checks of the same run (`runs/release_1_0.rst`). Timing is with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Core clock, setup | 8.333 ns at the slow corner, 250 ps uncertainty | worst slack +0.986 ns in `func`, +7.184 ns in `shift` |
 | Hold | slow and fast corners, 50 ps uncertainty | worst slack +0.100 ns (fast) |
 | Port budgets | FFT 3.3 ns, readout 3.8 ns, trigger 4.2 ns, register port 8 ns | met in both modes at every corner |
-| Clock insertion and skew | at most 3.0 ns and 0.6 ns over every sink | 1.60 ns and 0.43 ns at the slow corner, 14 SRAM clock pins included (routing close run) |
+| Clock insertion and skew | at most 3.0 ns and 0.6 ns over every sink | 1.60 ns and 0.43 ns at the slow corner over 4,186 sinks, 14 SRAM clock pins included |
 | Trigger latency | at most 12 cycles | 11 cycles (`trigger_latency`) |
 | Throughput | one bin every two cycles | 512.0 cycles a spectrum (`spectrum_cycles`) |
 | Size | about 31,000 cells | 30,602 synthesized cells with 13 banks |
 | Outline | about 1.6:1 at 53% starting utilization | 1.612:1 at 52.98%, core 2,736.00 x 1,697.22 um |
+| Die area | at most 4,838,000 um2 (locked goal) | 4,837,960 um2, die 2,776.32 x 1,742.58 um |
 | Pin edges and layers | FFT west, readout and trigger east, register port south, Metal1 to TopMetal1 | floorplan check passes, no wire on TopMetal2 |
 | Static IR drop | 2% at 1.25 times peak power, 1.6% at peak | 0.35% on VDD, 0.39% on VSS at 38.9 mW |
-| Antennas | clean final route | 0 violations |
-| Fill | metal and active density rules | every layer but TopMetal2 (open item) |
-| Decap | at least 5% of standard-cell area | 6.00% (routing close run) |
-| Spare cells | about 1% of instances, every flop within 150 um | 90 groups, 0.92%, farthest flop 137 um |
-| DRC and LVS | clean on the GDS with fill, decap and spares | LVS clean; DRC clean but TM2.c |
+| Power | estimate on the workload run | 38.86 mW at the typical corner |
+| Antennas | clean final route | 0 violations at sign-off, and 0 markers from the kit's antenna deck in its stricter form |
+| Fill | metal and active density rules | every layer but TopMetal2: Activ 36.97%, GatPoly 19.09%, Metal1 to Metal5 43.27 to 50.51%, TopMetal1 39.61% (TopMetal2 is the chip's) |
+| Decap | at least 5% of standard-cell area | 5.98% |
+| Spare cells | about 1% of instances, every flop within 150 um | 90 groups, 0.91%, farthest flop 137 um |
+| DRC and LVS | clean on the GDS with fill, decap and spares | LVS clean; DRC clean but TM2.c (open, `tool:` row) |
 | Full scan | every flop in a chain | 4,258 flops in 8 chains, shifted through on the final netlist |
 | Memory BIST, clock gating | shown on the final netlist | the testbench's BIST run and every other run pass on the final netlist |
 | Testbench | self-checking, coverage and mutants | 10 runs pass; lines 100%, branches 99.7%; mutants 28 of 30 and 18 of 20 |
@@ -41,19 +51,30 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, testbench and mutants), the flow through global placement and scan stitching with its checks, the equivalence proof of the placed netlist against the RTL, the early sign-off on the placed design, and the floorplan and scan check. Other targets:
+It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants), the flow through global placement and scan stitching with its checks, the equivalence proof of the placed netlist against the RTL, the early sign-off on the placed design, the floorplan and scan check, and the project's own checks on their bad inputs, each of which must fail. It takes about four minutes. Other targets:
 
 | Target | Does |
 |---|---|
 | `make place` | synthesis to detailed placement |
 | `make backend` | clock tree, routing, decap, spares, fill, GDS and hand-off views |
-| `make signoff` | the whole sign-off from a clean checkout to GDS, the hand-off folder, and the project's own checks |
+| `make signoff` | from a clean checkout: the flow to the GDS with fill, the hand-off folder, the whole sign-off run, and every project check (scan, unknowns after reset, targets, views against the layout, bad inputs); it passes only on SIGNOFF PASS. About 45 minutes at `THREADS=8` |
 | `make handoff` | every hand-off view in `build/density_engine/handoff` |
 | `make check-views` | the hand-off views held to the layout (`runs/views.rst`) |
-| `make test-cases` | the TopMetal2 check on its bad input |
+| `make test-cases`, `make check-views-cases` | the project's checks on their bad inputs under `tests/cases/` |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the synthesis, layout, simulation and equivalence tools named in the tool notes under [tools/](tools/), which also say which tool runs each step.
+
+The hand-off to chip integration is described in `doc/integration.rst`: the views and where make puts them, pins, clocks and latency, port budgets, resets, scan, BIST, supply taps, the chip's own tasks and every figure that the chip needs, each naming its run.
+
+## Open items
+
+| Item | Figure | Reason |
+|---|---|---|
+| drc rule/TM2.c | TopMetal2 density 0.00% against 25% | `tool:` the sign-off command's density deck judges every layer of the kit, and the specification gives TopMetal2 to the chip grid; `checks/topmetal2.py` stands in |
+| Shift-mode setup slack | +7.184 ns against +7.186 ns on the earlier layout | 2 ps less on a register-port crossing (`held_wdata[19]` to `access_write_data[19]`, 0.83 ns of path against an 8.333 ns bound) after the supply via stacks were narrowed; repair found no move worth its cost. No limit is at stake |
+| Four surviving mutants | 28 of 30 and 18 of 20 caught | three lost resets that act only in a reset's first cycle and one idle SRAM enable change nothing at the ports; the bench cannot reach inside the block, and each is listed with its reason in `doc/verification.rst` |
+| Estimates | power 38.86 mW, static IR 0.35% / 0.39% | activity from a simulation without cell delays, power at the typical corner only, ideal supplies at the taps, no dynamic drop |
 
 ## Contents
 
