@@ -37,7 +37,6 @@ Sign-off command
 
 ``release`` took 35 minutes: 10 for the flow (fill 528 s of it) and 25 for the sign-off command and the own checks. The sign-off command ended open on drc alone, and record passed against the committed ``runs/signoff.csv``::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  slack        42 of 42 items passed, 87 s
     PASS  ir           2 of 2 items passed, 475 s
     PASS  mutants      2 of 2 items passed, 515 s
@@ -50,7 +49,7 @@ Sign-off command
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF OPEN density_engine (not signed off): 28 passed; open: drc; not applicable: lock, frozen, rebuilt, levels, faults
 
-The other 22 checks passed as well (design, size, structure, bench, antenna, placement, grid, parasitics, electrical, corners, crossings, equiv, macros, coverage, constrained, clocks, exceptions, sdc, gatesim, power, routing, rtl). Lock has nothing to compare in a clone outside the project's working tree, so it was run on its own in the working tree at the same commit, where it passed. ``make signoff`` itself ends in failure on this verdict, as it must: only SIGNOFF PASS is signed off.
+The other 22 checks passed as well (design, size, structure, bench, antenna, placement, grid, parasitics, electrical, corners, crossings, equiv, macros, coverage, constrained, clocks, exceptions, sdc, gatesim, power, routing, rtl). Lock printed N/A, since a clone outside the project's working tree has no locked limits to compare with, so it was run on its own in the working tree at the same commit, where it passed. ``make signoff`` itself ends in failure on this verdict, as it must: only SIGNOFF PASS is signed off.
 
 Density figures of the same drc run: Activ 36.97%, GatPoly 19.09%, Metal1 to Metal5 43.27%, 38.88%, 40.75%, 47.18% and 50.51%, TopMetal1 39.61%, TopMetal2 0.00%. Every figure of the report, 99 in all, equals that of the first run at 401c2f3 but the simulator's run time.
 
