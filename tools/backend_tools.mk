@@ -12,3 +12,7 @@ views_layout = $(layout)
 HANDOFF_PROOF_DIR = $(BUILD)/equivalence_final
 HANDOFF_PROOF = $(HANDOFF_PROOF_DIR)/eqcheck.done
 prove_handoff = $(MAKE) --no-print-directory EQUIVALENCE_STAGE=11_finish EQUIVALENCE_DIR=$(HANDOFF_PROOF_DIR) equivalence
+
+# ECO ROUTING
+# The router cures antennas with metal bridges alone under this option, so the ECO adds no cell.
+export ECO_ROUTE_ARGS := -bridge_antennas
