@@ -3,6 +3,8 @@ Interface specification
 
 The density engine takes 256-bin complex spectra from the FFT block, draws each spectrum as a vertical trace into a persistence bitmap of 16-bit hit counts, and raises a trigger when a bin breaks a per-bin mask. The bitmap is read out on a 64-bit stream, and a request/acknowledge register port loads the mask and the settings. This document gives everything that is visible at the ports and in the registers. NUM_BANKS is 13, so the bitmap has ROWS = 8 x NUM_BANKS = 104 rows of 256 columns.
 
+This is revision 2 of the specification. The section Revisions lists what changed from revision 1; every text below that differs between the two names both.
+
 Ports
 -----
 
@@ -196,7 +198,9 @@ The mask has no reset value. It must be written before the trigger is enabled.
 Persistence decay
 ~~~~~~~~~~~~~~~~~
 
-A decay sweep replaces every count c of the bitmap by c - ceil(c / 2^k), where k = DECAY_SHIFT. The result is floor(c x (1 - 2^-k)), so every count reaches zero in time, and k = 0 clears the bitmap. A sweep is requested by COMMAND.decay, and periodically when DECAY_PERIOD is not zero. With DECAY_PERIOD = n, a sweep runs right after every n-th spectrum drawn, counted from reset or from the last write of DECAY_PERIOD, and before any row of the next spectrum is drawn.
+A decay sweep replaces every count c of the bitmap by c - ceil(c / 2^k), where k = DECAY_SHIFT. The result is floor(c x (1 - 2^-k)), so every count reaches zero in time, and k = 0 clears the bitmap. A sweep is requested by COMMAND.decay, and periodically when DECAY_PERIOD is not zero. With DECAY_PERIOD = n, a sweep runs right after every n-th spectrum drawn, counted from reset, from the last write of DECAY_PERIOD, or, in revision 2, from the last COMMAND.clear_counters, and before any row of the next spectrum is drawn. In revision 1 COMMAND.clear_counters leaves this count as it is.
+
+A write of DECAY_PERIOD, or in revision 2 a clear, restarts the count in the ``clk`` cycle in which the engine performs the register access (see Register port). A spectrum drawn earlier counts toward the period that was running, and one drawn later toward the new period. A spectrum whose last bin is drawn in the cycle of the access or in the next one either counts toward the period that was running, and then may complete it, or counts toward no period; which of the two is free. A sweep that is already pending, periodic or requested by COMMAND.decay, stays pending and runs at the next spectrum boundary, and so does one requested in the same write as the clear. A restart does not cancel it. Every spectrum that counts toward the new period after a clear is also counted in SPECTRUM_COUNT after the clear. With DECAY_PERIOD = 1 every spectrum drawn completes a period, apart from a spectrum that counts toward no period as above.
 
 Readout
 ~~~~~~~
@@ -232,7 +236,7 @@ Register port
 The port uses a four-phase level handshake on ``reg_clk``:
 
 1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
-2. The engine performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+2. The engine performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The access itself takes one ``clk`` cycle, after ``reg_req`` is sampled high and before ``reg_ack`` rises.
 3. The master lowers ``reg_req``. It may change the other inputs from then on.
 4. The engine lowers ``reg_ack``. The master may start the next access once it sees ``reg_ack`` low.
 
@@ -254,8 +258,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
    * - 0x000
      - ID
      - RO
-     - 0x44450D01
-     - [31:16] 0x4445, [15:8] NUM_BANKS, [7:0] version 1
+     - 0x44450D02
+     - [31:16] 0x4445, [15:8] NUM_BANKS, [7:0] revision: 2 (0x44450D01 in revision 1)
    * - 0x001
      - CONTROL
      - RW
@@ -327,7 +331,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
      - none
      - [31:16] upper, [15:0] lower limit of bin (address - 0x100)
 
-COMMAND.clear_counters clears SPECTRUM_COUNT, TRIGGER_COUNT, FRAMING_ERRORS and LAST_TRIGGER, and wins over an event in the same cycle. It does not restart the count of the periodic decay. BIST_STATUS.done and the fail flags clear when a new BIST run starts.
+COMMAND.clear_counters clears SPECTRUM_COUNT, TRIGGER_COUNT, FRAMING_ERRORS and LAST_TRIGGER, and wins over an event in the same cycle. In revision 2 it also restarts the count of the periodic decay, as a write of DECAY_PERIOD does (see Persistence decay); in revision 1 it does not. A spectrum that the clear meets may therefore count in SPECTRUM_COUNT after the clear and still toward the period that was running, or toward no period. BIST_STATUS.done and the fail flags clear when a new BIST run starts.
 
 Settings in flight
 ~~~~~~~~~~~~~~~~~~
@@ -369,3 +373,19 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` are held low in functional operation. With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the registers directly, and every clock gate is held open by ``scan_en``. The eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``, shifted at 25 MHz. With ``test_mode`` low, ``scan_out`` carries no defined value.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - Change
+   * - 1
+     - 1.0
+     - First issue. ID reads 0x44450D01. COMMAND.clear_counters clears the counters only.
+   * - 2
+     - 1.1
+     - COMMAND.clear_counters also restarts the count of the periodic decay, as a write of DECAY_PERIOD does (Persistence decay, Register map). ID reads 0x44450D02. Ports, timing and every other register are as in revision 1.
