@@ -26,7 +26,7 @@ CHECK_GDS ?= $(CHECK_FINAL)/$(DESIGN).gds
 SIGNOFF_RUN_OUT ?= $(CHECKS_DIR)/signoff
 SIGNOFF_RUN_ARGS ?=
 
-.PHONY: check-scan check-x check-targets test-cases signoff
+.PHONY: check-scan check-x check-targets test-cases signoff-run
 
 # STEPS
 # $(call check_step,NAME,VERDICT,COMMAND[,TIMEOUT_S]) keeps the log under CHECKS_DIR,
@@ -95,15 +95,24 @@ check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_GDS
 CASES_DIR := $(CHECKS_DIR)/cases
 TOPMETAL2_CASE := $(CASES_DIR)/topmetal2_shape.gds
 
-test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py
-	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE); \
+test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py
+	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE); failed=0; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
 	$(topmetal2_check) -rd gds=$(TOPMETAL2_CASE) > $$log 2>&1 || status=$$?; \
 	sed "s/^/      /" $$log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL topmetal2: 1 shape on layer' $$log; then \
-	  echo "test-cases: 0 failed"; \
-	else echo "test-cases: topmetal2 did not fail on tests/cases/topmetal2_shape.py"; exit 1; fi
+	if [ $$status -ne 0 ] && grep -q '^FAIL topmetal2: 1 shape on layer' $$log; then echo "PASS  topmetal2 fails"; \
+	else echo "FAIL  topmetal2 did not fail on tests/cases/topmetal2_shape.py"; failed=$$((failed + 1)); fi; \
+	klayout -zz -r tests/cases/eco_fill_moved.py -rd before=$(CASES_DIR)/eco_fill_before.gds \
+	  -rd after=$(CASES_DIR)/eco_fill_after.gds; \
+	log=$(CASES_DIR)/eco_fill_moved.log; status=0; \
+	$(eco_fill_check) -rd before=$(CASES_DIR)/eco_fill_before.gds -rd after=$(CASES_DIR)/eco_fill_after.gds \
+	  > $$log 2>&1 || status=$$?; \
+	sed "s/^/      /" $$log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL eco_fill: 1 layers below the first metal changed, such as Activ' $$log; then \
+	  echo "PASS  eco_fill fails"; \
+	else echo "FAIL  eco_fill did not fail on tests/cases/eco_fill_moved.py"; failed=$$((failed + 1)); fi; \
+	echo "test-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
 # The whole sign-off run, then every project check. Only SIGNOFF PASS counts as a
@@ -112,10 +121,10 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_TIMEOUT_S ?= 14400
 # Every project check on the final layout and its views, then the bad inputs that each must fail on.
-SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-views test-cases
+SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-views-layout test-cases
 
-signoff: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
-	@$(call check_begin,signoff); begin=$$(date +%s); \
+signoff-run: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
+	@$(call check_begin,signoff-run); begin=$$(date +%s); \
 	rm -f $(foreach target,$(SIGNOFF_OWN_CHECKS),$(CHECKS_DIR)/$(target).summary); \
 	$(call check_step,signoff_run,^SIGNOFF PASS( |$$),signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) \
 	  $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_RUN_OUT),$(SIGNOFF_TIMEOUT_S)); \
@@ -128,4 +137,4 @@ signoff: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(S
 	    grep -Ev '^[a-z-]+: [0-9]+ failed$$' $(CHECKS_DIR)/$$step.summary | sed 's/^/      /' || true; fi; \
 	done < $$summary; \
 	echo "$$(( $$(date +%s) - begin )) s in all"; \
-	$(call check_end,signoff)
+	$(call check_end,signoff-run)

@@ -18,7 +18,7 @@ export FINAL_DIR := $(FINAL)
 
 include tools/backend_tools.mk
 
-.PHONY: cts route finish gds views backend handoff handoff-proof check-views check-views-cases
+.PHONY: cts route finish gds views backend handoff-layout handoff-proof check-views-layout check-views-cases
 
 cts: $(BUILD)/9_cts.odb
 route: $(BUILD)/10_route.odb
@@ -44,8 +44,10 @@ $(BUILD)/9_cts.odb: $(BUILD)/hash/cts
 $(BUILD)/10_route.odb: $(BUILD)/hash/route
 	@$(call run,10_route,$(layout) flow/route.tcl)
 
+ifneq ($(ECO_BUILD),1)
 $(BUILD)/11_finish.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(BUILD)/hash/finish
 	@$(call run,11_finish,$(layout) flow/finish.tcl)
+endif
 
 # GDS
 # The kit's cells and SRAMs go in by name, then fill goes into the design's top cell. Metal1 fill between the
@@ -100,7 +102,7 @@ HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \
                  $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
                  $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
 
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff-layout: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
 $(HANDOFF)/%: $(FINAL)/%
 	@mkdir -p $(@D)
@@ -129,9 +131,9 @@ check_netlist = python3 checks/views_netlist.py --removed-ports '$(EQUIVALENCE_S
 handoff-proof: $(BUILD)/11_finish.odb
 	@$(prove_handoff)
 
-check-views: handoff handoff-proof $(BUILD)/views/func_undriven.sdc checks/views_abstract.py checks/views_flat.tcl \
+check-views-layout: handoff-layout handoff-proof $(BUILD)/views/func_undriven.sdc checks/views_abstract.py checks/views_flat.tcl \
              checks/views_timing.py checks/views_netlist.py check-views-cases
-	@$(call check_begin,check-views); \
+	@$(call check_begin,check-views-layout); \
 	$(call check_step,views_abstract,^PASS views_abstract,$(check_abstract) --lef $(HANDOFF)/$(DESIGN).lef \
 	  --def $(FINAL)/$(DESIGN).def); \
 	$(foreach corner,$(CORNERS),\
@@ -143,7 +145,7 @@ check-views: handoff handoff-proof $(BUILD)/views/func_undriven.sdc checks/views
 	    --sdc $(BUILD)/views/func_undriven.sdc --report $(REPORTS)/views_timing_$(corner).rpt);) \
 	$(call check_step,views_netlist,^PASS views_netlist,$(check_netlist) --handoff $(HANDOFF)/$(DESIGN).v \
 	  --proved $(HANDOFF_PROOF_DIR)/inputs/netlist.v --proof $(HANDOFF_PROOF)); \
-	$(call check_end,check-views)
+	$(call check_end,check-views-layout)
 
 # Each bad case must fail its check, with exit 1 and the line named here.
 expect_failure = log=$(CHECKS_DIR)/$(1).log; status=0; $(3) > $$log 2>&1 || status=$$?; \

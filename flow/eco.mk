@@ -1,0 +1,149 @@
+# RELEASE 1.1 ECO
+# Revision 2 of the specification is built as a metal-only change of the release 1.0 database. The patches under
+# eco/ are applied to copies of rtl/, model/, tb/ and design.json in the build folder, and the committed sources
+# stay those of release 1.0.
+ECO := $(BUILD)/eco1
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/design.patch)
+ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/design.json
+
+# INPUT HASHES
+# As in the flow, each step runs again when the content of its inputs changes.
+INPUTS_eco_src := $(ECO_PATCHES) $(ECO_SOURCES)
+INPUTS_eco_synth := tools/synth.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(CONSTRAINTS) $(BUILD)/hash/versions \
+                    $(INPUTS_eco_src)
+INPUTS_eco_plan = scripts/eco_map.py $(ECO_LIBERTY) $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(ECO)/1_synth.v
+INPUTS_eco_stage = flow/eco.tcl $(BACKEND_INPUTS) $(BUILD)/11_finish.odb $(ECO)/plan.tsv
+
+$(BUILD)/hash/eco_synth: $(BUILD)/hash/versions
+$(BUILD)/hash/eco_plan: $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(ECO)/1_synth.v
+$(BUILD)/hash/eco_stage: $(BUILD)/11_finish.odb $(ECO)/plan.tsv
+
+# A patch that no longer applies exactly, without fuzz, stops the build.
+$(ECO_SRC)/design.json: $(BUILD)/hash/eco_src
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/ && cp design.json $(ECO_SRC)/design.base.json
+	@for patch in $(ECO_PATCHES); do \
+	  sed 's#^\(---\|+++\) x/design.json#\1 x/design.base.json#' $$patch | \
+	    patch -d $(ECO_SRC) -p1 -F0 -s --no-backup-if-mismatch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  echo "eco: applied $$patch"; done
+	@sed -E 's#"(rtl|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.base.json > $@.new
+	@grep -q '"$(ECO_SRC)/rtl/' $@.new || (echo "eco: no RTL path rewritten in $@"; exit 1)
+	@mv $@.new $@
+
+# One step of the ECO with its log and run time. Settings that the flow exports are given on the command line,
+# so that no step writes into the release database's folder.
+eco_run = mkdir -p $(ECO_LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(ECO_LOGS)/$(1).log && \
+          echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+
+# RESYNTHESIS
+# The patched RTL is synthesized with the flow's own script and settings, only to learn the new logic of the
+# changed registers. Its netlist is the reference of the sign-off's equivalence check, not a layout input.
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+ECO_REPORTS := $(ECO)/reports
+ECO_LOGS := $(ECO)/logs
+
+$(ECO)/1_synth.v: $(BUILD)/hash/eco_synth | $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@$(call eco_run,1_synth,RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO)/1_synth_stages \
+	  REPORTS_DIR=$(ECO_REPORTS) $(synthesize))
+
+# SPARE-GATE PLAN
+# Both netlists are simulated in functional mode, with scan and test held off and the scan outputs left out.
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO)/plan.tsv: $(BUILD)/hash/eco_plan
+	@$(call eco_run,eco_map,python3 scripts/eco_map.py --old $(FINAL)/$(DESIGN).v --old-def $(FINAL)/$(DESIGN).def \
+	  --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) --macros '$(MACRO_CELLS)' --constant scan_en=0 \
+	  --constant test_mode=0 --ignore '$(EQUIVALENCE_SCAN_OUTPUTS)*' --plan $@.new --report $(ECO_REPORTS)/eco_map.rpt \
+	  --marks $(ECO)/marks.tsv)
+	@mv $@.new $@
+
+# ECO STAGE
+# The release database takes the plan, and the changed nets are routed again. The stage writes the database,
+# DEF and netlist of release 1.1 beside the release 1.0 ones, which stay as they are.
+ECO_FINAL := $(ECO)/final
+ECO_ENV = BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) FINAL_DIR=$(ECO_FINAL) ECO_START=$(BUILD)/11_finish.odb \
+          ECO_PLAN=$(ECO)/plan.tsv
+
+$(ECO)/11_finish.odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v &: $(BUILD)/hash/eco_stage
+	@mkdir -p $(ECO_REPORTS) $(ECO_FINAL)
+	@$(call eco_run,11_eco,$(ECO_ENV) $(layout) flow/eco.tcl)
+
+# RELEASE 1.1 LAYOUT, VIEWS AND SIGN-OFF
+# The release 1.1 layout is built, viewed and checked by the flow's own rules in a make of its own, whose build
+# folder is the ECO's. There the patched RTL stands in for rtl/, the scan order is the release's (the ECO leaves
+# the chains as they are), and the sign-off configuration is the ECO's.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES='$(ECO_RTL_FILES)' \
+           SCAN_ORDER=$(BUILD)/6_scan_chains.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds
+
+.PHONY: eco eco-layout handoff check-views handoff-1.0 check-views-1.0 signoff-1.1
+
+# The sign-off configuration names the cells that the plan connects, spare gates and the registers that they
+# feed, as exceptions of its frozen netlist. The two lists must agree, so that a new plan is not signed off
+# against an old list.
+ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+
+$(ECO)/spares_used.txt: $(ECO)/plan.tsv $(ECO_CONFIG)
+	@awk -F'\t' '$$1 == "connect" {print $$2}' $< | sort -u > $@.plan
+	@sed -n 's/^except = \[\(.*\)\]/\1/p' $(ECO_CONFIG) | tr -d '" ' | tr , '\n' | sort -u > $@.config
+	@if ! test -s $@.plan || ! diff $@.plan $@.config > $@.diff; then \
+	  echo "eco: the spare gates of the plan and the frozen exceptions of $(ECO_CONFIG) differ:"; cat $@.diff; exit 1; fi
+	@grep '^spare_' $@.plan > $@ && rm -f $@.plan $@.config $@.diff
+	@echo "eco: $$(wc -l < $@) spare gates used and the registers they feed, as the frozen exceptions name them"
+
+eco-layout: $(ECO)/11_finish.odb $(ECO)/spares_used.txt
+
+# The picture of the ECO marks the spare gates used and the registers that they feed.
+$(ECO_REPORTS)/eco_spares.png: $(ECO_FINAL)/$(DESIGN).gds $(ECO)/plan.tsv scripts/eco_picture.py
+	@$(call eco_run,eco_picture,klayout -zz -r scripts/eco_picture.py -rd gds=$< -rd marks=$(ECO)/marks.tsv \
+	  -rd output=$@ -rd detail=$(ECO_REPORTS)/eco_spares_detail.png)
+
+eco: eco-layout $(ECO_REPORTS)/eco_paths.rpt
+	@$(ECO_MAKE) backend
+	@$(MAKE) --no-print-directory $(ECO_REPORTS)/eco_spares.png
+
+ifneq ($(ECO_BUILD),1)
+handoff: eco
+	@$(ECO_MAKE) handoff-layout
+
+check-views: eco
+	@$(ECO_MAKE) check-views-layout
+
+handoff-1.0: handoff-layout
+
+check-views-1.0: check-views-layout
+
+signoff-1.1: eco
+	@$(ECO_MAKE) handoff-layout
+	@$(ECO_MAKE) signoff-run
+endif
+
+# BASE LAYERS OF THE GDS
+# In the make of the release 1.1 layout, the ECO's GDS is held to release 1.0's: the same cell placements and
+# every shape below the first metal as it was, fill included. Metal fill changes only where the new wires pass.
+ECO_BASE_GDS ?=
+ECO_METALS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+eco_fill_check = klayout -zz -r checks/eco_fill.py -rd layers=$(KIT_LAYER_TABLE) -rd metals='$(ECO_METALS)'
+
+.PHONY: check-eco
+
+check-eco: $(CHECK_GDS) checks/eco_fill.py
+	@test -n "$(ECO_BASE_GDS)" || (echo "check-eco runs in the make of the release 1.1 layout"; exit 1)
+	@$(call check_begin,check-eco); \
+	$(call check_step,eco_fill,^PASS eco_fill:,$(eco_fill_check) -rd before=$(ECO_BASE_GDS) -rd after=$(CHECK_GDS) \
+	  -rd report=$(REPORTS)/eco_fill.rpt); \
+	$(call check_end,check-eco)
+
+ifeq ($(ECO_BUILD),1)
+SIGNOFF_OWN_CHECKS += check-eco
+endif
+
+# TIMING THROUGH THE SPARE GATES
+$(ECO_REPORTS)/eco_paths.rpt: $(ECO)/11_finish.odb $(ECO)/spares_used.txt flow/eco_paths.tcl
+	@$(call eco_run,eco_paths,BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) ECO_SPARES=$(ECO)/spares_used.txt \
+	  $(layout) flow/eco_paths.tcl)
