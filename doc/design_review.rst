@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, and more in a second reading of it. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record).
+The faults below were found in the plan before design work, and more in a second reading of it. Rows E1 to E4 were found in a reading of revision 2 of the specification against its RTL and model patches, by someone who wrote neither, before the ECO's layout work. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record).
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,24 @@ The faults below were found in the plan before design work, and more in a second
      - serious
      - The lone bank stands mirrored at the south edge under the east column, with 171 um of rows above it for its logic and the east pins above its halo. It is also the SRAM farthest from the supply tap line (657 um), so its drop is checked.
      - The floorplan check in CI and in ``release`` (the lone bank's place and orientation), the 13-bank placement record in runs/, and the static IR check of ``release`` (0.35% on VDD and 0.39% on VSS against 1.6%).
+   * - E1
+     - The first model patch of revision 2 restarted the period count when the bench applied the clear, after its acknowledge. It could not give the outcomes that the specification allows and the RTL gives when a clear meets a spectrum's end: that spectrum counted toward the running period while SPECTRUM_COUNT counts it after the clear, or toward no period (no sweep at DECAY_PERIOD = 1).
+     - serious
+     - The model restarts the count in a window, from the spectra certainly drawn when the request goes out to those accepted at the acknowledge, with one candidate bitmap for each place of the restart, and a sweep due only in the candidates that complete a period.
+     - ``clear_race``: a clear as periods of 2 and 1 end, the last bin offered from 30 cycles before to 12 cycles after the request, every outcome checked by a readout, and ``clear_period``.
+   * - E2
+     - The text named the cycle in which the engine performs a register access without saying where it lies at the ports, and did not say how the new period relates to SPECTRUM_COUNT after a clear.
+     - minor
+     - Register port: the access takes one ``clk`` cycle after ``reg_req`` is sampled high and before ``reg_ack`` rises. Persistence decay: every spectrum that counts toward the new period after a clear also counts in SPECTRUM_COUNT after it.
+     - ``clear_race`` checks the SPECTRUM_COUNT rule, and ``clear_period`` the counters' range after each clear in traffic.
+   * - E3
+     - The text did not cover COMMAND.decay written together with clear_counters (COMMAND = 0x9), and did not mark the clear's restart as revision 2 in the sentence that states it.
+     - minor
+     - A sweep requested in the same write as the clear stays pending and runs, and the restart by a clear is marked as revision 2.
+     - ``clear_period``, phase "decay and clear in the same COMMAND write": the requested sweep before the next spectrum, the periodic one after the second.
+   * - E4
+     - The integration notes gave the ID of release 1.0 (0x44450D01) for bring-up.
+     - minor
+     - The integration notes give 0x44450D02 for release 1.1 and name release 1.0's value.
+     - The bring-up table of the integration notes, and the ID check in ``clear_period``.
+

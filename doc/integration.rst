@@ -200,7 +200,7 @@ The register map is complete in the interface specification. Addresses are word 
      - Use
    * - 0x000
      - ID
-     - reads 0x44450D01 (13 banks, version 1), a first check of the register port
+     - reads 0x44450D02 in release 1.1 (13 banks, revision 2 of the specification) and 0x44450D01 in release 1.0, a first check of the register port and of the release
    * - 0x001
      - CONTROL
      - [0] trigger_enable, set only after the mask is written

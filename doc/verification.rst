@@ -24,7 +24,7 @@ The package ``density_model`` holds the model. Its sizes follow from ``NUM_BANKS
    * - Bank work
      - Decay, readout and BIST requests in spectrum order, with the scheduling rules of the specification
 
-Bank work starts at a spectrum boundary of the drawing, which the bench does not see. A request is known to start no earlier than the boundary that drawing may still be at when the request is raised, and no later than the boundary after the spectrum being accepted when the request is acknowledged. The model keeps one bitmap for each order of work and spectra inside these windows, and every readout word removes the candidates that it does not match. Spectra are held back until no request can start before them, then committed. The number of candidates is printed at the end of each run. A periodic decay has an exact boundary and adds no candidate.
+Bank work starts at a spectrum boundary of the drawing, which the bench does not see. A request is known to start no earlier than the boundary that drawing may still be at when the request is raised, and no later than the boundary after the spectrum being accepted when the request is acknowledged. The model keeps one bitmap for each order of work and spectra inside these windows, and every readout word removes the candidates that it does not match. Spectra are held back until no request can start before them, then committed. The number of candidates is printed at the end of each run. In release 1.0 a periodic decay has an exact boundary and adds no candidate. Revision 2 gives the restart of the period count a window, and the model of release 1.1 keeps a candidate for each place of the restart in it (see Revision 2).
 
 Testbench
 ---------
@@ -96,6 +96,41 @@ Each run is one entry of the bench's plus-arguments, with a fixed seed.
      -
 
 Every run also prints ``FIGURE cycles``, its length in ``clk`` cycles. Review rows R2, R5 and R9 concern the floorplan, the constraints and hold buffering, and are covered by the layout and timing checks, not by this bench.
+
+Revision 2
+----------
+
+Release 1.1 builds revision 2 of the specification. The bench and model of revision 2 are patches under ``eco/`` that make applies to copies of ``tb/`` and ``model/`` in the build folder (``make eco-src``), so the committed files stay those of release 1.0. The sign-off configuration of release 1.1 runs the patched bench on the patched RTL, and CI runs its lock, design and bench checks, so a patch that no longer applies fails CI.
+
+The model restarts the period count in a window: from the spectra that drawing has certainly passed when the request of a DECAY_PERIOD write or a clear goes out, to the spectra accepted when its acknowledge is seen. Each candidate bitmap keeps its own period count. The spectrum that meets the restart may count toward the running period, toward none (at most one spectrum for each restart) or toward the new one, as the specification allows, and a sweep is due only in the candidates whose count completes a period. A pending sweep is never cancelled, and ``rst_n`` restarts the count. The ID is checked at 0x44450D02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=clear_period +seed=11``
+     - ID reads 0x44450D02. Clears at the start of a period of three, after one and after two spectra, each followed by a readout against the model. A clear while a requested sweep waits for an open spectrum's end, with STATUS.decay before and after, and while a periodic sweep is held behind a readout with ``bmp_ready`` low. A clear and a DECAY_PERIOD write back to back, quiet and in traffic, in both orders. DECAY_PERIOD = 1 with a clear in traffic. ``rst_n`` in reg_clk cycles -1 to 5 of the clear's transfer, then the count from the DECAY_PERIOD write after it. COMMAND = 0x9 (decay and clear in one write) with the engine idle and one spectrum of a period of two drawn: the requested sweep runs before the next spectrum and the periodic one after the second. After each clear in traffic, SPECTRUM_COUNT and FRAMING_ERRORS lie in the range of the clear's window.
+     - Persistence decay; Register map (ID, COMMAND); Resets; review rows E1, E2 and E3
+   * - ``+test=clear_race +seed=12``
+     - A clear as a period of 2 and of 1 ends: the last bin of the completing spectrum is offered 30 cycles before the clear's request, 12 to 2 cycles before it (twice, from random phases) and 12 cycles after it. A readout tells the outcome. A spectrum that counts toward the new period must also count in SPECTRUM_COUNT after the clear. With seed 12 the period of 2 ended 10 times in the running period, once in none and 13 times in the new one; the period of 1 ended 21 times in the running period (the same as the new one there) and 3 times in none.
+     - Persistence decay, the restart window; review row E1
+
+Both testbenches were run against both RTL versions by the sign-off's bench build (Verilator, the same options):
+
+- The release 1.0 bench fails all 10 runs on the revision 2 RTL, at the first ID read (``BENCH FAIL decay (start): ID reads 44450d02 after reset, model 44450d01``).
+- The revision 2 bench fails all 12 runs on the release 1.0 RTL at the ID read. With only its ID expectation set back to revision 1, in a scratch copy, the ten release 1.0 runs pass and both new runs fail on the clear: ``BENCH FAIL clear_period (clear after 1 of 3 spectra): readout word 1826 (row 28, columns 136 to 139) is 0000000000010001, model 0000000000000001`` and ``BENCH FAIL clear_race (clear as a period of 2 ends, last bin offered 12 cycles after the request): readout word 1598 (row 24, columns 248 to 251) is 0001000100000000, model 0000000000000000``.
+- The revision 2 bench passes all 12 runs on the revision 2 RTL, in 9.9 s of simulation before the COMMAND = 0x9 phase was added (clear_period 0.8 s, clear_race 2.8 s). With that phase, a Verilator build of our own outside the sign-off took 12.8 s for the 12 runs (clear_period 1.4 s). On the release 1.0 RTL the phase alone fails (``readout word 3251 (row 50, columns 204 to 207) is 0001000000000000, model 0000000000000000``), and so does a scratch mutant whose clear cancels a decay requested in the same write. Coverage stays at 100% of lines and 99.7% of branches, and the mutants at 28 of 30 and 18 of 20 with the same four survivors. None of the drawn mutants lies in the period logic, so none was caught first by the new runs. Three mutants of our own were tried in scratch copies: a clear that cancels a pending sweep is caught by clear_period, a restart 24 cycles late by clear_race, and a meeting spectrum always counted toward the running period passes, as the specification allows.
+
+Known weaknesses of the revision 2 runs:
+
+- The cycle of the access is not visible at the ports, so a restart a few cycles late but still before the acknowledge passes. Only a restart after the acknowledge is caught.
+- The outcome "toward no period" depends on timing. Seed 12 shows it, but a design that never gives it passes, as the specification allows.
+- A periodic sweep that meets a requested sweep pending at the same boundary, and a DECAY_PERIOD write cut by ``rst_n``, are not modelled and not driven.
+- The window of a restart is taken never to start before spectra that the model has already committed. The runs avoid the one case that breaks this, a whole spectrum completed behind a held readout before the request.
+- After a clear in traffic the lower bound on FRAMING_ERRORS is looser than it could be, and the model's ``period_phase`` of the revision 2 patch is still updated but no longer read.
+- The new runs read the bitmap, so like the other bitmap runs they do not run in the four-state simulator.
 
 Four-state check
 ----------------

@@ -130,7 +130,7 @@ Revision 2 of the specification: the testbench change of release 1.1, applied by
      endtask
  
      task automatic request(bit [31:0] bits);
-@@ -2566,6 +2613,271 @@
+@@ -2566,6 +2613,283 @@
        readout_and_compare();
      endtask
  
@@ -319,6 +319,18 @@ Revision 2 of the specification: the testbench change of release 1.1, applied by
 +      readout_and_compare();
 +      write_register(ADDR_DECAY_PERIOD, 0);
 +      expect_counters();
++
++      // The sweep requested with the clear runs before the next spectrum, and the
++      // spectrum drawn before the clear no longer counts toward the period
++      phase("decay and clear in the same COMMAND write");
++      write_register(ADDR_DECAY_PERIOD, 2);
++      draw_spectra(1);
++      command(COMMAND_DECAY | COMMAND_CLEAR, 0, 64, readout_id, decay_id);
++      expect_register(ADDR_SPECTRUM_COUNT, 0);
++      draw_spectra(2);
++      readout_and_compare();
++      write_register(ADDR_DECAY_PERIOD, 0);
++      expect_counters();
 +    endtask
 +
 +    // The last bin of the spectrum that completes a period is offered a chosen number of
@@ -402,7 +414,7 @@ Revision 2 of the specification: the testbench change of release 1.1, applied by
    endclass
  
    testbench bench = new;
-@@ -2623,6 +2935,8 @@
+@@ -2623,6 +2947,8 @@
        "bist":               bench.run_bist();
        "registers":          bench.run_registers();
        "arithmetic":         bench.run_arithmetic();
