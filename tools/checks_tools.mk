@@ -1,7 +1,9 @@
 # FOUR-STATE SIMULATION
 # $(call four_state,TOP,FILES): the project's own benches, from an unknown start.
 # The kit's cell and SRAM models run as functional models without their timing.
-four_state = poppy sim --top $(1) --seed $(CHECK_SEED) --threads $(CHECK_THREADS) -nospecify -D FUNCTIONAL $(2)
+# FOUR_STATE_DEFINES adds NAME=VALUE macros to the bench.
+four_state = poppy sim --top $(1) --seed $(CHECK_SEED) --threads $(CHECK_THREADS) -nospecify -D FUNCTIONAL \
+  $(addprefix -D ,$(FOUR_STATE_DEFINES)) $(2)
 
 # LAYOUT CHECKS
 # The floorplan check reads the router's database of the final layout.
