@@ -59,6 +59,10 @@ check-scan: $(SCAN_ORDER) $(CHECK_NETLIST) checks/scan_shift.tcl checks/scan_shi
 	$(call check_end,check-scan)
 
 # UNKNOWN OUTPUTS AFTER RESET
+# The bench reads ID, whose revision byte follows the specification that the RTL builds.
+SPEC_REVISION ?= 1
+check-x: FOUR_STATE_DEFINES = SPEC_REVISION=$(SPEC_REVISION)
+
 check-x: $(CHECK_RTL) $(CHECK_NETLIST) checks/x_after_reset.sv
 	@$(call check_begin,check-x); \
 	$(call check_step,x_rtl,^X AFTER RESET PASS,$(call four_state,x_after_reset_tb,$(KIT_MODELS) $(CHECK_RTL) \

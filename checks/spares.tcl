@@ -47,28 +47,37 @@ if {[catch {
   if {![dict size $groups]} {
     fail "no spare cell in $::env(CHECK_DEF)"
   }
-  set spares [llength [concat {*}[dict values $groups]]]
-  set share [expr {double($spares) / $logic}]
-
-  # Every input of a spare gate is on a net that a tie cell of its group drives.
+  # A spare gate is free while every input is on a net that a tie cell of its group drives, and used by an ECO
+  # once none is. A gate with some inputs tied and some not is a fault. Used gates leave the share.
   set untied {}
+  set used {}
   dict for {group members} $groups {
     foreach inst $members {
       if {[dict exists $ties [$inst getName]]} {
         continue
       }
+      set loose {}
+      set inputs 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
+        incr inputs
         set net [$iterm getNet]
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         if {$driver eq "NULL" || ![dict exists $ties [[$driver getInst] getName]]} {
-          lappend untied [$inst getName]/[[$iterm getMTerm] getName]
+          lappend loose [$inst getName]/[[$iterm getMTerm] getName]
         }
+      }
+      if {$inputs && [llength $loose] == $inputs} {
+        lappend used [$inst getName]
+      } else {
+        lappend untied {*}$loose
       }
     }
   }
+  set spares [expr {[llength [concat {*}[dict values $groups]]] - [llength $used]}]
+  set share [expr {double($spares) / $logic}]
 
   # Every flop within reach of a group's centre.
   set centres {}
@@ -110,9 +119,10 @@ if {[catch {
   if {$share < $least_share || $share > $most_share || [llength $untied] || $farthest > $reach} {
     set verdict FAIL
   }
-  puts [format "%s spares: %d groups, %d cells, %.2f%% of %d logic cells (%.1f%% to %.1f%%); %d untied inputs%s" \
+  puts [format "%s spares: %d groups, %d cells free, %.2f%% of %d logic cells (%.1f%% to %.1f%%); %d untied inputs%s" \
     $verdict [dict size $groups] $spares [expr {100 * $share}] $logic [expr {100 * $least_share}] \
     [expr {100 * $most_share}] [llength $untied] [expr {[llength $untied] ? ", such as [lindex $untied 0]" : ""}]]
+  puts "spares: [llength $used] gates used by an ECO[expr {[llength $used] ? ": [lsort $used]" : ""}]"
   puts [format "%s spares: farthest of %d flops %.1f um from a group (%s), at most %.0f um" \
     $verdict $flops $farthest $farthest_flop $reach]
   if {$verdict eq "FAIL"} {

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef SPEC_REVISION
+`define SPEC_REVISION 1
+`endif
+
 module x_after_reset_tb;
 
   // CLOCKS AND RESETS
@@ -22,7 +26,7 @@ module x_after_reset_tb;
   localparam bit [11:0] LAST_TRIGGER = 12'h00B;
   localparam bit [11:0] MASK = 12'h100;
   localparam bit [15:0] ID_TAG = 16'h4445;
-  localparam bit [7:0] ID_VERSION = 8'd1;
+  localparam bit [7:0] ID_VERSION = 8'(`SPEC_REVISION);   // of the specification that the RTL builds
   localparam bit [31:0] COMMAND_READOUT = 32'h2;
 
   // Both resets are low from time 0 and every other input is driven. Registers and

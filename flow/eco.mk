@@ -79,7 +79,8 @@ $(ECO)/11_finish.odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v &: $(BU
 # folder is the ECO's. There the patched RTL stands in for rtl/, the scan order is the release's (the ECO leaves
 # the chains as they are), and the sign-off configuration is the ECO's.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES='$(ECO_RTL_FILES)' \
-           SCAN_ORDER=$(BUILD)/6_scan_chains.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds
+           SCAN_ORDER=$(BUILD)/6_scan_chains.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds \
+           SPEC_REVISION=2
 
 .PHONY: eco eco-layout handoff check-views handoff-1.0 check-views-1.0 signoff-1.1
 

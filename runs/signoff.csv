@@ -17,3 +17,21 @@ density_engine,setup_slack_ns,0.986343
 density_engine,synth_cells,30602
 density_engine,timed_endpoints,24543
 density_engine,wire_length_um,2.43108e+06
+density_engine_eco1,bench_cycles,32046
+density_engine_eco1,bench_spectrum_cycles,512
+density_engine_eco1,bench_trigger_latency,11
+density_engine_eco1,bench_workload_end_ns,210514
+density_engine_eco1,bench_workload_start_ns,61774
+density_engine_eco1,cell_area_um2,604308
+density_engine_eco1,core_area_um2,4.64359e+06
+density_engine_eco1,die_area_um2,4.83796e+06
+density_engine_eco1,excepted_endpoints,322
+density_engine_eco1,exceptions,13
+density_engine_eco1,hold_slack_ns,0.100382
+density_engine_eco1,max_delays_ns,8.333
+density_engine_eco1,period_ns,8.333
+density_engine_eco1,power_mw,38.8596
+density_engine_eco1,setup_slack_ns,0.986343
+density_engine_eco1,synth_cells,30620
+density_engine_eco1,timed_endpoints,24543
+density_engine_eco1,wire_length_um,2.43237e+06
