@@ -3,12 +3,22 @@ Integration notes
 
 The density engine is one flat block, ``density_engine``, in IHP SG13G2. Its die is 2,776.32 x 1,742.58 um with the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges, and the origin of every coordinate below is the die's lower left corner. The block runs on the core clock ``clk`` at 120 MHz and on the register-port clock ``reg_clk`` at 50 MHz, which is asynchronous to it. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it at six taps per supply net.
 
-The block is not signed off: its full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command and of the project passes. This is release 1.0, and every layout figure here names the run that gave it and stands in the table under Layout figures.
+The block is not signed off: its full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command and of the project passes. These notes cover release 1.1, which builds revision 2 of the interface specification as a metal-only change of release 1.0 (see Release 1.1). Every layout figure names the run that gave it and stands in the table under Layout figures; they are release 1.0's, and release 1.1 keeps them but where Release 1.1 says otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two things that software sees, both in revision 2 of the interface specification:
+
+- ID reads 0x44450D02. Release 1.0 reads 0x44450D01, so software can tell the two apart.
+- COMMAND.clear_counters also restarts the count of the periodic decay, as a write of DECAY_PERIOD does. A sweep already pending still runs.
+
+The change was made with five spare gates of the layout and new wires on Metal1 to Metal5, so nothing changes for the chip at the pins, in the abstract or in the constraints. The hand-off LEF, pin order and both SDC files are identical to release 1.0's. The Liberty views move by 3.3 ps at most, on the insertion of ``reg_clk`` at the slow corner (1.7 ps typical, 1.0 ps fast) as the extraction changes around the new wires. The netlist has the same cells with 32 changed lines, and the SPEF holds the 14 rerouted nets anew. Figures that moved, from the clean run of release 1.1 (``runs/release_1_1.rst``): the ``clk`` latency to match rises from 1.5788 to 1.5789 ns at the slow corner, the workload power from 38.8592 to 38.8596 mW, and the wire length by 1,292 um. Every worst slack is as in release 1.0 within 0.03 ps, and the static IR drop is 0.350% on VDD and 0.390% on VSS as before. The tap currents were not computed again.
 
 Hand-off views
 --------------
 
-``make backend`` writes the views into ``build/density_engine/final``, and ``make handoff`` collects the set below in ``build/density_engine/handoff``. Every view comes from the same finished database.
+``make eco`` writes the views of release 1.1 into ``build/density_engine/eco1/final``, and ``make handoff`` collects the set below in ``build/density_engine/eco1/handoff``. Release 1.0's views come from ``make backend`` and ``make handoff-1.0``, in ``build/density_engine/final`` and ``build/density_engine/handoff``. Every view of a release comes from its own finished database.
 
 .. list-table::
    :header-rows: 1

@@ -171,3 +171,23 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 39,419 cells, 604,308 um2, 56.1%
      - `release_1_0.rst <release_1_0.rst>`_
+   * - Release 1.1 ECO in the working tree, make signoff-1.1 with --record
+     - 13
+     - metal-only ECO on release 1.0, full sign-off of density_engine_eco1, SIGNOFF OPEN
+     - +0.986 / +7.184
+     - 0 / 0
+     - +0.100 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 39,419 cells as release 1.0, 5 spares used, 14 nets rerouted
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - Release 1.1: clean checkout, make signoff at 639ea87 (both releases), then --release
+     - 13
+     - both full sign-offs SIGNOFF OPEN; release run of 1.1 SIGNOFF FAIL on TM2.c alone
+     - +0.986 / +7.184
+     - 0 / 0
+     - +0.100 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 39,419 cells as release 1.0, 5 spares used, 14 nets rerouted
+     - `release_1_1.rst <release_1_1.rst>`_
