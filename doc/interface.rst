@@ -385,7 +385,7 @@ Revisions
      - Change
    * - 1
      - 1.0
-     - First issue. ID reads 0x44450D01. COMMAND.clear_counters clears the counters only.
+     - First release. ID reads 0x44450D01. COMMAND.clear_counters clears the counters only.
    * - 2
      - 1.1
      - COMMAND.clear_counters also restarts the count of the periodic decay, as a write of DECAY_PERIOD does (Persistence decay, Register map). ID reads 0x44450D02. Ports, timing and every other register are as in revision 1.
