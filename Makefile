@@ -104,7 +104,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
       $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-# In the make of the release 1.1 layout the netlists and databases are the ECO's own, and none is built again here.
+# In the make of an ECO's layout the netlists and databases are the ECO's own, and none is built again here.
 ifneq ($(ECO_BUILD),1)
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth
 	@test -n "$(RTL_FILES)" || (echo "no RTL files"; exit 1)
@@ -164,8 +164,6 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb checks/floorplan.tcl
 CI_THREADS ?= 4
 CI_STAGE := 6_scan_chains
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-# Release 1.1's patched sources: a patch that no longer applies, or a bench that fails on them, stops CI.
-CI_ECO_FUNCTION_CHECKS := lock,design,bench
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff
 CI_TIMES := $(LOGS)/ci_times.txt
@@ -184,15 +182,13 @@ signoff_partial = mkdir -p $(SIGNOFF_OUT) && \
 ci:
 	@mkdir -p $(LOGS) && rm -f $(CI_TIMES) && begin=$$(date +%s) && \
 	$(call ci_step,FUNCTION,$(call signoff_partial,ci-function,--only $(CI_FUNCTION_CHECKS))) && \
-	$(call ci_step,RELEASE 1.1 FUNCTION,$(CI_MAKE) eco-src && \
-	  $(call signoff_partial,ci-eco-function,--only $(CI_ECO_FUNCTION_CHECKS),signoff/$(DESIGN)_eco1.toml)) && \
 	$(call ci_step,FLOW THROUGH SCAN STITCHING,$(CI_MAKE) flow-checks) && \
 	$(call ci_step,EQUIVALENCE WITH THE RTL,$(CI_MAKE) EQUIVALENCE_STAGE=$(CI_STAGE) equivalence) && \
 	$(call ci_step,EARLY SIGN-OFF,$(call signoff_partial,ci-early,--early $(BUILD)/$(CI_STAGE).def)) && \
 	$(call ci_step,FLOORPLAN AND SCAN TARGETS,$(CI_MAKE) CHECK_STAGE=$(CI_STAGE) check-floorplan) && \
 	$(call ci_step,OWN CHECKS ON BAD INPUTS,$(CI_MAKE) test-cases check-views-cases) && \
 	printf '\n==== TIMES ====\n' && cat $(CI_TIMES) && echo "total: $$(( $$(date +%s) - begin )) s" && \
-	echo "ci: 7 passed, 0 failed"
+	echo "ci: 6 passed, 0 failed"
 
 # BACK END, OWN CHECKS AND PROTOCOL MODELS
 include flow/backend.mk
@@ -200,19 +196,15 @@ include checks/checks.mk
 include model/model.mk
 include flow/eco.mk
 
-# SIGN-OFF OF BOTH RELEASES
-# Release 1.0 is signed off on its own layout, then release 1.1 on the ECO's, one whole run at a time. Each builds
-# its hand-off folder first, so that a clean checkout ends with every deliverable. Both run whatever the first
-# gave, and the target fails if either does.
-.PHONY: signoff signoff-1.0 signoff-1.1
+# SIGN-OFF
+# The flow to the GDS with fill, the hand-off folder, then the whole sign-off run and every project check.
+.PHONY: signoff handoff check-views
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	exit $$status
+handoff: handoff-layout
 
-signoff-1.0: backend handoff-layout
+check-views: check-views-layout
+
+signoff: backend handoff-layout
 	@$(MAKE) --no-print-directory signoff-run
 
 clean:

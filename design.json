@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.407,
+      "target_ns": 7.407
     },
     {
       "port": "reg_clk",
@@ -61,7 +61,9 @@
       "+test=resets +seed=7",
       "+test=bist +seed=8",
       "+test=registers +seed=9",
-      "+test=arithmetic +seed=10"
+      "+test=arithmetic +seed=10",
+      "+test=clear_period +seed=11",
+      "+test=clear_race +seed=12"
     ],
     "seconds": 40
   },

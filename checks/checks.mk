@@ -60,7 +60,7 @@ check-scan: $(SCAN_ORDER) $(CHECK_NETLIST) checks/scan_shift.tcl checks/scan_shi
 
 # UNKNOWN OUTPUTS AFTER RESET
 # The bench reads ID, whose revision byte follows the specification that the RTL builds.
-SPEC_REVISION ?= 1
+SPEC_REVISION ?= 2
 check-x: FOUR_STATE_DEFINES = SPEC_REVISION=$(SPEC_REVISION)
 
 check-x: $(CHECK_RTL) $(CHECK_NETLIST) checks/x_after_reset.sv

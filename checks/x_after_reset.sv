@@ -1,13 +1,13 @@
 `timescale 1ns / 1ps
 
 `ifndef SPEC_REVISION
-`define SPEC_REVISION 1
+`define SPEC_REVISION 2
 `endif
 
 module x_after_reset_tb;
 
   // CLOCKS AND RESETS
-  localparam real CLK_HALF_NS = 8.333 / 2;
+  localparam real CLK_HALF_NS = 7.407 / 2;   // clk at 135 MHz, as in the design description
   localparam real REG_CLK_HALF_NS = 10.0;
   localparam real RESET_LOW_NS = 80.0;       // the specification's minimum for both resets
   localparam int RESET_ACTS_EDGES = 3;       // two synchronizer stages and the reset tree

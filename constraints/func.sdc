@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk -period 8.333 [get_ports clk]
+# 135 MHz, the grade that the bank SRAM's clock-to-output time allows at the slow corner.
+set clk_period 7.407
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -53,7 +55,7 @@ set_output_delay {*}$port_edge -min 0.0 $register_outputs
 # TEST PORTS
 # A quarter of the period of the clock that each port reaches. Chains 0 to 6 run on clk and chain 7 on reg_clk.
 # test_mode and scan_en reach both domains, so they carry a delay for each clock.
-set core_quarter [expr {0.25 * 8.333}]
+set core_quarter [expr {0.25 * $clk_period}]
 set port_quarter [expr {0.25 * 20.0}]
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set port_test_inputs [get_ports {scan_in[7]}]
@@ -77,7 +79,7 @@ set_output_delay {*}$port_edge -min 0.0 [get_ports {scan_out[7]}]
 # period from the pin, without clock latency, and has no hold check.
 set reset_pins [get_ports {rst_n reg_rst_n}]
 set reset_first_stages [get_pins -hierarchical {*u_reset_core*first_stage*/D *u_reset_port*first_stage*/D}]
-set_max_delay 8.333 -ignore_clock_latency -from $reset_pins -to $reset_first_stages
+set_max_delay $clk_period -ignore_clock_latency -from $reset_pins -to $reset_first_stages
 # The same reset paths have no hold check, since neither clock launches the reset pins.
 set_false_path -hold -from $reset_pins -to $reset_first_stages
 

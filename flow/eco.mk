@@ -1,10 +1,13 @@
-# RELEASE 1.1 ECO
-# Revision 2 of the specification is built as a metal-only change of the release 1.0 database. The patches under
-# eco/ are applied to copies of rtl/, model/, tb/ and design.json in the build folder, and the committed sources
-# stay those of release 1.0.
-ECO := $(BUILD)/eco1
+# METAL-ONLY ECO
+# A functional change is built as a metal-only change of the finished database, with the spare gates that the
+# layout holds. Its patches to rtl/, model/, tb/ and design.json (ECO_PATCHES) are applied to copies in the build
+# folder, the committed sources stay those of the release, and ECO_CONFIG names the change's sign-off
+# configuration, whose frozen exceptions list the spare gates and registers that the plan connects.
+ECO_NAME ?= eco1
+ECO := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/design.patch)
+ECO_PATCHES ?=
+ECO_CONFIG ?=
 ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
 
 .PHONY: eco-src
@@ -25,6 +28,7 @@ $(BUILD)/hash/eco_stage: $(BUILD)/11_finish.odb $(ECO)/plan.tsv
 
 # A patch that no longer applies exactly, without fuzz, stops the build.
 $(ECO_SRC)/design.json: $(BUILD)/hash/eco_src
+	@test -n "$(ECO_PATCHES)" || (echo "eco: no patches given in ECO_PATCHES"; exit 1)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl model tb $(ECO_SRC)/ && cp design.json $(ECO_SRC)/design.base.json
 	@for patch in $(ECO_PATCHES); do \
@@ -64,8 +68,8 @@ $(ECO)/plan.tsv: $(BUILD)/hash/eco_plan
 	@mv $@.new $@
 
 # ECO STAGE
-# The release database takes the plan, and the changed nets are routed again. The stage writes the database,
-# DEF and netlist of release 1.1 beside the release 1.0 ones, which stay as they are.
+# The release database takes the plan, and the changed nets are routed again. The stage writes the ECO's
+# database, DEF and netlist beside the release's, which stay as they are.
 ECO_FINAL := $(ECO)/final
 ECO_ENV = BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) FINAL_DIR=$(ECO_FINAL) ECO_START=$(BUILD)/11_finish.odb \
           ECO_PLAN=$(ECO)/plan.tsv
@@ -74,22 +78,22 @@ $(ECO)/11_finish.odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v &: $(BU
 	@mkdir -p $(ECO_REPORTS) $(ECO_FINAL)
 	@$(call eco_run,11_eco,$(ECO_ENV) $(layout) flow/eco.tcl)
 
-# RELEASE 1.1 LAYOUT, VIEWS AND SIGN-OFF
-# The release 1.1 layout is built, viewed and checked by the flow's own rules in a make of its own, whose build
-# folder is the ECO's. There the patched RTL stands in for rtl/, the scan order is the release's (the ECO leaves
-# the chains as they are), and the sign-off configuration is the ECO's.
+# ECO LAYOUT, VIEWS AND SIGN-OFF
+# The ECO's layout is built, viewed and checked by the flow's own rules in a make of its own, whose build folder
+# is the ECO's. There the patched RTL stands in for rtl/, the scan order is the release's (the ECO leaves the
+# chains as they are), and the sign-off configuration is the ECO's.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES='$(ECO_RTL_FILES)' \
            SCAN_ORDER=$(BUILD)/6_scan_chains.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds \
-           SPEC_REVISION=2
+           SPEC_REVISION=$(ECO_SPEC_REVISION)
+ECO_SPEC_REVISION ?= $(SPEC_REVISION)
 
-.PHONY: eco eco-layout handoff check-views handoff-1.0 check-views-1.0 signoff-1.1
+.PHONY: eco eco-layout eco-handoff eco-check-views signoff-eco
 
 # The sign-off configuration names the cells that the plan connects, spare gates and the registers that they
 # feed, as exceptions of its frozen netlist. The two lists must agree, so that a new plan is not signed off
 # against an old list.
-ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
-
 $(ECO)/spares_used.txt: $(ECO)/plan.tsv $(ECO_CONFIG)
+	@test -n "$(ECO_CONFIG)" || (echo "eco: no sign-off configuration given in ECO_CONFIG"; exit 1)
 	@awk -F'\t' '$$1 == "connect" {print $$2}' $< | sort -u > $@.plan
 	@sed -n 's/^except = \[\(.*\)\]/\1/p' $(ECO_CONFIG) | tr -d '" ' | tr , '\n' | sort -u > $@.config
 	@if ! test -s $@.plan || ! diff $@.plan $@.config > $@.diff; then \
@@ -109,24 +113,20 @@ eco: eco-layout $(ECO_REPORTS)/eco_paths.rpt
 	@$(MAKE) --no-print-directory $(ECO_REPORTS)/eco_spares.png
 
 ifneq ($(ECO_BUILD),1)
-handoff: eco
+eco-handoff: eco
 	@$(ECO_MAKE) handoff-layout
 
-check-views: eco
+eco-check-views: eco
 	@$(ECO_MAKE) check-views-layout
 
-handoff-1.0: handoff-layout
-
-check-views-1.0: check-views-layout
-
-signoff-1.1: eco
+signoff-eco: eco
 	@$(ECO_MAKE) handoff-layout
 	@$(ECO_MAKE) signoff-run
 endif
 
 # BASE LAYERS OF THE GDS
-# In the make of the release 1.1 layout, the ECO's GDS is held to release 1.0's: the same cell placements and
-# every shape below the first metal as it was, fill included. Metal fill changes only where the new wires pass.
+# In the make of the ECO's layout, its GDS is held to the release's: the same cell placements and every shape
+# below the first metal as it was, fill included. Metal fill changes only where the new wires pass.
 ECO_BASE_GDS ?=
 ECO_METALS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 eco_fill_check = klayout -zz -r checks/eco_fill.py -rd layers=$(KIT_LAYER_TABLE) -rd metals='$(ECO_METALS)'
@@ -134,7 +134,7 @@ eco_fill_check = klayout -zz -r checks/eco_fill.py -rd layers=$(KIT_LAYER_TABLE)
 .PHONY: check-eco
 
 check-eco: $(CHECK_GDS) checks/eco_fill.py
-	@test -n "$(ECO_BASE_GDS)" || (echo "check-eco runs in the make of the release 1.1 layout"; exit 1)
+	@test -n "$(ECO_BASE_GDS)" || (echo "check-eco runs in the make of an ECO's layout"; exit 1)
 	@$(call check_begin,check-eco); \
 	$(call check_step,eco_fill,^PASS eco_fill:,$(eco_fill_check) -rd before=$(ECO_BASE_GDS) -rd after=$(CHECK_GDS) \
 	  -rd report=$(REPORTS)/eco_fill.rpt); \

@@ -10,13 +10,15 @@ cells = 62000
 ir_drop_pct = 1.6
 
 [timing]
-max_delay_ns = 8.333
+# Crossings and reset pins are bounded by one clk period.
+max_delay_ns = 7.407
 
 # CLOCKS
+# Release 2.0 grade: clk at 135 MHz, set by the bank SRAM's clock-to-output time at the slow corner.
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.333
+period_ns = 7.407
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
