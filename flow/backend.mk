@@ -49,6 +49,14 @@ $(BUILD)/11_finish.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(BUILD)/h
 	@$(call run,11_finish,$(layout) flow/finish.tcl)
 endif
 
+# PATH CLASSES
+# The worst path of each class at a placed or routed stage, for the run records.
+.PHONY: classes
+classes: $(REPORTS)/8_detail_place_classes.rpt $(REPORTS)/11_finish_classes.rpt
+
+$(REPORTS)/%_classes.rpt: $(BUILD)/%.odb flow/report_classes.tcl flow/backend_load.tcl $(CONSTRAINTS)
+	@$(call run,$*_classes,STAGE=$* $(layout) flow/report_classes.tcl)
+
 # GDS
 # The kit's cells and SRAMs go in by name, then fill goes into the design's top cell. Metal1 fill between the
 # rails follows the rows of the DEF.
