@@ -132,6 +132,9 @@ VIEW_PESSIMISTIC_NS := 0.050
 check_abstract = python3 checks/views_abstract.py --layers '$(VIEW_LAYERS)' --cuts '$(VIEW_CUTS)' \
   --supply-layer TopMetal1 --taps $(VIEW_TAPS)
 check_timing = python3 checks/views_timing.py --optimistic $(VIEW_OPTIMISTIC_NS) --pessimistic $(VIEW_PESSIMISTIC_NS)
+# The outline, pins and obstructions are those of release 1.1, so that the block drops into the same chip floorplan.
+FROZEN_ABSTRACT := checks/reference/density_engine_1_1.abstract
+check_frozen = python3 checks/lef_frozen.py --reference $(FROZEN_ABSTRACT)
 check_netlist = python3 checks/views_netlist.py --removed-ports '$(EQUIVALENCE_SCAN_OUTPUTS)' \
   --free-cells 'sg13g2_fill_* sg13g2_decap_*'
 
@@ -140,10 +143,11 @@ handoff-proof: $(BUILD)/11_finish.odb
 	@$(prove_handoff)
 
 check-views-layout: handoff-layout handoff-proof $(BUILD)/views/func_undriven.sdc checks/views_abstract.py checks/views_flat.tcl \
-             checks/views_timing.py checks/views_netlist.py check-views-cases
+             checks/views_timing.py checks/views_netlist.py checks/lef_frozen.py $(FROZEN_ABSTRACT) check-views-cases
 	@$(call check_begin,check-views-layout); \
 	$(call check_step,views_abstract,^PASS views_abstract,$(check_abstract) --lef $(HANDOFF)/$(DESIGN).lef \
 	  --def $(FINAL)/$(DESIGN).def); \
+	$(call check_step,lef_frozen,^PASS lef_frozen,$(check_frozen) --lef $(HANDOFF)/$(DESIGN).lef); \
 	$(foreach corner,$(CORNERS),\
 	  $(call check_step,views_flat_$(corner),^views_flat: ,VIEW_CORNER=$(corner) VIEW_NETLIST=$(HANDOFF)/$(DESIGN).v \
 	    VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef VIEW_SDC=$(BUILD)/views/func_undriven.sdc \
@@ -161,8 +165,12 @@ expect_failure = log=$(CHECKS_DIR)/$(1).log; status=0; $(3) > $$log 2>&1 || stat
   else echo "FAIL  $(1): exit $$status, no line '$(2)'"; tail -n 5 $$log | sed 's/^/      /'; \
   failed=$$((failed + 1)); fi
 
-check-views-cases: checks/views_abstract.py checks/views_timing.py checks/views_netlist.py
+check-views-cases: checks/views_abstract.py checks/views_timing.py checks/views_netlist.py checks/lef_frozen.py \
+                   tests/cases/lef_pin_moved.py $(FROZEN_ABSTRACT)
 	@mkdir -p $(CHECKS_DIR); failed=0; \
+	python3 tests/cases/lef_pin_moved.py $(FROZEN_ABSTRACT) $(CHECKS_DIR)/lef_pin_moved.lef; \
+	$(call expect_failure,case_frozen,^FAIL lef_frozen: 1 lines of the reference abstract differ ,$(check_frozen) \
+	  --lef $(CHECKS_DIR)/lef_pin_moved.lef); \
 	$(call expect_failure,case_abstract,^FAIL views_abstract: pin fft_valid: ,$(check_abstract) \
 	  --lef tests/cases/views_bad.lef --def tests/cases/views_bad.def); \
 	$(call expect_failure,case_timing,^FAIL views_timing: hold fft_valid rise ,$(check_timing) \
