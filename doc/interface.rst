@@ -3,7 +3,7 @@ Interface specification
 
 The density engine takes 256-bin complex spectra from the FFT block, draws each spectrum as a vertical trace into a persistence bitmap of 16-bit hit counts, and raises a trigger when a bin breaks a per-bin mask. The bitmap is read out on a 64-bit stream, and a request/acknowledge register port loads the mask and the settings. This document gives everything that is visible at the ports and in the registers. NUM_BANKS is 13, so the bitmap has ROWS = 8 x NUM_BANKS = 104 rows of 256 columns.
 
-This is revision 2 of the specification. The section Revisions lists what changed from revision 1; every text below that differs between the two names both.
+This is revision 2 of the specification. The section Revisions lists what changed from revision 1; every text below that differs between the two names both. Release 2.0 builds revision 2 with a faster core clock (see Clocks). Its function and ID are those of release 1.1, and every figure counted in clock cycles holds at both clock rates.
 
 Ports
 -----
@@ -22,7 +22,7 @@ All ports are synchronous to the clock named in the table, except the resets, wh
      - in
      - 1
      -
-     - Core clock, 120 MHz
+     - Core clock, 135 MHz (120 MHz in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1
@@ -139,6 +139,27 @@ All ports are synchronous to the clock named in the table, except the resets, wh
      -
      - Scan chain outputs
 
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0
+     - Releases 1.0 and 1.1
+   * - ``clk``
+     - 7.407 ns (135 MHz)
+     - 8.333 ns (120 MHz)
+   * - ``reg_clk``
+     - 20 ns (50 MHz)
+     - 20 ns (50 MHz)
+   * - Both, in scan shift
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+
+``reg_clk`` is asynchronous to ``clk``. The delays that the chip may spend outside the block are the same in ns at both rates: 3.3 ns at the FFT input, 3.8 ns at the bitmap readout, 4.2 ns at the trigger and 8 ns at the register port, each counted from the mean arrival of the port's clock at the block's port registers. The test ports take a quarter of the period of each clock that they reach, which is 1.852 ns on ``clk`` in release 2.0 (2.083 ns before), 5 ns on ``reg_clk`` and 10 ns in scan shift.
+
 Streams
 -------
 
@@ -191,7 +212,7 @@ Each bin k of a spectrum draws into column k. Bin 0 draws its own row only. Bin 
 Mask trigger
 ~~~~~~~~~~~~
 
-Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
+Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. That is 81.5 ns at 135 MHz and 91.7 ns at 120 MHz. ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
 
 The mask has no reset value. It must be written before the trigger is enabled.
 
@@ -223,6 +244,25 @@ Throughput
 
 The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles. A decay sweep takes 1,024 cycles and a readout 6,656 cycles, each plus a few cycles to start and drain, and a readout also the cycles in which ``bmp_ready`` is low.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (7.407 ns)
+     - Releases 1.0 and 1.1 (8.333 ns)
+   * - Bins accepted, sustained
+     - 67.5 million a second
+     - 60.0 million a second
+   * - Spectrum, 512 cycles
+     - 3.79 us, about 264,000 spectra a second
+     - 4.27 us, about 234,000 spectra a second
+   * - Decay sweep, 1,024 cycles
+     - 7.58 us
+     - 8.53 us
+   * - Readout, 6,656 cycles
+     - 49.3 us
+     - 55.5 us
+
 Memory BIST
 -----------
 
@@ -240,7 +280,7 @@ The port uses a four-phase level handshake on ``reg_clk``:
 3. The master lowers ``reg_req``. It may change the other inputs from then on.
 4. The engine lowers ``reg_ack``. The master may start the next access once it sees ``reg_ack`` low.
 
-An access takes 5 to 7 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The wait is bounded, since the row buffer limits back-to-back bins.
+An access takes 5 to 7 ``reg_clk`` cycles (100 to 140 ns) from ``reg_req`` to ``reg_ack`` at both ``clk`` rates. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The wait is bounded, since the row buffer limits back-to-back bins.
 
 Register map
 ~~~~~~~~~~~~
@@ -354,7 +394,7 @@ Both resets are asynchronous at the pins and are taken into each clock domain by
      - Clears
      - Holds
    * - ``rst_n``
-     - 80 ns (4 ``reg_clk`` cycles and 9 ``clk`` cycles)
+     - 80 ns (4 ``reg_clk`` cycles, which covers 9 ``clk`` cycles at both rates)
      - The core: pipelines, row buffer, scheduler, readout, BIST, registers, counters, trigger; STATUS.synced
      - ``fft_ready``, ``bmp_valid``, ``trig_hit`` low; ``reg_ack`` low and new register requests refused
    * - ``reg_rst_n``
@@ -389,3 +429,6 @@ Revisions
    * - 2
      - 1.1
      - COMMAND.clear_counters also restarts the count of the periodic decay, as a write of DECAY_PERIOD does (Persistence decay, Register map). ID reads 0x44450D02. Ports, timing and every other register are as in revision 1.
+   * - 2
+     - 2.0
+     - The 135 MHz grade: ``clk`` at 7.407 ns (Clocks). A grade change is not a function revision, so the function, ports, registers and ID (0x44450D02) are those of release 1.1. Times in ns that follow from the ``clk`` period are given for both rates (Mask trigger, Throughput).

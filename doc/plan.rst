@@ -3,7 +3,7 @@ Design plan
 
 The density engine sits between the chip's FFT block and its display and acquisition logic. It squares each complex bin, converts it to a level in dB, scales the level to a bitmap row and draws the vertical segment between adjacent bins into a persistence bitmap of 16-bit hit counts. In parallel it compares each bin with a per-bin mask and raises a trigger on the first violation of a spectrum. The behaviour at the ports and registers is given in the interface specification, and the signals between units in the unit interfaces.
 
-The design is one flat level, ``density_engine``, in IHP SG13G2 at 120 MHz. It holds 13 bitmap banks of one RM_IHPSG13_1P_512x64_c2_bm_bist each and one RM_IHPSG13_1P_256x32_c2_bm_bist for the mask.
+The design is one flat level, ``density_engine``, in IHP SG13G2. It holds 13 bitmap banks of one RM_IHPSG13_1P_512x64_c2_bm_bist each and one RM_IHPSG13_1P_256x32_c2_bm_bist for the mask. Release 2.0 runs the core clock at 135 MHz, the fastest grade that the bank SRAM allows in the same outline and with the same pins (see Timing budgets). Releases 1.0 and 1.1 ran it at 120 MHz.
 
 Main figures
 ------------
@@ -13,8 +13,10 @@ Main figures
 
    * - Item
      - Value
+   * - Function
+     - revision 2 of the interface specification (release 1.1's), ID 0x44450D02
    * - Core clock ``clk``
-     - 8.333 ns (120 MHz), all engine logic and all 14 SRAMs
+     - 7.407 ns (135 MHz), all engine logic and all 14 SRAMs. Releases 1.0 and 1.1 ran at 8.333 ns (120 MHz).
    * - Register-port clock ``reg_clk``
      - 20 ns (50 MHz), asynchronous to ``clk``
    * - Scan shift
@@ -33,6 +35,8 @@ Main figures
      - 416.64 x 118.78 um
    * - Macro area
      - 13 x 150,102 + 49,489 = 2.001 mm2
+   * - SRAM clock lead
+     - 0.20 ns (0.17 to 0.23 ns) ahead of the earliest flop that registers the SRAM's read data
 
 Sizing
 ------
@@ -118,7 +122,7 @@ Clocks and resets
 -----------------
 
 - ``clk`` clocks everything but the port side of the register port, which runs on ``reg_clk``. The register file is in the ``clk`` domain.
-- The register port crosses by a four-phase level handshake. The request, address, write flag and data are held in ``reg_clk`` registers, the request level is synchronized into ``clk``, the access is done, and an acknowledge level with held read data is synchronized back. The held words are qualified crossings, each bounded by a ``set_max_delay`` of 8.333 ns.
+- The register port crosses by a four-phase level handshake. The request, address, write flag and data are held in ``reg_clk`` registers, the request level is synchronized into ``clk``, the access is done, and an acknowledge level with held read data is synchronized back. The held words are qualified crossings, each bounded by a ``set_max_delay`` of one ``clk`` period, 7.407 ns, without clock latency and with no hold check. The reset pins' paths into the first stage of their synchronizers carry the same bound. The bound is the same in both modes.
 - ``rst_n`` resets the core and ``reg_rst_n`` the port side. Each is registered on assertion and release by a two-register synchronizer in every domain that it reaches, so no register changes between clock edges. ``rst_n`` also reaches the ``reg_clk`` side, where it holds ``reg_ack`` low.
 - Clock gates, one per bank and one each for the magnitude pipeline, readout, BIST and register file, are open while their domain is in reset.
 - Modes: ``func`` with ``test_mode`` and ``scan_en`` at 0 by case analysis, and ``shift`` with ``test_mode`` at 1 by case analysis, ``scan_en`` free within its port budget, and both clocks at 40 ns.
@@ -126,11 +130,156 @@ Clocks and resets
 Timing budgets
 --------------
 
-- Bank read: clock to DOUT is 6.4 to 6.7 ns at the slow corner. 8.333 - 0.25 - 6.73 x 1.05 leaves 1.02 ns, and a scan flop's setup and the clock derate take about 0.4 ns of it, so the read-data registers sit at the DOUT pins with no logic before them.
-- Bank write: DIN hold is 1.05 ns at the slow corner and 0.41 ns at the fast one, and A_ADDR hold is up to 0.9 ns. The unchanged lanes reach DIN through two muxes in about 0.6 ns, so each DIN and address bit takes one or two delay cells, about 1,000 to 2,000 cells over 13 banks, added at layout. A_BM is tied high, which removes 64 such pins per bank.
-- Mask read: clock to DOUT 5.1 to 5.3 ns at the slow corner, registered at the pins.
-- Ports: input registers at the west pins and ``fft_ready`` from a register, output registers at the east pins for ``bmp_*`` and ``trig_*``.
-- Clock: insertion at most 3.0 ns and skew at most 0.6 ns over every sink, SRAM clock pins included, at every corner. With IHP's fanout limit of 8 the tree is about five levels including the clock gates.
+The budgets below are for the 135 MHz grade at the slow corner (1.08 V, 125 C), with 0.25 ns of setup uncertainty and 5% of OCV, a late derate of 1.05 and an early one of 0.95 on cells and wires. Hold is met at the fast corner as well, with 0.05 ns of uncertainty.
+
+Bank read and the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank read sets the grade. The read-data registers sit at the DOUT pins with no logic before them, so the path is the macro's clock to DOUT, the setup of the flop that takes the word, and the clock's variation. We read the first two from the slow-corner views of the kit:
+
+- Clock to DOUT of RM_IHPSG13_1P_512x64_c2_bm_bist (``cell_rise`` of ``A_DOUT`` from ``A_CLK``) is 6.468 ns at 0.1072 ns of clock slew and 0.0051 pF, the fourth ``index_1`` and third ``index_2`` value of the table. That point is the nearest above a 0.1 ns clock slew and the read-data flop's load, which is 2.6 fF of D pin and a short wire. A falling output is 0.11 ns faster (``cell_fall``, 6.354 ns), and the whole rising table runs from 6.42 to 6.73 ns. With the late derate the read takes 6.468 x 1.05 = 6.791 ns.
+- The read-data flops become sg13g2_sdfrbpq_1 at scan insertion. Its D setup for rising data is 0.320 ns, interpolated in the ``rise_constraint`` of ``setup_rising`` at 0.070 ns of data slew (the macro's rise transition at 0.0051 pF) and 0.1 ns of clock slew, between the first two index values of both axes (0.0186 and 0.51636 ns). Falling data needs 0.326 ns but arrives 0.11 ns earlier, so rising data sets the path.
+- The setup uncertainty is 0.25 ns.
+- The derate on the clock branches that the SRAM and its flop do not share takes about 0.05 ns.
+
+The read therefore needs 6.791 + 0.320 + 0.25 + 0.05 = 7.411 ns, less the time by which the SRAM's clock leads the flop's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Period
+     - Slack with no lead
+     - Lead for 0.15 ns of slack
+   * - 120 MHz
+     - 8.333 ns
+     - +0.922 ns
+     - none
+   * - 135 MHz
+     - 7.407 ns
+     - -0.004 ns
+     - 0.154 ns
+   * - 140 MHz
+     - 7.143 ns
+     - -0.268 ns
+     - 0.418 ns
+
+Release 2.0 runs at 135 MHz with an SRAM clock lead of 0.20 ns, which leaves about 0.20 ns of slack, and 0.16 ns at the low end of the lead's window. At 140 MHz every bank would need a lead of 0.42 ns. With only the rest of the 0.6 ns skew limit left for every other sink, the tree cannot hold such a lead to a few tens of picoseconds at all 13 banks, so 140 MHz is not offered. A faster grade needs 256-word macros (about 5.2 ns from clock to DOUT at the slow corner) and twice as many of them, which makes another block.
+
+SRAM clocks and inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each SRAM clock pin leads the earliest read-data flop of its own bank by 0.20 ns. The lead must stay within 0.17 to 0.23 ns on extracted clocks at the slow corner, and it is checked bank by bank. The mask SRAM is aimed the same way at its own read-data flops. Every sink, SRAM clock pins included, stays within the skew limit.
+- Release 1.0's tree aimed every SRAM 0.15 ns ahead of the mean of the flops within 400 um, on placement estimates. Extracted, bank 9's SRAM came within 2 ps of its flops and the mask SRAM 0.43 ns ahead. A bank without a lead fails its read at 135 MHz, so that aim does not serve this grade.
+- The lead costs the SRAM inputs 0.20 ns of setup. Their setup is negative at the slow corner, -0.80 to -0.97 ns on DIN and -0.66 to -0.83 ns on A_ADDR at 0.1072 ns of clock slew and data slews up to 0.19 ns, so the write paths keep their room.
+- The lead adds to the hold margin of every SRAM input. DIN hold is 1.05 ns at the slow corner and 0.41 ns at the fast one, and A_ADDR hold is up to 0.9 ns. The unchanged lanes reach DIN through two muxes in about 0.6 ns, so each DIN and address bit takes one or two delay cells, about 1,000 to 2,000 cells over 13 banks, added at layout. A_BM is tied high, which removes 64 such pins per bank. A path that sizing makes faster is checked again at the fast corner.
+- Clock to DOUT of the mask SRAM, RM_IHPSG13_1P_256x32_c2_bm_bist, is 5.18 ns at the same table point (5.13 to 5.44 ns over the table) and 5.44 ns with the derate. With the setup, uncertainty and derate of the bank read it keeps about 1.35 ns without a lead, so it is not on the ceiling. Its word is registered at the pins.
+
+Update loop
+~~~~~~~~~~~
+
+The update loop runs in one cycle from the request and read-data registers through the forward mux, the per-lane saturating increment or decay subtract and the write-data mux, to the forward register and the SRAM's DIN. The forward register is the tighter end, because it is a scan flop and DIN setup is negative. It leaves 7.407 - 0.25 - 0.34 - 0.06 = 6.76 ns of data path after the clock, where 0.34 ns is its setup behind the slower data edge of a long path and 0.06 ns the derate on the clock branches that it does not share with the launching register.
+
+- The worst loop path of release 1.0 is the decay subtract, 6.70 ns through 37 cells from the decay exponent's register (``request_shift``) to ``forward_data``. It would keep about 0.06 ns at 7.407 ns.
+- Synthesis, placement and the timing repair at 7.407 ns met the loop by sizing and buffering. After routing, with extracted wires at the slow corner, the worst loop path keeps +0.359 ns through 34 cells, again from ``request_shift`` to ``forward_data`` (bank 10). The loop's RTL is unchanged for the grade.
+- If a later change fails the loop, two fixes remain open that keep it one cycle with the same forwarding and write-data mux: a parallel-prefix borrow in place of the rippled one, and one register copy of the decay exponent per lane, so that its select does not fan out through buffers.
+
+Other paths
+~~~~~~~~~~~
+
+Every path that kept less than 0.93 ns at 120 MHz would fail at 135 MHz unless the flow or the RTL fixed it. The table gives the worst setup slack of each path class after routing at 7.407 ns, with extracted wires and propagated clocks at the slow corner, from the first synthesis and layout at the grade. The SRAM clocks were still aimed as in release 1.0 in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst slack
+     - Worst path
+   * - Bank read
+     - +0.156 ns
+     - bank 3 SRAM DOUT to its read-data flop
+   * - Magnitude
+     - +0.229 ns
+     - reference level to the row scale product, 36 cells
+   * - Update loop
+     - +0.359 ns
+     - decay exponent to the forward register in bank 10, 34 cells
+   * - Readout
+     - +0.873 ns
+     - readout issue register to ``bmp_data``, 14 cells
+   * - Rasterizer fan-out
+     - +1.052 ns
+     - slot bank select to bank 10's request register, 16 cells
+   * - Ports out
+     - +1.256 ns
+     - ``trig_bin`` register to its pin
+   * - Mask read
+     - +1.312 ns
+     - mask SRAM DOUT to its read-data flop
+   * - Gather
+     - +2.869 ns
+     - bank 2 read data to the readout's group register
+   * - Reset recovery
+     - +3.576 ns
+     - core reset synchronizer to bank 6
+
+Every class met at 7.407 ns without a change to the RTL and without a stage added. A stage added for timing must keep the trigger within 12 cycles and the spectrum at 512 cycles, which the testbench measures. The readout is a credit loop of seven cycles with seven credits in a 3-bit count, so a stage anywhere in it needs one more credit and a wider count, and a bench run that measures the readout at one word per cycle (Design review, row G4).
+
+Ports
+~~~~~
+
+The port budgets are the same in ns as at 120 MHz. Each counts from the mean clock arrival at the port registers, and the rest of the period, less the setup uncertainty, is left for the block's path between the pin and its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Rest of the period
+     - Less uncertainty
+   * - FFT input
+     - ``clk``
+     - 3.3 ns
+     - 4.107 ns
+     - 3.857 ns
+   * - Bitmap readout
+     - ``clk``
+     - 3.8 ns
+     - 3.607 ns
+     - 3.357 ns
+   * - Trigger
+     - ``clk``
+     - 4.2 ns
+     - 3.207 ns
+     - 2.957 ns
+   * - Register port
+     - ``reg_clk``
+     - 8.0 ns
+     - 12.0 ns
+     - 11.75 ns
+   * - Test ports on ``clk``
+     - ``clk``
+     - 1.852 ns (a quarter)
+     - 5.555 ns
+     - 5.305 ns
+   * - Test ports on ``reg_clk``
+     - ``reg_clk``
+     - 5.0 ns (a quarter)
+     - 15.0 ns
+     - 14.75 ns
+   * - Every port in ``shift``
+     - both at 40 ns
+     - 10.0 ns (a quarter)
+     - 30.0 ns
+     - 29.75 ns
+
+The input registers sit at the west pins and ``fft_ready`` comes from a register. ``bmp_*`` and ``trig_*`` leave from registers at the east pins. The trigger is the tightest port, and after routing ``trig_bin`` keeps +1.256 ns.
+
+Clock
+~~~~~
+
+The tree must keep insertion within 3.0 ns and skew within 0.6 ns over every sink, SRAM clock pins included, at every corner, and the SRAM clock lead lies inside that skew. With IHP's fanout limit of 8 the tree is about five levels including the clock gates.
 
 Floorplan
 ---------
@@ -150,7 +299,8 @@ Power
 - Nets VDD and VSS. Each SRAM's VDDARRAY! joins VDD.
 - Metal1 followpins, Metal5 horizontal straps that cross every SRAM's Metal4 supply pins, TopMetal1 vertical straps, and a Metal5 and TopMetal1 ring. TopMetal2 belongs to the chip.
 - The chip grid feeds each net at six taps along the long axis at mid-height, x = (i + 0.5) W / 6. The block's supply pins are TopMetal1 shapes at the taps, and these twelve points are the sources of the IR analysis.
-- The specification allows 2% of the supply at 1.25 times the peak-workload power, which is 1.6% at that power, the figure that sign-off measures.
+- The specification allows 2% of the supply at 1.25 times the peak-workload power, which is 1.6% at that power, the figure that sign-off measures. It holds on each rail, VDD and VSS. If the drop at the peak power passes 1.6%, the grid gets straps over the banks.
+- The bank macros' access energy sets a floor under the peak power. The typical view of RM_IHPSG13_1P_512x64_c2_bm_bist gives 68.9 pJ for a read and 80.0 pJ for a write, the rise energy of ``A_CLK`` under ``A_MEN & !A_WEN & A_REN`` and under ``A_MEN & A_WEN & !A_REN``. A bank that is busy in every cycle of its frame reads twice and writes twice in four cycles, 74.5 pJ a cycle on average. The peak workload keeps every bank busy, so the 13 banks alone draw 13 x 74.5 pJ x 135 MHz = 131 mW, against 116 mW at 120 MHz. The mask SRAM and the logic come on top. The measured peak power and static drop at the grade are in the run records.
 
 Test
 ----
@@ -162,4 +312,4 @@ Test
 RTL freeze
 ----------
 
-The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are.
+The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). Release 2.0 keeps that outline, the die and the pins, so the block drops into the chip's floorplan as before. From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are.
