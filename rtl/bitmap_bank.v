@@ -54,7 +54,6 @@ module bitmap_bank #(
     reg [5:0]  request_word;
     reg [3:0]  request_increment;
     reg        request_decay;
-    reg [3:0]  request_shift;
     reg        request_pattern;
     reg        request_expect;
     reg        request_forward;
@@ -99,7 +98,6 @@ module bitmap_bank #(
         request_decay <= slot_decay;
         request_pattern <= slot_pattern;
         request_expect <= slot_expect;
-        request_shift <= slot_shift;
         request_forward <= next_forward;
     end
 
@@ -130,19 +128,30 @@ module bitmap_bank #(
     // Forwarding only ever joins two hits: the two decay slots of a frame
     // are different words, so the decay takes the read data directly and
     // keeps the forward mux off its longer path.
-    wire [15:0] low_mask = ~(16'hffff << request_shift);
     wire [63:0] update_data;
 
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            // Each lane loads its own copy of the decay exponent, so that its
+            // shifter select is not buffered out to all four lanes. The attribute
+            // stops synthesis from joining the equal copies.
+            (* keep = "true" *) reg [3:0] request_shift;
+
+            always @(posedge gated_clk) begin
+                request_shift <= slot_shift;
+            end
+
+            // Hit
             wire [15:0] count = request_forward ? forward_data[16*lane +: 16] : bank_read_data[16*lane +: 16];
             wire        full = &count;
             wire [15:0] incremented = count + 16'd1;
             wire [15:0] hit_count = (request_increment[lane] & ~full) ? incremented : count;
 
+            // Decay
             wire [15:0] stored = bank_read_data[16*lane +: 16];
             wire [15:0] shifted = stored >> request_shift;
+            wire [15:0] low_mask = ~(16'hffff << request_shift);
             wire        remainder = |(stored & low_mask);
             wire [15:0] decayed = stored - shifted - {15'd0, remainder};
 
