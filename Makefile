@@ -15,6 +15,8 @@ SDC_SHIFT ?= constraints/shift.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 SETTINGS ?= flow/settings.tcl
 OUTLINE_FILE ?= flow/outline.tcl
+# Pins, outline and obstructions of release 1.1, which the floorplan and the views keep
+FROZEN_ABSTRACT ?= flow/abstract_1_1.txt
 CHECK_STAGE ?= 6_scan_chains
 SDC_func = $(SDC_FUNC)
 SDC_shift = $(SDC_SHIFT)
@@ -32,7 +34,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
-export DESIGN THREADS RTL_FILES SDC_FUNC SDC_SHIFT SDC_HELPER_DIR SETTINGS OUTLINE_FILE
+export DESIGN THREADS RTL_FILES SDC_FUNC SDC_SHIFT SDC_HELPER_DIR SETTINGS OUTLINE_FILE FROZEN_ABSTRACT
 export MACRO_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_FILE
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
@@ -69,7 +71,7 @@ LAYOUT_INPUTS := flow/common.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(RC_
 
 INPUTS_synth := tools/synth.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(RTL_FILES) $(CONSTRAINTS) \
                 $(BUILD)/hash/versions
-INPUTS_floorplan := flow/floorplan.tcl $(LAYOUT_INPUTS) $(BUILD)/1_synth.v $(OUTLINE_FILE)
+INPUTS_floorplan := flow/floorplan.tcl $(LAYOUT_INPUTS) $(BUILD)/1_synth.v $(OUTLINE_FILE) $(FROZEN_ABSTRACT)
 INPUTS_scan_swap := flow/scan_swap.tcl $(LAYOUT_INPUTS) $(BUILD)/2_floorplan.odb
 INPUTS_power_grid := flow/power_grid.tcl $(LAYOUT_INPUTS) $(BUILD)/3_scan_swap.odb
 INPUTS_global_place := flow/global_place.tcl $(LAYOUT_INPUTS) $(BUILD)/4_power_grid.odb

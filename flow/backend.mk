@@ -133,7 +133,6 @@ check_abstract = python3 checks/views_abstract.py --layers '$(VIEW_LAYERS)' --cu
   --supply-layer TopMetal1 --taps $(VIEW_TAPS)
 check_timing = python3 checks/views_timing.py --optimistic $(VIEW_OPTIMISTIC_NS) --pessimistic $(VIEW_PESSIMISTIC_NS)
 # The outline, pins and obstructions are those of release 1.1, so that the block drops into the same chip floorplan.
-FROZEN_ABSTRACT := checks/reference/density_engine_1_1.abstract
 check_frozen = python3 checks/lef_frozen.py --reference $(FROZEN_ABSTRACT)
 check_netlist = python3 checks/views_netlist.py --removed-ports '$(EQUIVALENCE_SCAN_OUTPUTS)' \
   --free-cells 'sg13g2_fill_* sg13g2_decap_*'

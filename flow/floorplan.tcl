@@ -177,28 +177,34 @@ for {set column 0} {$column < $bank_columns - 1} {incr column} {
 check_macros
 
 # PINS
-# Clock and core reset enter at the middle of the south edge, the FFT input on the
-# west within the south band, and the readout and trigger on the east within the
-# band above the lone bank. The register port takes the west half of the south
-# edge, and the test ports the north edge.
-set middle [expr {$die_width / 2}]
-foreach inst $lone {
-  if {$middle + 2 * $clock_pin_spacing > [[$inst getBBox] xMin] / double($dbu) - $macro_halo} {
-    error "the clock pins at the middle of the south edge run into the lone bank"
+# Every signal pin stands exactly where release 1.1 put it, so that the block drops into the same chip
+# floorplan: clock and core reset at the middle of the south edge, the FFT input on the west within the south
+# band, the readout and trigger on the east above the lone bank, the register port on the west half of the
+# south edge and the test ports on the north edge. The shapes come from that release's abstract.
+set frozen_pins 0
+set abstract [open $::env(FROZEN_ABSTRACT)]
+while {[gets $abstract line] >= 0} {
+  if {![regexp {^PORT (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} {
+    continue
+  }
+  # The supply pins come with the power grid.
+  if {$layer eq "TopMetal1"} {
+    continue
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin $name of the frozen abstract is not a port of the design"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr frozen_pins
+}
+close $abstract
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place in the frozen abstract"
   }
 }
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + $clock_pin_spacing}] 0] \
-  -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [get_ports fft_*] \
-  -region [format "left:%.2f-%.2f" $core_margin_y $south_band_top]
-set_io_pin_constraint -pin_names [concat [get_ports bmp_*] [get_ports trig_*]] \
-  -region [format "right:%.2f-%.2f" $readout_bottom $south_band_top]
-set_io_pin_constraint -pin_names [get_ports reg_*] \
-  -region [format "bottom:%.2f-%.2f" $core_margin_x [expr {$middle - 2 * $clock_pin_spacing}]]
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "Pins placed from the frozen abstract: $frozen_pins"
 
 report_to 2_floorplan.rpt {
   puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
