@@ -134,9 +134,9 @@ module bitmap_bank #(
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
             // Each lane loads its own copy of the decay exponent, so that its
-            // shifter select is not buffered out to all four lanes. The attribute
-            // stops synthesis from joining the equal copies.
-            (* keep = "true" *) reg [3:0] request_shift;
+            // shifter select is not buffered out to all four lanes. Synthesis
+            // keeps equal registers apart, so the copies stay.
+            reg [3:0] request_shift;
 
             always @(posedge gated_clk) begin
                 request_shift <= slot_shift;
