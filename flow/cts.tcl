@@ -198,112 +198,34 @@ foreach clock [all_clocks] {
 }
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM clock pin gets a leaf buffer of its own, fed from a net of its own clock's tree near the pin, so that
-# it stays on the register tree. The feed is the one whose arrival comes nearest to the mean arrival of the flops
-# around the SRAM, less the lead that the SRAM may take (its read path is the tighter one). Where even the latest
-# feed comes too early, as on a clock that is not gated while its bank's flops are, buffers are added in series.
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Nets of the tree below a net, through buffers only, so that no SRAM changes its logical clock.
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [loads_of $net] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [string match sg13g2_buf_* [$master getName]]} {
-      lappend nets {*}[tree_nets [[[$iterm getInst] findITerm X] getNet]]
-    }
-  }
-  return $nets
-}
-
-proc arrival {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
-}
-
+# Each SRAM clock pin gets a leaf of its own on its own clock's tree, aimed ahead of the earliest register that its
+# read data enters: the read sets the period, and the lead is taken from that register's clock alone. The aim is
+# met here on estimates and trimmed on extracted wires after routing. Legalization moves the leaf cells by up to a
+# few tens of micrometres, so the leaves are sized again once they stand on their sites.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set flop_clocks {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    lappend flop_clocks $iterm
-  }
-}
-
+set registers [register_clock_pins]
+set srams {}
 foreach entry $detached_clock_pins {
   lassign $entry iterm net_name
-  set sram [[$iterm getInst] getName]
-  set stem [string map {\\ "" [ _ ] _ . _} $sram]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-
-  set arrivals {}
-  foreach flop $flop_clocks {
-    lassign [$flop getAvgXY] found x y
-    if {hypot($x - $pin_x, $y - $pin_y) <= $sram_clock_radius * 1000} {
-      lappend arrivals [arrival $flop]
-    }
-  }
-  if {![llength $arrivals]} {
-    error "no flop within $sram_clock_radius um of $sram's clock pin"
-  }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_lead}]
-
-  # A feed's arrival at the SRAM is foretold as its own, one buffer (0.12 ns) and 0.05 ns per 100 um of wire.
-  set best ""
-  set best_score inf
-  foreach net [tree_nets [$block findNet $net_name]] {
-    set loads [loads_of $net]
-    if {[llength $loads] >= $clock_cluster_size || ![llength $loads]} {
-      continue
-    }
-    if {[$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    lassign [[lindex $loads 0] getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set score [expr {abs([arrival [lindex $loads 0]] + 0.12 + $distance * 0.0005 - $target)}]
-    if {$score < $best_score} {
-      set best $net
-      set best_score $score
-    }
-  }
-  if {$best eq ""} {
-    error "no net of $net_name's tree can take $sram's clock"
-  }
-
-  set feed $best
-  for {set stage 0} {$stage < 12} {incr stage} {
-    set buffer [odb::dbInst_create $block $buffer_master ${stem}_clock_$stage]
-    set leaf_net [odb::dbNet_create $block ${stem}_clock_net_$stage]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $leaf_net
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    $iterm disconnect
-    $iterm connect $leaf_net
-    estimate_parasitics -placement
-    set reached [arrival $iterm]
-    if {$reached >= $target - 0.15} {
-      break
-    }
-    set feed $leaf_net
-  }
-  puts [format "SRAM clock %s at %.2f ns after %d buffers, flops around it at %.2f ns" \
-    $sram $reached [expr {$stage + 1}] [expr {$target + $sram_clock_lead}]]
+  set read_clocks [read_data_clocks [$iterm getInst] $registers]
+  place_sram_leaf $iterm [$block findNet $net_name] $sram_clock_lead $read_clocks
+  lappend srams $iterm $read_clocks
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+foreach {iterm read_clocks} $srams {
+  size_leaf $iterm [lindex [sram_lead $iterm $read_clocks] 1] $sram_clock_lead
+}
+detailed_placement
+estimate_parasitics -placement
+foreach {iterm read_clocks} $srams {
+  set cells [leaf_cells $iterm]
+  puts [format "SRAM clock %s: %s from %s, lead %.3f ns over %d read-data registers" [[$iterm getInst] getName] \
+    [join [lmap cell $cells { [$cell getMaster] getName }] " and "] [[tree_feed $iterm] getName] \
+    [lindex [sram_lead $iterm $read_clocks] 0] [llength $read_clocks]]
+}
 
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so the constraints are read again with the tree in place.

@@ -79,9 +79,12 @@ set clock_cluster_size 8             ;# Liberty's fanout limit binds clock nets 
 set clock_cluster_diameter 100.0
 set clock_buffer_distance 900.0      ;# um between tree stages; at 200 um the tree took 22 levels and 3.3 ns
 set clock_layers Metal4-TopMetal1    ;# TopMetal1 is the only vertical layer that crosses the SRAMs
-set sram_clock_buffer sg13g2_buf_4
-set sram_clock_lead 0.15             ;# ns, an SRAM clocked ahead of the flops around it
-set sram_clock_radius 400.0          ;# um, flops that set an SRAM's clock target
+set sram_clock_lead 0.20             ;# ns, SRAM clock ahead of the earliest register of its read data
+set sram_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set sram_clock_reach 600.0           ;# um, from the clock pin to the nearest point of a feed
+set sram_clock_slew 0.18             ;# ns at the slow corner, a little above a clock gate's own output edge
+set sram_clock_band 0.01             ;# ns, a second leaf cell must gain more; routed leads further off are sized again
 
 # PORT BUFFERS AND FANOUT TREES
 set port_buffer sg13g2_buf_2
