@@ -3,6 +3,96 @@ load_corners 10_route
 load_modes 1
 set block [ord::get_db_block]
 
+# SRAM CLOCK LEADS
+# Estimates place the SRAM clocks up to a few tens of picoseconds off their extracted arrival. Every lead is
+# measured on extracted wires, and a leaf further off its aim than the band is sized again on them. A leaf that no
+# size brings within twice the band is built again, once: that search runs on estimates, with the aim moved by the
+# difference between extraction and estimate on the present leaf, and it is less sure. The nets that changed are
+# routed again.
+global_route_settings
+set registers [register_clock_pins]
+set srams {}
+foreach pin [sram_clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend srams $iterm [read_data_clocks [$iterm getInst] $registers]
+}
+set rebuilt {}
+for {set round 0} {1} {incr round} {
+  extract_for_timing 11_leads
+  set misses {}
+  set worst 0.0
+  foreach {iterm read_clocks} $srams {
+    set lead [lindex [sram_lead $iterm $read_clocks] 0]
+    set worst [expr {max($worst, abs($lead - $sram_clock_lead))}]
+    if {abs($lead - $sram_clock_lead) > $sram_clock_band} {
+      lappend misses $iterm $read_clocks
+    }
+  }
+  puts [format "SRAM clock leads, round %d: %d of %d outside %.3f +/- %.3f ns, worst %.3f ns off" $round \
+    [expr {[llength $misses] / 2}] [expr {[llength $srams] / 2}] $sram_clock_lead $sram_clock_band $worst]
+  if {![llength $misses] || $round == $sram_clock_rounds} {
+    break
+  }
+
+  global_route -start_incremental
+  set touched {}
+  set rebuild {}
+  foreach {iterm read_clocks} $misses {
+    set name [[$iterm getInst] getName]
+    lassign [sram_lead $iterm $read_clocks] extracted first_pin
+    set before [lmap cell [leaf_cells $iterm] { [$cell getMaster] getName }]
+    lassign [size_leaf $iterm $first_pin $sram_clock_lead] lead masters
+    if {$masters ne "" && abs($lead - $sram_clock_lead) <= 2 * $sram_clock_band || [dict exists $rebuilt $name]} {
+      puts [format "SRAM clock %s: lead %.3f ns, sized %s to %s for %.3f ns" $name $extracted $before $masters $lead]
+      if {$masters ne $before} {
+        dict set touched [tree_feed $iterm] 1
+        foreach cell [leaf_cells $iterm] {
+          dict set touched [[output_of $cell] getNet] 1
+        }
+      }
+    } else {
+      lappend rebuild $iterm $read_clocks $extracted
+    }
+  }
+  if {[llength $rebuild]} {
+    estimate_parasitics -placement
+  }
+  set aims {}
+  foreach {iterm read_clocks extracted} $rebuild {
+    set old_feed [tree_feed $iterm]
+    set aim [expr {$sram_clock_lead - ($extracted - [lindex [sram_lead $iterm $read_clocks] 0])}]
+    lassign [place_sram_leaf $iterm [tree_root $old_feed] $aim $read_clocks] feed shape masters lead
+    puts [format "SRAM clock %s: lead %.3f ns, rebuilt as %s from %s" [[$iterm getInst] getName] $extracted \
+      [leaf_text $shape $masters] [$feed getName]]
+    dict set rebuilt [[$iterm getInst] getName] 1
+    dict set touched $old_feed 1
+    dict set touched $feed 1
+    lappend aims $iterm $read_clocks $aim
+  }
+  if {![dict size $touched]} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  if {[llength $aims]} {
+    estimate_parasitics -placement
+    foreach {iterm read_clocks aim} $aims {
+      size_leaf $iterm [lindex [sram_lead $iterm $read_clocks] 1] $aim
+    }
+    detailed_placement
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_details
+}
+if {$worst > $sram_clock_window} {
+  error [format "an SRAM clock lead is %.3f ns off its aim after routing" $worst]
+}
+
 # ROUTED TIMING
 # Setup and hold are judged again in a session of their own, on extracted wires, at both corners and in both
 # modes. Ends short of the routed margins are repaired on the routed database: the changed nets are routed again
@@ -58,4 +148,10 @@ report_stage 11_finish
 report_to 11_clock_tree.rpt {
   report_clock_skew
   report_clock_latency
+  foreach {iterm read_clocks} $srams {
+    lassign [sram_lead $iterm $read_clocks] lead first_pin
+    puts [format "SRAM clock %s: %s from %s, lead %.3f ns over %s" [[$iterm getInst] getName] \
+      [join [lmap cell [leaf_cells $iterm] { [$cell getMaster] getName }] " and "] [[tree_feed $iterm] getName] \
+      $lead [get_full_name $first_pin]]
+  }
 }

@@ -122,4 +122,6 @@ set decap_share 0.06                 ;# of the standard-cell area, against a flo
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # FINISH
+set sram_clock_window 0.03           ;# ns, a routed lead further off stops the stage
+set sram_clock_rounds 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
