@@ -26,7 +26,7 @@ CHECK_GDS ?= $(CHECK_FINAL)/$(DESIGN).gds
 SIGNOFF_RUN_OUT ?= $(CHECKS_DIR)/signoff
 SIGNOFF_RUN_ARGS ?=
 
-.PHONY: check-scan check-x check-targets test-cases signoff-run
+.PHONY: check-scan check-x check-targets check-clocks test-cases signoff-run
 
 # STEPS
 # $(call check_step,NAME,VERDICT,COMMAND[,TIMEOUT_S]) keeps the log under CHECKS_DIR,
@@ -93,14 +93,25 @@ check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_GDS
 	$(call check_step,topmetal2,^PASS topmetal2:,$(topmetal2_check) -rd gds=$(CHECK_GDS)); \
 	$(call check_end,check-targets)
 
+# CLOCK TREE ALONE
+# The clock check of check-targets, on the finished database's DEF without the GDS.
+check-clocks: $(CHECK_LAYOUT_DEF) checks/clock_tree.tcl
+	@$(call check_begin,check-clocks); \
+	$(foreach corner,$(CHECK_CORNERS),$(call check_step,clock_tree_$(corner),^PASS clk [a-z]+:,\
+	  CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=$(corner) $(check_openroad) checks/clock_tree.tcl);) \
+	$(call check_end,check-clocks)
+
 # BAD CASES
 # A case passes only where the check fails on the fault that the case holds. A check
 # that cannot read its input fails too, but with another verdict.
 CASES_DIR := $(CHECKS_DIR)/cases
 TOPMETAL2_CASE := $(CASES_DIR)/topmetal2_shape.gds
 
-test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py
-	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE); failed=0; \
+CLOCK_CASE := $(CASES_DIR)/sram_clock_early.def
+
+test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
+            tests/cases/sram_clock_early.tcl checks/clock_tree.tcl $(CHECK_LAYOUT_DEF)
+	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE); failed=0; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
 	$(topmetal2_check) -rd gds=$(TOPMETAL2_CASE) > $$log 2>&1 || status=$$?; \
@@ -116,6 +127,14 @@ test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_f
 	if [ $$status -eq 1 ] && grep -q '^FAIL eco_fill: 1 layers below the first metal changed, such as Activ' $$log; then \
 	  echo "PASS  eco_fill fails"; \
 	else echo "FAIL  eco_fill did not fail on tests/cases/eco_fill_moved.py"; failed=$$((failed + 1)); fi; \
+	CASE_DEF=$(CHECK_LAYOUT_DEF) CASE_OUT=$(CLOCK_CASE) $(check_openroad) tests/cases/sram_clock_early.tcl \
+	  > $(CASES_DIR)/sram_clock_early_layout.log 2>&1 || { tail -n 5 $(CASES_DIR)/sram_clock_early_layout.log; }; \
+	log=$(CASES_DIR)/sram_clock_early.log; status=0; \
+	CHECK_DEF=$(CLOCK_CASE) CHECK_CORNER=slow $(check_openroad) checks/clock_tree.tcl > $$log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)' $$log | sed "s/^/      /"; \
+	if [ $$status -eq 1 ] && grep -Eq '^FAIL clock_tree: lead outside .* for 1 of [0-9]+ SRAMs: g_bank\[5\]\.' $$log; then \
+	  echo "PASS  clock_tree fails"; \
+	else echo "FAIL  clock_tree did not fail on tests/cases/sram_clock_early.tcl"; failed=$$((failed + 1)); fi; \
 	echo "test-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
