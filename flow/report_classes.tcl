@@ -64,6 +64,22 @@ report_to ${stage}_classes.rpt {
       [get_property $path arrival] $cells [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
   }
+  # Bank read, bank by bank
+  foreach macro $macros(bank) {
+    set name [get_full_name $macro]
+    regexp {^g_bank\[(\d+)\]} $name -> bank
+    set own [lsearch -all -inline -glob [lmap flop $flops(bank) { get_full_name $flop }] "g_bank\\\[$bank\\\].*"]
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -from $macro -to [get_cells $own]]
+    if {![llength $paths]} {
+      error "no read path of bank $bank"
+    }
+    set path [lindex $paths 0]
+    set bank_read($bank) [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  foreach bank [lsort -integer [array names bank_read]] {
+    lassign $bank_read($bank) slack endpoint
+    puts [format "%-20s %8.3f %8s %6s  %s" "bank read $bank" $slack - - $endpoint]
+  }
   set recovery [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -path_group asynchronous]
   if {[llength $recovery]} {
     set path [lindex $recovery 0]
