@@ -8,3 +8,8 @@ four_state = poppy sim --top $(1) --seed $(CHECK_SEED) --threads $(CHECK_THREADS
 # LAYOUT CHECKS
 # The floorplan check reads the router's database of the final layout.
 check_layout = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# TWO-STATE SIMULATION
+# $(call two_state,TOP,FILES,PLUSARGS): a run of the testbench as sign-off runs it, two-state from zero.
+# From an unknown start the bitmap's clear subtracts an unknown count from itself and stays unknown.
+two_state = poppy sim --top $(1) --threads $(CHECK_THREADS) -nospecify -D FUNCTIONAL --x-initial 0 $(2) $(3)
