@@ -93,13 +93,49 @@ check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_GDS
 	$(call check_step,topmetal2,^PASS topmetal2:,$(topmetal2_check) -rd gds=$(CHECK_GDS)); \
 	$(call check_end,check-targets)
 
+# MACRO ACCESS POWER
+# The workload run of the testbench with a counter bound to both SRAM wrappers, as sign-off runs it at the
+# first clock's period. The typical views' access energy over the power window of the sign-off configuration is
+# held against the power that a sign-off run reported for each macro.
+POWER_DIR := $(BUILD)/power
+POWER_SIGNOFF ?= $(SIGNOFF_RUN_OUT)
+POWER_WORKLOAD ?= +test=workload +seed=3
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_FILES := model/density_model.sv tb/density_engine_tb.sv
+MACRO_TYP_LIBS := $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+ACCESS_LOG := $(POWER_DIR)/workload_accesses.log
+macro_power = python3 scripts/macro_power.py --liberty $(MACRO_TYP_LIBS) --config $(SIGNOFF_CONFIG) \
+  --period-ns $(CLK_PERIOD_NS)
+
+.PHONY: macro-power
+
+$(ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv
+	@mkdir -p $(@D)
+	$(call two_state,density_engine_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv,\
+	  $(POWER_WORKLOAD) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
+	@mv $@.new $@
+
+macro-power: $(ACCESS_LOG) scripts/macro_power.py
+	@$(call check_begin,macro-power); \
+	$(call check_step,macro_power,^macro_power: ,$(macro_power) --log $(ACCESS_LOG) --signoff $(POWER_SIGNOFF)); \
+	sed -n '/^instance/,/^macro_power: /p' $(CHECKS_DIR)/macro_power.log; \
+	$(call check_end,macro-power)
+
+# The current of each supply tap in the static IR analysis of the same run.
+.PHONY: tap-currents
+
+tap-currents: scripts/tap_currents.py
+	$(foreach net,VDD VSS,python3 scripts/tap_currents.py --config $(SIGNOFF_CONFIG) --net $(net) \
+	  --currents $(POWER_SIGNOFF)/ir/$(net).current.csv --report $(POWER_SIGNOFF)/report.json &&) true
+
 # BAD CASES
 # A case passes only where the check fails on the fault that the case holds. A check
 # that cannot read its input fails too, but with another verdict.
 CASES_DIR := $(CHECKS_DIR)/cases
 TOPMETAL2_CASE := $(CASES_DIR)/topmetal2_shape.gds
 
-test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py
+test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
+            tests/cases/macro_power_no_access.log scripts/macro_power.py
 	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE); failed=0; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
@@ -116,6 +152,11 @@ test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_f
 	if [ $$status -eq 1 ] && grep -q '^FAIL eco_fill: 1 layers below the first metal changed, such as Activ' $$log; then \
 	  echo "PASS  eco_fill fails"; \
 	else echo "FAIL  eco_fill did not fail on tests/cases/eco_fill_moved.py"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/macro_power_no_access.out; status=0; \
+	$(macro_power) --log tests/cases/macro_power_no_access.log > $$log 2>&1 || status=$$?; \
+	sed "s/^/      /" $$log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL macro_power: no access in' $$log; then echo "PASS  macro_power fails"; \
+	else echo "FAIL  macro_power did not fail on tests/cases/macro_power_no_access.log"; failed=$$((failed + 1)); fi; \
 	echo "test-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
@@ -125,7 +166,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_TIMEOUT_S ?= 14400
 # Every project check on the final layout and its views, then the bad inputs that each must fail on.
-SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-views-layout test-cases
+SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-views-layout macro-power test-cases
 
 signoff-run: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
 	@$(call check_begin,signoff-run); begin=$$(date +%s); \

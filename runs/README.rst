@@ -191,3 +191,13 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 39,419 cells as release 1.0, 5 spares used, 14 nets rerouted
      - `release_1_1.rst <release_1_1.rst>`_
+   * - SRAM access energy in power and IR, 135 MHz layout of the main line
+     - 13
+     - sign-off power and ir only, SIGNOFF PARTIAL; 94.20 mW on the workload, 156.65 mW at peak, drop 0.79% on VSS
+     - not timed by sign-off
+     - not timed
+     - not timed
+     - not reported
+     - not checked
+     - not measured
+     - `power_macros.rst <power_macros.rst>`_

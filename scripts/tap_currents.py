@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import sys
 import tomllib
 
@@ -13,7 +14,15 @@ def main():
     parser.add_argument("--half", type=float, default=3.0, help="half side of a source square, um")
     parser.add_argument("--volts", type=float, default=1.2)
     parser.add_argument("--power-mw", type=float, help="expected total power, to cross-check the sum")
+    parser.add_argument("--report", help="report.json of the same sign-off run, whose power_mw is expected")
     args = parser.parse_args()
+
+    if args.report:
+        try:
+            with open(args.report) as file:
+                args.power_mw = json.load(file)["figures"]["power_mw"]
+        except (OSError, KeyError, ValueError, TypeError) as error:
+            sys.exit(f"FAIL tap_currents: no power_mw in {args.report}: {error}")
 
     with open(args.config, "rb") as file:
         config = tomllib.load(file)
@@ -47,7 +56,7 @@ def main():
     summed = sum(totals) * 1e3
     line = f"{args.net} all taps {summed:.2f} mA"
     if args.power_mw:
-        line += f", against {args.power_mw / args.volts:.2f} mA from {args.power_mw} mW at {args.volts} V"
+        line += f", against {args.power_mw / args.volts:.2f} mA from {args.power_mw:.3f} mW at {args.volts} V"
     print(line)
 
 
