@@ -58,14 +58,17 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 # POWER
 [power]
 workload = "test=workload,seed=3"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+# The busiest 1,024 cycles of the workload run, the decay sweep with every bank full, so that power and the static
+# drop are judged at the peak that the specification's drop limit is stated at (runs/, the SRAM access energy
+# record). The whole workload window averages 94.2 mW against 156.65 mW here.
+from_ns = 136142
+to_ns = 143726
 # An SRAM's access energy is on its clock pin under conditions of A_MEN, A_WEN and A_REN, and power analysis
 # weighs each condition by the product of the pins' duties over the whole window. These pins are correlated and
-# the bank clocks are gated, so it finds about 30% of a bank's access energy and 10% of the mask SRAM's. Each
-# macro gets the rest of its counted access energy here, which make macro-power derives and holds within 2%.
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 3.833
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.270
+# the bank clocks are gated, so it finds about a third of a bank's access energy. Each bank macro gets the rest of
+# its counted access energy in this window here, which make macro-power derives and holds within 2%. The mask
+# SRAM makes no access in the window.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.926
 # Supply taps of the frozen outline: six TopMetal1 pins per net on the tap line at mid-height, on the strap pair
 # at each tap x = (i + 0.5) W / 6 with W = 2,776.32 um, VDD 5 um west of it and VSS 5 um east.
 sources.VDD = [["TopMetal1", 226.36, 871.29], ["TopMetal1", 689.08, 871.29], ["TopMetal1", 1151.80, 871.29], ["TopMetal1", 1614.52, 871.29], ["TopMetal1", 2077.24, 871.29], ["TopMetal1", 2539.96, 871.29]]
