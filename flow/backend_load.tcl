@@ -135,6 +135,36 @@ proc global_route_settings {} {
   foreach {layer adjustment} $::route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+
+  # The SRAMs' pins are Metal2 shapes on one long edge, and each wire drops into its pin on a vertical Metal2
+  # track. Under the supply straps' via stacks the flat Metal2 reserve left three vertical tracks to a gcell
+  # along that edge, and one gcell edge there overflowed by one track, so the strip along each pin edge keeps
+  # a smaller reserve.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend ys [$box yMin] [$box yMax]
+      lappend xs [$box xMin] [$box xMax]
+    }
+    set strip [expr {round($::sram_pin_strip * $dbu)}]
+    set area [list [expr {double([tcl::mathfunc::min {*}$xs]) / $dbu}] \
+                   [expr {double([tcl::mathfunc::min {*}$ys] - $strip) / $dbu}] \
+                   [expr {double([tcl::mathfunc::max {*}$xs]) / $dbu}] \
+                   [expr {double([tcl::mathfunc::max {*}$ys] + $strip) / $dbu}]]
+    foreach {layer adjustment} $::sram_pin_adjustment {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+    }
+  }
 }
 
 # DETAILED ROUTING

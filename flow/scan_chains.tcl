@@ -178,47 +178,12 @@ foreach {clock chain} $chains {
   }
   lappend report [list $index $clock [llength $chain] [expr {$length / $dbu}] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
-  set chain_ends($index) [list [lindex $chain 0] [lindex $chain end]]
   incr index
 }
 
 # SCAN PINS
-# Each chain's ports sit on the north edge above its first and last flop. One
-# chain ends where the next begins, so pins that would meet are moved apart.
-set spacing [expr {2 * $dbu}]
-set top [$die yMax]
-set used {}
-foreach port [$block getBTerms] {
-  if {[string match scan_in* [$port getName]] || [string match scan_out* [$port getName]]} {
-    continue
-  }
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[$box yMax] == $top} {
-        lappend used [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-for {set chain 0} {$chain < $index} {incr chain} {
-  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] flop $chain_ends($chain) {
-    set x [lindex [flop_center $flop] 0]
-    set x [expr {max([$die xMin] + $dbu, min([$die xMax] - $dbu, $x))}]
-    set moved 1
-    while {$moved} {
-      set moved 0
-      foreach other $used {
-        if {abs($x - $other) < $spacing} {
-          set x [expr {$other + $spacing}]
-          set moved 1
-        }
-      }
-    }
-    lappend used $x
-    place_pin -pin_name $port -layer $pin_layer_vertical -location [list [expr {double($x) / $dbu}] \
-      [expr {double($top) / $dbu}]] -force_to_die_boundary
-  }
-}
+# The scan ports stay where the floorplan put them, at release 1.1's places on the north edge, so that the
+# abstract does not change; a chain may therefore start or end some way from its port.
 
 # CHECKS
 foreach {clock count} $scan_chains {

@@ -71,6 +71,8 @@ set place_density 0.60
 set sram_input_slew 0.45             ;# ns, aim at SRAM inputs, three quarters of their limit
 set sram_input_buffer sg13g2_buf_2
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set sram_pin_strip 10.0              ;# um beyond an SRAM's pins where the vertical wires drop into them
+set sram_pin_adjustment {Metal2 0.3}
 
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
