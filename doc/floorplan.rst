@@ -136,6 +136,15 @@ reaches the east edge of the core below it. The clock and reset pins keep the
 middle of the south edge, since the lone bank's halo begins at x = 1,951.68, 553
 um east of them.
 
+From release 2.0 on, the floorplan places every signal pin at its shape in
+release 1.1's abstract (``flow/abstract_1_1.txt``), so that the block keeps its
+place in the chip's floorplan whatever the netlist. It stops on a port that the
+abstract lacks. The spans above are the rules that those shapes meet. The first
+layout at 135 MHz still placed pins by region, and 203 of its port shapes
+differed from release 1.1's. The scan stitching stage then moves the scan ports
+above the ends of their new chains, so in the present layout 15 of the 16 scan
+ports stand elsewhere on the north edge than in release 1.1.
+
 Power grid and taps
 -------------------
 

@@ -1,24 +1,64 @@
 Integration notes
 =================
 
-The density engine is one flat block, ``density_engine``, in IHP SG13G2. Its die is 2,776.32 x 1,742.58 um with the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges, and the origin of every coordinate below is the die's lower left corner. The block runs on the core clock ``clk`` at 120 MHz and on the register-port clock ``reg_clk`` at 50 MHz, which is asynchronous to it. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it at six taps per supply net.
+The density engine is one flat block, ``density_engine``, in IHP SG13G2. Its die is 2,776.32 x 1,742.58 um with the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges, and the origin of every coordinate below is the die's lower left corner. The block runs on the core clock ``clk`` at 135 MHz (7.407 ns) and on the register-port clock ``reg_clk`` at 50 MHz, which is asynchronous to it. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it at six taps per supply net.
 
-The block is not signed off: its full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command and of the project passes. These notes cover release 1.1, which builds revision 2 of the interface specification as a metal-only change of release 1.0 (see Release 1.1). Every layout figure names the run that gave it and stands in the table under Layout figures; they are release 1.0's, and release 1.1 keeps them but where Release 1.1 says otherwise.
+These notes cover release 2.0, the 135 MHz grade. Its function is revision 2 of the interface specification, as in release 1.1, and ID reads 0x44450D02. The block is not signed off: its full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command passes, and so does every project check but one, the hold of the abstract to release 1.1's, which fails on 15 scan ports (see Open items and estimates). Every layout figure names its run and stands in the table under Layout figures. Releases 1.0 and 1.1 ran ``clk`` at 120 MHz (see Release history).
 
-Release 1.1
------------
+What changes for the chip
+-------------------------
 
-Release 1.1 changes two things that software sees, both in revision 2 of the interface specification:
+Release 2.0 is meant to drop into the chip's floorplan in the place of release 1.1. The table compares the two as the chip sees them.
 
-- ID reads 0x44450D02. Release 1.0 reads 0x44450D01, so software can tell the two apart.
-- COMMAND.clear_counters also restarts the count of the periodic decay, as a write of DECAY_PERIOD does. A sweep already pending still runs.
+.. list-table::
+   :header-rows: 1
 
-The change was made with five spare gates of the layout and new wires on Metal1 to Metal5, so nothing changes for the chip at the pins, in the abstract or in the constraints. The hand-off LEF, pin order and both SDC files are identical to release 1.0's. The Liberty views move by 3.3 ps at most, on the insertion of ``reg_clk`` at the slow corner (1.7 ps typical, 1.0 ps fast) as the extraction changes around the new wires. The netlist has the same cells with 32 changed lines, and the SPEF holds the 14 rerouted nets anew. Figures that moved, from the clean run of release 1.1 (``runs/release_1_1.rst``): the ``clk`` latency to match rises from 1.5788 to 1.5789 ns at the slow corner, the workload power from 38.8592 to 38.8596 mW, and the wire length by 1,292 um. Every worst slack is as in release 1.0 within 0.03 ps, and the static IR drop is 0.350% on VDD and 0.390% on VSS as before. The tap currents were not computed again.
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``clk`` period
+     - 8.333 ns (120 MHz)
+     - 7.407 ns (135 MHz)
+   * - ``reg_clk`` period, scan shift period
+     - 20 ns, 40 ns
+     - unchanged
+   * - Function, register map, ID
+     - revision 2, 0x44450D02
+     - unchanged
+   * - Port budgets of the FFT input, readout, trigger and register port
+     - 3.3, 3.8, 4.2 and 8.0 ns
+     - unchanged in ns
+   * - Test port budgets on ``clk``
+     - 2.083 ns (a quarter of the period)
+     - 1.852 ns (a quarter of the period)
+   * - Bound on the crossings and on the reset pins' paths
+     - 8.333 ns
+     - 7.407 ns
+   * - Outline, die, layers, supply taps
+     - as in release 1.0
+     - unchanged
+   * - Signal pins and abstract
+     - as in release 1.0
+     - placed from release 1.1's abstract, but 15 scan ports on the north edge stand elsewhere (Open items and estimates)
+   * - ``clk`` latency to match, slow corner
+     - 1.579 ns
+     - 1.676 ns
+   * - Scan chains
+     - 7 of 596 flops on ``clk``, 86 on ``reg_clk``, 4,258 flops
+     - 618 or 619 flops on ``clk``, 86 on ``reg_clk``, 4,414 flops
+   * - Power, peak workload, typical corner
+     - about 139 mW (corrected, see Release history)
+     - 157.44 mW
+   * - Static drop at peak power, ``VDD`` / ``VSS``
+     - about 0.66% / 0.73% (corrected)
+     - 0.72% / 0.82%
+
+The RTL differs from release 1.1's only inside the banks, where each lane of the update loop holds its own copy of the decay exponent. Nothing of it is visible at the ports. Every hand-off view is new, and the chip must take all of them from release 2.0.
 
 Hand-off views
 --------------
 
-``make eco`` writes the views of release 1.1 into ``build/density_engine/eco1/final``, and ``make handoff`` collects the set below in ``build/density_engine/eco1/handoff``. Release 1.0's views come from ``make backend`` and ``make handoff-1.0``, in ``build/density_engine/final`` and ``build/density_engine/handoff``. Every view of a release comes from its own finished database.
+``make backend`` writes the views into ``build/density_engine/final``, and ``make handoff`` collects the set below in ``build/density_engine/handoff``. Every view comes from the finished database of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +92,10 @@ The Liberty views carry the clock insertion as minimum and maximum clock tree pa
 
 The kit gives one set of nominal extraction rules. Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times it, and the chip's timing of the block should use the same corners.
 
-``make check-views``, a step of ``make signoff``, holds the views to the layout they came from: the abstract's size and pins to the final DEF, each Liberty view's 780 port figures to flat timing of the hand-off netlist with that corner's SPEF, and the hand-off netlist to the one that passed equivalence (``runs/views.rst``). In ``release`` no figure was more than 10 ps optimistic or 50 ps pessimistic for the chip. Two things the chip's timing must allow for:
+``make check-views``, a step of ``make signoff``, holds the views to the layout they came from: the abstract's size and pins to the final DEF, the abstract to release 1.1's (size, the 218 pins with their shapes, and the obstructions), each Liberty view's 780 port figures to flat timing of the hand-off netlist with that corner's SPEF, and the hand-off netlist to the one that passed equivalence (``runs/views.rst``). No Liberty figure was more than 10 ps optimistic or 50 ps pessimistic for the chip in ``release 2.0``. Two things the chip's timing must allow for:
 
 - The views' clock-to-output arcs and clock tree paths carry no OCV derate, while their setup and hold values do. The chip's own 5% cell derate then applies to them as to any cell, which is how the check compares them.
-- The hold of ``bmp_ready`` in the views is pessimistic by 41 ps at the slow corner, 25 ps at typical and 16 ps at fast, against flat timing. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together; OpenSTA and sign-off do not. A few ``reg_wdata`` bits carry up to 7 ps of the same.
+- The hold of ``bmp_ready`` in the views is pessimistic by up to 35 ps at the slow corner, 21 ps at typical and 15 ps at fast, against flat timing. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together. OpenSTA and sign-off do not. A few ``reg_wdata`` bits carry up to 7 ps of the same.
 
 Ports and pins
 --------------
@@ -99,25 +139,25 @@ The behaviour at every port and register is given in the interface specification
      - ``clk``, ``reg_clk``
      -
      - south, Metal2
-     - 8.333 ns and 20 ns periods
+     - 7.407 ns and 20 ns periods
      - 40 ns on both
    * - Resets
      - ``rst_n``, ``reg_rst_n``
      - asynchronous
      - south, Metal2
-     - bounded to 8.333 ns up to their synchronizers, no hold check
+     - bounded to 7.407 ns up to their synchronizers, no hold check
      - 10 ns, ``rst_n`` on both clocks and ``reg_rst_n`` on ``reg_clk``
    * - Test controls
      - ``test_mode``, ``scan_en``
      - ``clk`` and ``reg_clk``
      - north, Metal2
-     - 2.083 ns on ``clk``, 5.0 ns on ``reg_clk``
+     - 1.852 ns on ``clk``, 5.0 ns on ``reg_clk``
      - 10 ns on both
    * - Scan chains 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - north, Metal2
-     - 2.083 ns
+     - 1.852 ns
      - 10 ns
    * - Scan chain 7
      - ``scan_in[7]``, ``scan_out[7]``
@@ -134,16 +174,16 @@ The behaviour at every port and register is given in the interface specification
 
 A budget is the delay that the chip may spend outside the block. It counts from the clock's mean arrival at the block's port registers, which the SDC names as the reference register of each port, up to an input pin, or from an output pin to the capturing register's setup. The minimum delay is 0 ns on every port, so the chip's paths to and from the block must cover their own hold times with the clocks balanced as described under Clocks. The test ports take a quarter of the period of each clock that they reach, and in scan shift every port takes a quarter of the 40 ns period.
 
-The placer chose the order of the pins along each edge, so a bus does not stand in bit order. The chip must take the order from ``density_engine.pins``, which has one line per port with the columns ``edge``, ``pin``, ``layer``, ``x_um`` and ``y_um``, sorted by edge and then along it. The coordinates are the pin centres in die coordinates. The file lists each supply net once, at its first tap, so the supply pins should be taken from the abstract or the Supply taps table. The span of each group of pins is in Layout figures.
+The placer chose the order of the pins along each edge in release 1.0, so a bus does not stand in bit order. From release 2.0 on, the floorplan places every signal pin at its shape in release 1.1's abstract, and the functional and clock pins stand exactly where they stood in releases 1.0 and 1.1. The chip must take the order from ``density_engine.pins``, which has one line per port with the columns ``edge``, ``pin``, ``layer``, ``x_um`` and ``y_um``, sorted by edge and then along it. The coordinates are the pin centres in die coordinates. The file lists each supply net once, at its first tap, so the supply pins should be taken from the abstract or the Supply taps table. The span of each group of pins is in Layout figures.
 
 Clocks
 ------
 
 ``clk`` enters at the middle of the south edge, next to ``rst_n``, and its tree reaches every flop and the clock pins of all 14 SRAMs. ``reg_clk`` enters on the south edge among the register-port pins and clocks only the port side of the register port. Both trees were checked on extracted wires at every corner.
 
-The chip's clock tree balances the engine with the FFT block and the acquisition controller, which exchange synchronous data with it. The latency that the chip's tree must match at the ``clk`` pin is the block's mean arrival at its port registers, the reference of every port budget, given per corner in Layout figures. The block's insertion over every sink and its skew are given there as well. The specification allows an insertion of at most 3.0 ns and a skew of 0.6 ns.
+The chip's clock tree balances the engine with the FFT block and the acquisition controller, which exchange synchronous data with it. The latency that the chip's tree must match at the ``clk`` pin is the block's mean arrival at its port registers, the reference of every port budget: 1.676 ns at the slow corner, 1.064 ns at typical and 0.718 ns at fast. It is 0.06 to 0.10 ns later than in release 1.1 (1.579, 0.997 and 0.661 ns), so the chip's tree must be balanced again. The Liberty views carry the spread of the insertion over every sink, and the block's insertion and skew are in Layout figures. The specification allows an insertion of at most 3.0 ns and a skew of 0.6 ns.
 
-The SRAM clocks were aimed 0.15 ns ahead of the flops around them. The mask SRAM's clock pin is the earliest sink at every corner, and it sets the skew. At the fast corner the hold checks of the input ports come within a few picoseconds of the least margin inside the block: ``fft_q[9]`` into the input register has +0.106 ns and the register port's inputs +0.13 ns (Layout figures), so the FFT block's clock should not lead the engine's registers by more than its own clock-to-output and wire delay.
+Each SRAM clock pin is fed by a leaf of its own and leads the earliest flop that registers the SRAM's read data by 0.20 ns. The bank read needs that lead at this grade. The leads are held to 0.17 to 0.23 ns at the slow corner and lie between 0.186 and 0.215 ns. An SRAM clock pin is therefore the earliest sink at every corner and sets the skew, which stays at 0.333 ns at the slow corner. At the fast corner the hold checks of the input ports keep about 0.1 ns: ``scan_in[4]`` has +0.108 ns, ``fft_q[13]`` +0.125 ns and the register port's inputs +0.129 ns (Layout figures). The FFT block's clock should therefore not lead the engine's port registers by more than its own clock-to-output and wire delay.
 
 Register-port clock and crossings
 ---------------------------------
@@ -172,7 +212,7 @@ Register-port clock and crossings
      - pin to ``reg_clk``
      - reset synchronizer (``u_reset_core_port``)
 
-Each crossing is bounded by a ``set_max_delay`` of 8.333 ns without clock latency and has its hold check cut. These bounds and the same bound on the reset pins' paths into their synchronizers are the block's only timing exceptions (Layout figures). A flat chip timing run should read ``density_engine_func.sdc`` or keep the same bounds, and otherwise treat the two clocks as asynchronous. An access takes 5 to 7 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` at these clock rates.
+Each crossing is bounded by a ``set_max_delay`` of one ``clk`` period, 7.407 ns, without clock latency and has its hold check cut. These bounds and the same bound on the reset pins' paths into their synchronizers are the block's only timing exceptions (Layout figures). A flat chip timing run should read ``density_engine_func.sdc`` or keep the same bounds, and otherwise treat the two clocks as asynchronous. An access takes 5 to 7 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
 
 Resets
 ------
@@ -187,7 +227,7 @@ Both resets are active low and asynchronous at the pins. Each is registered on a
      - Clears
      - Holds at the ports
    * - ``rst_n``
-     - 80 ns (4 ``reg_clk`` and 9 ``clk`` cycles)
+     - 80 ns (4 ``reg_clk`` cycles, 10 ``clk`` cycles at 135 MHz)
      - the core: pipelines, row buffer, scheduler, readout, BIST, registers, counters and trigger
      - ``fft_ready``, ``bmp_valid`` and ``trig_hit`` low, ``reg_ack`` low with new requests refused
    * - ``reg_rst_n``
@@ -210,7 +250,7 @@ The register map is complete in the interface specification. Addresses are word 
      - Use
    * - 0x000
      - ID
-     - reads 0x44450D02 in release 1.1 (13 banks, revision 2 of the specification) and 0x44450D01 in release 1.0, a first check of the register port and of the release
+     - reads 0x44450D02 in releases 1.1 and 2.0 (13 banks, revision 2 of the specification) and 0x44450D01 in release 1.0, a first check of the register port. The ID does not tell release 2.0 from release 1.1, because the function is the same
    * - 0x001
      - CONTROL
      - [0] trigger_enable, set only after the mask is written
@@ -245,7 +285,7 @@ BIST_INJECT checks the fail path. While its enable bit is set, the compare of th
 Test ports and scan
 -------------------
 
-``test_mode`` and ``scan_en`` must be held low in functional operation, and ``scan_out`` carries no defined value then. The block has eight scan chains from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``. Every flop of the block is in a chain, the SRAMs are not, and no chain crosses between the clocks. Each scan port stands on the north edge above the first or last flop of its chain. The chain lengths are in Layout figures.
+``test_mode`` and ``scan_en`` must be held low in functional operation, and ``scan_out`` carries no defined value then. The block has eight scan chains from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``. Every flop of the block is in a chain, 4,414 in all, the SRAMs are not, and no chain crosses between the clocks. Chains 1 and 5 hold 619 flops, the other ``clk`` chains 618, and chain 7 holds 86. The lane copies of the decay exponent make the ``clk`` chains 22 or 23 flops longer than in release 1.1, so a scan pattern needs 619 shift cycles.
 
 Scan shift runs with these settings:
 
@@ -254,7 +294,7 @@ Scan shift runs with these settings:
 - ``clk`` and ``reg_clk`` at 40 ns (25 MHz). Since no chain crosses between them, their phase is free. The project's scan check shifts ``reg_clk`` 21 ns behind ``clk``.
 - Every port budget at 10 ns, a quarter of the period.
 
-The longest chain sets the number of shift cycles. The scan check shifted a pattern through all eight chains of the final netlist at 40 ns.
+The scan check shifted a pattern through all eight chains of the final netlist at 40 ns (651 edges), and every flop held its bit.
 
 Supply taps
 -----------
@@ -286,9 +326,36 @@ The supply nets are ``VDD`` and ``VSS``, and each SRAM's array supply joins ``VD
      - 2,087.24
      - 2,549.96
 
-Inside the block, TopMetal1 straps in pairs on every 24th of the die width run north to south, a wide Metal5 pair along the tap line ties them together, and Metal5 straps cross every SRAM. The current of each tap and the static drop are in Layout figures.
+Inside the block, TopMetal1 straps in pairs on every 24th of the die width run north to south, a wide Metal5 pair along the tap line ties them together, and Metal5 straps cross every SRAM. The grid is that of releases 1.0 and 1.1.
 
-The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power, counted from the chip's supply, and the drops of the chip grid and of the block add. The block's own drop from the taps scales with power, so at 1.25 times the peak power it is 1.25 times the figure measured at the peak. That figure is the block's share, and the chip grid, from its supply to the taps, may take the rest of the 2% (both given in Layout figures). The block's sign-off still holds it to the whole limit (1.6% at peak power), so the split must be read again from each new sign-off of the block.
+Power and static drop
+---------------------
+
+The 13 bank SRAMs draw most of the power. Each read costs 68.9 pJ and each write 80.0 pJ at the typical corner, and in a decay sweep every bank reads and writes in both slots of every frame. The sign-off therefore takes power and the static drop on the busiest 1,024 cycles of the testbench's workload run, the decay sweep from 136,142 to 143,726 ns. The power analysis of the sign-off command counts only about a third of the SRAMs' access energy, so the sign-off configuration adds the rest per macro, and ``make macro-power`` holds the sum within 2% of the counted accesses (runs/, the SRAM access energy record).
+
+- Peak power is 157.44 mW at the typical corner, 130.56 mW of it in the SRAMs.
+- The workload run's average over its whole window (60,614 to 193,634 ns) is 94.20 mW. It was measured on the first layout at the grade, whose SRAMs and workload are the same.
+- At peak power each net draws 131.2 mA through its six taps, about 20 mA at each of the two west taps and 23.5 mA at each of the two east taps, which feed the east column and the lone bank (Layout figures).
+
+The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power, counted from the chip's supply, and the drops of the chip grid and of the block add. The block's own drop from the taps scales with power, so at 1.25 times the peak power it is 1.25 times the figure measured at the peak. That figure is the block's share, and the chip grid, from its supply to the taps, may take the rest of the 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop at peak power
+     - Block's share at 1.25 times peak
+     - Left to the chip grid
+   * - ``VDD``
+     - 0.72% (8.67 mV)
+     - 0.90%
+     - 1.10% (13.2 mV)
+   * - ``VSS``
+     - 0.82% (9.87 mV)
+     - 1.03%
+     - 0.97% (11.7 mV)
+
+The block's sign-off still holds it to the whole limit (1.6% at peak power), so the split must be read again from each new sign-off of the block. The chip grid's share is about a third smaller than the 1.56% and 1.51% that release 1.1's notes gave, and most of that change comes from the correction of the SRAM energy, not from the faster clock.
 
 Chip tasks over the block
 -------------------------
@@ -296,13 +363,51 @@ Chip tasks over the block
 - TopMetal2 grid. The block draws nothing on TopMetal2. The chip's grid reaches the twelve supply pins from TopMetal2 through TopVia2. The abstract obstructs TopMetal1 over the whole outline, pins included, because the block's TopMetal1 carries its supply straps, clock trunks and signal wires, so TopVia2 must land on the supply pins and nowhere else.
 - TopMetal2 density. The block holds no TopMetal2 fill, and its TopMetal2 density is 0.00% against the kit's 25% (rule TM2.c, a global density). The chip's grid and TopMetal2 fill over the block must bring the chip to the rule.
 - TopMetal2 wiring. The chip may route over the block on TopMetal2.
+- IR budget. The chip grid must keep its drop to the taps within 0.97% on ``VSS`` and 1.10% on ``VDD`` at 1.25 times the block's peak power (see Power and static drop).
 - Clock balancing. The chip's tree must match the block's ``clk`` latency at each corner, as described under Clocks.
-- Test controls. The chip ties or drives ``test_mode`` and ``scan_en`` low in functional operation.
+- Test controls. The chip ties or drives ``test_mode`` and ``scan_en`` low in functional operation, and connects the scan ports where the pin order file puts them.
+
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - ``clk``
+     - Function
+     - Built as
+   * - 1.0
+     - 22f204a
+     - 120 MHz
+     - revision 1, ID 0x44450D01
+     - the first layout
+   * - 1.1
+     - 639ea87
+     - 120 MHz
+     - revision 2, ID 0x44450D02
+     - a metal-only change of release 1.0's database with five spare gates
+   * - 2.0
+     - main line (layout of 45d4e04)
+     - 135 MHz
+     - revision 2, ID 0x44450D02
+     - a new layout in the same outline, with release 1.1's pins
+
+Releases 1.0 and 1.1 are rebuilt from their own commits, which hold their whole flow, RTL patches and sign-off configurations. The main line no longer builds them. A clean clone of 639ea87 still passes its ``make ci`` on the present machine (``ci: 7 passed, 0 failed``, in 4 min 21 s).
+
+Release 1.1's notes gave a workload power of 38.86 mW and a static drop of 0.35% on ``VDD`` and 0.39% on ``VSS`` as the drop at peak power. Both leave out about two thirds of the SRAMs' access energy, for the reason given above, and the drop was taken at the workload's average, not at its peak. The SRAM access energy record corrects them by scaling from the 135 MHz layout, not by a new run of release 1.1's database:
+
+- workload power about 83 mW and peak power about 139 mW;
+- static drop at peak power about 0.66% on ``VDD`` and 0.73% on ``VSS``, within the 1.6%;
+- chip grid's share at 1.25 times the peak about 1.18% on ``VDD`` and 1.09% on ``VSS``, not the 1.563% and 1.513% that those notes gave.
+
+A chip built with release 1.1 should budget its grid to these figures.
 
 Layout figures
 --------------
 
-Each figure names its run. ``release`` is ``make signoff`` from a clean checkout of commit 22f204a with an empty build folder at 8 threads, and ``--release`` the sign-off command's release run on its result (``runs/release_1_0.rst``). The flow repeats exactly: the run from a clean checkout of 401c2f3 that recorded ``runs/signoff.csv`` gave the same DEF, netlist and figures. A figure that the record's tables do not carry is marked with where it was read in the same run: the sign-off report, the clock check logs, the clock tree stage's log, or the pin order file. The tap currents were computed from that run's static IR analysis by ``scripts/tap_currents.py``, which sums at each tap the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Each figure names its run. ``release 2.0`` is ``make signoff THREADS=8`` in the build folder of commit 45d4e04, the sign-off command's run and the project's checks on the layout that ``make backend`` built there. A clean clone of the same commit rebuilt the same routed DEF and synthesized netlist, byte for byte, in its CI run. A figure that the sign-off record does not carry is marked with where it was read in the same run: the sign-off report, the clock check logs, the clock tree stage's log, the pin order file, or ``make tap-currents`` on the run's static IR analysis, which sums at each tap the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
@@ -310,102 +415,122 @@ Each figure names its run. ``release`` is ``make signoff`` from a clean checkout
    * - Figure
      - Value
      - Run
-   * - Setup slack at the slow corner, ``func`` / ``shift``
-     - +0.986 / +7.184 ns
-     - ``release``, ``runs/signoff.csv``
-   * - Hold slack in both modes, fast / slow corner
-     - +0.100 ns on ``g_bank[9]`` into its SRAM's ``A_DIN[54]`` / +0.323 ns on ``g_bank[8]`` into its SRAM's ``A_ADDR[1]``
-     - ``release``, ``runs/signoff.csv`` (slow: sign-off report)
-   * - Worst hold slack of an input port, fast corner
-     - +0.106 ns on ``fft_q[9]``, +0.132 ns on ``reg_wdata[1]``
-     - ``release`` (sign-off report)
+   * - Setup slack in ``func``, slow / typical / fast corner
+     - +0.223 ns (``g_bank[5]`` SRAM read data into its register) / +1.881 ns / +2.291 ns
+     - ``release 2.0``, ``runs/signoff.csv`` (typical and fast: sign-off report)
+   * - Setup slack in ``shift``, slow / typical / fast corner
+     - +6.312 / +6.740 / +6.974 ns
+     - ``release 2.0`` (sign-off report)
+   * - Hold slack in both modes, fast / typical / slow corner
+     - +0.100 ns on ``g_bank[7]`` into its SRAM's ``A_MEN`` / +0.181 ns / +0.317 ns on ``g_bank[9]`` into its SRAM's ``A_ADDR[1]``
+     - ``release 2.0``, ``runs/signoff.csv`` (typical and slow: sign-off report)
+   * - Worst hold slack of an input port in ``func``, fast corner
+     - +0.108 ns on ``scan_in[4]``, +0.125 ns on ``fft_q[13]``, +0.129 ns on ``reg_addr[9]``
+     - ``release 2.0`` (sign-off report)
    * - Recovery / removal slack of the resets, ``func``
-     - +2.07 ns (slow) / +0.41 ns (fast)
-     - ``release`` (sign-off report)
+     - +2.65 ns (slow) / +0.25 ns (fast)
+     - ``release 2.0`` (sign-off report)
+   * - Bank read slack per bank, after routing at the slow corner
+     - +0.215 ns (bank 5) to +0.254 ns (banks 6 and 10)
+     - ``release 2.0`` layout, path class report (``make classes``)
+   * - SRAM clock lead over its read-data registers, slow / typical / fast
+     - 0.186 to 0.215 ns / 0.119 to 0.141 ns / 0.080 to 0.099 ns
+     - ``release 2.0`` (clock check logs)
    * - ``clk`` insertion at the latest sink, slow / typical / fast
-     - 1.600 / 1.046 / 0.727 ns
-     - ``release`` (clock check logs)
-   * - ``clk`` earliest sink (mask SRAM clock pin), slow / typical / fast
-     - 1.166 / 0.753 / 0.521 ns
-     - ``release`` (clock check logs)
-   * - ``clk`` skew over 4,186 sinks with 14 SRAM clock pins, slow / typical / fast
-     - 0.434 / 0.294 / 0.206 ns
-     - ``release`` (clock check logs)
+     - 1.711 / 1.118 / 0.785 ns
+     - ``release 2.0`` (clock check logs)
+   * - ``clk`` earliest sink, slow / typical / fast
+     - 1.378 ns (bank 3 SRAM clock pin) / 0.904 ns (bank 3) / 0.626 ns (bank 5)
+     - ``release 2.0`` (clock check logs)
+   * - ``clk`` skew over 4,342 sinks with 14 SRAM clock pins, slow / typical / fast
+     - 0.333 / 0.214 / 0.158 ns
+     - ``release 2.0`` (clock check logs)
    * - ``clk`` mean arrival at the port registers, the latency to match, slow / typical / fast
-     - 1.579 / 0.997 / 0.661 ns
-     - ``release`` (sign-off report)
-   * - ``clk`` skew over the 154 port registers, slow / typical / fast
-     - 0.063 / 0.041 / 0.028 ns
-     - ``release`` (sign-off report)
+     - 1.676 / 1.064 / 0.718 ns
+     - ``release 2.0`` (sign-off report)
+   * - ``clk`` skew over the 156 port registers, slow / typical / fast
+     - 0.073 / 0.050 / 0.038 ns
+     - ``release 2.0`` (sign-off report)
+   * - ``clk`` clock tree path in the slow Liberty view, rising, at 0.0966 ns input transition, minimum / maximum
+     - 1.416 / 1.761 ns
+     - ``release 2.0`` (``density_engine_slow.lib``)
    * - ``reg_clk`` insertion and skew over 86 sinks, slow / typical / fast
-     - 0.390 / 0.254 / 0.178 ns, skew 0.012 / 0.009 / 0.007 ns
-     - ``release`` (clock check logs)
+     - 0.404 / 0.264 / 0.186 ns, skew 0.009 / 0.011 / 0.012 ns
+     - ``release 2.0`` (clock check logs)
    * - ``reg_clk`` mean arrival at the port registers, slow / typical / fast
-     - 0.389 / 0.249 / 0.173 ns
-     - ``release`` (sign-off report)
+     - 0.403 / 0.260 / 0.181 ns
+     - ``release 2.0`` (sign-off report)
    * - Clock trees
-     - ``clk`` 792 buffers in 8 levels, ``reg_clk`` 14 buffers in 3 levels
-     - ``release`` (clock tree stage's log)
+     - ``clk`` 864 buffers in 10 levels to its 4,328 flops, and a leaf of one or two cells for each of the 14 SRAM clock pins; ``reg_clk`` 14 buffers in 3 levels
+     - ``release 2.0`` (clock tree stage's log)
    * - Timing exceptions, endpoints they cover
      - 13, 322
-     - ``release``, ``runs/signoff.csv``
-   * - Power at the typical corner, workload run (``test=workload,seed=3``)
-     - 38.86 mW
-     - ``release``, ``runs/signoff.csv``
+     - ``release 2.0``, ``runs/signoff.csv``
+   * - Power at the typical corner, peak span of the workload run (``test=workload,seed=3``, 136,142 to 143,726 ns)
+     - 157.44 mW, of which 130.56 mW in the SRAMs
+     - ``release 2.0``, ``runs/signoff.csv`` (SRAMs: sign-off report)
+   * - Power at the typical corner, whole workload window
+     - 94.20 mW
+     - first layout at the grade (runs/, the SRAM access energy record)
    * - Static drop at peak power, ``VDD`` / ``VSS``
-     - 0.350% (4.20 mV) / 0.390% (4.68 mV) of 1.20 V
-     - ``release``
+     - 0.72% (8.67 mV) / 0.82% (9.87 mV) of 1.20 V
+     - ``release 2.0`` (sign-off report)
    * - Block's share at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 0.437% / 0.487% (the drop above times 1.25)
-     - ``release`` (computed)
+     - 0.90% / 1.03% (the drop above times 1.25)
+     - ``release 2.0`` (computed)
    * - Left to the chip grid at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 1.563% (18.8 mV) / 1.513% (18.2 mV)
-     - ``release`` (computed)
+     - 1.10% (13.2 mV) / 0.97% (11.7 mV)
+     - ``release 2.0`` (computed)
    * - ``VDD`` current at taps 0 to 5, peak power
-     - 4.77, 4.87, 6.20, 6.28, 5.19, 5.07 mA (32.38 mA in all)
-     - ``release`` (computed)
+     - 19.92, 20.04, 21.91, 22.23, 23.51, 23.57 mA (131.19 mA in all)
+     - ``release 2.0`` (``make tap-currents``)
    * - ``VSS`` current at taps 0 to 5, peak power
-     - 4.84, 4.89, 6.20, 6.17, 5.21, 5.06 mA (32.38 mA in all)
-     - ``release`` (computed)
+     - 20.12, 20.02, 22.03, 22.02, 23.51, 23.49 mA (131.19 mA in all)
+     - ``release 2.0`` (``make tap-currents``)
    * - Pin spans, west edge
      - ``fft_*`` y = 131.46 to 364.98
-     - ``release`` (pin order file)
+     - ``release 2.0`` (pin order file)
    * - Pin spans, east edge
      - ``trig_*`` y = 234.78 to 252.42, ``bmp_*`` y = 349.02 to 404.46
-     - ``release`` (pin order file)
+     - ``release 2.0`` (pin order file)
    * - Pin spans, south edge
      - ``reg_*`` x = 819.36 to 1,022.88 (``reg_clk`` 917.28, ``reg_rst_n`` 1,020.96), ``clk`` 1,388.16, ``rst_n`` 1,398.24
-     - ``release`` (pin order file)
+     - ``release 2.0`` (pin order file)
    * - Pin spans, north edge
-     - test ports x = 28.80 to 2,592.96
-     - ``release`` (pin order file)
+     - test ports x = 28.80 to 2,592.00
+     - ``release 2.0`` (pin order file)
    * - Scan chains
-     - 0 to 6 of 596 flops each on ``clk``, 7 of 86 flops on ``reg_clk``, 4,258 in all
-     - ``release``
+     - 0, 2, 3, 4 and 6 of 618 flops and 1 and 5 of 619 on ``clk``, 7 of 86 flops on ``reg_clk``, 4,414 in all
+     - ``release 2.0`` (scan check)
+   * - Synthesized cells, registers
+     - 31,636, 4,414
+     - ``release 2.0``, ``runs/signoff.csv``
    * - Metal density, TopMetal2 / TopMetal1 / Metal5
-     - 0.00% / 39.61% / 50.51%
-     - ``release`` (sign-off report)
+     - 0.00% / 39.66% / 51.36%
+     - ``release 2.0`` (sign-off report)
    * - DRC, LVS on the GDS with fill, decap and spares
      - TM2.c alone, clean
-     - ``release``
-   * - Antennas, the kit's deck in its stricter form on the final GDS
-     - 0 markers
-     - ``runs/release_1_0.rst``
+     - ``release 2.0``
+   * - Antennas
+     - 0 nets break a rule
+     - ``release 2.0``
    * - Decap, spares
-     - 5.98% of the standard-cell area, 90 spare groups with 0.91% of the logic cells
-     - ``release``
+     - 5.98% of the standard-cell area, 94 spare groups with 0.96% of the logic cells, farthest flop 135.2 um from a group
+     - ``release 2.0`` (spares: the routing stage's log)
 
 Open items and estimates
 ------------------------
 
+- Scan port positions. The floorplan places every signal pin at its shape in release 1.1's abstract, but the scan stitching stage then moves each scan port above the first or last flop of its new chain. In release 2.0's layout 15 of the 16 scan ports stand elsewhere on the north edge than in release 1.1 (``scan_in[0]`` alone is where it was), and the views check ``lef_frozen`` fails on exactly these 15 port shapes. Every functional, clock, reset and supply pin is where it was. Until the stitching keeps the frozen scan ports, the chip must take the scan ports from this release's abstract and pin order file.
 - TopMetal2 density. Rule TM2.c fails at 0.00% against 25%, and it is the only open item of the full sign-off. The chip's grid and fill set it (see Chip tasks over the block).
-- Power and static drop are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and power is taken at the typical corner only. The static drop assumes ideal supplies at the twelve taps, and no dynamic drop was analysed. Both are measured by the sign-off command on the workload run named in the sign-off configuration, and both passed in ``release``.
-- IR split. The shares of the block and of the chip grid follow from the measured drop, not from a locked budget (see Supply taps).
+- Power and static drop are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and power is taken at the typical corner only. The SRAMs' access energy is the typical view's, added to the sign-off's power from access counts. The static drop assumes ideal supplies at the twelve taps, and no dynamic drop was analysed.
+- Peak power. The peak is the busiest span of the testbench's workload. A workload that fills every slot of every frame with bins could draw a little more, about 170 mW by the SRAM access energy record's estimate, and it was not simulated.
+- IR split. The shares of the block and of the chip grid follow from the measured drop, not from a locked budget (see Power and static drop).
 - Tap currents. They are computed from the static analysis and are not a figure of any record.
 - Clock figures at the typical and fast corners. The mean arrivals and the earliest sinks there come from the sign-off report and the clock check logs, not from a record.
-- Hold margin. The worst hold slack, at the fast corner, is +0.100 ns inside the block and +0.106 ns on an input port, ``fft_q[9]``, and the chip's tree must not eat into the latter (see Clocks).
+- Hold margin. The worst hold slack, at the fast corner, is +0.100 ns inside the block and +0.108 ns on an input port, and the chip's tree must not eat into the latter (see Clocks).
+- Release 1.1's corrected power and drop are scaled from this layout, not measured on release 1.1's own database.
 - SRAMs. DRC and LVS treat the kit's SRAMs as black boxes and do not check inside them.
-- Antennas. The kit's antenna deck in the stricter form, which gives no credit for a diode that only a higher metal joins, found 0 markers on the final GDS. It is a probe recorded in ``runs/release_1_0.rst``, not a step of ``make signoff``.
 - Extraction. The kit's rules are nominal only, and the slow and fast corners scale their capacitance (see Hand-off views).
 - Liberty views. They model the functional mode only.
 - BIST run time. It is not recorded (see Memory BIST).

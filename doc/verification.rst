@@ -24,12 +24,12 @@ The package ``density_model`` holds the model. Its sizes follow from ``NUM_BANKS
    * - Bank work
      - Decay, readout and BIST requests in spectrum order, with the scheduling rules of the specification
 
-Bank work starts at a spectrum boundary of the drawing, which the bench does not see. A request is known to start no earlier than the boundary that drawing may still be at when the request is raised, and no later than the boundary after the spectrum being accepted when the request is acknowledged. The model keeps one bitmap for each order of work and spectra inside these windows, and every readout word removes the candidates that it does not match. Spectra are held back until no request can start before them, then committed. The number of candidates is printed at the end of each run. In release 1.0 a periodic decay has an exact boundary and adds no candidate. Revision 2 gives the restart of the period count a window, and the model of release 1.1 keeps a candidate for each place of the restart in it (see Revision 2).
+Bank work starts at a spectrum boundary of the drawing, which the bench does not see. A request is known to start no earlier than the boundary that drawing may still be at when the request is raised, and no later than the boundary after the spectrum being accepted when the request is acknowledged. The model keeps one bitmap for each order of work and spectra inside these windows, and every readout word removes the candidates that it does not match. Spectra are held back until no request can start before them, then committed. The number of candidates is printed at the end of each run. In revision 1 a periodic decay has an exact boundary and adds no candidate. Revision 2 gives the restart of the period count a window, and the model keeps a candidate for each place of the restart in it (see Revision 2).
 
 Testbench
 ---------
 
-Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
+Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns in release 2.0. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, because it is held exactly as release 1.1's bench. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
 
 These checks run in every cycle of every run:
 
@@ -63,7 +63,7 @@ Each run is one entry of the bench's plus-arguments, with a fixed seed.
      - Mask trigger; Settings in flight
      - ``trigger_latency`` (cycles from the accepting edge to ``trig_hit``, from spectra started on an idle input)
    * - ``+test=workload +seed=3``
-     - Broadband noise whose segments span one to three whole passes of NUM_BANKS rows, decay sweeps every second spectrum and a readout during the traffic, with the trigger on. Compared with the model by a final readout. Its window gives the activity for power.
+     - Broadband noise whose segments span one to three whole passes of NUM_BANKS rows, decay sweeps every second spectrum and a readout during the traffic, with the trigger on. Compared with the model by a final readout. Its window gives the activity for power, and sign-off takes its busiest 1,024 cycles (see SRAM access count).
      - Throughput; Persistence decay; Readout; R3
      - ``workload_start_ns``, ``workload_end_ns``
    * - ``+test=decay +seed=4``
@@ -87,7 +87,7 @@ Each run is one entry of the bench's plus-arguments, with a fixed seed.
      - Memory BIST; Resets; R8
      -
    * - ``+test=registers +seed=9``
-     - Reset values of every register, the first read within 16 cycles, read and write of four patterns in every register, reserved bits, read-only registers, unlisted addresses and their aliases. The whole mask written and read back. A mask write racing bins accepted back to back, with every other bin on its limits. Counters, clear_counters, and ``rst_n`` restoring every register but not the mask. A master that keeps ``reg_req`` high for 1 to 12 ``reg_clk`` cycles after it sees ``reg_ack``. This is also the four-state run.
+     - Reset values of every register, the first read within 16 cycles, read and write of four patterns in every register, reserved bits, read-only registers, unlisted addresses and their aliases. The whole mask written and read back. A mask write racing bins accepted back to back, with every other bin on its limits. Counters, clear_counters, and ``rst_n`` restoring every register but not the mask. A master that keeps ``reg_req`` high for 1 to 12 ``reg_clk`` cycles after it sees ``reg_ack``.
      - Register map; Settings in flight; Resets
      -
    * - ``+test=arithmetic +seed=10``
@@ -100,7 +100,7 @@ Every run also prints ``FIGURE cycles``, its length in ``clk`` cycles. Review ro
 Revision 2
 ----------
 
-Release 1.1 builds revision 2 of the specification. The bench and model of revision 2 are patches under ``eco/`` that make applies to copies of ``tb/`` and ``model/`` in the build folder (``make eco-src``), so the committed files stay those of release 1.0. The sign-off configuration of release 1.1 runs the patched bench on the patched RTL, and CI runs its lock, design and bench checks, so a patch that no longer applies fails CI.
+Revision 2 of the specification is the main line. Release 1.1 built it from patches to the RTL, model, testbench and design description, which make applied to copies in the build folder. For release 2.0 these patches were applied once to ``rtl/``, ``model/``, ``tb/`` and ``design.json`` and then removed, so the committed bench is revision 2's and equals the copy held by the sign-off lock. Release 1.1's own files stay in its commit.
 
 The model restarts the period count in a window: from the spectra that drawing has certainly passed when the request of a DECAY_PERIOD write or a clear goes out, to the spectra accepted when its acknowledge is seen. Each candidate bitmap keeps its own period count. The spectrum that meets the restart may count toward the running period, toward none (at most one spectrum for each restart) or toward the new one, as the specification allows, and a sweep is due only in the candidates whose count completes a period. A pending sweep is never cancelled, and ``rst_n`` restarts the count. The ID is checked at 0x44450D02.
 
@@ -117,7 +117,7 @@ The model restarts the period count in a window: from the spectra that drawing h
      - A clear as a period of 2 and of 1 ends: the last bin of the completing spectrum is offered 30 cycles before the clear's request, 12 to 2 cycles before it (twice, from random phases) and 12 cycles after it. A readout tells the outcome. A spectrum that counts toward the new period must also count in SPECTRUM_COUNT after the clear. With seed 12 the period of 2 ended 10 times in the running period, once in none and 13 times in the new one; the period of 1 ended 21 times in the running period (the same as the new one there) and 3 times in none.
      - Persistence decay, the restart window; review row E1
 
-Both testbenches were run against both RTL versions by the sign-off's bench build (Verilator, the same options):
+When revision 2 was written, both testbenches were run against both RTL versions by the sign-off's bench build (Verilator, the same options):
 
 - The release 1.0 bench fails all 10 runs on the revision 2 RTL, at the first ID read (``BENCH FAIL decay (start): ID reads 44450d02 after reset, model 44450d01``).
 - The revision 2 bench fails all 12 runs on the release 1.0 RTL at the ID read. With only its ID expectation set back to revision 1, in a scratch copy, the ten release 1.0 runs pass and both new runs fail on the clear: ``BENCH FAIL clear_period (clear after 1 of 3 spectra): readout word 1826 (row 28, columns 136 to 139) is 0000000000010001, model 0000000000000001`` and ``BENCH FAIL clear_race (clear as a period of 2 ends, last bin offered 12 cycles after the request): readout word 1598 (row 24, columns 248 to 251) is 0001000100000000, model 0000000000000000``.
@@ -129,13 +129,18 @@ Known weaknesses of the revision 2 runs:
 - The outcome "toward no period" depends on timing. Seed 12 shows it, but a design that never gives it passes, as the specification allows.
 - A periodic sweep that meets a requested sweep pending at the same boundary, and a DECAY_PERIOD write cut by ``rst_n``, are not modelled and not driven.
 - The window of a restart is taken never to start before spectra that the model has already committed. The runs avoid the one case that breaks this, a whole spectrum completed behind a held readout before the request.
-- After a clear in traffic the lower bound on FRAMING_ERRORS is looser than it could be, and the model's ``period_phase`` of the revision 2 patch is still updated but no longer read.
+- After a clear in traffic the lower bound on FRAMING_ERRORS is looser than it could be, and the model's ``period_phase`` is still updated but no longer read.
 - The new runs read the bitmap, so like the other bitmap runs they do not run in the four-state simulator.
 
 Four-state check
 ----------------
 
-The four-state simulator runs ``+test=registers +seed=9 +period_ns=8.333`` from unknown start values. The bench tests ``fft_ready``, ``bmp_valid``, ``bmp_last`` and ``trig_hit`` for unknown values at every ``clk`` step and ``reg_ack`` at every ``reg_clk`` step, from the third edge of the first reset to the end, and stops with ``BENCH FAIL`` and ``$error`` on the first one. The registers run reads no bitmap word, since the SRAMs start unknown in that simulator and a decay sweep keeps an unknown count unknown, and it loads the whole mask before it enables the trigger. The check passes only when the last line is ``BENCH PASS``; the command line is in ``tools/``.
+``make check-x`` runs a short bench of its own, ``checks/x_after_reset.sv``, in the four-state simulator on the RTL and on the final netlist, with every register and SRAM word unknown at the start. ``clk`` runs at 7.407 ns and ``reg_clk`` at 20 ns, and both resets are low for their minimum of 80 ns and released together. The bench then checks that ``fft_ready`` rises within 16 cycles, reads ID (the revision byte must be 2), loads four mask words, enables the trigger, sends a framing bin and a short spectrum with one violation, and reads the bitmap out with ``bmp_ready`` toggling. ``fft_ready``, ``bmp_valid``, ``bmp_last`` and ``trig_hit`` are sampled at every falling ``clk`` edge and ``reg_ack`` at every falling ``reg_clk`` edge from the third edge on. The check passes only on ``X AFTER RESET PASS``, with one trigger at bin 2 and a readout of 6,656 words. ``scan_out`` is left out, since in functional mode it shows the last register of its chain, which can hold SRAM data that no reset clears. The testbench itself is not run from an unknown start, because a decay sweep subtracts an unknown count from itself and the bitmap stays unknown. The command line is in ``tools/``.
+
+SRAM access count
+-----------------
+
+Sign-off's power analysis weighs the SRAMs' access energy by the product of their enable pins' duties and finds about a third of it (runs/, the SRAM access energy record). ``make macro-power`` therefore runs ``+test=workload +seed=3`` once more in the simulator, two-state from zero as sign-off runs the bench, at the first clock's period of the design description (7.407 ns), with ``checks/macro_accesses.sv`` bound into both SRAM wrappers. The counter prints every clock edge of a macro with its enable high, as a read or a write. ``scripts/macro_power.py`` counts them over the power window of the sign-off configuration, prices them with the typical views' energies (68.9 pJ a read and 80.0 pJ a write for a bank macro), and fails when sign-off's power of the macros, together or one by one, is more than 2% off the count. The window is the workload's busiest 1,024 cycles, the decay sweep from 136,142 to 143,726 ns, where every bank reads and writes in both slots of every frame. The run must end on ``BENCH PASS``, an access with an unknown enable in the window fails, and so does a log without accesses (``tests/cases/macro_power_no_access.log``). The window is given in ns, so it holds only while the workload run keeps its timing, and a change of the bench or of the clock period needs the span found again.
 
 Protocol model cases
 --------------------
@@ -197,13 +202,13 @@ Where the specification leaves a choice, the bench takes the reading below.
 Results
 -------
 
-The bench was run by the sign-off command's bench check (Verilator) on the RTL at 13 banks of commit 188a696, with the seeds of the table above. Every run passes. With the protocol model cases the ten runs take 5.0 s of simulation together (bist 1.3 s, decay 1.3 s, stalls 0.7 s, resets 0.6 s, the others under 0.5 s each).
+Release 2.0's RTL differs from release 1.1's in ``bitmap_bank`` alone, where each of the four lanes loads its own copy of the decay exponent in place of one register per bank. The bench and model are release 1.1's. The sign-off run of release 2.0 (``make signoff``) ran the bench by the sign-off command's bench check (Verilator) at 7.407 ns, with the seeds of the tables above, and every run passes. Coverage is 717 of 717 lines and 311 of 312 branches, and the mutant check catches 28 of 30 and 18 of 20, with the survivors listed under Mutants.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result on the RTL
+     - Result on the RTL at 7.407 ns
      - Figures
    * - throughput
      - pass
@@ -213,7 +218,7 @@ The bench was run by the sign-off command's bench check (Verilator) on the RTL a
      - ``trigger_latency`` 11
    * - workload
      - pass
-     - power window of about 17,000 cycles
+     - ``workload_start_ns`` 60,614, ``workload_end_ns`` 193,634 (17,959 cycles)
    * - decay
      - pass
      -
@@ -235,6 +240,14 @@ The bench was run by the sign-off command's bench check (Verilator) on the RTL a
    * - arithmetic
      - pass
      -
+   * - clear_period
+     - pass
+     -
+   * - clear_race
+     - pass
+     -
+
+At release 1.0 the bench was run on the RTL at 13 banks of commit 188a696, at 8.333 ns. With the protocol model cases its ten runs took 5.0 s of simulation together (bist 1.3 s, decay 1.3 s, stalls 0.7 s, resets 0.6 s, the others under 0.5 s each).
 
 The first run of the bench on the integrated RTL failed in all ten runs. Two causes were found. The bench drove the ports from class methods, and the simulator does not re-evaluate the design's logic after a class method writes a signal, so the design saw some inputs one edge late. The bench now drives the ports from a module process, and no check or stimulus changed. The register port lowered ``reg_ack`` before the core's acknowledge had cleared, so an access that followed another took 8 cycles, and the RTL was fixed.
 
@@ -262,7 +275,7 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
      - 18 of 20
      - 14
 
-The survivors under 1.6d are the same four as before: 18 and 29 in the draw over all modules, 103 and 108 in control logic. We repeated each survivor on a copy of the RTL with the change made by hand. The three that now fail do so in exactly one run each, and the other four pass every run, as in the sign-off check.
+The survivors under 1.6d are the same four as before: 18 and 29 in the draw over all modules, 103 and 108 in control logic. On release 2.0's RTL the check catches the same counts with the same four survivors. We repeated each survivor on a copy of the RTL with the change made by hand. The three that now fail do so in exactly one run each, and the other four pass every run, as in the sign-off check.
 
 .. list-table::
    :header-rows: 1
