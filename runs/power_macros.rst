@@ -369,6 +369,32 @@ nets of a sign-off folder (``POWER_SIGNOFF``).
 Each sum matches the run's power at 1.2 V within 0.01 mA. The east taps carry the most at the peak, since the
 lone bank and the east column hang on them.
 
+Sign-off at the peak
+--------------------
+
+The specification states its drop limit at peak power, so after these runs the sign-off configuration was set to
+judge power and the static drop on the decay-sweep span itself. ``signoff/density_engine.toml`` now holds
+``from_ns = 136142`` and ``to_ns = 143726``, and ``macro_mw`` of 1.926 mW for the bank macro alone. The mask SRAM
+makes no access in that span, so it has no entry. The whole workload window, at 94.20 mW, is no longer what
+sign-off measures, and its figures above stand as the average.
+
+``make macro-power`` reads the window from the same configuration, so it now counts the accesses of the
+committed span and holds sign-off's macro power on it within 2%. A change of the window or of the workload
+that leaves ``macro_mw`` behind fails there.
+
+The sign-off of release 2.0's layout (``make signoff`` at 8 threads, commit 45d4e04) ran with this window::
+
+    PASS  power        4 of 4 items passed, 386 s
+            note: activity is counted from 136142 to 143726 ns of the run's 243894
+    PASS  ir           2 of 2 items passed, 456 s
+
+It gave 157.44 mW, 130.56 mW of it in the SRAMs, and a static drop of 0.72% (8.67 mV) on ``VDD`` and 0.82%
+(9.87 mV) on ``VSS``, against 156.65 mW, 0.71% and 0.79% on the 8a425db layout. ``make macro-power`` in the same
+run counted 512 reads and 511 writes in every bank and none in the mask SRAM, 130.559 mW against 130.562 mW
+reported, and passed. The worst ``VSS`` node is now a buffer of bank 11's clock tree at (2,496, 1,497) um, in the
+channel of the east column's upper pair, and the worst ``VDD`` node lies in the rows just above the lone bank, at
+(2,355, 246) um.
+
 Release 1.1
 -----------
 
@@ -399,9 +425,8 @@ What was not run
   sign-off of the 135 MHz layout were not run, and the layout is not signed off.
 - The 170 mW bound of a workload that fills every slot with one-pass segments rests on the counts and a linear
   estimate of the logic. No testbench run makes that traffic, and the bench is locked.
-- The peak spans were run from configurations written under ``build/``, not from ``signoff/density_engine.toml``,
-  whose window stays the whole workload. Sign-off's ``ir`` check on that configuration judges the drop at the
-  workload's average power, below the peak.
+- The peak spans were run from configurations written under ``build/``. The committed configuration took the
+  decay-sweep span afterwards (see Sign-off at the peak), and the noise span stays a run of its own.
 - Release 1.1's figures are scaled from this layout, not measured on its own database, which was not rebuilt.
 - Power is at the typical corner only, from activity without cell delays, so glitch power is left out. The
   SRAM energies are the typical view's, an estimate.
