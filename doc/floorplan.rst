@@ -129,7 +129,7 @@ Pins
      - x = 1,388.16 and 1,398.16, the middle
    * - ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
      - north
-     - each scan port above the first or last flop of its chain
+     - release 1.1's places
 
 The readout and trigger pins stay above the lone bank's halo, because the bank
 reaches the east edge of the core below it. The clock and reset pins keep the
@@ -141,9 +141,9 @@ release 1.1's abstract (``flow/abstract_1_1.txt``), so that the block keeps its
 place in the chip's floorplan whatever the netlist. It stops on a port that the
 abstract lacks. The spans above are the rules that those shapes meet. The first
 layout at 135 MHz still placed pins by region, and 203 of its port shapes
-differed from release 1.1's. The scan stitching stage then moves the scan ports
-above the ends of their new chains, so in the present layout 15 of the 16 scan
-ports stand elsewhere on the north edge than in release 1.1.
+differed from release 1.1's. Scan stitching used to move each scan port above
+the first or last flop of its chain. It now leaves the ports where the
+floorplan puts them, so a chain may start or end some way from its port.
 
 Power grid and taps
 -------------------

@@ -3,7 +3,7 @@ Integration notes
 
 The density engine is one flat block, ``density_engine``, in IHP SG13G2. Its die is 2,776.32 x 1,742.58 um with the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges, and the origin of every coordinate below is the die's lower left corner. The block runs on the core clock ``clk`` at 135 MHz (7.407 ns) and on the register-port clock ``reg_clk`` at 50 MHz, which is asynchronous to it. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it at six taps per supply net.
 
-These notes cover release 2.0, the 135 MHz grade. Its function is revision 2 of the interface specification, as in release 1.1, and ID reads 0x44450D02. The block is not signed off: its full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command passes, and so does every project check but one, the hold of the abstract to release 1.1's, which fails on 15 scan ports (see Open items and estimates). Every layout figure names its run and stands in the table under Layout figures. Releases 1.0 and 1.1 ran ``clk`` at 120 MHz (see Release history).
+These notes cover release 2.0, the 135 MHz grade. Its function is revision 2 of the interface specification, as in release 1.1, and ID reads 0x44450D02. The block is not signed off: its full sign-off ends open on the kit's TopMetal2 density rule alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command passes, and so does every project check. Every layout figure names its run and stands in the table under Layout figures. Releases 1.0 and 1.1 ran ``clk`` at 120 MHz (see Release history).
 
 What changes for the chip
 -------------------------
@@ -39,7 +39,7 @@ Release 2.0 is meant to drop into the chip's floorplan in the place of release 1
      - unchanged
    * - Signal pins and abstract
      - as in release 1.0
-     - placed from release 1.1's abstract, but 15 scan ports on the north edge stand elsewhere (Open items and estimates)
+     - release 1.1's, held to its abstract by the views check ``lef_frozen``
    * - ``clk`` latency to match, slow corner
      - 1.579 ns
      - 1.676 ns
@@ -521,7 +521,6 @@ Each figure names its run. ``release 2.0`` is ``make signoff THREADS=8`` in the 
 Open items and estimates
 ------------------------
 
-- Scan port positions. The floorplan places every signal pin at its shape in release 1.1's abstract, but the scan stitching stage then moves each scan port above the first or last flop of its new chain. In release 2.0's layout 15 of the 16 scan ports stand elsewhere on the north edge than in release 1.1 (``scan_in[0]`` alone is where it was), and the views check ``lef_frozen`` fails on exactly these 15 port shapes. Every functional, clock, reset and supply pin is where it was. Until the stitching keeps the frozen scan ports, the chip must take the scan ports from this release's abstract and pin order file.
 - TopMetal2 density. Rule TM2.c fails at 0.00% against 25%, and it is the only open item of the full sign-off. The chip's grid and fill set it (see Chip tasks over the block).
 - Power and static drop are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and power is taken at the typical corner only. The SRAMs' access energy is the typical view's, added to the sign-off's power from access counts. The static drop assumes ideal supplies at the twelve taps, and no dynamic drop was analysed.
 - Peak power. The peak is the busiest span of the testbench's workload. A workload that fills every slot of every frame with bins could draw a little more, about 170 mW by the SRAM access energy record's estimate, and it was not simulated.

@@ -1,22 +1,22 @@
 name,figure,value
-density_engine,bench_cycles,32046
+density_engine,bench_cycles,32923
 density_engine,bench_spectrum_cycles,512
 density_engine,bench_trigger_latency,11
-density_engine,bench_workload_end_ns,210514
-density_engine,bench_workload_start_ns,61774
-density_engine,cell_area_um2,604308
+density_engine,bench_workload_end_ns,193634
+density_engine,bench_workload_start_ns,60614
+density_engine,cell_area_um2,620238
 density_engine,core_area_um2,4.64359e+06
 density_engine,die_area_um2,4.83796e+06
 density_engine,excepted_endpoints,322
 density_engine,exceptions,13
-density_engine,hold_slack_ns,0.100382
-density_engine,max_delays_ns,8.333
-density_engine,period_ns,8.333
-density_engine,power_mw,38.8592
-density_engine,setup_slack_ns,0.986343
-density_engine,synth_cells,30602
-density_engine,timed_endpoints,24543
-density_engine,wire_length_um,2.43108e+06
+density_engine,hold_slack_ns,0.09502
+density_engine,max_delays_ns,7.407
+density_engine,period_ns,7.407
+density_engine,power_mw,159.062
+density_engine,setup_slack_ns,0.228646
+density_engine,synth_cells,31636
+density_engine,timed_endpoints,25323
+density_engine,wire_length_um,2.25172e+06
 density_engine_eco1,bench_cycles,32046
 density_engine_eco1,bench_spectrum_cycles,512
 density_engine_eco1,bench_trigger_latency,11
