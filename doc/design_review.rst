@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, and more in a second reading of it. Rows E1 to E4 were found in a reading of revision 2 of the specification against its RTL and model patches, by someone who wrote neither, before the ECO's layout work. Rows G1 to G4, under Release 2.0, were found in a review of the faster grade, first planned at 140 MHz, by one reader who had the requirements, the plan's section on the grade and the released design's documents, RTL, constraints and run records, and who recomputed the budgets. Row G5 was found in a reading of the RTL change that the grade needed in the update loop, by one engineer who wrote none of the change. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record). Rows G1 to G5 are covered by the sign-off run of release 2.0's layout, ``make signoff`` at 8 threads, named ``release 2.0`` below, by CI, and by the path class report of the same layout (``make classes``).
+The faults below were found in the plan before design work, and more in a second reading of it. Rows E1 to E4 were found in a reading of revision 2 of the specification against its RTL and model patches, by someone who wrote neither, before the ECO's layout work. Rows G1 to G4, under Release 2.0, were found in a review of the faster grade, first planned at 140 MHz, by one reader who had the requirements, the plan's section on the grade and the released design's documents, RTL, constraints and run records, and who recomputed the budgets. Row G5 was found in a reading of the RTL change that the grade needed in the update loop, by one engineer who wrote none of the change. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record). Rows G1 to G5 are covered by ``release 2.0``, which is ``make signoff THREADS=8`` from a clean checkout of commit c1c69ac, by CI, and by the path class report of the same layout (``make classes``). The figures of ``release 2.0`` below were first recorded by ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, which has the same layout inputs.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +111,24 @@ The review found four serious faults in the plan of the faster grade, and the pl
      - The bank read budget counted the setup of a plain flop, about 0.2 ns. The read-data flops become sg13g2_sdfrbpq_1 at scan insertion, whose D setup is 0.31 to 0.33 ns at the slow corner. At 140 MHz with the planned SRAM clock lead of 0.3 ns the read kept only a few hundredths of a nanosecond, and any lead below about 0.27 ns failed.
      - serious
      - The grade is 135 MHz (7.407 ns), where a lead of 0.15 ns gives 0.15 ns of slack and the chosen 0.20 ns gives about 0.20 ns. At 140 MHz every bank would need a lead of 0.42 ns, which the tree cannot hold inside the skew limit, so that grade is not offered. The plan derives the ceiling from the macro's and the scan flop's views (Timing budgets).
-     - Setup slack of every read-data flop at the slow corner, reported per bank by ``make classes`` after routing: +0.215 ns (bank 5) to +0.254 ns in ``release 2.0``'s layout. Sign-off's worst setup slack in ``func`` at the slow corner is that of bank 5's read, +0.223 ns.
+     - Setup slack of every read-data flop at the slow corner, reported per bank by ``make classes`` after routing: +0.220 ns (bank 4) to +0.258 ns (bank 5) in ``release 2.0``'s layout. Sign-off's worst setup slack in ``func`` at the slow corner is that of bank 12's read, +0.229 ns.
    * - G2
      - The release 1.0 tree aimed each SRAM clock 0.15 ns ahead of the mean of all flops within 400 um, on placement estimates, and took any later arrival. Extracted, bank 9's SRAM clock came within 2 ps of its own flops and the mask SRAM 0.43 ns ahead. At 135 MHz a bank with no lead fails its read, and a wider aim breaks the 0.6 ns skew limit.
      - serious
      - Each SRAM clock is aimed 0.20 ns ahead of the earliest read-data flop of its own bank and held to 0.17 to 0.23 ns on extracted clocks at the slow corner, with every sink inside the skew limit.
-     - The project's clock check in ``make check-targets`` reports the lead of every SRAM over the earliest read-data flop of its own bank at three corners and fails outside 0.17 to 0.23 ns at the slow corner. In ``release 2.0`` the leads are 0.186 ns (bank 12) to 0.215 ns (bank 0) at the slow corner, and the skew over all 4,342 sinks is 0.333 ns. ``make test-cases`` shows the check failing on its bad input, bank 5 led by 0.482 ns.
+     - The project's clock check in ``make check-targets`` reports the lead of every SRAM over the earliest read-data flop of its own bank at three corners and fails outside 0.17 to 0.23 ns at the slow corner. In ``release 2.0`` the leads at the slow corner are 0.198 ns (bank 2) to 0.217 ns (bank 1) and 0.190 ns at the mask SRAM, and the skew over all 4,342 sinks is 0.346 ns. ``make test-cases`` shows the check failing on its bad input, bank 5 led by 0.471 ns.
    * - G3
      - The typical bank macro view gives 68.9 pJ a read and 80.0 pJ a write, so 13 banks busy in every cycle draw 116 mW at 120 MHz and 131 mW at 135 MHz. The release 1.0 sign-off gave 38.86 mW for the whole block on the workload run, less than the banks' own access energy over that run. Counted in full, the macros' power would bring the static drop near the 1.6% limit on VSS.
      - serious
      - Find why the sign-off's power leaves out part of the macros' energy, take the peak power again with it, and check the static drop on both rails at that power. If the drop passes 1.6%, straps go over the banks. The chip grid's share of the drop is stated again with the new figure.
-     - Per-instance macro power of the workload run compared with the access counts times the view's energies (``make macro-power``), and the sign-off's IR check at the new power (runs/, the SRAM access energy record). The sign-off takes the workload's busiest 1,024 cycles. In ``release 2.0`` it gives 157.44 mW, 130.56 mW of it in the SRAMs within 0.1% of the count, and a static drop of 0.72% on ``VDD`` and 0.82% on ``VSS`` against 1.6%, so no straps were added. The chip grid's share is stated again in the integration notes.
+     - Per-instance macro power of the workload run compared with the access counts times the view's energies (``make macro-power``), and the sign-off's IR check at the new power (runs/, the SRAM access energy record). The sign-off takes the workload's busiest 1,024 cycles. In ``release 2.0`` it gives 159.06 mW, 130.56 mW of it in the SRAMs within 0.1% of the count, and a static drop of 0.74% on ``VDD`` and 0.85% on ``VSS`` against 1.6%, so no straps were added. The chip grid's share is stated again in the integration notes.
    * - G4
      - A readout read issued in cycle t reaches the output register at t + 6 and returns its credit at t + 7, and seven credits in a 3-bit count keep one word per cycle. A stage added on the slot bus or the gather makes the loop eight cycles. The readout then sends 7 words in 8 cycles (about 7,600 cycles for 6,656 words), or, with the FIFO one deeper, eight credits wrap the count to 0 and the readout never starts. The testbench measures neither.
      - serious
      - A stage in the readout loop adds a credit and widens the count, and comes with a bench run that measures the readout at one word per cycle.
-     - No stage was added to the readout loop in release 2.0 and its credit count is unchanged, so the rule stands for any later change. The readout class keeps +1.016 ns after routing at the slow corner (+0.873 ns in the first layout at the grade).
+     - No stage was added to the readout loop in release 2.0 and its credit count is unchanged, so the rule stands for any later change. The readout class keeps +1.139 ns after routing at the slow corner (+0.873 ns in the first layout at the grade).
    * - G5
      - The update loop failed by 0.357 ns before the flow's repair, so each bank lane got its own register copy of the decay exponent (``request_shift``). The reading of that change found no functional fault: the copies load exactly as the single register did, have no reset as it had none, and differ from it in no mode. Four minor points remained. (1) The keep attribute on the copies was not needed, since synthesis keeps equal registers apart, and it cost 311 cells. (2) With the SRAM clocks still aimed as in release 1.0, the worst bank read fell from +0.156 to +0.015 ns after routing. (3) The documents still described the loop's RTL as unchanged. (4) Flops without a functional reset become scan flops with a reset pin, which is tied off through chains of 4 to 31 repair buffers. The change made this older weakness slightly worse, with 3,957 such flops behind 1,174 buffers against 3,799 behind 1,087 before.
      - minor
      - (1) The attribute was dropped. (2) Fixed by the SRAM clock lead of row G2, aimed per bank. (3) The plan, integration, verification and floorplan notes now describe release 2.0. (4) Listed and not fixed. The buffers hold a constant level, so they cost area and leakage.
-     - The sign-off's function checks in CI and in ``release 2.0``: 12 bench runs pass, 717 of 717 lines and 311 of 312 branches covered, mutants 28 of 30 and 18 of 20 with the same four survivors, and equivalence proved. The bank reads keep +0.215 to +0.254 ns after routing in the class report. Point (4) is covered by no check.
+     - The sign-off's function checks in CI and in ``release 2.0``: 12 bench runs pass, 717 of 717 lines and 311 of 312 branches covered, mutants 28 of 30 and 18 of 20 with the same four survivors, and equivalence proved. The bank reads keep +0.220 to +0.258 ns after routing in the class report. Point (4) is covered by no check.

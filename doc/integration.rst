@@ -42,16 +42,16 @@ Release 2.0 is meant to drop into the chip's floorplan in the place of release 1
      - release 1.1's, held to its abstract by the views check ``lef_frozen``
    * - ``clk`` latency to match, slow corner
      - 1.579 ns
-     - 1.676 ns
+     - 1.573 ns
    * - Scan chains
      - 7 of 596 flops on ``clk``, 86 on ``reg_clk``, 4,258 flops
      - 618 or 619 flops on ``clk``, 86 on ``reg_clk``, 4,414 flops
    * - Power, peak workload, typical corner
      - about 139 mW (corrected, see Release history)
-     - 157.44 mW
+     - 159.06 mW
    * - Static drop at peak power, ``VDD`` / ``VSS``
      - about 0.66% / 0.73% (corrected)
-     - 0.72% / 0.82%
+     - 0.74% / 0.85%
 
 The RTL differs from release 1.1's only inside the banks, where each lane of the update loop holds its own copy of the decay exponent. Nothing of it is visible at the ports. Every hand-off view is new, and the chip must take all of them from release 2.0.
 
@@ -95,7 +95,7 @@ The kit gives one set of nominal extraction rules. Sign-off times the slow corne
 ``make check-views``, a step of ``make signoff``, holds the views to the layout they came from: the abstract's size and pins to the final DEF, the abstract to release 1.1's (size, the 218 pins with their shapes, and the obstructions), each Liberty view's 780 port figures to flat timing of the hand-off netlist with that corner's SPEF, and the hand-off netlist to the one that passed equivalence (``runs/views.rst``). No Liberty figure was more than 10 ps optimistic or 50 ps pessimistic for the chip in ``release 2.0``. Two things the chip's timing must allow for:
 
 - The views' clock-to-output arcs and clock tree paths carry no OCV derate, while their setup and hold values do. The chip's own 5% cell derate then applies to them as to any cell, which is how the check compares them.
-- The hold of ``bmp_ready`` in the views is pessimistic by up to 35 ps at the slow corner, 21 ps at typical and 15 ps at fast, against flat timing. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together. OpenSTA and sign-off do not. A few ``reg_wdata`` bits carry up to 7 ps of the same.
+- The hold of ``bmp_ready`` in the views is pessimistic by up to 35 ps at the slow corner, 21 ps at typical and 16 ps at fast, against flat timing. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together. OpenSTA and sign-off do not. A few ``reg_addr`` and ``reg_wdata`` bits carry up to 7 ps of the same.
 
 Ports and pins
 --------------
@@ -181,9 +181,9 @@ Clocks
 
 ``clk`` enters at the middle of the south edge, next to ``rst_n``, and its tree reaches every flop and the clock pins of all 14 SRAMs. ``reg_clk`` enters on the south edge among the register-port pins and clocks only the port side of the register port. Both trees were checked on extracted wires at every corner.
 
-The chip's clock tree balances the engine with the FFT block and the acquisition controller, which exchange synchronous data with it. The latency that the chip's tree must match at the ``clk`` pin is the block's mean arrival at its port registers, the reference of every port budget: 1.676 ns at the slow corner, 1.064 ns at typical and 0.718 ns at fast. It is 0.06 to 0.10 ns later than in release 1.1 (1.579, 0.997 and 0.661 ns), so the chip's tree must be balanced again. The Liberty views carry the spread of the insertion over every sink, and the block's insertion and skew are in Layout figures. The specification allows an insertion of at most 3.0 ns and a skew of 0.6 ns.
+The chip's clock tree balances the engine with the FFT block and the acquisition controller, which exchange synchronous data with it. The latency that the chip's tree must match at the ``clk`` pin is the block's mean arrival at its port registers, the reference of every port budget: 1.573 ns at the slow corner, 0.993 ns at typical and 0.659 ns at fast. It is 2 to 6 ps earlier than in release 1.1 (1.579, 0.997 and 0.661 ns), and the chip's tree should be balanced to the new figures. The Liberty views carry the spread of the insertion over every sink, and the block's insertion and skew are in Layout figures. The specification allows an insertion of at most 3.0 ns and a skew of 0.6 ns.
 
-Each SRAM clock pin is fed by a leaf of its own and leads the earliest flop that registers the SRAM's read data by 0.20 ns. The bank read needs that lead at this grade. The leads are held to 0.17 to 0.23 ns at the slow corner and lie between 0.186 and 0.215 ns. An SRAM clock pin is therefore the earliest sink at every corner and sets the skew, which stays at 0.333 ns at the slow corner. At the fast corner the hold checks of the input ports keep about 0.1 ns: ``scan_in[4]`` has +0.108 ns, ``fft_q[13]`` +0.125 ns and the register port's inputs +0.129 ns (Layout figures). The FFT block's clock should therefore not lead the engine's port registers by more than its own clock-to-output and wire delay.
+Each SRAM clock pin is fed by a leaf of its own and leads the earliest flop that registers the SRAM's read data by 0.20 ns. The bank read needs that lead at this grade. The leads are held to 0.17 to 0.23 ns at the slow corner and lie between 0.190 and 0.217 ns. An SRAM clock pin, that of the mask SRAM, is therefore the earliest sink at every corner and sets the skew, which stays at 0.346 ns at the slow corner. At the fast corner the hold checks of the input ports keep about 0.12 ns: ``scan_in[3]`` has +0.119 ns, the register port's inputs +0.132 ns and ``fft_q[0]`` +0.135 ns (Layout figures). The FFT block's clock should therefore not lead the engine's port registers by more than its own clock-to-output and wire delay.
 
 Register-port clock and crossings
 ---------------------------------
@@ -333,9 +333,9 @@ Power and static drop
 
 The 13 bank SRAMs draw most of the power. Each read costs 68.9 pJ and each write 80.0 pJ at the typical corner, and in a decay sweep every bank reads and writes in both slots of every frame. The sign-off therefore takes power and the static drop on the busiest 1,024 cycles of the testbench's workload run, the decay sweep from 136,142 to 143,726 ns. The power analysis of the sign-off command counts only about a third of the SRAMs' access energy, so the sign-off configuration adds the rest per macro, and ``make macro-power`` holds the sum within 2% of the counted accesses (runs/, the SRAM access energy record).
 
-- Peak power is 157.44 mW at the typical corner, 130.56 mW of it in the SRAMs.
+- Peak power is 159.06 mW at the typical corner, 130.56 mW of it in the SRAMs.
 - The workload run's average over its whole window (60,614 to 193,634 ns) is 94.20 mW. It was measured on the first layout at the grade, whose SRAMs and workload are the same.
-- At peak power each net draws 131.2 mA through its six taps, about 20 mA at each of the two west taps and 23.5 mA at each of the two east taps, which feed the east column and the lone bank (Layout figures).
+- At peak power each net draws 132.6 mA through its six taps, about 20.2 mA at each of the two west taps and 23.8 mA at each of the two east taps, which feed the east column and the lone bank (Layout figures).
 
 The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power, counted from the chip's supply, and the drops of the chip grid and of the block add. The block's own drop from the taps scales with power, so at 1.25 times the peak power it is 1.25 times the figure measured at the peak. That figure is the block's share, and the chip grid, from its supply to the taps, may take the rest of the 2%.
 
@@ -347,13 +347,13 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak-wor
      - Block's share at 1.25 times peak
      - Left to the chip grid
    * - ``VDD``
-     - 0.72% (8.67 mV)
-     - 0.90%
-     - 1.10% (13.2 mV)
+     - 0.74% (8.83 mV)
+     - 0.92%
+     - 1.08% (13.0 mV)
    * - ``VSS``
-     - 0.82% (9.87 mV)
-     - 1.03%
-     - 0.97% (11.7 mV)
+     - 0.85% (10.14 mV)
+     - 1.06%
+     - 0.94% (11.3 mV)
 
 The block's sign-off still holds it to the whole limit (1.6% at peak power), so the split must be read again from each new sign-off of the block. The chip grid's share is about a third smaller than the 1.56% and 1.51% that release 1.1's notes gave, and most of that change comes from the correction of the SRAM energy, not from the faster clock.
 
@@ -363,7 +363,7 @@ Chip tasks over the block
 - TopMetal2 grid. The block draws nothing on TopMetal2. The chip's grid reaches the twelve supply pins from TopMetal2 through TopVia2. The abstract obstructs TopMetal1 over the whole outline, pins included, because the block's TopMetal1 carries its supply straps, clock trunks and signal wires, so TopVia2 must land on the supply pins and nowhere else.
 - TopMetal2 density. The block holds no TopMetal2 fill, and its TopMetal2 density is 0.00% against the kit's 25% (rule TM2.c, a global density). The chip's grid and TopMetal2 fill over the block must bring the chip to the rule.
 - TopMetal2 wiring. The chip may route over the block on TopMetal2.
-- IR budget. The chip grid must keep its drop to the taps within 0.97% on ``VSS`` and 1.10% on ``VDD`` at 1.25 times the block's peak power (see Power and static drop).
+- IR budget. The chip grid must keep its drop to the taps within 0.94% on ``VSS`` and 1.08% on ``VDD`` at 1.25 times the block's peak power (see Power and static drop).
 - Clock balancing. The chip's tree must match the block's ``clk`` latency at each corner, as described under Clocks.
 - Test controls. The chip ties or drives ``test_mode`` and ``scan_en`` low in functional operation, and connects the scan ports where the pin order file puts them.
 
@@ -389,14 +389,14 @@ Release history
      - revision 2, ID 0x44450D02
      - a metal-only change of release 1.0's database with five spare gates
    * - 2.0
-     - main line (layout of 45d4e04)
+     - c1c69ac
      - 135 MHz
      - revision 2, ID 0x44450D02
      - a new layout in the same outline, with release 1.1's pins
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, which hold their whole flow, RTL patches and sign-off configurations. The main line no longer builds them. A clean clone of 639ea87 still passes its ``make ci`` on the present machine (``ci: 7 passed, 0 failed``, in 4 min 21 s).
 
-Release 1.1's notes gave a workload power of 38.86 mW and a static drop of 0.35% on ``VDD`` and 0.39% on ``VSS`` as the drop at peak power. Both leave out about two thirds of the SRAMs' access energy, for the reason given above, and the drop was taken at the workload's average, not at its peak. The SRAM access energy record corrects them by scaling from the 135 MHz layout, not by a new run of release 1.1's database:
+Release 1.1's notes gave a workload power of 38.86 mW and a static drop of 0.35% on ``VDD`` and 0.39% on ``VSS`` as the drop at peak power. Both leave out about two thirds of the SRAMs' access energy, for the reason given above, and the drop was taken at the workload's average, not at its peak. The SRAM access energy record corrects them by scaling from the first layout at 135 MHz, not by a new run of release 1.1's database:
 
 - workload power about 83 mW and peak power about 139 mW;
 - static drop at peak power about 0.66% on ``VDD`` and 0.73% on ``VSS``, within the 1.6%;
@@ -407,7 +407,7 @@ A chip built with release 1.1 should budget its grid to these figures.
 Layout figures
 --------------
 
-Each figure names its run. ``release 2.0`` is ``make signoff THREADS=8`` in the build folder of commit 45d4e04, the sign-off command's run and the project's checks on the layout that ``make backend`` built there. A clean clone of the same commit rebuilt the same routed DEF and synthesized netlist, byte for byte, in its CI run. A figure that the sign-off record does not carry is marked with where it was read in the same run: the sign-off report, the clock check logs, the clock tree stage's log, the pin order file, or ``make tap-currents`` on the run's static IR analysis, which sums at each tap the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Each figure names its run. ``release 2.0`` is ``make signoff THREADS=8`` from a clean checkout of commit c1c69ac, the sign-off command's run and the project's checks on the layout that ``make backend`` builds there. Its figures were first recorded by ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, which has the same layout inputs, and ``runs/signoff.csv`` holds that record. A figure that the sign-off record does not carry is marked with where it was read in the same run: the sign-off report, the sign-off's timing tables and density run, the path class report, the clock check logs, the clock tree stage's log, the Liberty views, the pin order file, or ``make tap-currents`` on the run's static IR analysis, which sums at each tap the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
@@ -416,76 +416,76 @@ Each figure names its run. ``release 2.0`` is ``make signoff THREADS=8`` in the 
      - Value
      - Run
    * - Setup slack in ``func``, slow / typical / fast corner
-     - +0.223 ns (``g_bank[5]`` SRAM read data into its register) / +1.881 ns / +2.291 ns
+     - +0.229 ns (``g_bank[12]`` SRAM read data into its register) / +1.975 ns / +2.370 ns
      - ``release 2.0``, ``runs/signoff.csv`` (typical and fast: sign-off report)
    * - Setup slack in ``shift``, slow / typical / fast corner
-     - +6.312 / +6.740 / +6.974 ns
+     - +6.281 / +6.723 / +6.965 ns
      - ``release 2.0`` (sign-off report)
    * - Hold slack in both modes, fast / typical / slow corner
-     - +0.100 ns on ``g_bank[7]`` into its SRAM's ``A_MEN`` / +0.181 ns / +0.317 ns on ``g_bank[9]`` into its SRAM's ``A_ADDR[1]``
+     - +0.095 ns on the scan data input of a ``g_bank[4]`` read-data register, from the readout FIFO / +0.184 ns on ``g_bank[7]`` into its SRAM's ``A_ADDR[4]`` / +0.319 ns
      - ``release 2.0``, ``runs/signoff.csv`` (typical and slow: sign-off report)
    * - Worst hold slack of an input port in ``func``, fast corner
-     - +0.108 ns on ``scan_in[4]``, +0.125 ns on ``fft_q[13]``, +0.129 ns on ``reg_addr[9]``
-     - ``release 2.0`` (sign-off report)
+     - +0.119 ns on ``scan_in[3]``, +0.132 ns on ``reg_addr[9]``, +0.135 ns on ``fft_q[0]``
+     - ``release 2.0`` (sign-off's timing tables)
    * - Recovery / removal slack of the resets, ``func``
-     - +2.65 ns (slow) / +0.25 ns (fast)
+     - +2.87 ns (slow) / +0.25 ns (fast)
      - ``release 2.0`` (sign-off report)
    * - Bank read slack per bank, after routing at the slow corner
-     - +0.215 ns (bank 5) to +0.254 ns (banks 6 and 10)
+     - +0.220 ns (bank 4) to +0.258 ns (bank 5)
      - ``release 2.0`` layout, path class report (``make classes``)
    * - SRAM clock lead over its read-data registers, slow / typical / fast
-     - 0.186 to 0.215 ns / 0.119 to 0.141 ns / 0.080 to 0.099 ns
+     - 0.190 to 0.217 ns / 0.115 to 0.139 ns / 0.079 to 0.097 ns
      - ``release 2.0`` (clock check logs)
    * - ``clk`` insertion at the latest sink, slow / typical / fast
-     - 1.711 / 1.118 / 0.785 ns
+     - 1.591 / 1.047 / 0.729 ns
      - ``release 2.0`` (clock check logs)
    * - ``clk`` earliest sink, slow / typical / fast
-     - 1.378 ns (bank 3 SRAM clock pin) / 0.904 ns (bank 3) / 0.626 ns (bank 5)
+     - 1.245 / 0.814 / 0.561 ns, the mask SRAM's clock pin at every corner
      - ``release 2.0`` (clock check logs)
    * - ``clk`` skew over 4,342 sinks with 14 SRAM clock pins, slow / typical / fast
-     - 0.333 / 0.214 / 0.158 ns
+     - 0.346 / 0.233 / 0.168 ns
      - ``release 2.0`` (clock check logs)
    * - ``clk`` mean arrival at the port registers, the latency to match, slow / typical / fast
-     - 1.676 / 1.064 / 0.718 ns
+     - 1.573 / 0.993 / 0.659 ns
      - ``release 2.0`` (sign-off report)
    * - ``clk`` skew over the 156 port registers, slow / typical / fast
-     - 0.073 / 0.050 / 0.038 ns
+     - 0.087 / 0.060 / 0.037 ns
      - ``release 2.0`` (sign-off report)
    * - ``clk`` clock tree path in the slow Liberty view, rising, at 0.0966 ns input transition, minimum / maximum
-     - 1.416 / 1.761 ns
+     - 1.264 / 1.609 ns
      - ``release 2.0`` (``density_engine_slow.lib``)
    * - ``reg_clk`` insertion and skew over 86 sinks, slow / typical / fast
-     - 0.404 / 0.264 / 0.186 ns, skew 0.009 / 0.011 / 0.012 ns
+     - 0.392 / 0.254 / 0.178 ns, skew 0.004 ns at each corner
      - ``release 2.0`` (clock check logs)
    * - ``reg_clk`` mean arrival at the port registers, slow / typical / fast
-     - 0.403 / 0.260 / 0.181 ns
+     - 0.394 / 0.252 / 0.175 ns
      - ``release 2.0`` (sign-off report)
    * - Clock trees
-     - ``clk`` 864 buffers in 10 levels to its 4,328 flops, and a leaf of one or two cells for each of the 14 SRAM clock pins; ``reg_clk`` 14 buffers in 3 levels
+     - ``clk`` 860 buffers in 8 levels to its 4,328 flops, and a leaf of one or two cells for each of the 14 SRAM clock pins; ``reg_clk`` 14 buffers in 3 levels
      - ``release 2.0`` (clock tree stage's log)
    * - Timing exceptions, endpoints they cover
      - 13, 322
      - ``release 2.0``, ``runs/signoff.csv``
    * - Power at the typical corner, peak span of the workload run (``test=workload,seed=3``, 136,142 to 143,726 ns)
-     - 157.44 mW, of which 130.56 mW in the SRAMs
+     - 159.06 mW, of which 130.56 mW in the SRAMs
      - ``release 2.0``, ``runs/signoff.csv`` (SRAMs: sign-off report)
    * - Power at the typical corner, whole workload window
      - 94.20 mW
      - first layout at the grade (runs/, the SRAM access energy record)
    * - Static drop at peak power, ``VDD`` / ``VSS``
-     - 0.72% (8.67 mV) / 0.82% (9.87 mV) of 1.20 V
+     - 0.74% (8.83 mV) / 0.85% (10.14 mV) of 1.20 V
      - ``release 2.0`` (sign-off report)
    * - Block's share at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 0.90% / 1.03% (the drop above times 1.25)
+     - 0.92% / 1.06% (the drop above times 1.25)
      - ``release 2.0`` (computed)
    * - Left to the chip grid at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 1.10% (13.2 mV) / 0.97% (11.7 mV)
+     - 1.08% (13.0 mV) / 0.94% (11.3 mV)
      - ``release 2.0`` (computed)
    * - ``VDD`` current at taps 0 to 5, peak power
-     - 19.92, 20.04, 21.91, 22.23, 23.51, 23.57 mA (131.19 mA in all)
+     - 20.12, 20.25, 22.13, 22.47, 23.75, 23.82 mA (132.55 mA in all)
      - ``release 2.0`` (``make tap-currents``)
    * - ``VSS`` current at taps 0 to 5, peak power
-     - 20.12, 20.02, 22.03, 22.02, 23.51, 23.49 mA (131.19 mA in all)
+     - 20.32, 20.21, 22.26, 22.25, 23.76, 23.75 mA (132.55 mA in all)
      - ``release 2.0`` (``make tap-currents``)
    * - Pin spans, west edge
      - ``fft_*`` y = 131.46 to 364.98
@@ -497,7 +497,7 @@ Each figure names its run. ``release 2.0`` is ``make signoff THREADS=8`` in the 
      - ``reg_*`` x = 819.36 to 1,022.88 (``reg_clk`` 917.28, ``reg_rst_n`` 1,020.96), ``clk`` 1,388.16, ``rst_n`` 1,398.24
      - ``release 2.0`` (pin order file)
    * - Pin spans, north edge
-     - test ports x = 28.80 to 2,592.00
+     - test ports x = 28.80 to 2,592.96
      - ``release 2.0`` (pin order file)
    * - Scan chains
      - 0, 2, 3, 4 and 6 of 618 flops and 1 and 5 of 619 on ``clk``, 7 of 86 flops on ``reg_clk``, 4,414 in all
@@ -506,8 +506,8 @@ Each figure names its run. ``release 2.0`` is ``make signoff THREADS=8`` in the 
      - 31,636, 4,414
      - ``release 2.0``, ``runs/signoff.csv``
    * - Metal density, TopMetal2 / TopMetal1 / Metal5
-     - 0.00% / 39.66% / 51.36%
-     - ``release 2.0`` (sign-off report)
+     - 0.00% / 39.66% / 51.37%
+     - ``release 2.0`` (sign-off's density run)
    * - DRC, LVS on the GDS with fill, decap and spares
      - TM2.c alone, clean
      - ``release 2.0``
@@ -527,8 +527,8 @@ Open items and estimates
 - IR split. The shares of the block and of the chip grid follow from the measured drop, not from a locked budget (see Power and static drop).
 - Tap currents. They are computed from the static analysis and are not a figure of any record.
 - Clock figures at the typical and fast corners. The mean arrivals and the earliest sinks there come from the sign-off report and the clock check logs, not from a record.
-- Hold margin. The worst hold slack, at the fast corner, is +0.100 ns inside the block and +0.108 ns on an input port, and the chip's tree must not eat into the latter (see Clocks).
-- Release 1.1's corrected power and drop are scaled from this layout, not measured on release 1.1's own database.
+- Hold margin. The worst hold slack, at the fast corner, is +0.095 ns inside the block and +0.119 ns on an input port, and the chip's tree must not eat into the latter (see Clocks).
+- Release 1.1's corrected power and drop are scaled from the first layout at the grade, not measured on release 1.1's own database.
 - SRAMs. DRC and LVS treat the kit's SRAMs as black boxes and do not check inside them.
 - Extraction. The kit's rules are nominal only, and the slow and fast corners scale their capacitance (see Hand-off views).
 - Liberty views. They model the functional mode only.

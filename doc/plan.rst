@@ -169,10 +169,10 @@ Release 2.0 runs at 135 MHz with an SRAM clock lead of 0.20 ns, which leaves abo
 SRAM clocks and inputs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Each SRAM clock pin leads the earliest read-data flop of its own bank by 0.20 ns. The lead must stay within 0.17 to 0.23 ns on extracted clocks at the slow corner, and it is checked bank by bank. The mask SRAM is aimed the same way at its own read-data flops. Every sink, SRAM clock pins included, stays within the skew limit. In release 2.0's layout the leads at the slow corner are 0.186 ns (bank 12) to 0.215 ns (bank 0), the mask SRAM's 0.200 ns, and the skew over all 4,342 sinks is 0.333 ns.
+- Each SRAM clock pin leads the earliest read-data flop of its own bank by 0.20 ns. The lead must stay within 0.17 to 0.23 ns on extracted clocks at the slow corner, and it is checked bank by bank. The mask SRAM is aimed the same way at its own read-data flops. Every sink, SRAM clock pins included, stays within the skew limit. In release 2.0's layout the leads at the slow corner are 0.198 ns (bank 2) to 0.217 ns (bank 1), the mask SRAM's 0.190 ns, and the skew over all 4,342 sinks is 0.346 ns.
 - Release 1.0's tree aimed every SRAM 0.15 ns ahead of the mean of the flops within 400 um, on placement estimates. Extracted, bank 9's SRAM came within 2 ps of its flops and the mask SRAM 0.43 ns ahead. A bank without a lead fails its read at 135 MHz, so that aim does not serve this grade.
 - The lead costs the SRAM inputs 0.20 ns of setup. Their setup is negative at the slow corner, -0.80 to -0.97 ns on DIN and -0.66 to -0.83 ns on A_ADDR at 0.1072 ns of clock slew and data slews up to 0.19 ns, so the write paths keep their room.
-- The lead adds to the hold margin of every SRAM input. DIN hold is 1.05 ns at the slow corner and 0.41 ns at the fast one, and A_ADDR hold is up to 0.9 ns. The unchanged lanes reach DIN through two muxes in about 0.6 ns, so each DIN and address bit takes one or two delay cells, about 1,000 to 2,000 cells over 13 banks, added at layout. With the lead, release 2.0's layout needs 794 hold cells on SRAM inputs, of 972 in all. A_BM is tied high, which removes 64 such pins per bank. A path that sizing makes faster is checked again at the fast corner.
+- The lead adds to the hold margin of every SRAM input. DIN hold is 1.05 ns at the slow corner and 0.41 ns at the fast one, and A_ADDR hold is up to 0.9 ns. The unchanged lanes reach DIN through two muxes in about 0.6 ns, so each DIN and address bit takes one or two delay cells, about 1,000 to 2,000 cells over 13 banks, added at layout. With the lead, release 2.0's layout needs 798 hold cells on SRAM inputs, of 1,024 in all. A_BM is tied high, which removes 64 such pins per bank. A path that sizing makes faster is checked again at the fast corner.
 - Clock to DOUT of the mask SRAM, RM_IHPSG13_1P_256x32_c2_bm_bist, is 5.18 ns at the same table point (5.13 to 5.44 ns over the table) and 5.44 ns with the derate. With the setup, uncertainty and derate of the bank read it keeps about 1.35 ns without a lead, so it is not on the ceiling. Its word is registered at the pins.
 
 Update loop
@@ -182,7 +182,7 @@ The update loop runs in one cycle from the request and read-data registers throu
 
 - The worst loop path of release 1.0 is the decay subtract, 6.70 ns through 37 cells from the decay exponent's register (``request_shift``) to ``forward_data``. It would keep about 0.06 ns at 7.407 ns.
 - The first synthesis and placement at 7.407 ns, with release 1.1's RTL, failed the loop by 0.357 ns before the flow's timing repair, over 28 cells from the read data of bank 12 to its ``forward_data``. It was the only failing class. The path ran through a lane's decay shifter, whose select came from one ``request_shift`` register per bank and was buffered out to the shifters and remainder masks of all four lanes. The repair met the loop by sizing and buffering, and after routing it kept +0.359 ns through 34 cells, from ``request_shift`` to ``forward_data`` in bank 10.
-- Because the loop met only through the repair, each of the four lanes now loads its own 4-bit copy of the decay exponent from ``slot_shift``, on every edge of the bank clock and without reset, exactly as the single register was loaded. Synthesis keeps equal registers apart without being told, so the copies need no keep attribute. An attribute tried first cost 311 cells and was dropped. The loop now keeps +0.231 ns before the repair and +0.688 ns after routing, through 28 cells. It stays one cycle with the same forwarding and write-data mux.
+- Because the loop met only through the repair, each of the four lanes now loads its own 4-bit copy of the decay exponent from ``slot_shift``, on every edge of the bank clock and without reset, exactly as the single register was loaded. Synthesis keeps equal registers apart without being told, so the copies need no keep attribute. An attribute tried first cost 311 cells and was dropped. After routing the loop now keeps +0.502 ns, through 37 cells from a lane's copy to ``forward_data``. It stays one cycle with the same forwarding and write-data mux.
 - The copies add 156 registers to the 13 banks, and with them to the scan chains. Synthesis gives 31,636 cells against 30,798 for release 1.1's RTL at the same period.
 - A parallel-prefix (Kogge-Stone) borrow in place of the rippled one was tried with the copies and dropped. Written out plainly in the RTL, it was rebuilt by synthesis as a rippled borrow and kept +0.702 ns after routing, no gain. With keep attributes on its group terms the prefix tree held and kept +0.985 ns before the repair, but it cost about 6,000 cells for +0.07 ns after routing, because the hit path's forward select then limited the loop.
 
@@ -200,46 +200,46 @@ Every path that kept less than 0.93 ns at 120 MHz would fail at 135 MHz unless t
      - Worst path in release 2.0
    * - Bank read
      - +0.156 ns
-     - +0.215 ns
-     - bank 5 SRAM DOUT to its read-data flop
+     - +0.220 ns
+     - bank 4 SRAM DOUT to its read-data flop
    * - Magnitude
      - +0.229 ns
-     - +0.390 ns
-     - level to the row scale product, 36 cells
+     - +0.259 ns
+     - reference level to the row scale product, 32 cells
    * - Update loop
      - +0.359 ns
-     - +0.688 ns
-     - bank 5 read data to its forward register, 28 cells
+     - +0.502 ns
+     - bank 1 decay exponent copy to its forward register, 37 cells
    * - Readout
      - +0.873 ns
-     - +1.016 ns
-     - output FIFO count to ``bmp_data``, 21 cells
+     - +1.139 ns
+     - output FIFO count to ``bmp_data``, 18 cells
    * - Ports out
      - +1.256 ns
-     - +1.119 ns
+     - +1.295 ns
      - ``trig_bin`` register to its pin
    * - Mask read
      - +1.312 ns
-     - +1.257 ns
+     - +1.233 ns
      - mask SRAM DOUT to its read-data flop
    * - Rasterizer fan-out
      - +1.052 ns
-     - +1.620 ns
-     - slot bank row to the lone bank's request register, 16 cells
+     - +1.380 ns
+     - slot bank row to bank 7's request register, 14 cells
    * - Control and reset recovery
      - +3.576 ns
-     - +2.784 ns
-     - core reset synchronizer to a BIST fail flag of bank 5
+     - +2.951 ns
+     - core reset synchronizer to a slot register of the frame scheduler, 16 cells
    * - Gather
      - +2.869 ns
-     - +3.739 ns
-     - bank 2 read data to the readout's group register
+     - +3.270 ns
+     - bank 3 read data to the readout's group register
    * - Ports in
      - +4.711 ns
-     - +4.528 ns
+     - +4.849 ns
      - ``rst_n`` to the first stage of its synchronizer, within its 7.407 ns bound
 
-In release 2.0 the read of every bank keeps +0.215 to +0.254 ns, bank 5 the least and banks 6 and 10 the most. Every class met at 7.407 ns after routing already in the first layout, but the update loop met only through the flow's repair. Release 2.0 changes the RTL in the update loop alone (see Update loop) and adds no pipeline stage, so the trigger stays at 11 cycles and the spectrum at 512 cycles, which the testbench measures. A stage added for timing later must keep the trigger within 12 cycles and the spectrum at 512 cycles. The readout is a credit loop of seven cycles with seven credits in a 3-bit count, so a stage anywhere in it needs one more credit and a wider count, and a bench run that measures the readout at one word per cycle (Design review, row G4).
+In release 2.0 the read of every bank keeps +0.220 to +0.258 ns, bank 4 the least and bank 5 the most. Every class met at 7.407 ns after routing already in the first layout, but the update loop met only through the flow's repair. Release 2.0 changes the RTL in the update loop alone (see Update loop) and adds no pipeline stage, so the trigger stays at 11 cycles and the spectrum at 512 cycles, which the testbench measures. A stage added for timing later must keep the trigger within 12 cycles and the spectrum at 512 cycles. The readout is a credit loop of seven cycles with seven credits in a 3-bit count, so a stage anywhere in it needs one more credit and a wider count, and a bench run that measures the readout at one word per cycle (Design review, row G4).
 
 Ports
 ~~~~~
@@ -290,7 +290,7 @@ The port budgets are the same in ns as at 120 MHz. Each counts from the mean clo
      - 30.0 ns
      - 29.75 ns
 
-The input registers sit at the west pins and ``fft_ready`` comes from a register. ``bmp_*`` and ``trig_*`` leave from registers at the east pins. The trigger is the tightest port, and after routing ``trig_bin`` keeps +1.119 ns.
+The input registers sit at the west pins and ``fft_ready`` comes from a register. ``bmp_*`` and ``trig_*`` leave from registers at the east pins. The trigger is the tightest port, and after routing ``trig_bin`` keeps +1.295 ns.
 
 Clock
 ~~~~~

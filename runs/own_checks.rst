@@ -47,7 +47,7 @@ Each of the project's own checks was run once on an input that must fail, to see
      - both stop CI
    * - SRAM clock lead in the clock tree check
      - ``tests/cases/sram_clock_early.tcl``: the routed layout with bank 5's SRAM clocked from the top of its bank's tree, past its leaf
-     - "FAIL lead clk slow: g_bank[5].u_bank.u_sram.u_macro clock 1.122 ns, earliest of 64 read-data registers 1.605 ns ..., lead 0.482 ns (0.17 to 0.23)" and "FAIL clock_tree: lead outside 0.17 to 0.23 ns at slow for 1 of 14 SRAMs: g_bank[5].u_bank.u_sram.u_macro", exit 1, while the skew of 0.588 ns still passes
+     - "FAIL lead clk slow: g_bank[5].u_bank.u_sram.u_macro clock 1.062 ns, earliest of 64 read-data registers 1.533 ns ..., lead 0.471 ns (0.17 to 0.23)" and "FAIL clock_tree: lead outside 0.17 to 0.23 ns at slow for 1 of 14 SRAMs: g_bank[5].u_bank.u_sram.u_macro", exit 1, while the skew of 0.529 ns still passes
    * - SRAM access power
      - ``tests/cases/macro_power_no_access.log``: a passing workload log without the access counter's lines
      - "FAIL macro_power: no access in tests/cases/macro_power_no_access.log", exit 1
@@ -55,4 +55,4 @@ Each of the project's own checks was run once on an input that must fail, to see
      - ``tests/cases/lef_pin_moved.py``: a LEF written from release 1.1's abstract with the ``fft_valid`` port one track (0.42 um) further north
      - "FAIL lef_frozen: 1 lines of the reference abstract differ from build/density_engine/checks/lef_pin_moved.lef (1 new)", naming the ``fft_valid`` shape on both sides
 
-Most of these runs were made while the checks were written and are not repeated in CI. Those with inputs under ``tests/cases/`` are repeated. The floorplan misses rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``. ``make test-cases`` runs the TopMetal2 check, the clock tree check and the SRAM access power check on their bad inputs, and ``make check-views-cases`` runs the abstract check on its moved pin. Each case passes only when its check fails with the line above. CI runs both targets, and the three new lines above are from the CI run of the 135 MHz main line on a clean clone (``ci: 6 passed, 0 failed``). The clock case builds its layout from the routed DEF in the build folder, so its figures follow that layout. On the layout of the commit that added it the lead was 0.479 ns.
+Most of these runs were made while the checks were written and are not repeated in CI. Those with inputs under ``tests/cases/`` are repeated. The floorplan misses rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``. ``make test-cases`` runs the TopMetal2 check, the clock tree check and the SRAM access power check on their bad inputs, and ``make check-views-cases`` runs the abstract check on its moved pin. Each case passes only when its check fails with the line above. CI runs both targets, and ``make signoff`` runs them after the sign-off command. The three new lines above are from the sign-off run of release 2.0's layout, ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, where both targets reported 0 failed. The clock case builds its layout from the routed DEF in the build folder, so its figures follow that layout. On the layout of the commit that added it the lead was 0.479 ns.

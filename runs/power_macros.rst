@@ -382,18 +382,19 @@ sign-off measures, and its figures above stand as the average.
 committed span and holds sign-off's macro power on it within 2%. A change of the window or of the workload
 that leaves ``macro_mw`` behind fails there.
 
-The sign-off of release 2.0's layout (``make signoff`` at 8 threads, commit 45d4e04) ran with this window::
+The sign-off of release 2.0's layout ran with this window. Its figures were first recorded by ``make signoff
+THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, and the release run is the same
+command without ``--record`` from a clean checkout of commit c1c69ac, which has the same layout inputs::
 
-    PASS  power        4 of 4 items passed, 386 s
+    PASS  power        4 of 4 items passed, 235 s
             note: activity is counted from 136142 to 143726 ns of the run's 243894
-    PASS  ir           2 of 2 items passed, 456 s
+    PASS  ir           2 of 2 items passed, 449 s
 
-It gave 157.44 mW, 130.56 mW of it in the SRAMs, and a static drop of 0.72% (8.67 mV) on ``VDD`` and 0.82%
-(9.87 mV) on ``VSS``, against 156.65 mW, 0.71% and 0.79% on the 8a425db layout. ``make macro-power`` in the same
-run counted 512 reads and 511 writes in every bank and none in the mask SRAM, 130.559 mW against 130.562 mW
-reported, and passed. The worst ``VSS`` node is now a buffer of bank 11's clock tree at (2,496, 1,497) um, in the
-channel of the east column's upper pair, and the worst ``VDD`` node lies in the rows just above the lone bank, at
-(2,355, 246) um.
+It gave 159.06 mW, 130.56 mW of it in the SRAMs, and a static drop of 0.74% (8.83 mV) on ``VDD`` and 0.85%
+(10.14 mV) on ``VSS``, against 156.65 mW, 0.71% and 0.79% on the 8a425db layout. ``make macro-power`` in the same
+run counted 512 reads and 511 writes in every bank and none in the mask SRAM, 130.559 mW against 130.561 mW
+reported, and passed. Both worst nodes now lie in the channel of the east column's upper pair: on ``VSS`` a buffer
+of bank 11's clock tree at (2,607, 1,497) um, and on ``VDD`` a read-data register of bank 11 at (2,496, 1,501) um.
 
 Release 1.1
 -----------
