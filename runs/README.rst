@@ -201,3 +201,33 @@ router's own markers; runs judged at global route carry the router's figures.
      - not checked
      - not measured
      - `power_macros.rst <power_macros.rst>`_
+   * - First 135 MHz layout (8a425db), make signoff in the working tree
+     - 13
+     - full sign-off, SIGNOFF FAIL on drc (TM2.c) and record (figures of 120 MHz); SRAM clocks on release 1.0's aim; own checks not completed, the working tree moved during the run
+     - +0.157 / not recorded
+     - 0 / 0
+     - +0.110 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,798 synthesized cells
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - Release 2.0 layout (7587805) in the working tree, make signoff with --record
+     - 13
+     - full sign-off, SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed
+     - +0.229 / +6.281
+     - 0 / 0
+     - +0.095 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 31,636 synthesized, 40,070 placed cells, 620,238 um2, 56.4%
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - Release 2.0: clean checkout, make signoff at c1c69ac, then --release
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed with record; release run SIGNOFF FAIL on TM2.c alone; every project check passed
+     - +0.229 / +6.281
+     - 0 / 0
+     - +0.095 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 31,636 synthesized, 40,070 placed cells, 620,238 um2, 56.4%
+     - `release_2_0.rst <release_2_0.rst>`_
