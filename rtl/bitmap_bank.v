@@ -105,22 +105,44 @@ module bitmap_bank #(
     wire [63:0] sram_read_data;
     wire [63:0] write_data;
 
+    // A decay write-back of an all-zero word would write the same zeros, so
+    // the access is dropped. The detect runs from the read-data register to
+    // the SRAM pins, never between DOUT and that register.
+    wire zero_word = ~|bank_read_data;
+    wire write_back = request_write & ~(request_decay & zero_word);
+
     sram_512x64 u_sram (
         .clk        (gated_clk),
-        .enable     (request_read | request_write),
+        .enable     (request_read | write_back),
         .write      (request_write),
         .address    ({request_bank_row, request_word}),
         .write_data (write_data),
         .read_data  (sram_read_data)
     );
 
-    // READ DATA AND FORWARD REGISTERS
-    // Nothing may sit between DOUT and this register: the read path has
-    // about 1 ns of slack.
-    reg [63:0] forward_data;
-
+    // READ DATA REGISTER
+    // Nothing may sit between DOUT and this register, because the bank read
+    // sets the clock period.
     always @(posedge gated_clk) begin
         bank_read_data <= sram_read_data;
+    end
+
+    // FORWARD REGISTER
+    // Only a hit write is ever forwarded, because the two slots of a decay or
+    // BIST frame are different words. The gate sits behind the bank gate and
+    // away from the SRAM and the read-data register, whose clocks the SRAM
+    // lead is aimed at.
+    reg [63:0] forward_data;
+    wire       forward_clk;
+
+    clock_gate u_forward_gate (
+        .clk         (gated_clk),
+        .enable      (request_write & ~request_decay & ~request_pattern),
+        .test_enable (scan_en),
+        .gated_clk   (forward_clk)
+    );
+
+    always @(posedge forward_clk) begin
         forward_data <= write_data;
     end
 
