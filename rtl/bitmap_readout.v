@@ -139,15 +139,15 @@ module bitmap_readout #(
     wire        arrive_last = issue_last[4];
 
     // OUTPUT FIFO
-    reg [64:0] fifo_entry [0:DEPTH-1];
-    reg [2:0]  write_pointer;
-    reg [2:0]  read_pointer;
-    wire       fifo_empty = (fifo_count == 3'd0);
-    wire       output_load = ~bmp_valid | bmp_ready;
-    wire       from_fifo = output_load & ~fifo_empty;
-    wire       to_fifo = arrive & ~(output_load & fifo_empty);
-    wire [2:0] write_next = (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
-    wire [2:0] read_next = (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+    wire [64:0] fifo_entry [0:DEPTH-1];
+    reg  [2:0]  write_pointer;
+    reg  [2:0]  read_pointer;
+    wire        fifo_empty = (fifo_count == 3'd0);
+    wire        output_load = ~bmp_valid | bmp_ready;
+    wire        from_fifo = output_load & ~fifo_empty;
+    wire        to_fifo = arrive & ~(output_load & fifo_empty);
+    wire [2:0]  write_next = (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+    wire [2:0]  read_next = (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
 
     // FIFO HEAD
     // The pointer never passes DEPTH - 1, but its codes 6 and 7 are decoded to
@@ -167,12 +167,29 @@ module bitmap_readout #(
 
     // Every arriving word is written at the write pointer, which moves on
     // only when the word is not taken straight into the output register.
-    // This keeps bmp_ready, which arrives late, off the storage enables.
-    always @(posedge gated_clk) begin
-        if (arrive) begin
-            fifo_entry[write_pointer] <= {arrive_last, gathered};
+    // This keeps bmp_ready, which arrives late, off the entry gates.
+    genvar entry;
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+            localparam [2:0] INDEX = entry;
+
+            reg  [64:0] stored;
+            wire        entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk         (gated_clk),
+                .enable      (arrive & (write_pointer == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                stored <= {arrive_last, gathered};
+            end
+
+            assign fifo_entry[entry] = stored;
         end
-    end
+    endgenerate
 
     always @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin

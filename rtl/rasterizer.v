@@ -44,18 +44,36 @@ module rasterizer #(
     wire [3:0] in_bank = row[3:0] - in_bank_base;
 
     // ROW FIFO
-    // An entry holds {last, first, column, row in bank, bank}.
-    reg [16:0] fifo_entry [0:15];
-    reg [3:0]  write_pointer;
-    reg [3:0]  read_pointer;
-    wire       fifo_empty = row_fifo_free[4];
-    wire       fifo_pop;
+    // An entry holds {last, first, column, row in bank, bank}. Each entry has
+    // its own clock gate, open for the row written into it.
+    wire [16:0] fifo_entry [0:15];
+    reg  [3:0]  write_pointer;
+    reg  [3:0]  read_pointer;
+    wire        fifo_empty = row_fifo_free[4];
+    wire        fifo_pop;
 
-    always @(posedge clk) begin
-        if (row_valid) begin
-            fifo_entry[write_pointer] <= {row_last, row_first, row_column, in_bank_row, in_bank};
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+            localparam [3:0] INDEX = entry;
+
+            reg  [16:0] stored;
+            wire        entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (row_valid & (write_pointer == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                stored <= {row_last, row_first, row_column, in_bank_row, in_bank};
+            end
+
+            assign fifo_entry[entry] = stored;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -112,20 +130,37 @@ module rasterizer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (advance | load) begin
-            pass_low_bank_row <= next_low_bank_row;
-            pass_low_bank <= next_low_bank;
-            pass_high_bank_row <= next_high[6:4];
-            pass_high_bank <= next_high[3:0];
-            pass_more <= next_more;
-            pass_bin_last <= next_bin_last;
-            pass_last <= next_bin_last & ~next_more;
-        end
-        if (load) begin
-            pass_column <= head_column;
-            previous_row <= head_row;
-        end
+    // PASS AND HEAD GATES
+    wire pass_clk;
+    wire head_clk;
+
+    clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (advance | load),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clk)
+    );
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge pass_clk) begin
+        pass_low_bank_row <= next_low_bank_row;
+        pass_low_bank <= next_low_bank;
+        pass_high_bank_row <= next_high[6:4];
+        pass_high_bank <= next_high[3:0];
+        pass_more <= next_more;
+        pass_bin_last <= next_bin_last;
+        pass_last <= next_bin_last & ~next_more;
+    end
+
+    always @(posedge head_clk) begin
+        pass_column <= head_column;
+        previous_row <= head_row;
     end
 
 endmodule
