@@ -80,35 +80,76 @@ module control_registers #(
     );
 
     // WRITABLE REGISTERS
+    // The 16-bit settings load through gates of their own behind the register
+    // file's gate. The two with a reset value other than zero keep their gate
+    // open in reset, because a two-state simulation that starts with the reset
+    // already low sees no reset edge and takes the value only at a clock edge.
     always @(posedge register_clk or negedge reset_n) begin
         if (!reset_n) begin
             trigger_enable <= 1'b0;
-            ref_level <= 16'h6C00;
-            row_scale <= 16'h0100;
             decay_shift <= 4'd4;
-            decay_period <= 16'd0;
             bist_inject_enable <= 1'b0;
             bist_inject_select <= 4'd0;
         end else begin
             if (control_write) begin
                 trigger_enable <= access_write_data[0];
             end
-            if (ref_level_write) begin
-                ref_level <= access_write_data[15:0];
-            end
-            if (row_scale_write) begin
-                row_scale <= access_write_data[15:0];
-            end
             if (decay_shift_write) begin
                 decay_shift <= access_write_data[3:0];
-            end
-            if (period_write) begin
-                decay_period <= access_write_data[15:0];
             end
             if (bist_inject_write) begin
                 bist_inject_enable <= access_write_data[8];
                 bist_inject_select <= access_write_data[3:0];
             end
+        end
+    end
+
+    wire ref_level_clk;
+    wire row_scale_clk;
+    wire decay_period_clk;
+
+    clock_gate u_ref_level_gate (
+        .clk         (register_clk),
+        .enable      (ref_level_write | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (ref_level_clk)
+    );
+
+    clock_gate u_row_scale_gate (
+        .clk         (register_clk),
+        .enable      (row_scale_write | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (row_scale_clk)
+    );
+
+    clock_gate u_decay_period_gate (
+        .clk         (register_clk),
+        .enable      (period_write),
+        .test_enable (scan_en),
+        .gated_clk   (decay_period_clk)
+    );
+
+    always @(posedge ref_level_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            ref_level <= 16'h6C00;
+        end else begin
+            ref_level <= access_write_data[15:0];
+        end
+    end
+
+    always @(posedge row_scale_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            row_scale <= 16'h0100;
+        end else begin
+            row_scale <= access_write_data[15:0];
+        end
+    end
+
+    always @(posedge decay_period_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            decay_period <= 16'd0;
+        end else begin
+            decay_period <= access_write_data[15:0];
         end
     end
 
@@ -121,30 +162,64 @@ module control_registers #(
 
     wire clear_counters = command_write & access_write_data[3];
 
-    always @(posedge clk or negedge reset_n) begin
+    // Each counter runs on a gate that opens for its event or the clear.
+    wire spectrum_count_clk;
+    wire trigger_count_clk;
+    wire framing_errors_clk;
+    wire framing_errors_full = &framing_errors;
+
+    clock_gate u_spectrum_count_gate (
+        .clk         (clk),
+        .enable      (clear_counters | spectrum_done),
+        .test_enable (scan_en),
+        .gated_clk   (spectrum_count_clk)
+    );
+
+    clock_gate u_trigger_count_gate (
+        .clk         (clk),
+        .enable      (clear_counters | trigger_event),
+        .test_enable (scan_en),
+        .gated_clk   (trigger_count_clk)
+    );
+
+    clock_gate u_framing_errors_gate (
+        .clk         (clk),
+        .enable      (clear_counters | (framing_error & ~framing_errors_full)),
+        .test_enable (scan_en),
+        .gated_clk   (framing_errors_clk)
+    );
+
+    always @(posedge spectrum_count_clk or negedge reset_n) begin
         if (!reset_n) begin
             spectrum_count <= 32'd0;
+        end else if (clear_counters) begin
+            spectrum_count <= 32'd0;
+        end else begin
+            spectrum_count <= spectrum_count + 32'd1;
+        end
+    end
+
+    always @(posedge trigger_count_clk or negedge reset_n) begin
+        if (!reset_n) begin
             trigger_count <= 32'd0;
-            framing_errors <= 16'd0;
+            last_trigger <= 8'd0;
+        end else if (clear_counters) begin
+            trigger_count <= 32'd0;
             last_trigger <= 8'd0;
         end else begin
-            if (clear_counters) begin
-                spectrum_count <= 32'd0;
-                trigger_count <= 32'd0;
-                framing_errors <= 16'd0;
-                last_trigger <= 8'd0;
-            end else begin
-                if (spectrum_done) begin
-                    spectrum_count <= spectrum_count + 32'd1;
-                end
-                if (trigger_event) begin
-                    trigger_count <= trigger_count + 32'd1;
-                    last_trigger <= trigger_bin;
-                end
-                if (framing_error & (framing_errors != 16'hFFFF)) begin
-                    framing_errors <= framing_errors + 16'd1;
-                end
-            end
+            trigger_count <= trigger_count + 32'd1;
+            last_trigger <= trigger_bin;
+        end
+    end
+
+    // The error count sticks at its maximum.
+    always @(posedge framing_errors_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            framing_errors <= 16'd0;
+        end else if (clear_counters) begin
+            framing_errors <= 16'd0;
+        end else begin
+            framing_errors <= framing_errors + 16'd1;
         end
     end
 
@@ -234,14 +309,20 @@ module control_registers #(
         end
     end
 
+    // The port side samples the held read data on its own clock, so its gate
+    // opens only for a load and never in reset.
     reg [31:0] held_rdata;
+    wire       held_rdata_clk;
 
-    always @(posedge register_clk) begin
-        if (register_access) begin
-            held_rdata <= read_value;
-        end else if (mask_done) begin
-            held_rdata <= mask_read_data;
-        end
+    clock_gate u_held_rdata_gate (
+        .clk         (register_clk),
+        .enable      (register_access | mask_done),
+        .test_enable (scan_en),
+        .gated_clk   (held_rdata_clk)
+    );
+
+    always @(posedge held_rdata_clk) begin
+        held_rdata <= register_access ? read_value : mask_read_data;
     end
 
     assign access_read_data = held_rdata;
