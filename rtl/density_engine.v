@@ -407,7 +407,8 @@ module density_engine #(
         .access_address    (access_address),
         .access_write_data (access_write_data),
         .access_done       (access_done),
-        .access_read_data  (access_read_data)
+        .access_read_data  (access_read_data),
+        .scan_en           (scan_en)
     );
 
     control_registers #(

@@ -19,7 +19,10 @@ module register_port (
     output reg  [11:0] access_address,
     output reg  [31:0] access_write_data,
     input  wire        access_done,
-    input  wire [31:0] access_read_data
+    input  wire [31:0] access_read_data,
+
+    // TEST
+    input  wire        scan_en
 );
 
     // PORT SIDE HANDSHAKE
@@ -42,7 +45,6 @@ module register_port (
             request_level <= 1'b0;
             served <= 1'b0;
             reg_ack <= 1'b0;
-            reg_rdata <= 32'd0;
         end else begin
             if (take) begin
                 request_level <= 1'b1;
@@ -51,23 +53,47 @@ module register_port (
             end
             served <= served_next;
             reg_ack <= served_next & core_port_reset_n;
-            if (finish) begin
-                reg_rdata <= access_read_data;
-            end
+        end
+    end
+
+    // PORT READ DATA
+    wire rdata_clk;
+
+    clock_gate u_rdata_gate (
+        .clk         (reg_clk),
+        .enable      (finish),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk or negedge port_reset_n) begin
+        if (!port_reset_n) begin
+            reg_rdata <= 32'd0;
+        end else begin
+            reg_rdata <= access_read_data;
         end
     end
 
     // HELD REQUEST WORDS
+    // The core samples these words on its own clock, so their gate opens for
+    // a taken request alone and is not forced open by a reset. A gate open in
+    // reset would load the port's inputs while the core may be capturing them.
     reg        held_write;
     reg [11:0] held_address;
     reg [31:0] held_wdata;
+    wire       held_clk;
 
-    always @(posedge reg_clk) begin
-        if (take) begin
-            held_write <= reg_we;
-            held_address <= reg_addr;
-            held_wdata <= reg_wdata;
-        end
+    clock_gate u_held_gate (
+        .clk         (reg_clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_write <= reg_we;
+        held_address <= reg_addr;
+        held_wdata <= reg_wdata;
     end
 
     // The acknowledge synchronizer is cleared by the core reset alone, so that
@@ -123,12 +149,19 @@ module register_port (
     end
 
     // CAPTURE OF THE HELD WORDS
-    always @(posedge clk) begin
-        if (start) begin
-            access_write <= held_write;
-            access_address <= held_address;
-            access_write_data <= held_wdata;
-        end
+    wire access_clk;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always @(posedge access_clk) begin
+        access_write <= held_write;
+        access_address <= held_address;
+        access_write_data <= held_wdata;
     end
 
 endmodule
