@@ -105,16 +105,33 @@ module magnitude #(
         .gated_clk   (pipeline_clk)
     );
 
+    // STAGE GATES
+    // Each stage loads only a bin that moves into it, behind the pipeline
+    // gate, so the squarers and the log conversion keep their operands while
+    // their stage holds no bin. The data registers have no reset.
+    wire [8:0] stage_clk;
+    wire [8:0] stage_load = {stage_valid, keep};
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < 9; stage = stage + 1) begin : g_stage
+            clock_gate u_stage_gate (
+                .clk         (pipeline_clk),
+                .enable      (stage_load[stage]),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk[stage])
+            );
+        end
+    endgenerate
+
     // STAGE 0, INPUT REGISTER
-    // The data registers load whenever the gate is open, and stage_valid tells
-    // which of them hold a bin.
     reg [17:0] input_i;
     reg [17:0] input_q;
     reg [7:0]  input_index;
     reg        input_first;
     reg        input_last;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[0]) begin
         input_i <= fft_i;
         input_q <= fft_q;
         input_index <= bin_count;
@@ -126,18 +143,28 @@ module magnitude #(
     assign bin_index = input_index;
 
     // BIN TAGS, STAGES 1 TO 7
-    reg [69:0] tag_pipe;               // {index, first, last} per stage
+    wire [9:0] tag [0:7];              // {index, first, last} per stage
 
-    always @(posedge pipeline_clk) begin
-        tag_pipe <= {tag_pipe[59:0], input_index, input_first, input_last};
-    end
+    assign tag[0] = {input_index, input_first, input_last};
 
-    wire       tag5_first = tag_pipe[41];
-    wire [7:0] tag6_index = tag_pipe[59:52];
-    wire       tag6_first = tag_pipe[51];
-    wire [7:0] tag7_index = tag_pipe[69:62];
-    wire       tag7_first = tag_pipe[61];
-    wire       tag7_last = tag_pipe[60];
+    generate
+        for (stage = 1; stage < 8; stage = stage + 1) begin : g_tag
+            reg [9:0] held;
+
+            always @(posedge stage_clk[stage]) begin
+                held <= tag[stage - 1];
+            end
+
+            assign tag[stage] = held;
+        end
+    endgenerate
+
+    wire       tag5_first = tag[5][1];
+    wire [7:0] tag6_index = tag[6][9:2];
+    wire       tag6_first = tag[6][1];
+    wire [7:0] tag7_index = tag[7][9:2];
+    wire       tag7_first = tag[7][1];
+    wire       tag7_last = tag[7][0];
 
     // STAGE 1, PARTIAL SQUARES
     // Each part is split as high x 512 + low with a signed high half, so a
@@ -154,7 +181,7 @@ module magnitude #(
     reg signed [18:0] q_cross;
     reg        [17:0] q_low_square;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[1]) begin
         i_high_square <= i_high * i_high;
         i_cross <= i_high * i_low;
         i_low_square <= input_i[8:0] * input_i[8:0];
@@ -167,7 +194,7 @@ module magnitude #(
     reg [35:0] i_square;
     reg [35:0] q_square;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[2]) begin
         i_square <= {1'b0, i_high_square, 18'd0} + {{7{i_cross[18]}}, i_cross, 10'd0} + {18'd0, i_low_square};
         q_square <= {1'b0, q_high_square, 18'd0} + {{7{q_cross[18]}}, q_cross, 10'd0} + {18'd0, q_low_square};
     end
@@ -175,7 +202,7 @@ module magnitude #(
     // STAGE 3, POWER
     reg [35:0] power;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[3]) begin
         power <= i_square + q_square;
     end
 
@@ -205,7 +232,7 @@ module magnitude #(
     reg [5:0] exponent;
     reg [9:0] mantissa;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[4]) begin
         exponent <= leading_one;
         mantissa <= window;
     end
@@ -225,14 +252,14 @@ module magnitude #(
 
     reg [15:0] log_value;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[5]) begin
         log_value <= {exponent, fraction};
     end
 
     // STAGE 6, LEVEL IN DB
     wire [31:0] level_product = log_value * 16'd49321;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[6]) begin
         level <= level_product[31:16];
     end
 
@@ -244,12 +271,18 @@ module magnitude #(
     // Taken as bin 0 enters stage 6, so its row stage already uses them.
     reg [15:0] spectrum_ref_level;
     reg [15:0] spectrum_row_scale;
+    wire       settings_clk;
 
-    always @(posedge pipeline_clk) begin
-        if (stage_valid[5] & tag5_first) begin
-            spectrum_ref_level <= ref_level;
-            spectrum_row_scale <= row_scale;
-        end
+    clock_gate u_settings_gate (
+        .clk         (pipeline_clk),
+        .enable      (stage_valid[5] & tag5_first),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always @(posedge settings_clk) begin
+        spectrum_ref_level <= ref_level;
+        spectrum_row_scale <= row_scale;
     end
 
     // STAGE 7, DISTANCE AND ROW SCALE PRODUCTS
@@ -261,7 +294,7 @@ module magnitude #(
     reg [15:0] scaled_low;
     reg [23:0] scaled_high;
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[7]) begin
         below_reference <= ~distance[16] & (distance[15:0] != 16'd0);
         scaled_low <= low_product[23:8];
         scaled_high <= high_product;
@@ -271,7 +304,7 @@ module magnitude #(
     wire [23:0] scaled = scaled_high + {8'd0, scaled_low};
     wire [15:0] quotient = scaled[23:8];
 
-    always @(posedge pipeline_clk) begin
+    always @(posedge stage_clk[8]) begin
         if (!below_reference) begin
             row <= 7'd0;
         end else if (quotient > {9'd0, LAST_ROW}) begin
