@@ -74,15 +74,50 @@ module mask_trigger (
     end
 
     // MASK WORD DELAY, STAGES 3 TO 6
+    // A word moves on only with the bin that read it, through a gate per
+    // stage. word_valid[n] marks the bin's word in stage n.
+    reg [5:1] word_valid;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            word_valid <= 5'd0;
+        end else begin
+            word_valid <= {word_valid[4:1], bin_valid};
+        end
+    end
+
+    wire [6:3] word_clk;
+
+    genvar stage;
+    generate
+        for (stage = 3; stage < 7; stage = stage + 1) begin : g_word
+            clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (word_valid[stage - 1]),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk[stage])
+            );
+        end
+    endgenerate
+
     reg [31:0] mask_stage3;
     reg [31:0] mask_stage4;
     reg [31:0] mask_stage5;
     reg [31:0] mask_stage6;
 
-    always @(posedge clk) begin
+    always @(posedge word_clk[3]) begin
         mask_stage3 <= mask_read_data;
+    end
+
+    always @(posedge word_clk[4]) begin
         mask_stage4 <= mask_stage3;
+    end
+
+    always @(posedge word_clk[5]) begin
         mask_stage5 <= mask_stage4;
+    end
+
+    always @(posedge word_clk[6]) begin
         mask_stage6 <= mask_stage5;
     end
 
@@ -105,16 +140,38 @@ module mask_trigger (
         end
     end
 
-    always @(posedge clk) begin
+    // TRIGGER BIN GATES
+    // The bin of a compare moves on only with a level, and from stage 8 on
+    // only with a hit, which is the only case in which it is used.
+    wire compare_clk;
+    wire hit_bin_clk;
+    reg  stage8_hit;
+    reg  stage9_hit;
+    wire raise;
+
+    clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (level_valid),
+        .test_enable (scan_en),
+        .gated_clk   (compare_clk)
+    );
+
+    clock_gate u_hit_bin_gate (
+        .clk         (clk),
+        .enable      (raise | stage8_hit | stage9_hit),
+        .test_enable (scan_en),
+        .gated_clk   (hit_bin_clk)
+    );
+
+    always @(posedge compare_clk) begin
         compare_bin <= level_bin;
     end
 
     // STAGE 8, FIRST VIOLATION OF THE SPECTRUM
     reg       spectrum_hit;
-    reg       stage8_hit;
     reg [7:0] stage8_bin;
 
-    wire raise = compare_violation & trigger_enable & (compare_start | ~spectrum_hit);
+    assign raise = compare_violation & trigger_enable & (compare_start | ~spectrum_hit);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -126,12 +183,11 @@ module mask_trigger (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge hit_bin_clk) begin
         stage8_bin <= compare_bin;
     end
 
     // STAGES 9 AND 10, TRANSPORT
-    reg       stage9_hit;
     reg       stage10_hit;
     reg [7:0] stage9_bin;
     reg [7:0] stage10_bin;
@@ -146,23 +202,35 @@ module mask_trigger (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge hit_bin_clk) begin
         stage9_bin <= stage8_bin;
         stage10_bin <= stage9_bin;
     end
 
     // STAGE 11, TRIGGER OUTPUT
     wire fire = stage10_hit & ~bist_active;
+    wire trigger_bin_clk;
+
+    clock_gate u_trigger_bin_gate (
+        .clk         (clk),
+        .enable      (fire),
+        .test_enable (scan_en),
+        .gated_clk   (trigger_bin_clk)
+    );
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             trig_hit <= 1'b0;
-            trig_bin <= 8'd0;
         end else begin
             trig_hit <= fire;
-            if (fire) begin
-                trig_bin <= stage10_bin;
-            end
+        end
+    end
+
+    always @(posedge trigger_bin_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            trig_bin <= 8'd0;
+        end else begin
+            trig_bin <= stage10_bin;
         end
     end
 
