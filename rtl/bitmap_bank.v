@@ -152,6 +152,20 @@ module bitmap_bank #(
     // keeps the forward mux off its longer path.
     wire [63:0] update_data;
 
+    // DECAY EXPONENT GATE
+    // The exponent changes only when a sweep starts, so its copies load
+    // through a gate that opens when the slot bus differs from lane 0's copy.
+    // After every bank clock edge the copies equal the slot bus as before.
+    wire        shift_clk;
+    wire [15:0] shift_copies;
+
+    clock_gate u_shift_gate (
+        .clk         (gated_clk),
+        .enable      (slot_shift != shift_copies[3:0]),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
@@ -160,9 +174,11 @@ module bitmap_bank #(
             // keeps equal registers apart, so the copies stay.
             reg [3:0] request_shift;
 
-            always @(posedge gated_clk) begin
+            always @(posedge shift_clk) begin
                 request_shift <= slot_shift;
             end
+
+            assign shift_copies[4*lane +: 4] = request_shift;
 
             // Hit
             wire [15:0] count = request_forward ? forward_data[16*lane +: 16] : bank_read_data[16*lane +: 16];

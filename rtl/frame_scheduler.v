@@ -112,12 +112,21 @@ module frame_scheduler #(
     wire        period_reached = spectrum_drawn & period_enabled & ~decay_period_write
                                & (period_count + 16'd1 == decay_period);
 
-    always @(posedge clk or negedge reset_n) begin
+    wire period_clk;
+
+    clock_gate u_period_gate (
+        .clk         (clk),
+        .enable      (decay_period_write | (spectrum_drawn & period_enabled)),
+        .test_enable (scan_en),
+        .gated_clk   (period_clk)
+    );
+
+    always @(posedge period_clk or negedge reset_n) begin
         if (!reset_n) begin
             period_count <= 16'd0;
         end else if (decay_period_write | period_reached) begin
             period_count <= 16'd0;
-        end else if (spectrum_drawn & period_enabled) begin
+        end else begin
             period_count <= period_count + 16'd1;
         end
     end
