@@ -74,9 +74,12 @@ module mask_trigger (
     end
 
     // MASK WORD DELAY, STAGES 3 TO 6
-    // A word moves on only with the bin that read it, through a gate per
-    // stage. word_valid[n] marks the bin's word in stage n.
-    reg [5:1] word_valid;
+    // The words shift only while a bin's word is in stages 2 to 5, which
+    // keeps each word beside its bin. One gate serves the whole delay, since
+    // gates per stage would skew the stages' clocks and cost hold cells on
+    // every bit.
+    reg  [5:1] word_valid;             // the bin's word in stage n
+    wire       word_clk;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -86,38 +89,22 @@ module mask_trigger (
         end
     end
 
-    wire [6:3] word_clk;
-
-    genvar stage;
-    generate
-        for (stage = 3; stage < 7; stage = stage + 1) begin : g_word
-            clock_gate u_word_gate (
-                .clk         (clk),
-                .enable      (word_valid[stage - 1]),
-                .test_enable (scan_en),
-                .gated_clk   (word_clk[stage])
-            );
-        end
-    endgenerate
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (|word_valid[5:2]),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
 
     reg [31:0] mask_stage3;
     reg [31:0] mask_stage4;
     reg [31:0] mask_stage5;
     reg [31:0] mask_stage6;
 
-    always @(posedge word_clk[3]) begin
+    always @(posedge word_clk) begin
         mask_stage3 <= mask_read_data;
-    end
-
-    always @(posedge word_clk[4]) begin
         mask_stage4 <= mask_stage3;
-    end
-
-    always @(posedge word_clk[5]) begin
         mask_stage5 <= mask_stage4;
-    end
-
-    always @(posedge word_clk[6]) begin
         mask_stage6 <= mask_stage5;
     end
 

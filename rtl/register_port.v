@@ -75,25 +75,20 @@ module register_port (
     end
 
     // HELD REQUEST WORDS
-    // The core samples these words on its own clock, so their gate opens for
-    // a taken request alone and is not forced open by a reset. A gate open in
-    // reset would load the port's inputs while the core may be capturing them.
+    // These keep their load enable on the free port clock. A gate would need
+    // a hold cell on every bit behind the port's inputs for little saving at
+    // 50 MHz, and a gate open in reset would load the port's inputs while the
+    // core may be capturing them.
     reg        held_write;
     reg [11:0] held_address;
     reg [31:0] held_wdata;
-    wire       held_clk;
 
-    clock_gate u_held_gate (
-        .clk         (reg_clk),
-        .enable      (take),
-        .test_enable (scan_en),
-        .gated_clk   (held_clk)
-    );
-
-    always @(posedge held_clk) begin
-        held_write <= reg_we;
-        held_address <= reg_addr;
-        held_wdata <= reg_wdata;
+    always @(posedge reg_clk) begin
+        if (take) begin
+            held_write <= reg_we;
+            held_address <= reg_addr;
+            held_wdata <= reg_wdata;
+        end
     end
 
     // The acknowledge synchronizer is cleared by the core reset alone, so that
