@@ -309,8 +309,8 @@ module control_registers #(
         end
     end
 
-    // The port side samples the held read data on its own clock, so its gate
-    // opens only for a load and never in reset.
+    // The port side samples the held read data on its own clock, so the word
+    // keeps its load enable and its gate opens only for a load, never in reset.
     reg [31:0] held_rdata;
     wire       held_rdata_clk;
 
@@ -322,7 +322,11 @@ module control_registers #(
     );
 
     always @(posedge held_rdata_clk) begin
-        held_rdata <= register_access ? read_value : mask_read_data;
+        if (register_access) begin
+            held_rdata <= read_value;
+        end else if (mask_done) begin
+            held_rdata <= mask_read_data;
+        end
     end
 
     assign access_read_data = held_rdata;
