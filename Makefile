@@ -195,6 +195,7 @@ ci:
 # BACK END, OWN CHECKS AND PROTOCOL MODELS
 include flow/backend.mk
 include checks/checks.mk
+include checks/measure.mk
 include model/model.mk
 include flow/eco.mk
 
