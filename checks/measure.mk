@@ -1,5 +1,6 @@
 # SETTINGS
 MEASURE_DIR := $(POWER_DIR)
+measure_macro_power = python3 scripts/macro_power.py --liberty $(MACRO_TYP_LIBS) --period-ns $(CLK_PERIOD_NS)
 REG_CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][1]["period_ns"])')
 
 .PHONY: load-ratios
@@ -34,8 +35,7 @@ $(WHOLE_WINDOW_CONFIG): $(SIGNOFF_CONFIG) scripts/power_config.py
 	  --to-ns workload_end_ns
 
 $(LOAD_SPAN): $(LOAD_LOG) $(WHOLE_WINDOW_CONFIG) scripts/macro_power.py
-	python3 scripts/macro_power.py --liberty $(MACRO_TYP_LIBS) --config $(WHOLE_WINDOW_CONFIG) \
-	  --period-ns $(CLK_PERIOD_NS) --log $(LOAD_LOG) > $@.new || (cat $@.new; exit 1)
+	$(measure_macro_power) --config $(WHOLE_WINDOW_CONFIG) --log $(LOAD_LOG) > $@.new || (cat $@.new; exit 1)
 	@mv $@.new $@
 
 load-ratios: $(LOAD_GROUPS) $(LOAD_LOG) $(LOAD_SPAN)
@@ -43,3 +43,84 @@ load-ratios: $(LOAD_GROUPS) $(LOAD_LOG) $(LOAD_SPAN)
 	  --span-log $(LOAD_SPAN) $(if $(strip $(LOAD_PEAK_NS)),--peak-ns $(LOAD_PEAK_NS)) \
 	  --period-ns $(CLK_PERIOD_NS) --reg-period-ns $(REG_CLK_PERIOD_NS) \
 	  --table $(MEASURE_DIR)/load_ratios.tsv --summed $(MEASURE_DIR)/load_ratios_banks.tsv
+
+# POWER ON BOTH WINDOWS
+# The sign-off configuration judges the peak span. Each window gets a configuration of its own under MEASURE_DIR,
+# with the files of POWER_BUILD. A first run without macro_mw gives the analysis's own macro power, from which
+# the macro access counter derives the macro_mw that evens the mean instance, and the second run, with it, is
+# the one broken down. PEAK_NS="FROM TO" replaces the configuration's peak span, as new RTL needs.
+POWER_BUILD ?= $(BUILD)
+POWER_RUNS ?= build/signoff
+POWER_THREADS ?= 2
+PEAK_NS ?=
+window_whole := --from-ns workload_start_ns --to-ns workload_end_ns
+window_peak := $(if $(strip $(PEAK_NS)),--from-ns $(word 1,$(PEAK_NS)) --to-ns $(word 2,$(PEAK_NS)))
+power_files := --file synth=$(POWER_BUILD)/1_synth.v def=$(POWER_BUILD)/final/$(DESIGN).def \
+  gds=$(POWER_BUILD)/final/$(DESIGN).gds
+
+# $(call power_run,CONFIG,OUT): a sign-off run of power alone, which must end partial with power passed.
+power_run = rm -rf $(2) && mkdir -p $(dir $(2)) && \
+  signoff run $(1) --only power -j $(POWER_THREADS) --out $(2) > $(2).log 2>&1; \
+  grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF ' $(2).log; \
+  grep -q '^PASS  power' $(2).log && ! grep -Eq '^(FAIL|ERROR) ' $(2).log && \
+  grep '^SIGNOFF ' $(2).log | tail -n 1 | grep -q '^SIGNOFF PARTIAL'
+
+.PHONY: power-windows power-window-whole power-window-peak
+
+power-windows: power-window-whole power-window-peak
+	@cat $(MEASURE_DIR)/power_whole.txt $(MEASURE_DIR)/power_peak.txt | grep '^power_breakdown: '
+
+power-window-whole power-window-peak: power-window-%: $(ACCESS_LOG) scripts/power_config.py scripts/macro_power.py \
+                                      scripts/power_breakdown.py
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $(MEASURE_DIR)/probe_$*.toml \
+	  $(window_$*) --macro-mw $(power_files)
+	$(call power_run,$(MEASURE_DIR)/probe_$*.toml,$(POWER_RUNS)/power_probe_$*)
+	$(measure_macro_power) --config $(MEASURE_DIR)/probe_$*.toml --log $(ACCESS_LOG) --signoff $(POWER_RUNS)/power_probe_$* \
+	  > $(MEASURE_DIR)/macro_power_probe_$*.log || true
+	sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) = \([0-9.]*\) evens.*/\1=\2/p' $(MEASURE_DIR)/macro_power_probe_$*.log \
+	  > $(MEASURE_DIR)/macro_mw_$*.txt
+	@test -s $(MEASURE_DIR)/macro_mw_$*.txt || (tail -n 5 $(MEASURE_DIR)/macro_power_probe_$*.log; exit 1)
+	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $(MEASURE_DIR)/power_$*.toml \
+	  $(window_$*) --macro-mw $$(awk -F= '$$2 > 0.0005' $(MEASURE_DIR)/macro_mw_$*.txt) $(power_files)
+	$(call power_run,$(MEASURE_DIR)/power_$*.toml,$(POWER_RUNS)/power_$*)
+	$(measure_macro_power) --config $(MEASURE_DIR)/power_$*.toml --log $(ACCESS_LOG) --signoff $(POWER_RUNS)/power_$* \
+	  > $(MEASURE_DIR)/macro_power_$*.log || (tail -n 5 $(MEASURE_DIR)/macro_power_$*.log; exit 1)
+	python3 scripts/power_breakdown.py --signoff $(POWER_RUNS)/power_$* --config $(MEASURE_DIR)/power_$*.toml \
+	  --liberty $(TYP_LIBS) --tsv $(MEASURE_DIR)/power_$*_instances.tsv > $(MEASURE_DIR)/power_$*.txt \
+	  || (cat $(MEASURE_DIR)/power_$*.txt; exit 1)
+	@cat $(MEASURE_DIR)/power_$*.txt
+
+# CELL COUNT
+# Standard cells of the final layout by type, with decap, spares, tap, antenna and fill apart, and the buffers
+# and inverters that a tie cell drives outside the spare groups, which must be none (MAX_TIE_BUFFERS).
+CELL_COUNT_DEF ?= $(CHECK_LAYOUT_DEF)
+MAX_TIE_BUFFERS ?=
+
+.PHONY: cell-count test-measure-cases
+
+cell-count: $(CELL_COUNT_DEF) scripts/cell_count.py scripts/netlist.py
+	@mkdir -p $(MEASURE_DIR)
+	@status=0; python3 scripts/cell_count.py --def $(CELL_COUNT_DEF) --lef $(CELL_LEF) $(MACRO_LEFS) \
+	  $(if $(MAX_TIE_BUFFERS),--max-tie-buffers $(MAX_TIE_BUFFERS)) > $(MEASURE_DIR)/cell_count.txt || status=$$?; \
+	  cat $(MEASURE_DIR)/cell_count.txt; exit $$status
+
+# BAD CASES
+# A netlist with a buffer and an inverter between a tie cell and a reset pin, and a power run whose instances
+# do not add up to its power figure. Each script must fail on its own fault.
+test-measure-cases: tests/cases/tie_chain.v tests/cases/power_breakdown_mismatch/report.json \
+                    scripts/cell_count.py scripts/power_breakdown.py
+	@mkdir -p $(CASES_DIR); failed=0; \
+	log=$(CASES_DIR)/tie_chain.out; status=0; \
+	python3 scripts/cell_count.py --netlist tests/cases/tie_chain.v --liberty $(TYP_LIBS) --max-tie-buffers 0 \
+	  > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL cell_count: 2 buffers and inverters on tie nets' $$log; then \
+	  echo "PASS  cell_count fails"; \
+	else echo "FAIL  cell_count did not fail on tests/cases/tie_chain.v"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/power_breakdown_mismatch.out; status=0; \
+	python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown_mismatch --config $(SIGNOFF_CONFIG) \
+	  --liberty $(TYP_LIBS) > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL power_breakdown: groups sum to' $$log; then \
+	  echo "PASS  power_breakdown fails"; \
+	else echo "FAIL  power_breakdown did not fail on tests/cases/power_breakdown_mismatch"; failed=$$((failed + 1)); fi; \
+	echo "test-measure-cases: $$failed failed"; [ $$failed -eq 0 ]

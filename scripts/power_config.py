@@ -25,10 +25,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True, help="sign-off configuration to start from")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--from-ns", required=True, help="window start: a time, or the name of a FIGURE of the run")
-    parser.add_argument("--to-ns", required=True, help="window end, the same")
-    parser.add_argument("--macro-mw", nargs="*", default=[], metavar="CELL=MW",
-                        help="macro_mw of each macro for this window; the configuration's others are dropped")
+    parser.add_argument("--from-ns", help="window start: a time, or the name of a FIGURE of the run")
+    parser.add_argument("--to-ns", help="window end, the same")
+    parser.add_argument("--macro-mw", nargs="*", metavar="CELL=MW",
+                        help="macro_mw of each macro for this window, in place of all of the configuration's")
     parser.add_argument("--file", nargs="*", default=[], metavar="KEY=PATH", help="entries of [files] to replace")
     args = parser.parse_args()
 
@@ -56,7 +56,9 @@ def main():
             comments.append(line)
             continue
         key = re.match(r"\s*([\w.]+)\s*=", line)
-        if section == "power" and key and (key.group(1) in WINDOW_KEYS or key.group(1).startswith("macro_mw.")):
+        window = args.from_ns is not None and key and key.group(1) in WINDOW_KEYS
+        energy = args.macro_mw is not None and key and key.group(1).startswith("macro_mw.")
+        if section == "power" and (window or energy):
             comments = []
             continue
         if section == "files" and key and key.group(1) in files:
@@ -70,15 +72,22 @@ def main():
         fail(f"no [power] table in {args.config}")
     if files:
         fail(f"no [files] entry {', '.join(sorted(files))} in {args.config}")
-    added = [f"from_ns = {toml_value(args.from_ns)}", f"to_ns = {toml_value(args.to_ns)}"]
-    for item in args.macro_mw:
+    added = []
+    if args.from_ns is not None:
+        added += [f"from_ns = {toml_value(args.from_ns)}", f"to_ns = {toml_value(args.to_ns)}"]
+    for item in args.macro_mw or []:
         cell, _, value = item.partition("=")
-        float(value)
+        try:
+            float(value)
+        except ValueError:
+            fail(f"unparsed macro_mw {item}")
         added.append(f"macro_mw.{cell} = {value}")
     while power_end > 0 and not kept[power_end - 1].strip():
         power_end -= 1
     kept[power_end:power_end] = added
 
+    if (args.from_ns is None) != (args.to_ns is None):
+        fail("give both ends of the window or neither")
     result = "\n".join(kept) + "\n"
     try:
         power = tomllib.loads(result)["power"]
@@ -88,8 +97,9 @@ def main():
         fail("the supply sources were lost from [power]")
     with open(args.out, "w") as file:
         file.write(result)
-    print(f"power_config: {args.out}, window {args.from_ns} to {args.to_ns}, "
-          f"{len(args.macro_mw)} macro_mw values")
+    window = (power.get("from_ns", "start"), power.get("to_ns", "end"))
+    energies = ", ".join(f"{cell} {value}" for cell, value in power.get("macro_mw", {}).items()) or "none"
+    print(f"power_config: {args.out}, window {window[0]} to {window[1]}, macro_mw {energies}")
 
 
 if __name__ == "__main__":
