@@ -48,7 +48,8 @@ load-ratios: $(LOAD_GROUPS) $(LOAD_LOG) $(LOAD_SPAN)
 # The sign-off configuration judges the peak span. Each window gets a configuration of its own under MEASURE_DIR,
 # with the files of POWER_BUILD. A first run without macro_mw gives the analysis's own macro power, from which
 # the macro access counter derives the macro_mw that evens the mean instance, and the second run, with it, is
-# the one broken down. PEAK_NS="FROM TO" replaces the configuration's peak span, as new RTL needs.
+# the one broken down. The probe's own macro power falls short of the count, so its check fails and only the
+# derived values are taken. PEAK_NS="FROM TO" replaces the configuration's peak span, as new RTL needs.
 POWER_BUILD ?= $(BUILD)
 POWER_RUNS ?= build/signoff
 POWER_THREADS ?= 2
@@ -70,22 +71,23 @@ power_run = rm -rf $(2) && mkdir -p $(dir $(2)) && \
 power-windows: power-window-whole power-window-peak
 	@cat $(MEASURE_DIR)/power_whole.txt $(MEASURE_DIR)/power_peak.txt | grep '^power_breakdown: '
 
-power-window-whole power-window-peak: power-window-%: $(ACCESS_LOG) scripts/power_config.py scripts/macro_power.py \
-                                      scripts/power_breakdown.py
+power-window-whole power-window-peak: power-window-%: $(ACCESS_LOG) scripts/power_config.py \
+                                      scripts/macro_power.py scripts/power_breakdown.py
 	@mkdir -p $(MEASURE_DIR)
 	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $(MEASURE_DIR)/probe_$*.toml \
 	  $(window_$*) --macro-mw $(power_files)
 	$(call power_run,$(MEASURE_DIR)/probe_$*.toml,$(POWER_RUNS)/power_probe_$*)
-	$(measure_macro_power) --config $(MEASURE_DIR)/probe_$*.toml --log $(ACCESS_LOG) --signoff $(POWER_RUNS)/power_probe_$* \
-	  > $(MEASURE_DIR)/macro_power_probe_$*.log || true
+	$(measure_macro_power) --config $(MEASURE_DIR)/probe_$*.toml --log $(ACCESS_LOG) \
+	  --signoff $(POWER_RUNS)/power_probe_$* > $(MEASURE_DIR)/macro_power_probe_$*.log || true
 	sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) = \([0-9.]*\) evens.*/\1=\2/p' $(MEASURE_DIR)/macro_power_probe_$*.log \
 	  > $(MEASURE_DIR)/macro_mw_$*.txt
 	@test -s $(MEASURE_DIR)/macro_mw_$*.txt || (tail -n 5 $(MEASURE_DIR)/macro_power_probe_$*.log; exit 1)
 	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $(MEASURE_DIR)/power_$*.toml \
 	  $(window_$*) --macro-mw $$(awk -F= '$$2 > 0.0005' $(MEASURE_DIR)/macro_mw_$*.txt) $(power_files)
 	$(call power_run,$(MEASURE_DIR)/power_$*.toml,$(POWER_RUNS)/power_$*)
-	$(measure_macro_power) --config $(MEASURE_DIR)/power_$*.toml --log $(ACCESS_LOG) --signoff $(POWER_RUNS)/power_$* \
-	  > $(MEASURE_DIR)/macro_power_$*.log || (tail -n 5 $(MEASURE_DIR)/macro_power_$*.log; exit 1)
+	$(measure_macro_power) --config $(MEASURE_DIR)/power_$*.toml --log $(ACCESS_LOG) \
+	  --signoff $(POWER_RUNS)/power_$* > $(MEASURE_DIR)/macro_power_$*.log \
+	  || (tail -n 5 $(MEASURE_DIR)/macro_power_$*.log; exit 1)
 	python3 scripts/power_breakdown.py --signoff $(POWER_RUNS)/power_$* --config $(MEASURE_DIR)/power_$*.toml \
 	  --liberty $(TYP_LIBS) --tsv $(MEASURE_DIR)/power_$*_instances.tsv > $(MEASURE_DIR)/power_$*.txt \
 	  || (cat $(MEASURE_DIR)/power_$*.txt; exit 1)
