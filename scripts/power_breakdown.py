@@ -12,7 +12,7 @@ from netlist import NetlistError, read_liberty, read_netlist
 
 GROUPS = ("SRAM access", "clock network", "registers", "outputs", "combinational")
 LOGIC_LINES = ("logic", "tie cells", "tie buffers", "repair buffers", "hold buffers", "enable and reset trees",
-               "other buffers", "physical cells")
+               "other buffers", "spare cells", "physical cells")
 UNITS = ("u_magnitude", "u_rasterizer", "u_mask_trigger", "u_frame_scheduler", "u_bitmap_readout",
          "u_control_registers", "u_register_port", "u_memory_bist", "resets")
 OTHER = "top/other"
@@ -22,6 +22,7 @@ TIE = re.compile(r"^sg13g2_tie(hi|lo)")
 REPAIR_NAMES = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|remap|input|split|wire)\d")
 HOLD_NAMES = re.compile(r"^(hold|sram_input)\d")
 TREE_NAMES = re.compile(r"^(scan_enable_tree|core_reset_tree)")
+SPARE_NAMES = re.compile(r"^spare_\d+_")
 TOLERANCE = 0.001
 SEARCH_LIMIT = 20000
 
@@ -187,6 +188,8 @@ def classify(instance, cell, cells, clock_members, tie_fed, output_nets, netlist
         return "outputs", None
     if PHYSICAL.match(cell):
         return "combinational", "physical cells"
+    if SPARE_NAMES.match(instance):
+        return "combinational", "spare cells"
     if TIE.match(cell):
         return "combinational", "tie cells"
     if not BUFFER.match(cell):
