@@ -107,11 +107,29 @@ cell-count: $(CELL_COUNT_DEF) scripts/cell_count.py scripts/netlist.py
 	  $(if $(MAX_TIE_BUFFERS),--max-tie-buffers $(MAX_TIE_BUFFERS)) > $(MEASURE_DIR)/cell_count.txt || status=$$?; \
 	  cat $(MEASURE_DIR)/cell_count.txt; exit $$status
 
+# RELEASE TARGETS
+# Against release 2.0's figures on its own layout (runs/, the release 2.0 baseline record): power outside the
+# SRAMs on the whole workload window at least 15% lower, SRAM power there not higher, at least 500 fewer standard
+# cells without fill, decap and spares and 3% less of their area, and no buffer or inverter on a tie net. Power
+# on the peak span is a goal of the sign-off run.
+TARGET_BOUNDS := --max-outside-mw 21.066 --max-sram-mw 70.914 --max-cells 39186 --max-area-um2 598280.0 \
+                 --max-tie-buffers 0
+
+.PHONY: release-targets
+
+release-targets: power-window-whole cell-count scripts/release_targets.py
+	@$(call check_begin,release-targets); \
+	$(call check_step,release_targets,^release_targets: 0 failed$$,python3 scripts/release_targets.py \
+	  --power $(MEASURE_DIR)/power_whole.txt --cells $(MEASURE_DIR)/cell_count.txt $(TARGET_BOUNDS)); \
+	cat $(CHECKS_DIR)/release_targets.log; \
+	$(call check_end,release-targets)
+
 # BAD CASES
 # A netlist with a buffer and an inverter between a tie cell and a reset pin, and a power run whose instances
 # do not add up to its power figure. Each script must fail on its own fault.
 test-measure-cases: tests/cases/tie_chain.v tests/cases/power_breakdown_mismatch/report.json \
-                    scripts/cell_count.py scripts/power_breakdown.py
+                    tests/cases/release_targets_over/power_whole.txt tests/cases/release_targets_over/cell_count.txt \
+                    scripts/cell_count.py scripts/power_breakdown.py scripts/release_targets.py
 	@mkdir -p $(CASES_DIR); failed=0; \
 	log=$(CASES_DIR)/tie_chain.out; status=0; \
 	python3 scripts/cell_count.py --netlist tests/cases/tie_chain.v --liberty $(TYP_LIBS) --max-tie-buffers 0 \
@@ -125,4 +143,10 @@ test-measure-cases: tests/cases/tie_chain.v tests/cases/power_breakdown_mismatch
 	if [ $$status -eq 1 ] && grep -q '^FAIL power_breakdown: groups sum to' $$log; then \
 	  echo "PASS  power_breakdown fails"; \
 	else echo "FAIL  power_breakdown did not fail on tests/cases/power_breakdown_mismatch"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/release_targets_over.out; status=0; \
+	python3 scripts/release_targets.py --power tests/cases/release_targets_over/power_whole.txt \
+	  --cells tests/cases/release_targets_over/cell_count.txt $(TARGET_BOUNDS) > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL release_targets: 1 of 5 figures over their bounds' $$log; then \
+	  echo "PASS  release_targets fails"; \
+	else echo "FAIL  release_targets did not fail on tests/cases/release_targets_over"; failed=$$((failed + 1)); fi; \
 	echo "test-measure-cases: $$failed failed"; [ $$failed -eq 0 ]
