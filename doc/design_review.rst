@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, and more in a second reading of it. Rows E1 to E4 were found in a reading of revision 2 of the specification against its RTL and model patches, by someone who wrote neither, before the ECO's layout work. Rows G1 to G4, under Release 2.0, were found in a review of the faster grade, first planned at 140 MHz, by one reader who had the requirements, the plan's section on the grade and the released design's documents, RTL, constraints and run records, and who recomputed the budgets. Row G5 was found in a reading of the RTL change that the grade needed in the update loop, by one engineer who wrote none of the change. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record). Rows G1 to G5 are covered by ``release 2.0``, which is ``make signoff THREADS=8`` from a clean checkout of commit c1c69ac, by CI, and by the path class report of the same layout (``make classes``). The figures of ``release 2.0`` below were first recorded by ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, which has the same layout inputs.
+The faults below were found in the plan before design work, and more in a second reading of it. Rows E1 to E4 were found in a reading of revision 2 of the specification against its RTL and model patches, by someone who wrote neither, before the ECO's layout work. Rows G1 to G4, under Release 2.0, were found in a review of the faster grade, first planned at 140 MHz, by one reader who had the requirements, the plan's section on the grade and the released design's documents, RTL, constraints and run records, and who recomputed the budgets. Row G5 was found in a reading of the RTL change that the grade needed in the update loop, by one engineer who wrote none of the change. Rows P1 to P7, under Release 2.1, were found in a review of the plan for power and cell recovery. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record). Rows G1 to G5 are covered by ``release 2.0``, which is ``make signoff THREADS=8`` from a clean checkout of commit c1c69ac, by CI, and by the path class report of the same layout (``make classes``). The figures of ``release 2.0`` below were first recorded by ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, which has the same layout inputs.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,55 @@ The review found four serious faults in the plan of the faster grade, and the pl
      - minor
      - (1) The attribute was dropped. (2) Fixed by the SRAM clock lead of row G2, aimed per bank. (3) The plan, integration, verification and floorplan notes now describe release 2.0. (4) Listed and not fixed. The buffers hold a constant level, so they cost area and leakage.
      - The sign-off's function checks in CI and in ``release 2.0``: 12 bench runs pass, 717 of 717 lines and 311 of 312 branches covered, mutants 28 of 30 and 18 of 20 with the same four survivors, and equivalence proved. The bank reads keep +0.220 to +0.258 ns after routing in the class report. Point (4) is covered by no check.
+
+Release 2.1
+-----------
+
+One reviewer read the requirements, the whole plan with its section on release 2.1, and the released design's documents, RTL, constraints, flow and run records, and recomputed the targets. The review found four serious faults and three minor ones, and the plan was changed as the Fix column says. ``make power-windows`` takes the sign-off's power on the whole workload window and on the peak span, broken down by group and by unit. Release 2.0's figures are in the release 2.0 power baseline and release 2.1's in the release 2.1 run record, both in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The power targets disagreed. The whole workload window drew 94.20 mW, 70.92 mW of it in the SRAMs and 23.29 mW outside them. A cut of 10% outside the SRAMs is 2.33 mW, or 2.5% of the whole, so the planned 5% of the whole could be met only by dropping about 3,960 of the window's 19,968 decay writes, which the plan did not name.
+     - serious
+     - A single power target of at least 15% less outside the SRAMs on the whole window, with the SRAM power on that window and the power on the peak span not higher. Decay write-backs of all-zero words may be dropped, and the banks drop them. Measured again on release 2.0's layout by the same commands, the power outside the SRAMs is 24.783 mW, so the target is at most 21.066 mW.
+     - Power by group and unit on both windows from ``make power-windows``, on release 2.0's layout (the release 2.0 power baseline) and on release 2.1's (the release 2.1 run record).
+   * - P2
+     - ``held_write``, ``held_address`` and ``held_wdata`` (45 flops) load only on ``take``. Behind a gate that is open in reset, with the load enable moved into the gate, they load the port's inputs at every ``reg_clk`` edge of ``reg_rst_n``. With ``take`` at R0, ``reg_rst_n`` asserted at R0 + 6 ns for 80 ns and ``start`` capturing the held words at R0 + 20.3 ns, just after the ``reg_clk`` edge at R0 + 20 ns reloaded them, a register or mask word gets a value that was never requested. This is row R6 again.
+     - serious
+     - A register that the other clock samples keeps its load enable, and a gate on it opens only for that load and never in reset. The held request words stay on the free ``reg_clk`` with their load enable ``take``. ``held_rdata`` is sampled on ``reg_clk``, and its gate opens only for ``register_access | mask_done``, never in reset, with the load enable kept behind the gate.
+     - The locked bench's ``resets`` run (the written word whole, old or new) on the RTL and on both netlists, in the sign-off's bench and gate-level simulation. It passes on release 2.1's RTL.
+   * - P3
+     - Decay and readout start when no spectrum is open, while ``fft_ready`` stays credit-based, so bins accepted just before the start are still in the nine-stage magnitude pipeline. A rasterizer gated for the sweep misses their row writes, the bitmap loses segments, and the row FIFO's credit count drifts until it overflows (row R3). A mask trigger gated the same way holds a violating bin for 1,024 cycles, or 6,656 during a readout, against 12.
+     - serious
+     - Every new gate's enable comes from its own unit's work (a stage valid bit, a write into a FIFO entry, a pass that loads), never from the scheduler's mode.
+     - The locked bench's ``trigger`` run (violations with the row FIFO full and during a readout held by ``bmp_ready``) and its bitmap runs against the model (``throughput``, ``workload``, ``decay``, ``stalls``). On release 2.1's RTL every run passes, with ``trigger_latency`` 11 and ``spectrum_cycles`` 512.
+   * - P4
+     - The kit's Liberty gives a default maximum fanout of 8, so 3,957 flops need at least 495 tie cells, and removing the 1,174 buffers saves at most 679 cells. One tie cell per flop would add 2,783. The planned 1,000 fewer cells then rested on hold multiplexers replaced by gates, which the plan did not count.
+     - serious
+     - Each tie cell feeds up to eight neighbouring flops with no buffer in between. The target is at least 500 fewer cells and 3% less area, with the hold multiplexers that gates replace (963 flops lose theirs) and the corrected repair margin counted toward it.
+     - The tie check of the final netlist, and the cell count by type of both releases' final layouts (``make cell-count``). Release 2.0 has 39,686 cells, 616,783.5 um2 and 986 buffers and inverters on tie nets.
+   * - P5
+     - Each of the 94 spare groups holds an ``inv_2`` with its input on a tie-low, because the specification asks for spare inputs to be tied, so "no inverter driven by a constant" fails on them.
+     - minor
+     - The figure is taken outside the spare groups.
+     - The project's tie check of the final netlist, which leaves out the spare groups and is seen to fail on a netlist with a buffer and an inverter behind a tie cell (``tests/cases/tie_chain.v``).
+   * - P6
+     - The gather's ``group_data`` already sits behind the readout's gate. What toggles without a readout is each bank's read data on the spines, which must load on every read for the update loop and has no room for logic before it (+0.22 ns). A gate per bit at each bank's tap would cost 832 cells for little saving.
+     - minor
+     - The gather leaves the data-gating list, and the read-data registers and spines are named as not gated in the plan.
+     - Power by unit on both windows from ``make power-windows``. In release 2.0 the 13 banks take 13.0 mW and the readout 3.2 mW of the 24.8 mW outside the SRAMs on the whole window.
+   * - P7
+     - ``routed_setup_margin`` was 1.05 ns in the flow's settings, where 0.05 ns was meant. The finishing stage repaired until setup reached 1.05 ns, which the bank read never does, so all three rounds upsized every path under 1.05 ns.
+     - minor
+     - The margin is 0.05 ns. After the routed setup repair, cells with more setup slack than the margin are sized down, and hold is repaired last at the fast corner.
+     - Routed timing and cell area by type of release 2.1 against release 2.0, in the release 2.1 run record. Release 2.0 keeps +0.220 ns on the bank read after routing, with 39,686 cells and 616,783.5 um2.
+
+The review did not check the power breakdown, which was not yet measured, the empty words in the peak span, how the tree builder balances gates added near the leaves, hold at the fast corner after sizing down, or whether mutants drawn in new gating logic stay above the mutant check's bars. The breakdown of release 2.0 has since been measured. On release 2.1's RTL the mutant check catches 28 of 30 and 18 of 20, with one survivor in new logic (Verification, Mutants). The other points are judged on the release 2.1 layout.

@@ -3,7 +3,7 @@ Design plan
 
 The density engine sits between the chip's FFT block and its display and acquisition logic. It squares each complex bin, converts it to a level in dB, scales the level to a bitmap row and draws the vertical segment between adjacent bins into a persistence bitmap of 16-bit hit counts. In parallel it compares each bin with a per-bin mask and raises a trigger on the first violation of a spectrum. The behaviour at the ports and registers is given in the interface specification, and the signals between units in the unit interfaces.
 
-The design is one flat level, ``density_engine``, in IHP SG13G2. It holds 13 bitmap banks of one RM_IHPSG13_1P_512x64_c2_bm_bist each and one RM_IHPSG13_1P_256x32_c2_bm_bist for the mask. Release 2.0 runs the core clock at 135 MHz, the fastest grade that the bank SRAM allows in the same outline and with the same pins (see Timing budgets). Releases 1.0 and 1.1 ran it at 120 MHz.
+The design is one flat level, ``density_engine``, in IHP SG13G2. It holds 13 bitmap banks of one RM_IHPSG13_1P_512x64_c2_bm_bist each and one RM_IHPSG13_1P_256x32_c2_bm_bist for the mask. Release 2.0 runs the core clock at 135 MHz, the fastest grade that the bank SRAM allows in the same outline and with the same pins (see Timing budgets). Releases 1.0 and 1.1 ran it at 120 MHz. Release 2.1 keeps the grade and takes power and cells out of release 2.0 (see Release 2.1).
 
 Main figures
 ------------
@@ -124,7 +124,7 @@ Clocks and resets
 - ``clk`` clocks everything but the port side of the register port, which runs on ``reg_clk``. The register file is in the ``clk`` domain.
 - The register port crosses by a four-phase level handshake. The request, address, write flag and data are held in ``reg_clk`` registers, the request level is synchronized into ``clk``, the access is done, and an acknowledge level with held read data is synchronized back. The held words are qualified crossings, each bounded by a ``set_max_delay`` of one ``clk`` period, 7.407 ns, without clock latency and with no hold check. The reset pins' paths into the first stage of their synchronizers carry the same bound. The bound is the same in both modes.
 - ``rst_n`` resets the core and ``reg_rst_n`` the port side. Each is registered on assertion and release by a two-register synchronizer in every domain that it reaches, so no register changes between clock edges. ``rst_n`` also reaches the ``reg_clk`` side, where it holds ``reg_ack`` low.
-- Clock gates, one per bank and one each for the magnitude pipeline, readout, BIST and register file, are open while their domain is in reset.
+- The clock gates of release 2.0, one per bank and one each for the magnitude pipeline, readout, BIST and register file, are open while the core is in reset. Of the 74 gates that release 2.1 adds, only those of ``ref_level`` and ``row_scale`` are held open in reset (see Release 2.1).
 - Modes: ``func`` with ``test_mode`` and ``scan_en`` at 0 by case analysis, and ``shift`` with ``test_mode`` at 1 by case analysis, ``scan_en`` free within its port budget, and both clocks at 40 ns.
 
 Timing budgets
@@ -182,7 +182,7 @@ The update loop runs in one cycle from the request and read-data registers throu
 
 - The worst loop path of release 1.0 is the decay subtract, 6.70 ns through 37 cells from the decay exponent's register (``request_shift``) to ``forward_data``. It would keep about 0.06 ns at 7.407 ns.
 - The first synthesis and placement at 7.407 ns, with release 1.1's RTL, failed the loop by 0.357 ns before the flow's timing repair, over 28 cells from the read data of bank 12 to its ``forward_data``. It was the only failing class. The path ran through a lane's decay shifter, whose select came from one ``request_shift`` register per bank and was buffered out to the shifters and remainder masks of all four lanes. The repair met the loop by sizing and buffering, and after routing it kept +0.359 ns through 34 cells, from ``request_shift`` to ``forward_data`` in bank 10.
-- Because the loop met only through the repair, each of the four lanes now loads its own 4-bit copy of the decay exponent from ``slot_shift``, on every edge of the bank clock and without reset, exactly as the single register was loaded. Synthesis keeps equal registers apart without being told, so the copies need no keep attribute. An attribute tried first cost 311 cells and was dropped. After routing the loop now keeps +0.502 ns, through 37 cells from a lane's copy to ``forward_data``. It stays one cycle with the same forwarding and write-data mux.
+- Because the loop met only through the repair, each of the four lanes now loads its own 4-bit copy of the decay exponent from ``slot_shift``, on every edge of the bank clock and without reset, exactly as the single register was loaded. In release 2.1 the copies load through a gate of their own, which opens only when ``slot_shift`` differs from them. Synthesis keeps equal registers apart without being told, so the copies need no keep attribute. An attribute tried first cost 311 cells and was dropped. After routing the loop now keeps +0.502 ns, through 37 cells from a lane's copy to ``forward_data``. It stays one cycle with the same forwarding and write-data mux.
 - The copies add 156 registers to the 13 banks, and with them to the scan chains. Synthesis gives 31,636 cells against 30,798 for release 1.1's RTL at the same period.
 - A parallel-prefix (Kogge-Stone) borrow in place of the rippled one was tried with the copies and dropped. Written out plainly in the RTL, it was rebuilt by synthesis as a rippled borrow and kept +0.702 ns after routing, no gain. With keep attributes on its group terms the prefix tree held and kept +0.985 ns before the repair, but it cost about 6,000 cells for +0.07 ns after routing, because the hit path's forward select then limited the loop.
 
@@ -325,7 +325,325 @@ Test
 - Memory BIST (March C-) over all 14 SRAMs through their functional ports, started and read through registers.
 - Clock gates with a test enable driven by ``scan_en``.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with less power and fewer cells. It keeps the function (revision 2, ID 0x44450D02, the same locked testbench), the grade of 7.407 ns, the outline, the pins, the abstract and the memories, so it drops into the chip floorplan in the place of releases 1.1 and 2.0. The chip's power budget is built on this release, so its figures are measured on its own layout and not scaled.
+
+Where the power and cells go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured release 2.0 on its own layout, with the commands that later measure release 2.1 (runs/, the release 2.0 power baseline). Power is taken at the typical corner by the sign-off's power check on the workload run, with the SRAMs' counted access energy. The whole window is the run's workload window, 60,614 to 193,634 ns. The peak span is the sign-off's busiest 1,024 cycles, 136,142 to 143,726 ns, which is the decay sweep with every bank full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 2.0 (mW)
+     - Whole window
+     - Peak span
+   * - SRAM access, 14 macros
+     - 70.914
+     - 130.561
+   * - Clock network, gates and buffers
+     - 8.363
+     - 10.019
+   * - Registers, clock pins included
+     - 15.360
+     - 17.813
+   * - Combinational logic and outputs
+     - 1.060
+     - 0.668
+   * - Outside the SRAMs
+     - 24.783
+     - 28.500
+   * - Whole block
+     - 95.698
+     - 159.062
+
+- On the peak span every bank makes one access in every cycle, which is the most that a single-port bank can draw. The SRAM share at peak can only fall with fewer accesses for the same work.
+- Outside the SRAMs the registers and their clocks take 95% of the power. The power check counts no glitches, so the saving has to come from clocks that run while registers hold. In an average cycle of the whole window 3,787 of the 4,414 flops hold.
+- By unit, the 13 banks take 13.0 mW of the 24.8 mW outside the SRAMs, the readout 3.2 mW, the rasterizer 2.4 mW, the magnitude unit 2.0 mW and the mask trigger 1.8 mW. The rasterizer, the mask trigger and the frame scheduler ran on the free clock, and they and the register file drew the same in both windows.
+- 986 buffers and inverters sit on tie nets, between the tie cells and the reset pins of 3,956 flops without a functional reset (design review, row G5). They draw no power but cost cells and area.
+- The routed repair's setup margin was 1.05 ns where 0.05 ns was meant, so every path with less than 1.05 ns of slack after routing was upsized in all three rounds.
+
+What changes
+~~~~~~~~~~~~
+
+- Clock gating. A register group that holds in most cycles of either window is clocked through a ``clock_gate`` of its own, which replaces the group's hold multiplexers where it has them. Release 2.1 adds 74 gates to the 17 of release 2.0, so synthesis gives 91 gating cells. The gates and their rules are listed below.
+- Data gating. Each magnitude stage loads only when a bin moves into it, so the squarers, the sum, the log conversion and the row products keep their operands between bins. The stage gates do this, and no isolation logic is added.
+- SRAM accesses. A decay write-back of an all-zero word would write the same zeros, so the bank drops that access. The zero detect runs from the read-data register to the SRAM's enable pin and never between DOUT and that register. The update loop stays one cycle, and the access pattern of full banks does not change.
+- Tie-offs. Each flop without a functional reset takes its reset pin from a tie cell among its neighbours, with at most 8 loads on a tie cell (the kit's default fanout limit) and no buffer in between. These flops keep no reset. The spare groups' tied inputs stay as they are.
+- Routed repair. The routed setup margin is 0.05 ns. After the routed setup repair, cells with more setup slack than the margin are sized down, and hold is repaired last at the fast corner.
+
+Targets
+~~~~~~~
+
+Every target is taken against release 2.0's own figures, measured on its database by the same commands and windows. Cells are the placed standard cells of the final layout without fill, decap and spares. A tie buffer is a buffer or inverter driven by a constant, directly or through others, outside the spare groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1 target
+   * - Tie buffers in the final netlist
+     - 986
+     - 0
+   * - Placed standard cells
+     - 39,686 cells, 616,783.5 um2
+     - at most 39,186 cells and 598,280 um2
+   * - Power outside the SRAMs, whole window
+     - 24.783 mW
+     - at most 21.066 mW
+   * - SRAM power, whole window
+     - 70.914 mW
+     - not higher
+   * - Power on the peak span
+     - 159.062 mW
+     - not higher
+
+The cell target is 500 fewer cells and 3% less area. It comes from the buffers on tie nets, the hold multiplexers that gates replace (963 flops lose theirs) and the buffers that the corrected repair margin no longer adds, less the 74 gates. The power target is 15% less outside the SRAMs, 3.7 mW or 3.9% of the whole window. Power is taken as for release 2.0, with ``macro_mw`` derived again for the new RTL, and the peak span is found again on the new RTL as its busiest 1,024 cycles. Everything that release 2.0 meets stays met, on a full ``make signoff``. The measured figures of release 2.1 are given in the release 2.1 run record in runs/.
+
+New clock gates
+~~~~~~~~~~~~~~~
+
+Each gate below is a ``clock_gate`` fed by the free clock of its unit, unless the table puts it behind another gate, in which case it takes that gate's output. The load ratio of a group is the share of its clock's cycles in which any of its bits takes a new value, on the workload run on release 2.0's RTL, for the whole window and the peak span. Where a row stands for several gates, the figures hold for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 8 22 10 10
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Load ratio, 2.0 (whole, peak)
+     - Hold muxes removed
+   * - ``g_bank[N].u_bank.u_forward_gate`` (13), behind the bank gate
+     - ``forward_data``
+     - 64 each
+     - ``request_write & ~request_decay & ~request_pattern``
+     - 0.2985, 0.1749
+     - none
+   * - ``g_bank[N].u_bank.u_shift_gate`` (13), behind the bank gate
+     - ``g_lane[0..3].request_shift``
+     - 16 each
+     - ``slot_shift`` differs from lane 0's copy
+     - 0.0001, 0.0010
+     - none
+   * - ``u_rasterizer.g_entry[E].u_entry_gate`` (16)
+     - ``g_entry[E].stored``, row FIFO entry E
+     - 17 each
+     - ``row_valid & (write_pointer == E)``
+     - 0.0053, 0
+     - 17 each
+   * - ``u_rasterizer.u_pass_gate``
+     - ``pass_low_bank_row``, ``pass_low_bank``, ``pass_high_bank_row``, ``pass_high_bank``, ``pass_more``, ``pass_bin_last``, ``pass_last``
+     - 17
+     - ``advance | load``
+     - 0.0006 to 0.1768, 0 to 0.0010
+     - 17
+   * - ``u_rasterizer.u_head_gate``
+     - ``pass_column``, ``previous_row``
+     - 15
+     - ``load``
+     - 0.0855, 0.0010
+     - 15
+   * - ``u_bitmap_readout.g_entry[E].u_entry_gate`` (6), behind the readout gate
+     - ``g_entry[E].stored``, output FIFO entry E
+     - 65 each
+     - ``arrive & (write_pointer == E)``
+     - 0.0448 to 0.0593, 0
+     - 65 each
+   * - ``u_magnitude.g_stage[0].u_stage_gate``, behind the magnitude gate
+     - ``input_i``, ``input_q``, ``input_index``, ``input_first``, ``input_last``
+     - 46
+     - ``keep``, a bin accepted after the first ``fft_last``
+     - 0.0007 to 0.0858, 0
+     - none
+   * - ``u_magnitude.g_stage[1].u_stage_gate``, behind the magnitude gate
+     - ``i_high_square``, ``i_cross``, ``i_low_square``, the same three for Q, ``g_tag[1].held``
+     - 118
+     - ``stage_valid[0]``
+     - 0.0653 to 0.0858, 0
+     - none
+   * - ``u_magnitude.g_stage[2].u_stage_gate``, behind the magnitude gate
+     - ``i_square``, ``q_square``, ``g_tag[2].held``
+     - 82
+     - ``stage_valid[1]``
+     - 0.0857, 0
+     - none
+   * - ``u_magnitude.g_stage[3].u_stage_gate``, behind the magnitude gate
+     - ``power``, ``g_tag[3].held``
+     - 46
+     - ``stage_valid[2]``
+     - 0.0860, 0
+     - none
+   * - ``u_magnitude.g_stage[4].u_stage_gate``, behind the magnitude gate
+     - ``exponent``, ``mantissa``, ``g_tag[4].held``
+     - 26
+     - ``stage_valid[3]``
+     - 0.0858 to 0.0860, 0
+     - none
+   * - ``u_magnitude.g_stage[5].u_stage_gate``, behind the magnitude gate
+     - ``log_value``, ``g_tag[5].held``
+     - 26
+     - ``stage_valid[4]``
+     - 0.0860, 0
+     - none
+   * - ``u_magnitude.g_stage[6].u_stage_gate``, behind the magnitude gate
+     - ``level``, ``g_tag[6].held``
+     - 26
+     - ``stage_valid[5]``
+     - 0.0860, 0
+     - none
+   * - ``u_magnitude.g_stage[7].u_stage_gate``, behind the magnitude gate
+     - ``below_reference``, ``scaled_low``, ``scaled_high``, ``g_tag[7].held``
+     - 51
+     - ``stage_valid[6]``
+     - 0.0001 to 0.0856, 0
+     - none
+   * - ``u_magnitude.g_stage[8].u_stage_gate``, behind the magnitude gate
+     - ``row``, ``row_column``, ``row_first``, ``row_last``
+     - 17
+     - ``stage_valid[7]``
+     - 0.0006 to 0.0855, 0
+     - none
+   * - ``u_magnitude.u_settings_gate``, behind the magnitude gate
+     - ``spectrum_ref_level``, ``spectrum_row_scale``
+     - 32
+     - ``stage_valid[5] & tag5_first``, bin 0 entering stage 6
+     - 0.0001, 0
+     - 32
+   * - ``u_mask_trigger.u_word_gate``
+     - ``mask_stage3`` to ``mask_stage6``
+     - 128
+     - ``|word_valid[5:2]``, a bin's word in stages 2 to 5
+     - 0.0001, 0
+     - none
+   * - ``u_mask_trigger.u_compare_gate``
+     - ``compare_bin``
+     - 8
+     - ``level_valid``
+     - 0.0855, 0
+     - none
+   * - ``u_mask_trigger.u_hit_bin_gate``
+     - ``stage8_bin``, ``stage9_bin``, ``stage10_bin``
+     - 24
+     - ``raise | stage8_hit | stage9_hit``
+     - 0.0855, 0
+     - none
+   * - ``u_mask_trigger.u_trigger_bin_gate``
+     - ``trig_bin``
+     - 8
+     - ``fire``
+     - 0.0003, 0
+     - 8
+   * - ``u_control_registers.u_ref_level_gate``, behind the register file gate
+     - ``ref_level``
+     - 16
+     - ``ref_level_write | ~reset_n``
+     - 0, 0
+     - 16
+   * - ``u_control_registers.u_row_scale_gate``, behind the register file gate
+     - ``row_scale``
+     - 16
+     - ``row_scale_write | ~reset_n``
+     - 0, 0
+     - 16
+   * - ``u_control_registers.u_decay_period_gate``, behind the register file gate
+     - ``decay_period``
+     - 16
+     - ``period_write``
+     - 0, 0
+     - 16
+   * - ``u_control_registers.u_spectrum_count_gate``
+     - ``spectrum_count``
+     - 32
+     - ``clear_counters | spectrum_done``
+     - 0.0003, 0
+     - 32
+   * - ``u_control_registers.u_trigger_count_gate``
+     - ``trigger_count``, ``last_trigger``
+     - 40
+     - ``clear_counters | trigger_event``
+     - 0.0003, 0
+     - 40
+   * - ``u_control_registers.u_framing_errors_gate``
+     - ``framing_errors``
+     - 16
+     - ``clear_counters``, or ``framing_error`` below the count's maximum
+     - 0, 0
+     - 16
+   * - ``u_control_registers.u_held_rdata_gate``, behind the register file gate
+     - ``held_rdata``
+     - 32
+     - ``register_access | mask_done``
+     - 0.0001, 0
+     - none, the load enable stays
+   * - ``u_register_port.u_rdata_gate``, on ``reg_clk``
+     - ``reg_rdata``
+     - 32
+     - ``finish``
+     - 0.0003, 0
+     - 32
+   * - ``u_register_port.u_access_gate``
+     - ``access_write``, ``access_address``, ``access_write_data``
+     - 45
+     - ``start``
+     - 0.0001, 0
+     - 45
+   * - ``u_frame_scheduler.u_period_gate``
+     - ``period_count``
+     - 16
+     - ``decay_period_write | (spectrum_drawn & period_enabled)``
+     - 0.0003, 0
+     - 16
+
+The 74 gates clock 2,633 flops, and 963 of them lose their hold multiplexer. In release 2.0 the row FIFO and the output FIFO were arrays named ``fifo_entry``, and the magnitude tags one shift register named ``tag_pipe``. Each entry and each stage's tag is now a register of its own behind its gate.
+
+A load ratio counts changes of value, so a group that already changed only when it loaded keeps its ratio behind a gate, and the gate saves the clock edges in between. The ratios move where a group used to load in every cycle. On release 2.1's RTL, over the same whole window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0
+     - Release 2.1
+   * - ``forward_data``, 13 banks
+     - 0.2985
+     - 0.1375
+   * - ``stage8_bin``, ``stage9_bin``, ``stage10_bin``
+     - 0.0855
+     - 0.0003
+   * - Magnitude tags, ``tag_pipe`` and then ``g_tag[1..7].held``
+     - 0.3783
+     - 0.0855
+
+The forward register now takes only the words of hit writes, the only ones that slot B can use, and the trigger's bin moves only with a hit. On the new RTL the busiest 1,024 cycles lie at 173,240 to 180,825 ns, while spectra are drawn, and no longer in the decay sweep.
+
+Rules for the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+- Each enable comes from its own unit's work, such as a stage valid bit, a write into a FIFO entry, a pass that advances or loads, a register write or a counter's event. No gate follows the frame scheduler's mode. Bins accepted before a decay sweep or a readout starts are still in the magnitude pipeline, the rasterizer and the mask trigger, and the trigger must still fire within 12 cycles during a readout (design review, row P3).
+- A register that the other clock samples keeps its load enable, and a gate on it opens only for that load and never in reset. A port reset in mid-transfer then cannot reload it (design review, rows R6 and P2). ``held_rdata`` is sampled on ``reg_clk``, so its gate opens for ``register_access | mask_done`` alone, and behind the gate it keeps its load (register value first, else the mask word, else hold) as in ``rtl/control_registers.v``.
+- The held request words (``held_write``, ``held_address``, ``held_wdata``, 45 flops on ``reg_clk``) stay ungated and keep their load enable on the free ``reg_clk``. The core samples them at ``start``. A gate opened by ``take`` alone was tried and taken out, because its clock arrives after the hold window of the port's inputs, and placement added 45 hold cells on ``reg_addr`` and ``reg_wdata`` to save 45 flops' clock at 50 MHz. A gate open in reset would also load the port's inputs while the core may be capturing the words.
+- No gate stands between a bank's own gate and its SRAM or ``bank_read_data``, because the SRAM clock lead of 0.20 ns is aimed at those registers. The forward and shift gates sit behind the bank gate on other registers.
+- The mask word delay has one gate for its four stages. Gates per stage skewed the four clocks and cost 40 hold cells on ``mask_stage6``.
+- Every gate takes ``scan_en`` as its test enable, so every gate is transparent under ``scan_en``, as the gates of release 2.0 are.
+- The gates of release 2.0 are held open in reset. Of the new gates only ``u_ref_level_gate`` and ``u_row_scale_gate`` are forced open in reset. Their registers reset to 0x6C00 and 0x0100, and a two-state simulation that starts with the reset already low sees no reset edge, so those registers take their reset value only at a clock edge during the reset. Registers that reset to zero hold zero from the start of such a run, so their gates stay closed in reset.
+
+What is not gated
+~~~~~~~~~~~~~~~~~
+
+- ``bank_read_data`` (832 flops) and the spines to the gather. They load on every read for the update loop, the SRAM lead is aimed at them, and the read path (+0.22 ns) has no room for logic.
+- ``mask_read_data``, because the mask SRAM's lead is aimed at it as well.
+- ``group_data`` in the gather already sits behind the readout's gate. A gate per bit at each bank's tap would cost 832 cells for little saving (design review, row P6).
+- ``bmp_data`` (64 flops, ratio 0.2978, with a hold multiplexer). Its load contains ``bmp_ready``, a port input with 3.8 ns of input delay, which would have to meet setup at a gate early in the tree.
+- The frame scheduler's slot bus and beat registers. Their word address changes in every cycle of the peak span and in 59% of the whole window's cycles, and the bus feeds every bank.
+- Small groups such as ``sweep_shift``, the BIST address, the readout counters and ``bank_fail``, where a gate is larger than the few multiplexers that it would replace.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before.
+The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0.

@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-The engine is one flat level, ``density_engine``, built from the units below. Every unit in the core domain has the ports ``clk``, ``reset_n`` (the synchronized core reset, active low) and ``scan_en``. Signals between units are registered at their source unless the table says otherwise. A pulse is high for exactly one ``clk`` cycle.
+The engine is one flat level, ``density_engine``, built from the units below. Every unit in the core domain has the ports ``clk``, ``reset_n`` (the synchronized core reset, active low) and ``scan_en``. The register port, which works on both clocks, has ``scan_en`` as well. Signals between units are registered at their source unless the table says otherwise. A pulse is high for exactly one ``clk`` cycle.
 
 Instances
 ---------
@@ -76,7 +76,146 @@ No kit cell or macro appears outside these wrappers. The macro or cell inside ea
      - ``clk``, ``reset_n_in``, ``test_mode``, ``reset_n_out``
      - Two registers without reset that sample ``reset_n_in``, so assertion and release are both taken at an edge. ``test_mode`` selects ``reset_n_in`` directly
 
-Every clock gate's enable is forced open while ``reset_n`` is low.
+Clock gates
+-----------
+
+Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, so every gate is open while ``scan_en`` is high. A gate's enable comes from its own unit's work. The gates of release 2.0 and two of release 2.1 are held open while ``reset_n`` is low. Every other gate but ``u_shift_gate`` has an enable built from registers that the reset clears, so it stays shut through a reset, and its registers hold or take their asynchronous reset value. The design plan, section Release 2.1, gives the load ratio of each gate's registers and the reasons for the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Clock
+     - Open in reset
+   * - bitmap_bank
+     - ``u_clock_gate``
+     - ``clk``
+     - yes
+   * -
+     - ``u_forward_gate``
+     - bank gate
+     - no
+   * -
+     - ``u_shift_gate``
+     - bank gate
+     - until the lane copies read 0
+   * - magnitude
+     - ``u_clock_gate``
+     - ``clk``
+     - yes
+   * -
+     - ``g_stage[0..8].u_stage_gate``, ``u_settings_gate``
+     - magnitude gate
+     - no
+   * - mask_trigger
+     - ``u_word_gate``, ``u_compare_gate``, ``u_hit_bin_gate``, ``u_trigger_bin_gate``
+     - ``clk``
+     - no
+   * - rasterizer
+     - ``g_entry[0..15].u_entry_gate``, ``u_pass_gate``, ``u_head_gate``
+     - ``clk``
+     - no
+   * - bitmap_readout
+     - ``u_clock_gate``
+     - ``clk``
+     - yes
+   * -
+     - ``g_entry[0..5].u_entry_gate``
+     - readout gate
+     - no
+   * - frame_scheduler
+     - ``u_period_gate``
+     - ``clk``
+     - no
+   * - memory_bist
+     - ``u_clock_gate``
+     - ``clk``
+     - yes
+   * - control_registers
+     - ``u_clock_gate``
+     - ``clk``
+     - yes
+   * -
+     - ``u_ref_level_gate``, ``u_row_scale_gate``
+     - register file gate
+     - yes
+   * -
+     - ``u_decay_period_gate``, ``u_held_rdata_gate``
+     - register file gate
+     - no
+   * -
+     - ``u_spectrum_count_gate``, ``u_trigger_count_gate``, ``u_framing_errors_gate``
+     - ``clk``
+     - no
+   * - register_port
+     - ``u_rdata_gate``
+     - ``reg_clk``
+     - no
+   * -
+     - ``u_access_gate``
+     - ``clk``
+     - no
+
+``ref_level`` and ``row_scale`` reset to 0x6C00 and 0x0100. A two-state simulation that starts with ``reset_n`` already low sees no reset edge, so these registers take their reset value only at a clock edge during the reset, and their gates open in reset for it. Registers that reset to zero already hold zero in such a run. ``u_shift_gate`` compares the lane copies of the decay exponent, which have no reset, with ``slot_shift``, which resets to 0. In a reset it therefore opens until the copies read 0, behind the bank gate that the reset holds open.
+
+Gated registers by unit
+-----------------------
+
+The registers below changed in release 2.1, under the names that the RTL gives them.
+
+Magnitude unit
+~~~~~~~~~~~~~~
+
+- Each stage k from 0 to 8 has its own gate behind the pipeline gate. Stage 0, the input register, loads on ``keep``, a bin accepted after the first ``fft_last``. Stage k from 1 to 8 loads on ``stage_valid[k-1]``, the valid bit of the bin that moves into it. The data registers have no reset and keep their value between bins, so the squarers and the log conversion see no new operands.
+- The bin tags of stages 1 to 7 ({index, first, last}, 10 bits) are the registers ``g_tag[k].held``, each on the gate of its stage. They replace the shift register ``tag_pipe`` of release 2.0.
+- ``spectrum_ref_level`` and ``spectrum_row_scale`` load through ``u_settings_gate`` as bin 0 enters stage 6.
+
+Mask trigger
+~~~~~~~~~~~~
+
+- ``mask_read_data`` stays on the free clock at the SRAM's DOUT pins.
+- The mask word delay, ``mask_stage3`` to ``mask_stage6``, shifts on the single gate ``u_word_gate``. ``word_valid[5:1]`` is a shift of ``bin_valid`` with an asynchronous reset, in which bit n marks a bin's word in stage n, and the gate opens on ``|word_valid[5:2]``. Each word therefore stays beside its bin. One gate serves the four stages, so their clocks are not skewed against each other.
+- ``compare_bin`` loads on ``level_valid``. ``stage8_bin`` to ``stage10_bin`` move only with a raise or a hit (``raise | stage8_hit | stage9_hit``), which is the only case in which they are used. ``trig_bin`` loads on ``fire`` and resets to 0.
+
+Rasterizer
+~~~~~~~~~~
+
+- Each row FIFO entry is a register of its own, ``g_entry[E].stored`` (17 bits), with a gate that opens for ``row_valid`` while ``write_pointer`` is E.
+- The pass registers load through ``u_pass_gate`` on ``advance | load``, and ``pass_column`` and ``previous_row`` through ``u_head_gate`` on ``load``.
+
+Bitmap bank
+~~~~~~~~~~~
+
+- The bank gate, the SRAM and ``bank_read_data`` are as in release 2.0. No gate stands between the bank gate and the SRAM or ``bank_read_data``.
+- ``forward_data`` loads through ``u_forward_gate`` only on a hit write (``request_write & ~request_decay & ~request_pattern``). Only a hit write is ever forwarded, because the two slots of a decay or BIST frame address different words.
+- The four lane copies of the decay exponent, ``g_lane[0..3].request_shift``, load through ``u_shift_gate`` when ``slot_shift`` differs from lane 0's copy. After every bank clock edge the copies equal ``slot_shift``, as before.
+- The decay write-back of an all-zero word is not made. The SRAM is enabled on ``request_read | write_back``, where ``write_back`` is ``request_write & ~(request_decay & zero_word)`` and ``zero_word`` is taken from ``bank_read_data``. The SRAM's write pin still follows ``request_write``. A decay leaves a zero word at zero, so the stored word is the same.
+
+Bitmap readout
+~~~~~~~~~~~~~~
+
+- Each output FIFO entry is a register of its own, ``g_entry[E].stored`` (65 bits), behind the readout gate, with a gate that opens when a word arrives (``arrive``) while ``write_pointer`` is E. ``bmp_ready`` stays off the entry gates.
+
+Frame scheduler
+~~~~~~~~~~~~~~~
+
+- ``period_count`` loads through ``u_period_gate`` on a DECAY_PERIOD write, or on a drawn spectrum while the period is enabled.
+
+Register file
+~~~~~~~~~~~~~
+
+- ``ref_level``, ``row_scale`` and ``decay_period`` each load through a gate of their own behind the register file's gate.
+- ``spectrum_count``, ``trigger_count`` with ``last_trigger``, and ``framing_errors`` each run on a gate that opens for its event or for ``clear_counters``. The error count's saturation is in its gate's enable.
+- ``held_rdata`` is sampled on ``reg_clk`` by the port side. Its gate, ``u_held_rdata_gate``, opens for ``register_access | mask_done`` and never in reset, and behind the gate the register keeps its load enable (the register value, else the mask word, else hold).
+
+Register port
+~~~~~~~~~~~~~
+
+- The unit now has a ``scan_en`` input for its two gates.
+- ``reg_rdata`` loads through ``u_rdata_gate`` on ``reg_clk`` at ``finish`` and is reset to 0 by the port reset.
+- ``access_write``, ``access_address`` and ``access_write_data`` load through ``u_access_gate`` on ``clk`` at ``start``.
+- ``held_write``, ``held_address`` and ``held_wdata`` stay on the free ``reg_clk`` with their load enable ``take``. The core samples them, and a gate would need a hold cell on every bit behind the port's inputs.
 
 Signals between units
 ---------------------

@@ -29,7 +29,7 @@ Bank work starts at a spectrum boundary of the drawing, which the bench does not
 Testbench
 ---------
 
-Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns in release 2.0. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, because it is held exactly as release 1.1's bench. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
+Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns since release 2.0. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, because it is held exactly as release 1.1's bench. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
 
 These checks run in every cycle of every run:
 
@@ -140,7 +140,7 @@ Four-state check
 SRAM access count
 -----------------
 
-Sign-off's power analysis weighs the SRAMs' access energy by the product of their enable pins' duties and finds about a third of it (runs/, the SRAM access energy record). ``make macro-power`` therefore runs ``+test=workload +seed=3`` once more in the simulator, two-state from zero as sign-off runs the bench, at the first clock's period of the design description (7.407 ns), with ``checks/macro_accesses.sv`` bound into both SRAM wrappers. The counter prints every clock edge of a macro with its enable high, as a read or a write. ``scripts/macro_power.py`` counts them over the power window of the sign-off configuration, prices them with the typical views' energies (68.9 pJ a read and 80.0 pJ a write for a bank macro), and fails when sign-off's power of the macros, together or one by one, is more than 2% off the count. The window is the workload's busiest 1,024 cycles, the decay sweep from 136,142 to 143,726 ns, where every bank reads and writes in both slots of every frame. The run must end on ``BENCH PASS``, an access with an unknown enable in the window fails, and so does a log without accesses (``tests/cases/macro_power_no_access.log``). The window is given in ns, so it holds only while the workload run keeps its timing, and a change of the bench or of the clock period needs the span found again.
+Sign-off's power analysis weighs the SRAMs' access energy by the product of their enable pins' duties and finds about a third of it (runs/, the SRAM access energy record). ``make macro-power`` therefore runs ``+test=workload +seed=3`` once more in the simulator, two-state from zero as sign-off runs the bench, at the first clock's period of the design description (7.407 ns), with ``checks/macro_accesses.sv`` bound into both SRAM wrappers. The counter prints every clock edge of a macro with its enable high, as a read or a write. ``scripts/macro_power.py`` counts them over the power window of the sign-off configuration, prices them with the typical views' energies (68.9 pJ a read and 80.0 pJ a write for a bank macro), and fails when sign-off's power of the macros, together or one by one, is more than 2% off the count. The window is the workload's busiest 1,024 cycles. In release 2.0 that is the decay sweep from 136,142 to 143,726 ns, where every bank reads and writes in both slots of every frame. The run must end on ``BENCH PASS``, an access with an unknown enable in the window fails, and so does a log without accesses (``tests/cases/macro_power_no_access.log``). The window is given in ns, so it holds only while the workload run keeps its timing, and a change of the bench or of the clock period needs the span found again. So does an RTL change that changes the accesses, as the dropped decay write-backs of release 2.1 do. On release 2.1's RTL the busiest span is 173,240 to 180,825 ns.
 
 Protocol model cases
 --------------------
@@ -204,46 +204,67 @@ Results
 
 Release 2.0's RTL differs from release 1.1's in ``bitmap_bank`` alone, where each of the four lanes loads its own copy of the decay exponent in place of one register per bank. The bench and model are release 1.1's. The sign-off run of release 2.0 (``make signoff``) ran the bench by the sign-off command's bench check (Verilator) at 7.407 ns, with the seeds of the tables above, and every run passes. Coverage is 717 of 717 lines and 311 of 312 branches, and the mutant check catches 28 of 30 and 18 of 20, with the survivors listed under Mutants.
 
+Release 2.1's RTL adds 74 clock gates, one for each magnitude stage among them, and drops the decay write-backs of empty words. It changes no function, and the locked bench and the model stay as they are. On release 2.1's RTL we ran:
+
+- ``signoff run signoff/density_engine.toml --only design,bench`` passes the design check (14 of 14 items) and the bench (16 of 16 items: the twelve runs, the single instance of the design, both clock periods and the reset).
+- ``signoff run signoff/density_engine.toml --only coverage,mutants`` covers 733 of 733 lines and 298 of 300 branches, and catches 28 of 30 mutants over all modules and 18 of 20 in control logic, above the bars of 85% and 70%. Its survivors are listed under Mutants.
+- We then built a layout of release 2.1's RTL with the flow settings of release 2.0 (``make THREADS=4 finish``). Equivalence with the RTL after scan stitching (``make EQUIVALENCE_STAGE=6_scan_chains equivalence``, as CI runs it) is proved, and the four-state check (``make check-x``) passes on the RTL and on that layout's final netlist. The layout of the release itself, with its new tie-offs and repair, is checked again by ``make signoff``, and its figures are in the release 2.1 run record.
+
+The two branches that no run takes are the test-mode bypass of the reset synchronizer, since the bench holds ``test_mode`` low, and the hold branch of ``held_rdata``. That register keeps its load enable behind its own gate, and the gate opens only when one of its two loads applies, so the hold branch is never clocked.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result on the RTL at 7.407 ns
+     - Release 2.0
+     - Release 2.1
      - Figures
    * - throughput
      - pass
-     - ``spectrum_cycles`` 512.0
+     - pass
+     - ``spectrum_cycles`` 512.0 in both
    * - trigger
      - pass
-     - ``trigger_latency`` 11
+     - pass
+     - ``trigger_latency`` 11 in both
    * - workload
      - pass
-     - ``workload_start_ns`` 60,614, ``workload_end_ns`` 193,634 (17,959 cycles)
+     - pass
+     - ``workload_start_ns`` 60,614, ``workload_end_ns`` 193,634 (17,959 cycles) in both
    * - decay
+     - pass
      - pass
      -
    * - stalls
      - pass
+     - pass
      -
    * - forwarding_framing
+     - pass
      - pass
      -
    * - resets
      - pass
+     - pass
      -
    * - bist
+     - pass
      - pass
      -
    * - registers
      - pass
-     - register access 5 to 7 ``reg_clk`` cycles, mask access racing bins up to 16
+     - pass
+     - Register access 5 to 7 ``reg_clk`` cycles and mask access racing bins up to 16 in release 2.0. Slowest access 14 ``reg_clk`` cycles in release 2.1
    * - arithmetic
+     - pass
      - pass
      -
    * - clear_period
      - pass
+     - pass
      -
    * - clear_race
+     - pass
      - pass
      -
 
@@ -315,8 +336,31 @@ The survivors under 1.6d are the same four as before: 18 and 29 in the draw over
 
 The four survivors are weaknesses of the check that we cannot answer at the ports:
 
-- Mutants 18, 103 and 108 take away the reset of a register whose next value is a plain function of reset registers. Such a register takes 0 at the first ``clk`` edge of a reset, so it differs from the design only in the first cycle of a reset. In that cycle every register that reads it is held in reset too, and every clock gate that reads it is held open by the reset. The one exception is the held read data in ``control_registers``, which mutant 108 can load, but every access writes it again before its acknowledge, so ``reg_rdata`` never shows it. Under the specification's reset rules (at least 80 ns, both clocks running) no input makes a port differ. The check's proof takes any inputs, resets of a single cycle included, and did not show them equivalent, so they stand as survivors.
+- Mutants 18, 103 and 108 (19, 103 and 108 on release 2.1's RTL) take away the reset of a register whose next value is a plain function of reset registers. Such a register takes 0 at the first ``clk`` edge of a reset, so it differs from the design only in the first cycle of a reset. In that cycle every register that reads it is held in reset too, and every clock gate that reads it is either held open by the reset or clocks only registers held in reset. The one exception is the held read data in ``control_registers``, which mutant 108 can load, but every access writes it again before its acknowledge, so ``reg_rdata`` never shows it. Under the specification's reset rules (at least 80 ns, both clocks running) no input makes a port differ. The check's proof takes any inputs, resets of a single cycle included, and did not show them equivalent, so they stand as survivors.
 - A check that the register holds its reset value from the first cycle of a reset must name the register, and we found no form that works in every simulation that sign-off runs. References by the RTL's hierarchical names compile on the RTL and, on hand-made copies, fail mutants 103 (bist run) and 108 (resets run), but they do not elaborate on either netlist or on the mutant check's copy. Gate-level simulation flattens each netlist into numbered nets and registers, and the mutant check flattens the RTL into numbered registers as well, so the netlists' escaped names do not elaborate either. A checker bound to the module types ``frame_scheduler``, ``bitmap_bank`` and ``register_port`` compiles everywhere and fails 103 and 108 on the RTL copies, but it binds to no instance in the netlists or the mutant copy, so it can never catch these mutants in the check. Every build uses the same compiler options and defines, so no switch can choose a form per target. Sign-off's design check also fails a bench that reaches inside the design, binds included.
 - Mutant 29 makes bank 7 read its SRAM in every cycle in which the bank's clock runs. Outside a reset that clock is gated off whenever the bank has no work, so the extra reads fall in the cycles around an access and change no count. They reach a port only on ``bmp_data`` while ``bmp_valid`` is low, where the readout's output register follows the gather registers. In the resets run that happens in a few cycles. The specification does not define ``bmp_data`` outside a valid word, and the design itself changes ``bmp_data`` with ``bmp_valid`` low in 1 to 13 cycles of every run, so no rule for those cycles can be tested.
-- Under ``rst_n`` every clock gate is open, and mutant 29 enables bank 7 at every edge of the reset. A checker bound to the two SRAM macro modules, which keep their names in every netlist and in the mutant copy, flagged ``A_MEN`` high from the third ``clk`` edge of ``rst_n`` on. It failed all ten runs of mutant 29 in the mutant check's own copy, found no enable in reset in any run on the RTL or, from all four starts, on either netlist, and saw no extra enable outside resets while the engine was idle. We did not keep it. The specification says only that the SRAMs keep their contents through ``rst_n``, not that none is enabled, and sign-off's design check rejects the bind as reaching inside the design.
+- Under ``rst_n`` every bank's clock gate is open, and mutant 29 enables bank 7 at every edge of the reset. A checker bound to the two SRAM macro modules, which keep their names in every netlist and in the mutant copy, flagged ``A_MEN`` high from the third ``clk`` edge of ``rst_n`` on. It failed all ten runs of mutant 29 in the mutant check's own copy, found no enable in reset in any run on the RTL or, from all four starts, on either netlist, and saw no extra enable outside resets while the engine was idle. We did not keep it. The specification says only that the SRAMs keep their contents through ``rst_n``, not that none is enabled, and sign-off's design check rejects the bind as reaching inside the design.
 - The bench cannot put a fault into an SRAM, and BIST_INJECT inverts every compare of one SRAM. The address order of the March elements is therefore seen only through the contents that a reset in the middle of a run leaves, and the check of mutant 23 rests on the reading of March C- order above.
+
+Release 2.1's RTL changes the mutant check's draw, so its mutants are numbered afresh. The check (sign-off 1.6d, ``--only coverage,mutants``) set aside mutants 1 and 10 by its rule and drew others in their place. Mutant 1 held ``stage8_hit`` at 1 in the enable of ``u_hit_bin_gate``, and mutant 10 a bank gate's test enable at 0. It caught 28 of 30 over all modules and 18 of 20 in control logic. Three survivors are the reset mutants of release 2.0 under new numbers, and one lies in the new logic. Mutant 29 of release 2.0 is not in this draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 19
+     - ``frame_scheduler``: ``bist_start`` without reset (18 in release 2.0)
+     - Only the register itself differs, in the first cycle of a reset
+   * - 20
+     - ``bitmap_bank`` of bank 12: ``request_write`` stuck at 1 in ``write_back``
+     - Extra SRAM accesses that change no count, so only the power differs
+   * - 103
+     - ``bitmap_bank`` of bank 1: ``read_pending`` without reset
+     - Only the register itself differs, in the first cycle of a reset
+   * - 108
+     - ``register_port``: ``access_request`` without reset
+     - Only the register itself differs, in the first cycle of a reset
+
+Mutant 20 enables bank 12's SRAM at every edge of the bank's clock, while the SRAM's write pin still follows ``request_write``. The bank then writes back the all-zero decay words again, which stores the same zeros, and reads the word at its held address whenever its clock runs without an access. The bitmap, the readout words and the trigger stay as in the design, and only the SRAM power grows. The locked bench compares the bitmap and not the power, so it cannot see the mutant. The saving of the dropped write-backs is therefore shown by the power measurement alone, not by the bench.
