@@ -127,16 +127,16 @@ release-targets: power-window-whole cell-count scripts/release_targets.py
 # BAD CASES
 # A netlist with a buffer and an inverter between a tie cell and a reset pin, and a power run whose instances
 # do not add up to its power figure. Each script must fail on its own fault.
-test-measure-cases: tests/cases/tie_chain.v tests/cases/power_breakdown_mismatch/report.json \
+test-measure-cases: tests/cases/tie_buffer_chain.v tests/cases/power_breakdown_mismatch/report.json \
                     tests/cases/release_targets_over/power_whole.txt tests/cases/release_targets_over/cell_count.txt \
                     scripts/cell_count.py scripts/power_breakdown.py scripts/release_targets.py
 	@mkdir -p $(CASES_DIR); failed=0; \
 	log=$(CASES_DIR)/tie_chain.out; status=0; \
-	python3 scripts/cell_count.py --netlist tests/cases/tie_chain.v --liberty $(TYP_LIBS) --max-tie-buffers 0 \
+	python3 scripts/cell_count.py --netlist tests/cases/tie_buffer_chain.v --liberty $(TYP_LIBS) --max-tie-buffers 0 \
 	  > $$log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL cell_count: 2 buffers and inverters on tie nets' $$log; then \
 	  echo "PASS  cell_count fails"; \
-	else echo "FAIL  cell_count did not fail on tests/cases/tie_chain.v"; failed=$$((failed + 1)); fi; \
+	else echo "FAIL  cell_count did not fail on tests/cases/tie_buffer_chain.v"; failed=$$((failed + 1)); fi; \
 	log=$(CASES_DIR)/power_breakdown_mismatch.out; status=0; \
 	python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown_mismatch --config $(SIGNOFF_CONFIG) \
 	  --liberty $(TYP_LIBS) > $$log 2>&1 || status=$$?; \

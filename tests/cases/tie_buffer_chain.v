@@ -1,4 +1,4 @@
-module tie_chain (clk, data, state);
+module tie_buffer_chain (clk, data, state);
   input clk;
   input data;
   output state;
