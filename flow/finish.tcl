@@ -121,9 +121,41 @@ for {set round 0} {$round < 3} {incr round} {
   route_details
   extract_for_timing 11_routed
 }
+set repairs $round
+
+# SIZING DOWN
+# Cells with more setup slack than the routed margin are sized down to recover area and power. Smaller cells
+# change the early paths too, so hold is repaired after them, at both corners, and setup again only where the
+# sizing left it under the margin.
+lassign [routed_slack] setup_repaired hold_repaired
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $routed_setup_margin
+detailed_placement
+global_route -end_incremental
+route_details
+extract_for_timing 11_routed
+lassign [routed_slack] setup_sized hold_sized
+puts [format "Routed timing after sizing down: setup %.3f ns, hold %.3f ns" $setup_sized $hold_sized]
+
+# HOLD LAST
+if {$setup_sized < $routed_setup_margin || $hold_sized < $routed_hold_margin} {
+  global_route -start_incremental
+  if {$setup_sized < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
+  }
+  sram_hold_margin $routed_sram_hold_extra
+  repair_timing -hold -hold_margin $routed_hold_margin -repair_tns 100
+  sram_hold_margin 0
+  detailed_placement
+  global_route -end_incremental
+  route_details
+  extract_for_timing 11_routed
+}
 lassign [routed_slack] setup hold
 report_to 11_routed_timing.rpt {
-  puts [format "Routed timing after %d repairs: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+  puts [format "Routed timing after %d repairs: setup %.3f ns, hold %.3f ns" $repairs $setup_repaired $hold_repaired]
+  puts [format "After sizing down: setup %.3f ns, hold %.3f ns" $setup_sized $hold_sized]
+  puts [format "After the last hold repair: setup %.3f ns, hold %.3f ns" $setup $hold]
   report_worst_slack -max
   report_worst_slack -min
   lassign [sram_hold_cells] on_srams total

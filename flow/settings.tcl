@@ -101,7 +101,7 @@ set slew_margin 20                   ;# percent of each slew limit kept in hand
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_extra 0.05             ;# more hold margin at SRAM inputs, whose hold times vary most between views
-set routed_setup_margin 1.05         ;# the router's timer reads setup about 0.05 ns above sign-off
+set routed_setup_margin 0.05         ;# the router's timer reads setup about 0.05 ns above sign-off
 set routed_hold_margin 0.07          ;# and hold about 0.02 ns above it, at input ports
 set routed_sram_hold_extra 0.01      ;# SRAM inputs keep 0.08 ns after routing
 
