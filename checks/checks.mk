@@ -26,7 +26,7 @@ CHECK_GDS ?= $(CHECK_FINAL)/$(DESIGN).gds
 SIGNOFF_RUN_OUT ?= $(CHECKS_DIR)/signoff
 SIGNOFF_RUN_ARGS ?=
 
-.PHONY: check-scan check-x check-targets check-clocks test-cases signoff-run
+.PHONY: check-scan check-x check-targets check-clocks check-ties test-cases signoff-run
 
 # STEPS
 # $(call check_step,NAME,VERDICT,COMMAND[,TIMEOUT_S]) keeps the log under CHECKS_DIR,
@@ -101,6 +101,16 @@ check-clocks: $(CHECK_LAYOUT_DEF) checks/clock_tree.tcl
 	  CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=$(corner) $(check_openroad) checks/clock_tree.tcl);) \
 	$(call check_end,check-clocks)
 
+# TIE NETS
+# The final netlist's tie nets within the fanout limit, and no buffer or inverter on a constant outside the
+# spare groups. The slow views give each cell's pin directions and functions.
+tie_check = python3 checks/tie_nets.py --liberty $(SLOW_LIBS)
+
+check-ties: $(CHECK_NETLIST) checks/tie_nets.py checks/views_netlist.py checks/views_timing.py
+	@$(call check_begin,check-ties); \
+	$(call check_step,tie_nets,^PASS tie_nets:,$(tie_check) --netlist $(CHECK_NETLIST)); \
+	$(call check_end,check-ties)
+
 # MACRO ACCESS POWER
 # The workload run of the testbench with a counter bound to both SRAM wrappers, as sign-off runs it at the
 # first clock's period. The typical views' access energy over the power window of the sign-off configuration is
@@ -146,7 +156,7 @@ CLOCK_CASE := $(CASES_DIR)/sram_clock_early.def
 
 test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
             tests/cases/sram_clock_early.tcl checks/clock_tree.tcl $(CHECK_LAYOUT_DEF) \
-            tests/cases/macro_power_no_access.log scripts/macro_power.py
+            tests/cases/macro_power_no_access.log scripts/macro_power.py tests/cases/tie_chain.v checks/tie_nets.py
 	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE); failed=0; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
@@ -176,6 +186,17 @@ test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_f
 	sed "s/^/      /" $$log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL macro_power: no access in' $$log; then echo "PASS  macro_power fails"; \
 	else echo "FAIL  macro_power did not fail on tests/cases/macro_power_no_access.log"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/tie_chain.log; status=0; \
+	$(tie_check) --netlist tests/cases/tie_chain.v > $$log 2>&1 || status=$$?; \
+	sed "s/^/      /" $$log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL tie_nets: 2 buffers and inverters driven by a constant outside the spare groups, 1 of them between a tie cell and its loads$$' $$log && \
+	   grep -q '^FAIL tie_nets: 1 tie nets over 8 loads, the largest low_tie with 10$$' $$log; then echo "PASS  tie_nets fails"; \
+	else echo "FAIL  tie_nets did not fail on tests/cases/tie_chain.v"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/tie_missing.log; status=0; \
+	$(tie_check) --netlist $(CASES_DIR)/missing.v > $$log 2>&1 || status=$$?; \
+	sed "s/^/      /" $$log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL tie_nets: cannot run on ' $$log; then echo "PASS  tie_nets fails without a netlist"; \
+	else echo "FAIL  tie_nets did not fail without a netlist"; failed=$$((failed + 1)); fi; \
 	echo "test-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
@@ -185,7 +206,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_TIMEOUT_S ?= 14400
 # Every project check on the final layout and its views, then the bad inputs that each must fail on.
-SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-views-layout macro-power test-cases
+SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-ties check-views-layout macro-power test-cases
 
 signoff-run: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
 	@$(call check_begin,signoff-run); begin=$$(date +%s); \
