@@ -1,6 +1,144 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_design 6_scan_chains
+set block [ord::get_db_block]
+
+# TIE CELLS
+# Synthesis hangs every tied pin on one tie cell through a tree of buffers, and repair buffers that net again,
+# which left the reset pins of the flops without a reset behind chains of buffers and inverters. Those buffers
+# and inverters are taken out here. The tied pins of cells are split by place into groups of at most eight, and
+# each group gets a tie cell of its own at its centre, on a net that no later repair may buffer. SRAM pins go
+# on one tie cell for each value, which repair splits into a tie cell for each pin, as before.
+proc repeater_kind {master} {
+  if {![dict exists $::repeater_kinds $master]} {
+    set cell [get_lib_cells */$master]
+    set kind ""
+    if {[get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {[get_property $cell is_inverter]} {
+      set kind inverter
+    }
+    dict set ::repeater_kinds $master $kind
+  }
+  dict get $::repeater_kinds $master
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# Input pins behind a tie net, through buffers and inverters, each with the value that it takes. The buffers and
+# inverters go, with their nets.
+proc strip_tie_net {net value} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [repeater_kind [[$inst getMaster] getName]]
+    if {$kind eq ""} {
+      lappend pins [list $iterm $value]
+      continue
+    }
+    set inner [[output_pin $inst] getNet]
+    if {$inner ne "NULL"} {
+      if {[llength [$inner getBTerms]]} {
+        error "[$inst getName] behind a tie cell drives a port"
+      }
+      lappend pins {*}[strip_tie_net $inner [expr {$kind eq "inverter" ? !$value : $value}]]
+    }
+    odb::dbInst_destroy $inst
+    if {$inner ne "NULL"} {
+      odb::dbNet_destroy $inner
+    }
+    incr ::tie_repeaters
+  }
+  return $pins
+}
+
+proc add_tie {master name pins} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [output_pin $inst] connect $net
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins] - [[$inst getMaster] getWidth] / 2}]
+  set y [expr {$y / [llength $pins]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set ::repeater_kinds {}
+set ::tie_repeaters 0
+set tie_masters [dict create 1 $tie_high 0 $tie_low]
+set cell_pins {1 {} 0 {}}
+set sram_pins {1 {} 0 {}}
+set old_ties 0
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $tie_high || $master eq $tie_low} {
+    lappend ties $inst
+  }
+}
+foreach inst $ties {
+  set master [[$inst getMaster] getName]
+  set net [[output_pin $inst] getNet]
+  if {$net ne "NULL"} {
+    foreach pin [strip_tie_net $net [expr {$master eq $tie_high}]] {
+      lassign $pin iterm value
+      $iterm disconnect
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend sram_pins $value $iterm
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend cell_pins $value [list $iterm $x $y]
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+  incr old_ties
+}
+
+set tie_nets {}
+foreach value {1 0} {
+  set name [expr {$value ? "tie_high" : "tie_low"}]
+  set index 0
+  foreach cluster [clusters [dict get $cell_pins $value] $tie_fanout] {
+    lappend tie_nets [add_tie [dict get $tie_masters $value] ${name}_$index [lmap pin $cluster { lindex $pin 0 }]]
+    incr index
+  }
+  if {[llength [dict get $sram_pins $value]]} {
+    add_tie [dict get $tie_masters $value] ${name}_sram [dict get $sram_pins $value]
+  }
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+global_connect
+set tie_report [format "Tie cells: %d taken out with %d buffers and inverters; %d high and %d low pins of cells under %d\
+  tie cells; %d high and %d low SRAM pins" $old_ties $::tie_repeaters [llength [dict get $cell_pins 1]] \
+  [llength [dict get $cell_pins 0]] [llength $tie_nets] [llength [dict get $sram_pins 1]] \
+  [llength [dict get $sram_pins 0]]]
+puts $tie_report
 
 # NETS OVER THEIR LIMITS
 estimate_parasitics -placement
@@ -37,6 +175,7 @@ puts "[llength $sram_inputs] SRAM inputs over $sram_input_slew ns buffered"
 
 estimate_parasitics -placement
 report_to 7_repair.rpt {
+  puts $tie_report
   puts "[llength $sram_inputs] SRAM inputs over $sram_input_slew ns buffered"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_worst_slack -max -digits 3

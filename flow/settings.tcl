@@ -74,6 +74,11 @@ set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set sram_pin_strip 10.0              ;# um beyond an SRAM's pins where the vertical wires drop into them
 set sram_pin_adjustment {Metal2 0.3}
 
+# TIE CELLS
+set tie_high sg13g2_tiehi
+set tie_low sg13g2_tielo
+set tie_fanout 8                     ;# Liberty's default fanout limit
+
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
