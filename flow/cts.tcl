@@ -48,6 +48,21 @@ proc strip_repeaters {net inverted} {
   return $loads
 }
 
+# Loads as {iterm x y}, split along the longer side into halves that each fill whole clusters.
+proc clusters {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set count [expr {([llength $loads] + $limit - 1) / $limit}]
+  set first [expr {(($count + 1) / 2) * $limit}]
+  concat [clusters [lrange $loads 0 $first-1] $limit] [clusters [lrange $loads $first end] $limit]
+}
+
 proc add_cell {master name x y loads} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

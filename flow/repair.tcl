@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 # TIE CELLS
 # Synthesis hangs every tied pin on one tie cell through a tree of buffers, and repair buffers that net again,
 # which left the reset pins of the flops without a reset behind chains of buffers and inverters. Those buffers
-# and inverters are taken out here. The tied pins of cells are split by place into groups of at most eight, and
-# each group gets a tie cell of its own at its centre, on a net that no later repair may buffer. SRAM pins go
-# on one tie cell for each value, which repair splits into a tie cell for each pin, as before.
+# and inverters are taken out here. The tied pins of cells are gathered into groups of at most eight neighbours,
+# and each group gets a tie cell of its own at its centre, on a net that no later repair may buffer. SRAM pins
+# go on one tie cell for each value, which repair splits into a tie cell for each pin, as before.
 proc repeater_kind {master} {
   if {![dict exists $::repeater_kinds $master]} {
     set cell [get_lib_cells */$master]
@@ -60,6 +60,61 @@ proc strip_tie_net {net value} {
     incr ::tie_repeaters
   }
   return $pins
+}
+
+# Pins as {iterm x y}, in groups of at most limit pins, each within reach of its group's first pin. The most
+# isolated pins start their groups first, so that the last pins are not left to groups far away. Pins are found
+# in a grid of squares as wide as the reach.
+proc tie_groups {pins limit reach} {
+  set squares {}
+  foreach pin $pins {
+    lassign $pin iterm x y
+    dict lappend squares [list [expr {$x / $reach}] [expr {$y / $reach}]] $pin
+  }
+  set near {}
+  foreach pin $pins {
+    lassign $pin iterm x y
+    set column [expr {$x / $reach}]
+    set row [expr {$y / $reach}]
+    set found {}
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set square [list [expr {$column + $i}] [expr {$row + $j}]]
+        if {![dict exists $squares $square]} {
+          continue
+        }
+        foreach other [dict get $squares $square] {
+          lassign $other other_iterm other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$other_iterm ne $iterm && $distance <= $reach} {
+            lappend found [list $distance $other]
+          }
+        }
+      }
+    }
+    set found [lsort -integer -index 0 $found]
+    set isolation [expr {[llength $found] >= $limit - 1 ? [lindex $found $limit-2 0] : $reach + 1}]
+    lappend near [list $isolation $pin $found]
+  }
+  set groups {}
+  set taken {}
+  foreach entry [lsort -integer -decreasing -index 0 $near] {
+    lassign $entry isolation pin found
+    if {[dict exists $taken [lindex $pin 0]]} {
+      continue
+    }
+    set group [list $pin]
+    dict set taken [lindex $pin 0] 1
+    foreach candidate $found {
+      set other [lindex $candidate 1]
+      if {[llength $group] < $limit && ![dict exists $taken [lindex $other 0]]} {
+        lappend group $other
+        dict set taken [lindex $other 0] 1
+      }
+    }
+    lappend groups $group
+  }
+  return $groups
 }
 
 proc add_tie {master name pins} {
@@ -122,8 +177,9 @@ set tie_nets {}
 foreach value {1 0} {
   set name [expr {$value ? "tie_high" : "tie_low"}]
   set index 0
-  foreach cluster [clusters [dict get $cell_pins $value] $tie_fanout] {
-    lappend tie_nets [add_tie [dict get $tie_masters $value] ${name}_$index [lmap pin $cluster { lindex $pin 0 }]]
+  set reach [expr {round($tie_reach * [$block getDbUnitsPerMicron])}]
+  foreach group [tie_groups [dict get $cell_pins $value] $tie_fanout $reach] {
+    lappend tie_nets [add_tie [dict get $tie_masters $value] ${name}_$index [lmap pin $group { lindex $pin 0 }]]
     incr index
   }
   if {[llength [dict get $sram_pins $value]]} {

@@ -78,6 +78,7 @@ set sram_pin_adjustment {Metal2 0.3}
 set tie_high sg13g2_tiehi
 set tie_low sg13g2_tielo
 set tie_fanout 8                     ;# Liberty's default fanout limit
+set tie_reach 150.0                  ;# um from the first pin of a tie net to each other pin
 
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
