@@ -96,6 +96,7 @@ $(foreach mode,$(MODES),$(FINAL)/$(DESIGN)_$(mode).sdc) &: $(BUILD)/11_finish.od
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_typ := 1
 SPEF_SCALE_fast := 0.88
+export SPEF_SCALE_slow
 
 $(FINAL)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).spef flow/backend.mk
 	@test -n "$(SPEF_SCALE_$*)" || (echo "no capacitance scale for the corner $*"; exit 1)

@@ -126,8 +126,24 @@ set repairs $round
 # SIZING DOWN
 # Cells with more setup slack than the routed margin are sized down to recover area and power. Smaller cells
 # change the early paths too, so hold is repaired after them, at both corners, and setup again only where the
-# sizing left it under the margin.
+# sizing left it under the margin. The sizing is judged on the slow corner's wires scaled as sign-off times
+# them: a weak driver on a long wire loses several tenths of a nanosecond more there than on nominal wires,
+# far beyond the routed margin.
 lassign [routed_slack] setup_repaired hold_repaired
+set spef [open $::build/11_routed.spef]
+set text [read $spef]
+close $spef
+set unit [string first "*C_UNIT 1 PF\n" $text]
+if {$unit < 0} {
+  error "11_routed.spef has no C_UNIT of 1 PF to scale"
+}
+set text [string replace $text $unit [expr {$unit + 11}] "*C_UNIT $::env(SPEF_SCALE_slow) PF"]
+set spef [open $::build/11_routed_slow.spef w]
+puts -nonewline $spef $text
+close $spef
+unset text
+read_spef -corner slow $::build/11_routed_slow.spef
+puts [format "Routed setup on scaled slow wires: %.3f ns" [worst_slack -max]]
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $routed_setup_margin
 detailed_placement
