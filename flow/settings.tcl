@@ -74,6 +74,12 @@ set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set sram_pin_strip 10.0              ;# um beyond an SRAM's pins where the vertical wires drop into them
 set sram_pin_adjustment {Metal2 0.3}
 
+# TIE CELLS
+set tie_high sg13g2_tiehi
+set tie_low sg13g2_tielo
+set tie_fanout 8                     ;# Liberty's default fanout limit
+set tie_reach 150.0                  ;# um from the first pin of a tie net to each other pin
+
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -101,7 +107,7 @@ set slew_margin 20                   ;# percent of each slew limit kept in hand
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_extra 0.05             ;# more hold margin at SRAM inputs, whose hold times vary most between views
-set routed_setup_margin 1.05         ;# the router's timer reads setup about 0.05 ns above sign-off
+set routed_setup_margin 0.05         ;# the router's timer reads setup about 0.05 ns above sign-off
 set routed_hold_margin 0.07          ;# and hold about 0.02 ns above it, at input ports
 set routed_sram_hold_extra 0.01      ;# SRAM inputs keep 0.08 ns after routing
 
