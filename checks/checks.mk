@@ -206,7 +206,8 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_TIMEOUT_S ?= 14400
 # Every project check on the final layout and its views, then the bad inputs that each must fail on.
-SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-ties check-views-layout macro-power test-cases
+SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-ties check-views-layout macro-power release-targets \
+                      test-cases test-measure-cases
 
 signoff-run: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
 	@$(call check_begin,signoff-run); begin=$$(date +%s); \
