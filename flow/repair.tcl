@@ -64,8 +64,30 @@ proc strip_tie_net {net value} {
 
 # Pins as {iterm x y}, in groups of at most limit pins, each within reach of its group's first pin. The most
 # isolated pins start their groups first, so that the last pins are not left to groups far away. Pins are found
-# in a grid of squares as wide as the reach.
+# in a grid of squares as wide as the reach. Two pins on either side of an SRAM never share a tie net: its wire
+# would cross the macro on the top layers, where the supply straps leave a track or two to a gcell.
+proc across_macro {x0 y0 x1 y1 macros} {
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  set bottom [expr {min($y0, $y1)}]
+  set top [expr {max($y0, $y1)}]
+  foreach box $macros {
+    lassign $box macro_left macro_bottom macro_right macro_top
+    if {$left < $macro_right && $right > $macro_left && $bottom < $macro_top && $top > $macro_bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc tie_groups {pins limit reach} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set squares {}
   foreach pin $pins {
     lassign $pin iterm x y
@@ -86,7 +108,7 @@ proc tie_groups {pins limit reach} {
         foreach other [dict get $squares $square] {
           lassign $other other_iterm other_x other_y
           set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-          if {$other_iterm ne $iterm && $distance <= $reach} {
+          if {$other_iterm ne $iterm && $distance <= $reach && ![across_macro $x $y $other_x $other_y $macros]} {
             lappend found [list $distance $other]
           }
         }
