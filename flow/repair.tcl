@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 # Synthesis hangs every tied pin on one tie cell through a tree of buffers, and repair buffers that net again,
 # which left the reset pins of the flops without a reset behind chains of buffers and inverters. Those buffers
 # and inverters are taken out here. The tied pins of cells are gathered into groups of at most eight neighbours,
-# and each group gets a tie cell of its own at its centre, on a net that no later repair may buffer. SRAM pins
-# go on one tie cell for each value, which repair splits into a tie cell for each pin, as before.
+# and each group gets a tie cell of its own at its centre, on a net that no later repair may buffer. The tied pins
+# of an SRAM are grouped along its pin edge, and their tie cell stands just outside the halo under the middle of
+# its group, so that each pin gets a short Metal2 drop from a Metal3 run along the edge.
 proc repeater_kind {master} {
   if {![dict exists $::repeater_kinds $master]} {
     set cell [get_lib_cells */$master]
@@ -139,7 +140,30 @@ proc tie_groups {pins limit reach} {
   return $groups
 }
 
-proc add_tie {master name pins} {
+# SRAM pins as {iterm x}, all of one value on one edge of one macro, in runs of at most limit pins that span at
+# most span along the edge. Cutting runs in order from one end gives the fewest of them.
+proc sram_tie_groups {pins limit span} {
+  set groups {}
+  set group {}
+  foreach pin [lsort -integer -index 1 $pins] {
+    lassign $pin iterm x
+    if {[llength $group] == $limit || ([llength $group] && $x - $first > $span)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set first $x
+    }
+    lappend group $iterm
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# A tie cell stands at the centre of its pins, or at the place given.
+proc add_tie {master name pins {place {}}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -154,16 +178,33 @@ proc add_tie {master name pins} {
   }
   set x [expr {$x / [llength $pins] - [[$inst getMaster] getWidth] / 2}]
   set y [expr {$y / [llength $pins]}]
+  if {[llength $place]} {
+    lassign $place x y
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $net
+}
+
+# Straight out from the middle of an SRAM group's pins, beyond the halo of their macro's edge.
+proc sram_tie_place {master pins edge} {
+  set box [[[lindex $pins 0] getInst] getBBox]
+  set cell [[ord::get_db] findMaster $master]
+  set halo [expr {round($::macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set xs [lmap iterm $pins { lindex [$iterm getAvgXY] 1 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$cell getWidth] / 2}]
+  if {$edge eq "bottom"} {
+    return [list $x [expr {[$box yMin] - $halo - [$cell getHeight]}]]
+  }
+  list $x [expr {[$box yMax] + $halo}]
 }
 
 set ::repeater_kinds {}
 set ::tie_repeaters 0
 set tie_masters [dict create 1 $tie_high 0 $tie_low]
 set cell_pins {1 {} 0 {}}
-set sram_pins {1 {} 0 {}}
+set sram_pins {}
+array set sram_count {1 0 0 0}
 set old_ties 0
 set ties {}
 foreach inst [$block getInsts] {
@@ -179,10 +220,14 @@ foreach inst $ties {
     foreach pin [strip_tie_net $net [expr {$master eq $tie_high}]] {
       lassign $pin iterm value
       $iterm disconnect
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict lappend sram_pins $value $iterm
+      lassign [$iterm getAvgXY] found x y
+      set macro [$iterm getInst]
+      if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        set edge [expr {$y - [$box yMin] < [$box yMax] - $y ? "bottom" : "top"}]
+        dict lappend sram_pins [list $value [$macro getName] $edge] [list $iterm $x]
+        incr sram_count($value)
       } else {
-        lassign [$iterm getAvgXY] found x y
         dict lappend cell_pins $value [list $iterm $x $y]
       }
     }
@@ -204,18 +249,29 @@ foreach value {1 0} {
     lappend tie_nets [add_tie [dict get $tie_masters $value] ${name}_$index [lmap pin $group { lindex $pin 0 }]]
     incr index
   }
-  if {[llength [dict get $sram_pins $value]]} {
-    add_tie [dict get $tie_masters $value] ${name}_sram [dict get $sram_pins $value]
+}
+set cell_ties [llength $tie_nets]
+
+set sram_span [expr {round($sram_tie_span * [$block getDbUnitsPerMicron])}]
+set index 0
+dict for {key pins} $sram_pins {
+  lassign $key value macro edge
+  set master [dict get $tie_masters $value]
+  set name [expr {$value ? "tie_high_sram" : "tie_low_sram"}]
+  foreach group [sram_tie_groups $pins $tie_fanout $sram_span] {
+    lappend tie_nets [add_tie $master ${name}_$index $group [sram_tie_place $master $group $edge]]
+    incr index
   }
 }
+
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
 global_connect
 set tie_report [format "Tie cells: %d taken out with %d buffers and inverters; %d high and %d low pins of cells under %d\
-  tie cells; %d high and %d low SRAM pins" $old_ties $::tie_repeaters [llength [dict get $cell_pins 1]] \
-  [llength [dict get $cell_pins 0]] [llength $tie_nets] [llength [dict get $sram_pins 1]] \
-  [llength [dict get $sram_pins 0]]]
+  tie cells; %d high and %d low SRAM pins under %d tie cells" $old_ties $::tie_repeaters \
+  [llength [dict get $cell_pins 1]] [llength [dict get $cell_pins 0]] $cell_ties $sram_count(1) $sram_count(0) \
+  [expr {[llength $tie_nets] - $cell_ties}]]
 puts $tie_report
 
 # NETS OVER THEIR LIMITS

@@ -79,6 +79,10 @@ set tie_high sg13g2_tiehi
 set tie_low sg13g2_tielo
 set tie_fanout 8                     ;# Liberty's default fanout limit
 set tie_reach 150.0                  ;# um from the first pin of a tie net to each other pin
+# An SRAM bit slice is 11.24 um wide and holds one tied-high mask pin and two tied-low BIST pins, so 80 um of
+# edge takes eight mask pins or four slices of BIST pins. A pin then lies at most 40 um along the edge and about
+# the 20 um halo across it from its tie cell.
+set sram_tie_span 80.0               ;# um along an SRAM's pin edge from the first pin of a tie net to the last
 
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
