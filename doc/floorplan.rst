@@ -200,6 +200,25 @@ that cross it, whose nearest taps (x = 2,077 and 2,540) lie about 660 um north
 of its top edge. Its drop is therefore the largest of the banks' and must be
 read in the static IR analysis.
 
+Tie cells
+---------
+
+From release 2.1 on, the tie cells are placed by the flow after global
+placement, and no buffer stands between a tie cell and its loads. The outline,
+the pins, the SRAMs and the grid are those of release 2.0.
+
+- Cells. The flops without a functional reset take their reset pin from a tie
+  cell among their neighbours. Pins are grouped by distance, at most 8 to a tie
+  cell and within 150 um of the group's first pin, and two pins on either side
+  of an SRAM never share a tie. The tie cell stands at the middle of its group.
+- SRAMs. The tied pins of a macro (``A_DLY``, ``A_BM`` and the ``A_BIST_*``
+  inputs) are grouped by value along the pin edge, at most 8 consecutive pins
+  within 80 um, which is eight bit slices of 11.24 um for ``A_BM`` or four for
+  the two BIST inputs of a slice. Each tie cell stands just outside the 20 um
+  halo, under the middle of its pins.
+- The tie nets are marked so that no later repair buffers them. The spare
+  groups keep their own tie cells.
+
 Floorplan check
 ---------------
 
