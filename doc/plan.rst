@@ -372,7 +372,7 @@ What changes
 - Clock gating. A register group that holds in most cycles of either window is clocked through a ``clock_gate`` of its own, which replaces the group's hold multiplexers where it has them. Release 2.1 adds 74 gates to the 17 of release 2.0, so synthesis gives 91 gating cells. The gates and their rules are listed below.
 - Data gating. Each magnitude stage loads only when a bin moves into it, so the squarers, the sum, the log conversion and the row products keep their operands between bins. The stage gates do this, and no isolation logic is added.
 - SRAM accesses. A decay write-back of an all-zero word would write the same zeros, so the bank drops that access. The zero detect runs from the read-data register to the SRAM's enable pin and never between DOUT and that register. The update loop stays one cycle, and the access pattern of full banks does not change.
-- Tie-offs. Each flop without a functional reset takes its reset pin from a tie cell among its neighbours, with at most 8 loads on a tie cell (the kit's default fanout limit) and no buffer in between. These flops keep no reset. The spare groups' tied inputs stay as they are.
+- Tie-offs. Each flop without a functional reset takes its reset pin from a tie cell among its neighbours, with at most 8 loads on a tie cell (the kit's default fanout limit) and no buffer in between. These flops keep no reset. The spare groups' tied inputs stay as they are. The SRAMs' tied inputs (``A_DLY``, ``A_BM`` and the ``A_BIST_*`` pins, 2,801 in all), which had a tie cell each, share tie cells too, at most 8 consecutive pins of one value along a pin edge. Their 2,435 tie cells were the largest lever on the cell area, 17,672 um2 (runs/, the release 2.1 record).
 - Routed repair. The routed setup margin is 0.05 ns. After the routed setup repair, cells with more setup slack than the margin are sized down, and hold is repaired last at the fast corner.
 
 Targets
