@@ -155,13 +155,14 @@ module bitmap_bank #(
     // DECAY EXPONENT GATE
     // The exponent changes only when a sweep starts, so its copies load
     // through a gate that opens when the slot bus differs from lane 0's copy.
-    // After every bank clock edge the copies equal the slot bus as before.
+    // The copies have no reset and may power up unequal, which lane 0 alone
+    // cannot see, so the gate is also open in reset to load all four alike.
     wire        shift_clk;
     wire [15:0] shift_copies;
 
     clock_gate u_shift_gate (
         .clk         (gated_clk),
-        .enable      (slot_shift != shift_copies[3:0]),
+        .enable      ((slot_shift != shift_copies[3:0]) | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (shift_clk)
     );
