@@ -124,7 +124,7 @@ Clocks and resets
 - ``clk`` clocks everything but the port side of the register port, which runs on ``reg_clk``. The register file is in the ``clk`` domain.
 - The register port crosses by a four-phase level handshake. The request, address, write flag and data are held in ``reg_clk`` registers, the request level is synchronized into ``clk``, the access is done, and an acknowledge level with held read data is synchronized back. The held words are qualified crossings, each bounded by a ``set_max_delay`` of one ``clk`` period, 7.407 ns, without clock latency and with no hold check. The reset pins' paths into the first stage of their synchronizers carry the same bound. The bound is the same in both modes.
 - ``rst_n`` resets the core and ``reg_rst_n`` the port side. Each is registered on assertion and release by a two-register synchronizer in every domain that it reaches, so no register changes between clock edges. ``rst_n`` also reaches the ``reg_clk`` side, where it holds ``reg_ack`` low.
-- The clock gates of release 2.0, one per bank and one each for the magnitude pipeline, readout, BIST and register file, are open while the core is in reset. Of the 74 gates that release 2.1 adds, only those of ``ref_level`` and ``row_scale`` are held open in reset (see Release 2.1).
+- The clock gates of release 2.0, one per bank and one each for the magnitude pipeline, readout, BIST and register file, are open while the core is in reset. Of the 74 gates that release 2.1 adds, only those of ``ref_level``, ``row_scale`` and the banks' decay exponent copies are held open in reset (see Release 2.1).
 - Modes: ``func`` with ``test_mode`` and ``scan_en`` at 0 by case analysis, and ``shift`` with ``test_mode`` at 1 by case analysis, ``scan_en`` free within its port budget, and both clocks at 40 ns.
 
 Timing budgets
@@ -428,7 +428,7 @@ Each gate below is a ``clock_gate`` fed by the free clock of its unit, unless th
    * - ``g_bank[N].u_bank.u_shift_gate`` (13), behind the bank gate
      - ``g_lane[0..3].request_shift``
      - 16 each
-     - ``slot_shift`` differs from lane 0's copy
+     - ``slot_shift`` differs from lane 0's copy, or ``reset_n`` low
      - 0.0001, 0.0010
      - none
    * - ``u_rasterizer.g_entry[E].u_entry_gate`` (16)
@@ -631,7 +631,7 @@ Rules for the enables
 - No gate stands between a bank's own gate and its SRAM or ``bank_read_data``, because the SRAM clock lead of 0.20 ns is aimed at those registers. The forward and shift gates sit behind the bank gate on other registers.
 - The mask word delay has one gate for its four stages. Gates per stage skewed the four clocks and cost 40 hold cells on ``mask_stage6``.
 - Every gate takes ``scan_en`` as its test enable, so every gate is transparent under ``scan_en``, as the gates of release 2.0 are.
-- The gates of release 2.0 are held open in reset. Of the new gates only ``u_ref_level_gate`` and ``u_row_scale_gate`` are forced open in reset. Their registers reset to 0x6C00 and 0x0100, and a two-state simulation that starts with the reset already low sees no reset edge, so those registers take their reset value only at a clock edge during the reset. Registers that reset to zero hold zero from the start of such a run, so their gates stay closed in reset.
+- The gates of release 2.0 are held open in reset. Of the new gates only ``u_ref_level_gate``, ``u_row_scale_gate`` and the banks' ``u_shift_gate`` are forced open in reset. Their registers reset to 0x6C00 and 0x0100, and a two-state simulation that starts with the reset already low sees no reset edge, so those registers take their reset value only at a clock edge during the reset. Registers that reset to zero hold zero from the start of such a run, so their gates stay closed in reset. The decay exponent's four lane copies have no reset, and the gate compares only lane 0's copy with ``slot_shift``, so copies that power up unequal would stay unequal while lane 0 matched. The gate-level runs from random states found this (bank 6 read wrong decay in lanes 1 to 3), and the gate now opens in reset so that all four load alike.
 
 What is not gated
 ~~~~~~~~~~~~~~~~~

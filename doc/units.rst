@@ -79,7 +79,7 @@ No kit cell or macro appears outside these wrappers. The macro or cell inside ea
 Clock gates
 -----------
 
-Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, so every gate is open while ``scan_en`` is high. A gate's enable comes from its own unit's work. The gates of release 2.0 and two of release 2.1 are held open while ``reset_n`` is low. Every other gate but ``u_shift_gate`` has an enable built from registers that the reset clears, so it stays shut through a reset, and its registers hold or take their asynchronous reset value. The design plan, section Release 2.1, gives the load ratio of each gate's registers and the reasons for the gates.
+Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, so every gate is open while ``scan_en`` is high. A gate's enable comes from its own unit's work. The gates of release 2.0 and three of release 2.1 (``u_ref_level_gate``, ``u_row_scale_gate`` and each bank's ``u_shift_gate``) are held open while ``reset_n`` is low. Every other gate has an enable built from registers that the reset clears, so it stays shut through a reset, and its registers hold or take their asynchronous reset value. The design plan, section Release 2.1, gives the load ratio of each gate's registers and the reasons for the gates.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, so every gat
    * -
      - ``u_shift_gate``
      - bank gate
-     - until the lane copies read 0
+     - yes
    * - magnitude
      - ``u_clock_gate``
      - ``clk``
@@ -157,7 +157,7 @@ Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, so every gat
      - ``clk``
      - no
 
-``ref_level`` and ``row_scale`` reset to 0x6C00 and 0x0100. A two-state simulation that starts with ``reset_n`` already low sees no reset edge, so these registers take their reset value only at a clock edge during the reset, and their gates open in reset for it. Registers that reset to zero already hold zero in such a run. ``u_shift_gate`` compares the lane copies of the decay exponent, which have no reset, with ``slot_shift``, which resets to 0. In a reset it therefore opens until the copies read 0, behind the bank gate that the reset holds open.
+``ref_level`` and ``row_scale`` reset to 0x6C00 and 0x0100. A two-state simulation that starts with ``reset_n`` already low sees no reset edge, so these registers take their reset value only at a clock edge during the reset, and their gates open in reset for it. Registers that reset to zero already hold zero in such a run. ``u_shift_gate`` compares lane 0's copy of the decay exponent with ``slot_shift``. The copies have no reset and may power up unequal, which lane 0 alone cannot see, so the gate is held open in reset, behind the bank gate that the reset also holds open, and all four copies load ``slot_shift`` alike.
 
 Gated registers by unit
 -----------------------
@@ -189,7 +189,7 @@ Bitmap bank
 
 - The bank gate, the SRAM and ``bank_read_data`` are as in release 2.0. No gate stands between the bank gate and the SRAM or ``bank_read_data``.
 - ``forward_data`` loads through ``u_forward_gate`` only on a hit write (``request_write & ~request_decay & ~request_pattern``). Only a hit write is ever forwarded, because the two slots of a decay or BIST frame address different words.
-- The four lane copies of the decay exponent, ``g_lane[0..3].request_shift``, load through ``u_shift_gate`` when ``slot_shift`` differs from lane 0's copy. After every bank clock edge the copies equal ``slot_shift``, as before.
+- The four lane copies of the decay exponent, ``g_lane[0..3].request_shift``, load through ``u_shift_gate`` in reset and when ``slot_shift`` differs from lane 0's copy. After every bank clock edge the copies equal ``slot_shift``, as before.
 - The decay write-back of an all-zero word is not made. The SRAM is enabled on ``request_read | write_back``, where ``write_back`` is ``request_write & ~(request_decay & zero_word)`` and ``zero_word`` is taken from ``bank_read_data``. The SRAM's write pin still follows ``request_write``. A decay leaves a zero word at zero, so the stored word is the same.
 
 Bitmap readout
