@@ -41,6 +41,11 @@ Runs
    * - SRAM tie cells shared along each pin edge, built on 396fd3a without the rule of 250f302
      - 4634ee7
      - routed; sign-off setup +0.173 ns, hold +0.113 ns; 35,516 cells, 588,573.2 um2
+   * - ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in a clean clone
+     - 4634ee7
+     - gatesim failed on the final netlist, 14 of 24 items: every bench run but two read wrong decay counts in
+       lanes 1 to 3 of bank 6 when started from the second random state; every other check that had ended
+       passed, and the run was stopped
    * - Release run
      - RELEASE_RUN
      - RELEASE_RESULT
@@ -65,6 +70,17 @@ The SRAM access energy falls with the dropped write-backs: 67.794 mW counted ove
 70.917 mW. The decay sweep is no longer the busiest span. The busiest 1,024 cycles are now a span of noise
 spectra, 173,240 to 180,825 ns, at 119.117 mW of counted access energy, and the sign-off configuration judges
 power and drop there with ``macro_mw`` derived again (2.249 mW for a bank macro, 0.588 mW for the mask macro).
+
+The first clean sign-off of the combined release found a fault in one of the new gates. Each bank's four lane
+copies of the decay exponent have no reset, and their gate opened only when ``slot_shift`` differed from lane 0's
+copy. Copies that power up unequal then stay unequal while lane 0 matches. The sign-off's gate-level runs start
+from random states, and from the second one bank 6 decayed its counts in lanes 1 to 3 by wrong exponents::
+
+    fail final/test=workload,seed=3: fails from seed2: BENCH FAIL workload (noise with readout and decay): readout
+    word 384 (row 6, columns 0 to 3) is ae04123371810000, model 0000000000000000 (2 candidates) at clk cycle 11009
+
+The RTL runs of the locked testbench start from zero and cannot show it. The gate is now also open in reset
+(8de517a), as the bank's own gate is, so that all four copies load alike before the first sweep.
 
 Routed repair
 -------------
