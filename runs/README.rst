@@ -231,3 +231,83 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 31,636 synthesized, 40,070 placed cells, 620,238 um2, 56.4%
      - `release_2_0.rst <release_2_0.rst>`_
+   * - Release 2.0 baseline for release 2.1: clean worktree of 02a149c, make signoff, then power on both windows, load ratios and cell count
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; 24.783 mW outside the SRAMs on the whole window, 159.062 mW on the peak span
+     - +0.229 / +6.281
+     - 0 / 0
+     - +0.095 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 39,686 cells, 616,783.5 um2 without fill, decap and spares; 986 buffers on tie nets
+     - `power_baseline_2_0.rst <power_baseline_2_0.rst>`_
+   * - Release 2.1 RTL gating on release 2.0's flow (47056ba), make finish and power on both windows
+     - 13
+     - routed; flow's timer +0.22 / +0.11 ns; whole window 81.598 mW, 13.804 mW outside the SRAMs; peak 139.543 mW
+     - +0.22 (flow's timer) / not timed
+     - 0 / 0
+     - +0.11 ns (flow's timer)
+     - none
+     - not checked
+     - 38,700 cells with spares, without fill and decap
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - Release 2.1 flow on release 2.0's RTL (3374c10): routed margin 0.05 ns, sizing down, tie-offs
+     - 13
+     - routed; sign-off slack and electrical only
+     - +0.175 / +6.301
+     - 0 / 0
+     - +0.100 ns
+     - none
+     - 0
+     - 39,224 cells, 611,302 um2 (Liberty areas)
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - Release 2.1 RTL and flow together (396fd3a)
+     - 13
+     - stopped at global route
+     - not timed
+     - not reached
+     - not timed
+     - one track on 4 gcell edges of TopMetal1 over bank 6
+     - not routed
+     - not counted
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - The same, no tie net of cells across an SRAM (250f302)
+     - 13
+     - routed; sign-off slack and electrical only
+     - +0.156 / not recorded
+     - 0 / 0
+     - +0.099 ns
+     - none
+     - 0
+     - 37,995 cells, 608,130.6 um2
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - SRAM tie cells shared along each pin edge (4634ee7's flow change on 396fd3a)
+     - 13
+     - routed; sign-off slack, electrical, routing and antenna only
+     - +0.173 / +6.56
+     - 0 / 0
+     - +0.113 ns
+     - none
+     - 0
+     - 35,516 cells, 588,573.2 um2
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - Clean clone of 4634ee7, make signoff with --record
+     - 13
+     - full sign-off SIGNOFF FAIL on gatesim (bank 6's decay exponent copies from a random start) and drc (TM2.c); clock check failed on bank 0's lead (0.168 ns)
+     - +0.205 / +6.560
+     - 0 / 0
+     - +0.099 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - not counted
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - Release 2.1: clean clone of 8de517a, make signoff with --record
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 27 passed; every project check passed, release targets among them
+     - +0.163 / +6.528
+     - 0 / 0
+     - +0.058 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,174 cells, 584,891.8 um2 without fill, decap and spares
+     - `release_2_1.rst <release_2_1.rst>`_
