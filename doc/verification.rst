@@ -209,6 +209,7 @@ Release 2.1's RTL adds 74 clock gates, one for each magnitude stage among them, 
 - ``signoff run signoff/density_engine.toml --only design,bench`` passes the design check (14 of 14 items) and the bench (16 of 16 items: the twelve runs, the single instance of the design, both clock periods and the reset).
 - ``signoff run signoff/density_engine.toml --only coverage,mutants`` covers 733 of 733 lines and 298 of 300 branches, and catches 28 of 30 mutants over all modules and 18 of 20 in control logic, above the bars of 85% and 70%. Its survivors are listed under Mutants.
 - We then built a layout of release 2.1's RTL with the flow settings of release 2.0 (``make THREADS=4 finish``). Equivalence with the RTL after scan stitching (``make EQUIVALENCE_STAGE=6_scan_chains equivalence``, as CI runs it) is proved, and the four-state check (``make check-x``) passes on the RTL and on that layout's final netlist. The layout of the release itself, with its new tie-offs and repair, is checked again by ``make signoff``, and its figures are in the release 2.1 run record.
+- The first clean ``make signoff`` of the combined release failed the sign-off's gate-level runs on the final netlist, which start from random register states (``+verilator+rand+reset+2``): from the second random state, ten of the twelve runs read wrong decay counts in lanes 1 to 3 of bank 6. The lane copies of the decay exponent have no reset, and their new gate compared only lane 0's copy with ``slot_shift``, so copies that powered up unequal stayed so. The RTL runs start from zero and cannot show this, and no mutant stands for it. The gate now also opens in reset (commit 8de517a), and the release run passes all 24 gate-level items.
 
 The two branches that no run takes are the test-mode bypass of the reset synchronizer, since the bench holds ``test_mode`` low, and the hold branch of ``held_rdata``. That register keeps its load enable behind its own gate, and the gate opens only when one of its two loads applies, so the hold branch is never clocked.
 
