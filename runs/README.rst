@@ -311,3 +311,13 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 29,890 synthesized; 35,174 cells, 584,891.8 um2 without fill, decap and spares
      - `release_2_1.rst <release_2_1.rst>`_
+   * - Release 2.1: clean clone of c3c4fe4, make signoff, then --release
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed with record; release run SIGNOFF FAIL on TM2.c alone; every project check passed; same layout as the run above
+     - +0.163 / +6.528
+     - 0 / 0
+     - +0.058 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,553 placed cells, 588,305 um2 with spares
+     - `release_2_1.rst <release_2_1.rst>`_

@@ -43,12 +43,23 @@ Runs
      - routed; sign-off setup +0.173 ns, hold +0.113 ns; 35,516 cells, 588,573.2 um2
    * - ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in a clean clone
      - 4634ee7
-     - gatesim failed on the final netlist, 14 of 24 items: every bench run but two read wrong decay counts in
-       lanes 1 to 3 of bank 6 when started from the second random state; every other check that had ended
-       passed, and the run was stopped
-   * - Release run
-     - RELEASE_RUN
-     - RELEASE_RESULT
+     - SIGNOFF FAIL on gatesim, 14 of 24 items: every bench run but two read wrong decay counts in lanes 1 to 3
+       of bank 6 when started from the second random state; drc open on TM2.c, every other check passed (setup
+       +0.205 ns, hold +0.099 ns). Of the project checks, the clock check read bank 0's lead at 0.168 ns, under
+       the 0.17 ns bound, and so the clock-lead bad case failed on two SRAMs where it expects one
+   * - ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in a clean clone, empty ``HOME`` (the release run)
+     - 8de517a
+     - SIGNOFF OPEN on drc (TM2.c) alone, 27 passed, record wrote ``runs/signoff.csv`` (committed as c3c4fe4);
+       every project check passed
+   * - ``make signoff THREADS=8`` in a clean clone, empty ``HOME``
+     - c3c4fe4
+     - SIGNOFF OPEN on drc (TM2.c) alone, 28 passed, record among them (20 of 20); every project check passed;
+       synthesized netlist, final DEF and final netlist byte-identical to the release run's, and 98 of its 99
+       figures equal (all but the simulator's run time); 41 min 36 s
+   * - ``signoff run signoff/density_engine.toml --release`` on that result
+     - c3c4fe4
+     - SIGNOFF FAIL on drc alone, rule TM2.c (pending rows do not hold under the release bars); 28 passed, goals
+       and record among them; 901 s
 
 Gating in the RTL
 -----------------
@@ -139,7 +150,237 @@ fails on release 2.0's final netlist (986 buffers and inverters on constants) an
 Release figures
 ---------------
 
-RELEASE_FIGURES
+All figures are from ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in a clean clone of 8de517a with an empty
+build folder and an empty ``HOME`` (the release run), whose ``runs/signoff.csv`` commit c3c4fe4 keeps. The sign-off
+ended open on the TopMetal2 density alone, as for every earlier release, and every project check passed::
+
+    PASS  slack        42 of 42 items passed, 132 s
+    PASS  power        4 of 4 items passed, 259 s
+    PASS  gatesim      24 of 24 items passed, 471 s
+    OPEN  drc          3 of 4 items passed, 1471 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN density_engine (not signed off): 27 passed; open: drc; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+    PASS  check-targets        83 s  check-targets: 0 failed
+    PASS  check-ties            2 s  check-ties: 0 failed
+    PASS  check-views-layout   92 s  check-views-layout: 0 failed
+    PASS  macro-power           2 s  macro-power: 0 failed
+    PASS  release-targets     239 s  release-targets: 0 failed
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Target
+     - Release 2.1
+   * - Buffers and inverters on tie nets outside the spare groups, final netlist
+     - 986
+     - none
+     - 0 (978 tie cells, 93 of them in spare groups, at most 8 loads each)
+   * - Placed standard cells without fill, decap and spares
+     - 39,686 cells, 616,783.5 um2
+     - at least 500 fewer and 3% less
+     - 35,174 cells (-4,512), 584,891.8 um2 (-5.17%)
+   * - Power outside the SRAMs, whole window
+     - 24.783 mW
+     - at least 15% lower
+     - 14.020 mW (-43.4%)
+   * - SRAM power, whole window
+     - 70.914 mW
+     - not higher
+     - 67.793 mW
+   * - Power on the peak span
+     - 159.062 mW (decay sweep)
+     - not higher
+     - 139.738 mW (noise spectra, 173,240 to 180,825 ns)
+
+The sign-off's goals hold the peak power and the placed cells with the spares (``placed_cells`` 35,553 against at
+most 39,570, ``cell_area_um2`` 588,304.7 against at most 601,734.6), and ``make release-targets`` holds the rest::
+
+    PASS  power outside the SRAMs, whole window (mW): 14.02 against at most 21.066
+    PASS  SRAM power, whole window (mW): 67.793 against at most 70.914
+    PASS  standard cells without fill, decap and spares: 35174 against at most 39186
+    PASS  their area (um2): 584891.8 against at most 598280.0
+    PASS  buffers and inverters on tie nets: 0 against at most 0
+
+Power by group
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Whole, 2.0
+     - Whole, 2.1
+     - Peak, 2.0
+     - Peak, 2.1
+   * - SRAM access
+     - 70.914
+     - 67.793
+     - 130.561
+     - 119.116
+   * - Clock network, gates and buffers
+     - 8.363 (918 cells)
+     - 4.925 (1,188 cells)
+     - 10.019
+     - 6.630
+   * - Registers
+     - 15.360
+     - 8.063
+     - 17.813
+     - 12.171
+   * - Outputs
+     - 0.004
+     - 0.004
+     - 0.000
+     - 0.002
+   * - Combinational
+     - 1.056
+     - 1.028
+     - 0.668
+     - 1.818
+   * - Outside the SRAMs
+     - 24.783
+     - 14.020
+     - 28.500
+     - 20.621
+   * - Whole block
+     - 95.698
+     - 81.814
+     - 159.062
+     - 139.738
+
+The peak spans differ: release 2.0's is its decay sweep, release 2.1's a span of noise spectra, where the
+magnitude pipeline and the rasterizer are busy, so combinational power is higher there.
+
+Power by unit, outside the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - Whole, 2.0
+     - Whole, 2.1
+     - Peak, 2.0
+     - Peak, 2.1
+   * - 13 banks
+     - 12.999
+     - 8.307
+     - 21.162
+     - 14.889
+   * - ``u_bitmap_readout``
+     - 3.152
+     - 2.140
+     - 0.188
+     - 0.261
+   * - ``u_rasterizer``
+     - 2.433
+     - 0.397
+     - 2.614
+     - 0.598
+   * - ``u_magnitude``
+     - 1.964
+     - 0.999
+     - 0.253
+     - 2.102
+   * - ``u_mask_trigger``
+     - 1.764
+     - 0.762
+     - 1.783
+     - 1.283
+   * - ``u_frame_scheduler``
+     - 0.967
+     - 0.866
+     - 0.984
+     - 0.936
+   * - ``u_control_registers``
+     - 0.818
+     - 0.192
+     - 0.830
+     - 0.193
+   * - ``u_register_port``
+     - 0.635
+     - 0.287
+     - 0.637
+     - 0.287
+   * - ``u_memory_bist``, resets and top
+     - 0.050
+     - 0.070
+     - 0.047
+     - 0.072
+
+The banks save most in absolute terms, through the forward register's gate and the exponent copies' gate; the
+rasterizer, whose row FIFO of 272 flops ran on the free clock, saves the most in share. The full tables are in
+``runs/data/release_2_1/`` beside the baseline's.
+
+Timing, clocks and the rest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup, ``func`` slow / ``shift`` slow
+     - +0.229 / +6.281 ns
+     - +0.163 / +6.528 ns
+   * - Hold, fast
+     - +0.095 ns
+     - +0.058 ns
+   * - ``clk`` insertion and skew, slow, 4,342 / 4,347 sinks
+     - 1.591 / 0.346 ns
+     - 1.806 / 0.402 ns
+   * - SRAM clock leads, slow
+     - 0.190 to 0.217 ns
+     - 0.194 to 0.209 ns
+   * - ``clk`` latency to match (mean port register arrival), slow
+     - 1.573 ns
+     - 1.749 ns
+   * - Clock gates
+     - 17
+     - 91
+   * - Synthesized cells, registers
+     - 31,636, 4,414
+     - 29,890, 4,419
+   * - Static drop at peak, worst rail
+     - 0.845%
+     - 0.708%
+   * - Decap, spares
+     - 5.98%, 94 groups, farthest flop 135.2 um
+     - 6.01%, 93 groups, farthest flop 137.2 um
+   * - Scan
+     - 4,414 flops in 8 chains
+     - 4,419 flops in 8 chains, shifted through
+   * - Bench, coverage, mutants
+     - 12 runs; 100% lines, 99.7% branches; 28 of 30, 18 of 20
+     - 12 runs; 100% lines, 99.3% branches; 28 of 30, 18 of 20
+
+The worst setup path now runs from the BIST inject select in the register file to bank 10's fail flag, through
+the 64-bit compare of the read data (+0.163 ns); release 2.0's was bank 12's SRAM read. The worst hold is the
+register port's access write data into the mask SRAM's ``A_DIN[7]`` (+0.058 ns at the fast corner), where the
+flow's timer read +0.071 ns against its routed hold margin of 0.07 ns, so no routed hold repair ran. The bank
+reads were not broken out by ``make classes`` in this run. The sizing
+down resized 384 cells, 368 of them down. The two branches left uncovered are the hold branch of ``held_rdata``
+behind its gate, which opens only for a load, and the test-mode bypass of a reset synchronizer.
+
+Release 2.1 is commit c3c4fe4. Later commits change documents, run records and the pending row's reason text
+only.
+
+SRAM clock lead trim
+--------------------
+
+The trim after routing measures every SRAM's lead on extracted wires and sizes the clock leaf of any lead more
+than 0.01 ns off its aim of 0.20 ns. On the layout of the first clean run it swung bank 0's leaf between two sizes
+(0.160, 0.176, 0.158, 0.177 ns) and stopped after its last round 0.023 ns off, inside the flow's 0.03 ns window,
+and the clock check of the final layout then read 0.168 ns. The release layout converged in one round, with every
+lead within 0.009 ns of its aim in the flow and between 0.194 and 0.209 ns in the clock check. The trim has no
+step finer than the leaf's cell sizes, which we list as an open item.
 
 Not run
 -------

@@ -6,10 +6,10 @@ The density engine is the block of a real-time spectrum analyzer chip that sits 
 
 ## Release 2.1
 
-Release 2.1 is commit RELEASE_COMMIT: release 2.0 with less power and fewer cells, at the same grade (`clk` at 7.407 ns), in the same outline, with the same pins, abstract and memories and the same function (revision 2, ID 0x44450D02, the same locked testbench), so that it drops into the chip floorplan in the place of releases 1.1 and 2.0. Its figures come from `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` in a clean checkout of 8de517a, whose recorded `runs/signoff.csv` c3c4fe4 adds, RELEASE_CLEAN_SENTENCE and its release verdict from `signoff run signoff/density_engine.toml --release` on that result (`runs/release_2_1.rst`).
+Release 2.1 is commit c3c4fe4: release 2.0 with less power and fewer cells, at the same grade (`clk` at 7.407 ns), in the same outline, with the same pins, abstract and memories and the same function (revision 2, ID 0x44450D02, the same locked testbench), so that it drops into the chip floorplan in the place of releases 1.1 and 2.0. Its figures come from `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` in a clean checkout of 8de517a, whose recorded `runs/signoff.csv` c3c4fe4 adds, and a second `make signoff THREADS=8` in a clean checkout of c3c4fe4 rebuilt the same synthesized netlist, final DEF and final netlist, with the same figures and record passed (41 min 36 s), and its release verdict from `signoff run signoff/density_engine.toml --release` on that result (`runs/release_2_1.rst`).
 
 - Sign-off: **SIGNOFF OPEN, 27 checks passed**, so the block is **not signed off**. drc is open on rule TM2.c alone, the kit's global TopMetal2 density, on a layer that the specification gives to the chip grid (see TopMetal2). Timing passes at 7.407 ns at all three corners in both modes, and the release's goals pass.
-- Release run: RELEASE_VERDICT
+- Release run: **SIGNOFF FAIL** on the same single item (drc, TM2.c), 28 passed with goals and record, since nothing may stay open under the release bars.
 - Project checks: all pass, the new ones among them: no buffer or inverter on a tie net (`make check-ties`), and the release targets against release 2.0's own figures (`make release-targets`).
 - Against release 2.0, measured on both layouts by the same commands (`runs/power_baseline_2_0.rst`): power outside the SRAMs on the whole workload window 14.02 mW against 24.78 mW (-43%), SRAM power there 67.79 mW against 70.91 mW, peak power 139.74 mW against 159.06 mW, 35,174 placed standard cells without fill, decap and spares against 39,686, and 584,892 um2 against 616,784 um2 (-5.2%), with no buffer left on a tie net (986 before).
 - What changed: 74 clock gates that replace 963 hold multiplexers, each enabled by its own unit's work; per-stage gates in the magnitude pipeline that hold the squarers' operands between bins; no decay write-back of an all-zero word; tie cells shared by up to 8 neighbouring loads with no buffer, the SRAMs' tied pins included; and the routed repair at its intended 0.05 ns setup margin with sizing down and hold last.
@@ -19,7 +19,7 @@ Release 2.1 is commit RELEASE_COMMIT: release 2.0 with less power and fewer cell
 
 | Release | Commit | `clk` | Function | Build and sign-off | Verdict |
 |---|---|---|---|---|---|
-| 2.1 | RELEASE_COMMIT | 135 MHz | revision 2, clock and data gating | `make signoff` in a clean checkout of this commit | SIGNOFF OPEN (TM2.c) |
+| 2.1 | c3c4fe4 | 135 MHz | revision 2, clock and data gating | `make signoff` in a clean checkout of this commit | SIGNOFF OPEN (TM2.c) |
 | 2.0 | c1c69ac | 135 MHz | revision 2 | `git checkout c1c69ac && make signoff` | SIGNOFF OPEN (TM2.c) |
 | 1.1 | 639ea87 | 120 MHz | revision 2, metal-only ECO of 1.0 | `git checkout 639ea87 && make signoff-1.1` (`make signoff` there builds 1.0, then 1.1) | SIGNOFF OPEN (TM2.c) |
 | 1.0 | 22f204a | 120 MHz | revision 1 | `git checkout 22f204a && make signoff` | SIGNOFF OPEN (TM2.c) |
