@@ -6,9 +6,9 @@ The density engine is the block of a real-time spectrum analyzer chip that sits 
 
 ## Release 2.1
 
-Release 2.1 is commit c3c4fe4: release 2.0 with less power and fewer cells, at the same grade (`clk` at 7.407 ns), in the same outline, with the same pins, abstract and memories and the same function (revision 2, ID 0x44450D02, the same locked testbench), so that it drops into the chip floorplan in the place of releases 1.1 and 2.0. Its figures come from `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` in a clean checkout of 8de517a, whose recorded `runs/signoff.csv` c3c4fe4 adds, and a second `make signoff THREADS=8` in a clean checkout of c3c4fe4 rebuilt the same synthesized netlist, final DEF and final netlist, with the same figures and record passed (41 min 36 s), and its release verdict from `signoff run signoff/density_engine.toml --release` on that result (`runs/release_2_1.rst`).
+Release 2.1 is commit c3c4fe4: release 2.0 with less power and fewer cells, at the same grade (`clk` at 7.407 ns), in the same outline, with the same pins, abstract and memories and the same function (revision 2, ID 0x44450D02, the same locked testbench), so that it drops into the chip floorplan in the place of releases 1.1 and 2.0. Its figures come from `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` in a clean checkout of 8de517a, whose recorded `runs/signoff.csv` c3c4fe4 adds. A second `make signoff THREADS=8` in a clean checkout of c3c4fe4 rebuilt the same synthesized netlist, final DEF and final netlist with the same figures (41 min 36 s), and its release verdict comes from `signoff run signoff/density_engine.toml --release` on that result (`runs/release_2_1.rst`).
 
-- Sign-off: **SIGNOFF OPEN, 27 checks passed**, so the block is **not signed off**. drc is open on rule TM2.c alone, the kit's global TopMetal2 density, on a layer that the specification gives to the chip grid (see TopMetal2). Timing passes at 7.407 ns at all three corners in both modes, and the release's goals pass.
+- Sign-off: **SIGNOFF OPEN, 28 checks passed** (record among them), so the block is **not signed off**. drc is open on rule TM2.c alone, the kit's global TopMetal2 density, on a layer that the specification gives to the chip grid (see TopMetal2). Timing passes at 7.407 ns at all three corners in both modes, and the release's goals pass.
 - Release run: **SIGNOFF FAIL** on the same single item (drc, TM2.c), 28 passed with goals and record, since nothing may stay open under the release bars.
 - Project checks: all pass, the new ones among them: no buffer or inverter on a tie net (`make check-ties`), and the release targets against release 2.0's own figures (`make release-targets`).
 - Against release 2.0, measured on both layouts by the same commands (`runs/power_baseline_2_0.rst`): power outside the SRAMs on the whole workload window 14.02 mW against 24.78 mW (-43%), SRAM power there 67.79 mW against 70.91 mW, peak power 139.74 mW against 159.06 mW, 35,174 placed standard cells without fill, decap and spares against 39,686, and 584,892 um2 against 616,784 um2 (-5.2%), with no buffer left on a tie net (986 before).
