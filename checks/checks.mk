@@ -1,5 +1,6 @@
 # SETTINGS
 CHECKS_DIR := $(BUILD)/checks
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CHECK_THREADS ?= 3
 CHECK_SEED ?= 1
 CHECK_TIMEOUT_S ?= 1800
@@ -112,22 +113,25 @@ check-ties: $(CHECK_NETLIST) checks/tie_nets.py checks/views_netlist.py checks/v
 	$(call check_end,check-ties)
 
 # MACRO ACCESS POWER
-# The workload run of the testbench with a counter bound to both SRAM wrappers, as sign-off runs it at the
-# first clock's period. The typical views' access energy over the power window of the sign-off configuration is
+# The sign-off's power run of the testbench with a counter bound to both SRAM wrappers, as sign-off runs it at
+# the first clock's period. The typical views' access energy over the power window of the sign-off configuration is
 # held against the power that a sign-off run reported for each macro.
 POWER_DIR := $(BUILD)/power
 POWER_SIGNOFF ?= $(SIGNOFF_RUN_OUT)
-POWER_WORKLOAD ?= +test=workload +seed=3
+comma := ,
+plusargs = $(addprefix +,$(subst $(comma), ,$(1)))
+POWER_RUN := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"]["workload"])')
+POWER_WORKLOAD ?= $(call plusargs,$(POWER_RUN))
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_FILES := model/density_model.sv tb/density_engine_tb.sv
 MACRO_TYP_LIBS := $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
-ACCESS_LOG := $(POWER_DIR)/workload_accesses.log
+ACCESS_LOG := $(POWER_DIR)/power_run_accesses.log
 macro_power = python3 scripts/macro_power.py --liberty $(MACRO_TYP_LIBS) --config $(SIGNOFF_CONFIG) \
   --period-ns $(CLK_PERIOD_NS)
 
 .PHONY: macro-power
 
-$(ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv
+$(ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(SIGNOFF_CONFIG)
 	@mkdir -p $(@D)
 	$(call two_state,density_engine_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv,\
 	  $(POWER_WORKLOAD) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
@@ -202,7 +206,6 @@ test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_f
 # SIGN-OFF
 # The whole sign-off run, then every project check. Only SIGNOFF PASS counts as a
 # pass here: OPEN means misses that are listed, not a signed-off design.
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_TIMEOUT_S ?= 14400
 # Every project check on the final layout and its views, then the bad inputs that each must fail on.

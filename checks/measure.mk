@@ -26,13 +26,13 @@ $(LOAD_MONITOR) $(LOAD_GROUPS) &: $(LOAD_NETLIST) scripts/load_ratios.py scripts
 $(LOAD_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(LOAD_MONITOR)
 	@mkdir -p $(@D)
 	$(call two_state,density_engine_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv \
-	  $(LOAD_MONITOR),$(POWER_WORKLOAD) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
+	  $(LOAD_MONITOR),$(call plusargs,$(WORKLOAD_RUN)) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
 	@mv $@.new $@
 
 $(WHOLE_WINDOW_CONFIG): $(SIGNOFF_CONFIG) scripts/power_config.py
 	@mkdir -p $(@D)
-	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $@ --from-ns workload_start_ns \
-	  --to-ns workload_end_ns
+	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $@ --workload $(WORKLOAD_RUN) \
+	  --from-ns workload_start_ns --to-ns workload_end_ns
 
 $(LOAD_SPAN): $(LOAD_LOG) $(WHOLE_WINDOW_CONFIG) scripts/macro_power.py
 	$(measure_macro_power) --config $(WHOLE_WINDOW_CONFIG) --log $(LOAD_LOG) > $@.new || (cat $@.new; exit 1)
@@ -44,20 +44,41 @@ load-ratios: $(LOAD_GROUPS) $(LOAD_LOG) $(LOAD_SPAN)
 	  --period-ns $(CLK_PERIOD_NS) --reg-period-ns $(REG_CLK_PERIOD_NS) \
 	  --table $(MEASURE_DIR)/load_ratios.tsv --summed $(MEASURE_DIR)/load_ratios_banks.tsv
 
-# POWER ON BOTH WINDOWS
-# The sign-off configuration judges the peak span. Each window gets a configuration of its own under MEASURE_DIR,
-# with the files of POWER_BUILD. A first run without macro_mw gives the analysis's own macro power, from which
-# the macro access counter derives the macro_mw that evens the mean instance, and the second run, with it, is
-# the one broken down. The probe's own macro power falls short of the count, so its check fails and only the
-# derived values are taken. PEAK_NS="FROM TO" replaces the configuration's peak span, as new RTL needs.
+# POWER ON EACH WINDOW
+# Each window gets a configuration of its own under MEASURE_DIR, with the files of POWER_BUILD, its own run and its
+# own macro access count. A first run without macro_mw gives the analysis's own macro power, from which the macro
+# access counter derives the macro_mw that evens the mean instance, and the second run, with it, is the one broken
+# down. The probe's own macro power falls short of the count, so its check fails and only the derived values are
+# taken.
+#   whole   the workload run's whole window, for the targets against release 2.0
+#   span21  the workload run's busiest span, release 2.1's power window, for its peak against release 2.0's
+#   peak    the sign-off's window; PEAK_NS="FROM TO" replaces its span, as new RTL needs
+#   other   the peak run's other span (OTHER_NS="FROM TO"), recorded beside the sign-off's
 POWER_BUILD ?= $(BUILD)
 POWER_RUNS ?= build/signoff
 POWER_THREADS ?= 2
 PEAK_NS ?=
-window_whole := --from-ns workload_start_ns --to-ns workload_end_ns
+OTHER_NS ?=
+SPAN21_NS := 173240 180825
+WORKLOAD_RUN := test=workload,seed=3
+WORKLOAD_ACCESS_LOG := $(MEASURE_DIR)/workload_accesses.log
+window_whole := --workload $(WORKLOAD_RUN) --from-ns workload_start_ns --to-ns workload_end_ns
+window_span21 := --workload $(WORKLOAD_RUN) --from-ns $(word 1,$(SPAN21_NS)) --to-ns $(word 2,$(SPAN21_NS))
 window_peak := $(if $(strip $(PEAK_NS)),--from-ns $(word 1,$(PEAK_NS)) --to-ns $(word 2,$(PEAK_NS)))
+window_other = $(if $(strip $(OTHER_NS)),--from-ns $(word 1,$(OTHER_NS)) --to-ns $(word 2,$(OTHER_NS)),\
+  $(error OTHER_NS="FROM TO" is needed))
+access_log_whole := $(WORKLOAD_ACCESS_LOG)
+access_log_span21 := $(WORKLOAD_ACCESS_LOG)
+access_log_peak := $(ACCESS_LOG)
+access_log_other := $(ACCESS_LOG)
 power_files := --file synth=$(POWER_BUILD)/1_synth.v def=$(POWER_BUILD)/final/$(DESIGN).def \
   gds=$(POWER_BUILD)/final/$(DESIGN).gds
+
+$(WORKLOAD_ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv
+	@mkdir -p $(@D)
+	$(call two_state,density_engine_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv,\
+	  $(call plusargs,$(WORKLOAD_RUN)) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
+	@mv $@.new $@
 
 # $(call power_run,CONFIG,OUT): a sign-off run of power alone, which must end partial with power passed.
 power_run = rm -rf $(2) && mkdir -p $(dir $(2)) && \
@@ -66,18 +87,18 @@ power_run = rm -rf $(2) && mkdir -p $(dir $(2)) && \
   grep -q '^PASS  power' $(2).log && ! grep -Eq '^(FAIL|ERROR) ' $(2).log && \
   grep '^SIGNOFF ' $(2).log | tail -n 1 | grep -q '^SIGNOFF PARTIAL'
 
-.PHONY: power-windows power-window-whole power-window-peak
+.PHONY: power-windows power-window-whole power-window-span21 power-window-peak power-window-other
 
-power-windows: power-window-whole power-window-peak
-	@cat $(MEASURE_DIR)/power_whole.txt $(MEASURE_DIR)/power_peak.txt | grep '^power_breakdown: '
+power-windows: power-window-whole power-window-span21 power-window-peak
+	@cat $(foreach window,whole span21 peak,$(MEASURE_DIR)/power_$(window).txt) | grep '^power_breakdown: '
 
-power-window-whole power-window-peak: power-window-%: $(ACCESS_LOG) scripts/power_config.py \
-                                      scripts/macro_power.py scripts/power_breakdown.py
+power-window-whole power-window-span21 power-window-peak power-window-other: power-window-%: \
+    $(ACCESS_LOG) $(WORKLOAD_ACCESS_LOG) scripts/power_config.py scripts/macro_power.py scripts/power_breakdown.py
 	@mkdir -p $(MEASURE_DIR)
 	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $(MEASURE_DIR)/probe_$*.toml \
 	  $(window_$*) --macro-mw $(power_files)
 	$(call power_run,$(MEASURE_DIR)/probe_$*.toml,$(POWER_RUNS)/power_probe_$*)
-	$(measure_macro_power) --config $(MEASURE_DIR)/probe_$*.toml --log $(ACCESS_LOG) \
+	$(measure_macro_power) --config $(MEASURE_DIR)/probe_$*.toml --log $(access_log_$*) \
 	  --signoff $(POWER_RUNS)/power_probe_$* > $(MEASURE_DIR)/macro_power_probe_$*.log || true
 	sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) = \([0-9.]*\) evens.*/\1=\2/p' $(MEASURE_DIR)/macro_power_probe_$*.log \
 	  > $(MEASURE_DIR)/macro_mw_$*.txt
@@ -85,7 +106,7 @@ power-window-whole power-window-peak: power-window-%: $(ACCESS_LOG) scripts/powe
 	python3 scripts/power_config.py --config $(SIGNOFF_CONFIG) --out $(MEASURE_DIR)/power_$*.toml \
 	  $(window_$*) --macro-mw $$(awk -F= '$$2 > 0.0005' $(MEASURE_DIR)/macro_mw_$*.txt) $(power_files)
 	$(call power_run,$(MEASURE_DIR)/power_$*.toml,$(POWER_RUNS)/power_$*)
-	$(measure_macro_power) --config $(MEASURE_DIR)/power_$*.toml --log $(ACCESS_LOG) \
+	$(measure_macro_power) --config $(MEASURE_DIR)/power_$*.toml --log $(access_log_$*) \
 	  --signoff $(POWER_RUNS)/power_$* > $(MEASURE_DIR)/macro_power_$*.log \
 	  || (tail -n 5 $(MEASURE_DIR)/macro_power_$*.log; exit 1)
 	python3 scripts/power_breakdown.py --signoff $(POWER_RUNS)/power_$* --config $(MEASURE_DIR)/power_$*.toml \
@@ -112,15 +133,16 @@ cell-count: $(CELL_COUNT_DEF) scripts/cell_count.py scripts/netlist.py
 # SRAMs on the whole workload window at least 15% lower, SRAM power there not higher, at least 500 fewer standard
 # cells without fill, decap and spares and 3% less of their area, and no buffer or inverter on a tie net. Power
 # on the peak span is a goal of the sign-off run.
-TARGET_BOUNDS := --max-outside-mw 21.066 --max-sram-mw 70.914 --max-cells 39186 --max-area-um2 598280.0 \
+TARGET_BOUNDS := --max-outside-mw 21.066 --max-sram-mw 70.914 --max-span21-mw 159.062 --max-cells 39186 --max-area-um2 598280.0 \
                  --max-tie-buffers 0
 
 .PHONY: release-targets
 
-release-targets: power-window-whole cell-count scripts/release_targets.py
+release-targets: power-window-whole power-window-span21 cell-count scripts/release_targets.py
 	@$(call check_begin,release-targets); \
 	$(call check_step,release_targets,^release_targets: 0 failed$$,python3 scripts/release_targets.py \
-	  --power $(MEASURE_DIR)/power_whole.txt --cells $(MEASURE_DIR)/cell_count.txt $(TARGET_BOUNDS)); \
+	  --power $(MEASURE_DIR)/power_whole.txt --span21 $(MEASURE_DIR)/power_span21.txt \
+	  --cells $(MEASURE_DIR)/cell_count.txt $(TARGET_BOUNDS)); \
 	cat $(CHECKS_DIR)/release_targets.log; \
 	$(call check_end,release-targets)
 
@@ -128,7 +150,8 @@ release-targets: power-window-whole cell-count scripts/release_targets.py
 # A netlist with a buffer and an inverter between a tie cell and a reset pin, and a power run whose instances
 # do not add up to its power figure. Each script must fail on its own fault.
 test-measure-cases: tests/cases/tie_buffer_chain.v tests/cases/power_breakdown_mismatch/report.json \
-                    tests/cases/release_targets_over/power_whole.txt tests/cases/release_targets_over/cell_count.txt \
+                    tests/cases/release_targets_over/power_whole.txt tests/cases/release_targets_over/power_span21.txt \
+                    tests/cases/release_targets_over/cell_count.txt \
                     scripts/cell_count.py scripts/power_breakdown.py scripts/release_targets.py
 	@mkdir -p $(CASES_DIR); failed=0; \
 	log=$(CASES_DIR)/tie_chain.out; status=0; \
@@ -145,8 +168,31 @@ test-measure-cases: tests/cases/tie_buffer_chain.v tests/cases/power_breakdown_m
 	else echo "FAIL  power_breakdown did not fail on tests/cases/power_breakdown_mismatch"; failed=$$((failed + 1)); fi; \
 	log=$(CASES_DIR)/release_targets_over.out; status=0; \
 	python3 scripts/release_targets.py --power tests/cases/release_targets_over/power_whole.txt \
+	  --span21 tests/cases/release_targets_over/power_span21.txt \
 	  --cells tests/cases/release_targets_over/cell_count.txt $(TARGET_BOUNDS) > $$log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL release_targets: 1 of 5 figures over their bounds' $$log; then \
+	if [ $$status -eq 1 ] && grep -q '^FAIL release_targets: 2 of 6 figures over their bounds' $$log; then \
 	  echo "PASS  release_targets fails"; \
 	else echo "FAIL  release_targets did not fail on tests/cases/release_targets_over"; failed=$$((failed + 1)); fi; \
 	echo "test-measure-cases: $$failed failed"; [ $$failed -eq 0 ]
+
+# EARLIER BENCH ON THIS RTL
+# The testbench, model and design description of an earlier release, in a scratch copy with this tree's RTL,
+# specification and sign-off configuration, through the sign-off's design and bench checks. At revision 2 the
+# bench of release 2.1 must pass unchanged. BENCH_MODEL_SED, a sed expression on the copied model, changes only
+# its ID expectation, as a revision 3 would need.
+BENCH_COMMIT ?= c3c4fe4
+BENCH_MODEL_SED ?=
+BENCH_SCRATCH := $(BUILD)/bench_$(BENCH_COMMIT)
+
+.PHONY: bench-regression
+
+bench-regression:
+	@rm -rf $(BENCH_SCRATCH) && mkdir -p $(BENCH_SCRATCH)
+	git archive $(BENCH_COMMIT) tb model design.json | tar -x -C $(BENCH_SCRATCH)
+	cp -r rtl signoff constraints $(BENCH_SCRATCH)/
+	mkdir -p $(BENCH_SCRATCH)/doc && cp doc/interface.rst $(BENCH_SCRATCH)/doc/
+	$(if $(strip $(BENCH_MODEL_SED)),sed -i '$(BENCH_MODEL_SED)' $(BENCH_SCRATCH)/model/density_model.sv)
+	cd $(BENCH_SCRATCH) && signoff run signoff/$(DESIGN).toml --only design,bench -j $(THREADS) \
+	  --out $(abspath $(BENCH_SCRATCH))/run > signoff.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF ' signoff.log; \
+	  grep -q '^PASS  bench' signoff.log && grep -q '^PASS  design' signoff.log

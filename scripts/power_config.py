@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--from-ns", help="window start: a time, or the name of a FIGURE of the run")
     parser.add_argument("--to-ns", help="window end, the same")
+    parser.add_argument("--workload", help="the run whose activity gives power, in place of the configuration's")
     parser.add_argument("--macro-mw", nargs="*", metavar="CELL=MW",
                         help="macro_mw of each macro for this window, in place of all of the configuration's")
     parser.add_argument("--file", nargs="*", default=[], metavar="KEY=PATH", help="entries of [files] to replace")
@@ -58,7 +59,8 @@ def main():
         key = re.match(r"\s*([\w.]+)\s*=", line)
         window = args.from_ns is not None and key and key.group(1) in WINDOW_KEYS
         energy = args.macro_mw is not None and key and key.group(1).startswith("macro_mw.")
-        if section == "power" and (window or energy):
+        run = args.workload is not None and key and key.group(1) == "workload"
+        if section == "power" and (window or energy or run):
             comments = []
             continue
         if section == "files" and key and key.group(1) in files:
@@ -73,6 +75,8 @@ def main():
     if files:
         fail(f"no [files] entry {', '.join(sorted(files))} in {args.config}")
     added = []
+    if args.workload is not None:
+        added.append(f"workload = {toml_value(args.workload)}")
     if args.from_ns is not None:
         added += [f"from_ns = {toml_value(args.from_ns)}", f"to_ns = {toml_value(args.to_ns)}"]
     for item in args.macro_mw or []:
@@ -97,9 +101,11 @@ def main():
         fail("the supply sources were lost from [power]")
     with open(args.out, "w") as file:
         file.write(result)
+    if args.workload is not None and power.get("workload") != args.workload:
+        fail(f"the written workload is {power.get('workload')}, not {args.workload}")
     window = (power.get("from_ns", "start"), power.get("to_ns", "end"))
     energies = ", ".join(f"{cell} {value}" for cell, value in power.get("macro_mw", {}).items()) or "none"
-    print(f"power_config: {args.out}, window {window[0]} to {window[1]}, macro_mw {energies}")
+    print(f"power_config: {args.out}, run {power.get('workload', 'default')}, window {window[0]} to {window[1]}, macro_mw {energies}")
 
 
 if __name__ == "__main__":

@@ -32,19 +32,24 @@ def last_match(path, pattern):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="power breakdown of the whole workload window")
+    parser.add_argument("--span21", required=True,
+                        help="power breakdown of the workload run's busiest span, release 2.1's power window")
     parser.add_argument("--cells", required=True, help="cell count of the final layout")
     parser.add_argument("--max-outside-mw", type=float, required=True)
     parser.add_argument("--max-sram-mw", type=float, required=True)
+    parser.add_argument("--max-span21-mw", type=float, required=True)
     parser.add_argument("--max-cells", type=int, required=True)
     parser.add_argument("--max-area-um2", type=float, required=True)
     parser.add_argument("--max-tie-buffers", type=int, required=True)
     args = parser.parse_args()
 
     power = last_match(args.power, POWER_LINE)
+    span21 = last_match(args.span21, POWER_LINE)
     cells = last_match(args.cells, CELL_LINE)
     figures = [
         ("power outside the SRAMs, whole window (mW)", float(power.group(3)), args.max_outside_mw),
         ("SRAM power, whole window (mW)", float(power.group(2)), args.max_sram_mw),
+        ("power on release 2.1's span of the workload run (mW)", float(span21.group(1)), args.max_span21_mw),
         ("standard cells without fill, decap and spares", int(cells.group(1)), args.max_cells),
         ("their area (um2)", float(cells.group(2)), args.max_area_um2),
         ("buffers and inverters on tie nets", int(cells.group(3)), args.max_tie_buffers),
