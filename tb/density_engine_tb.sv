@@ -2890,6 +2890,218 @@ module density_engine_tb;
       expect_counters();
     endtask
 
+    // PEAK
+    // A fill leaves a count in every word, then noise draws one whole pass of NUM_BANKS
+    // rows per bin, with the periodic sweep over the filled bitmap and a readout after it
+
+    localparam int PEAK_BEFORE_SWEEP = 3;     // noise spectra drawn before the first sweep
+    localparam int PEAK_SPECTRA = 5;
+    localparam int PEAK_SWEEP_CYCLES = 1024;
+    localparam int PEAK_PAIR_LIMIT = 64;
+    localparam int PEAK_PAIRS_PER_ROW = 8;
+
+    int peak_pairs [ROWS][PEAK_PAIRS_PER_ROW];   // {I, Q} of small bins on each row, 8 bits each
+    int peak_pair_count [ROWS];
+    bit peak_usable [ROWS];
+    real peak_noise_start_ns = 0;
+    real peak_noise_end_ns = 0;
+    real peak_sweep_after_ns = 0;
+    real peak_sweep_before_ns = 0;
+
+    // A random phase at the middle of the row's level. Near the floor a few units of I
+    // and Q decide the row, so truncation moves it, and a small pair is taken instead.
+    function automatic bit peak_bin(int row, output fft_bin made);
+      real level_db = real'(registers.ref_level) / 256.0 - (real'(row) + 0.5) * 256.0 / real'(registers.row_scale);
+      real amplitude = 10.0 ** (level_db / 20.0);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        real angle = real'(random_range(0, 62831)) / 10000.0;
+        made = make_bin($rtoi(amplitude * $cos(angle)), $rtoi(amplitude * $sin(angle)));
+        if (row_of_bin(made) == row)
+          return 1;
+      end
+      if (peak_pair_count[row] > 0) begin
+        int pair = peak_pairs[row][random_range(0, peak_pair_count[row] - 1)];
+        int i = pair >> 8;
+        int q = pair & 255;
+        if (chance(50)) begin
+          i = pair & 255;
+          q = pair >> 8;
+        end
+        made = make_bin(chance(50) ? -i : i, chance(50) ? -q : q);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // Some rows near the floor hold no bin at all, and the noise avoids them
+    function automatic void build_peak_table();
+      foreach (peak_pair_count[row])
+        peak_pair_count[row] = 0;
+      for (int i = 0; i < PEAK_PAIR_LIMIT; i++)
+        for (int q = 0; q <= i; q++) begin
+          int pair_row;
+          pair_row = row_of_bin(make_bin(i, q));
+          if (peak_pair_count[pair_row] < PEAK_PAIRS_PER_ROW) begin
+            peak_pairs[pair_row][peak_pair_count[pair_row]] = (i << 8) | q;
+            peak_pair_count[pair_row]++;
+          end
+        end
+      for (int row = 0; row < ROWS; row++) begin
+        fft_bin made;
+        peak_usable[row] = peak_bin(row, made);
+      end
+    endfunction
+
+    // Each bin steps NUM_BANKS - 1 rows, up or down at random where both stay in the bitmap
+    function automatic void peak_noise_spectrum(ref fft_bin batch[$]);
+      int row;
+      batch.delete();
+      do
+        row = random_range(0, ROWS - 1);
+      while (!peak_usable[row]);
+      for (int k = 0; k < COLUMNS; k++) begin
+        fft_bin made;
+        if (k > 0) begin
+          int up = row - (NUM_BANKS - 1);
+          int down = row + (NUM_BANKS - 1);
+          bit up_usable = up >= 0 && peak_usable[up];
+          bit down_usable = down < ROWS && peak_usable[down];
+          if (up_usable && down_usable)
+            row = chance(50) ? up : down;
+          else if (up_usable)
+            row = up;
+          else if (down_usable)
+            row = down;
+          else
+            fail($sformatf("testbench: no whole pass from row %0d", row));
+        end
+        if (!peak_bin(row, made))
+          fail($sformatf("testbench: no bin on row %0d", row));
+        made.last = k == COLUMNS - 1;
+        batch.push_back(made);
+      end
+    endfunction
+
+    function automatic void expect_segments(fft_bin batch[$], int span);
+      for (int k = 1; k < batch.size(); k++) begin
+        int previous = row_of_bin(batch[k - 1]);
+        int row = row_of_bin(batch[k]);
+        int rows = (row > previous ? row - previous : previous - row) + 1;
+        if (rows != span)
+          fail($sformatf("testbench: bin %0d spans rows %0d to %0d, not %0d rows", k, previous, row, span));
+      end
+    endfunction
+
+    // Counts the words of the next readout at the port, each of which must hold a count
+    task automatic expect_no_empty_word();
+      int words = 0;
+      while (words < READOUT_WORDS) begin
+        next_cycle();
+        if (bmp_valid_seen && bmp_ready) begin
+          if (bmp_data_seen == 0)
+            fail($sformatf("fill readout word %0d (row %0d, columns %0d to %0d) holds no count", words,
+                           words / WORDS_PER_ROW, (words % WORDS_PER_ROW) * 4, (words % WORDS_PER_ROW) * 4 + 3));
+          words++;
+        end
+      end
+    endtask
+
+    // The sweep starts after the last bin before it is accepted. It stops the drawing, so the
+    // input stalls once the row FIFO is full, and the first bin taken after the stall needs a
+    // row drawn after the sweep. The stall is the longest gap in the first bins of the next
+    // spectrum, and a FIFO of the bench's largest depth shortens it by at most that many cycles.
+    task automatic watch_peak_input(longint base);
+      longint last_before = base + PEAK_BEFORE_SWEEP * COLUMNS;
+      longint seen = base;
+      real previous = 0;
+      real longest = 0;
+      while (seen < last_before + DRAWING_LAG_BINS) begin
+        next_cycle();
+        if (accepted_bins != seen) begin
+          real now = $realtime - SAMPLE_DELAY_NS;
+          seen = accepted_bins;
+          if (seen == base + 1)
+            peak_noise_start_ns = now;
+          if (seen == last_before)
+            peak_sweep_after_ns = now;
+          if (seen > last_before && now - previous > longest) begin
+            longest = now - previous;
+            peak_noise_end_ns = previous;
+            peak_sweep_before_ns = now;
+          end
+          previous = now;
+        end
+      end
+      if (longest < (PEAK_SWEEP_CYCLES - DRAWING_LAG_BINS) * clk_period_ns)
+        fail($sformatf("the longest input stall near the sweep is %0.1f ns", longest));
+    endtask
+
+    task automatic run_peak();
+      int rows [$];
+      fft_bin batch [$];
+      bit [31:0] words [COLUMNS];
+      longint base;
+      int earlier;
+      watchdog_cycles = 60000;
+      start_engine();
+      clear_bitmap();
+      full_range_settings();
+      build_peak_table();
+      write_register(ADDR_DECAY_SHIFT, 3);
+
+      phase("fill");
+      full_height_rows(rows);
+      rows_to_bins(batch, rows);
+      expect_segments(batch, ROWS);
+      send_bins(batch);
+      wait_idle();
+
+      // The mask is loaded during the readout, which keeps the run short
+      phase("fill readout with the mask load");
+      if (!history.known())
+        fail("testbench: the model bitmap is unknown before a readout");
+      foreach (words[k])
+        words[k] = {16'h6000, 16'h0800};
+      earlier = readouts_completed;
+      fork
+        expect_no_empty_word();
+        begin
+          request(COMMAND_READOUT);
+          load_mask(words);
+        end
+      join
+      while (readouts_completed == earlier)
+        next_cycle();
+      write_register(ADDR_CONTROL, 1);
+      write_register(ADDR_DECAY_PERIOD, PEAK_BEFORE_SWEEP);
+
+      phase("whole-pass noise and the sweep");
+      input_mode = INPUT_FULL;
+      base = accepted_bins;
+      for (int s = 0; s < PEAK_SPECTRA; s++) begin
+        peak_noise_spectrum(batch);
+        expect_segments(batch, NUM_BANKS);
+        send_bins(batch);
+      end
+      watch_peak_input(base);
+      $display("FIGURE peak_noise_start_ns %0d", longint'($floor(peak_noise_start_ns)));
+      $display("FIGURE peak_noise_end_ns %0d", longint'($ceil(peak_noise_end_ns)));
+      $display("FIGURE peak_sweep_after_ns %0d", longint'($floor(peak_sweep_after_ns)));
+      $display("FIGURE peak_sweep_before_ns %0d", longint'($ceil(peak_sweep_before_ns)));
+
+      phase("readout in the noise");
+      wait_accepted(base + PEAK_BEFORE_SWEEP * COLUMNS + COLUMNS / 2);
+      earlier = readouts_completed;
+      request(COMMAND_READOUT);
+      while (readouts_completed == earlier)
+        next_cycle();
+      if (bin_queue.size() == 0)
+        fail("testbench: the noise ended before the readout");
+      wait_idle();
+      write_register(ADDR_DECAY_PERIOD, 0);
+      expect_counters();
+    endtask
+
   endclass
 
   testbench bench = new;
@@ -2949,6 +3161,7 @@ module density_engine_tb;
       "arithmetic":         bench.run_arithmetic();
       "clear_period":       bench.run_clear_period();
       "clear_race":         bench.run_clear_race();
+      "peak":               bench.run_peak();
       default:              bench.fail($sformatf("unknown test '%s'", test_name));
     endcase
     bench.finish_run();
