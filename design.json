@@ -63,7 +63,8 @@
       "+test=registers +seed=9",
       "+test=arithmetic +seed=10",
       "+test=clear_period +seed=11",
-      "+test=clear_race +seed=12"
+      "+test=clear_race +seed=12",
+      "+test=peak +seed=13"
     ],
     "seconds": 40
   },
