@@ -94,8 +94,14 @@ Each run is one entry of the bench's plus-arguments, with a fixed seed.
      - Corner bins (P = 0, 1, 2^35, powers of two, extreme negative parts) and random bins under eight REF_LEVEL and ROW_SCALE pairs, with a setting written in the middle of a spectrum that must apply from the next one, compared by readouts. Mask compares at dB = upper, upper + 1, lower and lower - 1.
      - Power and log; Row; Mask trigger; Settings in flight
      -
+   * - ``+test=peak +seed=13``
+     - The specification's peak workload, at the workload run's settings. One spectrum of axis-aligned bins alternating between rows 0 and 103 fills the bitmap, every segment after the first drawing all 104 rows in eight whole passes. Its readout must match the model and hold a count in every word, and the mask is loaded while it runs. Then five noise spectra of random phase arrive back to back, with every segment exactly one pass of NUM_BANKS rows, so that every bank does a read-modify-write in every pass. DECAY_PERIOD = 3 puts the first periodic sweep (DECAY_SHIFT = 3) after the third spectrum, over a bitmap with no empty word, and a readout requested in the fourth runs with the noise still arriving. The bench checks the segment spans of both kinds of spectrum before it sends them.
+     - Throughput; Persistence decay; Readout; review rows V1 and V2
+     - ``peak_noise_start_ns``, ``peak_noise_end_ns``, ``peak_sweep_after_ns``, ``peak_sweep_before_ns``
 
 Every run also prints ``FIGURE cycles``, its length in ``clk`` cycles. Review rows R2, R5 and R9 concern the floorplan, the constraints and hold buffering, and are covered by the layout and timing checks, not by this bench.
+
+The peak run's figures are times of accepted bins, in ns, which bound its two busiest spans for the power window. ``peak_noise_start_ns`` is the first noise bin. The sweep must start after the last bin of the third spectrum (``peak_sweep_after_ns``). It stops the drawing, so the input stalls once the row FIFO is full, and the stall runs from the last bin accepted before it (``peak_noise_end_ns``) to the first after it (``peak_sweep_before_ns``), which needs a row drawn after the sweep. Only ``peak_sweep_after_ns`` and ``peak_sweep_before_ns`` follow from the specification. On release 2.1's RTL the banks draw from 13 cycles after ``peak_noise_start_ns`` to 2 cycles after ``peak_noise_end_ns``, and the sweep's 1,024 cycles of accesses follow at once, ending one cycle before ``peak_sweep_before_ns``. The noise avoids rows that no bin reaches at these settings (row 100), and uses small pairs of I and Q near the floor, where truncation of a random phase would move the row. The filled bitmap is a transient, so later sweeps are not expected to write every word.
 
 Revision 2
 ----------
@@ -364,4 +370,4 @@ Release 2.1's RTL changes the mutant check's draw, so its mutants are numbered a
      - ``register_port``: ``access_request`` without reset
      - Only the register itself differs, in the first cycle of a reset
 
-Mutant 20 enables bank 12's SRAM at every edge of the bank's clock, while the SRAM's write pin still follows ``request_write``. The bank then writes back the all-zero decay words again, which stores the same zeros, and reads the word at its held address whenever its clock runs without an access. The bitmap, the readout words and the trigger stay as in the design, and only the SRAM power grows. The locked bench compares the bitmap and not the power, so it cannot see the mutant. The saving of the dropped write-backs is therefore shown by the power measurement alone, not by the bench.
+Mutant 20 enables bank 12's SRAM at every edge of the bank's clock, while the SRAM's write pin still follows ``request_write``. The bank then writes back the all-zero decay words again, which stores the same zeros, and reads the word at its held address whenever its clock runs without an access. The bitmap, the readout words and the trigger stay as in the design, and only the SRAM power grows. The locked bench compares the bitmap and not the power, so it cannot see the mutant. The saving of the dropped write-backs is therefore shown by the power measurement alone, not by the bench. The peak run does not catch it either. Its sweep over the filled bitmap writes back every word in the design too, and the mutant adds only reads that no port shows and write-backs of all-zero words in the clearing sweep at its start.
