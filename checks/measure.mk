@@ -57,6 +57,7 @@ load-ratios: $(LOAD_GROUPS) $(LOAD_LOG) $(LOAD_SPAN)
 POWER_BUILD ?= $(BUILD)
 POWER_RUNS ?= build/signoff
 POWER_THREADS ?= 2
+POWER_CHECKS ?= power
 PEAK_NS ?=
 OTHER_NS ?=
 SPAN21_NS := 173240 180825
@@ -80,9 +81,10 @@ $(WORKLOAD_ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv
 	  $(call plusargs,$(WORKLOAD_RUN)) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
 	@mv $@.new $@
 
-# $(call power_run,CONFIG,OUT): a sign-off run of power alone, which must end partial with power passed.
+# $(call power_run,CONFIG,OUT): a sign-off run of power alone (POWER_CHECKS=power,ir adds the static drop),
+# which must end partial with every check passed.
 power_run = rm -rf $(2) && mkdir -p $(dir $(2)) && \
-  signoff run $(1) --only power -j $(POWER_THREADS) --out $(2) > $(2).log 2>&1; \
+  signoff run $(1) --only $(POWER_CHECKS) -j $(POWER_THREADS) --out $(2) > $(2).log 2>&1; \
   grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF ' $(2).log; \
   grep -q '^PASS  power' $(2).log && ! grep -Eq '^(FAIL|ERROR) ' $(2).log && \
   grep '^SIGNOFF ' $(2).log | tail -n 1 | grep -q '^SIGNOFF PARTIAL'
