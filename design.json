@@ -60,10 +60,8 @@
       "+test=forwarding_framing +seed=6",
       "+test=resets +seed=7",
       "+test=bist +seed=8",
-      "+test=registers +seed=9",
-      "+test=arithmetic +seed=10",
-      "+test=clear_period +seed=11",
-      "+test=clear_race +seed=12"
+      "+test=registers +seed=9 +then=arithmetic +then_seed=10",
+      "+test=clear_period +seed=11 +then=clear_race +then_seed=12"
     ],
     "seconds": 40
   },

@@ -226,6 +226,10 @@ module density_engine_tb;
   int clear_last = 0;
   int clear_end = 0;
 
+  // TEST CHAINING
+  bit between_tests = 0;                     // both resets held while the next test waits for its start
+  longint cycles_before = 0;                 // clk cycles of the earlier tests of this run
+
   // TESTBENCH
   // Its methods use the signals and state above
 
@@ -276,6 +280,8 @@ module density_engine_tb;
       bit ready_now;
       bit valid_now;
       cycle++;
+      if (between_tests)
+        return;
       if (cycle > watchdog_cycles)
         fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
 
@@ -637,6 +643,8 @@ module density_engine_tb;
       bit ack_now;
       bit [31:0] rdata_now;
       reg_cycle++;
+      if (between_tests)
+        return;
       port_low_reg_edges = reg_rst_n ? 0 : port_low_reg_edges + 1;
       core_low_reg_edges = rst_n ? 0 : core_low_reg_edges + 1;
       if (port_low_reg_edges > 0 || core_low_reg_edges > 0)
@@ -1183,13 +1191,17 @@ module density_engine_tb;
         fail("testbench: engine not synchronized");
     endtask
 
+    function automatic void finish_test();
+      $display("%s: %0d bins accepted, %0d discarded, %0d triggers, %0d readouts, widest model history %0d, slowest register access %0d reg_clk cycles, %0d clk cycles",
+               test_name, accepted_bins, discarded_bins, triggers_seen, readouts_completed,
+               history.most_candidates, access_latency_max, cycle);
+    endfunction
+
     task automatic finish_run();
       if (failed)
         return;
-      $display("%s: %0d bins accepted, %0d discarded, %0d triggers, %0d readouts, widest model history %0d, slowest register access %0d reg_clk cycles",
-               test_name, accepted_bins, discarded_bins, triggers_seen, readouts_completed,
-               history.most_candidates, access_latency_max);
-      $display("FIGURE cycles %0d", cycle);
+      finish_test();
+      $display("FIGURE cycles %0d", cycles_before + cycle);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -2910,15 +2922,10 @@ module density_engine_tb;
   // CLOCK STEPS
   // A step runs just after each rising edge: it takes the transfers of that
   // edge, samples the outputs, checks them and drives the next inputs.
-  initial begin
-    framer = new;
-    registers = new;
-    history = new;
-    forever begin
-      @(posedge clk);
-      #(SAMPLE_DELAY_NS);
-      bench.clock_step();
-    end
+  initial forever begin
+    @(posedge clk);
+    #(SAMPLE_DELAY_NS);
+    bench.clock_step();
   end
 
   initial forever begin
@@ -2927,15 +2934,114 @@ module density_engine_tb;
     bench.reg_step();
   end
 
-  // RUN SELECTION
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    verbose = $test$plusargs("verbose");
+  // FRESH START
+  // Every variable of the bench and the model takes its value of time zero
+  function automatic void start_afresh();
+    phase_name = "start";
+    cycle = 0;
+    reg_cycle = 0;
+    watchdog_cycles = 100000;
+    failed = 0;
+    checks_on = 0;
+    reg_checks_on = 0;
+    between_tests = 0;
+
+    rst_n = 0;
+    reg_rst_n = 0;
+    fft_valid = 0;
+    fft_last = 0;
+    fft_i = 0;
+    fft_q = 0;
+    bmp_ready = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+
+    bin_queue.delete();
+    offered_bin = '{i: 0, q: 0, last: 0, idle_before: 0};
+    input_mode = INPUT_FULL;
+    input_gap_percent = 0;
+    fft_ready_seen = 0;
+    last_drawn_cycle = 0;
+    accepted_bins = 0;
+    discarded_bins = 0;
+
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    bmp_valid_seen = 0;
+    bmp_last_seen = 0;
+    bmp_data_seen = 0;
+    stream_active = 0;
+    stream_work = 0;
+    stream_word = 0;
+    readouts_completed = 0;
+    raw_readout = 0;
+    raw_words.delete();
+
+    framer = new;
+    registers = new;
+    history = new;
+    spectrum_rows.delete();
+    spectrum_id = 0;
+    spectrum_open = 0;
+    spectrum_ref_level = 0;
+    spectrum_row_scale = 0;
+    spectrum_start_edges.delete();
+    framed_bins = 0;
+    foreach (boundary_after_bin[n])
+      boundary_after_bin[n] = 0;
+    spectra_completed = 0;
+    trigger_enable_model = 0;
+    mask_before_write.delete();
+    mask_before_known.delete();
+
+    expected_triggers.delete();
+    violation_log.delete();
+    spectrum_triggered.delete();
+    trig_bin_seen = 0;
+    trigger_relax_until = -1;
+    triggers_seen = 0;
+    latency_min = 1000;
+    latency_max = 0;
+
+    bist_stop_pending = 0;
+    bist_stopped = 0;
+    first_accept_after_stop = 0;
+    bist_passing = 1;
+
+    core_low_edges = 0;
+    core_high_edges = 0;
+    port_low_reg_edges = 0;
+    core_low_reg_edges = 0;
+    ready_after_reset_due = 0;
+    core_release_cycle = 0;
+
+    ack_seen = 0;
+    rdata_seen = 0;
+    access_busy = 0;
+    access_is_read = 0;
+    reg_cycles_since_reset = 0;
+    access_request_cycle = 0;
+    access_latency_max = 0;
+    release_hold_max = 0;
+    ack_boundary = 0;
+    last_restart_id = 0;
+    last_restart_first = 0;
+    last_restart_last = 0;
+    clear_first = 0;
+    clear_last = 0;
+    clear_end = 0;
+
+    bench = new;
     bench.random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
-    wait (history != null);
+  endfunction
+
+  // RUN SELECTION
+  string then_name = "";
+  int then_seed = 1;
+
+  task automatic run_selected();
     case (test_name)
       "throughput":         bench.run_throughput();
       "trigger":            bench.run_trigger();
@@ -2951,6 +3057,71 @@ module density_engine_tb;
       "clear_race":         bench.run_clear_race();
       default:              bench.fail($sformatf("unknown test '%s'", test_name));
     endcase
+  endtask
+
+  function automatic longint common_multiple(longint first, longint second);
+    longint a = first;
+    longint b = second;
+    while (b != 0) begin
+      longint rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return first / a * second;
+  endfunction
+
+  // Both resets are held through the wait, which is longer than the specification's
+  // minimum low time. The next test starts where both clocks have the phase that they
+  // had at time zero, so that every register access crosses as in its own run.
+  task automatic start_next_test();
+    longint clk_ps;
+    longint reg_clk_ps;
+    longint repeat_ps;
+    longint now_ps;
+    longint start_ps;
+    real edge_time;
+    between_tests = 1;
+    rst_n = 0;
+    reg_rst_n = 0;
+    reg_req = 0;
+    fft_valid = 0;
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    clk_ps = longint'(($realtime - edge_time) * 1000.0);
+    @(posedge reg_clk);
+    edge_time = $realtime;
+    @(posedge reg_clk);
+    reg_clk_ps = longint'(($realtime - edge_time) * 1000.0);
+    repeat_ps = common_multiple(clk_ps, reg_clk_ps);
+    now_ps = longint'($realtime * 1000.0);
+    start_ps = (now_ps / repeat_ps + 1) * repeat_ps;
+    while (start_ps - now_ps < longint'(RESET_LOW_NS * 1000.0))
+      start_ps += repeat_ps;
+    #(real'(start_ps - now_ps) / 1000.0);
+    cycles_before += cycle;
+    test_name = then_name;
+    seed = then_seed;
+    start_afresh();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    if (!$value$plusargs("then_seed=%d", then_seed))
+      then_seed = 1;
+    verbose = $test$plusargs("verbose");
+    start_afresh();
+    run_selected();
+    if (then_name != "") begin
+      bench.finish_test();
+      start_next_test();
+      run_selected();
+    end
     bench.finish_run();
   end
 
