@@ -433,6 +433,8 @@ package density_model;
     int period_phase;    // spectra counted since the last restart
     int skipped_by;      // restart whose meeting spectrum counts toward no period, 0 for none
     int restart_place [int];   // restart id to 2 x boundary, plus 1 where the next spectrum counted toward none
+    int restart_lowest [int];  // range of restart_place over the candidates merged into this one
+    int restart_highest [int];
 
     function history_candidate copy();
       history_candidate other = new;
@@ -446,12 +448,35 @@ package density_model;
       other.period_phase = period_phase;
       other.skipped_by = skipped_by;
       other.restart_place = restart_place;
+      other.restart_lowest = restart_lowest;
+      other.restart_highest = restart_highest;
       return other;
     endfunction
 
     function bit same_period(history_candidate other);
       return decay_period == other.decay_period && period_phase == other.period_phase &&
              skipped_by == other.skipped_by;
+    endfunction
+
+    function void place_restart(int id, int place);
+      restart_place[id] = place;
+      restart_lowest[id] = place;
+      restart_highest[id] = place;
+    endfunction
+
+    // A candidate merged into this one leaves its restart places with it
+    function void absorb_places(history_candidate other);
+      foreach (other.restart_lowest[id]) begin
+        if (!restart_lowest.exists(id)) begin
+          restart_lowest[id] = other.restart_lowest[id];
+          restart_highest[id] = other.restart_highest[id];
+        end else begin
+          if (other.restart_lowest[id] < restart_lowest[id])
+            restart_lowest[id] = other.restart_lowest[id];
+          if (other.restart_highest[id] > restart_highest[id])
+            restart_highest[id] = other.restart_highest[id];
+        end
+      end
     endfunction
 
     function string open_ids();
@@ -622,6 +647,35 @@ package density_model;
       return place;
     endfunction
 
+    // Lowest and highest place of a restart over every candidate left
+    function void restart_range(int id, output int lowest, output int highest);
+      lowest = -1;
+      highest = -1;
+      foreach (candidates[n])
+        if (candidates[n].restart_lowest.exists(id)) begin
+          if (lowest < 0 || candidates[n].restart_lowest[id] < lowest)
+            lowest = candidates[n].restart_lowest[id];
+          if (candidates[n].restart_highest[id] > highest)
+            highest = candidates[n].restart_highest[id];
+        end
+    endfunction
+
+    // Keeps the candidates whose restart may lie between two places; returns 0 when none does
+    function bit restart_within(int id, int lowest, int highest);
+      history_candidate kept [$];
+      foreach (candidates[n])
+        if (!candidates[n].restart_lowest.exists(id) ||
+            (candidates[n].restart_highest[id] >= lowest && candidates[n].restart_lowest[id] <= highest))
+          kept.push_back(candidates[n]);
+      if (kept.size() == 0) begin
+        last_error = $sformatf("restart %0d lies at place %0d to %0d in every candidate, outside %0d to %0d", id,
+                               candidates[0].restart_lowest[id], candidates[0].restart_highest[id], lowest, highest);
+        return 0;
+      end
+      candidates = kept;
+      return 1;
+    endfunction
+
     local function bit eligible(history_candidate candidate, bank_work work);
       if (candidate.applied.exists(work.id))
         return 0;
@@ -662,7 +716,7 @@ package density_model;
           if (work.new_period)
             candidate.decay_period = work.period;
           candidate.period_phase = 0;
-          candidate.restart_place[work.id] = 2 * boundary;
+          candidate.place_restart(work.id, 2 * boundary);
         end
       endcase
     endfunction
@@ -675,7 +729,7 @@ package density_model;
     local function void skip_next(history_candidate candidate, bank_work work);
       candidate.skipped_by = work.id;
       candidate.trail = {candidate.trail, "none "};
-      candidate.restart_place[work.id] = 2 * boundary + 1;
+      candidate.place_restart(work.id, 2 * boundary + 1);
     endfunction
 
     // Every order in which open work can run at the current boundary
@@ -746,8 +800,10 @@ package density_model;
           if (candidates[n].snapshot.size() == 0 && candidates[m].snapshot.size() == 0 &&
               candidates[n].open_ids() == candidates[m].open_ids() &&
               candidates[n].same_period(candidates[m]) &&
-              candidates[n].image.same(candidates[m].image))
+              candidates[n].image.same(candidates[m].image)) begin
+            candidates[n].absorb_places(candidates[m]);
             candidates.delete(m);
+          end
     endfunction
 
     function void complete_spectrum(const ref int rows[$], input int shift);

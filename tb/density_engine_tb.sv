@@ -225,6 +225,10 @@ module density_engine_tb;
   int clear_first = 0;                       // window of the last clear, and spectra accepted when the model applied it
   int clear_last = 0;
   int clear_end = 0;
+  int clear_restart_id = 0;                  // restart of the period count by the last clear
+  int drawn_floor = 0;                       // spectra drawn or lost when the engine was last idle or reset
+  int framing_errors_total = 0;              // early or missing fft_last of every framed spectrum
+  int errors_upto [int];                     // framing_errors_total by spectra accepted
 
   // TEST CHAINING
   bit between_tests = 0;                     // both resets held while the next test waits for its start
@@ -475,6 +479,8 @@ module density_engine_tb;
         spectrum_open = 0;
         history.complete_spectrum(spectrum_rows, registers.decay_shift);
         boundary_after_bin[framed_bins % DRAWING_LAG_BINS] = history.accepted();
+        framing_errors_total += framing.framing_error;
+        errors_upto[history.accepted()] = framing_errors_total;
         if (!history.commit(earliest_boundary()))
           fail($sformatf("spectrum %0d: %s", spectrum_id, history.last_error));
         spectra_completed++;
@@ -616,6 +622,7 @@ module density_engine_tb;
       if (!lost && spectrum_open)
         history.draw_partial(spectrum_rows);
       history.reset(lost);
+      drawn_floor = history.accepted();
       framer.reset();
       spectrum_open = 0;
       spectrum_rows.delete();
@@ -775,7 +782,7 @@ module density_engine_tb;
     endfunction
 
     // Spectra that drawing has certainly passed. A running readout holds drawing at or
-    // after its own first boundary.
+    // after its own first boundary, and an idle engine or a core reset has passed them all.
     function automatic int drawn_boundary();
       int first;
       int running;
@@ -785,13 +792,20 @@ module density_engine_tb;
       running = history.first_readout();
       if ((stream_active || bmp_valid_seen) && running != 0 && history.first_boundary_of(running) > first)
         first = history.first_boundary_of(running);
+      if (drawn_floor > first)
+        first = drawn_floor;
       return first;
     endfunction
 
     // A DECAY_PERIOD write or a clear restarts the period count between the spectra drawn
-    // before its request and those accepted after its acknowledge
+    // before its request and those accepted after its acknowledge. The model has placed
+    // its committed spectra already, so a request that drawing may not have passed them
+    // all has no window that the model can give.
     function automatic int restart_begins(bit new_period, bit [15:0] period);
       last_restart_first = drawn_boundary();
+      if (last_restart_first < history.boundary)
+        fail($sformatf("testbench: restart requested with spectra %0d to %0d committed to the model and maybe not drawn",
+                       last_restart_first + 1, history.boundary));
       last_restart_id = history.restart(new_period, period, last_restart_first);
       return last_restart_id;
     endfunction
@@ -909,6 +923,7 @@ module density_engine_tb;
                  history.accepted() + (spectrum_open ? 1 : 0));
       if (bits[3]) begin
         void'(registers.write(ADDR_COMMAND, COMMAND_CLEAR));
+        clear_restart_id = restart_id;
         clear_first = last_restart_first;
         clear_last = last_restart_last;
         clear_end = history.accepted();
@@ -962,8 +977,23 @@ module density_engine_tb;
         fail("readout request not served");
       if (!history.settle())
         fail(history.last_error);
+      drawn_floor = history.accepted();
       if (status !== idle_status())
         fail($sformatf("idle STATUS %h, model %h", status, idle_status()));
+    endtask
+
+    // Rows queued behind one sweep are drawn when it ends and may make the next sweep
+    // due a few cycles later, so STATUS can read idle between the two. The engine is
+    // taken as idle only when STATUS still reads so after another quiet time.
+    task automatic wait_all_drawn();
+      bit [31:0] status;
+      forever begin
+        wait_idle();
+        wait_clock(QUIET_CYCLES);
+        read_register(ADDR_STATUS, status);
+        if (status[2:0] == 0)
+          break;
+      end
     endtask
 
     // BIST owns the banks until STATUS shows it done; no bin may be taken before that
@@ -2645,9 +2675,17 @@ module density_engine_tb;
     // The model counts spectra at acceptance and applies the clear after its transfer.
     // Spectra accepted after the acknowledge count after the clear, and those in its
     // window may, in SPECTRUM_COUNT and FRAMING_ERRORS alike.
+    //
+    // SPECTRUM_COUNT then places the restart of the period count. A spectrum that it
+    // does not count after the clear never counts toward the new period, and one that it
+    // counts does, unless the clear met it. The clear meets the spectra drawn in the cycle
+    // of the access or the next, at most two, which count toward the running period or none.
     task automatic expect_count_after_clear(bit all_after = 0);
       int low = clear_end - clear_last;
       int high = clear_end - clear_first;
+      int errors_low = framing_errors_total - errors_upto[clear_last];
+      int errors_high = framing_errors_total - errors_upto[clear_first];
+      int drawn_before;
       bit [31:0] count;
       bit [31:0] errors;
       read_register(ADDR_SPECTRUM_COUNT, count);
@@ -2657,10 +2695,21 @@ module density_engine_tb;
         fail($sformatf("SPECTRUM_COUNT reads %0d after a clear that met spectra, model %0d to %0d",
                        count, registers.spectrum_count + low, registers.spectrum_count + high));
       registers.spectrum_count = count;
+      drawn_before = history.accepted() - int'(count);
+      if (!history.restart_within(clear_restart_id, 2 * drawn_before - 1, 2 * drawn_before + 4))
+        fail($sformatf("period count restarted away from the clear, which met spectrum %0d: %s",
+                       drawn_before, history.last_error));
+      if (verbose) begin
+        int lowest;
+        int highest;
+        history.restart_range(clear_restart_id, lowest, highest);
+        $display("cycle %0d: %0d spectra drawn before the clear, restart at places %0d to %0d", cycle,
+                 drawn_before, lowest, highest);
+      end
       read_register(ADDR_FRAMING_ERRORS, errors);
-      if (errors < registers.framing_errors || errors > registers.framing_errors + high)
+      if (errors < errors_low || errors > errors_high)
         fail($sformatf("FRAMING_ERRORS reads %0d after a clear that met spectra, model %0d to %0d",
-                       errors, registers.framing_errors, registers.framing_errors + high));
+                       errors, errors_low, errors_high));
       registers.framing_errors = errors[15:0];
     endtask
 
@@ -2882,6 +2931,47 @@ module density_engine_tb;
       expect_count_after_clear(outcome == MET_NEW);
     endtask
 
+    // One-bin spectra are drawn two in every four cycles while a clear crosses, so that
+    // SPECTRUM_COUNT places the access among them. Each draws its own row of column 0,
+    // so the readout shows after which of them the periodic sweep ran. The clear comes
+    // before the running period of 20 ends, and the new period ends once inside the run.
+    task automatic clear_among_short_spectra(int lead);
+      localparam int SPECTRA = 40;
+      localparam int PERIOD = 20;
+      fft_bin made;
+      int rows [$];
+      phase($sformatf("clear among one-bin spectra, %0d cycles after the first is offered", lead));
+      clear_bitmap();
+      write_register(ADDR_DECAY_SHIFT, 1);
+      write_register(ADDR_DECAY_PERIOD, PERIOD);
+      for (int row = 8; row < ROWS && rows.size() < SPECTRA; row++)
+        if (level_amplitude[row] >= 0)
+          rows.push_back(row);
+      if (rows.size() < SPECTRA)
+        fail("testbench: too few reachable rows for one-bin spectra");
+      for (int n = SPECTRA - 1; n > 0; n--) begin
+        int other = random_range(0, n);
+        int row = rows[n];
+        rows[n] = rows[other];
+        rows[other] = row;
+      end
+      fork
+        begin
+          wait_clock(lead);
+          request(COMMAND_CLEAR);
+        end
+        foreach (rows[n]) begin
+          made = bin_at_row(rows[n]);
+          made.last = 1;
+          bin_queue.push_back(made);
+        end
+      join
+      wait_all_drawn();
+      readout_and_compare();
+      expect_count_after_clear();
+      expect_counters();
+    endtask
+
     task automatic run_clear_race();
       watchdog_cycles = 800000;
       start_engine();
@@ -2898,6 +2988,11 @@ module density_engine_tb;
         $display("%s: period %0d, spectra that met the clear: %0d toward the running period, %0d toward none, %0d toward the new period, %0d unresolved",
                  test_name, period, outcomes[MET_RUNNING], outcomes[MET_NONE], outcomes[MET_NEW], outcomes[MET_UNRESOLVED]);
       end
+      write_register(ADDR_DECAY_PERIOD, 0);
+      expect_counters();
+
+      for (int lead = 8; lead <= 32; lead += 6)
+        clear_among_short_spectra(lead + random_range(0, 3));
       write_register(ADDR_DECAY_PERIOD, 0);
       expect_counters();
     endtask
@@ -3032,6 +3127,11 @@ module density_engine_tb;
     clear_first = 0;
     clear_last = 0;
     clear_end = 0;
+    clear_restart_id = 0;
+    drawn_floor = 0;
+    framing_errors_total = 0;
+    errors_upto.delete();
+    errors_upto[0] = 0;
 
     bench = new;
     bench.random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
