@@ -61,7 +61,8 @@
       "+test=resets +seed=7",
       "+test=bist +seed=8",
       "+test=registers +seed=9 +then=arithmetic +then_seed=10",
-      "+test=clear_period +seed=11 +then=clear_race +then_seed=12"
+      "+test=clear_period +seed=11 +then=clear_race +then_seed=12",
+      "+test=meeting +seed=14"
     ],
     "seconds": 40
   },

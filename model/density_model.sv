@@ -421,6 +421,7 @@ package density_model;
     bit periodic;        // a sweep due by the period count, at exactly one boundary
     bit new_period;      // a restart by a DECAY_PERIOD write, which also sets the period
     bit [15:0] period;
+    int pending_by = -1; // boundary from which a requested sweep was pending before any sweep there started
   endclass
 
   class history_candidate;
@@ -563,11 +564,21 @@ package density_model;
           open_work[n].after = after;
     endfunction
 
-    // A spectrum being accepted at the acknowledge may still end before the work starts
+    // A spectrum being accepted at the acknowledge may still end before the work starts.
+    // A spectrum accepted after the acknowledge ends with the request already pending.
     function void acknowledge(int id, bit spectrum_open);
       foreach (open_work[n])
-        if (open_work[n].id == id)
+        if (open_work[n].id == id) begin
           open_work[n].last_boundary = accepted() + (spectrum_open ? 1 : 0);
+          open_work[n].pending_by = accepted() + 1;
+        end
+    endfunction
+
+    // The caller knows that no sweep at this boundary had started when the request arrived
+    function void set_pending_by(int id, int pending_by);
+      foreach (open_work[n])
+        if (open_work[n].id == id)
+          open_work[n].pending_by = pending_by;
     endfunction
 
     function void set_window(int id, int first_boundary, int last_boundary);
@@ -594,11 +605,12 @@ package density_model;
       return 0;
     endfunction
 
-    // Open work that changes counts, which a readout or a restart never does
+    // Open work that changes counts and may have started, which a readout or a restart never does
     function bit counts_open();
       void'(commit(accepted()));
       foreach (open_work[n])
-        if (open_work[n].kind == WORK_DECAY || open_work[n].kind == WORK_BIST)
+        if ((open_work[n].kind == WORK_DECAY || open_work[n].kind == WORK_BIST) &&
+            open_work[n].first_boundary <= accepted())
           return 1;
       return 0;
     endfunction
@@ -676,6 +688,24 @@ package density_model;
       return 1;
     endfunction
 
+    // Periodic sweep that this candidate runs at the current boundary, 0 for none
+    local function int periodic_here(history_candidate candidate);
+      foreach (open_work[n])
+        if (open_work[n].kind == WORK_DECAY && open_work[n].periodic &&
+            candidate.applied.exists(open_work[n].id) && candidate.applied[open_work[n].id] == boundary)
+          return open_work[n].id;
+      return 0;
+    endfunction
+
+    // Requested sweep that this candidate has started at the current boundary, 0 for none
+    local function int requested_here(history_candidate candidate);
+      foreach (open_work[n])
+        if (open_work[n].kind == WORK_DECAY && !open_work[n].periodic &&
+            candidate.applied.exists(open_work[n].id) && candidate.applied[open_work[n].id] == boundary)
+          return open_work[n].id;
+      return 0;
+    endfunction
+
     local function bit eligible(history_candidate candidate, bank_work work);
       if (candidate.applied.exists(work.id))
         return 0;
@@ -691,6 +721,11 @@ package density_model;
           if (open_work[n].id == work.after)
             return 0;
       end
+      // A requested sweep after the periodic one at this boundary is a second sweep, so the
+      // request must have arrived once that sweep had started
+      if (work.kind == WORK_DECAY && !work.periodic && periodic_here(candidate) != 0 &&
+          work.pending_by >= 0 && boundary >= work.pending_by)
+        return 0;
       // Requests of one kind are served in order; a periodic sweep has its own boundary
       foreach (open_work[n]) begin
         if (open_work[n].id == work.id)
@@ -706,7 +741,10 @@ package density_model;
       candidate.applied[work.id] = boundary;
       candidate.trail = {candidate.trail, $sformatf("w%0d@%0d ", work.id, boundary)};
       case (work.kind)
-        WORK_DECAY:   candidate.image.decay(work.shift);
+        // A periodic sweep that falls due while a requested one is pending joins it
+        WORK_DECAY:
+          if (!work.periodic || requested_here(candidate) == 0)
+            candidate.image.decay(work.shift);
         WORK_BIST: begin
           candidate.image.clear();
           candidate.image.known = work.passing;

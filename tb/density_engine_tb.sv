@@ -2655,6 +2655,206 @@ module density_engine_tb;
       readout_and_compare();
     endtask
 
+    // MEETING CASES
+    // A sweep requested while a periodic one is due or pending, and a DECAY_PERIOD write
+    // or a clear cut by each reset in every reg_clk cycle of its transfer
+
+    localparam int SHORT_BINS = 24;            // a spectrum ended early by fft_last
+
+    task automatic draw_short(int count);
+      int rows [$];
+      repeat (count) begin
+        random_walk(rows, SHORT_BINS, 6);
+        send_rows(rows);
+      end
+      wait_idle();
+    endtask
+
+    // Spectra of the same rows, so that counts of three and more tell one sweep from two
+    task automatic draw_repeated(int count);
+      int rows [$];
+      random_walk(rows, COLUMNS, 6);
+      repeat (count)
+        send_rows(rows);
+      wait_idle();
+    endtask
+
+    // The spectrum that completes a period of 2 is open when COMMAND.decay is performed
+    task automatic periodic_due_on_requested();
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      phase("periodic sweep due on a pending requested one");
+      write_register(ADDR_DECAY_PERIOD, 0);
+      draw_repeated(3);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      draw_spectra(1);
+      send_partial(rows, 100);
+      command(COMMAND_DECAY, 0, 64, readout_id, decay_id);
+      history.set_first(decay_id, history.accepted() + 1);
+      expect_register(ADDR_STATUS, COMMAND_DECAY | STATUS_SYNCED);
+      send_rest(rows, 100);
+      wait_idle();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    // A readout held by bmp_ready keeps the periodic sweep of the same boundary pending
+    // while COMMAND.decay is performed
+    task automatic requested_on_pending_periodic();
+      int readout_id;
+      int decay_id;
+      int ignored;
+      int boundary;
+      longint base;
+      phase("requested sweep on a pending periodic one");
+      write_register(ADDR_DECAY_PERIOD, 0);
+      draw_repeated(3);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      draw_spectra(1);
+      ready_mode = READY_LOW;
+      base = accepted_bins;
+      send_spectra(2);
+      wait_accepted(base + 100);
+      boundary = history.accepted() + 1;
+      command(COMMAND_READOUT, 0, 64, readout_id, ignored);
+      history.set_first(readout_id, boundary);
+      while (!bmp_valid_seen)
+        next_cycle();
+      command(COMMAND_DECAY, 0, 64, ignored, decay_id);
+      history.set_window(decay_id, boundary, boundary);
+      history.set_pending_by(decay_id, boundary);
+      expect_register(ADDR_STATUS, COMMAND_DECAY | COMMAND_READOUT | STATUS_SYNCED);
+      ready_mode = READY_HIGH;
+      wait_idle();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    // A period of 2 with one spectrum drawn, and a requested sweep held pending by an
+    // open spectrum. The transfer is a write of DECAY_PERIOD = 1 or a clear, and the reset
+    // falls 7 ns after the given reg_clk edge of it. The first access after the reset
+    // reads what the transfer changes, and two more spectra show the period in a readout.
+    task automatic transfer_cut_by_reset(reset_kind kind, bit clear, int offset);
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      int drawn;
+      int restart_id;
+      bit [11:0] address = clear ? ADDR_COMMAND : ADDR_DECAY_PERIOD;
+      bit [11:0] shows = clear ? ADDR_SPECTRUM_COUNT : ADDR_DECAY_PERIOD;
+      bit [31:0] value = clear ? COMMAND_CLEAR : 1;
+      string transfer = "DECAY_PERIOD write";
+      bit [31:0] data;
+      bit [31:0] earlier;
+      bit acknowledged;
+      bit kept;
+      real ack_time = 0.0;
+      if (clear)
+        transfer = "clear";
+      phase($sformatf("%s in reg_clk cycle %0d of a %s", kind.name(), offset, transfer));
+
+      write_register(ADDR_DECAY_SHIFT, 1);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      draw_short(1);
+      random_walk(rows, SHORT_BINS, 6);
+      send_rows(rows[0:SHORT_BINS / 2 - 1], 0);
+      wait_input_drained();
+      wait_clock(QUIET_CYCLES);
+      command(COMMAND_DECAY, 0, 64, readout_id, decay_id);
+      history.set_first(decay_id, history.accepted() + 1);
+      drawn = history.accepted();
+      earlier = registers.spectrum_count;
+      wait_reg_clock(2);
+
+      fork
+        begin
+          reg_access(1, address, value, data, acknowledged, 200);
+          ack_time = $realtime;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait_reg_clock(offset);
+          #(7.0);
+          pulse_reset(kind);
+        end
+      join
+
+      // the first access that the master may make after the reset
+      read_register(shows, data, FIRST_ACCESS_LIMIT);
+      case (kind)
+        // The core keeps the pending sweep. A write that reached it is performed in full.
+        RESET_PORT: begin
+          kept = clear ? data == 0 : data == 1;
+          if (clear ? data != 0 && data != earlier : data != 1 && data != 2)
+            fail($sformatf("register %03h reads %0d after reg_rst_n in the %s", shows, data, transfer));
+          if (acknowledged && !kept)
+            fail("acknowledged transfer not performed");
+          if (kept) begin
+            void'(registers.write(address, value));
+            restart_id = history.restart(!clear, 1, drawn);
+            history.set_last(restart_id, drawn);
+          end
+          expect_register(ADDR_STATUS, COMMAND_DECAY | STATUS_SYNCED);
+        end
+        // Nothing is pending after rst_n. An access acknowledged before the reset was
+        // performed before it, and any other is served after it.
+        RESET_CORE: begin
+          if (!acknowledged)
+            fail("transfer not served after rst_n alone");
+          kept = ack_time >= reset_release_time;
+          if (data !== (kept && !clear ? 1 : 0))
+            fail($sformatf("register %03h reads %0d after rst_n in the %s, %s", shows, data, transfer,
+                           kept ? "served after the reset" : "acknowledged before it"));
+          if (kept) begin
+            void'(registers.write(address, value));
+            restart_id = history.restart(!clear, 1, history.accepted());
+            history.set_last(restart_id, history.accepted());
+          end
+          expect_register(ADDR_STATUS, 0);
+        end
+        RESET_BOTH: begin
+          kept = 0;
+          if (data !== 0)
+            fail($sformatf("register %03h reads %0d after both resets in the %s", shows, data, transfer));
+          expect_register(ADDR_STATUS, 0);
+        end
+      endcase
+      if (verbose)
+        $display("cycle %0d: %s, acknowledged %0d, kept %0d", cycle, phase_name, acknowledged, kept);
+      expect_model_register(clear ? ADDR_DECAY_PERIOD : ADDR_SPECTRUM_COUNT);
+
+      // the open spectrum ends, or after rst_n a new one is drawn
+      if (kind == RESET_PORT) begin
+        send_rows(rows[SHORT_BINS / 2:SHORT_BINS - 1]);
+      end else begin
+        send_sync_bin();
+        random_walk(rows, SHORT_BINS, 6);
+        send_rows(rows);
+      end
+      random_walk(rows, SHORT_BINS, 6);
+      send_rows(rows);
+      wait_all_drawn();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    task automatic run_meeting();
+      watchdog_cycles = 700000;
+      start_engine();
+      clear_bitmap();
+      build_level_table();
+      write_register(ADDR_DECAY_SHIFT, 1);
+      periodic_due_on_requested();
+      requested_on_pending_periodic();
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
+        for (int clear = 0; clear < 2; clear++)
+          for (int offset = 0; offset < 8; offset++)
+            transfer_cut_by_reset(reset_kind'(kind), clear, offset);
+      write_register(ADDR_DECAY_PERIOD, 0);
+      expect_counters();
+    endtask
+
     // CLEAR AND THE PERIODIC DECAY
     // Spectra of random rows keep every sweep visible in the readout, since a sweep
     // lowers the pixels of the spectra before it and of no spectrum after it
@@ -3153,6 +3353,7 @@ module density_engine_tb;
       "bist":               bench.run_bist();
       "registers":          bench.run_registers();
       "arithmetic":         bench.run_arithmetic();
+      "meeting":            bench.run_meeting();
       "clear_period":       bench.run_clear_period();
       "clear_race":         bench.run_clear_race();
       default:              bench.fail($sformatf("unknown test '%s'", test_name));
