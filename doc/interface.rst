@@ -223,6 +223,8 @@ A decay sweep replaces every count c of the bitmap by c - ceil(c / 2^k), where k
 
 A write of DECAY_PERIOD, or in revision 2 a clear, restarts the count in the ``clk`` cycle in which the engine performs the register access (see Register port). A spectrum drawn earlier counts toward the period that was running, and one drawn later toward the new period. A spectrum whose last bin is drawn in the cycle of the access or in the next one either counts toward the period that was running, and then may complete it, or counts toward no period; which of the two is free. A sweep that is already pending, periodic or requested by COMMAND.decay, stays pending and runs at the next spectrum boundary, and so does one requested in the same write as the clear. A restart does not cancel it. Every spectrum that counts toward the new period after a clear is also counted in SPECTRUM_COUNT after the clear. With DECAY_PERIOD = 1 every spectrum drawn completes a period, apart from a spectrum that counts toward no period as above.
 
+A periodic sweep and a sweep requested by COMMAND.decay are the same pending work (see Scheduling of bank work). A periodic sweep that falls due while a requested sweep is pending joins it, and a COMMAND.decay performed while a periodic sweep is pending adds nothing. In either order one sweep runs at that boundary, with the DECAY_SHIFT of its start. Only a COMMAND.decay performed while a sweep runs gives a second sweep, once the first ends.
+
 Readout
 ~~~~~~~
 
@@ -408,6 +410,31 @@ Both clocks must run while a reset is low. No port accepts a transfer while the 
 - ``reg_rst_n`` alone: the port side forgets the access in progress. A write that reached the core completes there in full, and any other access is not performed. After the reset, a new request is taken only once the acknowledge of the old one has gone low, so an acknowledge is never given for the wrong access. The core keeps running.
 - Both together: as ``rst_n`` and ``reg_rst_n`` each alone.
 - ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, and the first register access after either reset is acknowledged within 16 ``reg_clk`` cycles of ``reg_req`` when the core is idle.
+
+Resets during a DECAY_PERIOD write or a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset may fall in any ``reg_clk`` cycle of a DECAY_PERIOD write or a clear (COMMAND.clear_counters), from ``reg_req`` to ``reg_ack``, while a decay sweep is pending. The rules above give each reset one outcome, whatever the cycle, apart from whether the access was performed. Where that is free, the table lists both outcomes. An access is performed in its own ``clk`` cycle as usual, so a write or a clear that is performed restarts the period count there (see Persistence decay).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pending sweep
+     - DECAY_PERIOD write
+     - Clear
+   * - ``rst_n`` alone
+     - Dropped, since the reset clears the scheduler
+     - A write whose ``reg_ack`` the master saw before ``rst_n`` rose was performed before the reset, and DECAY_PERIOD reads 0. Any other is served after the reset, and DECAY_PERIOD reads the written value, with the period counted from that write.
+     - The reset clears the counters and restarts the period count, with DECAY_PERIOD at 0. A clear that is served after the reset clears the counters again, with any event counted since the reset.
+   * - ``reg_rst_n`` alone
+     - Kept, and it runs at the next spectrum boundary
+     - Performed or not. It was performed if the master saw ``reg_ack``. Performed, DECAY_PERIOD reads the written value and the count restarts. Not performed, DECAY_PERIOD and the running count are kept.
+     - Performed or not, each in full. It was performed if the master saw ``reg_ack``. Performed, the counters are cleared and, in revision 2, the count restarts in the same cycle. Not performed, both are kept.
+   * - Both together
+     - Dropped
+     - DECAY_PERIOD reads 0
+     - The counters read 0, and the period count restarts with DECAY_PERIOD at 0
 
 Test
 ----
