@@ -31,6 +31,8 @@ Testbench
 
 Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns since release 2.0. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, because it is held exactly as release 1.1's bench. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
 
+A run can hold a second test. With ``+then=NAME +then_seed=N`` the bench runs test NAME once the first test has passed. Both resets go low again, every variable of the bench and the model takes its value of time zero, and the generator is seeded from N as ``+seed=N`` seeds it. The resets stay low until the clocks are back in the phase that they had at time zero, which is a common multiple of both periods (9.26 us at the 7.408 ns that the simulator makes of 7.407 ns), and the second test then releases them 101.3 ns later, as at time zero. The resets are therefore low for at least 181 ns, against the specification's 80 ns. Every register access then crosses between the clocks exactly as in the test's own run. The SRAMs keep their contents through the resets, as the specification says. Both chained second tests, arithmetic and clear_race, clear the bitmap by a sweep with DECAY_SHIFT 0 before they draw, and the fresh model takes the mask as unknown until a test writes it. Each test prints its own summary line with its length in ``clk`` cycles, and ``FIGURE cycles`` gives the length of the whole run.
+
 These checks run in every cycle of every run:
 
 - No control output is unknown: ``fft_ready``, ``bmp_valid``, ``bmp_last`` and ``trig_hit`` at each ``clk`` edge, ``reg_ack`` at each ``reg_clk`` edge.
@@ -45,7 +47,7 @@ The bench changes settings and the trigger enable only while the input is idle, 
 Runs
 ----
 
-Each run is one entry of the bench's plus-arguments, with a fixed seed.
+Each run is one entry of the bench's plus-arguments, with a fixed seed. The sign-off accepts at most twelve entries, so two entries chain two tests each (see Testbench): ``+test=registers +seed=9 +then=arithmetic +then_seed=10`` and ``+test=clear_period +seed=11 +then=clear_race +then_seed=12``. The tables below list the tests by their own plus-arguments. The ``meeting`` run and its cases are described under Meeting cases. That makes eleven entries, and the twelfth is left for the peak workload run.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,7 @@ The model restarts the period count in a window: from the spectra that drawing h
      - ID reads 0x44450D02. Clears at the start of a period of three, after one and after two spectra, each followed by a readout against the model. A clear while a requested sweep waits for an open spectrum's end, with STATUS.decay before and after, and while a periodic sweep is held behind a readout with ``bmp_ready`` low. A clear and a DECAY_PERIOD write back to back, quiet and in traffic, in both orders. DECAY_PERIOD = 1 with a clear in traffic. ``rst_n`` in reg_clk cycles -1 to 5 of the clear's transfer, then the count from the DECAY_PERIOD write after it. COMMAND = 0x9 (decay and clear in one write) with the engine idle and one spectrum of a period of two drawn: the requested sweep runs before the next spectrum and the periodic one after the second. After each clear in traffic, SPECTRUM_COUNT and FRAMING_ERRORS lie in the range of the clear's window.
      - Persistence decay; Register map (ID, COMMAND); Resets; review rows E1, E2 and E3
    * - ``+test=clear_race +seed=12``
-     - A clear as a period of 2 and of 1 ends: the last bin of the completing spectrum is offered 30 cycles before the clear's request, 12 to 2 cycles before it (twice, from random phases) and 12 cycles after it. A readout tells the outcome. A spectrum that counts toward the new period must also count in SPECTRUM_COUNT after the clear. With seed 12 the period of 2 ended 10 times in the running period, once in none and 13 times in the new one; the period of 1 ended 21 times in the running period (the same as the new one there) and 3 times in none.
+     - A clear as a period of 2 and of 1 ends: the last bin of the completing spectrum is offered 30 cycles before the clear's request, 12 to 2 cycles before it (twice, from random phases) and 12 cycles after it. A readout tells the outcome. A spectrum that counts toward the new period must also count in SPECTRUM_COUNT after the clear. At 7.408 ns with seed 12 the period of 2 ended 10 times in the running period, twice in none and 12 times in the new one, and the period of 1 ended 22 times in the running period (the same as the new one there) and twice in none. Then five clears among 40 one-bin spectra, which are drawn two in every four cycles, with a period of 20 (see Tightened checks).
      - Persistence decay, the restart window; review row E1
 
 When revision 2 was written, both testbenches were run against both RTL versions by the sign-off's bench build (Verilator, the same options):
@@ -123,7 +125,7 @@ When revision 2 was written, both testbenches were run against both RTL versions
 - The revision 2 bench fails all 12 runs on the release 1.0 RTL at the ID read. With only its ID expectation set back to revision 1, in a scratch copy, the ten release 1.0 runs pass and both new runs fail on the clear: ``BENCH FAIL clear_period (clear after 1 of 3 spectra): readout word 1826 (row 28, columns 136 to 139) is 0000000000010001, model 0000000000000001`` and ``BENCH FAIL clear_race (clear as a period of 2 ends, last bin offered 12 cycles after the request): readout word 1598 (row 24, columns 248 to 251) is 0001000100000000, model 0000000000000000``.
 - The revision 2 bench passes all 12 runs on the revision 2 RTL, in 9.9 s of simulation before the COMMAND = 0x9 phase was added (clear_period 0.8 s, clear_race 2.8 s). With that phase, a Verilator build of our own outside the sign-off took 12.8 s for the 12 runs (clear_period 1.4 s). On the release 1.0 RTL the phase alone fails (``readout word 3251 (row 50, columns 204 to 207) is 0001000000000000, model 0000000000000000``), and so does a scratch mutant whose clear cancels a decay requested in the same write. Coverage stays at 100% of lines and 99.7% of branches, and the mutants at 28 of 30 and 18 of 20 with the same four survivors. None of the drawn mutants lies in the period logic, so none was caught first by the new runs. Three mutants of our own were tried in scratch copies: a clear that cancels a pending sweep is caught by clear_period, a restart 24 cycles late by clear_race, and a meeting spectrum always counted toward the running period passes, as the specification allows.
 
-Known weaknesses of the revision 2 runs:
+Known weaknesses of the revision 2 runs, as release 2.1 left them. Release 2.2 closes the third and fourth and narrows the first (for a clear) and the fifth (see Tightened checks and Meeting cases). The section Weaknesses that remain says what is still open.
 
 - The cycle of the access is not visible at the ports, so a restart a few cycles late but still before the acknowledge passes. Only a restart after the acknowledge is caught.
 - The outcome "toward no period" depends on timing. Seed 12 shows it, but a design that never gives it passes, as the specification allows.
@@ -131,6 +133,158 @@ Known weaknesses of the revision 2 runs:
 - The window of a restart is taken never to start before spectra that the model has already committed. The runs avoid the one case that breaks this, a whole spectrum completed behind a held readout before the request.
 - After a clear in traffic the lower bound on FRAMING_ERRORS is looser than it could be, and the model's ``period_phase`` is still updated but no longer read.
 - The new runs read the bitmap, so like the other bitmap runs they do not run in the four-state simulator.
+
+Meeting cases
+-------------
+
+The specification gives the outcome where the periodic decay meets other work or a reset (Persistence decay, and Resets during a DECAY_PERIOD write or a clear). The run ``+test=meeting +seed=14`` drives each of them and compares every outcome with the model, by register reads and by a readout after each case.
+
+A periodic sweep and a requested one that meet at one boundary are one pending sweep. The model gives each requested sweep the boundary from which it was certainly pending before any sweep there started, which is the spectrum after the one being accepted at its acknowledge, or a boundary that the bench knows. A periodic sweep due in a candidate where the requested one has started at the same boundary joins it, and the requested sweep may follow the periodic one as a second sweep only where it may have arrived once that sweep had started. The run draws the same rows three times first, so that counts of three and more tell one sweep from two with DECAY_SHIFT 1.
+
+- Periodic sweep due on a pending requested one. With a period of 2 and one spectrum drawn, COMMAND.decay is performed while the next spectrum is open, and STATUS shows the sweep pending. The spectrum then completes the period, and the readout shows one sweep.
+- Requested sweep on a pending periodic one. A readout requested in the spectrum that completes the period runs first and is held by ``bmp_ready`` low, so the periodic sweep waits. COMMAND.decay is performed then, STATUS shows readout and decay, and the readout after shows one sweep.
+- Each reset alone and both together, 80 ns long, falling 7 ns after each of ``reg_clk`` edges 0 to 7 of a DECAY_PERIOD write (of 1) and of a clear, 48 cuts in all. Before each cut DECAY_PERIOD is 2 with one spectrum drawn, and a requested sweep is held pending by an open spectrum of 12 bins. The first access that the master may make after the reset reads DECAY_PERIOD or SPECTRUM_COUNT, which tells whether the transfer was kept, and the next reads STATUS. The open spectrum is then ended, or after ``rst_n`` a new one is drawn, and one more spectrum shows the period count in a readout, followed by the counters.
+
+With seed 14 the cuts gave these outcomes. The edge counts from the request, and a transfer is acknowledged 5 to 7 edges after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - DECAY_PERIOD write
+     - Clear
+     - Pending sweep
+   * - ``rst_n`` alone
+     - Served after the reset from edges 0 to 2 (DECAY_PERIOD reads 1), acknowledged before it from edges 3 to 7 (reads 0)
+     - The same split, counters at 0 in every case
+     - Dropped in all 16 cuts
+   * - ``reg_rst_n`` alone
+     - Performed in all 8 cuts, acknowledged from edge 4 on
+     - Performed in all 8 cuts, counters cleared and the count restarted
+     - Kept in all 16 cuts, and it ran at the end of the open spectrum
+   * - Both together
+     - DECAY_PERIOD reads 0 in all 8 cuts
+     - Counters at 0 in all 8 cuts
+     - Dropped in all 16 cuts
+
+``reg_rst_n`` never cut a transfer before it reached the core. The port side takes the request at the first ``reg_clk`` edge after ``reg_req`` rises, and the synchronized reset acts two edges later, so the held request has already crossed. The outcome "not performed" that the specification allows is therefore never seen, and the bench accepts both.
+
+Cases that no port can tell apart:
+
+- ``rst_n`` alone during a clear. The reset clears the counters and restarts the period count with DECAY_PERIOD at 0, so a clear performed before the reset, one served after it and one performed both times leave the same state, unless an event is counted between the release and the served access. The run sends no bin until the access has completed.
+- ``rst_n`` alone during a DECAY_PERIOD write that is served after the reset. Whether the write was also performed before the reset cannot be seen, since the reset undoes it.
+- ``rst_n`` alone during a write acknowledged before the reset, against a write never performed. Both leave DECAY_PERIOD at 0.
+- Both resets. Whether the write or the clear was performed before the reset cannot be seen.
+- The order in which a periodic and a requested sweep joined. Both orders give one sweep.
+
+We tried two faults of our own in scratch copies of the RTL (see Tightened checks for the table). A periodic sweep that falls due on a pending requested one and adds a second sweep fails the first phase (``readout word 662 (row 10, columns 88 to 91) is 0000000000000000, model 0001000000000000``). A requested sweep kept through ``rst_n`` fails at the first cut (``RESET_CORE in reg_clk cycle 0 of a DECAY_PERIOD write: register 003 reads 00000001, model 00000000``). Every other run of the bench passes on both, and so does every run of the release 2.1 bench.
+
+Tightened checks
+----------------
+
+Release 2.2 tightens three checks of the clear's window and adds a phase at the end of clear_race. The stimulus of every other test is unchanged, and their figures are the same as in release 2.1.
+
+- The place of the restart against SPECTRUM_COUNT. After each clear in traffic the bench reads SPECTRUM_COUNT, which counts the spectra drawn after the clear, and so knows how many were drawn before it. A spectrum not counted after the clear never counts toward the new period, and one counted after it does, unless the clear met it. The clear meets the spectra drawn in the cycle of the access or the next, at most two since a spectrum takes at least one bank pass, and they count toward the running period or none. The model keeps only the candidates whose restart lies in that range. This holds for a clear only, since no port shows the cycle of a DECAY_PERIOD write.
+- Clears among one-bin spectra. Five clears fall among 40 one-bin spectra, each in a row of column 0 of its own, with a period of 20 written before them, so that the new period ends once inside the run and the readout shows the spectrum after which its sweep ran. For each clear the readout narrows the restart to two neighbouring places, since a spectrum at the restart that counts toward the running period and one that counts toward none leave the same bitmap. With seed 12 these lie at the lower end of the range for two clears, in its middle for one and at its upper end for two, as the pair of bank passes falls against the access.
+- A restart asked with committed spectra that may not be drawn. The model commits every accepted spectrum when a readout starts, so with a readout held by ``bmp_ready`` a whole short spectrum can be committed before it is drawn. A restart requested then has no window that the model can give, and the bench now fails with ``testbench: restart requested with spectra ... committed to the model and maybe not drawn``. No run does this. A scratch copy of the bench that holds a readout behind three spectra of 8 bins and then requests a clear fails with that message. The spectra that drawing has certainly passed now also count every spectrum accepted before the engine was last seen idle or reset.
+- FRAMING_ERRORS after a clear in traffic. The bench counts the framing errors of every spectrum in acceptance order. After the clear, FRAMING_ERRORS must lie between the errors of the spectra accepted after the acknowledge and those of the spectra accepted after the start of the window, where release 2.1 took every spectrum of the window as a possible error and left out the spectra accepted between the acknowledge and the end of the transfer.
+
+The faults below were made in scratch copies of the RTL and run through every entry of the release 2.1 bench and of this bench. A late restart delays the pulse that restarts the period count by the given number of ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Release 2.1 bench
+     - Release 2.2 bench
+   * - Restart 2 cycles late
+     - passes
+     - passes, since the clear still meets at most two spectra
+   * - Restart 4 cycles late
+     - passes
+     - fails in clear_race: ``clear among one-bin spectra, 8 cycles after the first is offered: period count restarted away from the clear, which met spectrum 96: restart 220 lies at place 197 to 198 in every candidate, outside 191 to 196``
+   * - Restart 8 cycles late
+     - passes
+     - fails in clear_race at the same phase
+   * - Second sweep when a periodic sweep falls due on a pending requested one
+     - passes
+     - fails in meeting
+   * - Requested sweep kept through ``rst_n``
+     - passes
+     - fails in meeting
+
+Release 2.2 results
+-------------------
+
+The RTL is release 2.1's, unchanged. We ran the sign-off's checks on the release 2.2 bench with the sign-off's own bench build, bound to four processors:
+
+- ``signoff run signoff/density_engine.toml --only design,bench,coverage,mutants`` passes the design check (14 of 14 items, eleven entries against the limit of twelve) and the bench (15 of 15 items). Coverage is 733 of 733 lines and 298 of 300 branches (99.33%), the same two branches as in release 2.1. The mutant check catches 28 of 30 over all modules and 18 of 20 in control logic, with the same four survivors as release 2.1 (19, 20, 103 and 108), after setting aside mutants 1 and 10 as before. Mutant 8 (``reg_req`` stuck at 0 where ``served`` is held) is caught in the chained registers entry, and no drawn mutant lies in the period logic, so the meeting run catches none of them first. The check took 4 min 25 s (bench 43 s, coverage 60 s, mutants 264 s).
+- Each chained test was also run alone with ``+verbose``, which prints every accepted bin, every phase and every register window with its ``clk`` cycle. The output of each test in its chained run is the same, line for line, as in its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Result
+     - Simulation wall time
+     - Per test
+   * - throughput
+     - pass
+     - 0.11 s
+     - 14,394 cycles, ``spectrum_cycles`` 512.0
+   * - trigger
+     - pass
+     - 0.62 s
+     - 50,334 cycles, 18 triggers, ``trigger_latency`` 11
+   * - workload
+     - pass
+     - 0.26 s
+     - 32,923 cycles, ``workload_start_ns`` 60,614, ``workload_end_ns`` 193,634
+   * - decay
+     - pass
+     - 2.27 s
+     - 295,760 cycles, 9 readouts
+   * - stalls
+     - pass
+     - 1.19 s
+     - 169,735 cycles, 18 readouts
+   * - forwarding_framing
+     - pass
+     - 0.29 s
+     - 39,286 cycles, 10 triggers, 3 readouts
+   * - resets
+     - pass
+     - 1.07 s
+     - 156,411 cycles, 14 triggers, 7 readouts
+   * - bist
+     - pass
+     - 2.21 s
+     - 298,090 cycles, 15 readouts
+   * - registers, then arithmetic
+     - pass
+     - 0.85 s
+     - registers 32,661 cycles, 8 triggers. arithmetic 78,248 cycles, 15 triggers, 4 readouts. The same alone
+   * - clear_period, then clear_race
+     - pass
+     - 6.33 s
+     - clear_period 147,245 cycles, 12 readouts. clear_race 501,624 cycles, 53 readouts, widest model history 62. The same alone
+   * - meeting
+     - pass
+     - 4.48 s
+     - 467,613 cycles, 51 readouts, widest model history 12
+
+The sign-off gives ``rtl_simulation_s`` of 16.9 s for the eleven entries, and the simulator's own wall times in their logs add up to 19.7 s, against the 40 s of the design description. clear_race grew by 47,605 cycles for its new phase. The other tests give the figures of release 2.1. We did not run the bench on the netlists or in the four-state simulator.
+
+Weaknesses that remain
+----------------------
+
+- A DECAY_PERIOD write gives no port a sign of its cycle, so its restart is still checked only against its window, and a restart a few cycles late but before the acknowledge passes. For a clear, a restart late enough to meet a third spectrum fails, and one 2 cycles late passes.
+- The outcome "toward no period" depends on timing, and a design that never gives it passes, as the specification allows.
+- ``reg_rst_n`` never cut a transfer before it reached the core, so the outcome "not performed" is allowed by the bench but never seen.
+- The idle wait of the bench takes the engine as idle when STATUS shows no work more than 320 cycles after the last bin was accepted. Rows queued behind one sweep can make the next sweep due a few cycles after it ends, so STATUS can read idle between the two. The new phases wait until STATUS still reads idle after another 320 cycles. The older tests keep the first wait, because the workload's power window is given in ns and depends on its timing.
+- FRAMING_ERRORS counts an error at an event that the specification does not place in time, so its bounds after a clear in traffic still span the clear's window.
+- The model's ``period_phase`` in the register model is still updated but not read.
+- The meeting run reads the bitmap, so like the other bitmap runs it does not run in the four-state simulator.
 
 Four-state check
 ----------------
