@@ -421,6 +421,7 @@ package density_model;
     bit periodic;        // a sweep due by the period count, at exactly one boundary
     bit new_period;      // a restart by a DECAY_PERIOD write, which also sets the period
     bit [15:0] period;
+    int pending_by = -1; // boundary from which a requested sweep was pending before any sweep there started
   endclass
 
   class history_candidate;
@@ -433,6 +434,8 @@ package density_model;
     int period_phase;    // spectra counted since the last restart
     int skipped_by;      // restart whose meeting spectrum counts toward no period, 0 for none
     int restart_place [int];   // restart id to 2 x boundary, plus 1 where the next spectrum counted toward none
+    int restart_lowest [int];  // range of restart_place over the candidates merged into this one
+    int restart_highest [int];
 
     function history_candidate copy();
       history_candidate other = new;
@@ -446,12 +449,35 @@ package density_model;
       other.period_phase = period_phase;
       other.skipped_by = skipped_by;
       other.restart_place = restart_place;
+      other.restart_lowest = restart_lowest;
+      other.restart_highest = restart_highest;
       return other;
     endfunction
 
     function bit same_period(history_candidate other);
       return decay_period == other.decay_period && period_phase == other.period_phase &&
              skipped_by == other.skipped_by;
+    endfunction
+
+    function void place_restart(int id, int place);
+      restart_place[id] = place;
+      restart_lowest[id] = place;
+      restart_highest[id] = place;
+    endfunction
+
+    // A candidate merged into this one leaves its restart places with it
+    function void absorb_places(history_candidate other);
+      foreach (other.restart_lowest[id]) begin
+        if (!restart_lowest.exists(id)) begin
+          restart_lowest[id] = other.restart_lowest[id];
+          restart_highest[id] = other.restart_highest[id];
+        end else begin
+          if (other.restart_lowest[id] < restart_lowest[id])
+            restart_lowest[id] = other.restart_lowest[id];
+          if (other.restart_highest[id] > restart_highest[id])
+            restart_highest[id] = other.restart_highest[id];
+        end
+      end
     endfunction
 
     function string open_ids();
@@ -538,11 +564,21 @@ package density_model;
           open_work[n].after = after;
     endfunction
 
-    // A spectrum being accepted at the acknowledge may still end before the work starts
+    // A spectrum being accepted at the acknowledge may still end before the work starts.
+    // A spectrum accepted after the acknowledge ends with the request already pending.
     function void acknowledge(int id, bit spectrum_open);
       foreach (open_work[n])
-        if (open_work[n].id == id)
+        if (open_work[n].id == id) begin
           open_work[n].last_boundary = accepted() + (spectrum_open ? 1 : 0);
+          open_work[n].pending_by = accepted() + 1;
+        end
+    endfunction
+
+    // The caller knows that no sweep at this boundary had started when the request arrived
+    function void set_pending_by(int id, int pending_by);
+      foreach (open_work[n])
+        if (open_work[n].id == id)
+          open_work[n].pending_by = pending_by;
     endfunction
 
     function void set_window(int id, int first_boundary, int last_boundary);
@@ -569,11 +605,12 @@ package density_model;
       return 0;
     endfunction
 
-    // Open work that changes counts, which a readout or a restart never does
+    // Open work that changes counts and may have started, which a readout or a restart never does
     function bit counts_open();
       void'(commit(accepted()));
       foreach (open_work[n])
-        if (open_work[n].kind == WORK_DECAY || open_work[n].kind == WORK_BIST)
+        if ((open_work[n].kind == WORK_DECAY || open_work[n].kind == WORK_BIST) &&
+            open_work[n].first_boundary <= accepted())
           return 1;
       return 0;
     endfunction
@@ -622,6 +659,53 @@ package density_model;
       return place;
     endfunction
 
+    // Lowest and highest place of a restart over every candidate left
+    function void restart_range(int id, output int lowest, output int highest);
+      lowest = -1;
+      highest = -1;
+      foreach (candidates[n])
+        if (candidates[n].restart_lowest.exists(id)) begin
+          if (lowest < 0 || candidates[n].restart_lowest[id] < lowest)
+            lowest = candidates[n].restart_lowest[id];
+          if (candidates[n].restart_highest[id] > highest)
+            highest = candidates[n].restart_highest[id];
+        end
+    endfunction
+
+    // Keeps the candidates whose restart may lie between two places; returns 0 when none does
+    function bit restart_within(int id, int lowest, int highest);
+      history_candidate kept [$];
+      foreach (candidates[n])
+        if (!candidates[n].restart_lowest.exists(id) ||
+            (candidates[n].restart_highest[id] >= lowest && candidates[n].restart_lowest[id] <= highest))
+          kept.push_back(candidates[n]);
+      if (kept.size() == 0) begin
+        last_error = $sformatf("restart %0d lies at place %0d to %0d in every candidate, outside %0d to %0d", id,
+                               candidates[0].restart_lowest[id], candidates[0].restart_highest[id], lowest, highest);
+        return 0;
+      end
+      candidates = kept;
+      return 1;
+    endfunction
+
+    // Periodic sweep that this candidate runs at the current boundary, 0 for none
+    local function int periodic_here(history_candidate candidate);
+      foreach (open_work[n])
+        if (open_work[n].kind == WORK_DECAY && open_work[n].periodic &&
+            candidate.applied.exists(open_work[n].id) && candidate.applied[open_work[n].id] == boundary)
+          return open_work[n].id;
+      return 0;
+    endfunction
+
+    // Requested sweep that this candidate has started at the current boundary, 0 for none
+    local function int requested_here(history_candidate candidate);
+      foreach (open_work[n])
+        if (open_work[n].kind == WORK_DECAY && !open_work[n].periodic &&
+            candidate.applied.exists(open_work[n].id) && candidate.applied[open_work[n].id] == boundary)
+          return open_work[n].id;
+      return 0;
+    endfunction
+
     local function bit eligible(history_candidate candidate, bank_work work);
       if (candidate.applied.exists(work.id))
         return 0;
@@ -637,6 +721,11 @@ package density_model;
           if (open_work[n].id == work.after)
             return 0;
       end
+      // A requested sweep after the periodic one at this boundary is a second sweep, so the
+      // request must have arrived once that sweep had started
+      if (work.kind == WORK_DECAY && !work.periodic && periodic_here(candidate) != 0 &&
+          work.pending_by >= 0 && boundary >= work.pending_by)
+        return 0;
       // Requests of one kind are served in order; a periodic sweep has its own boundary
       foreach (open_work[n]) begin
         if (open_work[n].id == work.id)
@@ -652,7 +741,10 @@ package density_model;
       candidate.applied[work.id] = boundary;
       candidate.trail = {candidate.trail, $sformatf("w%0d@%0d ", work.id, boundary)};
       case (work.kind)
-        WORK_DECAY:   candidate.image.decay(work.shift);
+        // A periodic sweep that falls due while a requested one is pending joins it
+        WORK_DECAY:
+          if (!work.periodic || requested_here(candidate) == 0)
+            candidate.image.decay(work.shift);
         WORK_BIST: begin
           candidate.image.clear();
           candidate.image.known = work.passing;
@@ -662,7 +754,7 @@ package density_model;
           if (work.new_period)
             candidate.decay_period = work.period;
           candidate.period_phase = 0;
-          candidate.restart_place[work.id] = 2 * boundary;
+          candidate.place_restart(work.id, 2 * boundary);
         end
       endcase
     endfunction
@@ -675,7 +767,7 @@ package density_model;
     local function void skip_next(history_candidate candidate, bank_work work);
       candidate.skipped_by = work.id;
       candidate.trail = {candidate.trail, "none "};
-      candidate.restart_place[work.id] = 2 * boundary + 1;
+      candidate.place_restart(work.id, 2 * boundary + 1);
     endfunction
 
     // Every order in which open work can run at the current boundary
@@ -746,8 +838,10 @@ package density_model;
           if (candidates[n].snapshot.size() == 0 && candidates[m].snapshot.size() == 0 &&
               candidates[n].open_ids() == candidates[m].open_ids() &&
               candidates[n].same_period(candidates[m]) &&
-              candidates[n].image.same(candidates[m].image))
+              candidates[n].image.same(candidates[m].image)) begin
+            candidates[n].absorb_places(candidates[m]);
             candidates.delete(m);
+          end
     endfunction
 
     function void complete_spectrum(const ref int rows[$], input int shift);

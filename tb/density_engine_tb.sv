@@ -225,6 +225,14 @@ module density_engine_tb;
   int clear_first = 0;                       // window of the last clear, and spectra accepted when the model applied it
   int clear_last = 0;
   int clear_end = 0;
+  int clear_restart_id = 0;                  // restart of the period count by the last clear
+  int drawn_floor = 0;                       // spectra drawn or lost when the engine was last idle or reset
+  int framing_errors_total = 0;              // early or missing fft_last of every framed spectrum
+  int errors_upto [int];                     // framing_errors_total by spectra accepted
+
+  // TEST CHAINING
+  bit between_tests = 0;                     // both resets held while the next test waits for its start
+  longint cycles_before = 0;                 // clk cycles of the earlier tests of this run
 
   // TESTBENCH
   // Its methods use the signals and state above
@@ -276,6 +284,8 @@ module density_engine_tb;
       bit ready_now;
       bit valid_now;
       cycle++;
+      if (between_tests)
+        return;
       if (cycle > watchdog_cycles)
         fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
 
@@ -469,6 +479,8 @@ module density_engine_tb;
         spectrum_open = 0;
         history.complete_spectrum(spectrum_rows, registers.decay_shift);
         boundary_after_bin[framed_bins % DRAWING_LAG_BINS] = history.accepted();
+        framing_errors_total += framing.framing_error;
+        errors_upto[history.accepted()] = framing_errors_total;
         if (!history.commit(earliest_boundary()))
           fail($sformatf("spectrum %0d: %s", spectrum_id, history.last_error));
         spectra_completed++;
@@ -610,6 +622,7 @@ module density_engine_tb;
       if (!lost && spectrum_open)
         history.draw_partial(spectrum_rows);
       history.reset(lost);
+      drawn_floor = history.accepted();
       framer.reset();
       spectrum_open = 0;
       spectrum_rows.delete();
@@ -637,6 +650,8 @@ module density_engine_tb;
       bit ack_now;
       bit [31:0] rdata_now;
       reg_cycle++;
+      if (between_tests)
+        return;
       port_low_reg_edges = reg_rst_n ? 0 : port_low_reg_edges + 1;
       core_low_reg_edges = rst_n ? 0 : core_low_reg_edges + 1;
       if (port_low_reg_edges > 0 || core_low_reg_edges > 0)
@@ -767,7 +782,7 @@ module density_engine_tb;
     endfunction
 
     // Spectra that drawing has certainly passed. A running readout holds drawing at or
-    // after its own first boundary.
+    // after its own first boundary, and an idle engine or a core reset has passed them all.
     function automatic int drawn_boundary();
       int first;
       int running;
@@ -777,13 +792,20 @@ module density_engine_tb;
       running = history.first_readout();
       if ((stream_active || bmp_valid_seen) && running != 0 && history.first_boundary_of(running) > first)
         first = history.first_boundary_of(running);
+      if (drawn_floor > first)
+        first = drawn_floor;
       return first;
     endfunction
 
     // A DECAY_PERIOD write or a clear restarts the period count between the spectra drawn
-    // before its request and those accepted after its acknowledge
+    // before its request and those accepted after its acknowledge. The model has placed
+    // its committed spectra already, so a request that drawing may not have passed them
+    // all has no window that the model can give.
     function automatic int restart_begins(bit new_period, bit [15:0] period);
       last_restart_first = drawn_boundary();
+      if (last_restart_first < history.boundary)
+        fail($sformatf("testbench: restart requested with spectra %0d to %0d committed to the model and maybe not drawn",
+                       last_restart_first + 1, history.boundary));
       last_restart_id = history.restart(new_period, period, last_restart_first);
       return last_restart_id;
     endfunction
@@ -901,6 +923,7 @@ module density_engine_tb;
                  history.accepted() + (spectrum_open ? 1 : 0));
       if (bits[3]) begin
         void'(registers.write(ADDR_COMMAND, COMMAND_CLEAR));
+        clear_restart_id = restart_id;
         clear_first = last_restart_first;
         clear_last = last_restart_last;
         clear_end = history.accepted();
@@ -954,8 +977,23 @@ module density_engine_tb;
         fail("readout request not served");
       if (!history.settle())
         fail(history.last_error);
+      drawn_floor = history.accepted();
       if (status !== idle_status())
         fail($sformatf("idle STATUS %h, model %h", status, idle_status()));
+    endtask
+
+    // Rows queued behind one sweep are drawn when it ends and may make the next sweep
+    // due a few cycles later, so STATUS can read idle between the two. The engine is
+    // taken as idle only when STATUS still reads so after another quiet time.
+    task automatic wait_all_drawn();
+      bit [31:0] status;
+      forever begin
+        wait_idle();
+        wait_clock(QUIET_CYCLES);
+        read_register(ADDR_STATUS, status);
+        if (status[2:0] == 0)
+          break;
+      end
     endtask
 
     // BIST owns the banks until STATUS shows it done; no bin may be taken before that
@@ -1183,13 +1221,17 @@ module density_engine_tb;
         fail("testbench: engine not synchronized");
     endtask
 
+    function automatic void finish_test();
+      $display("%s: %0d bins accepted, %0d discarded, %0d triggers, %0d readouts, widest model history %0d, slowest register access %0d reg_clk cycles, %0d clk cycles",
+               test_name, accepted_bins, discarded_bins, triggers_seen, readouts_completed,
+               history.most_candidates, access_latency_max, cycle);
+    endfunction
+
     task automatic finish_run();
       if (failed)
         return;
-      $display("%s: %0d bins accepted, %0d discarded, %0d triggers, %0d readouts, widest model history %0d, slowest register access %0d reg_clk cycles",
-               test_name, accepted_bins, discarded_bins, triggers_seen, readouts_completed,
-               history.most_candidates, access_latency_max);
-      $display("FIGURE cycles %0d", cycle);
+      finish_test();
+      $display("FIGURE cycles %0d", cycles_before + cycle);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -2613,6 +2655,206 @@ module density_engine_tb;
       readout_and_compare();
     endtask
 
+    // MEETING CASES
+    // A sweep requested while a periodic one is due or pending, and a DECAY_PERIOD write
+    // or a clear cut by each reset in every reg_clk cycle of its transfer
+
+    localparam int SHORT_BINS = 24;            // a spectrum ended early by fft_last
+
+    task automatic draw_short(int count);
+      int rows [$];
+      repeat (count) begin
+        random_walk(rows, SHORT_BINS, 6);
+        send_rows(rows);
+      end
+      wait_idle();
+    endtask
+
+    // Spectra of the same rows, so that counts of three and more tell one sweep from two
+    task automatic draw_repeated(int count);
+      int rows [$];
+      random_walk(rows, COLUMNS, 6);
+      repeat (count)
+        send_rows(rows);
+      wait_idle();
+    endtask
+
+    // The spectrum that completes a period of 2 is open when COMMAND.decay is performed
+    task automatic periodic_due_on_requested();
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      phase("periodic sweep due on a pending requested one");
+      write_register(ADDR_DECAY_PERIOD, 0);
+      draw_repeated(3);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      draw_spectra(1);
+      send_partial(rows, 100);
+      command(COMMAND_DECAY, 0, 64, readout_id, decay_id);
+      history.set_first(decay_id, history.accepted() + 1);
+      expect_register(ADDR_STATUS, COMMAND_DECAY | STATUS_SYNCED);
+      send_rest(rows, 100);
+      wait_idle();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    // A readout held by bmp_ready keeps the periodic sweep of the same boundary pending
+    // while COMMAND.decay is performed
+    task automatic requested_on_pending_periodic();
+      int readout_id;
+      int decay_id;
+      int ignored;
+      int boundary;
+      longint base;
+      phase("requested sweep on a pending periodic one");
+      write_register(ADDR_DECAY_PERIOD, 0);
+      draw_repeated(3);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      draw_spectra(1);
+      ready_mode = READY_LOW;
+      base = accepted_bins;
+      send_spectra(2);
+      wait_accepted(base + 100);
+      boundary = history.accepted() + 1;
+      command(COMMAND_READOUT, 0, 64, readout_id, ignored);
+      history.set_first(readout_id, boundary);
+      while (!bmp_valid_seen)
+        next_cycle();
+      command(COMMAND_DECAY, 0, 64, ignored, decay_id);
+      history.set_window(decay_id, boundary, boundary);
+      history.set_pending_by(decay_id, boundary);
+      expect_register(ADDR_STATUS, COMMAND_DECAY | COMMAND_READOUT | STATUS_SYNCED);
+      ready_mode = READY_HIGH;
+      wait_idle();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    // A period of 2 with one spectrum drawn, and a requested sweep held pending by an
+    // open spectrum. The transfer is a write of DECAY_PERIOD = 1 or a clear, and the reset
+    // falls 7 ns after the given reg_clk edge of it. The first access after the reset
+    // reads what the transfer changes, and two more spectra show the period in a readout.
+    task automatic transfer_cut_by_reset(reset_kind kind, bit clear, int offset);
+      int rows [$];
+      int readout_id;
+      int decay_id;
+      int drawn;
+      int restart_id;
+      bit [11:0] address = clear ? ADDR_COMMAND : ADDR_DECAY_PERIOD;
+      bit [11:0] shows = clear ? ADDR_SPECTRUM_COUNT : ADDR_DECAY_PERIOD;
+      bit [31:0] value = clear ? COMMAND_CLEAR : 1;
+      string transfer = "DECAY_PERIOD write";
+      bit [31:0] data;
+      bit [31:0] earlier;
+      bit acknowledged;
+      bit kept;
+      real ack_time = 0.0;
+      if (clear)
+        transfer = "clear";
+      phase($sformatf("%s in reg_clk cycle %0d of a %s", kind.name(), offset, transfer));
+
+      write_register(ADDR_DECAY_SHIFT, 1);
+      write_register(ADDR_DECAY_PERIOD, 2);
+      draw_short(1);
+      random_walk(rows, SHORT_BINS, 6);
+      send_rows(rows[0:SHORT_BINS / 2 - 1], 0);
+      wait_input_drained();
+      wait_clock(QUIET_CYCLES);
+      command(COMMAND_DECAY, 0, 64, readout_id, decay_id);
+      history.set_first(decay_id, history.accepted() + 1);
+      drawn = history.accepted();
+      earlier = registers.spectrum_count;
+      wait_reg_clock(2);
+
+      fork
+        begin
+          reg_access(1, address, value, data, acknowledged, 200);
+          ack_time = $realtime;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait_reg_clock(offset);
+          #(7.0);
+          pulse_reset(kind);
+        end
+      join
+
+      // the first access that the master may make after the reset
+      read_register(shows, data, FIRST_ACCESS_LIMIT);
+      case (kind)
+        // The core keeps the pending sweep. A write that reached it is performed in full.
+        RESET_PORT: begin
+          kept = clear ? data == 0 : data == 1;
+          if (clear ? data != 0 && data != earlier : data != 1 && data != 2)
+            fail($sformatf("register %03h reads %0d after reg_rst_n in the %s", shows, data, transfer));
+          if (acknowledged && !kept)
+            fail("acknowledged transfer not performed");
+          if (kept) begin
+            void'(registers.write(address, value));
+            restart_id = history.restart(!clear, 1, drawn);
+            history.set_last(restart_id, drawn);
+          end
+          expect_register(ADDR_STATUS, COMMAND_DECAY | STATUS_SYNCED);
+        end
+        // Nothing is pending after rst_n. An access acknowledged before the reset was
+        // performed before it, and any other is served after it.
+        RESET_CORE: begin
+          if (!acknowledged)
+            fail("transfer not served after rst_n alone");
+          kept = ack_time >= reset_release_time;
+          if (data !== (kept && !clear ? 1 : 0))
+            fail($sformatf("register %03h reads %0d after rst_n in the %s, %s", shows, data, transfer,
+                           kept ? "served after the reset" : "acknowledged before it"));
+          if (kept) begin
+            void'(registers.write(address, value));
+            restart_id = history.restart(!clear, 1, history.accepted());
+            history.set_last(restart_id, history.accepted());
+          end
+          expect_register(ADDR_STATUS, 0);
+        end
+        RESET_BOTH: begin
+          kept = 0;
+          if (data !== 0)
+            fail($sformatf("register %03h reads %0d after both resets in the %s", shows, data, transfer));
+          expect_register(ADDR_STATUS, 0);
+        end
+      endcase
+      if (verbose)
+        $display("cycle %0d: %s, acknowledged %0d, kept %0d", cycle, phase_name, acknowledged, kept);
+      expect_model_register(clear ? ADDR_DECAY_PERIOD : ADDR_SPECTRUM_COUNT);
+
+      // the open spectrum ends, or after rst_n a new one is drawn
+      if (kind == RESET_PORT) begin
+        send_rows(rows[SHORT_BINS / 2:SHORT_BINS - 1]);
+      end else begin
+        send_sync_bin();
+        random_walk(rows, SHORT_BINS, 6);
+        send_rows(rows);
+      end
+      random_walk(rows, SHORT_BINS, 6);
+      send_rows(rows);
+      wait_all_drawn();
+      readout_and_compare();
+      expect_counters();
+    endtask
+
+    task automatic run_meeting();
+      watchdog_cycles = 700000;
+      start_engine();
+      clear_bitmap();
+      build_level_table();
+      write_register(ADDR_DECAY_SHIFT, 1);
+      periodic_due_on_requested();
+      requested_on_pending_periodic();
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
+        for (int clear = 0; clear < 2; clear++)
+          for (int offset = 0; offset < 8; offset++)
+            transfer_cut_by_reset(reset_kind'(kind), clear, offset);
+      write_register(ADDR_DECAY_PERIOD, 0);
+      expect_counters();
+    endtask
+
     // CLEAR AND THE PERIODIC DECAY
     // Spectra of random rows keep every sweep visible in the readout, since a sweep
     // lowers the pixels of the spectra before it and of no spectrum after it
@@ -2633,9 +2875,17 @@ module density_engine_tb;
     // The model counts spectra at acceptance and applies the clear after its transfer.
     // Spectra accepted after the acknowledge count after the clear, and those in its
     // window may, in SPECTRUM_COUNT and FRAMING_ERRORS alike.
+    //
+    // SPECTRUM_COUNT then places the restart of the period count. A spectrum that it
+    // does not count after the clear never counts toward the new period, and one that it
+    // counts does, unless the clear met it. The clear meets the spectra drawn in the cycle
+    // of the access or the next, at most two, which count toward the running period or none.
     task automatic expect_count_after_clear(bit all_after = 0);
       int low = clear_end - clear_last;
       int high = clear_end - clear_first;
+      int errors_low = framing_errors_total - errors_upto[clear_last];
+      int errors_high = framing_errors_total - errors_upto[clear_first];
+      int drawn_before;
       bit [31:0] count;
       bit [31:0] errors;
       read_register(ADDR_SPECTRUM_COUNT, count);
@@ -2645,10 +2895,21 @@ module density_engine_tb;
         fail($sformatf("SPECTRUM_COUNT reads %0d after a clear that met spectra, model %0d to %0d",
                        count, registers.spectrum_count + low, registers.spectrum_count + high));
       registers.spectrum_count = count;
+      drawn_before = history.accepted() - int'(count);
+      if (!history.restart_within(clear_restart_id, 2 * drawn_before - 1, 2 * drawn_before + 4))
+        fail($sformatf("period count restarted away from the clear, which met spectrum %0d: %s",
+                       drawn_before, history.last_error));
+      if (verbose) begin
+        int lowest;
+        int highest;
+        history.restart_range(clear_restart_id, lowest, highest);
+        $display("cycle %0d: %0d spectra drawn before the clear, restart at places %0d to %0d", cycle,
+                 drawn_before, lowest, highest);
+      end
       read_register(ADDR_FRAMING_ERRORS, errors);
-      if (errors < registers.framing_errors || errors > registers.framing_errors + high)
+      if (errors < errors_low || errors > errors_high)
         fail($sformatf("FRAMING_ERRORS reads %0d after a clear that met spectra, model %0d to %0d",
-                       errors, registers.framing_errors, registers.framing_errors + high));
+                       errors, errors_low, errors_high));
       registers.framing_errors = errors[15:0];
     endtask
 
@@ -2870,6 +3131,47 @@ module density_engine_tb;
       expect_count_after_clear(outcome == MET_NEW);
     endtask
 
+    // One-bin spectra are drawn two in every four cycles while a clear crosses, so that
+    // SPECTRUM_COUNT places the access among them. Each draws its own row of column 0,
+    // so the readout shows after which of them the periodic sweep ran. The clear comes
+    // before the running period of 20 ends, and the new period ends once inside the run.
+    task automatic clear_among_short_spectra(int lead);
+      localparam int SPECTRA = 40;
+      localparam int PERIOD = 20;
+      fft_bin made;
+      int rows [$];
+      phase($sformatf("clear among one-bin spectra, %0d cycles after the first is offered", lead));
+      clear_bitmap();
+      write_register(ADDR_DECAY_SHIFT, 1);
+      write_register(ADDR_DECAY_PERIOD, PERIOD);
+      for (int row = 8; row < ROWS && rows.size() < SPECTRA; row++)
+        if (level_amplitude[row] >= 0)
+          rows.push_back(row);
+      if (rows.size() < SPECTRA)
+        fail("testbench: too few reachable rows for one-bin spectra");
+      for (int n = SPECTRA - 1; n > 0; n--) begin
+        int other = random_range(0, n);
+        int row = rows[n];
+        rows[n] = rows[other];
+        rows[other] = row;
+      end
+      fork
+        begin
+          wait_clock(lead);
+          request(COMMAND_CLEAR);
+        end
+        foreach (rows[n]) begin
+          made = bin_at_row(rows[n]);
+          made.last = 1;
+          bin_queue.push_back(made);
+        end
+      join
+      wait_all_drawn();
+      readout_and_compare();
+      expect_count_after_clear();
+      expect_counters();
+    endtask
+
     task automatic run_clear_race();
       watchdog_cycles = 800000;
       start_engine();
@@ -2886,6 +3188,11 @@ module density_engine_tb;
         $display("%s: period %0d, spectra that met the clear: %0d toward the running period, %0d toward none, %0d toward the new period, %0d unresolved",
                  test_name, period, outcomes[MET_RUNNING], outcomes[MET_NONE], outcomes[MET_NEW], outcomes[MET_UNRESOLVED]);
       end
+      write_register(ADDR_DECAY_PERIOD, 0);
+      expect_counters();
+
+      for (int lead = 8; lead <= 32; lead += 6)
+        clear_among_short_spectra(lead + random_range(0, 3));
       write_register(ADDR_DECAY_PERIOD, 0);
       expect_counters();
     endtask
@@ -3122,15 +3429,10 @@ module density_engine_tb;
   // CLOCK STEPS
   // A step runs just after each rising edge: it takes the transfers of that
   // edge, samples the outputs, checks them and drives the next inputs.
-  initial begin
-    framer = new;
-    registers = new;
-    history = new;
-    forever begin
-      @(posedge clk);
-      #(SAMPLE_DELAY_NS);
-      bench.clock_step();
-    end
+  initial forever begin
+    @(posedge clk);
+    #(SAMPLE_DELAY_NS);
+    bench.clock_step();
   end
 
   initial forever begin
@@ -3139,15 +3441,119 @@ module density_engine_tb;
     bench.reg_step();
   end
 
-  // RUN SELECTION
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    verbose = $test$plusargs("verbose");
+  // FRESH START
+  // Every variable of the bench and the model takes its value of time zero
+  function automatic void start_afresh();
+    phase_name = "start";
+    cycle = 0;
+    reg_cycle = 0;
+    watchdog_cycles = 100000;
+    failed = 0;
+    checks_on = 0;
+    reg_checks_on = 0;
+    between_tests = 0;
+
+    rst_n = 0;
+    reg_rst_n = 0;
+    fft_valid = 0;
+    fft_last = 0;
+    fft_i = 0;
+    fft_q = 0;
+    bmp_ready = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+
+    bin_queue.delete();
+    offered_bin = '{i: 0, q: 0, last: 0, idle_before: 0};
+    input_mode = INPUT_FULL;
+    input_gap_percent = 0;
+    fft_ready_seen = 0;
+    last_drawn_cycle = 0;
+    accepted_bins = 0;
+    discarded_bins = 0;
+
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    bmp_valid_seen = 0;
+    bmp_last_seen = 0;
+    bmp_data_seen = 0;
+    stream_active = 0;
+    stream_work = 0;
+    stream_word = 0;
+    readouts_completed = 0;
+    raw_readout = 0;
+    raw_words.delete();
+
+    framer = new;
+    registers = new;
+    history = new;
+    spectrum_rows.delete();
+    spectrum_id = 0;
+    spectrum_open = 0;
+    spectrum_ref_level = 0;
+    spectrum_row_scale = 0;
+    spectrum_start_edges.delete();
+    framed_bins = 0;
+    foreach (boundary_after_bin[n])
+      boundary_after_bin[n] = 0;
+    spectra_completed = 0;
+    trigger_enable_model = 0;
+    mask_before_write.delete();
+    mask_before_known.delete();
+
+    expected_triggers.delete();
+    violation_log.delete();
+    spectrum_triggered.delete();
+    trig_bin_seen = 0;
+    trigger_relax_until = -1;
+    triggers_seen = 0;
+    latency_min = 1000;
+    latency_max = 0;
+
+    bist_stop_pending = 0;
+    bist_stopped = 0;
+    first_accept_after_stop = 0;
+    bist_passing = 1;
+
+    core_low_edges = 0;
+    core_high_edges = 0;
+    port_low_reg_edges = 0;
+    core_low_reg_edges = 0;
+    ready_after_reset_due = 0;
+    core_release_cycle = 0;
+
+    ack_seen = 0;
+    rdata_seen = 0;
+    access_busy = 0;
+    access_is_read = 0;
+    reg_cycles_since_reset = 0;
+    access_request_cycle = 0;
+    access_latency_max = 0;
+    release_hold_max = 0;
+    ack_boundary = 0;
+    last_restart_id = 0;
+    last_restart_first = 0;
+    last_restart_last = 0;
+    clear_first = 0;
+    clear_last = 0;
+    clear_end = 0;
+    clear_restart_id = 0;
+    drawn_floor = 0;
+    framing_errors_total = 0;
+    errors_upto.delete();
+    errors_upto[0] = 0;
+
+    bench = new;
     bench.random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
-    wait (history != null);
+  endfunction
+
+  // RUN SELECTION
+  string then_name = "";
+  int then_seed = 1;
+
+  task automatic run_selected();
     case (test_name)
       "throughput":         bench.run_throughput();
       "trigger":            bench.run_trigger();
@@ -3159,11 +3565,77 @@ module density_engine_tb;
       "bist":               bench.run_bist();
       "registers":          bench.run_registers();
       "arithmetic":         bench.run_arithmetic();
+      "meeting":            bench.run_meeting();
       "clear_period":       bench.run_clear_period();
       "clear_race":         bench.run_clear_race();
       "peak":               bench.run_peak();
       default:              bench.fail($sformatf("unknown test '%s'", test_name));
     endcase
+  endtask
+
+  function automatic longint common_multiple(longint first, longint second);
+    longint a = first;
+    longint b = second;
+    while (b != 0) begin
+      longint rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return first / a * second;
+  endfunction
+
+  // Both resets are held through the wait, which is longer than the specification's
+  // minimum low time. The next test starts where both clocks have the phase that they
+  // had at time zero, so that every register access crosses as in its own run.
+  task automatic start_next_test();
+    longint clk_ps;
+    longint reg_clk_ps;
+    longint repeat_ps;
+    longint now_ps;
+    longint start_ps;
+    real edge_time;
+    between_tests = 1;
+    rst_n = 0;
+    reg_rst_n = 0;
+    reg_req = 0;
+    fft_valid = 0;
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    clk_ps = longint'(($realtime - edge_time) * 1000.0);
+    @(posedge reg_clk);
+    edge_time = $realtime;
+    @(posedge reg_clk);
+    reg_clk_ps = longint'(($realtime - edge_time) * 1000.0);
+    repeat_ps = common_multiple(clk_ps, reg_clk_ps);
+    now_ps = longint'($realtime * 1000.0);
+    start_ps = (now_ps / repeat_ps + 1) * repeat_ps;
+    while (start_ps - now_ps < longint'(RESET_LOW_NS * 1000.0))
+      start_ps += repeat_ps;
+    #(real'(start_ps - now_ps) / 1000.0);
+    cycles_before += cycle;
+    test_name = then_name;
+    seed = then_seed;
+    start_afresh();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    if (!$value$plusargs("then_seed=%d", then_seed))
+      then_seed = 1;
+    verbose = $test$plusargs("verbose");
+    start_afresh();
+    run_selected();
+    if (then_name != "") begin
+      bench.finish_test();
+      start_next_test();
+      run_selected();
+    end
     bench.finish_run();
   end
 
