@@ -47,7 +47,7 @@ The bench changes settings and the trigger enable only while the input is idle, 
 Runs
 ----
 
-Each run is one entry of the bench's plus-arguments, with a fixed seed. The sign-off accepts at most twelve entries, so two entries chain two tests each (see Testbench): ``+test=registers +seed=9 +then=arithmetic +then_seed=10`` and ``+test=clear_period +seed=11 +then=clear_race +then_seed=12``. The tables below list the tests by their own plus-arguments. The ``meeting`` run and its cases are described under Meeting cases. That makes eleven entries, and the twelfth is left for the peak workload run.
+Each run is one entry of the bench's plus-arguments, with a fixed seed. The sign-off accepts at most twelve entries, so two entries chain two tests each (see Testbench): ``+test=registers +seed=9 +then=arithmetic +then_seed=10`` and ``+test=clear_period +seed=11 +then=clear_race +then_seed=12``. The tables below list the tests by their own plus-arguments. The ``meeting`` run and its cases are described under Meeting cases. With the ``peak`` run that makes twelve entries.
 
 .. list-table::
    :header-rows: 1
