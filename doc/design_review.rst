@@ -184,3 +184,60 @@ One reviewer read the requirements, the whole plan with its section on release 2
      - Routed timing and cell area by type of release 2.1 against release 2.0, in the release 2.1 run record. Release 2.0 keeps +0.220 ns on the bank read after routing, with 39,686 cells and 616,783.5 um2.
 
 The review did not check the power breakdown, which was not yet measured, the empty words in the peak span, how the tree builder balances gates added near the leaves, hold at the fast corner after sizing down, or whether mutants drawn in new gating logic stay above the mutant check's bars. The breakdown of release 2.0 has since been measured. On release 2.1's RTL the mutant check catches 28 of 30 and 18 of 20, with one survivor in new logic (Verification, Mutants). The other points are judged on the release 2.1 layout.
+
+Release 2.2
+-----------
+
+Rows V1 to V8 were found in a review of the plan for release 2.2, which closes the listed gaps of the revision 2 bench, takes power on the specification's peak workload and trims every SRAM clock lead into its band. The review found four serious faults and four minor ones, and the plan was changed as the Fix column says. ``release 2.2`` below is ``make signoff THREADS=8`` from a clean checkout of the release commit named in the README, and the release 2.2 record in runs/ holds its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - At the workload's settings (REF_LEVEL 100 dB, ROW_SCALE 1.125) row 0 needs a level code of at least 25,373, and a noise bin turned by a random angle truncates to 25,372 at 45 degrees, so random noise almost never reaches row 0. Filling the bitmap with exact levels at random would still take 169 to 306 spectra, five to ten times the workload run.
+     - serious
+     - The peak run fills the bitmap with one spectrum of axis-aligned bins alternating between rows 0 and 103, about 4,100 cycles, and checks it by a readout against the model before the noise starts.
+     - The ``peak`` run's fill readout, which must match the model and hold a count in every word.
+   * - V2
+     - With every segment one whole pass of 13 rows at one bin every two cycles, 1,024 cycles of drawing hold about 131.96 mW of counted SRAM access energy, slightly above a full decay sweep (130.68 mW), and the logic draws more while drawing. Segments of "at least NUM_BANKS rows" would use only part of the bank slots.
+     - serious
+     - The peak run's noise has whole-pass segments. Its busiest 1,024 cycles of drawing and its full decay sweep both go through the sign-off's power check, and the busier by total power is the sign-off's window.
+     - ``make power-window-peak`` and ``make power-window-other`` on both spans, first on release 2.1's layout to choose the window and then in ``release 2.2``, and the sign-off's power and drop on the chosen span.
+   * - V3
+     - The lead trim after routing chose between leaf sizes, whose steps are about 0.02 ns, and a delay cell adds about 0.11 ns a step at the slow corner. On the layout of 4634ee7 bank 0 ended 0.023 ns off its aim, and the flow read 0.177 ns where the clock check read 0.168 ns.
+     - serious
+     - The trim is judged by the clock check's own figure, keeps the best choice it has seen, and takes fine steps from the leaf's place and feed rather than from delay cells. A change on the mask SRAM's leaf is held against hold at the fast corner.
+     - The clock check on the layout of 4634ee7 and on the release layout (runs/, the SRAM clock trim record), and the sign-off's hold in ``release 2.2``.
+   * - V4
+     - Every run of the release 2.1 bench reads the ID first, so a revision 3 would fail all of them.
+     - serious
+     - At revision 3 the bench of release 2.1 runs in a scratch copy with only its ID expectation changed, and the runs expected to fail are listed. The function stayed at revision 2, so that bench runs unchanged.
+     - ``make bench-regression``, the release 2.1 bench on the release 2.2 RTL through the sign-off's design and bench checks.
+   * - V5
+     - The clear_period run already cuts a clear by ``rst_n`` in ``reg_clk`` cycles -1 to 5, so the gap was stated too wide.
+     - minor
+     - The gap is cycles 6 and 7 of a clear, every cycle of a DECAY_PERIOD write, and every cut by ``reg_rst_n`` or by both resets.
+     - The ``meeting`` run, which cuts both transfers by each reset and by both in every ``reg_clk`` cycle 0 to 7, 48 cuts in all.
+   * - V6
+     - ``rst_n`` clears the scheduler in every cycle and ``reg_rst_n`` leaves the core running, so whether a pending sweep survives has one answer per reset, and with both resets DECAY_PERIOD reads its reset value whatever the cycle. A meeting of a periodic and a requested sweep with DECAY_SHIFT of 0 clears the bitmap under either reading.
+     - minor
+     - The specification states those outcomes once per reset (Resets during a DECAY_PERIOD write or a clear) and lists the free ones, and the cases that no port can tell apart are listed in the verification notes. The meeting of two sweeps runs with DECAY_SHIFT = 1.
+     - The ``meeting`` run and the verification notes' list.
+   * - V7
+     - Under noise and decay an edge-row word gains a count only rarely, so about 91% of the 128 edge-row words are zero again at each later sweep. The filled bitmap does not last.
+     - minor
+     - The plan and the integration notes call the filled bitmap a transient, and the full sweep an upper bound for that case.
+     - The plan's section on release 2.2 and the integration notes.
+   * - V8
+     - The power check simulates its run on the final netlist. A random fill would put the window 1.3 to 2.3 ms into the run, 30 to 55 minutes of simulation.
+     - minor
+     - The deterministic fill of V1 keeps the peak run short: 23,063 cycles, 171 us, with the window ending at 99,403 ns.
+     - The CI time and the power check's time in ``release 2.2``.
+
+The review did not check whether the rasterizer draws a segment of exactly 13 rows in one pass at every phase of the bank interleave, the logic power of the new spans, or the outcomes of the cut transfers in the RTL. The ``peak`` run checks each segment's span and the model the bitmap, and the peak span's counted SRAM access energy (131.98 mW) is what full passes give. The logic power is measured in ``release 2.2``, and the ``meeting`` run drives every cut transfer against the RTL.
