@@ -1,5 +1,6 @@
 # Usage: openroad -exit checks/clock_tree.tcl, with CHECK_DEF and CHECK_CORNER (slow, typ or fast) in the
 # environment beside the flow's TECH_LEF, CELL_LEF, MACRO_LEFS, <CORNER>_LIBS, SDC_FUNC, RC_FILE and RCX_RULES.
+# Where CHECK_SPEF is set, the extraction of routed wires is kept in that file.
 set insertion_limit 3.0
 set skew_limit 0.6
 set sram_lead 0.20                  ;# ns, SRAM clock ahead of the earliest read-data register of its own SRAM
@@ -103,13 +104,19 @@ if {[catch {
   }
   if {$nets && $routed > $nets / 2} {
     # The timer reads the extraction only through a SPEF file.
-    set spef [file tempfile spef_path clock_tree.spef]
-    close $spef
+    if {[info exists ::env(CHECK_SPEF)]} {
+      set spef_path $::env(CHECK_SPEF)
+    } else {
+      set spef [file tempfile spef_path clock_tree.spef]
+      close $spef
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef_path
     read_spef $spef_path
-    file delete $spef_path
+    if {![info exists ::env(CHECK_SPEF)]} {
+      file delete $spef_path
+    }
     set parasitics extracted
   } else {
     estimate_parasitics -placement
