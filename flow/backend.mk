@@ -15,6 +15,8 @@ MODES := func shift
 
 export FAST_LIBS TYP_LIBS RCX_RULES
 export FINAL_DIR := $(FINAL)
+# The SRAM clock lead trim is judged by the clock check, run on a DEF of the database by the check's own timer.
+export SRAM_LEAD_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit checks/clock_tree.tcl
 
 include tools/backend_tools.mk
 
@@ -31,7 +33,7 @@ backend: gds views $(REPORTS)/11_finish.png
 BACKEND_INPUTS := flow/backend_load.tcl $(LAYOUT_INPUTS) $(FAST_LIBS) tools/backend_tools.mk flow/backend.mk
 INPUTS_cts := flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/8_detail_place.odb
 INPUTS_route := flow/route.tcl $(BACKEND_INPUTS) $(BUILD)/9_cts.odb
-INPUTS_finish := flow/finish.tcl $(BACKEND_INPUTS) $(BUILD)/10_route.odb
+INPUTS_finish := flow/finish.tcl checks/clock_tree.tcl $(BACKEND_INPUTS) $(BUILD)/10_route.odb
 
 $(BUILD)/hash/cts: $(BUILD)/8_detail_place.odb $(BUILD)/hash/versions
 $(BUILD)/hash/route: $(BUILD)/9_cts.odb $(BUILD)/hash/versions

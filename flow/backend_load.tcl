@@ -331,11 +331,11 @@ proc remove_leaf {iterm} {
   return $feed
 }
 
-# The point of a net nearest to a place, among its driver and its loads other than macros.
-proc nearest_point {net x y} {
+# The point of a net nearest to a place, among its driver and its loads other than macros and the cells skipped.
+proc nearest_point {net x y {skipped {}}} {
   set best ""
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock] || [lsearch -exact $skipped [$iterm getInst]] >= 0} {
       continue
     }
     lassign [$iterm getAvgXY] found px py
@@ -417,9 +417,10 @@ proc leaf_sizes {masters} {
 }
 
 # The sizes of a built leaf whose lead, on the present parasitics, comes nearest to the aim within the slew limit.
-# They are left in place, and returned after that lead.
-proc size_leaf {iterm first_pin aim} {
-  set sram_pin [sta::db_to_sta_pin $iterm]
+# They are left in place, and returned after that lead. Each size is judged against the earliest read-data register
+# again: a feed that also clocks some of those registers slows them with the leaf cell's input, which can change the
+# earliest one.
+proc size_leaf {iterm registers aim} {
   set cells [leaf_cells $iterm]
   set best ""
   foreach masters [leaf_sizes [lmap cell $cells { [$cell getMaster] getName }]] {
@@ -429,7 +430,7 @@ proc size_leaf {iterm first_pin aim} {
     if {[leaf_slew $iterm] > $::sram_clock_slew} {
       continue
     }
-    set lead [expr {[slow_arrival $first_pin] - [slow_arrival $sram_pin]}]
+    set lead [lindex [sram_lead $iterm $registers] 0]
     if {$best eq "" || abs($lead - $aim) < abs([lindex $best 0] - $aim)} {
       set best [list $lead $masters]
     }
@@ -445,13 +446,11 @@ proc size_leaf {iterm first_pin aim} {
 
 # Every leaf from every feed of the tree within reach is timed on the present parasitics, and the one whose lead
 # comes nearest to the aim is built. A leaf of two cells must gain more than the band over one of a single cell.
-proc place_sram_leaf {iterm root aim registers} {
+# Shifts, by feed name, move the aim for leaves from that feed.
+proc place_sram_leaf {iterm root aim registers {shifts {}}} {
   remove_leaf $iterm
   lassign [$iterm getAvgXY] found pin_x pin_y
-  # No leaf is faster than 0.05 ns or slower than 0.5 ns at the slow corner, which bounds the feeds worth a try.
   set first [tcl::mathfunc::min {*}[lmap pin $registers { slow_arrival $pin }]]
-  set latest [expr {$first - $aim - 0.05}]
-  set earliest [expr {$first - $aim - 0.50}]
   set forms [list \
     pin [lindex $::sram_clock_buffers 0] \
     feed [lindex $::sram_clock_buffers 0] \
@@ -467,17 +466,19 @@ proc place_sram_leaf {iterm root aim registers} {
         [lindex [nearest_point $feed $pin_x $pin_y] 0] > $::sram_clock_reach * 1000} {
       continue
     }
+    set feed_aim [expr {$aim + ([dict exists $shifts [$feed getName]] ? [dict get $shifts [$feed getName]] : 0.0)}]
+    # No leaf is faster than 0.05 ns or slower than 0.5 ns at the slow corner, which bounds the feeds worth a try.
     set arrival [slow_arrival [sta::db_to_sta_pin $driver]]
-    if {$arrival < $earliest || $arrival > $latest} {
+    if {$arrival < $first - $feed_aim - 0.50 || $arrival > $first - $feed_aim - 0.05} {
       continue
     }
     foreach {shape masters} $forms {
       build_leaf $iterm $feed $shape $masters
       estimate_parasitics -placement
-      set sized [size_leaf $iterm [lindex [sram_lead $iterm $registers] 1] $aim]
+      set sized [size_leaf $iterm $registers $feed_aim]
       if {$sized ne ""} {
         lassign $sized lead sizes
-        set score [expr {abs($lead - $aim) + ([llength $sizes] - 1) * $::sram_clock_band}]
+        set score [expr {abs($lead - $feed_aim) + ([llength $sizes] - 1) * $::sram_clock_band}]
         if {$best eq "" || $score < [lindex $best 0]} {
           set best [list $score $feed $shape $sizes]
         }
@@ -492,4 +493,249 @@ proc place_sram_leaf {iterm root aim registers} {
   build_leaf $iterm $feed $shape $masters
   estimate_parasitics -placement
   list $feed $shape $masters [lindex [sram_lead $iterm $registers] 0]
+}
+
+# LEAF STATES
+# A leaf as it stands: its feed, and each cell's master and place.
+proc leaf_state {iterm} {
+  set cells {}
+  foreach cell [leaf_cells $iterm] {
+    lassign [$cell getLocation] x y
+    lappend cells [list [[$cell getMaster] getName] $x $y]
+  }
+  list [[tree_feed $iterm] getName] $cells
+}
+
+# States that differ by less than a micrometre in place count as one.
+proc leaf_key {state} {
+  lassign $state feed cells
+  join [concat $feed [lmap cell $cells {
+    lassign $cell master x y
+    format "%s@%d,%d" $master [expr {round($x / 1000.0)}] [expr {round($y / 1000.0)}]
+  }]]
+}
+
+# The leaf is built again where its feed or its number of cells differs from the state. Returned are the names of
+# the nets whose pins moved, which alone need routing again: a feed routed anew can move the arrivals below it.
+proc set_leaf_state {iterm state} {
+  lassign $state feed_name cells
+  set nets {}
+  if {[[tree_feed $iterm] getName] ne $feed_name || [llength [leaf_cells $iterm]] != [llength $cells]} {
+    set nets [leaf_net_names $iterm]
+    remove_leaf $iterm
+    build_leaf $iterm [[ord::get_db_block] findNet $feed_name] [lrepeat [llength $cells] feed] \
+      [lmap cell $cells { lindex $cell 0 }]
+    lappend nets {*}[leaf_net_names $iterm]
+  }
+  foreach inst [leaf_cells $iterm] cell $cells {
+    lassign $cell master x y
+    set moved 0
+    if {[[$inst getMaster] getName] ne $master} {
+      replace_cell [sta::db_to_sta_inst $inst] $master
+      set moved 1
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set moved 1
+    }
+    if {$moved} {
+      lappend nets [[[$inst findITerm A] getNet] getName] [[[output_of $inst] getNet] getName]
+    }
+  }
+  lsort -unique $nets
+}
+
+# The leaf's feed and its own nets.
+proc leaf_nets {iterm} {
+  set nets [list [tree_feed $iterm]]
+  foreach cell [leaf_cells $iterm] {
+    lappend nets [[output_of $cell] getNet]
+  }
+  return $nets
+}
+
+proc leaf_net_names {iterm} {
+  lmap net [leaf_nets $iterm] { $net getName }
+}
+
+# Worst hold slack over every scene at an SRAM's inputs other than its clock.
+proc sram_input_hold {iterm} {
+  set worst ""
+  set clock_name [[$iterm getMTerm] getName]
+  foreach pin [[$iterm getInst] getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getMTerm] getName] eq $clock_name} {
+      continue
+    }
+    set slack [get_property [sta::db_to_sta_pin $pin] slack_min]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# FREE SITES
+# Rows end at the macros' halos, and the strip along an SRAM's pin edge is crowded with hold cells, so legalization
+# moves a leaf cell put at a point by several micrometres, which is several picoseconds of lead. A candidate is
+# therefore timed at the free site nearest to its point, where legalization leaves it. The occupancy leaves out
+# the leaf cells, which are read where they stand.
+proc row_occupancy {} {
+  set rows {}
+  set ::all_leaf_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    if {[is_leaf_cell $inst]} {
+      lappend ::all_leaf_cells $inst
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set ::row_occupancy $rows
+}
+
+proc free_site {cell master x y} {
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set reach [expr {round($::sram_clock_site_reach * 1000)}]
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {abs($row_y - $y) > $reach} {
+      continue
+    }
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set spans [expr {[dict exists $::row_occupancy $row_y] ? [dict get $::row_occupancy $row_y] : {}}]
+    foreach other $::all_leaf_cells {
+      set other_box [$other getBBox]
+      if {$other ne $cell && [$other_box yMin] == $row_y} {
+        lappend spans [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    lappend spans [list [$box xMax] [$box xMax]]
+    set low [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span start end
+      set start [expr {min($start, [$box xMax])}]
+      # whole sites inside the gap from low to start
+      set first [expr {$row_x + (($low - $row_x + $site - 1) / $site) * $site}]
+      set last [expr {$row_x + (($start - $width - $row_x) / $site) * $site}]
+      if {$last >= $first} {
+        set place [expr {min(max($row_x + round(double($x - $row_x) / $site) * $site, $first), $last)}]
+        set distance [expr {abs($place - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $place $row_y]
+        }
+      }
+      set low [expr {max($low, $end)}]
+      if {$low >= [$box xMax]} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site within $::sram_clock_site_reach um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+  }
+  lrange $best 1 2
+}
+
+# TRIM STEPS
+# Sizes step the lead by a few to a few tens of picoseconds. Finer steps come from a cell's place: moved along the
+# line from its feed to the pin site, a cell shifts wire between the net that drives it and its own output, about
+# 1 to 2 ps for each 10 um. A candidate is given the measured lead moved by the change that the timer sees, since
+# the timer's own lead can be tens of picoseconds off the measured one. The procs return {state lead} pairs and
+# leave the leaf as it was.
+
+# Sizes that fit where their cells stand are timed on the present parasitics, which keep every wire as it is. The
+# others are returned apart, each cell at the free site nearest to where it stands, for timing on estimates.
+proc leaf_size_candidates {iterm registers measured} {
+  set present [leaf_state $iterm]
+  set cells [leaf_cells $iterm]
+  set offset [expr {$measured - [lindex [sram_lead $iterm $registers] 0]}]
+  set in_place {}
+  set moved {}
+  foreach masters [leaf_sizes [lmap cell $cells { [$cell getMaster] getName }]] {
+    set places [lmap cell $cells master $masters {
+      lassign [$cell getLocation] x y
+      free_site $cell $master $x $y
+    }]
+    set state [list [lindex $present 0] [lmap cell $cells master $masters place $places {
+      concat $master $place
+    }]]
+    if {$places ne [lmap cell $cells { $cell getLocation }]} {
+      lappend moved $state
+      continue
+    }
+    foreach cell $cells master $masters {
+      replace_cell [sta::db_to_sta_inst $cell] $master
+    }
+    if {[leaf_slew $iterm] <= $::sram_clock_slew} {
+      lappend in_place [list $state [expr {$offset + [lindex [sram_lead $iterm $registers] 0]}]]
+    }
+  }
+  set_leaf_state $iterm $present
+  list $in_place $moved
+}
+
+# On estimates: the sizes that had to move, then the places of each cell along the feed at the nearest size.
+proc leaf_place_candidates {iterm registers measured in_place moved aim} {
+  set present [leaf_state $iterm]
+  estimate_parasitics -placement
+  set base [expr {$measured - [lindex [sram_lead $iterm $registers] 0]}]
+  set candidates $in_place
+  foreach state $moved {
+    set_leaf_state $iterm $state
+    estimate_parasitics -placement
+    if {[leaf_slew $iterm] <= $::sram_clock_slew} {
+      lappend candidates [list $state [expr {$base + [lindex [sram_lead $iterm $registers] 0]}]]
+    }
+  }
+  set sized [nearest_untried $candidates $aim {}]
+  if {$sized eq ""} {
+    set_leaf_state $iterm $present
+    return $candidates
+  }
+
+  lassign $sized state lead
+  set_leaf_state $iterm $state
+  estimate_parasitics -placement
+  set base [expr {$lead - [lindex [sram_lead $iterm $registers] 0]}]
+  set cells [leaf_cells $iterm]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_point [tree_feed $iterm] $pin_x $pin_y $cells] distance feed_x feed_y
+  lassign [pin_site $iterm] site_x site_y
+  foreach cell $cells {
+    lassign [$cell getLocation] cell_x cell_y
+    set master [[$cell getMaster] getName]
+    for {set step 0} {$step <= $::sram_clock_place_steps} {incr step} {
+      set share [expr {double($step) / $::sram_clock_place_steps}]
+      set x [expr {round($feed_x + $share * ($site_x - $feed_x))}]
+      set y [expr {round($feed_y + $share * ($site_y - $feed_y))}]
+      $cell setLocation {*}[free_site $cell $master $x $y]
+      estimate_parasitics -placement
+      if {[leaf_slew $iterm] <= $::sram_clock_slew} {
+        lappend candidates [list [leaf_state $iterm] [expr {$base + [lindex [sram_lead $iterm $registers] 0]}]]
+      }
+    }
+    $cell setLocation $cell_x $cell_y
+  }
+  set_leaf_state $iterm $present
+  return $candidates
+}
+
+proc nearest_untried {candidates aim tried} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate state lead
+    if {[dict exists $tried [leaf_key $state]]} {
+      continue
+    }
+    if {$best eq "" || abs($lead - $aim) < abs([lindex $best 1] - $aim)} {
+      set best $candidate
+    }
+  }
+  return $best
 }

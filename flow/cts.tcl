@@ -216,7 +216,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 foreach {iterm read_clocks} $srams {
-  size_leaf $iterm [lindex [sram_lead $iterm $read_clocks] 1] $sram_clock_lead
+  size_leaf $iterm $read_clocks $sram_clock_lead
 }
 detailed_placement
 estimate_parasitics -placement

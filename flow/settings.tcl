@@ -134,6 +134,8 @@ set decap_share 0.06                 ;# of the standard-cell area, against a flo
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # FINISH
-set sram_clock_window 0.03           ;# ns, a routed lead further off stops the stage
-set sram_clock_rounds 3
+set sram_clock_window 0.03           ;# ns, the clock check's bar; a lead further off stops the stage
+set sram_clock_rounds 3              ;# measured and trimmed again, in each of the two trims
+set sram_clock_place_steps 8         ;# places tried for a leaf cell on the line from its feed to the pin site
+set sram_clock_site_reach 15.0       ;# um above and below a place to the rows searched for a free site
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
