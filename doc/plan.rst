@@ -170,6 +170,7 @@ SRAM clocks and inputs
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Each SRAM clock pin leads the earliest read-data flop of its own bank by 0.20 ns. The lead must stay within 0.17 to 0.23 ns on extracted clocks at the slow corner, and it is checked bank by bank. The mask SRAM is aimed the same way at its own read-data flops. Every sink, SRAM clock pins included, stays within the skew limit. In release 2.0's layout the leads at the slow corner are 0.198 ns (bank 2) to 0.217 ns (bank 1), the mask SRAM's 0.190 ns, and the skew over all 4,342 sinks is 0.346 ns.
+- The tree builder aims each SRAM's leaf on placement estimates, and the finish stage trims it after routing. Each lead is judged by the clock check itself, run on the routed database with one corner loaded and its own extraction, because the router's extraction reads the clock wires with much less resistance and put leads up to 9 ps off the check's. A lead more than 0.01 ns off its aim gets another leaf: other sizes of its cells, another place of a cell along its feed, or a leaf from another net of the same tree. A place moves the lead by about 1 to 2 ps for each 10 um, where the kit's smallest delay cell adds about 0.11 ns, so no delay cell is used. The changed nets are routed again and the leads measured anew, and each leaf ends in the best state that was measured for it. The trim runs before the routed repairs and again once they are done. In that second trim a change is taken back if it leaves the hold slack at its SRAM's inputs below the routed hold margin of 0.07 ns and lower than before, which guards the mask SRAM's data inputs with the release's least hold slack.
 - Release 1.0's tree aimed every SRAM 0.15 ns ahead of the mean of the flops within 400 um, on placement estimates. Extracted, bank 9's SRAM came within 2 ps of its flops and the mask SRAM 0.43 ns ahead. A bank without a lead fails its read at 135 MHz, so that aim does not serve this grade.
 - The lead costs the SRAM inputs 0.20 ns of setup. Their setup is negative at the slow corner, -0.80 to -0.97 ns on DIN and -0.66 to -0.83 ns on A_ADDR at 0.1072 ns of clock slew and data slews up to 0.19 ns, so the write paths keep their room.
 - The lead adds to the hold margin of every SRAM input. DIN hold is 1.05 ns at the slow corner and 0.41 ns at the fast one, and A_ADDR hold is up to 0.9 ns. The unchanged lanes reach DIN through two muxes in about 0.6 ns, so each DIN and address bit takes one or two delay cells, about 1,000 to 2,000 cells over 13 banks, added at layout. With the lead, release 2.0's layout needs 798 hold cells on SRAM inputs, of 1,024 in all. A_BM is tied high, which removes 64 such pins per bank. A path that sizing makes faster is checked again at the fast corner.

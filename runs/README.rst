@@ -321,3 +321,23 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 29,890 synthesized; 35,553 placed cells, 588,305 um2 with spares
      - `release_2_1.rst <release_2_1.rst>`_
+   * - SRAM lead trim by the clock check, finish stage again from 10_route of 4634ee7
+     - 13
+     - finish stage and clock check only; sign-off not run
+     - +0.224 over both modes (flow's timer)
+     - 0 / not recorded
+     - +0.109 ns (flow's timer)
+     - not recorded
+     - 0
+     - design area 2,593,183 um2
+     - `sram_clock_trim.rst <sram_clock_trim.rst>`_
+   * - SRAM lead trim by the clock check, finish stage again from 10_route of c3c4fe4
+     - 13
+     - finish stage and clock check only; sign-off not run
+     - +0.219 over both modes (flow's timer)
+     - 0 / not recorded
+     - +0.071 ns (flow's timer)
+     - not recorded
+     - 0
+     - design area 2,589,108 um2
+     - `sram_clock_trim.rst <sram_clock_trim.rst>`_
