@@ -644,7 +644,44 @@ What is not gated
 - The frame scheduler's slot bus and beat registers. Their word address changes in every cycle of the peak span and in 59% of the whole window's cycles, and the bus feeds every bank.
 - Small groups such as ``sweep_shift``, the BIST address, the readout counters and ``bank_fail``, where a gate is larger than the few multiplexers that it would replace.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the listed gaps of its bench closed, power and the static drop taken on the specification's peak workload, and an SRAM clock lead trim that ends inside its band on every layout. Grade, outline, pins, abstract, memories and RTL stay as in release 2.1, and so does the function (revision 2, ID 0x44450D02), because no new run failed on the RTL. Chip integration signs its power grid against this release, so its peak is the specification's and not the busiest span of a lighter workload.
+
+What changes
+~~~~~~~~~~~~
+
+- The bench is no longer held as a locked copy. Every run and check of the revision 2 bench stays, and runs and checks are added. The sign-off accepts twelve runs, so two entries chain two tests each (``+then=NAME +then_seed=N``), each test from both resets with its own seed and the stimulus of its own former run.
+- A new run, ``meeting``, drives the meeting cases that the specification now states: a periodic sweep that falls due while a requested one is pending (one sweep runs), and a DECAY_PERIOD write or a clear cut by ``rst_n``, by ``reg_rst_n`` and by both in every ``reg_clk`` cycle of the transfer, each followed by an access and a readout against the model. The weaker checks of the verification notes are tightened where a port can show them.
+- A new run, ``peak``, is the specification's peak workload. One spectrum of axis-aligned bins alternating between rows 0 and 103 fills the bitmap, so that every word of every bank holds a count, and a readout checks it. Broadband noise follows whose every segment is one whole pass of NUM_BANKS rows, so that every bank does a read-modify-write in every pass, then the periodic decay sweep over the filled bitmap and a readout with the noise still arriving. The filled bitmap is a transient. Under continued noise and decay the edge rows return to zero, so the full sweep is an upper bound for that case.
+- The sign-off's power window is the busier, by total power, of the peak run's busiest 1,024 cycles of drawing and its full decay sweep. On release 2.1's layout the drawing span drew 156.16 mW (131.98 mW in the SRAMs) and the sweep 144.50 mW (130.55 mW), so the window is the drawing span, 91,818 to 99,403 ns, with ``macro_mw`` derived there. The workload run keeps its role as the throughput and whole-window run, and release 2.1's targets against release 2.0 stay measured on it.
+- The SRAM clock lead trim is judged by the clock check's own figure and takes fine steps from the leaf cells' places and feeds (see SRAM clocks and inputs, and runs/, the SRAM clock trim record).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Meeting cases
+     - specified, modelled and driven, every run passing
+   * - Release 2.1's bench on the release 2.2 RTL
+     - passes unchanged
+   * - Power and drop
+     - on the busier of the peak run's two spans, worst rail at most 1.6%, both spans recorded
+   * - SRAM clock leads
+     - 0.17 to 0.23 ns by the clock check on every SRAM, on the release layout and on the layout of 4634ee7
+   * - CI
+     - within 20 minutes with the new runs in the bench and mutant checks
+   * - Mutants and coverage
+     - at least 28 of 30 and 18 of 20 caught, lines 100% and branches at least 99.3%
+   * - Everything else
+     - as release 2.1, on a full ``make signoff``
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0.
+The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0. Release 2.2 keeps release 2.1's RTL.
