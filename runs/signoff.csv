@@ -1,22 +1,26 @@
 name,figure,value
-density_engine,bench_cycles,32923
+density_engine,bench_cycles,23063
+density_engine,bench_peak_noise_end_ns,103175
+density_engine,bench_peak_noise_start_ns,91722
+density_engine,bench_peak_sweep_after_ns,102930
+density_engine,bench_peak_sweep_before_ns,110783
 density_engine,bench_spectrum_cycles,512
 density_engine,bench_trigger_latency,11
 density_engine,bench_workload_end_ns,193634
 density_engine,bench_workload_start_ns,60614
-density_engine,cell_area_um2,588305
+density_engine,cell_area_um2,588207
 density_engine,core_area_um2,4.64359e+06
 density_engine,die_area_um2,4.83796e+06
 density_engine,excepted_endpoints,322
 density_engine,exceptions,13
-density_engine,hold_slack_ns,0.058455
+density_engine,hold_slack_ns,0.068161
 density_engine,max_delays_ns,7.407
 density_engine,period_ns,7.407
-density_engine,power_mw,139.738
-density_engine,setup_slack_ns,0.162791
+density_engine,power_mw,156.131
+density_engine,setup_slack_ns,0.217953
 density_engine,synth_cells,29890
 density_engine,timed_endpoints,25580
-density_engine,wire_length_um,2.24595e+06
+density_engine,wire_length_um,2.22047e+06
 density_engine_eco1,bench_cycles,32046
 density_engine_eco1,bench_spectrum_cycles,512
 density_engine_eco1,bench_trigger_latency,11
