@@ -3,24 +3,27 @@ Integration notes
 
 The density engine is one flat block, ``density_engine``, in IHP SG13G2. Its die is 2,776.32 x 1,742.58 um with the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges, and the origin of every coordinate below is the die's lower left corner. The block runs on the core clock ``clk`` at 135 MHz (7.407 ns) and on the register-port clock ``reg_clk`` at 50 MHz, which is asynchronous to it. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it at six taps per supply net.
 
-These notes cover release 2.1. It is release 2.0 with less power and fewer cells, and it keeps release 2.0's function (revision 2 of the interface specification, ID 0x44450D02), its 135 MHz grade, outline, pins, abstract and memories, so it drops into the chip's floorplan in the place of releases 1.1 and 2.0. The block is not signed off. Its full sign-off ends open on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command passes, and so does every project check. Every layout figure names its run and stands in the table under Layout figures. Releases 1.0 and 1.1 ran ``clk`` at 120 MHz (see Release history).
+These notes cover release 2.2. It is release 2.1 with the gaps of its testbench closed, power and the static drop taken on the specification's peak workload, and a finer trim of the SRAM clock leads. It keeps release 2.1's RTL and function (revision 2 of the interface specification, ID 0x44450D02), its 135 MHz grade, outline, pins, abstract and memories, so it drops into the chip's floorplan in the place of releases 1.1, 2.0 and 2.1. The chip signs its power grid against this release. The block is not signed off. Its full sign-off ends open on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command passes, and so does every project check. Every layout figure names its run and stands in the table under Layout figures. Releases 1.0 and 1.1 ran ``clk`` at 120 MHz (see Release history).
 
 What changes for the chip
 -------------------------
 
-Release 2.1 is meant to drop into the chip's floorplan in the place of release 2.0. The table compares the two as the chip sees them. The power of release 2.0 is given as measured again on its own layout with the same commands and windows that measure release 2.1 (runs/, the release 2.0 power baseline).
+Release 2.2 is meant to drop into the chip's floorplan in the place of release 2.1. The table compares the two as the chip sees them. Release 2.1's figures on the peak run were measured on its own layout with the same commands and windows that measure release 2.2 (runs/, the release 2.2 record).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - ``clk``, ``reg_clk`` and scan shift periods
      - 7.407 ns (135 MHz), 20 ns, 40 ns
      - unchanged
    * - Function, register map, ID
      - revision 2, 0x44450D02
+     - unchanged
+   * - RTL
+     - release 2.0's with clock and data gating
      - unchanged
    * - Port budgets, bound on the crossings and on the reset pins' paths
      - 3.3, 3.8, 4.2 and 8.0 ns, test ports a quarter of the period, bound 7.407 ns
@@ -30,42 +33,59 @@ Release 2.1 is meant to drop into the chip's floorplan in the place of release 2
      - unchanged
    * - Signal pins, pin order and abstract
      - release 1.1's, held to its abstract by the views check ``lef_frozen``
-     - unchanged, the same pin order file
+     - unchanged, the same pin order file. The pins' antenna figures in the abstract follow the new routing
    * - Memories
      - 13 bank SRAMs and one mask SRAM
      - unchanged
-   * - Power on the peak span, typical corner
-     - 159.06 mW, on a decay sweep (136,142 to 143,726 ns)
-     - 139.74 mW, on noise spectra (173,240 to 180,825 ns)
-   * - Power on the whole workload window (60,614 to 193,634 ns)
-     - 95.70 mW
-     - 81.81 mW
-   * - SRAM power, whole window / peak span
-     - 70.91 / 130.56 mW
-     - 67.79 / 119.12 mW
-   * - Power outside the SRAMs, whole window / peak span
-     - 24.78 / 28.50 mW
-     - 14.02 / 20.62 mW
-   * - Static drop at peak power, ``VDD`` / ``VSS``
-     - 0.74% / 0.85%
-     - 0.65% / 0.71%
-   * - Current of each supply net at peak power
-     - 132.55 mA, 20.1 to 23.8 mA a tap
-     - 116.45 mA, 18.0 to 20.9 mA a tap
+   * - Layout and hand-off views
+     - release 2.1's
+     - new, from release 2.2's layout
+   * - Sign-off's power window, typical corner
+     - 139.74 mW on the workload run's busiest 1,024 cycles by SRAM access energy, noise spectra (173,240 to 180,825 ns)
+     - 156.13 mW on the peak run's busiest 1,024 cycles of drawing (91,818 to 99,403 ns)
+   * - Power on the peak run's drawing span / full decay sweep (103,190 to 110,775 ns)
+     - 156.16 / 144.50 mW
+     - 156.13 / 144.49 mW
+   * - SRAM power, drawing span / decay sweep
+     - 131.98 / 130.55 mW
+     - 131.98 / 130.55 mW
+   * - Power outside the SRAMs, drawing span / decay sweep
+     - 24.18 / 13.96 mW
+     - 24.15 / 13.94 mW
+   * - Power on the workload run's whole window (60,614 to 193,634 ns) / on release 2.1's span of it
+     - 81.81 / 139.74 mW
+     - 81.80 / 139.72 mW
+   * - Static drop on the drawing span, ``VDD`` / ``VSS``
+     - 0.703% / 0.765% (0.65% / 0.71% at release 2.1's own peak span)
+     - 0.705% / 0.766%
+   * - Static drop on the decay sweep, ``VDD`` / ``VSS``
+     - 0.676% / 0.741%
+     - 0.676% / 0.743%
+   * - Current of each supply net on the drawing span
+     - 130.13 mA, 20.75 to 22.87 mA a tap
+     - 130.11 mA, 20.75 to 22.85 mA a tap
+   * - Left to the chip grid at 1.25 times the peak, ``VDD`` / ``VSS``
+     - 1.19% / 1.12% by release 2.1's notes, 1.12% / 1.04% on the peak run
+     - 1.12% / 1.04%
    * - ``clk`` latency to match, slow corner
-     - 1.573 ns
      - 1.749 ns
+     - 1.744 ns
+   * - SRAM clock leads, slow corner
+     - 0.194 to 0.209 ns
+     - 0.195 to 0.208 ns
    * - Scan chains
-     - 618 or 619 flops on ``clk``, 86 on ``reg_clk``, 4,414 flops
      - 619 flops on each ``clk`` chain, 86 on ``reg_clk``, 4,419 flops
+     - unchanged
    * - Clock gates
-     - 17
      - 91
+     - unchanged
    * - Placed standard cells without fill, decap and spares
-     - 39,686 cells, 616,783.5 um2
      - 35,174 cells, 584,891.8 um2
+     - 35,156 cells, 584,793.8 um2
 
-The RTL of release 2.1 adds 74 clock gates to register groups that hold in most cycles, holds the operands of the magnitude stages between bins, and makes no decay write-back of a word that is all zero. None of this is visible at the ports, and the locked testbench's twelve runs pass unchanged on the RTL and on both netlists. The layout shares each tie cell among up to eight neighbouring pins and runs the routed repair at its intended margin. Every hand-off view is new, and the chip must take all of them from release 2.1. The ``clk`` latency to match moves by up to 0.18 ns, so the chip's clock tree must be balanced again (see Clocks).
+Release 2.2 changes no RTL. The testbench gained the ``meeting`` and ``peak`` runs and tighter checks, and the twelve runs of release 2.1's testbench pass unchanged on this RTL. The trim of the SRAM clock leads after routing now judges each lead by the clock check's own figure and steps it by the leaf cells' sizes, places and feeds. The layout was built again, so every hand-off view is new and the chip must take all of them from release 2.2. The ``clk`` latency to match moves by about 5 ps (see Clocks).
+
+The chip's power grid budget changes. The peak power is now taken on the specification's peak workload, and at 156.13 mW it is 16.4 mW above release 2.1's peak span. This comes from the workload and not from the layout, because release 2.1's layout draws 156.16 mW on the same span. The chip grid's share of the static drop therefore shrinks to 1.12% on ``VDD`` and 1.04% on ``VSS``, below what release 2.1's notes left to it (see Power and static drop). A chip that uses release 2.1 should budget its grid to the same figures.
 
 Hand-off views
 --------------
@@ -104,10 +124,10 @@ The Liberty views carry the clock insertion as minimum and maximum clock tree pa
 
 The kit gives one set of nominal extraction rules. Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times it, and the chip's timing of the block should use the same corners.
 
-``make check-views``, a step of ``make signoff``, holds the views to the layout they came from: the abstract's size and pins to the final DEF, the abstract to release 1.1's (size, the 218 pins with their shapes, and the obstructions), each Liberty view's 780 port figures to flat timing of the hand-off netlist with that corner's SPEF, and the hand-off netlist to the one that passed equivalence (``runs/views.rst``). No Liberty figure was more than 10 ps optimistic or 50 ps pessimistic for the chip in ``release 2.1``. Two things the chip's timing must allow for:
+``make check-views``, a step of ``make signoff``, holds the views to the layout they came from: the abstract's size and pins to the final DEF, the abstract to release 1.1's (size, the 218 pins with their shapes, and the obstructions), each Liberty view's 780 port figures to flat timing of the hand-off netlist with that corner's SPEF, and the hand-off netlist to the one that passed equivalence (``runs/views.rst``). No Liberty figure was more than 10 ps optimistic or 50 ps pessimistic for the chip in ``release 2.2``. Two things the chip's timing must allow for:
 
 - The views' clock-to-output arcs and clock tree paths carry no OCV derate, while their setup and hold values do. The chip's own 5% cell derate then applies to them as to any cell, which is how the check compares them.
-- The hold of ``bmp_ready`` in the views is pessimistic by up to 37 ps at the slow corner, 22 ps at typical and 15 ps at fast, against flat timing. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together. OpenSTA and sign-off do not. A few ``reg_addr`` and ``reg_wdata`` bits carry up to 7 ps of the same.
+- The hold of ``bmp_ready`` in the views is pessimistic by up to 37 ps at the slow corner, 22 ps at typical and 15 ps at fast, against flat timing. The router's timer, which writes the views, shortens a gate's min delay where two of its inputs switch together. OpenSTA and sign-off do not. A few ``reg_addr`` and ``reg_wdata`` bits carry up to 7.5 ps of the same.
 
 Ports and pins
 --------------
@@ -193,9 +213,9 @@ Clocks
 
 ``clk`` enters at the middle of the south edge, next to ``rst_n``, and its tree reaches every flop and the clock pins of all 14 SRAMs. ``reg_clk`` enters on the south edge among the register-port pins and clocks only the port side of the register port. Both trees were checked on extracted wires at every corner.
 
-The chip's clock tree balances the engine with the FFT block and the acquisition controller, which exchange synchronous data with it. The latency that the chip's tree must match at the ``clk`` pin is the block's mean arrival at its port registers, the reference of every port budget: 1.749 ns at the slow corner, 1.111 ns at typical and 0.745 ns at fast. It is 86 to 176 ps later than in release 2.0 (1.573, 0.993 and 0.659 ns), so the chip's tree must be balanced again to the new figures. The Liberty views carry the spread of the insertion over every sink, and the block's insertion and skew are in Layout figures. The specification allows an insertion of at most 3.0 ns and a skew of 0.6 ns.
+The chip's clock tree balances the engine with the FFT block and the acquisition controller, which exchange synchronous data with it. The latency that the chip's tree must match at the ``clk`` pin is the block's mean arrival at its port registers, the reference of every port budget: 1.744 ns at the slow corner, 1.106 ns at typical and 0.740 ns at fast. It is about 5 ps earlier than in release 2.1 (1.749, 1.111 and 0.745 ns) at every corner. The chip's tree should be balanced to the new figures, although a tree balanced to release 2.1 is off by no more than that. The Liberty views carry the spread of the insertion over every sink, and the block's insertion and skew are in Layout figures. The specification allows an insertion of at most 3.0 ns and a skew of 0.6 ns.
 
-Each SRAM clock pin is fed by a leaf of its own and leads the earliest flop that registers the SRAM's read data by 0.20 ns. The bank read needs that lead at this grade. The leads are held to 0.17 to 0.23 ns at the slow corner and lie between 0.194 and 0.209 ns. An SRAM clock pin, that of bank 0, is therefore the earliest sink at every corner and sets the skew, which is 0.402 ns at the slow corner. At the fast corner the hold checks of the input ports keep about 0.08 ns: ``scan_in[5]`` has +0.084 ns, ``fft_q[10]`` +0.115 ns and the register port's inputs +0.127 ns (Layout figures). The FFT block's clock should therefore not lead the engine's port registers by more than its own clock-to-output and wire delay.
+Each SRAM clock pin is fed by a leaf of its own and leads the earliest flop that registers the SRAM's read data by 0.20 ns. The bank read needs that lead at this grade. The leads are held to 0.17 to 0.23 ns at the slow corner by the clock check, and the trim after routing aims each at 0.20 ns by that check's own figure. They lie between 0.195 and 0.208 ns. An SRAM clock pin, that of bank 0, is therefore the earliest sink at every corner and sets the skew, which is 0.393 ns at the slow corner. At the fast corner the hold checks of the input ports keep about 0.08 ns: ``fft_i[3]`` has +0.079 ns, ``scan_in[4]`` +0.083 ns and the register port's inputs +0.122 ns (Layout figures). The FFT block's clock should therefore not lead the engine's port registers by more than its own clock-to-output and wire delay.
 
 Register-port clock and crossings
 ---------------------------------
@@ -262,7 +282,7 @@ The register map is complete in the interface specification. Addresses are word 
      - Use
    * - 0x000
      - ID
-     - reads 0x44450D02 in releases 1.1, 2.0 and 2.1 (13 banks, revision 2 of the specification) and 0x44450D01 in release 1.0, a first check of the register port. The ID does not tell these three releases apart, because the function is the same
+     - reads 0x44450D02 in releases 1.1, 2.0, 2.1 and 2.2 (13 banks, revision 2 of the specification) and 0x44450D01 in release 1.0, a first check of the register port. The ID does not tell these four releases apart, because the function is the same
    * - 0x001
      - CONTROL
      - [0] trigger_enable, set only after the mask is written
@@ -297,7 +317,7 @@ BIST_INJECT checks the fail path. While its enable bit is set, the compare of th
 Test ports and scan
 -------------------
 
-``test_mode`` and ``scan_en`` must be held low in functional operation, and ``scan_out`` carries no defined value then. The block has eight scan chains from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``. Every flop of the block is in a chain, 4,419 in all, the SRAMs are not, and no chain crosses between the clocks. Each ``clk`` chain holds 619 flops and chain 7 holds 86, so a scan pattern needs 619 shift cycles, as in release 2.0.
+``test_mode`` and ``scan_en`` must be held low in functional operation, and ``scan_out`` carries no defined value then. The block has eight scan chains from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``. Every flop of the block is in a chain, 4,419 in all, the SRAMs are not, and no chain crosses between the clocks. Each ``clk`` chain holds 619 flops and chain 7 holds 86, so a scan pattern needs 619 shift cycles, as in releases 2.0 and 2.1.
 
 Scan shift runs with these settings:
 
@@ -345,13 +365,51 @@ Power and static drop
 
 The 13 bank SRAMs draw most of the power. Each read costs 68.9 pJ and each write 80.0 pJ at the typical corner. The power analysis of the sign-off command counts only part of the SRAMs' access energy, so the sign-off configuration adds the rest per macro through ``macro_mw``, and ``make macro-power`` holds the sum within 2% of the counted accesses (runs/, the SRAM access energy record).
 
-Release 2.1 makes no decay write-back of a word that is all zero, so the decay sweep of the testbench's workload run is no longer its busiest span. The sign-off takes power and the static drop on the busiest 1,024 cycles by counted SRAM access energy, which are now a span of noise spectra from 173,240 to 180,825 ns with every bank in its read-modify-write loop and 119.117 mW of counted access energy. ``macro_mw`` was derived again for that span, 2.249 mW for a bank macro and 0.588 mW for the mask macro.
+The sign-off takes power and the static drop on the specification's peak workload, the testbench's ``peak`` run (``test=peak,seed=13``). The run first fills the bitmap with one spectrum of axis-aligned bins that alternate between rows 0 and 103, so that every word of every bank holds a count, and reads it out. Broadband noise follows in which every segment is one whole pass of the 13 banks, so every bank does a read-modify-write in every pass. The periodic decay sweep then runs over the filled bitmap, and a readout follows with the noise still arriving. Two spans of the run were taken through the sign-off's power and static IR checks, each with ``macro_mw`` derived for it:
 
-- Peak power is 139.74 mW at the typical corner, 119.12 mW of it in the SRAMs and 20.62 mW outside them.
-- Over the whole window of the workload run (60,614 to 193,634 ns) the block draws 81.81 mW, 67.79 mW of it in the SRAMs and 14.02 mW outside them. ``make release-targets`` takes it with the sign-off's power check on that window, with ``macro_mw`` derived for it (3.716 mW for a bank macro and 0.270 mW for the mask macro).
-- At peak power each net draws 116.45 mA through its six taps, 18.0 to 18.2 mA at each of the two west taps and 20.8 to 20.9 mA at each of the two east taps, which feed the east column and the lone bank (Layout figures).
+- the busiest 1,024 cycles of drawing, 91,818 to 99,403 ns, with 131.98 mW of counted SRAM access energy
+- the full decay sweep, 103,190 to 110,775 ns, with 130.55 mW counted
 
-The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power, counted from the chip's supply, and the drops of the chip grid and of the block add. The block's own drop from the taps scales with power, so at 1.25 times the peak power it is 1.25 times the figure measured at the peak. That figure is the block's share, and the chip grid, from its supply to the taps, may take the rest of the 2%.
+The SRAMs draw nearly the same in both, and the logic draws more while drawing, so the drawing span is the busier by total power. It is the sign-off's power window, with ``macro_mw`` of 1.863 mW for a bank macro and 0.864 mW for the mask macro. The table gives both spans at the typical corner, and each run is defined under Layout figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Drawing, 91,818 to 99,403 ns
+     - Full decay sweep, 103,190 to 110,775 ns
+   * - Run
+     - ``release 2.2`` (the sign-off's power window)
+     - ``release 2.2 sweep``
+   * - Power
+     - 156.13 mW
+     - 144.49 mW
+   * - In the SRAMs / outside them
+     - 131.98 / 24.15 mW
+     - 130.55 / 13.94 mW
+   * - Static drop, ``VDD``
+     - 0.705% (8.46 mV)
+     - 0.676% (8.11 mV)
+   * - Static drop, ``VSS``
+     - 0.766% (9.19 mV)
+     - 0.743% (8.91 mV)
+   * - Current of each supply net
+     - 130.11 mA
+     - 120.40 mA
+   * - Current of a tap, west pair / middle pair / east pair
+     - 20.8 to 20.9 / 21.3 to 21.6 / 22.8 to 22.9 mA
+     - 18.4 to 18.6 / 19.5 to 19.8 / 22.0 to 22.1 mA
+
+The east pair of taps feeds the east column and the lone bank, and carries the most current in both spans. The current of every tap is under Layout figures.
+
+The filled bitmap is a transient. Under continued noise and decay the edge rows return to zero, and the decay makes no write-back of a word that is all zero, so a sweep in operation draws less than the full sweep above. The full sweep is an upper bound for that case.
+
+The workload run (``test=workload,seed=3``) keeps its role as the throughput and whole-window run:
+
+- Over its whole window (60,614 to 193,634 ns) the block draws 81.80 mW, 67.79 mW of it in the SRAMs and 14.01 mW outside them. ``make release-targets`` takes it with the sign-off's power check on that window, with ``macro_mw`` derived for it (3.716 mW for a bank macro and 0.270 mW for the mask macro).
+- On release 2.1's peak span of it, 173,240 to 180,825 ns, a span of noise spectra in which the noise fills only part of the bank slots of each pass, the block draws 139.72 mW, 119.12 mW of it in the SRAMs and 20.60 mW outside them (``macro_mw`` 2.249 and 0.588 mW).
+
+The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power, counted from the chip's supply, and the drops of the chip grid and of the block add. The block's own drop from the taps scales with power, so at 1.25 times the peak power it is 1.25 times the figure measured at the peak, on the drawing span. That figure is the block's share, and the chip grid, from its supply to the taps, may take the rest of the 2%.
 
 .. list-table::
    :header-rows: 1
@@ -361,15 +419,15 @@ The specification allows a static drop of 2% per rail at 1.25 times the peak-wor
      - Block's share at 1.25 times peak
      - Left to the chip grid
    * - ``VDD``
-     - 0.65% (7.78 mV)
-     - 0.81%
-     - 1.19% (14.3 mV)
-   * - ``VSS``
-     - 0.71% (8.49 mV)
+     - 0.705% (8.46 mV)
      - 0.88%
      - 1.12% (13.4 mV)
+   * - ``VSS``
+     - 0.766% (9.19 mV)
+     - 0.96%
+     - 1.04% (12.5 mV)
 
-The block's sign-off still holds it to the whole limit (1.6% at peak power), so the split must be read again from each new sign-off of the block. The chip grid's share is larger than the 1.08% on ``VDD`` and 0.94% on ``VSS`` that release 2.0 left, because the peak power fell by 19.3 mW. Note that a decay sweep over a bitmap in which no word is all zero still makes every write-back, and its SRAMs then draw the 130.56 mW of release 2.0's peak span. The testbench's workload does not reach that case (see Open items and estimates).
+The block's sign-off still holds it to the whole limit (1.6% at peak power), so the split must be read again from each new sign-off of the block. The chip grid's share is smaller than the 1.19% on ``VDD`` and 1.12% on ``VSS`` that release 2.1's notes left, because the peak is now the specification's workload and not the busiest span of the lighter workload run. It is still larger than release 2.0's 1.08% and 0.94%, so a grid built to release 2.0's budget meets it and one built only to release 2.1's does not.
 
 Chip tasks over the block
 -------------------------
@@ -377,8 +435,8 @@ Chip tasks over the block
 - TopMetal2 grid. The block draws nothing on TopMetal2. The chip's grid reaches the twelve supply pins from TopMetal2 through TopVia2. The abstract obstructs TopMetal1 over the whole outline, pins included, because the block's TopMetal1 carries its supply straps, clock trunks and signal wires, so TopVia2 must land on the supply pins and nowhere else.
 - TopMetal2 density. The block holds no TopMetal2 fill, and its TopMetal2 density is 0.00% against the kit's 25% (rule TM2.c, a global density). The chip's grid and TopMetal2 fill over the block must bring the chip to the rule.
 - TopMetal2 wiring. The chip may route over the block on TopMetal2.
-- IR budget. The chip grid must keep its drop to the taps within 1.12% on ``VSS`` and 1.19% on ``VDD`` at 1.25 times the block's peak power (see Power and static drop). A grid already built to release 2.0's 0.94% and 1.08% meets this.
-- Clock balancing. The chip's tree must match the block's ``clk`` latency at each corner, as described under Clocks. The latency differs from release 2.0's.
+- IR budget. The chip grid must keep its drop to the taps within 1.04% on ``VSS`` and 1.12% on ``VDD`` at 1.25 times the block's peak power of 156.13 mW (see Power and static drop). A grid already built to release 2.0's 0.94% and 1.08% meets this. A grid built to release 2.1's 1.12% and 1.19% must be checked again.
+- Clock balancing. The chip's tree must match the block's ``clk`` latency at each corner, as described under Clocks. The latency is about 5 ps earlier than release 2.1's.
 - Test controls. The chip ties or drives ``test_mode`` and ``scan_en`` low in functional operation, and connects the scan ports where the pin order file puts them.
 
 Release history
@@ -412,8 +470,13 @@ Release history
      - 135 MHz
      - revision 2, ID 0x44450D02
      - a new layout with release 2.0's floorplan, grid and pins, from RTL with clock and data gating, with each tie cell serving up to eight neighbouring pins, and with the routed repair at its intended margin
+   * - 2.2
+     - f5de32d
+     - 135 MHz
+     - revision 2, ID 0x44450D02
+     - a new layout of release 2.1's RTL with the same floorplan, grid and pins, with the SRAM clock leads trimmed by the clock check's own figure, and with power and drop taken on the testbench's peak run
 
-Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits, which hold their whole flow, RTL patches and sign-off configurations. The main line builds release 2.1 only. A clean clone of 639ea87 still passes its ``make ci`` on the present machine (``ci: 7 passed, 0 failed``, in 4 min 21 s).
+Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their own commits, which hold their whole flow, RTL patches and sign-off configurations. The main line builds release 2.2 only. A clean clone of 639ea87 still passes its ``make ci`` on the present machine (``ci: 7 passed, 0 failed``, in 4 min 21 s).
 
 Release 1.1's notes gave a workload power of 38.86 mW and a static drop of 0.35% on ``VDD`` and 0.39% on ``VSS`` as the drop at peak power. Both leave out about two thirds of the SRAMs' access energy, for the reason given above, and the drop was taken at the workload's average, not at its peak. The SRAM access energy record corrects them by scaling from the first layout at 135 MHz, not by a new run of release 1.1's database:
 
@@ -423,12 +486,14 @@ Release 1.1's notes gave a workload power of 38.86 mW and a static drop of 0.35%
 
 A chip built with release 1.1 should budget its grid to these figures.
 
-Release 2.0's notes gave 94.20 mW for the whole workload window, measured on the first layout at the grade. Measured again on release 2.0's own layout with the commands that measure release 2.1, it is 95.70 mW, the figure used in the comparison above.
+Release 2.0's notes gave 94.20 mW for the whole workload window, measured on the first layout at the grade. Measured again on release 2.0's own layout with the commands that measure release 2.1, it is 95.70 mW, the figure that release 2.1's power targets are held against.
+
+Release 2.1's notes gave 139.74 mW as its peak, on the busiest span of the workload run, and left 1.19% on ``VDD`` and 1.12% on ``VSS`` to the chip grid. The peak run was not part of release 2.1. On release 2.1's own layout, with the commands and windows that measure release 2.2 (commit 16c762a), its drawing span draws 156.16 mW with a drop of 0.703% on ``VDD`` and 0.765% on ``VSS``, and its full decay sweep 144.50 mW with 0.676% and 0.741%. A chip built with release 2.1 should therefore budget its grid to 1.12% on ``VDD`` and 1.04% on ``VSS``, as for release 2.2.
 
 Layout figures
 --------------
 
-Each figure names its run. ``release 2.1`` is ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 8de517a, which is the sign-off command's run and the project's checks on the layout that ``make backend`` builds there. Commit c3c4fe4 keeps the sources of 8de517a and adds the figures that this run recorded in ``runs/signoff.csv``. A figure that the sign-off record does not carry is marked with where it was read in the same run: the sign-off report, the sign-off's timing tables and density run, the clock check logs, the decap and spare checks, the clock tree stage's log, the Liberty views, the pin order file, the scan check, the power breakdown of the sign-off's power run (``scripts/power_breakdown.py``), ``make release-targets`` (whole-window power and the cell count of the final DEF), or ``make tap-currents`` on the run's static IR analysis, which sums at each tap the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Each figure names its run. ``release 2.2`` is ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 1077b0d, which is the sign-off command's run and the project's checks on the layout that ``make backend`` builds there. Commit f5de32d keeps the sources of 1077b0d and adds the figures that this run recorded in ``runs/signoff.csv``. ``release 2.2 sweep`` is ``make power-window-other OTHER_NS="103190 110775" POWER_CHECKS=power,ir`` at commit f5de32d on the build of ``release 2.2``, which runs the sign-off's power and static IR checks on the peak run's full decay sweep with ``macro_mw`` derived for that span, followed by ``make tap-currents`` on that run. A figure that the sign-off record does not carry is marked with where it was read in the same run: the sign-off report, the sign-off's timing tables and density run, the clock check logs, the decap and spare checks, the clock tree stage's log, the Liberty views, the pin order file, the scan check, the power breakdown of a power run (``scripts/power_breakdown.py``), ``make release-targets`` (the workload run's power and the cell count of the final DEF), or ``make tap-currents`` on the run's static IR analysis, which sums at each tap the currents of every branch that meets the tap's source node. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
@@ -437,129 +502,149 @@ Each figure names its run. ``release 2.1`` is ``make signoff THREADS=8 SIGNOFF_R
      - Value
      - Run
    * - Setup slack in ``func``, slow / typical / fast corner
-     - +0.163 ns (``u_control_registers.bist_inject_select[0]`` into ``g_bank[10].u_bank.bank_fail``) / +1.781 ns / +2.247 ns
-     - ``release 2.1``, ``runs/signoff.csv`` (typical and fast: sign-off report)
+     - +0.218 ns (bank 8's SRAM ``A_DOUT[1]`` into ``g_bank[8].u_bank.bank_read_data[1]``) / +1.820 ns / +2.274 ns
+     - ``release 2.2``, ``runs/signoff.csv`` (typical and fast: sign-off report)
    * - Setup slack in ``shift``, slow / typical / fast corner
-     - +6.528 / +6.881 / +7.070 ns
-     - ``release 2.1`` (sign-off report)
+     - +6.490 / +6.865 / +7.059 ns
+     - ``release 2.2`` (sign-off report)
    * - Hold slack in both modes, fast / typical / slow corner
-     - +0.058 ns on the mask SRAM's ``A_DIN[7]``, from the register port's ``access_write_data[7]`` / +0.128 ns on the same path / +0.235 ns on ``reg_rst_n`` into its synchronizer in ``shift``
-     - ``release 2.1``, ``runs/signoff.csv`` (typical and slow: sign-off report)
+     - +0.068 ns on ``reg_rst_n`` into its synchronizer in ``shift`` / +0.134 ns on the same path / +0.236 ns on the same path
+     - ``release 2.2``, ``runs/signoff.csv`` (typical and slow: sign-off report)
+   * - Hold slack in ``func``, fast corner
+     - +0.072 ns on bank 0's SRAM ``A_DIN[0]``, from ``g_bank[0].u_bank.request_increment[0]``
+     - ``release 2.2`` (sign-off report)
    * - Worst hold slack of an input port in ``func``, fast corner
-     - +0.084 ns on ``scan_in[5]``, +0.115 ns on ``fft_q[10]``, +0.127 ns on ``reg_wdata[11]``
-     - ``release 2.1`` (sign-off's timing tables)
+     - +0.079 ns on ``fft_i[3]``, +0.083 ns on ``scan_in[4]``, +0.122 ns on ``reg_addr[1]``
+     - ``release 2.2`` (sign-off's timing tables)
    * - Recovery / removal slack of the resets, ``func``
-     - +2.74 ns (slow) / +0.26 ns (fast)
-     - ``release 2.1`` (sign-off report)
+     - +2.71 ns (slow) / +0.26 ns (fast)
+     - ``release 2.2`` (sign-off report)
    * - Bank read slack per bank, slow corner
-     - +0.184 ns (bank 1) to +0.259 ns (bank 10)
-     - ``release 2.1`` (sign-off's timing tables)
+     - +0.218 ns (bank 8) to +0.256 ns (bank 4)
+     - ``release 2.2`` (sign-off's timing tables)
    * - SRAM clock lead over its read-data registers, slow / typical / fast
-     - 0.194 to 0.209 ns / 0.119 to 0.135 ns / 0.080 to 0.093 ns
-     - ``release 2.1`` (clock check logs)
+     - 0.195 to 0.208 ns / 0.123 to 0.133 ns / 0.082 to 0.093 ns
+     - ``release 2.2`` (clock check logs)
    * - ``clk`` insertion at the latest sink, slow / typical / fast
-     - 1.806 / 1.187 / 0.825 ns
-     - ``release 2.1`` (clock check logs)
+     - 1.792 / 1.178 / 0.830 ns
+     - ``release 2.2`` (clock check logs)
    * - ``clk`` earliest sink, slow / typical / fast
-     - 1.404 / 0.910 / 0.625 ns, the clock pin of bank 0's SRAM at every corner
-     - ``release 2.1`` (clock check logs)
+     - 1.399 / 0.906 / 0.622 ns, the clock pin of bank 0's SRAM at every corner
+     - ``release 2.2`` (clock check logs)
    * - ``clk`` skew over 4,347 sinks with 14 SRAM clock pins, slow / typical / fast
-     - 0.402 / 0.277 / 0.201 ns
-     - ``release 2.1`` (clock check logs)
+     - 0.393 / 0.272 / 0.208 ns
+     - ``release 2.2`` (clock check logs)
    * - ``clk`` mean arrival at the port registers, the latency to match, slow / typical / fast
-     - 1.749 / 1.111 / 0.745 ns
-     - ``release 2.1`` (sign-off report)
+     - 1.744 / 1.106 / 0.740 ns
+     - ``release 2.2`` (sign-off report)
    * - ``clk`` skew over the 156 port registers, slow / typical / fast
-     - 0.076 / 0.060 / 0.050 ns
-     - ``release 2.1`` (sign-off report)
+     - 0.089 / 0.071 / 0.059 ns
+     - ``release 2.2`` (sign-off report)
    * - ``clk`` clock tree path in the slow Liberty view, rising, at 0.0966 ns input transition, minimum / maximum
-     - 1.437 / 1.853 ns
-     - ``release 2.1`` (``density_engine_slow.lib``)
+     - 1.438 / 1.830 ns
+     - ``release 2.2`` (``density_engine_slow.lib``)
    * - ``reg_clk`` insertion and skew over 86 sinks, slow / typical / fast
-     - 0.606 / 0.392 / 0.267 ns, skew 0.019 / 0.016 / 0.009 ns
-     - ``release 2.1`` (clock check logs)
+     - 0.607 / 0.393 / 0.268 ns, skew 0.021 / 0.018 / 0.011 ns
+     - ``release 2.2`` (clock check logs)
    * - ``reg_clk`` mean arrival at the port registers, slow / typical / fast
      - 0.602 / 0.382 / 0.259 ns
-     - ``release 2.1`` (sign-off report)
+     - ``release 2.2`` (sign-off report)
    * - Clock trees
      - ``clk`` 1,061 buffers in 10 levels to its 4,333 flops, and a leaf of one or two cells for each of the 14 SRAM clock pins, and ``reg_clk`` 18 buffers in 4 levels
-     - ``release 2.1`` (clock tree stage's log)
+     - ``release 2.2`` (clock tree stage's log)
    * - Clock gates
      - 91 (``sg13g2_slgcp_1``)
-     - ``release 2.1`` (``make release-targets``, cell count)
+     - ``release 2.2`` (``make release-targets``, cell count)
    * - Timing exceptions, endpoints they cover
      - 13, 322
-     - ``release 2.1``, ``runs/signoff.csv``
-   * - Power at the typical corner, peak span of the workload run (``test=workload,seed=3``, 173,240 to 180,825 ns)
-     - 139.74 mW, of which 119.12 mW in the SRAMs and 20.62 mW outside them
-     - ``release 2.1``, ``runs/signoff.csv`` (SRAMs: sign-off report, outside the SRAMs: power breakdown)
-   * - Power at the typical corner, whole workload window (60,614 to 193,634 ns)
-     - 81.81 mW, of which 67.79 mW in the SRAMs and 14.02 mW outside them
-     - ``release 2.1`` (``make release-targets``)
-   * - Static drop at peak power, ``VDD`` / ``VSS``
-     - 0.65% (7.78 mV) / 0.71% (8.49 mV) of 1.20 V
-     - ``release 2.1`` (sign-off report)
+     - ``release 2.2``, ``runs/signoff.csv``
+   * - Power at the typical corner, the peak run's drawing span (``test=peak,seed=13``, 91,818 to 99,403 ns), the sign-off's window
+     - 156.13 mW, of which 131.98 mW in the SRAMs and 24.15 mW outside them
+     - ``release 2.2``, ``runs/signoff.csv`` (SRAMs: sign-off report, outside the SRAMs: power breakdown)
+   * - Power at the typical corner, the peak run's full decay sweep (103,190 to 110,775 ns)
+     - 144.49 mW, of which 130.55 mW in the SRAMs and 13.94 mW outside them
+     - ``release 2.2 sweep`` (sign-off report of that run, outside the SRAMs: power breakdown)
+   * - Power at the typical corner, the workload run's whole window (``test=workload,seed=3``, 60,614 to 193,634 ns)
+     - 81.80 mW, of which 67.79 mW in the SRAMs and 14.01 mW outside them
+     - ``release 2.2`` (``make release-targets``)
+   * - Power at the typical corner, release 2.1's peak span of the workload run (173,240 to 180,825 ns)
+     - 139.72 mW, of which 119.12 mW in the SRAMs and 20.60 mW outside them
+     - ``release 2.2`` (``make release-targets``)
+   * - Static drop at peak power, drawing span, ``VDD`` / ``VSS``
+     - 0.705% (8.46 mV) / 0.766% (9.19 mV) of 1.20 V
+     - ``release 2.2`` (sign-off report)
+   * - Static drop on the full decay sweep, ``VDD`` / ``VSS``
+     - 0.676% (8.11 mV) / 0.743% (8.91 mV) of 1.20 V
+     - ``release 2.2 sweep`` (sign-off report of that run)
    * - Block's share at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 0.81% / 0.88% (the drop above times 1.25)
-     - ``release 2.1`` (computed)
+     - 0.88% / 0.96% (the drop on the drawing span times 1.25)
+     - ``release 2.2`` (computed)
    * - Left to the chip grid at 1.25 times peak power, ``VDD`` / ``VSS``
-     - 1.19% (14.3 mV) / 1.12% (13.4 mV)
-     - ``release 2.1`` (computed)
-   * - ``VDD`` current at taps 0 to 5, peak power
-     - 18.02, 18.11, 19.15, 19.41, 20.85, 20.90 mA (116.45 mA in all)
-     - ``release 2.1`` (``make tap-currents``)
-   * - ``VSS`` current at taps 0 to 5, peak power
-     - 18.20, 18.08, 19.27, 19.23, 20.85, 20.82 mA (116.45 mA in all)
-     - ``release 2.1`` (``make tap-currents``)
+     - 1.12% (13.4 mV) / 1.04% (12.5 mV)
+     - ``release 2.2`` (computed)
+   * - ``VDD`` current at taps 0 to 5, drawing span
+     - 20.75, 20.84, 21.29, 21.57, 22.81, 22.85 mA (130.11 mA in all)
+     - ``release 2.2`` (``make tap-currents``)
+   * - ``VSS`` current at taps 0 to 5, drawing span
+     - 20.94, 20.77, 21.42, 21.36, 22.84, 22.79 mA (130.10 mA in all)
+     - ``release 2.2`` (``make tap-currents``)
+   * - ``VDD`` current at taps 0 to 5, full decay sweep
+     - 18.40, 18.47, 19.53, 19.82, 22.05, 22.12 mA (120.40 mA in all)
+     - ``release 2.2 sweep`` (``make tap-currents``)
+   * - ``VSS`` current at taps 0 to 5, full decay sweep
+     - 18.56, 18.43, 19.67, 19.65, 22.06, 22.04 mA (120.41 mA in all)
+     - ``release 2.2 sweep`` (``make tap-currents``)
    * - Pin spans, west edge
      - ``fft_*`` y = 131.46 to 364.98
-     - ``release 2.1`` (pin order file)
+     - ``release 2.2`` (pin order file)
    * - Pin spans, east edge
      - ``trig_*`` y = 234.78 to 252.42, ``bmp_*`` y = 349.02 to 404.46
-     - ``release 2.1`` (pin order file)
+     - ``release 2.2`` (pin order file)
    * - Pin spans, south edge
      - ``reg_*`` x = 819.36 to 1,022.88 (``reg_clk`` 917.28, ``reg_rst_n`` 1,020.96), ``clk`` 1,388.16, ``rst_n`` 1,398.24
-     - ``release 2.1`` (pin order file)
+     - ``release 2.2`` (pin order file)
    * - Pin spans, north edge
      - test ports x = 28.80 to 2,592.96
-     - ``release 2.1`` (pin order file)
+     - ``release 2.2`` (pin order file)
    * - Scan chains
      - 0 to 6 of 619 flops each on ``clk``, 7 of 86 flops on ``reg_clk``, 4,419 in all
-     - ``release 2.1`` (scan check)
+     - ``release 2.2`` (scan check)
    * - Synthesized cells, registers
      - 29,890, 4,419
-     - ``release 2.1``, ``runs/signoff.csv`` (registers: sign-off report)
+     - ``release 2.2``, ``runs/signoff.csv`` (registers: sign-off report)
    * - Placed standard cells without fill, decap and spares
-     - 35,174 cells, 584,891.8 um2, of which 885 tie cells, and no buffer or inverter on a tie net
-     - ``release 2.1`` (``make release-targets``, cell count)
+     - 35,156 cells, 584,793.8 um2, of which 885 tie cells, and no buffer or inverter on a tie net
+     - ``release 2.2`` (``make release-targets``, cell count)
    * - Standard-cell area with spares and antenna cells
-     - 588,305 um2 (35,553 cells)
-     - ``release 2.1``, ``runs/signoff.csv`` (cells: sign-off report)
+     - 588,206.7 um2 (35,535 cells)
+     - ``release 2.2``, ``runs/signoff.csv`` (cells: sign-off report)
    * - Metal density, TopMetal2 / TopMetal1 / Metal5
-     - 0.00% / 39.75% / 50.72%
-     - ``release 2.1`` (sign-off's density run)
+     - 0.00% / 39.97% / 50.89%
+     - ``release 2.2`` (sign-off's density run)
    * - DRC, LVS on the GDS with fill, decap and spares
      - TM2.c alone, clean
-     - ``release 2.1``
+     - ``release 2.2``
    * - Antennas
      - 0 nets break a rule
-     - ``release 2.1``
+     - ``release 2.2``
    * - Decap, spares
-     - 6.01% of the standard-cell area, 93 spare groups with 1.05% of the logic cells, farthest flop 137.2 um from a group
-     - ``release 2.1`` (decap and spare checks)
+     - 6.01% of the standard-cell area, 93 spare groups with 1.05% of the logic cells, farthest flop 131.2 um from a group
+     - ``release 2.2`` (decap and spare checks)
 
 Open items and estimates
 ------------------------
 
 - TopMetal2 density. Rule TM2.c fails at 0.00% against 25%, and it is the only open item of the full sign-off. The chip's grid and fill set it (see Chip tasks over the block).
-- Power and static drop are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and power is taken at the typical corner only. The SRAMs' access energy is the typical view's, added to the sign-off's power from access counts. The static drop assumes ideal supplies at the twelve taps, and no dynamic drop was analysed.
-- Peak power. The peak is the busiest span of the testbench's workload, a span of noise spectra. A decay sweep over a bitmap in which no word is all zero makes every write-back, and its SRAMs then draw the 130.56 mW of release 2.0's peak span, 11.4 mW more than on this peak span. Neither that case nor a workload that fills every slot of every frame with bins (about 170 mW by the SRAM access energy record's estimate for release 2.0) was simulated on release 2.1. Release 2.0's grid budget was taken at 159.06 mW, on a decay sweep that made every write-back.
+- Power and static drop are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and power is taken at the typical corner only. The SRAMs' access energy is the typical view's, added to the sign-off's power from access counts. The static drop assumes ideal supplies at the twelve taps, and no dynamic drop or electromigration was analysed.
+- Peak power. The peak is taken on one seed of the testbench's ``peak`` run, whose drawing fills every bank slot of every pass. The full decay sweep over its filled bitmap draws less and is an upper bound for a sweep in operation, because the filled bitmap does not last under noise and decay.
+- Decay sweep figures. They come from ``release 2.2 sweep``, a project target that runs the sign-off's power and IR checks on the release's build, and are not figures of the sign-off record.
 - IR split. The shares of the block and of the chip grid follow from the measured drop, not from a locked budget (see Power and static drop).
 - Tap currents. They are computed from the static analysis and are not a figure of any record.
 - Clock figures at the typical and fast corners. The mean arrivals and the earliest sinks there come from the sign-off report and the clock check logs, not from a record.
-- Hold margin. The worst hold slack, at the fast corner, is +0.058 ns inside the block and +0.084 ns on an input port, and the chip's tree must not eat into the latter (see Clocks).
+- Hold margin. The worst hold slack, at the fast corner, is +0.068 ns from the pin ``reg_rst_n`` into its synchronizer in ``shift``, +0.072 ns inside the block in ``func`` and +0.079 ns on a functional input port (``fft_i[3]``). The chip's tree must not eat into the port margins (see Clocks).
 - Whole-window power. It is taken by ``make release-targets``, a project check, and is not a figure of the sign-off record.
 - Release 1.1's corrected power and drop are scaled from the first layout at the grade, not measured on release 1.1's own database.
+- Release 2.1's power and drop on the peak run were measured on its layout with the sign-off's power and IR checks alone, not by a new sign-off of release 2.1.
 - SRAMs. DRC and LVS treat the kit's SRAMs as black boxes and do not check inside them.
 - Extraction. The kit's rules are nominal only, and the slow and fast corners scale their capacitance (see Hand-off views).
 - Liberty views. They model the functional mode only.

@@ -459,3 +459,6 @@ Revisions
    * - 2
      - 2.0
      - The 135 MHz grade: ``clk`` at 7.407 ns (Clocks). A grade change is not a function revision, so the function, ports, registers and ID (0x44450D02) are those of release 1.1. Times in ns that follow from the ``clk`` period are given for both rates (Mask trigger, Throughput).
+   * - 2
+     - 2.2
+     - No change of function, ports, registers or ID (0x44450D02). The outcomes of two kinds of meeting are stated where revision 2 left them to the general rules: a periodic decay sweep and a requested one at the same boundary (Persistence decay), and a DECAY_PERIOD write or a clear cut by either reset or both (Resets during a DECAY_PERIOD write or a clear).

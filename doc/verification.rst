@@ -29,7 +29,7 @@ Bank work starts at a spectrum boundary of the drawing, which the bench does not
 Testbench
 ---------
 
-Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns since release 2.0. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, because it is held exactly as release 1.1's bench. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
+Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns since release 2.0. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, as release 1.1's bench did. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
 
 A run can hold a second test. With ``+then=NAME +then_seed=N`` the bench runs test NAME once the first test has passed. Both resets go low again, every variable of the bench and the model takes its value of time zero, and the generator is seeded from N as ``+seed=N`` seeds it. The resets stay low until the clocks are back in the phase that they had at time zero, which is a common multiple of both periods (9.26 us at the 7.408 ns that the simulator makes of 7.407 ns), and the second test then releases them 101.3 ns later, as at time zero. The resets are therefore low for at least 181 ns, against the specification's 80 ns. Every register access then crosses between the clocks exactly as in the test's own run. The SRAMs keep their contents through the resets, as the specification says. Both chained second tests, arithmetic and clear_race, clear the bitmap by a sweep with DECAY_SHIFT 0 before they draw, and the fresh model takes the mask as unknown until a test writes it. Each test prints its own summary line with its length in ``clk`` cycles, and ``FIGURE cycles`` gives the length of the whole run.
 
@@ -222,9 +222,9 @@ The faults below were made in scratch copies of the RTL and run through every en
 Release 2.2 results
 -------------------
 
-The RTL is release 2.1's, unchanged. We ran the sign-off's checks on the release 2.2 bench with the sign-off's own bench build, bound to four processors:
+The RTL is release 2.1's, unchanged. We ran the sign-off's checks on the release 2.2 bench:
 
-- ``signoff run signoff/density_engine.toml --only design,bench,coverage,mutants`` passes the design check (14 of 14 items, eleven entries against the limit of twelve) and the bench (15 of 15 items). Coverage is 733 of 733 lines and 298 of 300 branches (99.33%), the same two branches as in release 2.1. The mutant check catches 28 of 30 over all modules and 18 of 20 in control logic, with the same four survivors as release 2.1 (19, 20, 103 and 108), after setting aside mutants 1 and 10 as before. Mutant 8 (``reg_req`` stuck at 0 where ``served`` is held) is caught in the chained registers entry, and no drawn mutant lies in the period logic, so the meeting run catches none of them first. The check took 4 min 25 s (bench 43 s, coverage 60 s, mutants 264 s).
+- ``signoff run signoff/density_engine.toml --only design,bench,coverage,mutants`` on the merged bench passes the design check (14 of 14 items, twelve entries) and the bench (16 of 16 items). Coverage is 733 of 733 lines and 298 of 300 branches (99.33%), the same two branches as in release 2.1. The mutant check catches 28 of 30 over all modules and 18 of 20 in control logic, with the same four survivors as release 2.1 (19, 20, 103 and 108), after setting aside mutants 1 and 10 as before. Mutant 8 (``reg_req`` stuck at 0 where ``served`` is held) is caught in the chained registers entry, and no drawn mutant lies in the period logic, so the meeting run catches none of them first. The release run (runs/, the release 2.2 record) gave the same figures, with every run also passing on the synthesized and the final netlist from three random starts and from all ones (gatesim, 24 of 24).
 - Each chained test was also run alone with ``+verbose``, which prints every accepted bin, every phase and every register window with its ``clk`` cycle. The output of each test in its chained run is the same, line for line, as in its own run.
 
 .. list-table::
@@ -274,12 +274,16 @@ The RTL is release 2.1's, unchanged. We ran the sign-off's checks on the release
      - pass
      - 6.33 s
      - clear_period 147,245 cycles, 12 readouts. clear_race 501,624 cycles, 53 readouts, widest model history 62. The same alone
+   * - peak
+     - pass
+     - 0.22 to 0.34 s
+     - 23,063 cycles, 2 triggers, 2 readouts, ``peak_noise_start_ns`` 91,722, ``peak_sweep_before_ns`` 110,783
    * - meeting
      - pass
      - 4.48 s
      - 467,613 cycles, 51 readouts, widest model history 12
 
-The sign-off gives ``rtl_simulation_s`` of 16.9 s for the eleven entries, and the simulator's own wall times in their logs add up to 19.7 s, against the 40 s of the design description. clear_race grew by 47,605 cycles for its new phase. The other tests give the figures of release 2.1. We did not run the bench on the netlists or in the four-state simulator.
+The wall times above are from a run of the eleven entries before the peak run joined them, bound to four processors, where the sign-off gave ``rtl_simulation_s`` of 16.9 s. With all twelve entries the release run gave 28.1 s, with eight processors shared among the sign-off's checks, against the 40 s of the design description. clear_race grew by 47,605 cycles for its new phase. The other tests give the figures of release 2.1. The bench does not run in the four-state simulator.
 
 Weaknesses that remain
 ----------------------
@@ -524,4 +528,4 @@ Release 2.1's RTL changes the mutant check's draw, so its mutants are numbered a
      - ``register_port``: ``access_request`` without reset
      - Only the register itself differs, in the first cycle of a reset
 
-Mutant 20 enables bank 12's SRAM at every edge of the bank's clock, while the SRAM's write pin still follows ``request_write``. The bank then writes back the all-zero decay words again, which stores the same zeros, and reads the word at its held address whenever its clock runs without an access. The bitmap, the readout words and the trigger stay as in the design, and only the SRAM power grows. The locked bench compares the bitmap and not the power, so it cannot see the mutant. The saving of the dropped write-backs is therefore shown by the power measurement alone, not by the bench. The peak run does not catch it either. Its sweep over the filled bitmap writes back every word in the design too, and the mutant adds only reads that no port shows and write-backs of all-zero words in the clearing sweep at its start.
+Mutant 20 enables bank 12's SRAM at every edge of the bank's clock, while the SRAM's write pin still follows ``request_write``. The bank then writes back the all-zero decay words again, which stores the same zeros, and reads the word at its held address whenever its clock runs without an access. The bitmap, the readout words and the trigger stay as in the design, and only the SRAM power grows. The bench compares the bitmap and not the power, so it cannot see the mutant. The saving of the dropped write-backs is therefore shown by the power measurement alone, not by the bench. The peak run does not catch it either. Its sweep over the filled bitmap writes back every word in the design too, and the mutant adds only reads that no port shows and write-backs of all-zero words in the clearing sweep at its start.

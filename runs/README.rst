@@ -341,3 +341,33 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0
      - design area 2,589,108 um2
      - `sram_clock_trim.rst <sram_clock_trim.rst>`_
+   * - Peak run's two spans through power and drop, on release 2.1's layout (16c762a)
+     - 13
+     - power and IR only; drawing span 156.16 mW, full decay sweep 144.50 mW
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - release 2.1's layout; drop 0.765% / 0.741% on the worst rail
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - Release 2.2: make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record in a clean clone of 1077b0d
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 27 passed; every project check passed, release targets among them
+     - +0.218 / +6.490
+     - 0 / 0
+     - +0.068 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,156 cells, 584,793.8 um2 without fill, decap and spares; 35,535 placed, 588,206.7 um2
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - Release 2.2: clean clone of f5de32d, make signoff, then --release
+     - 13
+     - REBUILD_ROW
+     - +0.218 / +6.490
+     - 0 / 0
+     - +0.068 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,535 placed cells, 588,206.7 um2 with spares
+     - `release_2_2.rst <release_2_2.rst>`_

@@ -1,0 +1,25 @@
+Run data
+========
+
+Each folder holds the output of the project's measurement scripts on one release's layout, copied unchanged from
+the build of the run that its record names. None of these files is written by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+   * - ``power_*.txt``
+     - ``scripts/power_breakdown.py`` through ``make power-windows`` or ``make power-window-*``, or on the sign-off
+       run's own power output (``power_peak.txt`` of release 2.2)
+   * - ``cell_count.txt``
+     - ``scripts/cell_count.py`` through ``make cell-count``
+   * - ``load_ratios*.tsv``
+     - ``scripts/load_ratios.py`` through ``make load-ratios``
+   * - ``tap_currents_*.txt``
+     - ``scripts/tap_currents.py`` through ``make tap-currents``
+   * - ``clock_leads.txt``
+     - the clock check ``checks/clock_tree.tcl`` at three corners, the lines of its logs that give insertion, skew
+       and each SRAM's lead
+   * - ``release_targets.txt``
+     - ``scripts/release_targets.py`` through ``make release-targets``
