@@ -363,7 +363,7 @@ router's own markers; runs judged at global route carry the router's figures.
      - `release_2_2.rst <release_2_2.rst>`_
    * - Release 2.2: clean clone of f5de32d, make signoff, then --release
      - 13
-     - REBUILD_ROW
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed with record; release run SIGNOFF FAIL on TM2.c alone, 28 passed; every project check passed; same layout as the run above
      - +0.218 / +6.490
      - 0 / 0
      - +0.068 ns

@@ -54,10 +54,14 @@ Runs
      - full decay sweep 144.490 mW (130.546 mW SRAM), drop 0.676% / 0.743%, 120.40 mA per net
    * - ``make signoff THREADS=8`` in a clean clone, empty ``HOME``
      - f5de32d
-     - REBUILD_RESULT
+     - SIGNOFF OPEN on drc (TM2.c) alone, 28 passed, record among them (22 of 22); every project check passed;
+       synthesized netlist, final DEF and final netlist byte-identical to the release run's, the GDS of the same
+       size and different in 1,424 bytes from the library's date stamp on; 110 of its 111 figures equal (all but
+       the simulator's run time); 64 min 0 s
    * - ``signoff run signoff/density_engine.toml --release`` on that result
      - f5de32d
-     - RELEASE_RESULT
+     - SIGNOFF FAIL on drc alone, rule TM2.c (pending rows do not hold under the release bars); 28 passed, goals
+       and record (24 of 24) among them; 18 min 24 s
 
 New runs and checks
 -------------------
@@ -222,6 +226,9 @@ inputs of banks 0, 3 and 12, a readout register, and the magnitude unit's input 
 took 334 s in the release run, with its window ending at 99,403 ns.
 
 The breakdowns, cell count, tap currents and clock leads of these runs are in ``runs/data/release_2_2/``.
+
+Release 2.2 is commit f5de32d. Later commits change documents, run records and the pending row's reason text
+only.
 
 Not run
 -------

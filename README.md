@@ -6,10 +6,10 @@ The density engine is the block of a real-time spectrum analyzer chip that sits 
 
 ## Release 2.2
 
-Release 2.2 is commit f5de32d: release 2.1 with the gaps of its testbench closed, power and the static drop taken on the specification's peak workload, and an SRAM clock lead trim that ends inside its band on every layout. The RTL, grade (`clk` at 7.407 ns), outline, pins, abstract and memories are release 2.1's, and so is the function (revision 2, ID 0x44450D02), so it drops into the chip floorplan in the place of releases 1.1 to 2.1. Its figures come from `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` in a clean checkout of 1077b0d, whose recorded `runs/signoff.csv` f5de32d adds. REBUILD_SENTENCE Its release verdict comes from `signoff run signoff/density_engine.toml --release` on that result (`runs/release_2_2.rst`).
+Release 2.2 is commit f5de32d: release 2.1 with the gaps of its testbench closed, power and the static drop taken on the specification's peak workload, and an SRAM clock lead trim that ends inside its band on every layout. The RTL, grade (`clk` at 7.407 ns), outline, pins, abstract and memories are release 2.1's, and so is the function (revision 2, ID 0x44450D02), so it drops into the chip floorplan in the place of releases 1.1 to 2.1. Its figures come from `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` in a clean checkout of 1077b0d, whose recorded `runs/signoff.csv` f5de32d adds. A second `make signoff THREADS=8` in a clean checkout of f5de32d rebuilt the same synthesized netlist, final DEF and final netlist with the same figures (64 min). Its release verdict comes from `signoff run signoff/density_engine.toml --release` on that result (`runs/release_2_2.rst`).
 
-- Sign-off: **SIGNOFF OPEN, REBUILD_PASSED checks passed** (record among them), so the block is **not signed off**. drc is open on rule TM2.c alone, the kit's global TopMetal2 density, on a layer that the specification gives to the chip grid (see TopMetal2). Timing passes at 7.407 ns at all three corners in both modes, and the release's goals pass.
-- Release run: **SIGNOFF FAIL** on the same single item (drc, TM2.c), RELEASE_PASSED passed with goals and record, since nothing may stay open under the release bars.
+- Sign-off: **SIGNOFF OPEN, 28 checks passed** (record among them), so the block is **not signed off**. drc is open on rule TM2.c alone, the kit's global TopMetal2 density, on a layer that the specification gives to the chip grid (see TopMetal2). Timing passes at 7.407 ns at all three corners in both modes, and the release's goals pass.
+- Release run: **SIGNOFF FAIL** on the same single item (drc, TM2.c), 28 passed with goals and record, since nothing may stay open under the release bars.
 - Project checks: all pass, release 2.1's targets against release 2.0 among them.
 - Testbench: the bench is no longer a locked copy. Every run and check of revision 2 stays, and the sign-off's limit of twelve runs is kept by chaining two pairs of tests in one entry each. New are the `meeting` run (a periodic and a requested decay sweep at one boundary, and a DECAY_PERIOD write or a clear cut by each reset and by both in every `reg_clk` cycle of the transfer, 48 cuts, each followed by an access and a readout), tighter checks of the period restart after a clear and of FRAMING_ERRORS, and the `peak` run. The specification now states the outcome of each meeting case. Release 2.1's bench passes unchanged on this RTL (`make bench-regression`).
 - Power: the `peak` run is the specification's peak workload, a bitmap with a count in every word, noise whose every segment is one whole pass of the 13 banks, the periodic decay sweep over the full bitmap and a readout. Its busiest 1,024 cycles of drawing draw 156.13 mW (131.98 mW in the SRAMs) and are the sign-off's power window, against 144.49 mW for its full decay sweep. The static drop there is 0.766% on the worst rail.
@@ -76,7 +76,7 @@ It runs the sign-off command's function checks (lock, design, testbench, coverag
 |---|---|
 | `make place` | synthesis to detailed placement |
 | `make backend` | clock tree, routing, SRAM clock trim, decap, spares, fill, GDS and hand-off views |
-| `make signoff` | from a clean checkout: the flow to the GDS with fill, the hand-off folder, the whole sign-off run and every project check; it passes only on SIGNOFF PASS. About 50 minutes at `THREADS=8` |
+| `make signoff` | from a clean checkout: the flow to the GDS with fill, the hand-off folder, the whole sign-off run and every project check; it passes only on SIGNOFF PASS. About 65 minutes at `THREADS=8` |
 | `make classes` | the worst path of each path class, and of each bank's read, at placement and after routing |
 | `make check-clocks` | the clock check alone: insertion, skew and every SRAM's lead at three corners |
 | `make macro-power`, `make tap-currents` | the SRAMs' counted access energy against a sign-off run's power, and the current of each supply tap |
