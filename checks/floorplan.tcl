@@ -145,17 +145,31 @@ foreach x [lsort -integer [dict keys $columns]] {
 }
 
 # The lone bank stands flush with the south edge of the core under the east
-# column, pins up, below a band of rows for its logic.
+# column, pins up, below a band of rows for its logic; or, on the north side, it
+# heads a column of its own flush with the north and east edges, pins down, over
+# the rows of its logic and the readout.
 set east_column [expr {[dict size $columns] ? [tcl::mathfunc::max {*}[dict keys $columns]] : -1}]
 set halo [expr {round($least_halo * $dbu)}]
+set site_width [[core_site] getWidth]
 foreach bank $lone {
   set box [$bank getBBox]
   set name [$bank getName]
-  judge [expr {[pins_face $bank] eq "up" && [$bank getOrient] eq "MX"}] "$name [$bank getOrient], pins up"
-  judge [expr {[$box yMin] == [$core yMin] && [$box xMin] == $east_column}] \
-    [format "%s at (%.2f, %.2f), on the south edge under the east column" $name [um [$box xMin]] [um [$box yMin]]]
-  set band [um [expr {$lowest_bank - [$box yMax] - 2 * $halo}]]
-  judge [expr {$band >= $least_lone_band}] [format "%s: %.2f um of rows above it" $name $band]
+  if {$lone_bank_side eq "north"} {
+    set east_edge [tcl::mathfunc::max {*}[lmap stacked_bank $stacked { [$stacked_bank getBBox] xMax }]]
+    judge [expr {[pins_face $bank] eq "down" && [$bank getOrient] eq "R0"}] "$name [$bank getOrient], pins down"
+    judge [expr {[$core yMax] - [$box yMax] < [[ord::get_db_tech] getManufacturingGrid] + 1
+                 && [$core xMax] - [$box xMax] < $site_width && [$box xMin] > $east_edge}] \
+      [format "%s at (%.2f, %.2f), on the north edge at the head of an east column of its own" $name \
+        [um [$box xMin]] [um [$box yMin]]]
+    set band [um [expr {[$box yMin] - $halo - [$core yMin]}]]
+    judge [expr {$band >= $least_lone_band}] [format "%s: %.2f um of rows below it" $name $band]
+  } else {
+    judge [expr {[pins_face $bank] eq "up" && [$bank getOrient] eq "MX"}] "$name [$bank getOrient], pins up"
+    judge [expr {[$box yMin] == [$core yMin] && [$box xMin] == $east_column}] \
+      [format "%s at (%.2f, %.2f), on the south edge under the east column" $name [um [$box xMin]] [um [$box yMin]]]
+    set band [um [expr {$lowest_bank - [$box yMax] - 2 * $halo}]]
+    judge [expr {$band >= $least_lone_band}] [format "%s: %.2f um of rows above it" $name $band]
+  }
 }
 foreach mask $masks {
   set box [$mask getBBox]
@@ -249,13 +263,18 @@ foreach blockage [$block getBlockages] {
     incr spines
   }
 }
-judge [expr {$spines == $bank_columns - 1}] "$spines partial blockages over the spines, at most $spine_max_density%"
+set columns_in_all [expr {$bank_columns + ([llength $lone] > 0 && $lone_bank_side eq "north")}]
+judge [expr {$spines == $columns_in_all - 1}] "$spines partial blockages over the spines, at most $spine_max_density%"
 
 # PINS
 set south_band [list [$core yMin] [expr {$lowest_bank - round($macro_halo * $dbu)}]]
 set readout_band $south_band
 foreach bank $lone {
-  set readout_band [list [expr {[[$bank getBBox] yMax] + $halo}] [lindex $south_band 1]]
+  if {$lone_bank_side eq "north"} {
+    set readout_band [list [$core yMin] [expr {[[$bank getBBox] yMin] - $halo}]]
+  } else {
+    set readout_band [list [expr {[[$bank getBBox] yMax] + $halo}] [lindex $south_band 1]]
+  }
 }
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 proc edge {box} {

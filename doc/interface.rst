@@ -1,9 +1,80 @@
 Interface specification
 =======================
 
-The density engine takes 256-bin complex spectra from the FFT block, draws each spectrum as a vertical trace into a persistence bitmap of 16-bit hit counts, and raises a trigger when a bin breaks a per-bin mask. The bitmap is read out on a 64-bit stream, and a request/acknowledge register port loads the mask and the settings. This document gives everything that is visible at the ports and in the registers. NUM_BANKS is 13, so the bitmap has ROWS = 8 x NUM_BANKS = 104 rows of 256 columns.
+The density engine takes 256-bin complex spectra from the FFT block, draws each spectrum as a vertical trace into a persistence bitmap of 16-bit hit counts, and raises a trigger when a bin breaks a per-bin mask. The bitmap is read out on a 64-bit stream, and a request/acknowledge register port loads the mask and the settings. This document gives everything that is visible at the ports and in the registers. NUM_BANKS is 13, and each bank holds BANK_ROWS rows, so the bitmap has ROWS = BANK_ROWS x NUM_BANKS rows of 256 columns.
 
-This is revision 2 of the specification. The section Revisions lists what changed from revision 1; every text below that differs between the two names both. Release 2.0 builds revision 2 with a faster core clock (see Clocks). Its function and ID are those of release 1.1, and every figure counted in clock cycles holds at both clock rates.
+The engine comes in two designs built from the same RTL. The base, ``density_engine``, has 512-word banks of 8 rows, so 104 rows, and runs ``clk`` at 135 MHz. The derivative ``density_engine_1k`` has 1,024-word banks of 16 rows, so 208 rows, for a display with twice the vertical resolution, and runs ``clk`` at 120 MHz. Ports, registers, function and every figure counted in cycles per bin are the same in both. The section Bank depth lists, once, every figure that differs.
+
+This is revision 2 of the specification. The section Revisions lists what changed from revision 1; every text below that differs between the two names both. Release 2.0 builds revision 2 with a faster core clock (see Clocks). Its function and ID are those of release 1.1, and every figure counted in clock cycles holds at both clock rates. Release 3.0 adds the derivative with the same function.
+
+Bank depth
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``density_engine``
+     - ``density_engine_1k``
+   * - Bank SRAM
+     - 512 x 64 bits
+     - 1,024 x 64 bits
+   * - BANK_ROWS, rows a bank
+     - 8
+     - 16
+   * - ROWS, rows of the bitmap
+     - 104 (0 to 103)
+     - 208 (0 to 207)
+   * - Row clamp, ROWS - 1
+     - 103
+     - 207
+   * - Row width
+     - 7 bits
+     - 8 bits
+   * - Bank word address, row in bank x 64 + column div 4
+     - 9 bits
+     - 10 bits
+   * - Readout, ROWS x 64 words
+     - 6,656 words
+     - 13,312 words
+   * - Decay sweep, a read and a write of every bank word
+     - 1,024 cycles
+     - 2,048 cycles
+   * - BIST, March C- words of each bank (the mask: 256)
+     - 512
+     - 1,024
+   * - Passes of a segment spanning every row
+     - up to 8
+     - up to 16
+   * - ``clk``
+     - 7.407 ns (135 MHz)
+     - 8.333 ns (120 MHz)
+   * - Trigger latency, 11 cycles
+     - 81.5 ns
+     - 91.7 ns
+   * - Spectrum, 512 cycles
+     - 3.79 us
+     - 4.27 us
+   * - Decay sweep
+     - 7.58 us
+     - 17.07 us
+   * - Readout
+     - 49.3 us
+     - 110.9 us
+   * - REF_LEVEL after reset
+     - 0x6C00 (108 dB)
+     - 0x6C00 (108 dB)
+   * - ROW_SCALE after reset
+     - 0x0100 (1.0 row per dB)
+     - 0x0200 (2.0 rows per dB)
+   * - Lowest level of the last row after reset
+     - 5 dB and below in row 103
+     - 4.5 dB and below in row 207
+   * - ID
+     - 0x44450D02
+     - 0x44454D02
+
+Both reset scales span the same 103 to 104 dB below REF_LEVEL, so the derivative draws the same signal at twice the rows per dB. A segment then spans twice the rows, and on noise about three times as many bins need a second pass (see Throughput).
 
 Ports
 -----
@@ -22,7 +93,7 @@ All ports are synchronous to the clock named in the table, except the resets, wh
      - in
      - 1
      -
-     - Core clock, 135 MHz (120 MHz in releases 1.0 and 1.1)
+     - Core clock, 135 MHz in the base (120 MHz in releases 1.0 and 1.1), 120 MHz in the derivative
    * - ``rst_n``
      - in
      - 1
@@ -146,19 +217,23 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Release 2.0
-     - Releases 1.0 and 1.1
+     - Base, release 2.0 on
+     - Base, releases 1.0 and 1.1
+     - Derivative
    * - ``clk``
      - 7.407 ns (135 MHz)
      - 8.333 ns (120 MHz)
+     - 8.333 ns (120 MHz)
    * - ``reg_clk``
+     - 20 ns (50 MHz)
      - 20 ns (50 MHz)
      - 20 ns (50 MHz)
    * - Both, in scan shift
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
 
-``reg_clk`` is asynchronous to ``clk``. The delays that the chip may spend outside the block are the same in ns at both rates: 3.3 ns at the FFT input, 3.8 ns at the bitmap readout, 4.2 ns at the trigger and 8 ns at the register port, each counted from the mean arrival of the port's clock at the block's port registers. The test ports take a quarter of the period of each clock that they reach, which is 1.852 ns on ``clk`` in release 2.0 (2.083 ns before), 5 ns on ``reg_clk`` and 10 ns in scan shift.
+``reg_clk`` is asynchronous to ``clk``. The delays that the chip may spend outside the block are the same in ns at both rates: 3.3 ns at the FFT input, 3.8 ns at the bitmap readout, 4.2 ns at the trigger and 8 ns at the register port, each counted from the mean arrival of the port's clock at the block's port registers. The test ports take a quarter of the period of each clock that they reach, which is 1.852 ns on ``clk`` in the base from release 2.0 (2.083 ns before, and in the derivative), 5 ns on ``reg_clk`` and 10 ns in scan shift.
 
 Streams
 -------
@@ -202,7 +277,7 @@ The row is measured down from the reference level. Row 0 is at or above REF_LEVE
 2. If d <= 0, the row is 0.
 3. Otherwise q = (d x ROW_SCALE) >> 16, and the row is q, or ROWS - 1 if q is larger.
 
-ROW_SCALE is the number of rows per dB in units of 1/256 (8.8 fixed point). With the reset values (REF_LEVEL = 108 dB, ROW_SCALE = 1.0), one row is one dB and row 103 holds every level of 5 dB and below.
+ROW_SCALE is the number of rows per dB in units of 1/256 (8.8 fixed point). With the base's reset values (REF_LEVEL = 108 dB, ROW_SCALE = 1.0), one row is one dB and row 103 holds every level of 5 dB and below. The derivative resets ROW_SCALE to 2.0, so a row is half a dB and row 207 holds every level of 4.5 dB and below.
 
 Trace segments
 ~~~~~~~~~~~~~~
@@ -212,7 +287,7 @@ Each bin k of a spectrum draws into column k. Bin 0 draws its own row only. Bin 
 Mask trigger
 ~~~~~~~~~~~~
 
-Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. That is 81.5 ns at 135 MHz and 91.7 ns at 120 MHz. ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
+Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. That is 81.5 ns at 135 MHz and 91.7 ns at 120 MHz (Bank depth). ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
 
 The mask has no reset value. It must be written before the trigger is enabled.
 
@@ -228,7 +303,7 @@ A periodic sweep and a sweep requested by COMMAND.decay are the same pending wor
 Readout
 ~~~~~~~
 
-COMMAND.readout sends the whole bitmap on the ``bmp_*`` stream: ROWS x 64 = 6,656 words, row 0 first, and in each row word w = 0 to 63 holding columns 4w to 4w + 3. ``bmp_data[16 l + 15 : 16 l]`` is the count of column 4w + l. ``bmp_last`` is high on the last word. A readout does not change the bitmap. While ``bmp_ready`` is high the engine sends one word per cycle. While ``bmp_ready`` is low the readout waits, the banks stay with the readout, and the input stalls once the row buffer is full. The trigger keeps running.
+COMMAND.readout sends the whole bitmap on the ``bmp_*`` stream: ROWS x 64 words (Bank depth), row 0 first, and in each row word w = 0 to 63 holding columns 4w to 4w + 3. ``bmp_data[16 l + 15 : 16 l]`` is the count of column 4w + l. ``bmp_last`` is high on the last word. A readout does not change the bitmap. While ``bmp_ready`` is high the engine sends one word per cycle. While ``bmp_ready`` is low the readout waits, the banks stay with the readout, and the input stalls once the row buffer is full. The trigger keeps running.
 
 Scheduling of bank work
 -----------------------
@@ -244,14 +319,18 @@ The bitmap banks serve one kind of work at a time: drawing, a decay sweep, a rea
 Throughput
 ~~~~~~~~~~
 
-The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles. A decay sweep takes 1,024 cycles and a readout 6,656 cycles, each plus a few cycles to start and drain, and a readout also the cycles in which ``bmp_ready`` is low.
+The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin whose segment spans s rows needs ceil(s / NUM_BANKS) passes. With every segment at most NUM_BANKS rows and no other work, the engine accepts one bin every two cycles on average, so a spectrum takes 512 cycles in both designs. A decay sweep takes 2 x 64 x BANK_ROWS cycles and a readout 64 x ROWS cycles (Bank depth), each plus a few cycles to start and drain, and a readout also the cycles in which ``bmp_ready`` is low.
+
+A segment spans more rows at a finer scale. On noise a bin needs a second pass with a probability of about 2 / (1 + 10^(13 / (10 s))) at s rows per dB, 13% at 1.125 rows per dB and 37% at 2.0, the derivative's reset scale. Each second pass costs the input two cycles.
+
+The base's two grades give these rates. The derivative runs at 120 MHz, as releases 1.0 and 1.1 did, with the sweep and readout times of Bank depth.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 2.0 (7.407 ns)
-     - Releases 1.0 and 1.1 (8.333 ns)
+     - Base, release 2.0 on (7.407 ns)
+     - Base, releases 1.0 and 1.1 (8.333 ns)
    * - Bins accepted, sustained
      - 67.5 million a second
      - 60.0 million a second
@@ -268,7 +347,7 @@ The banks take one segment pass of up to NUM_BANKS rows every two cycles. A bin 
 Memory BIST
 -----------
 
-COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks and the mask) through their functional ports, with solid all-zero and all-one backgrounds. The ascending elements run over each SRAM's word addresses from 0 upward and the descending ones from the last address down. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. ``fft_ready`` is a register, so a bin can still be accepted in the cycle in which the request reaches the input. Such a bin opens a spectrum, which is taken to its end before the input stops. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
+COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks of 512 or 1,024 words, and the mask of 256) through their functional ports, with solid all-zero and all-one backgrounds. The ascending elements run over each SRAM's word addresses from 0 upward and the descending ones from the last address down. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. ``fft_ready`` is a register, so a bin can still be accepted in the cycle in which the request reaches the input. Such a bin opens a spectrum, which is taken to its end before the input stops. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
 
 BIST_INJECT lets software check the fail path: while its enable bit is set, the compare of the selected SRAM expects the inverse data, so that SRAM fails and the others pass.
 
@@ -301,7 +380,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
      - ID
      - RO
      - 0x44450D02
-     - [31:16] 0x4445, [15:8] NUM_BANKS, [7:0] revision: 2 (0x44450D01 in revision 1)
+     - [31:16] 0x4445, [15:14] bank depth (0: 8 rows a bank, 1: 16 rows a bank), [13:8] NUM_BANKS, [7:0] revision: 2 (0x44450D01 in revision 1). The derivative reads 0x44454D02
    * - 0x001
      - CONTROL
      - RW
@@ -325,7 +404,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
    * - 0x005
      - ROW_SCALE
      - RW
-     - 0x0100
+     - 0x0100, 0x0200 in the derivative
      - [15:0] rows per dB, 8.8 fixed point
    * - 0x006
      - DECAY_SHIFT
@@ -462,3 +541,6 @@ Revisions
    * - 2
      - 2.2
      - No change of function, ports, registers or ID (0x44450D02). The outcomes of two kinds of meeting are stated where revision 2 left them to the general rules: a periodic decay sweep and a requested one at the same boundary (Persistence decay), and a DECAY_PERIOD write or a clear cut by either reset or both (Resets during a DECAY_PERIOD write or a clear).
+   * - 2
+     - 3.0
+     - The derivative ``density_engine_1k`` with 16 rows a bank at 120 MHz (Bank depth). Bits [15:14] of ID give the bank depth, and the derivative resets ROW_SCALE to 2.0. The base's function, ports, registers and ID (0x44450D02) are those of release 2.2.

@@ -90,7 +90,10 @@ if {[llength $masks] != 1} {
 set bank_master [[ord::get_db] findMaster $bank_sram]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set spine [expr {($core_width - $bank_columns * $bank_width) / ($bank_columns - 1)}]
+# A lone bank on the north side heads a column of its own at the east edge.
+set lone_count [expr {$bank_count - $paired}]
+set columns [expr {$bank_columns + ($lone_count > 0 && $lone_bank_side eq "north")}]
+set spine [expr {($core_width - $columns * $bank_width) / ($columns - 1)}]
 set pair_pitch [expr {2 * $bank_height + $pair_channel + $pair_gap}]
 set stack_height [expr {$pairs * $pair_pitch - $pair_gap}]
 set stack_bottom [expr {$core_margin_y + $core_height - $stack_height}]
@@ -117,19 +120,31 @@ if {[llength $lone] != $bank_count - $paired} {
 }
 
 # LONE BANK
-# A bank beyond the pairs has no partner. It stands flush with the south edge of
-# the core under the east column, mirrored so that its pins face its own logic in
-# the band above it, next to the readout gather. That band must hold at least one
-# bank's logic.
+# A bank beyond the pairs has no partner. On the south side it stands flush with
+# the south edge of the core under the east column, mirrored so that its pins face
+# its own logic in the band above it, next to the readout gather. On the north side
+# it heads the east column, flush with the north edge and pins down, over the rows
+# of its own logic, the readout gather and the output registers. Either band must
+# hold at least one bank's logic.
 set readout_bottom $core_margin_y
+set readout_top [expr {$stack_bottom - $macro_halo}]
 foreach inst $lone {
-  set x [expr {$core_margin_x + ($bank_columns - 1) * ($bank_width + $spine)}]
-  set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_margin_y] -orientation MX -exact
-  set readout_bottom [expr {$core_margin_y + $bank_height + $macro_halo}]
-  set lone_band [expr {$stack_bottom - $macro_halo - $readout_bottom}]
+  if {$lone_bank_side eq "north"} {
+    set x [expr {$core_margin_x + $bank_columns * ($bank_width + $spine)}]
+    set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+    set y [expr {floor(($core_margin_y + $core_height - $bank_height) / $grid + 1e-6) * $grid}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    set readout_top [expr {$y - $macro_halo}]
+    set lone_band [expr {$readout_top - $core_margin_y}]
+  } else {
+    set x [expr {$core_margin_x + ($bank_columns - 1) * ($bank_width + $spine)}]
+    set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x $core_margin_y] -orientation MX -exact
+    set readout_bottom [expr {$core_margin_y + $bank_height + $macro_halo}]
+    set lone_band [expr {$stack_bottom - $macro_halo - $readout_bottom}]
+  }
   if {$lone_band < $lone_bank_band} {
-    error [format "%.2f um of rows above the lone bank, less than %.1f" $lone_band $lone_bank_band]
+    error [format "%.2f um of rows beside the lone bank, less than %.1f" $lone_band $lone_bank_band]
   }
 }
 
@@ -142,6 +157,9 @@ set mask_width [expr {double([$mask_master getWidth]) / $dbu}]
 set mask_height [expr {double([$mask_master getHeight]) / $dbu}]
 set mask_x [snap [expr {$core_margin_x + $bank_width - $mask_width}] $site_width]
 set mask_y [expr {$stack_bottom - 2 * $macro_halo - $mask_sram_clearance - $mask_height}]
+if {$mask_y - $macro_halo < $core_margin_y} {
+  error [format "the mask SRAM's halo reaches %.2f um below the core" [expr {$core_margin_y - $mask_y + $macro_halo}]]
+}
 place_macro -macro_name [$mask getName] -location [list $mask_x [snap $mask_y $grid]] -orientation MX -exact
 
 # HALOS AND KEEP-OUTS
@@ -167,7 +185,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The spines carry the bank buses, so the placer may fill them only partly.
 set south_band_top [expr {$stack_bottom - $macro_halo}]
-for {set column 0} {$column < $bank_columns - 1} {incr column} {
+for {set column 0} {$column < $columns - 1} {incr column} {
   set west [expr {$core_margin_x + $column * ($bank_width + $spine) + $bank_width + $macro_halo}]
   set east [expr {$west + $spine - 2 * $macro_halo}]
   create_blockage -region [list $west $south_band_top $east [expr {$core_margin_y + $core_height}]] \
@@ -177,34 +195,99 @@ for {set column 0} {$column < $bank_columns - 1} {incr column} {
 check_macros
 
 # PINS
-# Every signal pin stands exactly where release 1.1 put it, so that the block drops into the same chip
-# floorplan: clock and core reset at the middle of the south edge, the FFT input on the west within the south
-# band, the readout and trigger on the east above the lone bank, the register port on the west half of the
-# south edge and the test ports on the north edge. The shapes come from that release's abstract.
-set frozen_pins 0
-set abstract [open $::env(FROZEN_ABSTRACT)]
-while {[gets $abstract line] >= 0} {
-  if {![regexp {^PORT (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} {
-    continue
+# With a frozen abstract every signal pin stands exactly where that release put it, so that the block drops into
+# the same chip floorplan: clock and core reset at the middle of the south edge, the FFT input on the west within
+# the south band, the readout and trigger on the east beside the readout rows, the register port on the west half
+# of the south edge and the test ports on the north edge. Without one, the same edges take the groups of the pin
+# plan in order, each group centred on its place and spread at its own pitch.
+set die_top [expr {$die_height}]
+if {$::env(FROZEN_ABSTRACT) ne ""} {
+  set frozen_pins 0
+  set abstract [open $::env(FROZEN_ABSTRACT)]
+  while {[gets $abstract line] >= 0} {
+    if {![regexp {^PORT (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} {
+      continue
+    }
+    # The supply pins come with the power grid.
+    if {$layer eq "TopMetal1"} {
+      continue
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin $name of the frozen abstract is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr frozen_pins
   }
-  # The supply pins come with the power grid.
-  if {$layer eq "TopMetal1"} {
-    continue
+  close $abstract
+  puts "Pins placed from the frozen abstract: $frozen_pins"
+} else {
+  # Places along each edge, in um from the die's south or west corner
+  set spine_middles {}
+  for {set column 0} {$column < $columns - 1} {incr column} {
+    lappend spine_middles [expr {$core_margin_x + ($column + 1) * $bank_width + ($column + 0.5) * $spine}]
   }
-  if {[$block findBTerm $name] eq "NULL"} {
-    error "pin $name of the frozen abstract is not a port of the design"
+  set place(south_band) [expr {($core_margin_y + $stack_bottom - $macro_halo) / 2}]
+  set place(readout) [expr {$readout_top - $pin_readout_offset}]
+  set place(middle) [expr {$die_width / 2}]
+  set place(register) [expr {$die_width * $pin_register_share}]
+  foreach column {0 1 2} {
+    set place(spine$column) [lindex $spine_middles [expr {min($column, [llength $spine_middles] - 1)}]]
   }
-  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-  incr frozen_pins
+
+  set pin_track(west) $track_pitch_y
+  set pin_track(east) $track_pitch_y
+  set pin_track(south) $track_pitch_x
+  set pin_track(north) $track_pitch_x
+  set planned_pins 0
+  foreach {edge anchor tracks patterns} $pin_plan {
+    set names {}
+    foreach pattern $patterns {
+      if {[string first * $pattern] < 0} {
+        set matched [expr {[$block findBTerm $pattern] eq "NULL" ? {} : [list $pattern]}]
+      } else {
+        set matched [lsort -dictionary [lmap bterm [$block getBTerms] {
+          if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
+            $bterm getName
+          } else {
+            continue
+          }
+        }]]
+      }
+      if {[llength $matched] == 0} {
+        error "pin plan: $pattern matches no port"
+      }
+      lappend names {*}$matched
+    }
+    set pitch [expr {$tracks * $pin_track($edge)}]
+    set first [expr {$place($anchor) - ([llength $names] - 1) * $pitch / 2}]
+    set first [expr {round($first / $pin_track($edge)) * $pin_track($edge)}]
+    if {$edge in {west east}} {
+      set layer $pin_layer_horizontal
+      set size [list $pin_length $pin_width]
+    } else {
+      set layer $pin_layer_vertical
+      set size [list $pin_width $pin_length]
+    }
+    foreach name $names {
+      switch $edge {
+        west  { set location [list [expr {$pin_length / 2}] $first] }
+        east  { set location [list [expr {$die_width - $pin_length / 2}] $first] }
+        south { set location [list $first [expr {$pin_length / 2}]] }
+        north { set location [list $first [expr {$die_top - $pin_length / 2}]] }
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+      set first [expr {$first + $pitch}]
+      incr planned_pins
+    }
+  }
+  puts "Pins placed from the pin plan: $planned_pins"
 }
-close $abstract
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    error "port [$bterm getName] has no place in the frozen abstract"
+    error "port [$bterm getName] has no place"
   }
 }
-puts "Pins placed from the frozen abstract: $frozen_pins"
 
 report_to 2_floorplan.rpt {
   puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
@@ -213,7 +296,7 @@ report_to 2_floorplan.rpt {
   puts [format "spines %.2f um, south band %.2f um" [expr {$spine - 2 * $macro_halo}] \
     [expr {$south_band_top - $core_margin_y}]]
   if {[llength $lone] > 0} {
-    puts [format "band above the lone bank %.2f um" [expr {$south_band_top - $readout_bottom}]]
+    puts [format "band beside the lone bank %.2f um" $lone_band]
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

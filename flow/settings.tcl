@@ -20,7 +20,8 @@ set bank_columns 3
 set macro_halo 20.0
 set pair_channel 250.0               ;# logic channel between the facing SRAMs of a pair
 set pair_gap 30.0                    ;# routing gap between two pairs back to back
-set lone_bank_band 125.0             ;# least rows above the lone bank, half a pair channel
+set lone_bank_side south             ;# the bank beyond the pairs stands under the east column
+set lone_bank_band 125.0             ;# least rows beside the lone bank, half a pair channel
 set spine_max_density 40             ;# percent, leaves the spines room for the bank buses
 set mask_sram_clearance 100.0        ;# rows between the mask SRAM's halo and the banks' halo
 
