@@ -2,21 +2,44 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-DESIGN := density_engine
+# DESIGNS
+# Every design builds into build/DESIGN from the inputs of its own designs/DESIGN.mk. A target that covers every
+# design, such as ci or signoff, takes only the one that DESIGN names on the command line.
+DESIGNS := density_engine density_engine_1k
+BASE_DESIGN := density_engine
+DESIGN := $(BASE_DESIGN)
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN=$(DESIGN) is none of $(DESIGNS))
+endif
+ifeq ($(origin DESIGN),command line)
+SELECTED_DESIGNS := $(DESIGN)
+else
+SELECTED_DESIGNS := $(DESIGNS)
+endif
+include designs/$(DESIGN).mk
+
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 THREADS ?= 8
 
-# DESIGN INPUTS
-RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
-SDC_FUNC ?= constraints/func.sdc
-SDC_SHIFT ?= constraints/shift.sdc
-SDC_HELPER_DIR ?= /opt/signoff
-SETTINGS ?= flow/settings.tcl
-OUTLINE_FILE ?= flow/outline.tcl
-# Pins, outline and obstructions of release 1.1, which the floorplan and the views keep
-FROZEN_ABSTRACT ?= flow/abstract_1_1.txt
+# DESIGN DESCRIPTION
+# The top, RTL, macros, clocks and bench come from the design description, which the sign-off reads too. The
+# constraints read the core period there as well.
+design_field = $(or $(shell python3 scripts/design_field.py $(DESIGN_DESCRIPTION) $(1)),\
+  $(error $(DESIGN_DESCRIPTION) gives no $(1)))
+DESIGN_TOP := $(call design_field,top)
+ifneq ($(DESIGN_TOP),$(DESIGN))
+$(error $(DESIGN_DESCRIPTION) builds $(DESIGN_TOP), not $(DESIGN))
+endif
+RTL_FILES := $(sort $(call design_field,files))
+MACRO_CELLS := $(call design_field,macros)
+CLK_PERIOD_NS := $(call design_field,clocks.0.period_ns)
+REG_CLK_PERIOD_NS := $(call design_field,clocks.1.period_ns)
+BENCH_TOP := $(call design_field,bench.top)
+BENCH_FILES := $(call design_field,bench.files)
+BENCH_DEFINES := $(shell python3 scripts/design_field.py --optional $(DESIGN_DESCRIPTION) bench.defines)
+SDC_HELPER_DIR := /opt/signoff
 CHECK_STAGE ?= 6_scan_chains
 SDC_func = $(SDC_FUNC)
 SDC_shift = $(SDC_SHIFT)
@@ -26,7 +49,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACRO_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -35,6 +57,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
 export DESIGN THREADS RTL_FILES SDC_FUNC SDC_SHIFT SDC_HELPER_DIR SETTINGS OUTLINE_FILE FROZEN_ABSTRACT
+export DESIGN_DESCRIPTION CLK_PERIOD_NS
 export MACRO_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_FILE
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
@@ -65,7 +88,8 @@ place: detail_place $(REPORTS)/8_detail_place_timing_func.rpt $(REPORTS)/8_detai
 # place of the flow's own sources it first, so both count.
 SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
 VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
-CONSTRAINTS := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc))
+# The constraints read the clocks of the design description, whose other fields leave the layout alone.
+CONSTRAINTS := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.sdc)) $(BUILD)/hash/clocks
 LAYOUT_INPUTS := flow/common.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(RC_FILE) $(CONSTRAINTS) \
                  $(BUILD)/hash/versions
 
@@ -84,6 +108,11 @@ $(BUILD)/hash/versions: FORCE
 	@($(tool_versions)) > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(BUILD)/hash/clocks: FORCE
+	@mkdir -p $(@D)
+	@echo "$(DESIGN_DESCRIPTION) clk $(CLK_PERIOD_NS) ns, reg_clk $(REG_CLK_PERIOD_NS) ns" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(BUILD)/hash/%: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_$*) > $@.new
@@ -98,7 +127,7 @@ $(BUILD)/hash/repair: $(BUILD)/6_scan_chains.odb
 $(BUILD)/hash/detail_place: $(BUILD)/7_repair.odb
 $(BUILD)/hash/synth $(BUILD)/hash/floorplan $(BUILD)/hash/scan_swap $(BUILD)/hash/power_grid \
 $(BUILD)/hash/global_place $(BUILD)/hash/scan_chains $(BUILD)/hash/repair \
-$(BUILD)/hash/detail_place: $(BUILD)/hash/versions
+$(BUILD)/hash/detail_place: $(BUILD)/hash/versions $(BUILD)/hash/clocks
 
 # STAGES
 # Each stage writes its log and its run time, and its database last.
@@ -145,6 +174,14 @@ $(REPORTS)/8_detail_place.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
 	@$(call run,8_picture,STAGE=8_detail_place QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl)
 
+# BASE-ONLY TARGETS
+# Targets that hold the base to its earlier releases, or hold the checks to bad inputs named after the base, take
+# base-design as their first prerequisite, which stops on any other design.
+.PHONY: base-design
+base-design:
+	@if [ "$(DESIGN)" != "$(BASE_DESIGN)" ]; then \
+	  echo "$(MAKECMDGOALS): runs only with DESIGN=$(BASE_DESIGN), not $(DESIGN)"; exit 1; fi
+
 # CONTINUOUS INTEGRATION
 include tools/equivalence.mk
 
@@ -162,17 +199,17 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb checks/floorplan.tcl
 
 # The checks of every landing, in order, stopping at the first failure. A sign-off
 # run with --only or --early exits 0 on SIGNOFF PARTIAL, so its verdict line and
-# check lines are read as well.
+# check lines are read as well. The designs run side by side, each with its own
+# threads, and each log is printed once its design is done.
 CI_THREADS ?= 4
 CI_STAGE := 6_scan_chains
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
 CI_TIMES := $(LOGS)/ci_times.txt
 CI_MAKE := $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 
-ci_step = printf '\n==== %s ====\n' "$(1)" && start=$$(date +%s) && $(2) && \
-          echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(CI_TIMES)
+ci_step = printf '\n==== %s: %s ====\n' "$(DESIGN)" "$(1)" && start=$$(date +%s) && $(2) && \
+          echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(CI_TIMES) && steps=$$((steps + 1))
 
 signoff_partial = mkdir -p $(SIGNOFF_OUT) && \
   signoff run $(or $(3),$(SIGNOFF_CONFIG)) -j $(CI_THREADS) $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | \
@@ -181,16 +218,47 @@ signoff_partial = mkdir -p $(SIGNOFF_OUT) && \
      ! grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PARTIAL '; then \
     echo "sign-off run $(1) did not end on SIGNOFF PARTIAL without a failed check"; exit 1; fi
 
+# The base is also proved equal to release 2.2's RTL, and the project's own checks
+# are held to their bad inputs, whose names are the base's.
+ifeq ($(DESIGN),$(BASE_DESIGN))
+ci_release_step = $(call ci_step,EQUIVALENCE WITH RELEASE 2.2,$(CI_MAKE) equivalence-release) &&
+ci_cases_step = $(call ci_step,OWN CHECKS ON BAD INPUTS,$(CI_MAKE) test-cases check-views-cases test-measure-cases \
+  equivalence-release-case) &&
+endif
+
 ci:
-	@mkdir -p $(LOGS) && rm -f $(CI_TIMES) && begin=$$(date +%s) && \
+ifeq ($(words $(SELECTED_DESIGNS)),1)
+	@mkdir -p $(LOGS) && rm -f $(CI_TIMES) && begin=$$(date +%s) && steps=0 && \
 	$(call ci_step,FUNCTION,$(call signoff_partial,ci-function,--only $(CI_FUNCTION_CHECKS))) && \
 	$(call ci_step,FLOW THROUGH SCAN STITCHING,$(CI_MAKE) flow-checks) && \
 	$(call ci_step,EQUIVALENCE WITH THE RTL,$(CI_MAKE) EQUIVALENCE_STAGE=$(CI_STAGE) equivalence) && \
+	$(ci_release_step) \
 	$(call ci_step,EARLY SIGN-OFF,$(call signoff_partial,ci-early,--early $(BUILD)/$(CI_STAGE).def)) && \
 	$(call ci_step,FLOORPLAN AND SCAN TARGETS,$(CI_MAKE) CHECK_STAGE=$(CI_STAGE) check-floorplan) && \
-	$(call ci_step,OWN CHECKS ON BAD INPUTS,$(CI_MAKE) test-cases check-views-cases test-measure-cases) && \
-	printf '\n==== TIMES ====\n' && cat $(CI_TIMES) && echo "total: $$(( $$(date +%s) - begin )) s" && \
-	echo "ci: 6 passed, 0 failed"
+	$(ci_cases_step) \
+	printf '\n==== %s: TIMES ====\n' "$(DESIGN)" && cat $(CI_TIMES) && \
+	echo "total: $$(( $$(date +%s) - begin )) s" && \
+	echo "ci: $$steps passed, 0 failed"
+else
+	@begin=$$(date +%s); pids=(); \
+	for design in $(SELECTED_DESIGNS); do \
+	  mkdir -p build/$$design/logs; \
+	  $(MAKE) --no-print-directory DESIGN=$$design ci > build/$$design/logs/ci.log 2>&1 & pids+=($$!); \
+	done; \
+	passed=0; failed=0; index=0; \
+	for design in $(SELECTED_DESIGNS); do \
+	  status=0; wait $${pids[$$index]} || status=$$?; index=$$((index + 1)); \
+	  printf '\n######## %s ########\n' $$design; cat build/$$design/logs/ci.log; \
+	  steps=$$(sed -n 's/^ci: \([0-9]*\) passed, 0 failed$$/\1/p' build/$$design/logs/ci.log); \
+	  if [ $$status -eq 0 ] && [ -n "$$steps" ]; then passed=$$((passed + steps)); \
+	  else echo "ci of $$design failed with exit $$status"; failed=$$((failed + 1)); fi; \
+	done; \
+	printf '\n==== DESIGNS ====\n'; \
+	for design in $(SELECTED_DESIGNS); do echo "$$design: $$(grep '^total: ' build/$$design/logs/ci.log || echo stopped)"; done; \
+	echo "total: $$(( $$(date +%s) - begin )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endif
 
 # BACK END, OWN CHECKS AND PROTOCOL MODELS
 include flow/backend.mk
@@ -200,14 +268,20 @@ include model/model.mk
 include flow/eco.mk
 
 # SIGN-OFF
-# The flow to the GDS with fill, the hand-off folder, then the whole sign-off run and every project check.
-.PHONY: signoff handoff check-views
+# Each design is built to the GDS with fill and its hand-off folder, then signed off by the whole sign-off run and
+# every project check, in its own build folder.
+.PHONY: signoff signoff-design $(addprefix signoff-,$(DESIGNS)) handoff check-views
 
 handoff: handoff-layout
 
 check-views: check-views-layout
 
-signoff: backend handoff-layout
+signoff: $(addprefix signoff-,$(SELECTED_DESIGNS))
+
+$(addprefix signoff-,$(DESIGNS)): signoff-%:
+	@$(MAKE) --no-print-directory DESIGN=$* signoff-design
+
+signoff-design: backend handoff-layout
 	@$(MAKE) --no-print-directory signoff-run
 
 clean:

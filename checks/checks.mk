@@ -1,6 +1,5 @@
 # SETTINGS
 CHECKS_DIR := $(BUILD)/checks
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CHECK_THREADS ?= 3
 CHECK_SEED ?= 1
 CHECK_TIMEOUT_S ?= 1800
@@ -60,9 +59,10 @@ check-scan: $(SCAN_ORDER) $(CHECK_NETLIST) checks/scan_shift.tcl checks/scan_shi
 	$(call check_end,check-scan)
 
 # UNKNOWN OUTPUTS AFTER RESET
-# The bench reads ID, whose revision byte follows the specification that the RTL builds.
+# The bench reads ID, whose revision byte follows the specification that the RTL builds, and runs the design's
+# own top at its core period.
 SPEC_REVISION ?= 2
-check-x: FOUR_STATE_DEFINES = SPEC_REVISION=$(SPEC_REVISION)
+check-x: FOUR_STATE_DEFINES = SPEC_REVISION=$(SPEC_REVISION) DENSITY_TOP=$(DESIGN) CLK_PERIOD_NS=$(CLK_PERIOD_NS)
 
 check-x: $(CHECK_RTL) $(CHECK_NETLIST) checks/x_after_reset.sv
 	@$(call check_begin,check-x); \
@@ -122,18 +122,33 @@ comma := ,
 plusargs = $(addprefix +,$(subst $(comma), ,$(1)))
 POWER_RUN := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"]["workload"])')
 POWER_WORKLOAD ?= $(call plusargs,$(POWER_RUN))
-CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_FILES := model/density_model.sv tb/density_engine_tb.sv
 MACRO_TYP_LIBS := $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 ACCESS_LOG := $(POWER_DIR)/power_run_accesses.log
 macro_power = python3 scripts/macro_power.py --liberty $(MACRO_TYP_LIBS) --config $(SIGNOFF_CONFIG) \
   --period-ns $(CLK_PERIOD_NS)
 
+# The testbench runs with the defines of the design description, as the sign-off runs it.
+TWO_STATE_DEFINES := $(BENCH_DEFINES)
+
+# The counter is bound to each wrapper that holds one of the design's macros, found by the macro's name in the RTL.
+MACRO_BINDS := $(POWER_DIR)/macro_binds.sv
+
+$(MACRO_BINDS): $(RTL_FILES) checks/checks.mk
+	@mkdir -p $(@D)
+	@for macro in $(MACRO_CELLS); do \
+	  files=$$(grep -lE "^[[:space:]]*$$macro[[:space:]]" $(RTL_FILES) || true); \
+	  if [ $$(echo $$files | wc -w) -ne 1 ]; then echo "$$macro stands in '$$files', not in one wrapper"; exit 1; fi; \
+	  wrapper=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $$files); \
+	  printf 'bind %s macro_access_counter #(.MACRO("%s")) u_access_counter (\n' $$wrapper $$macro; \
+	  printf '    .clk    (clk),\n    .enable (enable),\n    .write  (write)\n);\n\n'; \
+	done > $@.new
+	@mv $@.new $@
+
 .PHONY: macro-power
 
-$(ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(SIGNOFF_CONFIG)
+$(ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(MACRO_BINDS) $(SIGNOFF_CONFIG)
 	@mkdir -p $(@D)
-	$(call two_state,density_engine_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv,\
+	$(call two_state,$(BENCH_TOP),$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(MACRO_BINDS),\
 	  $(POWER_WORKLOAD) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
 	@mv $@.new $@
 
@@ -158,7 +173,7 @@ TOPMETAL2_CASE := $(CASES_DIR)/topmetal2_shape.gds
 
 CLOCK_CASE := $(CASES_DIR)/sram_clock_early.def
 
-test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
+test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
             tests/cases/sram_clock_early.tcl checks/clock_tree.tcl $(CHECK_LAYOUT_DEF) \
             tests/cases/macro_power_no_access.log scripts/macro_power.py tests/cases/tie_chain.v checks/tie_nets.py
 	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE); failed=0; \
@@ -208,9 +223,13 @@ test-cases: tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_f
 # pass here: OPEN means misses that are listed, not a signed-off design.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_TIMEOUT_S ?= 14400
-# Every project check on the final layout and its views, then the bad inputs that each must fail on.
-SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-ties check-views-layout macro-power release-targets \
-                      test-cases test-measure-cases
+# Every project check on the final layout and its views. The base is also held to its earlier releases (RTL,
+# bench and release 2.1's targets), and the checks to the bad inputs that each must fail on.
+SIGNOFF_OWN_CHECKS := check-scan check-x check-targets check-ties check-views-layout macro-power
+ifeq ($(DESIGN),$(BASE_DESIGN))
+SIGNOFF_OWN_CHECKS += equivalence-release bench-regression release-targets test-cases test-measure-cases \
+                      equivalence-release-case
+endif
 
 signoff-run: $(BUILD)/1_synth.v $(CHECK_LAYOUT_DEF) $(CHECK_FINAL)/$(DESIGN).gds $(SCAN_ORDER) $(CHECK_NETLIST)
 	@$(call check_begin,signoff-run); begin=$$(date +%s); \

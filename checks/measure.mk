@@ -1,7 +1,6 @@
 # SETTINGS
 MEASURE_DIR := $(POWER_DIR)
 measure_macro_power = python3 scripts/macro_power.py --liberty $(MACRO_TYP_LIBS) --period-ns $(CLK_PERIOD_NS)
-REG_CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][1]["period_ns"])')
 
 .PHONY: load-ratios
 
@@ -20,12 +19,12 @@ WHOLE_WINDOW_CONFIG := $(MEASURE_DIR)/whole_window.toml
 
 $(LOAD_MONITOR) $(LOAD_GROUPS) &: $(LOAD_NETLIST) scripts/load_ratios.py scripts/netlist.py
 	@mkdir -p $(@D)
-	python3 scripts/load_ratios.py monitor --netlist $(LOAD_NETLIST) --liberty $(TYP_LIBS) \
-	  --monitor $(LOAD_MONITOR) --groups $(LOAD_GROUPS)
+	python3 scripts/load_ratios.py monitor --netlist $(LOAD_NETLIST) --liberty $(TYP_LIBS) --top $(DESIGN) \
+	  --scope $(BENCH_TOP).dut --monitor $(LOAD_MONITOR) --groups $(LOAD_GROUPS)
 
-$(LOAD_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(LOAD_MONITOR)
+$(LOAD_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(MACRO_BINDS) $(LOAD_MONITOR)
 	@mkdir -p $(@D)
-	$(call two_state,density_engine_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv \
+	$(call two_state,$(BENCH_TOP),$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(MACRO_BINDS) \
 	  $(LOAD_MONITOR),$(call plusargs,$(WORKLOAD_RUN)) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
 	@mv $@.new $@
 
@@ -55,7 +54,7 @@ load-ratios: $(LOAD_GROUPS) $(LOAD_LOG) $(LOAD_SPAN)
 #   peak    the sign-off's window; PEAK_NS="FROM TO" replaces its span, as new RTL needs
 #   other   the peak run's other span (OTHER_NS="FROM TO"), recorded beside the sign-off's
 POWER_BUILD ?= $(BUILD)
-POWER_RUNS ?= build/signoff
+POWER_RUNS ?= $(BUILD)/signoff
 POWER_THREADS ?= 2
 POWER_CHECKS ?= power
 PEAK_NS ?=
@@ -75,9 +74,9 @@ access_log_other := $(ACCESS_LOG)
 power_files := --file synth=$(POWER_BUILD)/1_synth.v def=$(POWER_BUILD)/final/$(DESIGN).def \
   gds=$(POWER_BUILD)/final/$(DESIGN).gds
 
-$(WORKLOAD_ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv
+$(WORKLOAD_ACCESS_LOG): $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(MACRO_BINDS)
 	@mkdir -p $(@D)
-	$(call two_state,density_engine_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv,\
+	$(call two_state,$(BENCH_TOP),$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/macro_accesses.sv $(MACRO_BINDS),\
 	  $(call plusargs,$(WORKLOAD_RUN)) +period_ns=$(CLK_PERIOD_NS)) > $@.new 2>&1 || (tail -n 5 $@.new; exit 1)
 	@mv $@.new $@
 
@@ -140,7 +139,7 @@ TARGET_BOUNDS := --max-outside-mw 21.066 --max-sram-mw 70.914 --max-span21-mw 15
 
 .PHONY: release-targets
 
-release-targets: power-window-whole power-window-span21 cell-count scripts/release_targets.py
+release-targets: base-design power-window-whole power-window-span21 cell-count scripts/release_targets.py
 	@$(call check_begin,release-targets); \
 	$(call check_step,release_targets,^release_targets: 0 failed$$,python3 scripts/release_targets.py \
 	  --power $(MEASURE_DIR)/power_whole.txt --span21 $(MEASURE_DIR)/power_span21.txt \
@@ -151,7 +150,7 @@ release-targets: power-window-whole power-window-span21 cell-count scripts/relea
 # BAD CASES
 # A netlist with a buffer and an inverter between a tie cell and a reset pin, and a power run whose instances
 # do not add up to its power figure. Each script must fail on its own fault.
-test-measure-cases: tests/cases/tie_buffer_chain.v tests/cases/power_breakdown_mismatch/report.json \
+test-measure-cases: base-design tests/cases/tie_buffer_chain.v tests/cases/power_breakdown_mismatch/report.json \
                     tests/cases/release_targets_over/power_whole.txt tests/cases/release_targets_over/power_span21.txt \
                     tests/cases/release_targets_over/cell_count.txt \
                     scripts/cell_count.py scripts/power_breakdown.py scripts/release_targets.py
@@ -179,22 +178,26 @@ test-measure-cases: tests/cases/tie_buffer_chain.v tests/cases/power_breakdown_m
 
 # EARLIER BENCH ON THIS RTL
 # The testbench, model and design description of an earlier release, in a scratch copy with this tree's RTL,
-# specification and sign-off configuration, through the sign-off's design and bench checks. At revision 2 the
-# bench of release 2.1 must pass unchanged. BENCH_MODEL_SED, a sed expression on the copied model, changes only
-# its ID expectation, as a revision 3 would need.
-BENCH_COMMIT ?= c3c4fe4
+# specification and sign-off configuration, through the sign-off's design and bench checks. The description keeps
+# its bench and takes this tree's RTL files. Release 2.2's bench must pass unchanged on the base. BENCH_MODEL_SED,
+# a sed expression on the copied model, changes only its ID expectation, as a revision 3 would need.
+BENCH_COMMIT ?= f5de32d
 BENCH_MODEL_SED ?=
 BENCH_SCRATCH := $(BUILD)/bench_$(BENCH_COMMIT)
 
 .PHONY: bench-regression
 
-bench-regression:
+bench-regression: base-design
 	@rm -rf $(BENCH_SCRATCH) && mkdir -p $(BENCH_SCRATCH)
 	git archive $(BENCH_COMMIT) tb model design.json | tar -x -C $(BENCH_SCRATCH)
 	cp -r rtl signoff constraints $(BENCH_SCRATCH)/
 	mkdir -p $(BENCH_SCRATCH)/doc && cp doc/interface.rst $(BENCH_SCRATCH)/doc/
+	python3 -c 'import json, sys; old, new = (json.load(open(path)) for path in sys.argv[1:]); old["files"] = new["files"]; \
+	  json.dump(old, open(sys.argv[1], "w"), indent=2)' $(BENCH_SCRATCH)/design.json $(DESIGN_DESCRIPTION)
 	$(if $(strip $(BENCH_MODEL_SED)),sed -i '$(BENCH_MODEL_SED)' $(BENCH_SCRATCH)/model/density_model.sv)
-	cd $(BENCH_SCRATCH) && signoff run signoff/$(DESIGN).toml --only design,bench -j $(THREADS) \
-	  --out $(abspath $(BENCH_SCRATCH))/run > signoff.log 2>&1; \
+	@cd $(BENCH_SCRATCH) && status=0 && signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) \
+	  --out $(abspath $(BENCH_SCRATCH))/run > signoff.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF ' signoff.log; \
-	  grep -q '^PASS  bench' signoff.log && grep -q '^PASS  design' signoff.log
+	  failed=0; for check in design bench; do grep -q "^PASS  $$check " signoff.log || failed=$$((failed + 1)); done; \
+	  echo "bench-regression: release $(BENCH_COMMIT)'s bench, exit $$status"; \
+	  echo "bench-regression: $$failed failed"; [ $$failed -eq 0 ]

@@ -63,8 +63,14 @@ dict for {chain fields} $chains {
 # FINAL NETLIST
 # Every flop of the order must be a scan flop of the final netlist, and every scan
 # flop of the netlist must stand in exactly one chain.
+set netlist [read_file $netlist_path]
+set modules [regexp -all -inline -line {^\s*module\s+(\w+)} $netlist]
+if {[llength $modules] != 2} {
+  fail "$netlist_path holds [expr {[llength $modules] / 2}] modules, not one flat top"
+}
+set top [lindex $modules 1]
 set scan_flops {}
-foreach {-> cell name} [regexp -all -inline -line {^\s*(sg13g2_sdf\w*)\s+(\\\S+|\S+)\s*\(} [read_file $netlist_path]] {
+foreach {-> cell name} [regexp -all -inline -line {^\s*(sg13g2_sdf\w*)\s+(\\\S+|\S+)\s*\(} $netlist] {
   dict set scan_flops [string trimleft $name \\] $cell
 }
 if {![dict size $scan_flops]} {
@@ -106,6 +112,7 @@ dict for {chain fields} $chains {
   }
 }
 set bench [string map [list \
+  @TOP@ $top \
   @CHAINS@ [dict size $chains] \
   @LENGTHS@ [join $lengths ", "] \
   @ON_REG_CLK@ [join $clocks ", "] \

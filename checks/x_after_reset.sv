@@ -3,16 +3,19 @@
 `ifndef SPEC_REVISION
 `define SPEC_REVISION 2
 `endif
+`ifndef DENSITY_TOP
+`define DENSITY_TOP density_engine
+`endif
 
 module x_after_reset_tb;
 
   // CLOCKS AND RESETS
-  localparam real CLK_HALF_NS = 7.407 / 2;   // clk at 135 MHz, as in the design description
+  localparam real CLK_HALF_NS = `CLK_PERIOD_NS / 2;   // CLK_PERIOD_NS from the design description
   localparam real REG_CLK_HALF_NS = 10.0;
   localparam real RESET_LOW_NS = 80.0;       // the specification's minimum for both resets
   localparam int RESET_ACTS_EDGES = 3;       // two synchronizer stages and the reset tree
   localparam int READY_LIMIT = 16;           // clk cycles from the reset's release
-  localparam int STALL_LIMIT = 1024;         // clk cycles a bin may wait
+  localparam int STALL_LIMIT = 1024;         // clk cycles a bin may wait, at 512 words a bank
   localparam int ACCESS_LIMIT = 64;          // reg_clk cycles
   localparam int TRIGGER_LIMIT = 64;         // clk cycles after the spectrum
   localparam real WATCHDOG_NS = 500000.0;
@@ -54,7 +57,7 @@ module x_after_reset_tb;
   wire [31:0] reg_rdata;
   wire [7:0] scan_out;
 
-  density_engine dut (
+  `DENSITY_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -199,6 +202,9 @@ module x_after_reset_tb;
   endtask
 
   // FFT INPUT
+  // A sweep of deeper banks takes longer, so the limit follows the depth in ID.
+  int stall_limit = STALL_LIMIT;
+
   task automatic send_bin(bit [17:0] i, bit [17:0] q, bit last);
     int waited = 0;
     @(negedge clk);
@@ -208,7 +214,7 @@ module x_after_reset_tb;
     fft_last = last;
     while (fft_ready !== 1'b1) begin
       @(negedge clk);
-      if (++waited > STALL_LIMIT) begin
+      if (++waited > stall_limit) begin
         $fatal(1, "a bin waited %0d clk cycles for fft_ready", waited);
       end
     end
@@ -242,12 +248,13 @@ module x_after_reset_tb;
       end
     end
 
-    // The readout length follows the bank count in ID.
+    // The readout length follows the bank depth code and the bank count in ID.
     access(0, ID, 0, id);
     if (id[31:16] !== ID_TAG || id[7:0] !== ID_VERSION) begin
       $error("ID reads %h", id);
     end
-    readout_length = 8 * int'(id[15:8]) * 64;
+    readout_length = (8 << id[15:14]) * int'(id[13:8]) * 64;
+    stall_limit = STALL_LIMIT << id[15:14];
 
     // Mask words 0 to 3, where only bin 2 is limited, then the trigger.
     for (int word = 0; word < 4; word++) begin

@@ -2,8 +2,8 @@
 # clk and reg_clk are asynchronous. Every path between them either ends at a synchronizer's first stage or starts
 # at a word that stays still while the synchronized handshake qualifies it. Each such path keeps a bound of one core
 # period, counted without clock latency, and drops its hold check, which has no meaning between unrelated clocks.
-# One core period of the functional mode, 7.407 ns at 135 MHz, in both modes.
-set crossing_bound 7.407
+# One core period of the functional mode, in both modes.
+set crossing_bound $core_period
 
 # Handshake levels
 # Only the D pins are named: the first stages' reset pins belong to their own clock.

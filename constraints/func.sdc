@@ -1,6 +1,7 @@
 # CLOCKS
-# 135 MHz, the grade that the bank SRAM's clock-to-output time allows at the slow corner.
-set clk_period 7.407
+# The grade that the bank SRAM's clock-to-output time allows at the slow corner.
+source constraints/core_period.sdc
+set clk_period $core_period
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]

@@ -1,5 +1,7 @@
 # CLOCKS
-# The tester shifts the chains of both clock domains at 25 MHz.
+# The tester shifts the chains of both clock domains at 25 MHz. The crossings keep the
+# functional mode's bound of one core period.
+source constraints/core_period.sdc
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]

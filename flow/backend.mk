@@ -35,9 +35,9 @@ INPUTS_cts := flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/8_detail_place.odb
 INPUTS_route := flow/route.tcl $(BACKEND_INPUTS) $(BUILD)/9_cts.odb
 INPUTS_finish := flow/finish.tcl checks/clock_tree.tcl $(BACKEND_INPUTS) $(BUILD)/10_route.odb
 
-$(BUILD)/hash/cts: $(BUILD)/8_detail_place.odb $(BUILD)/hash/versions
-$(BUILD)/hash/route: $(BUILD)/9_cts.odb $(BUILD)/hash/versions
-$(BUILD)/hash/finish: $(BUILD)/10_route.odb $(BUILD)/hash/versions
+$(BUILD)/hash/cts: $(BUILD)/8_detail_place.odb $(BUILD)/hash/versions $(BUILD)/hash/clocks
+$(BUILD)/hash/route: $(BUILD)/9_cts.odb $(BUILD)/hash/versions $(BUILD)/hash/clocks
+$(BUILD)/hash/finish: $(BUILD)/10_route.odb $(BUILD)/hash/versions $(BUILD)/hash/clocks
 
 # STAGES
 $(BUILD)/9_cts.odb: $(BUILD)/hash/cts
@@ -135,7 +135,8 @@ VIEW_PESSIMISTIC_NS := 0.050
 check_abstract = python3 checks/views_abstract.py --layers '$(VIEW_LAYERS)' --cuts '$(VIEW_CUTS)' \
   --supply-layer TopMetal1 --taps $(VIEW_TAPS)
 check_timing = python3 checks/views_timing.py --optimistic $(VIEW_OPTIMISTIC_NS) --pessimistic $(VIEW_PESSIMISTIC_NS)
-# The outline, pins and obstructions are those of release 1.1, so that the block drops into the same chip floorplan.
+# Where the design has a frozen abstract, the outline, pins and obstructions are that release's, so that the block
+# drops into the same chip floorplan.
 check_frozen = python3 checks/lef_frozen.py --reference $(FROZEN_ABSTRACT)
 check_netlist = python3 checks/views_netlist.py --removed-ports '$(EQUIVALENCE_SCAN_OUTPUTS)' \
   --free-cells 'sg13g2_fill_* sg13g2_decap_*'
@@ -149,7 +150,7 @@ check-views-layout: handoff-layout handoff-proof $(BUILD)/views/func_undriven.sd
 	@$(call check_begin,check-views-layout); \
 	$(call check_step,views_abstract,^PASS views_abstract,$(check_abstract) --lef $(HANDOFF)/$(DESIGN).lef \
 	  --def $(FINAL)/$(DESIGN).def); \
-	$(call check_step,lef_frozen,^PASS lef_frozen,$(check_frozen) --lef $(HANDOFF)/$(DESIGN).lef); \
+	$(if $(FROZEN_ABSTRACT),$(call check_step,lef_frozen,^PASS lef_frozen,$(check_frozen) --lef $(HANDOFF)/$(DESIGN).lef);) \
 	$(foreach corner,$(CORNERS),\
 	  $(call check_step,views_flat_$(corner),^views_flat: ,VIEW_CORNER=$(corner) VIEW_NETLIST=$(HANDOFF)/$(DESIGN).v \
 	    VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef VIEW_SDC=$(BUILD)/views/func_undriven.sdc \
@@ -170,9 +171,9 @@ expect_failure = log=$(CHECKS_DIR)/$(1).log; status=0; $(3) > $$log 2>&1 || stat
 check-views-cases: checks/views_abstract.py checks/views_timing.py checks/views_netlist.py checks/lef_frozen.py \
                    tests/cases/lef_pin_moved.py $(FROZEN_ABSTRACT)
 	@mkdir -p $(CHECKS_DIR); failed=0; \
-	python3 tests/cases/lef_pin_moved.py $(FROZEN_ABSTRACT) $(CHECKS_DIR)/lef_pin_moved.lef; \
+	$(if $(FROZEN_ABSTRACT),python3 tests/cases/lef_pin_moved.py $(FROZEN_ABSTRACT) $(CHECKS_DIR)/lef_pin_moved.lef; \
 	$(call expect_failure,case_frozen,^FAIL lef_frozen: 1 lines of the reference abstract differ ,$(check_frozen) \
-	  --lef $(CHECKS_DIR)/lef_pin_moved.lef); \
+	  --lef $(CHECKS_DIR)/lef_pin_moved.lef);) \
 	$(call expect_failure,case_abstract,^FAIL views_abstract: pin fft_valid: ,$(check_abstract) \
 	  --lef tests/cases/views_bad.lef --def tests/cases/views_bad.def); \
 	$(call expect_failure,case_timing,^FAIL views_timing: hold fft_valid rise ,$(check_timing) \

@@ -132,8 +132,18 @@ set scan_enable [$block findBTerm scan_en]
 set box [[lindex [$scan_enable getBPins] 0] getBBox]
 fanout_tree [$scan_enable getNet] scan_enable_tree [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
 
-# The core reset is the output of the test-mode mux behind the core's reset synchronizer.
-set reset_net [[[$block findInst {u_reset_core.second_stage$_DFF_P_}] findITerm Q] getNet]
+# The core reset is the output of the test-mode mux behind the core's reset synchronizer, whose second stage is
+# found by its place in the hierarchy, under any prefix of a wrapping top.
+set reset_stages {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|\.)u_reset_core\.second_stage} [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+    lappend reset_stages $inst
+  }
+}
+if {[llength $reset_stages] != 1} {
+  error "expected one second stage of the core reset synchronizer, found [llength $reset_stages]"
+}
+set reset_net [[[lindex $reset_stages 0] findITerm Q] getNet]
 set reset_mux ""
 foreach iterm [$reset_net getITerms] {
   if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {

@@ -22,7 +22,7 @@ INPUTS_eco_synth := tools/synth.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(
 INPUTS_eco_plan = scripts/eco_map.py $(ECO_LIBERTY) $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(ECO)/1_synth.v
 INPUTS_eco_stage = flow/eco.tcl $(BACKEND_INPUTS) $(BUILD)/11_finish.odb $(ECO)/plan.tsv
 
-$(BUILD)/hash/eco_synth: $(BUILD)/hash/versions
+$(BUILD)/hash/eco_synth: $(BUILD)/hash/versions $(BUILD)/hash/clocks
 $(BUILD)/hash/eco_plan: $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(ECO)/1_synth.v
 $(BUILD)/hash/eco_stage: $(BUILD)/11_finish.odb $(ECO)/plan.tsv
 

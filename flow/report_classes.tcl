@@ -14,10 +14,10 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Registers and macros by the unit that holds them
-set units {bank {^g_bank\[\d+\]\.} mask {^u_mask_trigger\.} readout {^u_bitmap_readout\.}
-           raster {^u_(rasterizer|frame_scheduler)\.} magnitude {^u_magnitude\.}
-           control {^u_(control_registers|register_port|memory_bist|reset_)}}
+# Registers and macros by the unit that holds them, under any prefix of a wrapping top
+set units {bank {(^|\.)g_bank\[\d+\]\.} mask {(^|\.)u_mask_trigger\.} readout {(^|\.)u_bitmap_readout\.}
+           raster {(^|\.)u_(rasterizer|frame_scheduler)\.} magnitude {(^|\.)u_magnitude\.}
+           control {(^|\.)u_(control_registers|register_port|memory_bist|reset_)}}
 foreach {unit pattern} $units {
   set flops($unit) {}
   set macros($unit) {}
@@ -67,8 +67,8 @@ report_to ${stage}_classes.rpt {
   # Bank read, bank by bank
   foreach macro $macros(bank) {
     set name [get_full_name $macro]
-    regexp {^g_bank\[(\d+)\]} $name -> bank
-    set own [lsearch -all -inline -glob [lmap flop $flops(bank) { get_full_name $flop }] "g_bank\\\[$bank\\\].*"]
+    regexp {^(.*?)g_bank\[(\d+)\]} $name -> prefix bank
+    set own [lsearch -all -inline -glob [lmap flop $flops(bank) { get_full_name $flop }] "${prefix}g_bank\\\[$bank\\\].*"]
     set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -from $macro -to [get_cells $own]]
     if {![llength $paths]} {
       error "no read path of bank $bank"

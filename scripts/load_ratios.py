@@ -9,6 +9,8 @@ from netlist import NetlistError, read_liberty, read_netlist, register_group
 
 ENABLED = re.compile(r"\$_(?:DFFE|SDFFE|SDFFCE|DFFSRE|ALDFFE)_")
 CLOCK_PORTS = ("clk", "reg_clk")
+# A bank's groups, under any prefix of a wrapping top
+BANK = re.compile(r"^((?:[^.]+\.)*?)g_bank\[\d+\]")
 
 
 def fail(message):
@@ -83,7 +85,7 @@ def find_groups(netlist, cells):
 
 
 # MONITOR
-def write_monitor(groups, scope, path):
+def write_monitor(groups, scope, top, path):
     """A module bound into the design that prints, at every falling clock edge, which groups changed."""
     domains = defaultdict(list)
     for name in sorted(groups):
@@ -110,7 +112,7 @@ def write_monitor(groups, scope, path):
         lines.append("")
     lines.append("endmodule")
     lines.append("")
-    lines.append("bind density_engine load_monitor u_load_monitor (")
+    lines.append(f"bind {top} load_monitor u_load_monitor (")
     lines.append("    .clk     (clk),")
     lines.append("    .reg_clk (reg_clk)")
     lines.append(");")
@@ -126,7 +128,7 @@ def command_monitor(args):
     except NetlistError as error:
         fail(str(error))
     groups = find_groups(netlist, cells)
-    domains = write_monitor(groups, args.scope, args.monitor)
+    domains = write_monitor(groups, args.scope, args.top, args.monitor)
     with open(args.groups, "w") as file:
         writer = csv.writer(file, delimiter="\t", lineterminator="\n")
         writer.writerow(["group", "domain", "index", "clock", "width", "hold_mux"])
@@ -216,9 +218,9 @@ def command_table(args):
     # BANKS SUMMED
     summed = defaultdict(lambda: [None, 0, set(), 0.0, 0.0, 0])
     for name, clock, width, hold, whole_ratio, peak_ratio in rows:
-        key = re.sub(r"^g_bank\[\d+\]", "g_bank[*]", name)
+        key = BANK.sub(r"\1g_bank[*]", name)
         entry = summed[key]
-        entry[0] = re.sub(r"^g_bank\[\d+\]", "g_bank[*]", clock)
+        entry[0] = BANK.sub(r"\1g_bank[*]", clock)
         entry[1] += width
         entry[2].add(hold)
         entry[3] += width * whole_ratio
@@ -247,7 +249,8 @@ def main():
     monitor = commands.add_parser("monitor", help="find the register groups and write their monitor")
     monitor.add_argument("--netlist", required=True, help="synthesized netlist")
     monitor.add_argument("--liberty", required=True, nargs="+", help="views of every cell of the netlist")
-    monitor.add_argument("--scope", default="density_engine_tb.dut", help="path of the design in the bench")
+    monitor.add_argument("--top", required=True, help="top module of the design, where the monitor is bound")
+    monitor.add_argument("--scope", required=True, help="path of the design in the bench, such as TB.dut")
     monitor.add_argument("--monitor", required=True, help="monitor module to write")
     monitor.add_argument("--groups", required=True, help="table of the groups to write")
     table = commands.add_parser("table", help="load ratios from the monitor's lines of a run")

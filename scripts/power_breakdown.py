@@ -55,16 +55,17 @@ def read_instances(path):
     return rows
 
 
+# The unit is the first level of the hierarchy that names one, so that a top that wraps the engine keeps its units.
 def unit_of_name(instance):
     if "." not in instance:
         return None
-    head = instance.split(".", 1)[0]
-    if head.startswith("g_bank["):
-        return head
-    if head.startswith("u_reset"):
-        return "resets"
-    if head in UNITS:
-        return head
+    for level in re.findall(r"(?:[^.\[]|\[[^\]]*\])+", instance.rsplit(".", 1)[0]):
+        if level.startswith("g_bank["):
+            return level
+        if level.startswith("u_reset"):
+            return "resets"
+        if level in UNITS:
+            return level
     return OTHER
 
 

@@ -1,0 +1,10 @@
+# DERIVATIVE
+# 1024-word banks at 120 MHz. Its outline is computed from its own synthesis until it is frozen, and its pins
+# come from the pin plan of its settings, since no earlier abstract binds it.
+DESIGN_DESCRIPTION := designs/density_engine_1k.json
+SETTINGS := flow/settings_1k.tcl
+OUTLINE_FILE :=
+FROZEN_ABSTRACT :=
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/density_engine_1k.toml
