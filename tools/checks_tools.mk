@@ -12,4 +12,6 @@ check_layout = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # TWO-STATE SIMULATION
 # $(call two_state,TOP,FILES,PLUSARGS): a run of the testbench as sign-off runs it, two-state from zero.
 # From an unknown start the bitmap's clear subtracts an unknown count from itself and stays unknown.
-two_state = poppy sim --top $(1) --threads $(CHECK_THREADS) -nospecify -D FUNCTIONAL --x-initial 0 $(2) $(3)
+# TWO_STATE_DEFINES adds NAME=VALUE macros to the bench.
+two_state = poppy sim --top $(1) --threads $(CHECK_THREADS) -nospecify -D FUNCTIONAL --x-initial 0 \
+  $(addprefix -D ,$(TWO_STATE_DEFINES)) $(2) $(3)

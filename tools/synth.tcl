@@ -22,6 +22,18 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FUNC)
 
+# A constraint that fails here is only a warning, so the core clock is held to the
+# period that make read in the design description.
+set clocks [get_clocks -quiet clk]
+if {[llength $clocks] != 1} {
+  error "the constraints create no clock clk"
+}
+set period [get_property $clocks period]
+if {abs($period - $::env(CLK_PERIOD_NS)) > 1e-4} {
+  error "clk has a period of $period ns in the constraints, not the design description's $::env(CLK_PERIOD_NS) ns"
+}
+puts "clk at $period ns"
+
 synthesize -stages $::env(SYNTH_STAGES)
 report_results > $reports/1_synth_results.rpt
 report_cell_usage -flat > $reports/1_synth_cells.rpt

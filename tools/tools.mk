@@ -1,7 +1,9 @@
 # SYNTHESIS
-# The inner stages guide the equivalence proof and leave the netlist as it is.
+# The inner stages guide the equivalence proof and leave the netlist as it is. The
+# constraints read the core period in the design description, and synthesis lets a
+# constraint file read only below its own folder and DESIGN_HOME.
 export SYNTH_STAGES := $(BUILD)/1_synth_stages
-synthesize = gatesyn tools/synth.tcl
+synthesize = DESIGN_HOME=$(CURDIR) gatesyn tools/synth.tcl
 
 # LAYOUT
 # The scripts under flow/ keep to OpenROAD's commands and variables.
