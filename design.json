@@ -13,6 +13,7 @@
     "rtl/register_port.v",
     "rtl/control_registers.v",
     "rtl/sram_512x64.v",
+    "rtl/sram_1024x64.v",
     "rtl/sram_256x32.v",
     "rtl/clock_gate.v",
     "rtl/synchronizer.v",

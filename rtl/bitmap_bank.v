@@ -1,6 +1,7 @@
 // One bitmap bank with its read-modify-write update loop.
 module bitmap_bank #(
-    parameter BANK = 0
+    parameter BANK = 0,
+    parameter BANK_ROWS = 8
 ) (
     input  wire        clk,
     input  wire        reset_n,
@@ -11,9 +12,9 @@ module bitmap_bank #(
     input  wire        slot_update,
     input  wire        slot_write,
     input  wire        slot_check,
-    input  wire [2:0]  slot_low_bank_row,
+    input  wire [$clog2(BANK_ROWS)-1:0] slot_low_bank_row,
     input  wire [3:0]  slot_low_bank,
-    input  wire [2:0]  slot_high_bank_row,
+    input  wire [$clog2(BANK_ROWS)-1:0] slot_high_bank_row,
     input  wire [3:0]  slot_high_bank,
     input  wire [5:0]  slot_word,
     input  wire [1:0]  slot_lane,
@@ -32,25 +33,26 @@ module bitmap_bank #(
 );
 
     localparam [3:0] BANK_INDEX = BANK[3:0];
+    localparam BANK_ROW_BITS = $clog2(BANK_ROWS);
 
     // SLOT DECODE
     // The slot names a row range of at most one row per bank, so this bank
     // takes the row of the range that falls in it, if any.
-    wire       below_low = BANK_INDEX < slot_low_bank;
-    wire [3:0] bank_row = {1'b0, slot_low_bank_row} + {3'b000, below_low};
-    wire       in_range = (bank_row < {1'b0, slot_high_bank_row})
-                        | ((bank_row == {1'b0, slot_high_bank_row}) & (BANK_INDEX <= slot_high_bank));
-    wire       selected = slot_valid & in_range;
-    wire       next_read = selected & ~slot_update;
-    wire       next_write = selected & slot_update & slot_write;
-    wire       next_check = selected & slot_update & slot_check;
+    wire                   below_low = BANK_INDEX < slot_low_bank;
+    wire [BANK_ROW_BITS:0] bank_row = {1'b0, slot_low_bank_row} + {{BANK_ROW_BITS{1'b0}}, below_low};
+    wire                   in_range = (bank_row < {1'b0, slot_high_bank_row})
+                                    | ((bank_row == {1'b0, slot_high_bank_row}) & (BANK_INDEX <= slot_high_bank));
+    wire                   selected = slot_valid & in_range;
+    wire                   next_read = selected & ~slot_update;
+    wire                   next_write = selected & slot_update & slot_write;
+    wire                   next_check = selected & slot_update & slot_check;
 
     // REQUEST REGISTER
     reg        request_read;
     reg        request_write;
     reg        request_check;
     reg        read_pending;
-    reg [2:0]  request_bank_row;
+    reg [BANK_ROW_BITS-1:0] request_bank_row;
     reg [5:0]  request_word;
     reg [3:0]  request_increment;
     reg        request_decay;
@@ -61,7 +63,7 @@ module bitmap_bank #(
     // Slot B of a frame follows slot A's write beat, so the forward select
     // is settled one cycle ahead, out of the update loop.
     wire next_forward = request_write & next_write
-                      & (bank_row[2:0] == request_bank_row) & (slot_word == request_word);
+                      & (bank_row[BANK_ROW_BITS-1:0] == request_bank_row) & (slot_word == request_word);
 
     // CLOCK GATE
     wire gated_clk;
@@ -89,7 +91,7 @@ module bitmap_bank #(
     end
 
     always @(posedge gated_clk) begin
-        request_bank_row <= bank_row[2:0];
+        request_bank_row <= bank_row[BANK_ROW_BITS-1:0];
         request_word <= slot_word;
         request_increment[0] <= ~slot_decay & (slot_lane == 2'd0);
         request_increment[1] <= ~slot_decay & (slot_lane == 2'd1);
@@ -111,14 +113,28 @@ module bitmap_bank #(
     wire zero_word = ~|bank_read_data;
     wire write_back = request_write & ~(request_decay & zero_word);
 
-    sram_512x64 u_sram (
-        .clk        (gated_clk),
-        .enable     (request_read | write_back),
-        .write      (request_write),
-        .address    ({request_bank_row, request_word}),
-        .write_data (write_data),
-        .read_data  (sram_read_data)
-    );
+    // Both depths name the block alike, so the macro keeps one path.
+    generate
+        if (BANK_ROWS == 16) begin : g_sram
+            sram_1024x64 u_sram (
+                .clk        (gated_clk),
+                .enable     (request_read | write_back),
+                .write      (request_write),
+                .address    ({request_bank_row, request_word}),
+                .write_data (write_data),
+                .read_data  (sram_read_data)
+            );
+        end else begin : g_sram
+            sram_512x64 u_sram (
+                .clk        (gated_clk),
+                .enable     (request_read | write_back),
+                .write      (request_write),
+                .address    ({request_bank_row, request_word}),
+                .write_data (write_data),
+                .read_data  (sram_read_data)
+            );
+        end
+    endgenerate
 
     // READ DATA REGISTER
     // Nothing may sit between DOUT and this register, because the bank read

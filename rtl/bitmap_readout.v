@@ -1,6 +1,7 @@
 // Row-major bitmap readout with gather pipeline and output FIFO.
 module bitmap_readout #(
-    parameter NUM_BANKS = 13
+    parameter NUM_BANKS = 13,
+    parameter BANK_ROWS = 8
 ) (
     input  wire                    clk,
     input  wire                    reset_n,
@@ -9,7 +10,7 @@ module bitmap_readout #(
     // FRAME SCHEDULER
     input  wire                    readout_start,
     output wire                    readout_read,
-    output reg  [2:0]              readout_bank_row,
+    output reg  [$clog2(BANK_ROWS)-1:0] readout_bank_row,
     output reg  [3:0]              readout_bank,
     output reg  [5:0]              readout_word,
     output reg                     readout_done,
@@ -28,6 +29,8 @@ module bitmap_readout #(
     // floorplan, and each group is registered at the foot of its spine.
     localparam GROUPS = (NUM_BANKS + 3) / 4;
     localparam [3:0] LAST_BANK = NUM_BANKS[3:0] - 4'd1;
+    localparam BANK_ROW_BITS = $clog2(BANK_ROWS);
+    localparam [BANK_ROW_BITS-1:0] LAST_BANK_ROW = {BANK_ROW_BITS{1'b1}};   // BANK_ROWS is a power of two
 
     // A read issued in cycle t is in the output register from cycle t + 6,
     // and its credit returns in the cycle after the word leaves. Seven
@@ -56,7 +59,7 @@ module bitmap_readout #(
     reg        issued_all;
     reg [2:0]  credits;
     wire       transfer = bmp_valid & bmp_ready;
-    wire       final_read = (readout_bank_row == 3'd7) & (readout_bank == LAST_BANK) & (readout_word == 6'd63);
+    wire       final_read = (readout_bank_row == LAST_BANK_ROW) & (readout_bank == LAST_BANK) & (readout_word == 6'd63);
 
     assign readout_read = running & ~issued_all & (credits != 3'd0);
 
@@ -65,7 +68,7 @@ module bitmap_readout #(
             running <= 1'b0;
             issued_all <= 1'b0;
             credits <= CREDITS;
-            readout_bank_row <= 3'd0;
+            readout_bank_row <= {BANK_ROW_BITS{1'b0}};
             readout_bank <= 4'd0;
             readout_word <= 6'd0;
             readout_done <= 1'b0;
@@ -83,7 +86,7 @@ module bitmap_readout #(
                 if (readout_word == 6'd63) begin
                     if (readout_bank == LAST_BANK) begin
                         readout_bank <= 4'd0;
-                        readout_bank_row <= readout_bank_row + 3'd1;
+                        readout_bank_row <= readout_bank_row + 1'b1;
                     end else begin
                         readout_bank <= readout_bank + 4'd1;
                     end

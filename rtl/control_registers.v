@@ -1,6 +1,7 @@
 // Core register file with mask access, counters, status and commands.
 module control_registers #(
-    parameter NUM_BANKS = 13
+    parameter NUM_BANKS = 13,
+    parameter BANK_ROWS = 8
 ) (
     input  wire                 clk,
     input  wire                 reset_n,
@@ -53,8 +54,13 @@ module control_registers #(
     input  wire [NUM_BANKS:0]   bist_fail
 );
 
-    localparam [7:0] BANK_COUNT = NUM_BANKS[7:0];
+    localparam [1:0] DEPTH_CODE = (BANK_ROWS == 16) ? 2'd1 : 2'd0;
+    localparam [5:0] BANK_COUNT = NUM_BANKS[5:0];
     localparam [7:0] REVISION = 8'h02;   // of the specification; 8'h01 in release 1.0
+
+    // One row per dB at 8 rows a bank and two at 16, in 8.8 fixed point, so
+    // that from reset both depths span 108 dB down to 4 or 5 dB.
+    localparam [15:0] ROW_SCALE_RESET = BANK_ROWS * 32;
 
     // ADDRESS DECODE
     wire mask_access = (access_address[11:8] == 4'h1);
@@ -139,7 +145,7 @@ module control_registers #(
 
     always @(posedge row_scale_clk or negedge reset_n) begin
         if (!reset_n) begin
-            row_scale <= 16'h0100;
+            row_scale <= ROW_SCALE_RESET;
         end else begin
             row_scale <= access_write_data[15:0];
         end
@@ -275,7 +281,7 @@ module control_registers #(
     always @(*) begin
         read_value = 32'd0;
         case (access_address)
-            12'h000: read_value = {16'h4445, BANK_COUNT, REVISION};
+            12'h000: read_value = {16'h4445, DEPTH_CODE, BANK_COUNT, REVISION};
             12'h001: read_value[0] = trigger_enable;
             12'h003: read_value[3:0] = {synced, bist_busy, readout_busy, decay_busy};
             12'h004: read_value[15:0] = ref_level;

@@ -1,6 +1,7 @@
 // Spectrum density and mask-trigger engine, top level.
 module density_engine #(
-    parameter NUM_BANKS = 13
+    parameter NUM_BANKS = 13,
+    parameter BANK_ROWS = 8                // rows a bank, 8 or 16
 ) (
     // CLOCKS AND RESETS
     input  wire        clk,
@@ -40,6 +41,11 @@ module density_engine #(
     output wire [7:0]  scan_out
 );
 
+    // BITMAP SIZE
+    localparam ROW_BITS = $clog2(NUM_BANKS * BANK_ROWS);
+    localparam BANK_ROW_BITS = $clog2(BANK_ROWS);
+    localparam PAIR_BITS = BANK_ROW_BITS + 5;  // word pairs of a bank
+
     // Scan chains are stitched at placement, which drives these outputs.
     assign scan_out = 8'd0;
 
@@ -71,7 +77,7 @@ module density_engine #(
 
     // MAGNITUDE TO RASTERIZER AND TRIGGER
     wire        row_valid;
-    wire [6:0]  row;
+    wire [ROW_BITS-1:0] row;
     wire [7:0]  row_column;
     wire        row_first;
     wire        row_last;
@@ -90,7 +96,8 @@ module density_engine #(
     wire        level_first;
 
     magnitude #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_magnitude (
         .clk           (clk),
         .reset_n       (reset_n),
@@ -166,16 +173,17 @@ module density_engine #(
 
     // RASTERIZER
     wire        pass_valid;
-    wire [2:0]  pass_low_bank_row;
+    wire [BANK_ROW_BITS-1:0] pass_low_bank_row;
     wire [3:0]  pass_low_bank;
-    wire [2:0]  pass_high_bank_row;
+    wire [BANK_ROW_BITS-1:0] pass_high_bank_row;
     wire [3:0]  pass_high_bank;
     wire [7:0]  pass_column;
     wire        pass_last;
     wire        pass_take;
 
     rasterizer #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_rasterizer (
         .clk                (clk),
         .reset_n            (reset_n),
@@ -209,14 +217,14 @@ module density_engine #(
     wire        spectrum_done;
     wire        readout_start;
     wire        readout_read;
-    wire [2:0]  readout_bank_row;
+    wire [BANK_ROW_BITS-1:0] readout_bank_row;
     wire [3:0]  readout_bank;
     wire [5:0]  readout_word;
     wire        readout_done;
     wire        bist_start;
     wire        bist_take;
     wire        bist_slot_valid;
-    wire [7:0]  bist_slot_pair;
+    wire [PAIR_BITS-1:0] bist_slot_pair;
     wire        bist_slot_down;
     wire        bist_slot_write;
     wire        bist_slot_check;
@@ -225,9 +233,9 @@ module density_engine #(
     wire        slot_update;
     wire        slot_write;
     wire        slot_check;
-    wire [2:0]  slot_low_bank_row;
+    wire [BANK_ROW_BITS-1:0] slot_low_bank_row;
     wire [3:0]  slot_low_bank;
-    wire [2:0]  slot_high_bank_row;
+    wire [BANK_ROW_BITS-1:0] slot_high_bank_row;
     wire [3:0]  slot_high_bank;
     wire [5:0]  slot_word;
     wire [1:0]  slot_lane;
@@ -237,7 +245,8 @@ module density_engine #(
     wire        slot_expect;
 
     frame_scheduler #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_frame_scheduler (
         .clk                (clk),
         .reset_n            (reset_n),
@@ -304,7 +313,8 @@ module density_engine #(
     generate
         for (bank = 0; bank < NUM_BANKS; bank = bank + 1) begin : g_bank
             bitmap_bank #(
-                .BANK (bank)
+                .BANK      (bank),
+                .BANK_ROWS (BANK_ROWS)
             ) u_bank (
                 .clk                (clk),
                 .reset_n            (reset_n),
@@ -333,7 +343,8 @@ module density_engine #(
 
     // BITMAP READOUT
     bitmap_readout #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_bitmap_readout (
         .clk              (clk),
         .reset_n          (reset_n),
@@ -356,7 +367,8 @@ module density_engine #(
     wire [NUM_BANKS:0] bist_fail;
 
     memory_bist #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_memory_bist (
         .clk                (clk),
         .reset_n            (reset_n),
@@ -412,7 +424,8 @@ module density_engine #(
     );
 
     control_registers #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_control_registers (
         .clk                (clk),
         .reset_n            (reset_n),

@@ -1,6 +1,7 @@
 // Bank frame scheduler for drawing, decay, readout and BIST.
 module frame_scheduler #(
-    parameter NUM_BANKS = 13
+    parameter NUM_BANKS = 13,
+    parameter BANK_ROWS = 8
 ) (
     input  wire       clk,
     input  wire       reset_n,
@@ -8,9 +9,9 @@ module frame_scheduler #(
 
     // PASSES FROM RASTERIZER
     input  wire       pass_valid,
-    input  wire [2:0] pass_low_bank_row,
+    input  wire [$clog2(BANK_ROWS)-1:0] pass_low_bank_row,
     input  wire [3:0] pass_low_bank,
-    input  wire [2:0] pass_high_bank_row,
+    input  wire [$clog2(BANK_ROWS)-1:0] pass_high_bank_row,
     input  wire [3:0] pass_high_bank,
     input  wire [7:0] pass_column,
     input  wire       pass_last,
@@ -36,7 +37,7 @@ module frame_scheduler #(
     // READOUT
     output reg        readout_start,
     input  wire       readout_read,
-    input  wire [2:0] readout_bank_row,
+    input  wire [$clog2(BANK_ROWS)-1:0] readout_bank_row,
     input  wire [3:0] readout_bank,
     input  wire [5:0] readout_word,
     input  wire       readout_done,
@@ -46,7 +47,7 @@ module frame_scheduler #(
     output reg        bist_take,
     input  wire       bist_active,
     input  wire       bist_slot_valid,
-    input  wire [7:0] bist_slot_pair,
+    input  wire [$clog2(BANK_ROWS)+4:0] bist_slot_pair,
     input  wire       bist_slot_down,
     input  wire       bist_slot_write,
     input  wire       bist_slot_check,
@@ -57,9 +58,9 @@ module frame_scheduler #(
     output reg        slot_update,
     output reg        slot_write,
     output reg        slot_check,
-    output reg  [2:0] slot_low_bank_row,
+    output reg  [$clog2(BANK_ROWS)-1:0] slot_low_bank_row,
     output reg  [3:0] slot_low_bank,
-    output reg  [2:0] slot_high_bank_row,
+    output reg  [$clog2(BANK_ROWS)-1:0] slot_high_bank_row,
     output reg  [3:0] slot_high_bank,
     output reg  [5:0] slot_word,
     output reg  [1:0] slot_lane,
@@ -70,6 +71,8 @@ module frame_scheduler #(
 );
 
     localparam [3:0] LAST_BANK = NUM_BANKS[3:0] - 4'd1;
+    localparam BANK_ROW_BITS = $clog2(BANK_ROWS);
+    localparam PAIR_BITS = BANK_ROW_BITS + 5;     // word pairs of a bank
 
     localparam [1:0] MODE_DRAW = 2'd0;
     localparam [1:0] MODE_DECAY = 2'd1;
@@ -85,7 +88,7 @@ module frame_scheduler #(
     reg       bist_pending;
     reg       bist_was_active;
     reg       bist_frame;
-    reg [7:0] sweep_pair;
+    reg [PAIR_BITS-1:0] sweep_pair;
 
     // WORK START
     // BIST goes first and waits for a stopped and drained input. Readout
@@ -133,7 +136,7 @@ module frame_scheduler #(
 
     wire take_bist = (mode == MODE_BIST) & (phase == 2'd0) & bist_slot_valid;
     wire bist_end = bist_was_active & ~bist_active;
-    wire sweep_end = (mode == MODE_DECAY) & (phase == 2'd3) & (sweep_pair == 8'd0);
+    wire sweep_end = (mode == MODE_DECAY) & (phase == 2'd3) & (sweep_pair == {PAIR_BITS{1'b0}});
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -146,7 +149,7 @@ module frame_scheduler #(
             bist_was_active <= 1'b0;
             bist_ready <= 1'b0;
             bist_frame <= 1'b0;
-            sweep_pair <= 8'd0;
+            sweep_pair <= {PAIR_BITS{1'b0}};
             readout_start <= 1'b0;
             bist_start <= 1'b0;
             bist_take <= 1'b0;
@@ -182,7 +185,7 @@ module frame_scheduler #(
                 bist_frame <= take_bist;
             end
             if ((mode == MODE_DECAY) & (phase == 2'd1)) begin
-                sweep_pair <= sweep_pair + 8'd1;
+                sweep_pair <= sweep_pair + 1'b1;
             end
 
             readout_start <= start_readout;
@@ -216,9 +219,9 @@ module frame_scheduler #(
     reg       held_valid;
     reg       held_write;
     reg       held_check;
-    reg [2:0] held_low_bank_row;
+    reg [BANK_ROW_BITS-1:0] held_low_bank_row;
     reg [3:0] held_low_bank;
-    reg [2:0] held_high_bank_row;
+    reg [BANK_ROW_BITS-1:0] held_high_bank_row;
     reg [3:0] held_high_bank;
     reg [5:0] held_word;
     reg [1:0] held_lane;
@@ -230,9 +233,9 @@ module frame_scheduler #(
     reg       beat_update;
     reg       beat_write;
     reg       beat_check;
-    reg [2:0] beat_low_bank_row;
+    reg [BANK_ROW_BITS-1:0] beat_low_bank_row;
     reg [3:0] beat_low_bank;
-    reg [2:0] beat_high_bank_row;
+    reg [BANK_ROW_BITS-1:0] beat_high_bank_row;
     reg [3:0] beat_high_bank;
     reg [5:0] beat_word;
     reg [1:0] beat_lane;
@@ -240,7 +243,7 @@ module frame_scheduler #(
     reg       beat_pattern;
     reg       beat_expect;
 
-    wire [8:0] sweep_address = {sweep_pair, phase[0]};
+    wire [PAIR_BITS:0] sweep_address = {sweep_pair, phase[0]};
     wire       bist_lsb = bist_slot_down ^ phase[0];
     wire       bist_slot = (phase == 2'd0) ? take_bist : bist_frame;
 
@@ -282,9 +285,9 @@ module frame_scheduler #(
         end else if ((mode == MODE_DECAY) | start_decay) begin
             beat_valid = 1'b1;
             beat_write = 1'b1;
-            beat_low_bank_row = sweep_address[8:6];
+            beat_low_bank_row = sweep_address[PAIR_BITS:6];
             beat_low_bank = 4'd0;
-            beat_high_bank_row = sweep_address[8:6];
+            beat_high_bank_row = sweep_address[PAIR_BITS:6];
             beat_high_bank = LAST_BANK;
             beat_word = sweep_address[5:0];
             beat_decay = 1'b1;
@@ -292,9 +295,9 @@ module frame_scheduler #(
             beat_valid = bist_slot;
             beat_write = bist_slot_write;
             beat_check = bist_slot_check;
-            beat_low_bank_row = bist_slot_pair[7:5];
+            beat_low_bank_row = bist_slot_pair[PAIR_BITS-1:5];
             beat_low_bank = 4'd0;
-            beat_high_bank_row = bist_slot_pair[7:5];
+            beat_high_bank_row = bist_slot_pair[PAIR_BITS-1:5];
             beat_high_bank = LAST_BANK;
             beat_word = {bist_slot_pair[4:0], bist_lsb};
             beat_pattern = 1'b1;
@@ -312,9 +315,9 @@ module frame_scheduler #(
             slot_update <= 1'b0;
             slot_write <= 1'b0;
             slot_check <= 1'b0;
-            slot_low_bank_row <= 3'd0;
+            slot_low_bank_row <= {BANK_ROW_BITS{1'b0}};
             slot_low_bank <= 4'd0;
-            slot_high_bank_row <= 3'd0;
+            slot_high_bank_row <= {BANK_ROW_BITS{1'b0}};
             slot_high_bank <= 4'd0;
             slot_word <= 6'd0;
             slot_lane <= 2'd0;

@@ -1,6 +1,7 @@
 // Bin power, log level and bitmap row pipeline behind the FFT input.
 module magnitude #(
-    parameter NUM_BANKS = 13
+    parameter NUM_BANKS = 13,
+    parameter BANK_ROWS = 8
 ) (
     input  wire        clk,
     input  wire        reset_n,
@@ -15,7 +16,7 @@ module magnitude #(
 
     // ROWS TO THE RASTERIZER
     output reg         row_valid,
-    output reg  [6:0]  row,
+    output reg  [$clog2(NUM_BANKS * BANK_ROWS)-1:0] row,
     output reg  [7:0]  row_column,
     output reg         row_first,
     output reg         row_last,
@@ -42,8 +43,9 @@ module magnitude #(
     output wire        level_first
 );
 
-    localparam integer ROWS = 8 * NUM_BANKS;
-    localparam [6:0]   LAST_ROW = ROWS[6:0] - 7'd1;
+    localparam integer ROWS = BANK_ROWS * NUM_BANKS;
+    localparam integer ROW_BITS = $clog2(ROWS);
+    localparam [ROW_BITS-1:0] LAST_ROW = ROWS[ROW_BITS-1:0] - 1'b1;
 
     // ACCEPTANCE AND FRAMING
     reg  [7:0] bin_count;
@@ -306,11 +308,11 @@ module magnitude #(
 
     always @(posedge stage_clk[8]) begin
         if (!below_reference) begin
-            row <= 7'd0;
-        end else if (quotient > {9'd0, LAST_ROW}) begin
+            row <= {ROW_BITS{1'b0}};
+        end else if (quotient > {{(16-ROW_BITS){1'b0}}, LAST_ROW}) begin
             row <= LAST_ROW;
         end else begin
-            row <= quotient[6:0];
+            row <= quotient[ROW_BITS-1:0];
         end
         row_column <= tag7_index;
         row_first <= tag7_first;

@@ -1,6 +1,7 @@
 // March C- memory BIST over the bitmap banks and the mask SRAM.
 module memory_bist #(
-    parameter NUM_BANKS = 13
+    parameter NUM_BANKS = 13,
+    parameter BANK_ROWS = 8
 ) (
     input  wire                 clk,
     input  wire                 reset_n,
@@ -11,7 +12,7 @@ module memory_bist #(
     input  wire                 bist_take,
     output reg                  bist_active,
     output wire                 bist_slot_valid,
-    output wire [7:0]           bist_slot_pair,
+    output wire [$clog2(BANK_ROWS)+4:0] bist_slot_pair,
     output wire                 bist_slot_down,
     output wire                 bist_slot_write,
     output wire                 bist_slot_check,
@@ -35,6 +36,7 @@ module memory_bist #(
 );
 
     localparam [3:0] MASK_INDEX = NUM_BANKS[3:0];
+    localparam PAIR_BITS = $clog2(BANK_ROWS) + 5;   // word pairs of a bank
 
     // CLOCK GATE
     wire gated_clk;
@@ -51,7 +53,7 @@ module memory_bist #(
     // and 5 up r0. Every element that writes writes the inverse of the
     // background it expects, so one bit describes both.
     reg  [2:0] element;
-    reg  [7:0] pair;
+    reg  [PAIR_BITS-1:0] pair;
     reg        issuing;
     reg  [1:0] drain;
 
@@ -70,18 +72,18 @@ module memory_bist #(
             bist_done <= 1'b0;
             issuing <= 1'b0;
             element <= 3'd0;
-            pair <= 8'd0;
+            pair <= {PAIR_BITS{1'b0}};
             drain <= 2'd0;
         end else if (bist_start) begin
             bist_active <= 1'b1;
             bist_done <= 1'b0;
             issuing <= 1'b1;
             element <= 3'd0;
-            pair <= 8'd0;
+            pair <= {PAIR_BITS{1'b0}};
             drain <= 2'd0;
         end else if (bist_take) begin
-            pair <= pair + 8'd1;
-            if (pair == 8'd255) begin
+            pair <= pair + 1'b1;
+            if (pair == {PAIR_BITS{1'b1}}) begin
                 element <= element + 3'd1;
                 if (element == 3'd5) begin
                     issuing <= 1'b0;
@@ -98,7 +100,19 @@ module memory_bist #(
 
     // MASK ACCESS
     // Each BIST frame reads one mask word and writes it in the next cycle.
-    // The read data is compared two cycles after the read.
+    // The read data is compared two cycles after the read. Where a bank has
+    // more pairs than the mask has words, only the frames of pairs 0 to 255
+    // take a mask word, so that every element passes over the mask once.
+    wire mask_take;
+
+    generate
+        if (PAIR_BITS > 8) begin : g_mask_take
+            assign mask_take = bist_take & ~|bist_slot_pair[PAIR_BITS-1:8];
+        end else begin : g_mask_take
+            assign mask_take = bist_take;
+        end
+    endgenerate
+
     reg       mask_write_next;
     reg       mask_expect;
     reg       mask_value;
@@ -115,10 +129,10 @@ module memory_bist #(
             mask_compare <= 3'd0;
             mask_fail <= 1'b0;
         end else begin
-            bist_mask_enable <= bist_take | mask_write_next;
+            bist_mask_enable <= mask_take | mask_write_next;
             bist_mask_write <= mask_write_next;
-            mask_write_next <= bist_take & bist_slot_write;
-            mask_compare <= {mask_compare[1:0], bist_take & bist_slot_check};
+            mask_write_next <= mask_take & bist_slot_write;
+            mask_compare <= {mask_compare[1:0], mask_take & bist_slot_check};
             if (bist_start) begin
                 mask_fail <= 1'b0;
             end else if (mask_compare[2] & (mask_read_data != {32{mask_expect}})) begin
@@ -128,8 +142,8 @@ module memory_bist #(
     end
 
     always @(posedge gated_clk) begin
-        if (bist_take) begin
-            bist_mask_address <= bist_slot_pair;
+        if (mask_take) begin
+            bist_mask_address <= bist_slot_pair[7:0];
             mask_value <= ~bist_slot_expect;
             mask_expect <= bist_slot_expect ^ (bist_inject_enable & (bist_inject_select == MASK_INDEX));
         end
