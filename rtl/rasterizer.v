@@ -43,8 +43,9 @@ module rasterizer #(
         end
     endgenerate
 
-    // Bit b of the row in bank is set in each run of 2^b codes that starts
-    // at an odd multiple of 2^b.
+    // Bit b of the row in bank is set over each run of 2^b values that starts
+    // at an odd multiple s of 2^b, which the thermometer code shows as
+    // at_least[s] without at_least[s + 2^b].
     reg [BANK_ROW_BITS-1:0] in_bank_row;
     integer bit_index;
     integer run;
