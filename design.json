@@ -51,6 +51,10 @@
       "tb/density_engine_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "DENSITY_TOP": "density_engine",
+      "DENSITY_BANK_ROWS": "8"
+    },
     "data": [],
     "plusargs": [
       "+test=throughput +seed=1",

@@ -1,13 +1,22 @@
 `timescale 1ns / 1ps
 
+// The bank depth comes from the design description's bench defines
+`ifndef DENSITY_BANK_ROWS
+`define DENSITY_BANK_ROWS 8
+`endif
+
 package density_model;
 
   // SIZES
+  parameter int BANK_ROWS = `DENSITY_BANK_ROWS;   // rows a bank, 8 or 16
   localparam int NUM_BANKS = 13;
-  localparam int ROWS = 8 * NUM_BANKS;
+  localparam int ROWS = BANK_ROWS * NUM_BANKS;
   localparam int COLUMNS = 256;
   localparam int WORDS_PER_ROW = COLUMNS / 4;
+  localparam int BANK_WORDS = BANK_ROWS * WORDS_PER_ROW;
   localparam int READOUT_WORDS = ROWS * WORDS_PER_ROW;
+  localparam int SWEEP_CYCLES = 2 * BANK_WORDS;    // one slot a word, two slots a frame of 4 cycles
+  localparam int MOST_PASSES = BANK_ROWS;          // a segment over every row
   localparam int SRAMS = NUM_BANKS + 1;
   localparam int MAX_COUNT = 65535;
   localparam int TRIGGER_LATENCY = 11;
@@ -30,9 +39,10 @@ package density_model;
   localparam bit [11:0] ADDR_MASK           = 12'h100;
 
   // Revision 2 of the specification; release 1.0 reads 8'h01
-  localparam bit [31:0] ID_VALUE = {16'h4445, 8'(NUM_BANKS), 8'h02};
+  localparam bit [1:0]  DEPTH_CODE = BANK_ROWS == 16 ? 2'd1 : 2'd0;
+  localparam bit [31:0] ID_VALUE = {16'h4445, DEPTH_CODE, 6'(NUM_BANKS), 8'h02};
   localparam bit [15:0] REF_LEVEL_RESET = 16'h6C00;
-  localparam bit [15:0] ROW_SCALE_RESET = 16'h0100;
+  localparam bit [15:0] ROW_SCALE_RESET = BANK_ROWS == 16 ? 16'h0200 : 16'h0100;
   localparam bit [3:0]  DECAY_SHIFT_RESET = 4'd4;
 
   // COMMAND AND STATUS BITS
@@ -200,12 +210,7 @@ package density_model;
     endfunction
 
     function bit same(bitmap_image other);
-      if (known != other.known)
-        return 0;
-      for (int n = 0; n < ROWS * COLUMNS; n++)
-        if (counts[n] != other.counts[n])
-          return 0;
-      return 1;
+      return known == other.known && counts == other.counts;
     endfunction
 
     function int unsigned count(int row, int column);
@@ -233,7 +238,8 @@ package density_model;
 
     function void decay(int shift);
       for (int n = 0; n < ROWS * COLUMNS; n++)
-        counts[n] = shortint'(decay_count(counts[n], shift));
+        if (counts[n] != 0)
+          counts[n] = shortint'(decay_count(counts[n], shift));
       if (shift == 0)
         known = 1;
     endfunction
@@ -820,6 +826,7 @@ package density_model;
     // Decay and BIST work that every candidate has done is forgotten, so equal bitmaps merge
     local function void retire();
       bank_work still_open [$];
+      string ids [$];      // open work of each candidate
       foreach (open_work[w]) begin
         bit everywhere = 1;
         foreach (candidates[n])
@@ -833,14 +840,19 @@ package density_model;
         end
       end
       open_work = still_open;
+      if (candidates.size() < 2)
+        return;
+      foreach (candidates[n])
+        ids.push_back(candidates[n].open_ids());
       for (int n = 0; n < candidates.size(); n++)
         for (int m = candidates.size() - 1; m > n; m--)
           if (candidates[n].snapshot.size() == 0 && candidates[m].snapshot.size() == 0 &&
-              candidates[n].open_ids() == candidates[m].open_ids() &&
+              ids[n] == ids[m] &&
               candidates[n].same_period(candidates[m]) &&
               candidates[n].image.same(candidates[m].image)) begin
             candidates[n].absorb_places(candidates[m]);
             candidates.delete(m);
+            ids.delete(m);
           end
     endfunction
 
@@ -946,25 +958,35 @@ package density_model;
       return candidates.size() > 0;
     endfunction
 
+    // The candidates are rebuilt only on a word that some of them miss
     function readout_check check_word(int id, int index, bit [63:0] data);
       readout_check result;
       history_candidate kept [$];
       history_candidate best;
+      bit missed [$];
+      bit any_missed = 0;
       result = '{ok: 1, compared: 0, word: index, expected: 0, candidates: candidates.size()};
       foreach (candidates[n]) begin
         bitmap_image image = candidates[n].snapshot[id];
-        if (!image.known) begin
-          kept.push_back(candidates[n]);
-          continue;
+        bit miss = 0;
+        if (image.known) begin
+          result.compared = 1;
+          if (image.readout_word(index) == data) begin
+            candidates[n].matched_words++;
+          end else begin
+            miss = 1;
+            if (best == null || candidates[n].matched_words > best.matched_words)
+              best = candidates[n];
+          end
         end
-        result.compared = 1;
-        if (image.readout_word(index) == data) begin
-          candidates[n].matched_words++;
-          kept.push_back(candidates[n]);
-        end else if (best == null || candidates[n].matched_words > best.matched_words) begin
-          best = candidates[n];
-        end
+        missed.push_back(miss);
+        any_missed |= miss;
       end
+      if (!any_missed)
+        return result;
+      foreach (candidates[n])
+        if (!missed[n])
+          kept.push_back(candidates[n]);
       if (kept.size() == 0) begin
         result.ok = 0;
         result.expected = best.snapshot[id].readout_word(index);

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// The top and its bank depth come from the design description's bench defines
+`ifndef DENSITY_TOP
+`define DENSITY_TOP density_engine
+`endif
+
 module density_engine_tb;
   import density_model::*;
 
@@ -7,7 +12,7 @@ module density_engine_tb;
   localparam real REG_CLK_PERIOD_NS = 20.0;
   localparam real RESET_LOW_NS = 80.0;
   localparam real SAMPLE_DELAY_NS = 0.1;
-  localparam int QUIET_CYCLES = 320;         // longest drain of a full row FIFO, 16 rows of 8 passes
+  localparam int QUIET_CYCLES = 2 * 16 * MOST_PASSES + 64;   // longest drain of a full row FIFO, 16 rows of every pass
   localparam int DRAWING_LAG_BINS = 40;      // bins accepted but not drawn: row FIFO, magnitude pipeline, margin
   localparam int RESET_ACTS_EDGES = 3;       // two synchronizer stages and one for the reset tree
   localparam int READY_AFTER_RESET = 8;
@@ -15,6 +20,12 @@ module density_engine_tb;
   localparam int ACCESS_MIN = 5;             // reg_clk cycles from reg_req to reg_ack
   localparam int ACCESS_MAX = 7;
   localparam int MASK_ACCESS_LIMIT = 400;    // bins of a whole spectrum may take the mask first
+
+  // BANK DEPTH
+  // Rows and cycle limits below are given for 8 rows a bank. The reset ROW_SCALE and the
+  // full-range scale grow with the depth, so a row scaled by it keeps its level, and
+  // readouts, sweeps and BIST runs grow with it too.
+  localparam int DEPTH_SCALE = BANK_ROWS / 8;
 
   real clk_period_ns = 8.333;
   logic clk = 0;
@@ -46,44 +57,24 @@ module density_engine_tb;
   wire [7:0] scan_out;
 
   // PORT DRIVE
-  // The class methods below write the inputs, and Verilator does not re-evaluate
-  // the design's combinational logic on such a write, so the design would see the
-  // new value only at a later clock edge. This process copies the inputs onto the ports.
-  logic port_rst_n;
-  logic port_reg_rst_n;
-  logic port_fft_valid;
-  logic port_fft_last;
-  logic [17:0] port_fft_i;
-  logic [17:0] port_fft_q;
-  logic port_bmp_ready;
-  logic port_reg_req;
-  logic port_reg_we;
-  logic [11:0] port_reg_addr;
-  logic [31:0] port_reg_wdata;
-  logic port_test_mode;
-  logic port_scan_en;
-  logic [7:0] port_scan_in;
+  // The class methods below write these inputs. The ports take them through
+  // continuous assignments, which are evaluated after every such write.
+  wire port_rst_n = rst_n;
+  wire port_reg_rst_n = reg_rst_n;
+  wire port_fft_valid = fft_valid;
+  wire port_fft_last = fft_last;
+  wire [17:0] port_fft_i = fft_i;
+  wire [17:0] port_fft_q = fft_q;
+  wire port_bmp_ready = bmp_ready;
+  wire port_reg_req = reg_req;
+  wire port_reg_we = reg_we;
+  wire [11:0] port_reg_addr = reg_addr;
+  wire [31:0] port_reg_wdata = reg_wdata;
+  wire port_test_mode = test_mode;
+  wire port_scan_en = scan_en;
+  wire [7:0] port_scan_in = scan_in;
 
-  initial forever begin
-    port_rst_n = rst_n;
-    port_reg_rst_n = reg_rst_n;
-    port_fft_valid = fft_valid;
-    port_fft_last = fft_last;
-    port_fft_i = fft_i;
-    port_fft_q = fft_q;
-    port_bmp_ready = bmp_ready;
-    port_reg_req = reg_req;
-    port_reg_we = reg_we;
-    port_reg_addr = reg_addr;
-    port_reg_wdata = reg_wdata;
-    port_test_mode = test_mode;
-    port_scan_en = scan_en;
-    port_scan_in = scan_in;
-    @(rst_n or reg_rst_n or fft_valid or fft_last or fft_i or fft_q or bmp_ready or reg_req or reg_we
-      or reg_addr or reg_wdata or test_mode or scan_en or scan_in);
-  end
-
-  density_engine dut (
+  `DENSITY_TOP dut (
     .clk(clk),
     .rst_n(port_rst_n),
     .reg_clk(reg_clk),
@@ -938,7 +929,7 @@ module density_engine_tb;
 
     // WAITING
 
-    task automatic wait_input_drained(int limit = 400000);
+    task automatic wait_input_drained(int limit = 400000 * DEPTH_SCALE);
       longint start = cycle;
       while (bin_queue.size() > 0 || fft_valid) begin
         next_cycle();
@@ -947,7 +938,7 @@ module density_engine_tb;
       end
     endtask
 
-    task automatic wait_accepted(longint count, int limit = 400000);
+    task automatic wait_accepted(longint count, int limit = 400000 * DEPTH_SCALE);
       longint start = cycle;
       while (accepted_bins < count) begin
         next_cycle();
@@ -957,7 +948,7 @@ module density_engine_tb;
     endtask
 
     // Input drained, rows drawn and no bank work pending or running
-    task automatic wait_idle(int limit = 400000);
+    task automatic wait_idle(int limit = 400000 * DEPTH_SCALE);
       longint start = cycle;
       bit [31:0] status;
       wait_input_drained(limit);
@@ -997,7 +988,7 @@ module density_engine_tb;
     endtask
 
     // BIST owns the banks until STATUS shows it done; no bin may be taken before that
-    task automatic wait_bist(bit [31:0] fail_flags, bit busy_first = 1, int limit = 400000);
+    task automatic wait_bist(bit [31:0] fail_flags, bit busy_first = 1, int limit = 400000 * DEPTH_SCALE);
       longint start = cycle;
       bit [31:0] status;
       bit first = 1;
@@ -1035,7 +1026,7 @@ module density_engine_tb;
       request(COMMAND_READOUT);
       while (readouts_completed == earlier) begin
         next_cycle();
-        if (cycle - start > 200000)
+        if (cycle - start > 200000 * DEPTH_SCALE)
           fail("readout did not end");
       end
       ready_mode = READY_HIGH;
@@ -1083,12 +1074,16 @@ module density_engine_tb;
       end
     endfunction
 
-    // 100 dB and 1.125 rows per dB reach every row from 0 to ROWS - 1
+    // 100 dB and 1.125 rows per dB for every 8 rows a bank reach every row from 0 to ROWS - 1
     task automatic full_range_settings();
       write_register(ADDR_REF_LEVEL, 16'h6400);
-      write_register(ADDR_ROW_SCALE, 16'h0120);
+      write_register(ADDR_ROW_SCALE, 16'h0120 * DEPTH_SCALE);
       build_level_table();
     endtask
+
+    function automatic int depth_row(int row);
+      return row * DEPTH_SCALE;
+    endfunction
 
     function automatic int reachable_row(int row);
       for (int distance = 0; distance < ROWS; distance++) begin
@@ -1244,7 +1239,7 @@ module density_engine_tb;
       localparam int SETTLED = 3;
       int rows [$];
       real mean;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 40000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       build_level_table();
@@ -1296,15 +1291,15 @@ module density_engine_tb;
       int none [$];
       int quiet_latency_min;
       int quiet_latency_max;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 90000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       build_level_table();
 
       phase("mask around the base spectrum");
-      random_walk(rows, COLUMNS, NUM_BANKS - 4, 12, 84);
+      random_walk(rows, COLUMNS, NUM_BANKS - 4, depth_row(12), depth_row(84));
       for (int k = 128; k < 192; k++)
-        rows[k] = k % 2 ? 84 : 12;
+        rows[k] = k % 2 ? depth_row(84) : depth_row(12);
       rows_to_bins(trigger_base, rows, 0);
       load_mask_for(trigger_base, 64);
 
@@ -1402,7 +1397,7 @@ module density_engine_tb;
       int rows [$];
       bit [31:0] words [COLUMNS];
       int first;
-      watchdog_cycles = 70000;
+      watchdog_cycles = 70000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       full_range_settings();
@@ -1449,10 +1444,10 @@ module density_engine_tb;
         bin_queue.push_back(made);
     endfunction
 
-    // Counts 1 to 8 in rows 10 to 17, added to what is there
+    // Counts 1 to 8 in eight rows from row 10, added to what is there
     function automatic void count_ladder(int highest = 8);
       for (int n = 0; n < highest; n++)
-        pixel_hits(10 + n, n + 1);
+        pixel_hits(depth_row(10) + n, n + 1);
     endfunction
 
     task automatic decay_and_compare(int shift);
@@ -1461,9 +1456,9 @@ module density_engine_tb;
     endtask
 
     task automatic run_decay();
-      localparam int PIXEL = 40;
+      localparam int PIXEL = 40 * DEPTH_SCALE;
       int rows [$];
-      watchdog_cycles = 400000;
+      watchdog_cycles = 400000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       build_level_table();
@@ -1567,7 +1562,7 @@ module density_engine_tb;
       int readout_id;
       int decay_id;
       int earlier;
-      watchdog_cycles = 250000;
+      watchdog_cycles = 250000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       full_range_settings();
@@ -1731,7 +1726,7 @@ module density_engine_tb;
       start = cycle;
       while (readouts_completed == earlier) begin
         next_cycle();
-        if (cycle - start > 100000)
+        if (cycle - start > 100000 * DEPTH_SCALE)
           fail("readout at the spectrum boundary did not end");
       end
 
@@ -1761,7 +1756,7 @@ module density_engine_tb;
       fft_bin batch [$];
       bit [31:0] words [COLUMNS];
       bit [31:0] data;
-      watchdog_cycles = 120000;
+      watchdog_cycles = 120000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       full_range_settings();
@@ -1793,8 +1788,8 @@ module density_engine_tb;
       write_register(ADDR_CONTROL, 1);
       random_walk(rows, COLUMNS, 6);
       rows_to_bins(batch, rows, 0);
-      batch[5] = bin_at_row(20);
-      batch[77] = bin_at_row(30);
+      batch[5] = bin_at_row(depth_row(20));
+      batch[77] = bin_at_row(depth_row(30));
 
       phase("early and missing fft_last");
       send_bins(batch[0:99]);
@@ -1814,7 +1809,7 @@ module density_engine_tb;
 
       phase("fft_last on bin 0");
       repeat (3)
-        bin_queue.push_back(bin_at_row(40));
+        bin_queue.push_back(bin_at_row(depth_row(40)));
       for (int n = 3; n > 0; n--)
         bin_queue[bin_queue.size() - n].last = 1;
       send_bins(batch);
@@ -2024,7 +2019,7 @@ module density_engine_tb;
 
     task automatic run_resets();
       bit [31:0] words [COLUMNS];
-      watchdog_cycles = 200000;
+      watchdog_cycles = 200000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       build_level_table();
@@ -2040,8 +2035,8 @@ module density_engine_tb;
         random_walk(rows, COLUMNS, 10);
         send_rows(rows);
       end
-      pixel_hits(30, 20);
-      pixel_hits(31, 33);
+      pixel_hits(depth_row(30), 20);
+      pixel_hits(depth_row(31), 33);
       wait_idle();
       if (registers.decay_shift != DECAY_SHIFT_RESET)
         fail("testbench: DECAY_SHIFT not at its reset value");
@@ -2250,12 +2245,12 @@ module density_engine_tb;
         fail("COMMAND write given up");
       while (readouts_completed == earlier) begin
         next_cycle();
-        if (cycle - start > 200000)
+        if (cycle - start > 200000 * DEPTH_SCALE)
           fail("readout did not end");
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
         bit [63:0] bank_words [$];
-        for (int address = 0; address < 8 * WORDS_PER_ROW; address++)
+        for (int address = 0; address < BANK_WORDS; address++)
           bank_words.push_back(raw_words[(address / WORDS_PER_ROW * NUM_BANKS + b) * WORDS_PER_ROW + address % WORDS_PER_ROW]);
         check_march_state($sformatf("bank %0d", b), bank_words, {64{1'b1}});
       end
@@ -2297,7 +2292,7 @@ module density_engine_tb;
       int rows [$];
       fft_bin batch [$];
       bit [31:0] words [COLUMNS];
-      watchdog_cycles = 400000;
+      watchdog_cycles = 400000 * DEPTH_SCALE;
       start_engine();
       build_level_table();
 
@@ -2350,7 +2345,7 @@ module density_engine_tb;
       load_mask(words);
       request(COMMAND_BIST);
       wait_clock(100);
-      write_register(ADDR_MASK + 3, 32'h0123_4567, 100000);
+      write_register(ADDR_MASK + 3, 32'h0123_4567, 100000 * DEPTH_SCALE);
       wait_bist(0, 0);
       registers.mask[3] = 32'h0123_4567;
       expect_model_register(ADDR_MASK + 3);
@@ -2360,7 +2355,7 @@ module density_engine_tb;
 
       phase("rst_n in BIST");
       for (int trial = 0; trial < 8; trial++)
-        reset_in_bist(trial % 4, trial < 4 ? 2600 : 4600);
+        reset_in_bist(trial % 4, (trial < 4 ? 2600 : 4600) * DEPTH_SCALE);
       run_bist_case(0, 0);
       send_sync_bin();
       wait_input_drained();
@@ -2456,7 +2451,7 @@ module density_engine_tb;
       bit [31:0] data;
       int rows [$];
       fft_bin batch [$];
-      watchdog_cycles = 120000;
+      watchdog_cycles = 120000 * DEPTH_SCALE;
       release_resets();
 
       phase("reset values");
@@ -2487,7 +2482,7 @@ module density_engine_tb;
       send_sync_bin();
       wait_input_drained();
       build_level_table();
-      random_walk(rows, COLUMNS, 9, 10, 80);
+      random_walk(rows, COLUMNS, 9, depth_row(10), depth_row(80));
       rows_to_bins(batch, rows);
       foreach (words[k])
         words[k] = mask_around(level_of(batch[k]), k % 7);
@@ -2593,7 +2588,7 @@ module density_engine_tb;
       fft_bin shuffled [$];
       bit [31:0] words [COLUMNS];
       int probes [$] = '{0, 1, 6, 13, 100, 159, 160, 200, 255};
-      watchdog_cycles = 150000;
+      watchdog_cycles = 150000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       corner_bins(batch);
@@ -2840,7 +2835,7 @@ module density_engine_tb;
     endtask
 
     task automatic run_meeting();
-      watchdog_cycles = 700000;
+      watchdog_cycles = 700000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       build_level_table();
@@ -2944,9 +2939,9 @@ module density_engine_tb;
       int readout_id;
       int decay_id;
       longint base;
-      watchdog_cycles = 250000;
+      watchdog_cycles = 250000 * DEPTH_SCALE;
       start_engine();
-      expect_register(ADDR_ID, 32'h4445_0D02);
+      expect_register(ADDR_ID, BANK_ROWS == 16 ? 32'h4445_4D02 : 32'h4445_0D02);
       clear_bitmap();
       build_level_table();
       write_register(ADDR_DECAY_SHIFT, 1);
@@ -3144,7 +3139,7 @@ module density_engine_tb;
       clear_bitmap();
       write_register(ADDR_DECAY_SHIFT, 1);
       write_register(ADDR_DECAY_PERIOD, PERIOD);
-      for (int row = 8; row < ROWS && rows.size() < SPECTRA; row++)
+      for (int row = depth_row(8); row < ROWS && rows.size() < SPECTRA; row++)
         if (level_amplitude[row] >= 0)
           rows.push_back(row);
       if (rows.size() < SPECTRA)
@@ -3173,7 +3168,7 @@ module density_engine_tb;
     endtask
 
     task automatic run_clear_race();
-      watchdog_cycles = 800000;
+      watchdog_cycles = 800000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       build_level_table();
@@ -3203,7 +3198,6 @@ module density_engine_tb;
 
     localparam int PEAK_BEFORE_SWEEP = 3;     // noise spectra drawn before the first sweep
     localparam int PEAK_SPECTRA = 5;
-    localparam int PEAK_SWEEP_CYCLES = 1024;
     localparam int PEAK_PAIR_LIMIT = 64;
     localparam int PEAK_PAIRS_PER_ROW = 8;
 
@@ -3339,7 +3333,7 @@ module density_engine_tb;
           previous = now;
         end
       end
-      if (longest < (PEAK_SWEEP_CYCLES - DRAWING_LAG_BINS) * clk_period_ns)
+      if (longest < (SWEEP_CYCLES - DRAWING_LAG_BINS) * clk_period_ns)
         fail($sformatf("the longest input stall near the sweep is %0.1f ns", longest));
     endtask
 
@@ -3349,7 +3343,7 @@ module density_engine_tb;
       bit [31:0] words [COLUMNS];
       longint base;
       int earlier;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 60000 * DEPTH_SCALE;
       start_engine();
       clear_bitmap();
       full_range_settings();
@@ -3630,6 +3624,8 @@ module density_engine_tb;
       then_seed = 1;
     verbose = $test$plusargs("verbose");
     start_afresh();
+    if (BANK_ROWS != 8 && BANK_ROWS != 16)
+      bench.fail($sformatf("testbench: %0d rows a bank, the specification gives 8 and 16", BANK_ROWS));
     run_selected();
     if (then_name != "") begin
       bench.finish_test();
