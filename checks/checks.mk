@@ -175,7 +175,8 @@ CLOCK_CASE := $(CASES_DIR)/sram_clock_early.def
 
 test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
             tests/cases/sram_clock_early.tcl checks/clock_tree.tcl $(CHECK_LAYOUT_DEF) \
-            tests/cases/macro_power_no_access.log scripts/macro_power.py tests/cases/tie_chain.v checks/tie_nets.py
+            tests/cases/macro_power_no_access.log scripts/macro_power.py tests/cases/tie_chain.v checks/tie_nets.py \
+            tests/cases/description_without_clk.json tools/synth.tcl constraints/core_period.sdc
 	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE); failed=0; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
@@ -216,6 +217,12 @@ test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests
 	sed "s/^/      /" $$log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL tie_nets: cannot run on ' $$log; then echo "PASS  tie_nets fails without a netlist"; \
 	else echo "FAIL  tie_nets did not fail without a netlist"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/description_without_clk.log; status=0; mkdir -p $(CASES_DIR)/synth; \
+	DESIGN_DESCRIPTION=tests/cases/description_without_clk.json SYNTH_NETLIST=$(CASES_DIR)/synth/1_synth.v \
+	  SYNTH_STAGES=$(CASES_DIR)/synth/stages REPORTS_DIR=$(CASES_DIR)/synth $(synthesize) > $$log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'the constraints create no clock clk' $$log; then \
+	  echo "PASS  synthesis stops on a description without clk"; \
+	else echo "FAIL  synthesis did not stop on tests/cases/description_without_clk.json"; failed=$$((failed + 1)); fi; \
 	echo "test-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF

@@ -17,16 +17,3 @@ module macro_access_counter #(
                enable !== 1'b1 || (write !== 1'b0 && write !== 1'b1) ? "X" : write ? "W" : "R");
 
 endmodule
-
-// WRAPPERS
-bind sram_512x64 macro_access_counter #(.MACRO("RM_IHPSG13_1P_512x64_c2_bm_bist")) u_access_counter (
-    .clk    (clk),
-    .enable (enable),
-    .write  (write)
-);
-
-bind sram_256x32 macro_access_counter #(.MACRO("RM_IHPSG13_1P_256x32_c2_bm_bist")) u_access_counter (
-    .clk    (clk),
-    .enable (enable),
-    .write  (write)
-);

@@ -1,14 +1,14 @@
 # METAL-ONLY ECO
 # A functional change is built as a metal-only change of the finished database, with the spare gates that the
-# layout holds. Its patches to rtl/, model/, tb/ and design.json (ECO_PATCHES) are applied to copies in the build
-# folder, the committed sources stay those of the release, and ECO_CONFIG names the change's sign-off
+# layout holds. Its patches to rtl/, model/, tb/ and the design description (ECO_PATCHES) are applied to copies in
+# the build folder, the committed sources stay those of the release, and ECO_CONFIG names the change's sign-off
 # configuration, whose frozen exceptions list the spare gates and registers that the plan connects.
 ECO_NAME ?= eco1
 ECO := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
 ECO_PATCHES ?=
 ECO_CONFIG ?=
-ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
+ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_DESCRIPTION)
 
 .PHONY: eco-src
 
@@ -30,9 +30,9 @@ $(BUILD)/hash/eco_stage: $(BUILD)/11_finish.odb $(ECO)/plan.tsv
 $(ECO_SRC)/design.json: $(BUILD)/hash/eco_src
 	@test -n "$(ECO_PATCHES)" || (echo "eco: no patches given in ECO_PATCHES"; exit 1)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb $(ECO_SRC)/ && cp design.json $(ECO_SRC)/design.base.json
+	@cp -r rtl model tb $(ECO_SRC)/ && cp $(DESIGN_DESCRIPTION) $(ECO_SRC)/design.base.json
 	@for patch in $(ECO_PATCHES); do \
-	  sed 's#^\(---\|+++\) x/design.json#\1 x/design.base.json#' $$patch | \
+	  sed 's#^\(---\|+++\) x/$(DESIGN_DESCRIPTION)#\1 x/design.base.json#' $$patch | \
 	    patch -d $(ECO_SRC) -p1 -F0 -s --no-backup-if-mismatch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	  echo "eco: applied $$patch"; done
 	@sed -E 's#"(rtl|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.base.json > $@.new
