@@ -6,6 +6,8 @@ source flow/settings.tcl
 # leaves too low a south band for a bank under the east column.
 set bank_sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set lone_bank_side north
+# The south band is 255 um between the halos, 3.8 um short of the base's 100 um of rows over the mask SRAM.
+set mask_sram_clearance 80.0
 
 # PINS
 # The base's edges and names, in places of the derivative's own: the FFT input in the middle of the south band on
