@@ -241,3 +241,50 @@ Rows V1 to V8 were found in a review of the plan for release 2.2, which closes t
      - The CI time and the power check's time in ``release 2.2``.
 
 The review did not check whether the rasterizer draws a segment of exactly 13 rows in one pass at every phase of the bank interleave, the logic power of the new spans, or the outcomes of the cut transfers in the RTL. The ``peak`` run checks each segment's span and the model the bitmap, and the peak span's counted SRAM access energy (131.98 mW) is what full passes give. The logic power is measured in ``release 2.2``, and the ``meeting`` run drives every cut transfer against the RTL.
+
+Release 3.0
+-----------
+
+Rows D1 to D6 were found in a review of the plan for release 3.0, which adds the 1K-word derivative ``density_engine_1k`` and keeps the base's hand-off at release 2.2. The review found one serious fault and five minor ones, and the plan was changed as the Fix column says. ``release 3.0`` below is ``make signoff THREADS=8`` from a clean checkout of the release commit named in the README, and the release 3.0 record in runs/ holds its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Rows derived from the depth double the workload's segment spans. At the base's levels and twice the rows per dB the noise would span 20 to 26 rows, two passes a bin, and a spectrum would take about 1,000 cycles against the goal of 512.
+     - serious
+     - The workload run sets a scale at which every segment stays within 13 rows in both designs, the other runs cover rows 104 to 207, the peak run sets its own scale so that its fill reaches rows 0 and 207, and the integration notes give the stall rate on noise at the derivative's reset scale.
+     - ``spectrum_cycles`` of the derivative's workload run and the peak run's fill readout in ``release 3.0``.
+   * - D2
+     - The derivative's peak is about 182 mW, not 176 mW, and the drop estimate had no basis.
+     - minor
+     - The plan derives the peak from the access energies and the clock, and the drop on the base's grid from its measured 0.766% by the two scalings (0.90% to 1.13%), before the first routed run. The integration notes give the tap currents.
+     - The derivative's power and drop on its peak run in ``release 3.0``, and ``make tap-currents``.
+   * - D3
+     - The bank read has no slack without the SRAM clock lead at 8.333 ns.
+     - minor
+     - The lead band of 0.17 to 0.23 ns is a target of the derivative, and the read slack of every bank is recorded.
+     - The clock check and the sign-off's setup on the derivative's release layout.
+   * - D4
+     - The spines are narrower once the edge halos are counted.
+     - minor
+     - The floorplan notes state the width and count the routed wires across each spine against its tracks before the outline is frozen.
+     - The derivative's floorplan notes (Spine tracks) and the global-route overflow of its layouts.
+   * - D5
+     - ``sram_1024x64`` and the depth-16 branches never elaborate in the base, so the base's coverage and mutants never reach them.
+     - minor
+     - Both configurations run coverage and mutants, and the README says where each runs.
+     - The derivative's coverage and mutant figures in ``release 3.0``.
+   * - D6
+     - A main-line rebuild of the base is not the database that the chip signed.
+     - minor
+     - The base's hand-off stays release 2.2 from its own commit. The main line's base build is a check by equivalence against release 2.2's RTL, release 2.2's bench, its verdict and record, and the README says whether its netlists and DEF come out byte for byte.
+     - ``make equivalence-release``, ``make bench-regression BENCH_COMMIT=f5de32d`` and the base's part of ``release 3.0``.
+
+The review did not check the clock insertion over the larger die or the bench's simulation time at the new depth, for which the plan gave no figures.

@@ -237,3 +237,120 @@ rules, each as a line of its report:
 - every port on its edge and span as in the table above, on TopMetal1 or below;
 - six TopMetal1 supply pins per net at the taps, and nothing on TopMetal2;
 - the scan chains, once stitched.
+
+Derivative
+----------
+
+``density_engine_1k`` is placed flat in a landscape core of 3,461.76 x 2,150.82
+um by the same rules. Its 1024-word bank SRAMs are 336.46 um tall, so a column
+of two facing pairs is 1,875.84 um and the south band under it too low for a
+bank. Banks 0 to 11 stand in three columns of facing pairs flush with the north
+edge, as in the base, and bank 12 heads a fourth column at the east edge, pins
+down, over the rows of its own logic, the readout gather, the output FIFO and the
+trigger output registers. The south band holds the rest in data-flow order from
+the FFT input at the west edge, with the mask SRAM under the east end of the
+west column.
+
+.. image:: images/placement_1k.png
+   :width: 100%
+
+The outline comes from the derivative's first synthesis and is frozen in
+``flow/outline_1k.tcl``. The floorplan is the base's script with the settings of
+``flow/settings_1k.tcl``, and the floorplan and scan check holds it as it holds
+the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Bank SRAMs
+     - 13 x 784.48 x 336.46
+     - 3,431,300 um2
+   * - Synthesized cells
+     - first synthesis
+     - 30,234 cells, 463,994 um2
+   * - Core area at 53%
+     - (3,480,789 + 463,994) / 0.53
+     - 7,443,000 um2
+   * - Core
+     - width rounded up to whole 11.52 um die steps, height to whole rows
+     - 3,461.76 x 2,150.82 um, aspect 1.610, starting utilization 52.98%
+   * - Die
+     - margins 20.16 um east and west, 22.68 um north and south
+     - 3,502.08 x 2,196.18 um
+   * - Stack of each pair column
+     - 2 x (2 x 336.46 + 250 + 30) - 30
+     - 1,875.84 um, bottom at y = 297.66
+   * - Spines
+     - (3,461.76 - 4 x 784.48) / 3
+     - 107.84 um, 67.84 um clear of the halos
+   * - South band
+     - stack bottom less one halo
+     - 254.98 um of rows
+   * - Bank 12
+     - flush with the north and east edges, R0, pins down
+     - x = 2,697.12 to 3,481.60, y = 1,837.04 to 2,173.50
+   * - Rows below bank 12
+     - down to the core's south edge
+     - 1,794.36 um
+   * - Mask SRAM
+     - pins up, 80 um of rows between its halo and the banks' halo
+     - x = 387.84 to 804.48, y = 58.88 to 177.66
+
+The base's 100 um of rows over the mask SRAM would put its halo 3.8 um below
+the core, so the derivative keeps 80 um.
+
+Spine tracks
+~~~~~~~~~~~~
+
+Each spine carries the request buses of the columns on either side up from the
+south band and the readout taps down to it, on the vertical layers between
+SRAMs that block Metal1 to Metal4. Between the SRAM edges a spine has 224 tracks
+each on Metal2 and Metal4 and 47 on TopMetal1, about 495 in all, against the
+plan's estimate of about 190 signals with the clock trunk. We counted the routed
+wires that cross each spine at four heights (``scripts/spine_tracks.py`` on the
+first routed layout of the trial in the run record): the busiest, the middle
+spine at the height of the lowest banks, carries 57 nets (15 on Metal2, 41 on
+Metal4, 1 on TopMetal1), and the others at most 11. Global routing of that layout
+ended with no overflow, its tightest area at 93% of what detailed routing can
+fill. The arrangement therefore stands.
+
+Pins
+~~~~
+
+The edges and names are the base's. The positions are the derivative's own,
+written by the floorplan from the pin plan in ``flow/settings_1k.tcl``, and the
+flow writes the pin order into the hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``fft_*``
+     - west
+     - centred in the south band, every fourth track
+   * - ``bmp_*``, ``trig_*``
+     - east
+     - centred 120 um below bank 12's halo, every fourth track
+   * - ``reg_*``
+     - south
+     - centred a third of the way along, every fourth track
+   * - ``clk``, ``rst_n``
+     - south
+     - at the middle, 10.08 um apart
+   * - ``test_mode``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - north
+     - over the three spines
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's. The six taps per net stand at x = (i + 0.5) W / 6
+with W = 3,502.08 um, 583.68 um apart against the base's 462.72 um, on the tap
+line at y = 1,098.09. The design plan derives the drop on this grid from the
+base's measured 0.766% as 0.90% to 1.13% at about 182 mW, under the 1.6% limit,
+so the strap widths stay.

@@ -681,7 +681,76 @@ Targets
    * - Everything else
      - as release 2.1, on a full ``make signoff``
 
+Release 3.0
+-----------
+
+Release 3.0 adds ``density_engine_1k``, a derivative for a display with twice the vertical resolution. Its 13 banks are RM_IHPSG13_1P_1024x64_c2_bm_bist of 16 rows each, so the bitmap is 256 columns by 208 rows, and it runs ``clk`` at 120 MHz. Units, bank frame, update loop, mask SRAM, ports, register map and function (revision 2) are those of release 2.2. The base's hand-off stays release 2.2, rebuilt from its own commit, because the chip signed its grid against that database. The main line builds, tests and signs off the base beside the derivative from the same RTL, as a check that it is still that design.
+
+Why 120 MHz
+~~~~~~~~~~~
+
+The 1024x64 macro's clock to DOUT is 7.27 to 7.41 ns at the slow corner, and about 7.34 ns at the base's operating point (0.1 ns of clock slew, a read-data flop's load). At 8.333 ns the read takes 7.34 x 1.05 + 0.32 + 0.25 + 0.05 = 8.33 ns, so it has no slack without the SRAM clock lead. The lead of release 2.0 is therefore required on every bank. At the band's floor of 0.17 ns the read keeps about +0.16 ns, and at 0.20 ns about +0.19 ns. The read-data registers stay at the DOUT pins, the lead trim of release 2.2 is kept with its band of 0.17 to 0.23 ns by the clock check, and the read slack of every bank is recorded. At 7.407 ns the read would need a lead of about 0.9 ns, beyond what the skew limit leaves, so the derivative has no 135 MHz grade.
+
+What changes
+~~~~~~~~~~~~
+
+- The bank depth is a parameter of ``density_engine`` (``BANK_ROWS``, 8 by default or 16), and the bank takes ``sram_512x64`` or ``sram_1024x64`` by it. ``density_engine_1k`` is a module of its own file that holds one instance of the engine with 16 rows a bank and no other cell, so every hand-off view carries its own cell name.
+- Row, bank address and the counters of the sweep, the readout and the BIST follow the depth (interface specification, Bank depth). ID bits [15:14] give the depth, and the derivative resets ROW_SCALE to 2.0 rows per dB. The row is 8 bits wide only where it carries 208 values.
+- The mask SRAM keeps 256 words. In the derivative each March element has 512 bank-word pairs, so the mask takes a word only in the first half of each ascending element and the second half of each descending one.
+- The bench is one file for both designs, with the depth and top given by defines in each design description. Every run of the base runs in the derivative with its rows, lengths and windows derived from the depth. The workload run keeps every segment within 13 rows in both designs, since at twice the rows per dB the base's levels would span 20 to 26 rows and a spectrum would take about 1,000 cycles. The peak run sets its own REF_LEVEL and ROW_SCALE so that its fill reaches row 0 and the last row.
+- The flow takes the design as a make variable and builds each into a folder of its own. The derivative's settings source the base's and change the bank SRAM, the lone bank's place, the mask SRAM's clearance and the pin plan (floorplan notes, Derivative).
+
+Derivative size and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell count hardly moves with the depth. The derivative's first synthesis has 30,234 cells (27,990 without buffers and ties) and 463,994 um2, against 29,890 cells and 460,106 um2 for the base from the same RTL, so NUM_BANKS stays 13 and the base's sizing rule holds.
+
+SRAM power at the peak scales by the read-modify-write energy, (91.83 + 110.92) / (68.90 + 80.02) = 1.36, and by the clock, 120 / 135. From the base's 130.2 mW in the banks that gives about 157.5 mW, 1.6 mW in the mask and about 23 mW of logic, so the peak is about 182 mW, 1.17 times the base's 156 mW. The drop along the Metal5 pair on the tap line scales with power times width (about 1.47 times the base's) and the drop along the TopMetal1 straps with power times height over width (about 1.17 times). From the base's 0.766% the derivative's drop on the base's grid therefore lies between 0.90% and 1.13%, whatever the split between the two layers, below the 1.6% limit, so the grid keeps the base's strap widths and pitch rule.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base ``density_engine``
+     - Derivative ``density_engine_1k``
+   * - Sign-off
+     - release 2.2's verdict, record passing
+     - SIGNOFF PASS, or OPEN on ``tool:`` rows alone
+   * - ``clk``
+     - 7.407 ns
+     - 8.333 ns
+   * - Setup and hold
+     - every corner, both modes, 5% OCV, 250 / 50 ps
+     - the same
+   * - Port budgets
+     - fft 3.3, bmp 3.8, trig 4.2, reg 8 ns; test ports a quarter period
+     - the same
+   * - Insertion and skew
+     - 3.0 and 0.6 ns over every sink
+     - the same, every SRAM lead 0.17 to 0.23 ns by the clock check
+   * - Throughput, trigger
+     - 512 cycles a spectrum, 12 cycles
+     - the same, on segments within 13 rows
+   * - Size
+     - as release 2.2
+     - about 31,000 synthesized cells
+   * - Outline
+     - release 2.2's
+     - 53% starting utilization at 1.6:1, from its first synthesis
+   * - Static drop
+     - as release 2.2
+     - at most 1.6% on the worst rail at its peak run's power
+   * - Tapeout checklist, test, bench
+     - as release 2.2
+     - as the base, mutants on the derivative's own draw
+   * - CI
+     - within 20 minutes with both designs
+     -
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0. Release 2.2 keeps release 2.1's RTL.
+The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0. Release 2.2 keeps release 2.1's RTL. Release 3.0 makes the bank depth a parameter and adds the derivative's top, with the base's function unchanged (proved by equivalence against release 2.2's RTL), and freezes the derivative's outline from its first synthesis (core 3,461.76 x 2,150.82 um, in ``flow/outline_1k.tcl``).
