@@ -113,10 +113,12 @@ module bitmap_bank #(
     wire zero_word = ~|bank_read_data;
     wire write_back = request_write & ~(request_decay & zero_word);
 
-    // Both depths name the block alike, so the macro keeps one path.
+    // Both depths name the block u_sram, as the bank's SRAM instance was named before the depth became a
+    // parameter. Every name then sorts as it did, and the placer, which orders instances by name, gives the
+    // base the layout of release 2.2.
     generate
-        if (BANK_ROWS == 16) begin : g_sram
-            sram_1024x64 u_sram (
+        if (BANK_ROWS == 16) begin : u_sram
+            sram_1024x64 u_wrapper (
                 .clk        (gated_clk),
                 .enable     (request_read | write_back),
                 .write      (request_write),
@@ -124,8 +126,8 @@ module bitmap_bank #(
                 .write_data (write_data),
                 .read_data  (sram_read_data)
             );
-        end else begin : g_sram
-            sram_512x64 u_sram (
+        end else begin : u_sram
+            sram_512x64 u_wrapper (
                 .clk        (gated_clk),
                 .enable     (request_read | write_back),
                 .write      (request_write),
