@@ -1,9 +1,9 @@
 # DERIVATIVE
-# 1024-word banks at 120 MHz. Its outline is computed from its own synthesis until it is frozen, and its pins
-# come from the pin plan of its settings, since no earlier abstract binds it.
+# 1024-word banks at 120 MHz, in an outline frozen from its own first synthesis. Its pins come from the pin plan of
+# its settings, since no earlier abstract binds it.
 DESIGN_DESCRIPTION := designs/density_engine_1k.json
 SETTINGS := flow/settings_1k.tcl
-OUTLINE_FILE :=
+OUTLINE_FILE := flow/outline_1k.tcl
 FROZEN_ABSTRACT :=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
