@@ -9,10 +9,16 @@ set block [ord::get_db_block]
 # Bank 5's SRAM takes its clock from the top of its bank's tree, past its leaf and the tree's buffers, so that it
 # leads its read-data registers by some tenths of a nanosecond while every other SRAM keeps its lead. The two nets
 # that change lose their wires and are timed without them.
-set sram [$block findInst {g_bank\[5\].u_bank.u_sram.u_macro}]
-if {$sram eq "NULL"} {
-  error "no SRAM of bank 5 in $::env(CASE_DEF)"
+set srams [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {(^|\.)g_bank\\?\[5\\?\]\.} [$inst getName]]} {
+    continue
+  }
+  set inst
+}]
+if {[llength $srams] != 1} {
+  error "[llength $srams] SRAMs of bank 5 in $::env(CASE_DEF), not one"
 }
+set sram [lindex $srams 0]
 set pin [$sram findITerm A_CLK]
 set leaf_net [$pin getNet]
 set net $leaf_net
