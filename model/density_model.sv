@@ -958,42 +958,43 @@ package density_model;
       return candidates.size() > 0;
     endfunction
 
-    // The candidates are rebuilt only on a word that some of them miss
     function readout_check check_word(int id, int index, bit [63:0] data);
       readout_check result;
-      history_candidate kept [$];
       history_candidate best;
-      bit missed [$];
-      bit any_missed = 0;
+      bit missed = 0;
       result = '{ok: 1, compared: 0, word: index, expected: 0, candidates: candidates.size()};
       foreach (candidates[n]) begin
         bitmap_image image = candidates[n].snapshot[id];
-        bit miss = 0;
-        if (image.known) begin
-          result.compared = 1;
-          if (image.readout_word(index) == data) begin
-            candidates[n].matched_words++;
-          end else begin
-            miss = 1;
-            if (best == null || candidates[n].matched_words > best.matched_words)
-              best = candidates[n];
-          end
+        if (!image.known)
+          continue;
+        result.compared = 1;
+        if (image.readout_word(index) == data) begin
+          candidates[n].matched_words++;
+        end else begin
+          missed = 1;
+          if (best == null || candidates[n].matched_words > best.matched_words)
+            best = candidates[n];
         end
-        missed.push_back(miss);
-        any_missed |= miss;
       end
-      if (!any_missed)
-        return result;
-      foreach (candidates[n])
-        if (!missed[n])
-          kept.push_back(candidates[n]);
-      if (kept.size() == 0) begin
+      if (missed && !keep_matching(id, index, data)) begin
         result.ok = 0;
         result.expected = best.snapshot[id].readout_word(index);
-        return result;
       end
-      candidates = kept;
       return result;
+    endfunction
+
+    // Drops the candidates that miss a readout word, unless that leaves none
+    local function bit keep_matching(int id, int index, bit [63:0] data);
+      history_candidate kept [$];
+      foreach (candidates[n]) begin
+        bitmap_image image = candidates[n].snapshot[id];
+        if (!image.known || image.readout_word(index) == data)
+          kept.push_back(candidates[n]);
+      end
+      if (kept.size() == 0)
+        return 0;
+      candidates = kept;
+      return 1;
     endfunction
 
     function void finish_readout(int id);

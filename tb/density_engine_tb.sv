@@ -12,7 +12,7 @@ module density_engine_tb;
   localparam real REG_CLK_PERIOD_NS = 20.0;
   localparam real RESET_LOW_NS = 80.0;
   localparam real SAMPLE_DELAY_NS = 0.1;
-  localparam int QUIET_CYCLES = 2 * 16 * MOST_PASSES + 64;   // longest drain of a full row FIFO, 16 rows of every pass
+  localparam int QUIET_PASSES = 8;           // passes a row in the drain of a full row FIFO, at least
   localparam int DRAWING_LAG_BINS = 40;      // bins accepted but not drawn: row FIFO, magnitude pipeline, margin
   localparam int RESET_ACTS_EDGES = 3;       // two synchronizer stages and one for the reset tree
   localparam int READY_AFTER_RESET = 8;
@@ -159,6 +159,7 @@ module density_engine_tb;
   longint spectrum_start_edges [$];
   int framed_bins = 0;
   int boundary_after_bin [DRAWING_LAG_BINS];   // spectra completed after each of the last framed bins
+  int passes_of_bin [DRAWING_LAG_BINS];        // segment passes of each of the last framed bins
   int spectra_completed = 0;
   bit trigger_enable_model = 0;
   bit [31:0] mask_before_write [int];
@@ -220,6 +221,10 @@ module density_engine_tb;
   int drawn_floor = 0;                       // spectra drawn or lost when the engine was last idle or reset
   int framing_errors_total = 0;              // early or missing fft_last of every framed spectrum
   int errors_upto [int];                     // framing_errors_total by spectra accepted
+
+  // STEP TIMES
+  real step_due = 0.0;                       // next clk step, once the period is measured
+  real reg_step_due = 0.0;
 
   // TEST CHAINING
   bit between_tests = 0;                     // both resets held while the next test waits for its start
@@ -452,6 +457,8 @@ module density_engine_tb;
       end
       level = bin_level(accepted.i, accepted.q);
       row = row_of(level, spectrum_ref_level, spectrum_row_scale);
+      passes_of_bin[framed_bins % DRAWING_LAG_BINS] =
+        segment_passes(framing.first ? row : spectrum_rows[$], row, framing.first);
       spectrum_rows.push_back(row);
       if (verbose)
         $display("cycle %0d: spectrum %0d bin %0d (%0d, %0d) level %0d row %0d%s", at_cycle, spectrum_id,
@@ -603,8 +610,19 @@ module density_engine_tb;
 
     // CORE RESET
 
+    // A full row FIFO of 16 rows drains at two cycles a pass. The bound takes the longest
+    // segment among the bins that may still be queued, and never fewer than 8 passes, the
+    // longest of the base, so that the base keeps its timing.
+    function automatic int quiet_cycles();
+      int passes = QUIET_PASSES;
+      foreach (passes_of_bin[n])
+        if (passes_of_bin[n] > passes)
+          passes = passes_of_bin[n];
+      return 2 * 16 * passes + 64;
+    endfunction
+
     function automatic bit engine_quiet();
-      return cycle - last_drawn_cycle > QUIET_CYCLES;
+      return cycle - last_drawn_cycle > quiet_cycles();
     endfunction
 
     // The core drops all work; counts drawn before are kept, rows and sweeps in flight are lost
@@ -675,15 +693,25 @@ module density_engine_tb;
       repeat (cycles) next_cycle();
     endtask
 
-    // The step counters are waited on, since an event waited for late still counts as seen
+    // A wait on a step counter is evaluated again at every pass of the simulator over the
+    // design's triggers, which cost about a tenth of the run time. The wait is therefore a
+    // delay to the next step, which runs first at that time because its own delay was set
+    // earlier. The counter is waited on only where the delay does not reach past the step.
+    // Counters and not events are waited on, since an event waited for late still counts as seen.
     task automatic next_cycle();
       longint start = cycle;
-      wait (cycle != start);
+      if (step_due > $realtime)
+        #(step_due - $realtime);
+      if (cycle == start)
+        wait (cycle != start);
     endtask
 
     task automatic next_reg_cycle();
       longint start = reg_cycle;
-      wait (reg_cycle != start);
+      if (reg_step_due > $realtime)
+        #(reg_step_due - $realtime);
+      if (reg_cycle == start)
+        wait (reg_cycle != start);
     endtask
 
     task automatic wait_reg_clock(int cycles);
@@ -980,7 +1008,7 @@ module density_engine_tb;
       bit [31:0] status;
       forever begin
         wait_idle();
-        wait_clock(QUIET_CYCLES);
+        wait_clock(quiet_cycles());
         read_register(ADDR_STATUS, status);
         if (status[2:0] == 0)
           break;
@@ -1550,7 +1578,7 @@ module density_engine_tb;
       random_walk(rows, COLUMNS, 8);
       send_rows(rows[0:count - 1], 0);
       wait_input_drained();
-      wait_clock(QUIET_CYCLES);
+      wait_clock(quiet_cycles());
     endtask
 
     task automatic send_rest(int rows[$], int count);
@@ -1824,7 +1852,7 @@ module density_engine_tb;
       phase("review case R7");
       send_bins(batch[0:99]);
       wait_input_drained();
-      wait_clock(QUIET_CYCLES + 10);
+      wait_clock(quiet_cycles() + 10);
       #(3.1);
       rst_n = 0;
       send_bins(batch[100:COLUMNS - 1]);
@@ -2334,7 +2362,7 @@ module density_engine_tb;
       phase("BIST before readout");
       send_bins(batch[0:149]);
       wait_input_drained();
-      wait_clock(QUIET_CYCLES);
+      wait_clock(quiet_cycles());
       request(COMMAND_BIST | COMMAND_READOUT);
       send_bins(batch[150:COLUMNS - 1]);
       wait_bist(0);
@@ -2755,7 +2783,7 @@ module density_engine_tb;
       random_walk(rows, SHORT_BINS, 6);
       send_rows(rows[0:SHORT_BINS / 2 - 1], 0);
       wait_input_drained();
-      wait_clock(QUIET_CYCLES);
+      wait_clock(quiet_cycles());
       command(COMMAND_DECAY, 0, 64, readout_id, decay_id);
       history.set_first(decay_id, history.accepted() + 1);
       drawn = history.accepted();
@@ -3091,7 +3119,7 @@ module density_engine_tb;
       wait_input_drained();
       // The banks take passes in two cycles of each four, and reg_clk is 2.4 clk cycles
       // long, so a random start moves the access against both
-      wait_clock(QUIET_CYCLES + random_range(0, 11));
+      wait_clock(quiet_cycles() + random_range(0, 11));
       spectra_before = history.accepted();
       fork
         begin
@@ -3422,17 +3450,40 @@ module density_engine_tb;
 
   // CLOCK STEPS
   // A step runs just after each rising edge: it takes the transfers of that
-  // edge, samples the outputs, checks them and drives the next inputs.
-  initial forever begin
+  // edge, samples the outputs, checks them and drives the next inputs. From the
+  // second edge on, the steps follow by delays of the period measured there.
+  initial begin
+    real first_edge;
+    real period;
     @(posedge clk);
+    first_edge = $realtime;
     #(SAMPLE_DELAY_NS);
     bench.clock_step();
+    @(posedge clk);
+    period = $realtime - first_edge;
+    #(SAMPLE_DELAY_NS);
+    forever begin
+      bench.clock_step();
+      step_due = $realtime + period;
+      #(period);
+    end
   end
 
-  initial forever begin
+  initial begin
+    real first_edge;
+    real period;
     @(posedge reg_clk);
+    first_edge = $realtime;
     #(SAMPLE_DELAY_NS);
     bench.reg_step();
+    @(posedge reg_clk);
+    period = $realtime - first_edge;
+    #(SAMPLE_DELAY_NS);
+    forever begin
+      bench.reg_step();
+      reg_step_due = $realtime + period;
+      #(period);
+    end
   end
 
   // FRESH START
@@ -3492,6 +3543,8 @@ module density_engine_tb;
     framed_bins = 0;
     foreach (boundary_after_bin[n])
       boundary_after_bin[n] = 0;
+    foreach (passes_of_bin[n])
+      passes_of_bin[n] = 0;
     spectra_completed = 0;
     trigger_enable_model = 0;
     mask_before_write.delete();
