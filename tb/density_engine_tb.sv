@@ -2294,6 +2294,14 @@ module density_engine_tb;
       check_march_state("mask", words, 64'hFFFF_FFFF);
     endtask
 
+    // Cycles from the request of a BIST run to a word pair of a March element, less the few
+    // cycles of its start. Each element takes a frame of 4 cycles for every pair of bank
+    // words, and a descending one counts its pairs from the top.
+    function automatic int bist_cycles(int element, int pair);
+      bit descending = element == 3 || element == 4;
+      return element * SWEEP_CYCLES + 4 * (descending ? BANK_WORDS / 2 - 1 - pair : pair);
+    endfunction
+
     // Four offsets in consecutive clk cycles from the last release put one reset between
     // any two writes of adjacent cycles, well inside an element that writes
     task automatic reset_in_bist(int offset, int run_cycles);
@@ -2382,8 +2390,9 @@ module density_engine_tb;
       expect_counters();
 
       phase("rst_n in BIST");
+      // The same word pairs at every depth, which lie within the mask's 256 words as well
       for (int trial = 0; trial < 8; trial++)
-        reset_in_bist(trial % 4, (trial < 4 ? 2600 : 4600) * DEPTH_SCALE);
+        reset_in_bist(trial % 4, trial < 4 ? bist_cycles(2, 138) : bist_cycles(4, 129));
       run_bist_case(0, 0);
       send_sync_bin();
       wait_input_drained();
