@@ -107,7 +107,9 @@ equivalence-release: base-design $(RELEASE_EQUIVALENCE_DIR)/job.yaml $(RELEASE_I
 
 # BAD INPUT
 # Release 1.0's RTL, of revision 1, differs in function, so the proof against it
-# must end on a difference (exit 1), not on a pass or on no answer.
+# must end on a difference that the checker found: exit 1, or exit 2 where it found
+# the difference with the bank macros paired by a guess, since their names differ
+# from that release's. A pass, or no answer without a difference, fails the case.
 RELEASE_BAD_COMMIT := 22f204a
 
 .PHONY: equivalence-release-case
@@ -115,7 +117,8 @@ RELEASE_BAD_COMMIT := 22f204a
 equivalence-release-case: base-design
 	@mkdir -p $(LOGS); log=$(LOGS)/equivalence_release_case.log; \
 	$(MAKE) --no-print-directory RELEASE_COMMIT=$(RELEASE_BAD_COMMIT) equivalence-release > $$log 2>&1 || true; \
-	if grep -q '^equivalence with $(RELEASE_BAD_COMMIT) exit 1,' $$log && grep -q 'Verdict: NOT-EQUIVALENT' $$log; then \
+	if grep -Eq '^equivalence with $(RELEASE_BAD_COMMIT) exit [12],' $$log && \
+	   grep -Eq 'Verdict: NOT-EQUIVALENT|Found difference' $$log; then \
 	  echo "PASS  equivalence-release fails on $(RELEASE_BAD_COMMIT): $$(grep -m1 'Verdict: ' $$log | sed 's/.*Verdict: //')"; \
 	  echo "equivalence-release-case: 0 failed"; \
 	else echo "FAIL  equivalence-release did not find $(RELEASE_BAD_COMMIT) different"; tail -n 5 $$log; \
