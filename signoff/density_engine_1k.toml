@@ -60,8 +60,21 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
 
 # POWER
-# The workload, its window, each macro's macro_mw and the supply taps are still to be set: the window comes from
-# the power check of both spans of the peak run, and the taps from the frozen outline. Until then the whole peak
-# run is the workload, with no window, no macro_mw and the analysis's own sources.
 [power]
 workload = "test=peak,seed=13"
+# The peak run is the specification's peak workload, with the fill, noise, sweep and readout of the base's at
+# 208 rows. Its busiest 1,024 cycles of drawing and 1,024 cycles of its decay sweep were both taken through power on
+# the derivative's first full layout, 181.53 mW against 171.24 mW, so the window is the drawing span (runs/, the
+# release 3.0 record).
+from_ns = 200000
+to_ns = 208533
+# An SRAM's access energy is on its clock pin under conditions of A_MEN, A_WEN and A_REN, and power analysis
+# weighs each condition by the product of the pins' duties over the whole window. These pins are correlated and
+# the bank clocks are gated, so it finds only part of a macro's access energy. Each macro gets the rest of its
+# counted access energy in this window here, which make macro-power derives and holds within 2%.
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.476
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.766
+# Supply taps of the frozen outline: six TopMetal1 pins per net on the tap line at mid-height, on the strap pair
+# at each tap x = (i + 0.5) W / 6 with W = 3,502.08 um, VDD 5 um west of it and VSS 5 um east.
+sources.VDD = [["TopMetal1", 286.84, 1098.09], ["TopMetal1", 870.52, 1098.09], ["TopMetal1", 1454.20, 1098.09], ["TopMetal1", 2037.88, 1098.09], ["TopMetal1", 2621.56, 1098.09], ["TopMetal1", 3205.24, 1098.09]]
+sources.VSS = [["TopMetal1", 296.84, 1098.09], ["TopMetal1", 880.52, 1098.09], ["TopMetal1", 1464.20, 1098.09], ["TopMetal1", 2047.88, 1098.09], ["TopMetal1", 2631.56, 1098.09], ["TopMetal1", 3215.24, 1098.09]]
