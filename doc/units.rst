@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-The engine is one flat level, ``density_engine``, built from the units below. Every unit in the core domain has the ports ``clk``, ``reset_n`` (the synchronized core reset, active low) and ``scan_en``. The register port, which works on both clocks, has ``scan_en`` as well. Signals between units are registered at their source unless the table says otherwise. A pulse is high for exactly one ``clk`` cycle.
+The engine is one flat level, ``density_engine``, built from the units below. The derivative ``density_engine_1k`` holds the same engine with 16 rows a bank as its only instance, ``u_engine``, so its flat names carry that prefix. Every unit in the core domain has the ports ``clk``, ``reset_n`` (the synchronized core reset, active low) and ``scan_en``. The register port, which works on both clocks, has ``scan_en`` as well. Signals between units are registered at their source unless the table says otherwise. A pulse is high for exactly one ``clk`` cycle.
 
 Instances
 ---------
@@ -25,7 +25,7 @@ Instances
      - frame_scheduler
      - clk
    * - ``g_bank[N].u_bank``
-     - bitmap_bank (holds ``u_sram``, a sram_512x64)
+     - bitmap_bank (holds the generate block ``u_sram`` with ``u_wrapper``, a sram_512x64, or a sram_1024x64 at 16 rows a bank)
      - clk
    * - ``u_bitmap_readout``
      - bitmap_readout
@@ -63,6 +63,9 @@ No kit cell or macro appears outside these wrappers. The macro or cell inside ea
    * - sram_512x64
      - ``clk``, ``enable``, ``write``, ``address[8:0]``, ``write_data[63:0]``, ``read_data[63:0]``
      - RM_IHPSG13_1P_512x64_c2_bm_bist. A read at an edge gives ``read_data`` after that edge, held until the next read. A_BM and A_DLY tied high, BIST ports tied off
+   * - sram_1024x64
+     - ``clk``, ``enable``, ``write``, ``address[9:0]``, ``write_data[63:0]``, ``read_data[63:0]``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist, tied and read as sram_512x64
    * - sram_256x32
      - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[31:0]``, ``read_data[31:0]``
      - RM_IHPSG13_1P_256x32_c2_bm_bist, tied as above
