@@ -183,6 +183,47 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# OPEN AREA UNDER THE LONE BANK
+# The east column under the lone bank is far larger than its logic needs. Rows there would hold only filler
+# cells, whose Activ leaves the die under the kit's global Activ density, so below the rows kept for the lone
+# bank's logic and the readout the rows are removed and a hard blockage keeps the placer out, and the fill takes
+# the area instead.
+if {$lone_bank_side eq "north" && [info exists lone_column_rows] && [llength $lone] > 0} {
+  set lone_box [[lindex $lone 0] getBBox]
+  set open_x [expr {double([$lone_box xMin]) / $dbu}]
+  set open_bottom [expr {$stack_bottom - $macro_halo}]
+  set open_top [expr {double([$lone_box yMin]) / $dbu - $macro_halo - $lone_column_rows}]
+  if {$open_top - $open_bottom < $lone_bank_band} {
+    error [format "%.2f um of open area under the lone bank, less than %.1f" [expr {$open_top - $open_bottom}] \
+      $lone_bank_band]
+  }
+  set open_left [expr {round($open_x * $dbu)}]
+  set open_low [expr {round($open_bottom * $dbu)}]
+  set open_high [expr {round($open_top * $dbu)}]
+  set opened 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $open_low || [$box yMax] > $open_high || [$box xMax] <= $open_left} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set kept [expr {($open_left - [$box xMin]) / $step}]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$kept > 0} {
+      odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $kept $step
+    }
+    incr opened
+  }
+  create_blockage -region [list $open_x $open_bottom [expr {$core_margin_x + $core_width}] $open_top]
+  puts [format "Open area under the lone bank: %.2f x %.2f um, %d rows cut" \
+    [expr {$core_margin_x + $core_width - $open_x}] [expr {$open_top - $open_bottom}] $opened]
+}
+
 # The spines carry the bank buses, so the placer may fill them only partly.
 set south_band_top [expr {$stack_bottom - $macro_halo}]
 for {set column 0} {$column < $columns - 1} {incr column} {

@@ -8,6 +8,9 @@ set bank_sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set lone_bank_side north
 # The south band is 255 um between the halos, 3.8 um short of the base's 100 um of rows over the mask SRAM.
 set mask_sram_clearance 80.0
+# Rows kept under bank 12's halo for its logic, the readout gather and the output registers. The first layout
+# placed them within 300 um of it; the rest of the column down to the south band is left to fill.
+set lone_column_rows 500.0
 
 # PINS
 # The base's edges and names, in places of the derivative's own: the FFT input in the middle of the south band on
