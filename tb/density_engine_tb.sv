@@ -2403,6 +2403,14 @@ module density_engine_tb;
       requests_during_bist();
       bist_after_last_bin();
       expect_counters();
+
+      // Every bank decodes the select on its own, so each is injected once
+      phase("BIST_INJECT on the other banks");
+      for (int b = 1; b < NUM_BANKS - 1; b++)
+        if (b != 7)
+          run_bist_case(BIST_INJECT_ENABLE | b, 32'h1 << b);
+      write_register(ADDR_BIST_INJECT, 0);
+      expect_model_register(ADDR_BIST_INJECT);
     endtask
 
     // Bank frame model, readout and decay requested while BIST runs from an idle input
