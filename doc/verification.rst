@@ -6,7 +6,7 @@ The engine is checked at its ports by one self-checking testbench, ``density_eng
 Reference model
 ---------------
 
-The package ``density_model`` holds the model. Its sizes follow from ``NUM_BANKS`` alone, which is 13, so the bitmap has 104 rows and a readout 6,656 words.
+The package ``density_model`` holds the model. Its sizes follow from ``NUM_BANKS``, which is 13, and from the bank depth, which the define ``DENSITY_BANK_ROWS`` of each design description gives (8 in the base, 16 in the derivative), so the bitmap has 104 or 208 rows and a readout 6,656 or 13,312 words. The ID's depth field and the reset value of ROW_SCALE follow from the depth as the specification gives them.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,9 @@ Bank work starts at a spectrum boundary of the drawing, which the bench does not
 Testbench
 ---------
 
-Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns since release 2.0. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, as release 1.1's bench did. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
+Both clocks run from time zero, ``clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 20 ns with an offset, so that the phase between them sweeps through every run. Sign-off and the SRAM access count pass the period of the first clock of the design description, 7.407 ns in the base since release 2.0 and 8.333 ns in the derivative. Without the argument the bench falls back to 8.333 ns, the period of releases 1.0 and 1.1, as release 1.1's bench did. Both resets are low from time zero for 101 ns. The bench samples every output 0.1 ns after each rising edge of its clock, takes the transfers of that edge, checks, and drives the next inputs. It never reads an output before the third edge of a reset, so it does not depend on any start value. Random numbers come from a generator of the bench's own, seeded by ``+seed``, so a run repeats exactly in any simulator.
+
+One bench serves both designs. The design description's bench defines name the top (``DENSITY_TOP``) and the bank depth (``DENSITY_BANK_ROWS``), and with neither the bench builds the base. Every run of the base runs in the derivative. Rows placed by a test keep their level at the reset scale (a row of the base becomes twice the row in the derivative), the full-range ROW_SCALE of the arithmetic and peak runs doubles (1.125 to 2.25 rows per dB), and the readout length, sweep length, BIST word counts and every watchdog and wait follow from the depth, so rows 104 to 207 are drawn, decayed and read out. Noise runs generate their segments in rows, so their passes per bin stay as in the base. The throughput run, which gives ``spectrum_cycles``, stays at the reset scale with every segment within NUM_BANKS rows, which the bench checks on the bins it sends.
 
 A run can hold a second test. With ``+then=NAME +then_seed=N`` the bench runs test NAME once the first test has passed. Both resets go low again, every variable of the bench and the model takes its value of time zero, and the generator is seeded from N as ``+seed=N`` seeds it. The resets stay low until the clocks are back in the phase that they had at time zero, which is a common multiple of both periods (9.26 us at the 7.408 ns that the simulator makes of 7.407 ns), and the second test then releases them 101.3 ns later, as at time zero. The resets are therefore low for at least 181 ns, against the specification's 80 ns. Every register access then crosses between the clocks exactly as in the test's own run. The SRAMs keep their contents through the resets, as the specification says. Both chained second tests, arithmetic and clear_race, clear the bitmap by a sweep with DECAY_SHIFT 0 before they draw, and the fresh model takes the mask as unknown until a test writes it. Each test prints its own summary line with its length in ``clk`` cycles, and ``FIGURE cycles`` gives the length of the whole run.
 
@@ -85,7 +87,7 @@ Each run is one entry of the bench's plus-arguments, with a fixed seed. The sign
      - Resets; Register port; Readout; R6
      -
    * - ``+test=bist +seed=8``
-     - A passing run from idle that leaves every count and mask word at zero, BIST_INJECT on banks 0, 7 and 12 and on the mask with only that SRAM flagged, a run with the enable bit clear. BIST requested in the middle of a spectrum: the input stops after its ``fft_last`` and takes no bin until STATUS shows the run done. BIST and readout requested together, and a mask write during a run. ``rst_n`` in the middle of eight runs, at four consecutive ``clk`` offsets from the last release in an ascending and in a descending element, then STATUS and BIST_STATUS at 0, a readout and a read of the whole mask. Every bank and the mask must hold solid backgrounds that change at most once along their word addresses.
+     - A passing run from idle that leaves every count and mask word at zero, BIST_INJECT on banks 0, 7 and 12 and on the mask with only that SRAM flagged, a run with the enable bit clear. BIST requested in the middle of a spectrum: the input stops after its ``fft_last`` and takes no bin until STATUS shows the run done. BIST and readout requested together, and a mask write during a run. ``rst_n`` in the middle of eight runs, at four consecutive ``clk`` offsets from the last release in an ascending and in a descending element, then STATUS and BIST_STATUS at 0, a readout and a read of the whole mask. Every bank and the mask must hold solid backgrounds that change at most once along their word addresses. Last, BIST_INJECT on each bank that the first phase leaves out (banks 1 to NUM_BANKS - 2 but 7), one BIST each with only that bank flagged, since every bank decodes the select on its own.
      - Memory BIST; Resets; R8
      -
    * - ``+test=registers +seed=9``
