@@ -259,8 +259,8 @@ Rows D1 to D6 were found in a review of the plan for release 3.0, which adds the
    * - D1
      - Rows derived from the depth double the workload's segment spans. At the base's levels and twice the rows per dB the noise would span 20 to 26 rows, two passes a bin, and a spectrum would take about 1,000 cycles against the goal of 512.
      - serious
-     - The workload run sets a scale at which every segment stays within 13 rows in both designs, the other runs cover rows 104 to 207, the peak run sets its own scale so that its fill reaches rows 0 and 207, and the integration notes give the stall rate on noise at the derivative's reset scale.
-     - ``spectrum_cycles`` of the derivative's workload run and the peak run's fill readout in ``release 3.0``.
+     - In this bench ``spectrum_cycles`` comes from the throughput run, which keeps the reset scale and checks that every segment stays within 13 rows in both designs. The workload run draws noise generated in rows, so its passes per bin stay as in the base (1 to 4 passes, 88.6% of bank slots filled against 88.9%). The other runs cover rows 104 to 207, the peak run sets its own scale (100 dB, 2.25 rows per dB) so that its fill reaches rows 0 and 207, and the integration notes give the stall rate on noise at the derivative's reset scale.
+     - ``spectrum_cycles`` of the derivative's throughput run and the peak run's fill readout in ``release 3.0``.
    * - D2
      - The derivative's peak is about 182 mW, not 176 mW, and the drop estimate had no basis.
      - minor

@@ -697,7 +697,7 @@ What changes
 - The bank depth is a parameter of ``density_engine`` (``BANK_ROWS``, 8 by default or 16), and the bank takes ``sram_512x64`` or ``sram_1024x64`` by it. ``density_engine_1k`` is a module of its own file that holds one instance of the engine with 16 rows a bank and no other cell, so every hand-off view carries its own cell name.
 - Row, bank address and the counters of the sweep, the readout and the BIST follow the depth (interface specification, Bank depth). ID bits [15:14] give the depth, and the derivative resets ROW_SCALE to 2.0 rows per dB. The row is 8 bits wide only where it carries 208 values.
 - The mask SRAM keeps 256 words. In the derivative each March element has 512 bank-word pairs, so the mask takes a word only in the first half of each ascending element and the second half of each descending one.
-- The bench is one file for both designs, with the depth and top given by defines in each design description. Every run of the base runs in the derivative with its rows, lengths and windows derived from the depth. The workload run keeps every segment within 13 rows in both designs, since at twice the rows per dB the base's levels would span 20 to 26 rows and a spectrum would take about 1,000 cycles. The peak run sets its own REF_LEVEL and ROW_SCALE so that its fill reaches row 0 and the last row.
+- The bench is one file for both designs, with the depth and top given by defines in each design description. Every run of the base runs in the derivative with its rows, lengths and windows derived from the depth. The run that measures ``spectrum_cycles`` (the throughput run in this bench) keeps every segment within 13 rows in both designs, since at twice the rows per dB the base's levels would span 20 to 26 rows and a spectrum would take about 1,000 cycles. The workload run generates its noise in rows, so its passes per bin do not change with the depth. The peak run sets its own REF_LEVEL and ROW_SCALE so that its fill reaches row 0 and the last row.
 - The flow takes the design as a make variable and builds each into a folder of its own. The derivative's settings source the base's and change the bank SRAM, the lone bank's place, the mask SRAM's clearance and the pin plan (floorplan notes, Derivative).
 
 Derivative size and power
