@@ -39,7 +39,7 @@ check_step = start=$$(date +%s); status=0; log=$(CHECKS_DIR)/$(1).log; \
   else result=FAIL; failed=$$((failed + 1)); fi; \
   verdict="$$({ grep -E '$(2)|^FAIL|ERROR|^SIGNOFF |^[a-z-]+: [0-9]+ failed$$' $$log || true; } | tail -n 1)"; \
   if [ $$status -ne 0 ]; then verdict="exit $$status $$verdict"; fi; \
-  printf '%-4s  %-18s %5d s  %s\n' $$result $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $$summary; \
+  printf '%-4s  %-24s %5d s  %s\n' $$result $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $$summary; \
   if [ $$result = FAIL ]; then tail -n 15 $$log | sed 's/^/      /'; fi
 
 check_begin = mkdir -p $(CHECKS_DIR) && summary=$(CHECKS_DIR)/$(1).summary && rm -f $$summary && failed=0
