@@ -3,7 +3,7 @@ Integration notes
 
 The density engine is one flat block, ``density_engine``, in IHP SG13G2. Its die is 2,776.32 x 1,742.58 um with the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges, and the origin of every coordinate below is the die's lower left corner. The block runs on the core clock ``clk`` at 135 MHz (7.407 ns) and on the register-port clock ``reg_clk`` at 50 MHz, which is asynchronous to it. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it at six taps per supply net.
 
-These notes cover release 2.2. It is release 2.1 with the gaps of its testbench closed, power and the static drop taken on the specification's peak workload, and a finer trim of the SRAM clock leads. It keeps release 2.1's RTL and function (revision 2 of the interface specification, ID 0x44450D02), its 135 MHz grade, outline, pins, abstract and memories, so it drops into the chip's floorplan in the place of releases 1.1, 2.0 and 2.1. The chip signs its power grid against this release. The block is not signed off. Its full sign-off ends open on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command passes, and so does every project check. Every layout figure names its run and stands in the table under Layout figures. Releases 1.0 and 1.1 ran ``clk`` at 120 MHz (see Release history).
+These notes cover release 2.2. It is release 2.1 with the gaps of its testbench closed, power and the static drop taken on the specification's peak workload, and a finer trim of the SRAM clock leads. It keeps release 2.1's RTL and function (revision 2 of the interface specification, ID 0x44450D02), its 135 MHz grade, outline, pins, abstract and memories, so it drops into the chip's floorplan in the place of releases 1.1, 2.0 and 2.1. The chip signs its power grid against this release. The block is not signed off. Its full sign-off ends open on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's grid and fill must meet (see Chip tasks over the block). Every other check of the sign-off command passes, and so does every project check. Every layout figure names its run and stands in the table under Layout figures. Releases 1.0 and 1.1 ran ``clk`` at 120 MHz (see Release history). Release 3.0 keeps release 2.2 as the base's hand-off and adds a derivative with 208 rows at 120 MHz, ``density_engine_1k``, which has a section of its own.
 
 What changes for the chip
 -------------------------
@@ -439,6 +439,99 @@ Chip tasks over the block
 - Clock balancing. The chip's tree must match the block's ``clk`` latency at each corner, as described under Clocks. The latency is about 5 ps earlier than release 2.1's.
 - Test controls. The chip ties or drives ``test_mode`` and ``scan_en`` low in functional operation, and connects the scan ports where the pin order file puts them.
 
+The derivative ``density_engine_1k``
+------------------------------------
+
+``density_engine_1k`` is the engine with 13 banks of 1,024 x 64 bits, so its bitmap has 208 rows, for a display with twice the vertical resolution. It is a hand-off of its own, under its own cell name, built from the same RTL as the base in release 3.0 (``make signoff`` in a clean checkout of cdcabb5, with the figures recorded at 19c0257, runs/, the release 3.0 record). Its sign-off ends open on TM2.c alone, as the base's does, so it is not signed off. Ports, port names, register map, function (revision 2) and every figure counted in cycles are the base's. What the chip sees differently is below. Every figure is from that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``density_engine_1k``
+   * - ``clk``
+     - 8.333 ns (120 MHz); the bank read has no slack at 135 MHz
+   * - ID, ROW_SCALE after reset
+     - 0x44454D02 (bits [15:14] give the depth), 0x0200 (2.0 rows per dB)
+   * - Die
+     - 3,502.08 x 2,196.18 um, the core 20.16 um inside the east and west edges and 22.68 um inside the north and south edges
+   * - Layers
+     - Metal1 to TopMetal1, nothing on TopMetal2
+   * - Views
+     - ``build/density_engine_1k/handoff``: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes and the pin order, named ``density_engine_1k*``; ``make check-views DESIGN=density_engine_1k`` holds them to the layout
+   * - Latency to match at ``clk``, the mean arrival at the port registers
+     - 2.048 ns slow, 1.290 ns typical, 0.849 ns fast (``reg_clk`` 0.646, 0.409 and 0.275 ns)
+   * - Insertion and skew of ``clk``
+     - 2.149 / 0.499 ns slow, 1.408 ns typical and 0.962 ns fast insertion, over 4,387 sinks with the 14 SRAM clock pins
+   * - Power on the peak run's busiest 1,024 cycles of drawing
+     - 181.11 mW at the typical corner, 159.15 mW of it in the SRAMs
+   * - Static drop from the taps at that power
+     - 1.00% (11.98 mV) on ``VDD``, 0.97% on ``VSS``
+   * - Current of each supply net
+     - 150.93 mA
+
+Pins keep the base's edges and names, at positions of the derivative's own that ``density_engine_1k.pins`` lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Span
+   * - ``fft_*`` (39)
+     - west, Metal3
+     - y = 118.44 to 182.28, every fourth track
+   * - ``bmp_*`` (67), then ``trig_*`` (9)
+     - east, Metal3
+     - y = 1,634.22 to 1,745.10 and 1,746.78 to 1,760.22
+   * - ``reg_*`` (81)
+     - south, Metal2
+     - x = 1,079.04 to 1,232.64
+   * - ``clk``, ``rst_n``
+     - south, Metal2
+     - x = 1,746.24 and 1,756.32
+   * - ``test_mode``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - north, Metal2
+     - over the three spines, x = 852.00 to 2,646.24
+
+The supply taps stand on the tap line at y = 1,098.09, at x = (i + 0.5) W / 6 with W = 3,502.08 um, ``VDD`` 5 um west of each and ``VSS`` 5 um east. Their currents are uneven, because taps 1 and 4 fall in spines between bank columns and tap 5 over the open east column, where the straps reach few cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - x of ``VDD`` / ``VSS`` (um)
+     - 286.84 / 296.84
+     - 870.52 / 880.52
+     - 1,454.20 / 1,464.20
+     - 2,037.88 / 2,047.88
+     - 2,621.56 / 2,631.56
+     - 3,205.24 / 3,215.24
+   * - ``VDD`` current (mA)
+     - 43.91
+     - 6.10
+     - 43.79
+     - 41.13
+     - 7.58
+     - 8.41
+   * - ``VSS`` current (mA)
+     - 43.87
+     - 6.22
+     - 43.76
+     - 41.00
+     - 7.66
+     - 8.42
+
+The chip's vias onto taps 0, 2 and 3 must carry 44 mA each. TopMetal1 allows 90 mA on the 6 um strap under each pin. At 1.25 times the peak power the block's drop is 1.25% on ``VDD`` and 1.21% on ``VSS``, which leaves the chip grid 0.75% (9.0 mV) and 0.79% (9.5 mV) of the specification's 2%, less than the base leaves it (1.12% and 1.04%).
+
+On noise at the derivative's reset scale (2.0 rows per dB) a bin needs a second pass with a probability of about 37%, against 13% for the base's levels at 1.125 rows per dB (interface specification, Throughput), so the derivative stalls the FFT block about three times as often on the same signal. This figure is derived from the specification's formula and was not measured by a run. The bench's throughput run, at the reset scale with every segment within 13 rows, gives 512.0 cycles a spectrum in both designs.
+
 Release history
 ---------------
 
@@ -475,8 +568,13 @@ Release history
      - 135 MHz
      - revision 2, ID 0x44450D02
      - a new layout of release 2.1's RTL with the same floorplan, grid and pins, with the SRAM clock leads trimmed by the clock check's own figure, and with power and drop taken on the testbench's peak run
+   * - 3.0
+     - 19c0257
+     - 135 MHz base, 120 MHz derivative
+     - revision 2, ID 0x44450D02 (base), 0x44454D02 (derivative)
+     - the base's hand-off stays release 2.2; the derivative ``density_engine_1k`` is a new design from the same RTL, and the main line's base build reproduces release 2.2's layout apart from 13 macro names
 
-Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their own commits, which hold their whole flow, RTL patches and sign-off configurations. The main line builds release 2.2 only. A clean clone of 639ea87 still passes its ``make ci`` on the present machine (``ci: 7 passed, 0 failed``, in 4 min 21 s).
+Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their own commits, which hold their whole flow, RTL patches and sign-off configurations. The main line builds the base as release 2.2's layout, as a check of the shared RTL, and the derivative. A clean clone of 639ea87 still passes its ``make ci`` on the present machine (``ci: 7 passed, 0 failed``, in 4 min 21 s).
 
 Release 1.1's notes gave a workload power of 38.86 mW and a static drop of 0.35% on ``VDD`` and 0.39% on ``VSS`` as the drop at peak power. Both leave out about two thirds of the SRAMs' access energy, for the reason given above, and the drop was taken at the workload's average, not at its peak. The SRAM access energy record corrects them by scaling from the first layout at 135 MHz, not by a new run of release 1.1's database:
 

@@ -287,6 +287,65 @@ The RTL is release 2.1's, unchanged. We ran the sign-off's checks on the release
 
 The wall times above are from a run of the eleven entries before the peak run joined them, bound to four processors, where the sign-off gave ``rtl_simulation_s`` of 16.9 s. With all twelve entries the release run gave 28.1 s, with eight processors shared among the sign-off's checks, against the 40 s of the design description. clear_race grew by 47,605 cycles for its new phase. The other tests give the figures of release 2.1. The bench does not run in the four-state simulator.
 
+Release 3.0 results
+-------------------
+
+The bench runs on both designs. In the release run (runs/, the release 3.0 record) every entry passed on the RTL and, from three random starts and from all ones, on both netlists of each design (gatesim 24 of 24 in each). The derivative's twelve entries took 36.5 s of simulation together, beside the base's sign-off, and the base's 16.4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Derivative
+   * - ``spectrum_cycles``, ``trigger_latency``
+     - 512.0, 11
+     - 512.0, 11
+   * - Lines, branches
+     - 100%, 300 of 302 (99.34%)
+     - 741 of 741, 300 of 302 (99.34%)
+   * - Mutants over all modules, in control logic
+     - 26 of 30, 18 of 20 (bar 26 and 14)
+     - 29 of 30, 18 of 20
+   * - Survivors
+     - 7, 11, 19, 20; 103, 108
+     - 0; 92, 103
+   * - Longest entry
+     - clear_period then clear_race, 649,124 cycles
+     - the same, 1,172,490 cycles
+
+The depth parameter changed the RTL's text, so the mutant draws changed and are numbered afresh. The two branches left are those of release 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design, mutant
+     - Change
+     - Why no port shows it
+   * - base 7
+     - ``memory_bist``: ``mask_take`` stuck at 1 in the mask SRAM's BIST enable
+     - The mask SRAM is enabled in every cycle of a BIST run, which adds reads that the compare does not take; reasoned from the RTL, not proved
+   * - base 11
+     - bank 9's forward gate: test enable stuck at 1
+     - The gate stays open, so its registers load in cycles where they hold the same value; power only, reasoned, not proved
+   * - base 19, 103, 108
+     - resets taken away (``bist_start``, bank 1's ``read_pending``, ``access_request``)
+     - As in release 2.2: only the register itself differs, in the first cycle of a reset
+   * - base 20
+     - bank 12's ``request_write`` stuck at 1 in ``write_back``
+     - As in release 2.2: extra SRAM accesses that change no count
+   * - derivative 0
+     - ``bitmap_readout``: ``issue_valid`` without reset
+     - ``readout_read`` is low in reset and the readout's gate is open, so the register empties within five edges, before the synchronized reset ends
+   * - derivative 92
+     - ``frame_scheduler``: ``slot_decay`` inverted
+     - The write beats repeat the read beat through ``held_decay``, which loads the inverted value, so every write sees the right one; read and idle beats do not use it
+   * - derivative 103
+     - ``frame_scheduler``: ``beat_write`` set on readout beats
+     - A bank writes only on an update beat, and readout beats never update
+
+For the derivative's survivors a scratch copy of the mutant check's design with a digest of every output in every ``clk`` and ``reg_clk`` cycle, ``bmp_data`` while ``bmp_valid`` is low included, and of every SRAM access, ran all twelve entries with no mutant and with each of 0, 92 and 103: all 48 runs passed and every digest matched. Mutant 18 of the derivative's first draw, bank 1's BIST_INJECT decode stuck at 0, showed in BIST_STATUS, and the bist run's new phase catches it in both designs. The base's survivors 7 and 11 were not repeated this way.
+
 Weaknesses that remain
 ----------------------
 
@@ -297,6 +356,8 @@ Weaknesses that remain
 - FRAMING_ERRORS counts an error at an event that the specification does not place in time, so its bounds after a clear in traffic still span the clear's window.
 - The model's ``period_phase`` in the register model is still updated but not read.
 - The meeting run reads the bitmap, so like the other bitmap runs it does not run in the four-state simulator.
+- In the derivative, resets during BIST change the background only at low bank pairs, so the upper half of each bank (address bit 9) is checked only by complete BIST runs, and no directed case makes forwarding depend on address bit 9 alone.
+- The derivative's bench took 36.5 s of the 40 s in the release run, so a new run must find its time in the bench's own cost.
 
 Four-state check
 ----------------
