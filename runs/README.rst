@@ -371,3 +371,43 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 29,890 synthesized; 35,535 placed cells, 588,206.7 um2 with spares
      - `release_2_2.rst <release_2_2.rst>`_
+   * - Release 3.0, derivative: first full layout (working tree, sources of be62d74)
+     - 13 (1K)
+     - full sign-off SIGNOFF FAIL on drc (AFil.g, Activ 34.59%; TM2.c) and record; every other check passed
+     - +0.228 / not read
+     - 0 / 0
+     - +0.068 ns
+     - none
+     - 0 (DRC: AFil.g, TM2.c)
+     - 30,234 synthesized
+     - `release_3_0.rst <release_3_0.rst>`_
+   * - Release 3.0, base: new RTL with the bank SRAM under ``g_sram`` (6a677fc)
+     - 13
+     - global route stopped: placement differs from release 2.2 and one gcell edge overflows
+     - not timed
+     - not timed
+     - not timed
+     - 1 gcell edge
+     - not routed
+     - 29,890 synthesized
+     - `release_3_0.rst <release_3_0.rst>`_
+   * - Release 3.0: make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record in a clean clone of cdcabb5, base
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; figures written equal to release 2.2's; every project check passed; layout equal to release 2.2's but 13 macro names
+     - +0.218 / +6.490
+     - 0 / 0
+     - +0.068 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,535 placed, 588,206.7 um2
+     - `release_3_0.rst <release_3_0.rst>`_
+   * - Release 3.0: the same run, derivative
+     - 13 (1K)
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed
+     - +0.103 / +7.465
+     - 0 / 0
+     - +0.103 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,234 synthesized; 36,800 placed, 599,390.7 um2
+     - `release_3_0.rst <release_3_0.rst>`_
