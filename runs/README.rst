@@ -371,7 +371,7 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 29,890 synthesized; 35,535 placed cells, 588,206.7 um2 with spares
      - `release_2_2.rst <release_2_2.rst>`_
-   * - Release 3.0, derivative: first full layout (working tree, sources of be62d74)
+   * - Release 3.0, derivative: first full layout (a scratch merge of main and the flow branch before be62d74)
      - 13 (1K)
      - full sign-off SIGNOFF FAIL on drc (AFil.g, Activ 34.59%; TM2.c) and record; every other check passed
      - +0.228 / not read

@@ -40,7 +40,7 @@ Runs
        and Metal4 and 47 on TopMetal1
    * - ``make macro-power`` counter on the derivative's peak run, then ``make power-window-peak
        PEAK_NS="200000 208533"`` and ``make power-window-other OTHER_NS="211396 219929"``
-     - be62d74 with the derivative's power section
+     - the first full layout, with the power section of 6d37210
      - counted SRAM access 159.15 mW on the drawing span, 158.20 mW on the sweep; power 181.53 mW (outside
        the SRAMs 22.37 mW) against 171.24 mW (13.05 mW). The drawing span became the sign-off's window, with
        ``macro_mw`` 2.476 and 0.766
