@@ -293,14 +293,26 @@ the base.
      - flush with the north and east edges, R0, pins down
      - x = 2,697.12 to 3,481.60, y = 1,837.04 to 2,173.50
    * - Rows below bank 12
-     - down to the core's south edge
-     - 1,794.36 um
+     - kept for its logic, the readout and the output registers
+     - 500 um under its halo, y = 1,317.04 down to 1,817.04
+   * - Open area
+     - the rest of the east column down to the south band, rows cut, hard blockage
+     - 784.80 x 1,039.38 um, y = 277.66 to 1,317.04
    * - Mask SRAM
      - pins up, 80 um of rows between its halo and the banks' halo
      - x = 387.84 to 804.48, y = 58.88 to 177.66
 
 The base's 100 um of rows over the mask SRAM would put its halo 3.8 um below
 the core, so the derivative keeps 80 um.
+
+The east column under bank 12 is far larger than its logic needs. With rows
+there it held only filler cells, and because Activ fill stays outside every cell
+outline, the first full layout read 34.59% of Activ against the kit's global
+35%. The floorplan now keeps 500 um of rows under bank 12's halo, which is about
+twice what the first layout's placement used there, cuts the rows of the rest of
+the column down to the south band and covers it with a hard blockage, so the fill
+takes it. The release layout reads 38.24%. No flop lies there, so no spare group
+is needed either.
 
 Spine tracks
 ~~~~~~~~~~~~
