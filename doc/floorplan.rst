@@ -308,8 +308,8 @@ the core, so the derivative keeps 80 um.
 The east column under bank 12 is far larger than its logic needs. With rows
 there it held only filler cells, and because Activ fill stays outside every cell
 outline, the first full layout read 34.59% of Activ against the kit's global
-35%. The floorplan now keeps 500 um of rows under bank 12's halo, which is about
-twice what the first layout's placement used there, cuts the rows of the rest of
+35%. The floorplan now keeps 500 um of rows under bank 12's halo, more than the
+300 um that the first layout's placement used there, cuts the rows of the rest of
 the column down to the south band and covers it with a hard blockage, so the fill
 takes it. The release layout reads 38.24%. No flop lies there, so no spare group
 is needed either.
