@@ -467,6 +467,8 @@ The derivative ``density_engine_1k``
      - 181.11 mW at the typical corner, 159.15 mW of it in the SRAMs
    * - Static drop from the taps at that power
      - 1.00% (11.98 mV) on ``VDD``, 0.97% on ``VSS``
+   * - Power and drop on 1,024 cycles of the peak run's decay sweep (211,396 to 219,929 ns)
+     - 170.91 mW, 158.19 mW of it in the SRAMs; 0.96% on ``VDD``, 0.93% on ``VSS`` (``make power-window-other`` on the release build)
    * - Current of each supply net
      - 150.93 mA
 

@@ -139,7 +139,9 @@ and 158.20 mW on 1,024 cycles of the sweep (211,396 to 219,929 ns). Through the 
 span drew 181.53 mW and the sweep 171.24 mW on the first full layout, so the drawing span is the window, with
 ``macro_mw`` 2.476 mW for a bank macro and 0.766 mW for the mask. On the release layout the window gives 181.11 mW,
 159.15 mW of it in the SRAMs and 21.96 mW outside them (clock 6.75 mW, registers 12.67 mW), within 1% of the
-plan's 182 mW. ``make macro-power`` passes, and the taps carry 6.1 to 43.9 mA each, 150.93 mA a net
+plan's 182 mW. ``make power-window-other OTHER_NS="211396 219929" POWER_CHECKS=power,ir`` on the release
+layout gives the sweep 170.91 mW (158.19 mW in the SRAMs, 12.72 mW outside them) with a drop of 0.96% on VDD and
+0.93% on VSS, below the window's. ``make macro-power`` passes, and the taps carry 6.1 to 43.9 mA each, 150.93 mA a net
 (``runs/data/release_3_0/``).
 
 Bench

@@ -25,3 +25,4 @@ the build of the run that its record names. None of these files is written by ha
      - ``scripts/release_targets.py`` through ``make release-targets``
 
 Release 3.0's folder holds the derivative's files, named ``*_1k``. ``classes_1k.rpt`` is ``make classes``' report after routing (``flow/report_classes.tcl``), ``clock_leads_1k.txt`` the lines of the finish stage's last clock check, at the slow corner, and ``power_peak_1k.txt`` ``scripts/power_breakdown.py`` on the sign-off run's own power output. The base's files of release 2.2 stand for the base, whose figures the run reproduced.
+``power_sweep_1k.txt`` is ``make power-window-other OTHER_NS="211396 219929" POWER_CHECKS=power,ir`` on the same build.
