@@ -442,7 +442,7 @@ Chip tasks over the block
 The derivative ``density_engine_1k``
 ------------------------------------
 
-``density_engine_1k`` is the engine with 13 banks of 1,024 x 64 bits, so its bitmap has 208 rows, for a display with twice the vertical resolution. It is a hand-off of its own, under its own cell name, built from the same RTL as the base in release 3.0 (``make signoff`` in a clean checkout of cdcabb5, with the figures recorded at 19c0257, runs/, the release 3.0 record). Its sign-off ends open on TM2.c alone, as the base's does, so it is not signed off. Ports, port names, register map, function (revision 2) and every figure counted in cycles are the base's. What the chip sees differently is below. Every figure is from that run.
+``density_engine_1k`` is the engine with 13 banks of 1,024 x 64 bits, so its bitmap has 208 rows, for a display with twice the vertical resolution. It is a hand-off of its own, under its own cell name, built from the same RTL as the base in release 3.0 (``make signoff`` in a clean checkout of cdcabb5, with the figures recorded at 19c0257, runs/, the release 3.0 record). Its sign-off ends open on TM2.c alone, as the base's does, and its release run fails on that item alone with 29 checks passed, so it is not signed off. Ports, port names, register map, function (revision 2) and every figure counted in cycles are the base's. What the chip sees differently is below. Every figure is from that run.
 
 .. list-table::
    :header-rows: 1

@@ -63,6 +63,14 @@ Runs
      - cdcabb5
      - both designs SIGNOFF OPEN on TM2.c alone, 28 passed each; every project check passes; the base's 22
        figures written equal to release 2.2's, the derivative's 22 recorded (19c0257); 62 min
+   * - ``signoff run signoff/NAME.toml --release`` for both, side by side, on that build at 19c0257
+     - 19c0257
+     - base SIGNOFF FAIL on TM2.c alone, 29 passed with goals and record 24 of 24 (18 min); derivative SIGNOFF
+       FAIL on TM2.c alone, 29 passed with goals and record 24 of 24 (28 min)
+   * - ``.ci/run`` on a clean clone, empty ``HOME``, beside the power run of the sweep
+     - 3738c04
+     - ``ci: 12 passed, 0 failed`` in 873 s: base 869 s (function checks 292 s, bad-input cases 489 s),
+       derivative 386 s (function checks 323 s)
 
 Base: names and layout
 ----------------------

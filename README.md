@@ -16,7 +16,8 @@ Release 3.0 adds the derivative `density_engine_1k` and keeps the base's hand-of
 - Derivative: **SIGNOFF OPEN, 28 checks passed**, so it is **not signed off**. drc is open on rule TM2.c alone, the kit's global TopMetal2 density, on a layer that the specification gives to the chip grid (see TopMetal2). Timing passes at 8.333 ns at all three corners in both modes, every SRAM's clock lead is 0.195 to 0.210 ns by the clock check, power on its peak run is 181.11 mW and the static drop 1.00%. Every project check passes.
 - Base from the main line: **SIGNOFF OPEN, 28 passed**, release 2.2's verdict, and its 22 recorded figures came out equal to release 2.2's, so `runs/signoff.csv` kept its rows. Its synthesized netlist is proved equal to release 2.2's RTL (`make equivalence-release`), release 2.2's bench passes unchanged on it (`make bench-regression BENCH_COMMIT=f5de32d`), and every project check passes.
 - Byte for byte: the base's synthesized netlist, final DEF and final netlist are release 2.2's except for names. The bank's SRAM is now chosen by a generate block, so the 13 bank macros are `g_bank[N].u_bank.u_sram.u_wrapper.u_macro` where release 2.2 had `g_bank[N].u_bank.u_sram.u_macro`, and the 16 SRAM clock leaf cells of the trim are named after them. With these names mapped back, all three files equal those of a rebuild of f5de32d made beside it (`cmp`). With the block first named `g_sram`, the placement changed from global placement on, because the placer's result follows the order of the names, and the base's global route then overflowed one gcell edge (`runs/release_3_0.rst`).
-- Release runs: **SIGNOFF FAIL** for each on the same single item (drc, TM2.c), since nothing may stay open under the release bars.
+- Release runs: **SIGNOFF FAIL** for each on the same single item (drc, TM2.c), 29 passed with goals and record (24 of 24 each, the base's against release 2.2's figures), since nothing may stay open under the release bars. They took 18 and 28 minutes side by side.
+- CI: `.ci/run` on a clean clone with an empty `HOME` passed both designs, `ci: 12 passed, 0 failed`, in 14 min 33 s (base 869 s, derivative 386 s side by side).
 - Testbench: one bench for both designs, with the depth and top given by the defines of each design description. Every run of the base runs in the derivative with rows, lengths and windows derived from the depth, so rows 104 to 207 are drawn, decayed and read out. The bist run gained a phase that injects a BIST fail into every bank, which catches a mutant of the derivative's draw.
 - Open: TM2.c (`tool:`) in both, and the items under Open items.
 
@@ -73,7 +74,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs both designs side by side, four threads each, and for each the sign-off command's function checks (lock, design, testbench, coverage and mutants), the flow through global placement and scan stitching with its checks, the equivalence proof of the placed netlist against the RTL, the early sign-off on the placed design and the floorplan and scan check. For the base it also proves the synthesized netlist against release 2.2's RTL and runs the project's own checks on their bad inputs, each of which must fail (the clock-lead case builds the layout through routing for it). Coverage and mutants therefore run on what each design elaborates, the derivative's own code (`sram_1024x64` and the depth-16 branches) included. `make ci DESIGN=density_engine_1k` runs one design. CI needs the project's history for release 2.2's RTL, and `.ci/run` fetches it when the checkout is shallow.
+It runs both designs side by side, four threads each (14 min 33 s on a clean clone with an empty `HOME`, `runs/release_3_0.rst`), and for each the sign-off command's function checks (lock, design, testbench, coverage and mutants), the flow through global placement and scan stitching with its checks, the equivalence proof of the placed netlist against the RTL, the early sign-off on the placed design and the floorplan and scan check. For the base it also proves the synthesized netlist against release 2.2's RTL and runs the project's own checks on their bad inputs, each of which must fail (the clock-lead case builds the layout through routing for it). Coverage and mutants therefore run on what each design elaborates, the derivative's own code (`sram_1024x64` and the depth-16 branches) included. `make ci DESIGN=density_engine_1k` runs one design. CI needs the project's history for release 2.2's RTL, and `.ci/run` fetches it when the checkout is shallow.
 
 Every target builds into `build/DESIGN` from the inputs of `designs/DESIGN.mk`, with `DESIGN=density_engine` (the default) or `DESIGN=density_engine_1k` on the command line. A target that covers every design, such as `ci` or `signoff`, takes only the one that `DESIGN` names when it is given.
 
