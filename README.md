@@ -17,7 +17,7 @@ Release 3.0 adds the derivative `density_engine_1k` and keeps the base's hand-of
 - Base from the main line: **SIGNOFF OPEN, 28 passed**, release 2.2's verdict, and its 22 recorded figures came out equal to release 2.2's, so `runs/signoff.csv` kept its rows. Its synthesized netlist is proved equal to release 2.2's RTL (`make equivalence-release`), release 2.2's bench passes unchanged on it (`make bench-regression BENCH_COMMIT=f5de32d`), and every project check passes.
 - Byte for byte: the base's synthesized netlist, final DEF and final netlist are release 2.2's except for names. The bank's SRAM is now chosen by a generate block, so the 13 bank macros are `g_bank[N].u_bank.u_sram.u_wrapper.u_macro` where release 2.2 had `g_bank[N].u_bank.u_sram.u_macro`, and the 16 SRAM clock leaf cells of the trim are named after them. With these names mapped back, all three files equal those of a rebuild of f5de32d made beside it (`cmp`). With the block first named `g_sram`, the placement changed from global placement on, because the placer's result follows the order of the names, and the base's global route then overflowed one gcell edge (`runs/release_3_0.rst`).
 - Release runs: **SIGNOFF FAIL** for each on the same single item (drc, TM2.c), 29 passed with goals and record (24 of 24 each, the base's against release 2.2's figures), since nothing may stay open under the release bars. They took 18 and 28 minutes side by side.
-- CI: `.ci/run` on a clean clone with an empty `HOME` passed both designs, `ci: 12 passed, 0 failed`, in 14 min 33 s (base 869 s, derivative 386 s side by side).
+- CI: `.ci/run` on a clean clone with an empty `HOME` passed both designs, `ci: 12 passed, 0 failed`, in 14 min 33 s at 3738c04 (base 869 s, derivative 386 s side by side).
 - Testbench: one bench for both designs, with the depth and top given by the defines of each design description. Every run of the base runs in the derivative with rows, lengths and windows derived from the depth, so rows 104 to 207 are drawn, decayed and read out. The bist run gained a phase that injects a BIST fail into every bank, which catches a mutant of the derivative's draw.
 - Open: TM2.c (`tool:`) in both, and the items under Open items.
 
@@ -32,7 +32,7 @@ Release 3.0 adds the derivative `density_engine_1k` and keeps the base's hand-of
 | 1.1 | 639ea87 | 120 MHz | revision 2, metal-only ECO of 1.0 | `git checkout 639ea87 && make signoff-1.1` (`make signoff` there builds 1.0, then 1.1) | SIGNOFF OPEN (TM2.c) |
 | 1.0 | 22f204a | 120 MHz | revision 1 | `git checkout 22f204a && make signoff` | SIGNOFF OPEN (TM2.c) |
 
-Releases 1.0 to 2.2 are rebuilt from their own commits, which hold their whole flow, and the base's hand-off to the chip stays release 2.2's database, against which the chip signed its grid. The main line's base build is a check of the shared RTL; release 2.0's figures are in `runs/release_2_0.rst` and release 2.1's in `runs/release_2_1.rst`. A clean clone of 639ea87 still passes its `make ci` on this machine (`ci: 7 passed, 0 failed`, `runs/release_2_0.rst`). Their recorded power of 38.86 mW and drop of 0.35% / 0.39% left out about two thirds of the SRAMs' access energy; corrected by scaling from the 135 MHz layout, they are about 83 mW on the workload and 139 mW at peak, with about 0.66% / 0.73% of drop at peak (`runs/power_macros.rst`, `doc/integration.rst`).
+Releases 1.0 to 2.2 are rebuilt from their own commits, which hold their whole flow, and the base's hand-off to the chip stays release 2.2's database, against which the chip signed its grid. The main line's base build is a check of the shared RTL; release 2.0's figures are in `runs/release_2_0.rst` and release 2.1's in `runs/release_2_1.rst`. A clean clone of 639ea87 still passes its `make ci` on this machine (`ci: 7 passed, 0 failed`, `runs/release_2_0.rst`). Releases 1.0 and 1.1 recorded a power of 38.86 mW and drop of 0.35% / 0.39% left out about two thirds of the SRAMs' access energy; corrected by scaling from the 135 MHz layout, they are about 83 mW on the workload and 139 mW at peak, with about 0.66% / 0.73% of drop at peak (`runs/power_macros.rst`, `doc/integration.rst`).
 
 ## TopMetal2
 
