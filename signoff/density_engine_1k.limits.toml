@@ -72,7 +72,11 @@ top_supply_layer = "TopMetal1"
 [decks]
 density = true
 
-# The outline joins as a goal on die_area_um2 once it is frozen from the first synthesis.
+# OUTLINE
+# Fixed from the first synthesis: 53% starting utilization at about 1.6:1, a die of 3,502.08 by 2,196.18 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7692000
 
 # THROUGHPUT AND TRIGGER LATENCY
 [[goal]]
