@@ -36,6 +36,23 @@ foreach cell [all_registers] {
   }
 }
 
+# The core reset from its synchronizer, and the enables of the clock gates, whose checks are neither register
+# data nor recovery
+set reset_stage [lsearch -all -inline -regexp [lmap flop $flops(control) { get_full_name $flop }] \
+  {(^|\.)u_reset_core\.second_stage}]
+if {[llength $reset_stage] != 1} {
+  error "expected one second stage of the core reset synchronizer, found [llength $reset_stage]"
+}
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend gate_enables [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == input && name == GATE"]
+  }
+}
+if {![llength $gate_enables]} {
+  error "no clock gate found"
+}
+
 set classes [list \
   "bank read"           [list -from $macros(bank) -to $flops(bank)] \
   "update loop"         [list -from $flops(bank) -to [concat $flops(bank) $macros(bank)]] \
@@ -47,6 +64,8 @@ set classes [list \
   "control"             [list -from $flops(control) -to [all_registers]] \
   "ports in"            [list -from [all_inputs] -to [all_registers]] \
   "ports out"           [list -from [all_registers] -to [all_outputs]] \
+  "gate enables"        [list -to $gate_enables] \
+  "core reset"          [list -from [get_cells $reset_stage]] \
 ]
 
 report_to ${stage}_classes.rpt {
@@ -58,7 +77,9 @@ report_to ${stage}_classes.rpt {
       puts [format "%-20s %8s" $class none]
       continue
     }
-    set path [lindex $paths 0]
+    # One path comes for each path group, so the worst of them is taken.
+    set path [lindex [lsort -real -command {apply {{a b} {
+      expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0]
     set cells [expr {[llength [get_property $path points]] / 2}]
     puts [format "%-20s %8.3f %8.3f %6d  %s -> %s" $class [get_property $path slack] \
       [get_property $path arrival] $cells [get_full_name [get_property $path startpoint]] \
