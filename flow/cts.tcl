@@ -48,19 +48,28 @@ proc strip_repeaters {net inverted} {
   return $loads
 }
 
-# Loads as {iterm x y}, split along the longer side into halves that each fill whole clusters.
-proc clusters {loads limit} {
-  if {[llength $loads] <= $limit} {
+# Loads as {iterm x y}, split along the longer side into halves that each fill whole clusters. With a span in
+# database units, a cluster that still reaches farther than that is halved as well.
+proc clusters {loads limit {span 0}} {
+  if {[llength $loads] <= $limit && ($span == 0 || [llength $loads] == 1)} {
     return [list $loads]
   }
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && max($width, $height) <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set loads [lsort -integer -index $axis $loads]
-  set count [expr {([llength $loads] + $limit - 1) / $limit}]
-  set first [expr {(($count + 1) / 2) * $limit}]
-  concat [clusters [lrange $loads 0 $first-1] $limit] [clusters [lrange $loads $first end] $limit]
+  if {[llength $loads] <= $limit} {
+    set first [expr {([llength $loads] + 1) / 2}]
+  } else {
+    set count [expr {([llength $loads] + $limit - 1) / $limit}]
+    set first [expr {(($count + 1) / 2) * $limit}]
+  }
+  concat [clusters [lrange $loads 0 $first-1] $limit $span] [clusters [lrange $loads $first end] $limit $span]
 }
 
 proc add_cell {master name x y loads} {
@@ -91,7 +100,11 @@ proc build_tree {net name x y loads} {
     set master [expr {$depth == 0 ? $::fanout_leaf_buffer : $::fanout_trunk_buffer}]
     set index 0
     set next {}
-    foreach cluster [clusters $level $::fanout_limit] {
+    set span 0
+    if {[info exists ::fanout_cluster_span]} {
+      set span [expr {round($::fanout_cluster_span * (2 ** $depth) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+    foreach cluster [clusters $level $::fanout_limit $span] {
       set cx [expr {[tcl::mathop::+ {*}[lmap load $cluster { lindex $load 1 }]] / [llength $cluster]}]
       set cy [expr {[tcl::mathop::+ {*}[lmap load $cluster { lindex $load 2 }]] / [llength $cluster]}]
       lappend next [add_cell $master ${name}_${depth}_$index $cx $cy $cluster]

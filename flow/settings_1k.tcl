@@ -30,3 +30,9 @@ set pin_plan {
   north spine1     4 {scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5]}
   north spine2     4 {scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
 }
+
+# FANOUT TREES
+# Leaf clusters of the reset and scan enable trees reach at most this far, and each level above twice as far. The
+# derivative's bank channels lie 730 um apart across a bank, and a leaf split only by count took loads from two of
+# them, so that its net crossed the bank and repair strung single-load buffers along it.
+set fanout_cluster_span 200.0        ;# um
