@@ -222,7 +222,7 @@ signoff_partial = mkdir -p $(SIGNOFF_OUT) && \
 # are held to their bad inputs, whose names are the base's.
 ifeq ($(DESIGN),$(BASE_DESIGN))
 ci_release_step = $(call ci_step,EQUIVALENCE WITH RELEASE 2.2,$(CI_MAKE) equivalence-release) &&
-ci_cases_step = $(call ci_step,OWN CHECKS ON BAD INPUTS,$(CI_MAKE) test-cases check-views-cases test-measure-cases \
+ci_cases_step = $(call ci_step,OWN CHECKS ON BAD INPUTS,$(CI_MAKE) test-cases check-views-cases test-measure-cases mutant-trace-case \
   equivalence-release-case) &&
 endif
 
@@ -264,6 +264,7 @@ endif
 include flow/backend.mk
 include checks/checks.mk
 include checks/measure.mk
+include checks/mutant_trace.mk
 include model/model.mk
 include flow/eco.mk
 
