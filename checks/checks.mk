@@ -26,7 +26,7 @@ CHECK_GDS ?= $(CHECK_FINAL)/$(DESIGN).gds
 SIGNOFF_RUN_OUT ?= $(CHECKS_DIR)/signoff
 SIGNOFF_RUN_ARGS ?=
 
-.PHONY: check-scan check-x check-targets check-clocks check-ties test-cases signoff-run
+.PHONY: check-scan check-x check-targets check-clocks check-ties check-em test-cases signoff-run
 
 # STEPS
 # $(call check_step,NAME,VERDICT,COMMAND[,TIMEOUT_S]) keeps the log under CHECKS_DIR,
@@ -72,16 +72,29 @@ check-x: $(CHECK_RTL) $(CHECK_NETLIST) checks/x_after_reset.sv
 	  $(CHECK_NETLIST) checks/x_after_reset.sv)); \
 	$(call check_end,check-x)
 
+# SUPPLY ELECTROMIGRATION
+# The currents of both supply nets from a sign-off run's static IR analysis, at 1.25 times its power, against
+# the kit's average DC limits derated to 125 C, on the widths and cuts of the final DEF.
+em_check = python3 checks/em.py --tech-lef $(TECH_LEF) --macro-lef $(MACRO_LEFS) --cell-lef $(CELL_LEF)
+em_step = $(call check_step,em,^PASS em:,$(em_check) --def $(CHECK_LAYOUT_DEF) --config $(SIGNOFF_CONFIG) \
+  --signoff $(SIGNOFF_RUN_OUT))
+
+check-em: $(CHECK_LAYOUT_DEF) checks/em.py
+	@$(call check_begin,check-em); \
+	$(em_step); \
+	$(call check_end,check-em)
+
 # TARGETS
 # The clock tree at every corner, decap, spares and the floorplan and scan targets,
 # all on the final layout, and an empty TopMetal2 in the final GDS. Every check runs,
 # whatever the one before gave. TopMetal2 belongs to the chip grid, and sign-off's
-# density deck fails it on the block (TM2.c), so the GDS check stands in there.
+# density deck fails it on the block (TM2.c), so the GDS check stands in there. The supply electromigration
+# reads the sign-off run's currents, so it follows that run.
 KIT_LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 topmetal2_check = klayout -zz -r checks/topmetal2.py -rd layers=$(KIT_LAYER_TABLE)
 
 check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_GDS) checks/clock_tree.tcl \
-               checks/decap.tcl checks/spares.tcl checks/floorplan.tcl checks/topmetal2.py
+               checks/decap.tcl checks/spares.tcl checks/floorplan.tcl checks/topmetal2.py checks/em.py
 	@$(call check_begin,check-targets); \
 	$(foreach corner,$(CHECK_CORNERS),$(call check_step,clock_tree_$(corner),^PASS clk [a-z]+:,\
 	  CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=$(corner) $(check_openroad) checks/clock_tree.tcl);) \
@@ -92,6 +105,7 @@ check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_GDS
 	$(call check_step,floorplan,^0 misses$$,STAGE=$(CHECK_STAGE_FINAL) REPORTS_DIR=$(CHECKS_DIR) \
 	  $(check_layout) checks/floorplan.tcl); \
 	$(call check_step,topmetal2,^PASS topmetal2:,$(topmetal2_check) -rd gds=$(CHECK_GDS)); \
+	$(em_step); \
 	$(call check_end,check-targets)
 
 # CLOCK TREE ALONE
@@ -176,7 +190,8 @@ CLOCK_CASE := $(CASES_DIR)/sram_clock_early.def
 test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
             tests/cases/sram_clock_early.tcl checks/clock_tree.tcl $(CHECK_LAYOUT_DEF) \
             tests/cases/macro_power_no_access.log scripts/macro_power.py tests/cases/tie_chain.v checks/tie_nets.py \
-            tests/cases/description_without_clk.json tools/synth.tcl constraints/core_period.sdc
+            tests/cases/description_without_clk.json tools/synth.tcl constraints/core_period.sdc \
+            tests/cases/em_grid.def tests/cases/em_grid.toml checks/em.py
 	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE); failed=0; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
@@ -223,6 +238,22 @@ test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests
 	if [ $$status -ne 0 ] && grep -q 'the constraints create no clock clk' $$log; then \
 	  echo "PASS  synthesis stops on a description without clk"; \
 	else echo "FAIL  synthesis did not stop on tests/cases/description_without_clk.json"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/em_over_limit.log; status=0; \
+	$(em_check) --def tests/cases/em_grid.def --config tests/cases/em_grid.toml --signoff tests/cases/em_over_limit \
+	  > $$log 2>&1 || status=$$?; \
+	grep '^FAIL' $$log | sed "s/^/      /"; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && \
+	   grep -q '^FAIL em: 1 of 12 supply elements over the derated limit, the worst Metal5 strap of VDD at 1.251 ' $$log; then \
+	  echo "PASS  em fails over the limit"; \
+	else echo "FAIL  em did not fail on tests/cases/em_over_limit"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/em_power_miss.log; status=0; \
+	$(em_check) --def tests/cases/em_grid.def --config tests/cases/em_grid.toml --signoff tests/cases/em_power_miss \
+	  > $$log 2>&1 || status=$$?; \
+	grep '^FAIL' $$log | sed "s/^/      /"; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && \
+	   grep -q '^FAIL em: the current leaving the VDD taps, 2.00 mA, misses 2.20 mA (2.640 mW at 1.2 V) by -9.09%$$' $$log; then \
+	  echo "PASS  em fails on a tap sum that misses the power"; \
+	else echo "FAIL  em did not fail on tests/cases/em_power_miss"; failed=$$((failed + 1)); fi; \
 	echo "test-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
