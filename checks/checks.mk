@@ -108,6 +108,18 @@ check-targets: $(CHECK_LAYOUT_DEF) $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_GDS
 	$(em_step); \
 	$(call check_end,check-targets)
 
+# PATH CLASSES ON THE SIGN-OFF'S EXTRACTION
+# The classes of make classes on the finished database, timed on the slow corner's parasitics of a sign-off run.
+SIGNOFF_SLOW_SPEF := $(SIGNOFF_RUN_OUT)/parasitics/slow_1p08V_125C.spef
+.PHONY: classes-signoff
+
+classes-signoff: $(REPORTS)/11_finish_signoff_classes.rpt
+
+$(REPORTS)/11_finish_signoff_classes.rpt: $(BUILD)/11_finish.odb $(SIGNOFF_SLOW_SPEF) flow/report_classes.tcl \
+    flow/backend_load.tcl $(CONSTRAINTS)
+	@$(call run,11_finish_signoff_classes,STAGE=11_finish CLASSES_SPEF=$(SIGNOFF_SLOW_SPEF) $(layout) \
+	  flow/report_classes.tcl)
+
 # CLOCK TREE ALONE
 # The clock check of check-targets, on the finished database's DEF without the GDS.
 check-clocks: $(CHECK_LAYOUT_DEF) checks/clock_tree.tcl

@@ -8,7 +8,10 @@ set stage $::env(STAGE)
 load_corners $stage
 set routed [expr {[string match 1\[01\]_* $stage]}]
 load_modes $routed
-if {$routed} {
+if {[info exists ::env(CLASSES_SPEF)]} {
+  # The sign-off run's own extraction, so that the classes read as its timing does
+  read_spef -corner slow $::env(CLASSES_SPEF)
+} elseif {$routed} {
   extract_for_timing ${stage}_classes
 } else {
   estimate_parasitics -placement
@@ -68,8 +71,14 @@ set classes [list \
   "core reset"          [list -from [get_cells $reset_stage]] \
 ]
 
-report_to ${stage}_classes.rpt {
-  puts "[expr {$routed ? "extracted wires, propagated clocks" : "placement estimates, ideal clocks"}], func, slow"
+set report ${stage}_classes.rpt
+set wires [expr {$routed ? "extracted wires" : "placement estimates"}]
+if {[info exists ::env(CLASSES_SPEF)]} {
+  set report ${stage}_signoff_classes.rpt
+  set wires "the sign-off run's extraction"
+}
+report_to $report {
+  puts "$wires, [expr {$routed ? "propagated" : "ideal"}] clocks, func, slow"
   puts [format "%-20s %8s %8s %6s  %s" class slack arrival cells path]
   foreach {class selection} $classes {
     set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 {*}$selection]
