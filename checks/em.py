@@ -775,7 +775,18 @@ def main():
             other = element.layer if field == "kind" else element.kind
             print(f"  {group:<30} {describe(element, srams)}, {other}")
 
-    over = sorted((element for element in elements if element.ratio > 1.0), key=lambda element: -element.ratio)
+    # The SRAMs' supply pins are the macro's own metal, which its maker signs with the rest of its supply network.
+    # The solver joins each pin to the others at one node at the pin's middle height, so the current that it gives
+    # a pin's segments runs through the macro by a path that the macro does not have. They are listed, not held.
+    pins = [element for element in elements if element.kind.startswith("SRAM ") and element.kind.endswith(" pin")]
+    pin_ids = {id(element) for element in pins}
+    held = [element for element in elements if id(element) not in pin_ids]
+    if pins:
+        worst = max(pins, key=lambda element: element.ratio)
+        print(f"\nnot held: {len(pins)} segments of the SRAMs' own supply pins, the worst {describe(worst, srams)}, "
+              f"{sum(element.ratio > 1.0 for element in pins)} over 1.0")
+
+    over = sorted((element for element in held if element.ratio > 1.0), key=lambda element: -element.ratio)
     if over:
         print(f"\n{len(over)} elements over the limit, the worst {min(len(over), arguments.listed)}")
         for element in over[:arguments.listed]:
@@ -785,14 +796,14 @@ def main():
             counts[element.kind] += 1
         print("  by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
         worst = over[0]
-        fail(f"{len(over)} of {len(elements)} supply elements over the derated limit, the worst {worst.kind} of "
+        fail(f"{len(over)} of {len(held)} supply elements over the derated limit, the worst {worst.kind} of "
              f"{worst.net} at {worst.ratio:.3f} at {place(worst.x, worst.y, srams)}")
         failures += 1
 
-    print(f"\n{len(elements)} elements in {time.time() - start:.1f} s")
+    print(f"\n{len(held)} elements held of {len(elements)}, in {time.time() - start:.1f} s")
     if failures:
         return 1
-    worst = max(elements, key=lambda element: element.ratio)
+    worst = max(held, key=lambda element: element.ratio)
     print(f"PASS em: worst ratio {worst.ratio:.3f}, {worst.kind} of {worst.net} at {place(worst.x, worst.y, srams)}, "
           f"at {arguments.scale:g} times {power_mw:.3f} mW and {arguments.hot_c:g} C")
     return 0
