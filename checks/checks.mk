@@ -120,6 +120,11 @@ $(REPORTS)/11_finish_signoff_classes.rpt: $(BUILD)/11_finish.odb $(SIGNOFF_SLOW_
 	@$(call run,11_finish_signoff_classes,STAGE=11_finish CLASSES_SPEF=$(SIGNOFF_SLOW_SPEF) $(layout) \
 	  flow/report_classes.tcl)
 
+# The core reset tree of the final layout: its own cells and the repair buffers along it.
+.PHONY: reset-tree
+reset-tree: $(CHECK_LAYOUT_DEF) scripts/fanout_tree_count.tcl
+	@CHECK_DEF=$(CHECK_LAYOUT_DEF) $(check_openroad) scripts/fanout_tree_count.tcl 2>&1 | grep -A1 '^core reset tree'
+
 # CLOCK TREE ALONE
 # The clock check of check-targets, on the finished database's DEF without the GDS.
 check-clocks: $(CHECK_LAYOUT_DEF) checks/clock_tree.tcl
