@@ -288,3 +288,45 @@ Rows D1 to D6 were found in a review of the plan for release 3.0, which adds the
      - ``make equivalence-release``, ``make bench-regression BENCH_COMMIT=f5de32d`` and the base's part of ``release 3.0``.
 
 The review did not check the clock insertion over the larger die or the bench's simulation time at the new depth, for which the plan gave no figures.
+
+Release 3.1
+-----------
+
+Rows S1 to S5 were found in a review of the plan for release 3.1, which adds the electromigration analysis of both designs' supply grids and fixes the derivative's reset tree. The review found four serious faults and one minor one, and the plan was changed as the Fix column says. ``release 3.1`` below is ``make -j2 signoff THREADS=7`` with ``--record`` from a clean checkout of the release commit named in the README, and the release 3.1 record in runs/ holds its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fixed +0.20 ns ``func`` target for the derivative fails inside the SRAM clock lead band. Once the reset path is fixed a bank read is the worst path, and its slack follows its SRAM's lead by 0.02 to 0.03 ns, so a lead at the band's floor of 0.17 ns gives about +0.19 ns while every clock target passes.
+     - serious
+     - The target is on the reset's own paths: at least +1.0 ns on every path from the core reset synchronizer, clock gate enables and recovery included, at the slow corner. Each bank's read slack is recorded under the lead band.
+     - The sign-off's setup and recovery on the derivative's release layout, ``make classes-signoff`` (class ``core reset``) and the bank read slacks of the same report.
+   * - S2
+     - The clock tree stage already strips the core reset's repeaters and builds ``core_reset_tree`` in clusters of eight, so a tree built earlier would be stripped again. The long string of single-load buffers is added afterwards, and the path classes gave the reset +1.386 ns because none of them ends at a clock gate's enable.
+     - serious
+     - The string was traced to the repair after the tree and its cause to a leaf cluster that took loads from two bank channels on either side of a bank. The derivative's settings now bound the reach of the fanout trees' clusters (``fanout_cluster_span``), and ``make classes`` gained the classes ``gate enables`` and ``core reset`` and takes the worst path over every path group. The base does not set the span, and its clock tree stage writes the same DEF as before.
+     - The derivative's sign-off timing before and after, ``make reset-tree`` on both layouts, and the base's clock tree DEF compared with ``cmp``.
+   * - S3
+     - The router's grid analysis runs before decap and detailed routing, on ``VDD`` alone and without the SRAM access energy, so its currents are about 18% low and a 1% check of its tap sum could never hold.
+     - serious
+     - The EM check (``checks/em.py``, ``make check-em`` and a step of ``make check-targets``) reads the sign-off run's own per-segment currents of both nets, scales them by 1.25, takes widths and cuts from the final DEF and holds the taps' sum to the run's ``power_mw`` within 1%.
+     - ``make check-em`` in ``release 3.1`` and its two bad inputs in ``make test-cases``.
+   * - S4
+     - The current table was built on a Metal5 tap line that no heavy tap touches. The tap line is cut short of every SRAM, every base tap and the derivative's taps 0, 2 and 3 stand over banks, and their current turns sideways in the SRAMs' own 3 um Metal5 straps.
+     - serious
+     - The table and the remedies are on the straps and cuts over the banks. The check's first reading put the strap beside a tap at 1.088 in the base and 1.397 in the derivative, and the SRAM Metal5 straps were widened to 6 um in both designs.
+     - The EM check's worst ratios by element kind and by layer, before and after, in the release 3.1 record.
+   * - S5
+     - The kit's limits hold for 11 years at 105 C, cooler than the slow corner's 125 C, and Black's equation puts the 125 C limit at 0.50 to 0.58 of the stated one, which is more than the 1.25 margin on power.
+     - minor
+     - The process specification gives no rule for other temperatures, so the check derates by Black's equation with n = 2 and the more severe 0.9 eV, a factor of 0.500, and prints it.
+     - The derating line of the EM check's output in ``release 3.1``.
+
+The review did not check the SRAMs' internal supply networks, the chip's TopVia2 and TopMetal2 at the taps, or the dynamic drop. The solver joins each SRAM's supply pins at one node at mid-height, so the EM check lists the SRAMs' own Metal4 pin segments and does not hold them (see the release 3.1 record).
