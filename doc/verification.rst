@@ -324,10 +324,10 @@ The depth parameter changed the RTL's text, so the mutant draws changed and are 
      - Why no port shows it
    * - base 7
      - ``memory_bist``: ``mask_take`` stuck at 1 in the mask SRAM's BIST enable
-     - The mask SRAM is enabled in every cycle of a BIST run, which adds reads that the compare does not take; reasoned from the RTL, not proved
+     - The mask SRAM is enabled in every cycle of a BIST run, which adds reads of the held BIST address that the compare does not take; ``make mutant-trace`` shows the added reads and no change at any port
    * - base 11
      - bank 9's forward gate: test enable stuck at 1
-     - The gate stays open, so its registers load in cycles where they hold the same value; power only, reasoned, not proved
+     - The gate stays open, so bank 9's forward register loads on every edge of its bank gate. It loads new values, but it is read only in the beat after a hit write, which loads it in both designs; ``make mutant-trace`` shows no change at any port or SRAM
    * - base 19, 103, 108
      - resets taken away (``bist_start``, bank 1's ``read_pending``, ``access_request``)
      - As in release 2.2: only the register itself differs, in the first cycle of a reset
@@ -344,7 +344,24 @@ The depth parameter changed the RTL's text, so the mutant draws changed and are 
      - ``frame_scheduler``: ``beat_write`` set on readout beats
      - A bank writes only on an update beat, and readout beats never update
 
-For the derivative's survivors a scratch copy of the mutant check's design with a digest of every output in every ``clk`` and ``reg_clk`` cycle, ``bmp_data`` while ``bmp_valid`` is low included, and of every SRAM access, ran all twelve entries with no mutant and with each of 0, 92 and 103: all 48 runs passed and every digest matched. Mutant 18 of the derivative's first draw, bank 1's BIST_INJECT decode stuck at 0, showed in BIST_STATUS, and the bist run's new phase catches it in both designs. The base's survivors 7 and 11 were not repeated this way.
+For the derivative's survivors a scratch copy of the mutant check's design with a digest of every output in every ``clk`` and ``reg_clk`` cycle, ``bmp_data`` while ``bmp_valid`` is low included, and of every SRAM access, ran all twelve entries with no mutant and with each of 0, 92 and 103: all 48 runs passed and every digest matched. Mutant 18 of the derivative's first draw, bank 1's BIST_INJECT decode stuck at 0, showed in BIST_STATUS, and the bist run's new phase catches it in both designs.
+
+The base's survivors 7 and 11 got the same comparison in release 3.1, by ``make mutant-trace``. Each mutant is a patch under ``tests/mutants/`` applied to a copy of the RTL, and the target checks in the elaborated design that the patch changes only the instance that the sign-off's mutant names. Every bench entry runs as the sign-off runs it, twice without a mutant and once with each, with a monitor bound into the top (every output at every ``clk`` edge) and into every SRAM macro (every access with its address, data, mask and read data). The two runs without a mutant must agree line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outputs
+     - SRAM accesses
+   * - base 7
+     - the same in all 12 runs
+     - the same in 11 runs; in the bist run the mask SRAM gains 91,096 reads from cycle 910 on, and every access of the design without the mutant stays at its own cycle with its own data
+   * - base 11
+     - the same in all 12 runs
+     - the same in all 12 runs
+
+So mutant 7 costs power during BIST only (about two extra mask reads a frame, estimated at 1.8 mW and not measured) and mutant 11 costs the power of bank 9's forward register loading on every bank-gate edge. ``make mutant-trace-case`` runs mutant 0 of the base's draw, which the sign-off catches, on the throughput run, and passes only if the comparison sees it change an output (``reg_rdata`` at cycle 334). That mutant passes the bench from a zero start, because the sign-off catches it from its all-ones start, which the comparison's simulator does not offer. The full comparison takes about 50 s on three threads (runs/data/release_3_1/mutant_trace.txt).
 
 Weaknesses that remain
 ----------------------
