@@ -26,3 +26,12 @@ the build of the run that its record names. None of these files is written by ha
 
 Release 3.0's folder holds the derivative's files, named ``*_1k``. ``classes_1k.rpt`` is ``make classes``' report after routing (``flow/report_classes.tcl``), ``clock_leads_1k.txt`` the lines of the finish stage's last clock check, at the slow corner, and ``power_peak_1k.txt`` ``scripts/power_breakdown.py`` on the sign-off run's own power output. The base's files of release 2.2 stand for the base, whose figures the run reproduced.
 ``power_sweep_1k.txt`` is ``make power-window-other OTHER_NS="211396 219929" POWER_CHECKS=power,ir`` on the same build.
+
+Release 3.1's folder holds:
+
+- ``em_3_0.txt`` and ``em_3_0_1k.txt``: ``checks/em.py`` on release 3.0's record run (its final DEF and the sign-off's ``ir/`` and ``report.json``), the base and the derivative;
+- ``em_grid6_on_3_0.txt`` and ``em_grid6_on_3_0_1k.txt``: the same check with the grid of 6 um SRAM straps spliced into release 3.0's final DEF by ``scripts/splice_grid.py`` and taken through ``signoff run --only ir`` with the release's power (its ``report.json`` written with release 3.0's ``power_mw``);
+- ``classes_3_0_1k.rpt``: ``flow/report_classes.tcl`` of release 3.1 on release 3.0's finished derivative, with the flow's extraction;
+- ``reset_tree_3_0_1k.txt``: ``make reset-tree`` (``scripts/fanout_tree_count.tcl``) on release 3.0's derivative;
+- ``mutant_trace.txt``: ``make mutant-trace`` and ``make mutant-trace-case`` on the base;
+- the release run's files, named as in release 3.0's folder, and ``em.txt``, ``em_1k.txt`` (``make check-em``), ``signoff_classes_1k.rpt`` (``make classes-signoff``) and ``reset_tree_1k.txt``.
