@@ -158,17 +158,19 @@ Power grid and taps
   track under it, because there is one in each row, and the gcells under the
   straps would keep three vertical tracks. The static drop leaves room for the
   fewer cuts.
-- Metal5 straps, 6 um wide at a 20 um pitch, over every SRAM. They cross each
-  of the SRAMs' Metal4 supply pins (2,704 of them, the lone bank's among them),
-  and the power grid script stops if one of these pins has no via up to a
-  strap of its net. Every tap stands over a bank, so a tap's current turns
-  sideways in these straps next to it. Until release 3.1 they were 3 um wide,
-  and the strap beside a tap carried up to 1.09 times (base) and 1.40 times
-  (derivative) its average DC limit at 125 C at 1.25 times the peak power. At
-  6 um the worst was read again on each release layout (runs/, the release 3.1
-  record). With the fill between them, Metal5 over a bank comes to about 72%,
-  under the kit's 75% in any 800 um window. Signal wires use Metal5 over the
-  banks for about 5 mm in either design.
+- Metal5 straps, 3 um wide at a 20 um pitch, over every SRAM, and 6 um wide
+  within 60 um of the tap line. They cross each of the SRAMs' Metal4 supply
+  pins (2,704 of them, the lone bank's among them), and the power grid script
+  stops if one of these pins has no via up to a strap of its net. Every tap
+  stands over a bank, so a tap's current turns sideways in these straps next
+  to the tap line. Until release 3.1 all were 3 um wide, and the strap beside
+  a tap carried up to 1.09 times (base) and 1.40 times (derivative) its average
+  DC limit at 125 C at 1.25 times the peak power (runs/, the release 3.1
+  record). Straps of 6 um over the whole of every bank met the limit, but the
+  router then left TopMetal1 spacing faults over the banks, where signals that
+  cross a bank on TopMetal1 jog on Metal5 between the straps, and the antenna
+  repair that follows detailed routing did not run. The wide straps therefore
+  stand only in the band where the current crowds.
 - A Metal5 pair (two 12 um straps, 4 um apart) along the tap line between the
   SRAMs, which ties the TopMetal1 straps together. The rows within 4 um of it
   are removed.

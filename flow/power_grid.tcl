@@ -104,6 +104,37 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# TAP BAND
+# Every tap stands over a bank, and its current turns sideways in the SRAMs' Metal5 straps next to the tap line.
+# Those straps are widened within a band about the tap line. Elsewhere they keep their width, because a TopMetal1
+# signal that crosses a bank jogs between tracks on Metal5 between the straps.
+set band_bottom [expr {($tap_line - $sram_band_reach) * $dbu}]
+set band_top [expr {($tap_line + $sram_band_reach) * $dbu}]
+set narrow [expr {round($sram_strap_width * $dbu)}]
+set grow [expr {round(($sram_band_strap_width - $sram_strap_width) / 2 * $dbu)}]
+set widened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set straps {}
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $metal5 && [$wire getDY] == $narrow && [$wire getDX] > $narrow
+          && [$wire yCenter] > $band_bottom && [$wire yCenter] < $band_top} {
+        lappend straps $wire
+      }
+    }
+    foreach wire $straps {
+      lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]] x_min y_min x_max y_max shape
+      odb::dbSBox_destroy $wire
+      odb::dbSBox_create $swire $metal5 $x_min [expr {$y_min - $grow}] $x_max [expr {$y_max + $grow}] $shape
+      incr widened
+    }
+  }
+}
+if {$widened == 0} {
+  error "no SRAM strap in the band about the tap line"
+}
+puts "$widened SRAM straps widened to $sram_band_strap_width um within $sram_band_reach um of the tap line"
+
 # SUPPLY PINS
 # The block's supply pins are TopMetal1 shapes on the strap pairs at the tap line,
 # one for each net in each sixth of the die. Their centres are the feed points of

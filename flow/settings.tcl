@@ -50,10 +50,12 @@ set tap_pin_length 10.0
 set tap_line_width 12.0              ;# Metal5 pair along the tap line
 set tap_line_spacing 4.0
 set tap_line_clearance 4.0           ;# rows kept clear of the tap line
-# Every tap stands over a bank, and its current turns sideways in the SRAMs' Metal5 straps next to it. At 3 um
-# the strap beside the tap carried up to 1.4 times its limit at 125 C; 6 um keeps Metal5 over a bank, fill
-# included, near 72%, under the kit's 75% in any 800 um window.
-set sram_strap_width 6.0
+set sram_strap_width 3.0
+# Every tap stands over a bank, and its current turns sideways in the SRAMs' Metal5 straps beside the tap line. At
+# 3 um the strap next to a tap carried up to 1.4 times its limit at 125 C. Straps of 6 um over the whole bank left
+# the router TopMetal1 spacing faults where signals jog on Metal5, so only those near the tap line are widened.
+set sram_band_reach 60.0             ;# um each side of the tap line
+set sram_band_strap_width 6.0
 set sram_strap_pitch 20.0
 set sram_grid_halo 1.0
 
