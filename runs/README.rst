@@ -411,3 +411,43 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 30,234 synthesized; 36,800 placed, 599,390.7 um2
      - `release_3_0.rst <release_3_0.rst>`_
+   * - Release 3.1: the derivative's cluster span on release 3.0's placement, whole sign-off run (ca421ff)
+     - 13 (1K)
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every core reset path at least +1.85 ns
+     - +0.239 / not read
+     - 0 / 0
+     - not read
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,234 synthesized
+     - `release_3_1.rst <release_3_1.rst>`_
+   * - Release 3.1: make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record in a clean clone of 31e3c88 (6 um SRAM straps over whole banks), base
+     - 13
+     - sign-off SIGNOFF FAIL on routing (9 TopMetal1 spacing faults), antenna (140 nets) and drc (TM1.b, TM2.c); stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - TM1.b at 18 places, TM2.c
+     - 29,890 synthesized
+     - `release_3_1.rst <release_3_1.rst>`_
+   * - Release 3.1: make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record in a clean clone of 65cc922, base
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed, EM 0.579
+     - +0.204 / +6.491
+     - 0 / 0
+     - +0.068 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,539 placed, 588,243.0 um2
+     - `release_3_1.rst <release_3_1.rst>`_
+   * - Release 3.1: the same run, derivative
+     - 13 (1K)
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed, EM 0.800
+     - +0.240 / +7.420
+     - 0 / 0
+     - +0.111 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,234 synthesized; 36,541 placed, 599,229.2 um2
+     - `release_3_1.rst <release_3_1.rst>`_
