@@ -321,7 +321,7 @@ Rows S1 to S5 were found in a review of the plan for release 3.1, which adds the
    * - S4
      - The current table was built on a Metal5 tap line that no heavy tap touches. The tap line is cut short of every SRAM, every base tap and the derivative's taps 0, 2 and 3 stand over banks, and their current turns sideways in the SRAMs' own 3 um Metal5 straps.
      - serious
-     - The table and the remedies are on the straps and cuts over the banks. The check's first reading put the strap beside a tap at 1.088 in the base and 1.397 in the derivative, and the SRAM Metal5 straps were widened to 6 um in both designs.
+     - The table and the remedies are on the straps and cuts over the banks. The check's first reading put the strap beside a tap at 1.088 in the base and 1.397 in the derivative. The SRAM Metal5 straps within 60 um of the tap line are now 6 um wide in both designs, and the rest keep 3 um, because 6 um over whole banks broke detailed routing over them.
      - The EM check's worst ratios by element kind and by layer, before and after, in the release 3.1 record.
    * - S5
      - The kit's limits hold for 11 years at 105 C, cooler than the slow corner's 125 C, and Black's equation puts the 125 C limit at 0.50 to 0.58 of the stated one, which is more than the 1.25 margin on power.
