@@ -750,7 +750,18 @@ Targets
      - within 20 minutes with both designs
      -
 
+Release 3.1
+-----------
+
+Release 3.1 keeps release 3.0's function, RTL, testbench, memories, clocks, outlines, pins and taps in both designs, and adds two things to the layout: an electromigration check of the supply grids, and a clean core reset tree in the derivative.
+
+The kit's average DC limits (``DCCURRENTDENSITY AVERAGE``) hold for 11 years at 105 C, and the block's hottest corner is 125 C. With no mission profile in the specification and no rule for other temperatures in the kit's process specification, they are derated by Black's equation with n = 2 and 0.9 eV, a factor of 0.500, and judged at 1.25 times the peak run's power, the basis of the drop target. The currents are the sign-off run's own, with the SRAM access energy, and the widths and cuts those of the final DEF.
+
+- Every tap of either design stands over a bank, and its current turns sideways in the SRAMs' Metal5 straps next to the tap line. At 3 um the strap beside the heaviest tap carries 3.26 mA at 1.25 times peak in the base and 4.19 mA in the derivative, against 3.0 mA at 125 C. The straps within 60 um of the tap line are drawn 6 um wide (6.0 mA), where the current crowds. Wider straps over whole banks leave 4 um between straps, too little for the TopMetal1 signals that cross a bank to jog on Metal5.
+- The derivative's core reset tree is clustered by reach as well as by count: a leaf reaches at most 200 um and each level above twice as far, so that no leaf spans two bank channels. Every path from the core reset synchronizer must keep +1.0 ns at the slow corner, clock gate enables and recovery included. A bank read stays the worst ``func`` path and moves with its SRAM's lead.
+- The base's grid changes with the derivative's, so its hand-off moves from release 2.2 to release 3.1 with release 1.1's pins, taps and abstract.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0. Release 2.2 keeps release 2.1's RTL. Release 3.0 makes the bank depth a parameter and adds the derivative's top, with the base's function unchanged (proved by equivalence against release 2.2's RTL), and freezes the derivative's outline from its first synthesis (core 3,461.76 x 2,150.82 um, in ``flow/outline_1k.tcl``).
+The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0. Release 2.2 keeps release 2.1's RTL. Release 3.0 makes the bank depth a parameter and adds the derivative's top, with the base's function unchanged (proved by equivalence against release 2.2's RTL), and freezes the derivative's outline from its first synthesis (core 3,461.76 x 2,150.82 um, in ``flow/outline_1k.tcl``). Release 3.1 changes no RTL.
