@@ -290,7 +290,7 @@ The wall times above are from a run of the eleven entries before the peak run jo
 Release 3.0 results
 -------------------
 
-The bench runs on both designs. In the release run (runs/, the release 3.0 record) every entry passed on the RTL and, from three random starts and from all ones, on both netlists of each design (gatesim 24 of 24 in each). The derivative's twelve entries took 36.5 s of simulation together, beside the base's sign-off, and the base's 16.4 s.
+The bench runs on both designs. In the release run (runs/, the release 3.0 record) every entry passed on the RTL and, from three random starts and from all ones, on both netlists of each design (gatesim 24 of 24 in each). The derivative's twelve entries took 36.5 s of simulation together, beside the base's sign-off, and the base's 16.4 s. Release 3.1 changes no RTL, bench or model. Its release run (runs/, the release 3.1 record) gave the same verdicts and figures of bench, coverage and mutants in both designs, with the same survivors, and the derivative's entries took 27.7 s of simulation and the base's 19.9 s.
 
 .. list-table::
    :header-rows: 1
