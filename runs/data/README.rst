@@ -34,4 +34,4 @@ Release 3.1's folder holds:
 - ``classes_3_0_1k.rpt``: ``flow/report_classes.tcl`` of release 3.1 on release 3.0's finished derivative, with the flow's extraction;
 - ``reset_tree_3_0_1k.txt``: ``make reset-tree`` (``scripts/fanout_tree_count.tcl``) on release 3.0's derivative;
 - ``mutant_trace.txt``: ``make mutant-trace`` and ``make mutant-trace-case`` on the base;
-- the release run's files, named as in release 3.0's folder, and ``em.txt``, ``em_1k.txt`` (``make check-em``), ``signoff_classes_1k.rpt`` (``make classes-signoff``) and ``reset_tree_1k.txt``.
+- from the release build: ``em.txt`` and ``em_1k.txt`` (the EM step of ``make check-targets``), ``signoff_classes.rpt`` and ``signoff_classes_1k.rpt`` (``make classes-signoff``), ``reset_tree_1k.txt`` (``make reset-tree``), ``clock_leads*.txt`` (the clock check's lines at three corners), and ``record_verdicts.txt`` and ``release_verdicts.txt``, the check lines of the record run's and the release runs' sign-off logs.
