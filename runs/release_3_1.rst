@@ -357,8 +357,9 @@ Base
 
 The base's clock tree stage is unchanged in what it writes, but its grid has the band of wide straps, so its layout
 is new from the power grid stage on, and the byte comparison of release 3.0 with release 2.2 no longer applies. Its
-synthesized netlist is unchanged (synthesis has no new input), and ``make equivalence-release`` proves it against
-release 2.2's RTL in the release run. Its hand-off moves to release 3.1 with the pins, taps and release 1.1's
+synthesized netlist is unchanged (``1_synth.v`` of both designs equals release 3.0's, ``cmp``), and ``make
+equivalence-release`` proves the base's against release 2.2's RTL in the release run, where release 2.2's bench
+also passes (``make bench-regression``). The pin order file equals release 3.0's. Its hand-off moves to release 3.1 with the pins, taps and release 1.1's
 abstract kept: ``lef_frozen`` passes, and only the pins' antenna figures in the abstract follow the new routing.
 
 .. list-table::
