@@ -8,3 +8,8 @@ FROZEN_ABSTRACT :=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/density_engine_1k.toml
+
+# REVISION 3
+# The single-shot trigger is built as a metal-only ECO on the finished release 3.2 layout.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/density_engine_1k_eco1.toml

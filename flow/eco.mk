@@ -8,7 +8,7 @@ ECO := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
 ECO_PATCHES ?=
 ECO_CONFIG ?=
-ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_DESCRIPTION)
+ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) doc/interface.rst $(DESIGN_DESCRIPTION)
 
 .PHONY: eco-src
 
@@ -30,12 +30,12 @@ $(BUILD)/hash/eco_stage: $(BUILD)/11_finish.odb $(ECO)/plan.tsv
 $(ECO_SRC)/design.json: $(BUILD)/hash/eco_src
 	@test -n "$(ECO_PATCHES)" || (echo "eco: no patches given in ECO_PATCHES"; exit 1)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb $(ECO_SRC)/ && cp $(DESIGN_DESCRIPTION) $(ECO_SRC)/design.base.json
+	@cp -r rtl model tb doc $(ECO_SRC)/ && cp $(DESIGN_DESCRIPTION) $(ECO_SRC)/design.base.json
 	@for patch in $(ECO_PATCHES); do \
 	  sed 's#^\(---\|+++\) x/$(DESIGN_DESCRIPTION)#\1 x/design.base.json#' $$patch | \
 	    patch -d $(ECO_SRC) -p1 -F0 -s --no-backup-if-mismatch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	  echo "eco: applied $$patch"; done
-	@sed -E 's#"(rtl|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.base.json > $@.new
+	@sed -E 's#"(rtl|model|tb|doc)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.base.json > $@.new
 	@grep -q '"$(ECO_SRC)/rtl/' $@.new || (echo "eco: no RTL path rewritten in $@"; exit 1)
 	@mv $@.new $@
 

@@ -1,0 +1,88 @@
+--- x/doc/interface.rst
++++ x/doc/interface.rst
+@@ -5,7 +5,7 @@
+ 
+ The engine comes in two designs built from the same RTL. The base, ``density_engine``, has 512-word banks of 8 rows, so 104 rows, and runs ``clk`` at 135 MHz. The derivative ``density_engine_1k`` has 1,024-word banks of 16 rows, so 208 rows, for a display with twice the vertical resolution, and runs ``clk`` at 120 MHz. Ports, registers, function and every figure counted in cycles per bin are the same in both. The section Bank depth lists, once, every figure that differs.
+ 
+-This is revision 2 of the specification. The section Revisions lists what changed from revision 1; every text below that differs between the two names both. Release 2.0 builds revision 2 with a faster core clock (see Clocks). Its function and ID are those of release 1.1, and every figure counted in clock cycles holds at both clock rates. Release 3.0 adds the derivative with the same function.
++This is revision 3 of the specification. The section Revisions lists what changed from revision 1 on; every text below that differs between revisions names them. Release 2.0 builds revision 2 with a faster core clock (see Clocks). Its function and ID are those of release 1.1, and every figure counted in clock cycles holds at both clock rates. Release 3.0 adds the derivative with the same function. Revision 3 adds the single-shot trigger (CONTROL.single_shot) to the derivative alone, as its release 3.2 change eco1. The base stays at revision 2, and every text that differs between revisions 2 and 3 names both.
+ 
+ Bank depth
+ ----------
+@@ -72,7 +72,7 @@
+      - 4.5 dB and below in row 207
+    * - ID
+      - 0x44450D02
+-     - 0x44454D02
++     - 0x44454D02, 0x44454D03 in revision 3
+ 
+ Both reset scales span the same 103 to 104 dB below REF_LEVEL, so the derivative draws the same signal at twice the rows per dB. A segment then spans twice the rows, and on noise about three times as many bins need a second pass (see Throughput).
+ 
+@@ -289,6 +289,27 @@
+ 
+ Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. That is 81.5 ns at 135 MHz and 91.7 ns at 120 MHz (Bank depth). ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
+ 
++Single-shot trigger (revision 3)
++^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
++
++With CONTROL.single_shot set, a trigger also disarms the engine: the compare stage clears CONTROL.trigger_enable at the clock edge at which it raises the trigger, 8 ``clk`` cycles after the accepting edge of the violating bin and 3 cycles before ``trig_hit`` rises. Every bin that reaches the compare stage after that edge sees the trigger disabled, however closely it follows, so bin 0 of the next spectrum, accepted two cycles after bin 255, raises nothing. Exactly one trigger is raised per write that sets trigger_enable, until software sets trigger_enable again. The trigger itself, ``trig_bin``, TRIGGER_COUNT, LAST_TRIGGER and the latency of 11 cycles are as with single_shot clear, and a clear only takes place when a trigger is raised. With single_shot clear the trigger stays armed, as in revision 2.
++
++A register access is performed in one ``clk`` cycle (see Register port), and it can meet the clear at the same edge:
++
++.. list-table::
++   :header-rows: 1
++
++   * - Access performed at the edge of the clear
++     - Outcome
++   * - CONTROL write
++     - The write wins. trigger_enable and single_shot take the written bits, so a write that sets trigger_enable re-arms the engine at that edge. The clear is decided by the single_shot value before the write.
++   * - CONTROL read
++     - Returns the values before the edge, trigger_enable 1.
++   * - Any other access
++     - As usual. trigger_enable reads 0 from the next access on.
++
++A CONTROL read performed after the edge of the clear returns trigger_enable 0 even though ``trig_hit`` has not yet risen, for up to 3 ``clk`` cycles (at most four cycles before ``trig_hit``). Software that polls CONTROL sees the engine disarmed first and ``trig_hit``, TRIGGER_COUNT and LAST_TRIGGER a few cycles later. ``rst_n`` clears single_shot and trigger_enable. ``reg_rst_n`` leaves both as they are, and a CONTROL write that reached the core completes there in full.
++
+ The mask has no reset value. It must be written before the trigger is enabled.
+ 
+ Persistence decay
+@@ -380,12 +401,12 @@
+      - ID
+      - RO
+      - 0x44450D02
+-     - [31:16] 0x4445, [15:14] bank depth (0: 8 rows a bank, 1: 16 rows a bank), [13:8] NUM_BANKS, [7:0] revision: 2 (0x44450D01 in revision 1). The derivative reads 0x44454D02
++     - [31:16] 0x4445, [15:14] bank depth (0: 8 rows a bank, 1: 16 rows a bank), [13:8] NUM_BANKS, [7:0] revision: 2 (0x44450D01 in revision 1). The derivative reads 0x44454D02, and 0x44454D03 in revision 3
+    * - 0x001
+      - CONTROL
+      - RW
+      - 0
+-     - [0] trigger_enable
++     - [0] trigger_enable, [1] single_shot (revision 3; reserved in revision 2). single_shot makes each trigger clear trigger_enable (Single-shot trigger)
+    * - 0x002
+      - COMMAND
+      - WO
+@@ -459,7 +480,7 @@
+ 
+ - REF_LEVEL and ROW_SCALE are taken once per spectrum, when its bin 0 reaches the row stage. A spectrum uses one pair of values for all its bins. A write acknowledged before the accepting edge of a spectrum's bin 0 applies to that spectrum. A write acknowledged later applies from the next spectrum, or from this one if the write reached the core within 8 cycles of bin 0's acceptance. The order there is free.
+ - DECAY_SHIFT is taken when a sweep starts.
+-- CONTROL.trigger_enable applies to bins that reach the compare stage after the write. For bins in flight at that moment the order is free.
++- CONTROL.trigger_enable applies to bins that reach the compare stage after the write. For bins in flight at that moment the order is free. CONTROL.single_shot applies to the first trigger raised after the edge of its write.
+ - A mask read and a mask write can meet on the mask SRAM. A bin always reads its mask word in the cycle after it is accepted, and a register access uses the next cycle that no bin needs. A bin accepted after a mask write is acknowledged uses the new word. A bin accepted while the write is in progress may use the old or the new word.
+ 
+ Resets
+@@ -476,7 +497,7 @@
+      - Holds
+    * - ``rst_n``
+      - 80 ns (4 ``reg_clk`` cycles, which covers 9 ``clk`` cycles at both rates)
+-     - The core: pipelines, row buffer, scheduler, readout, BIST, registers, counters, trigger; STATUS.synced
++     - The core: pipelines, row buffer, scheduler, readout, BIST, registers (CONTROL.single_shot among them), counters, trigger; STATUS.synced
+      - ``fft_ready``, ``bmp_valid``, ``trig_hit`` low; ``reg_ack`` low and new register requests refused
+    * - ``reg_rst_n``
+      - 80 ns (4 ``reg_clk`` cycles)
+@@ -544,3 +565,6 @@
+    * - 2
+      - 3.0
+      - The derivative ``density_engine_1k`` with 16 rows a bank at 120 MHz (Bank depth). Bits [15:14] of ID give the bank depth, and the derivative resets ROW_SCALE to 2.0. The base's function, ports, registers and ID (0x44450D02) are those of release 2.2.
++   * - 3
++     - 3.2, derivative (eco1)
++     - CONTROL.single_shot (bit 1): a trigger clears trigger_enable at the edge at which the compare stage raises it (Single-shot trigger). ID reads 0x44454D03. Ports, timing, latency and every other register are as in revision 2. The base stays at revision 2.
