@@ -25,7 +25,7 @@
 +Single-shot trigger (revision 3)
 +^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 +
-+With CONTROL.single_shot set, a trigger also disarms the engine: the compare stage clears CONTROL.trigger_enable at the clock edge at which it raises the trigger, 8 ``clk`` cycles after the accepting edge of the violating bin and 3 cycles before ``trig_hit`` rises. Every bin that reaches the compare stage after that edge sees the trigger disabled, however closely it follows, so bin 0 of the next spectrum, accepted two cycles after bin 255, raises nothing. Exactly one trigger is raised per write that sets trigger_enable, until software sets trigger_enable again. The trigger itself, ``trig_bin``, TRIGGER_COUNT, LAST_TRIGGER and the latency of 11 cycles are as with single_shot clear, and a clear only takes place when a trigger is raised. With single_shot clear the trigger stays armed, as in revision 2.
++With CONTROL.single_shot set, a trigger also disarms the engine: the compare stage clears CONTROL.trigger_enable at the clock edge at which it raises the trigger, 8 ``clk`` cycles after the accepting edge of the violating bin and 3 cycles before ``trig_hit`` rises. Every bin that reaches the compare stage after that edge sees the trigger disabled, however closely it follows, so bin 0 of the next spectrum, accepted two cycles after bin 255, raises nothing. After a write that sets trigger_enable, at most one trigger is raised until software sets trigger_enable again. The trigger itself, ``trig_bin``, TRIGGER_COUNT, LAST_TRIGGER and the latency of 11 cycles are as with single_shot clear, and a clear only takes place when a trigger is raised. With single_shot clear the trigger stays armed, as in revision 2.
 +
 +A register access is performed in one ``clk`` cycle (see Register port), and it can meet the clear at the same edge:
 +
@@ -41,7 +41,7 @@
 +   * - Any other access
 +     - As usual. trigger_enable reads 0 from the next access on.
 +
-+A CONTROL read performed after the edge of the clear returns trigger_enable 0 even though ``trig_hit`` has not yet risen, for up to 3 ``clk`` cycles (at most four cycles before ``trig_hit``). Software that polls CONTROL sees the engine disarmed first and ``trig_hit``, TRIGGER_COUNT and LAST_TRIGGER a few cycles later. ``rst_n`` clears single_shot and trigger_enable. ``reg_rst_n`` leaves both as they are, and a CONTROL write that reached the core completes there in full.
++A CONTROL read performed at any edge after the clear returns trigger_enable 0, while ``trig_hit`` rises only at the third edge after the clear. Counted from the read's own access, CONTROL can therefore show the engine disarmed up to four cycles before ``trig_hit`` is seen high. Software that polls CONTROL sees the engine disarmed first and ``trig_hit``, TRIGGER_COUNT and LAST_TRIGGER a few cycles later. ``rst_n`` clears single_shot and trigger_enable. ``reg_rst_n`` leaves both as they are, and a CONTROL write that reached the core completes there in full.
 +
  The mask has no reset value. It must be written before the trigger is enabled.
  
