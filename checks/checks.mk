@@ -203,13 +203,18 @@ CASES_DIR := $(CHECKS_DIR)/cases
 TOPMETAL2_CASE := $(CASES_DIR)/topmetal2_shape.gds
 
 CLOCK_CASE := $(CASES_DIR)/sram_clock_early.def
+SPARE_CASE := $(CASES_DIR)/spare_without_register.def
+SPARE_CHAIN_CASE := spare_register_connected
 
 test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests/cases/eco_fill_moved.py checks/eco_fill.py \
             tests/cases/sram_clock_early.tcl checks/clock_tree.tcl $(CHECK_LAYOUT_DEF) \
             tests/cases/macro_power_no_access.log scripts/macro_power.py tests/cases/tie_chain.v checks/tie_nets.py \
             tests/cases/description_without_clk.json tools/synth.tcl constraints/core_period.sdc \
-            tests/cases/em_grid.def tests/cases/em_grid.toml checks/em.py
-	@mkdir -p $(CASES_DIR); rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE); failed=0; \
+            tests/cases/em_grid.def tests/cases/em_grid.toml checks/em.py tests/cases/spare_without_register.tcl \
+            checks/spares.tcl tests/cases/spare_register_connected.tcl tests/cases/spare_register_connected.py \
+            checks/floorplan.tcl checks/scan_shift.tcl $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_NETLIST) $(SCAN_ORDER)
+	@mkdir -p $(CASES_DIR); failed=0; \
+	rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE) $(SPARE_CASE) $(CASES_DIR)/$(SPARE_CHAIN_CASE).odb $(CASES_DIR)/$(SPARE_CHAIN_CASE).v; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
 	log=$(CASES_DIR)/topmetal2_shape.log; status=0; \
 	$(topmetal2_check) -rd gds=$(TOPMETAL2_CASE) > $$log 2>&1 || status=$$?; \
@@ -233,6 +238,37 @@ test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests
 	if [ $$status -eq 1 ] && grep -Eq '^FAIL clock_tree: lead outside .* for 1 of [0-9]+ SRAMs: g_bank\[5\]\.' $$log; then \
 	  echo "PASS  clock_tree fails"; \
 	else echo "FAIL  clock_tree did not fail on tests/cases/sram_clock_early.tcl"; failed=$$((failed + 1)); fi; \
+	CASE_DEF=$(CHECK_LAYOUT_DEF) CASE_OUT=$(SPARE_CASE) $(check_openroad) tests/cases/spare_without_register.tcl \
+	  > $(CASES_DIR)/spare_without_register_layout.log 2>&1 || { tail -n 5 $(CASES_DIR)/spare_without_register_layout.log; }; \
+	log=$(CASES_DIR)/spare_without_register.log; status=0; \
+	CHECK_DEF=$(SPARE_CASE) CHECK_CORNER=slow $(check_openroad) checks/spares.tcl > $$log 2>&1 || status=$$?; \
+	{ grep -E '^(PASS|FAIL)' $$log || true; } | sed "s/^/      /"; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && \
+	   grep -Eq '^FAIL spares: 1 of [0-9]+ groups without one tie-low, a NAND2, an inverter and a register, such as group 5: no register$$' $$log; then \
+	  echo "PASS  spares fails"; \
+	else echo "FAIL  spares did not fail on tests/cases/spare_without_register.tcl"; failed=$$((failed + 1)); fi; \
+	CASE_DB=$(BUILD)/$(CHECK_STAGE_FINAL).odb CASE_OUT=$(CASES_DIR)/$(SPARE_CHAIN_CASE).odb \
+	  $(check_layout) tests/cases/spare_register_connected.tcl > $(CASES_DIR)/$(SPARE_CHAIN_CASE)_layout.log 2>&1 || \
+	  { tail -n 5 $(CASES_DIR)/$(SPARE_CHAIN_CASE)_layout.log; }; \
+	log=$(CASES_DIR)/$(SPARE_CHAIN_CASE)_floorplan.log; status=0; \
+	STAGE=$(SPARE_CHAIN_CASE) BUILD_DIR=$(CASES_DIR) REPORTS_DIR=$(CASES_DIR) $(check_layout) checks/floorplan.tcl \
+	  > $$log 2>&1 || status=$$?; \
+	{ grep -E '^FAIL|misses$$' $$log || true; } | sed "s/^/      /"; \
+	if [ $$status -ne 0 ] && grep -q '^2 misses$$' $$log && \
+	   grep -Eq '^FAIL  [0-9]+ of [0-9]+ scan flops in exactly one chain$$' $$log && \
+	   grep -Eq '^FAIL  [0-9]+ of [0-9]+ scan enables on scan_en$$' $$log; then \
+	  echo "PASS  floorplan fails on a connected spare register out of the chains"; \
+	else echo "FAIL  floorplan did not fail on tests/cases/spare_register_connected.tcl"; failed=$$((failed + 1)); fi; \
+	python3 tests/cases/spare_register_connected.py $(CHECK_NETLIST) $(CASES_DIR)/$(SPARE_CHAIN_CASE).v \
+	  > $(CASES_DIR)/$(SPARE_CHAIN_CASE)_netlist.log 2>&1 || { tail -n 5 $(CASES_DIR)/$(SPARE_CHAIN_CASE)_netlist.log; }; \
+	log=$(CASES_DIR)/$(SPARE_CHAIN_CASE)_scan.log; status=0; \
+	tclsh checks/scan_shift.tcl $(SCAN_ORDER) $(CASES_DIR)/$(SPARE_CHAIN_CASE).v checks/scan_shift_tb.sv.in \
+	  $(CASES_DIR)/$(SPARE_CHAIN_CASE)_tb.sv > $$log 2>&1 || status=$$?; \
+	{ grep '^FAIL' $$log || true; } | sed "s/^/      /"; \
+	if [ $$status -eq 1 ] && \
+	   grep -Eq '^FAIL scan_shift: 1 scan flops of .* stand in no chain, such as spare_5_[0-9]+$$' $$log; then \
+	  echo "PASS  scan_shift fails on a connected spare register out of the chains"; \
+	else echo "FAIL  scan_shift did not fail on tests/cases/spare_register_connected.py"; failed=$$((failed + 1)); fi; \
 	log=$(CASES_DIR)/macro_power_no_access.out; status=0; \
 	$(macro_power) --log tests/cases/macro_power_no_access.log > $$log 2>&1 || status=$$?; \
 	sed "s/^/      /" $$log; \

@@ -434,9 +434,43 @@ proc next_in_chain {net} {
   return $next
 }
 
+# A spare group's register with every input on a tie cell has no function and is left out of the chains. Once an
+# ECO connects any of its pins it is a functional register and must stand in a chain like every other.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach mterm [[[$driver getInst] getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc free_spare {inst} {
+  if {![regexp {^spare_\d+_\d+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![tied $iterm]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops {}
+set free_spares {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[free_spare $inst]} {
+    lappend free_spares [$inst getName]
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -447,9 +481,8 @@ foreach {clock count} $required_chains {
   }
 }
 set stitched 0
-foreach inst [$block getInsts] {
-  set scan_data [$inst findITerm SCD]
-  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+foreach name [dict keys $scan_flops] {
+  if {[[[$block findInst $name] findITerm SCD] getNet] ne "NULL"} {
     incr stitched
   }
 }
@@ -524,6 +557,11 @@ if {$stitched == 0} {
     }
   }
   judge [expr {$enabled == [dict size $scan_flops]}] "$enabled of [dict size $scan_flops] scan enables on scan_en"
+}
+judge 1 "[llength $free_spares] free spare registers, every input tied, out of the chains"
+set free_spares [lsort -dictionary $free_spares]
+for {set i 0} {$i < [llength $free_spares]} {incr i 8} {
+  lappend lines "      [lrange $free_spares $i [expr {$i + 7}]]"
 }
 
 # RESULT

@@ -61,17 +61,45 @@ dict for {chain fields} $chains {
 }
 
 # FINAL NETLIST
-# Every flop of the order must be a scan flop of the final netlist, and every scan
-# flop of the netlist must stand in exactly one chain.
+# Every flop of the order must be a functional scan flop of the final netlist, and every one of those must stand
+# in exactly one chain. A spare group's register with every input on a tie cell is free and stands in no chain;
+# one that an ECO connected is functional.
 set netlist [read_file $netlist_path]
 set modules [regexp -all -inline -line {^\s*module\s+(\w+)} $netlist]
 if {[llength $modules] != 2} {
   fail "$netlist_path holds [expr {[llength $modules] / 2}] modules, not one flat top"
 }
 set top [lindex $modules 1]
+set tie_nets {}
+set scan_pins {}
+foreach {-> cell name pins} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $netlist] {
+  set name [string trimleft $name \\]
+  set connections {}
+  foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $pins] {
+    dict set connections $pin $net
+  }
+  if {[regexp {^sg13g2_tie(lo|hi)$} $cell]} {
+    foreach net [dict values $connections] {
+      dict set tie_nets $net 1
+    }
+  } elseif {[string match sg13g2_sdf* $cell]} {
+    dict set scan_pins $name [dict remove $connections Q Q_N]
+  }
+}
 set scan_flops {}
-foreach {-> cell name} [regexp -all -inline -line {^\s*(sg13g2_sdf\w*)\s+(\\\S+|\S+)\s*\(} $netlist] {
-  dict set scan_flops [string trimleft $name \\] $cell
+set free_spares {}
+dict for {name inputs} $scan_pins {
+  set free [regexp {^spare_\d+_\d+$} $name]
+  foreach pin {D SCD SCE CLK RESET_B} {
+    if {![dict exists $inputs $pin] || ![dict exists $tie_nets [dict get $inputs $pin]]} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend free_spares $name
+  } else {
+    dict set scan_flops $name 1
+  }
 }
 if {![dict size $scan_flops]} {
   fail "$netlist_path holds no scan flop"
@@ -79,6 +107,9 @@ if {![dict size $scan_flops]} {
 set placed {}
 dict for {chain fields} $chains {
   foreach flop [dict get $fields flops] {
+    if {$flop in $free_spares} {
+      fail "chain $chain holds $flop, a free spare register with every input tied"
+    }
     if {![dict exists $scan_flops $flop]} {
       fail "chain $chain flop $flop is not a scan flop of $netlist_path"
     }
@@ -126,5 +157,10 @@ set channel [open $bench_path w]
 puts -nonewline $channel $bench
 close $channel
 
+set free_spares [lsort -dictionary $free_spares]
+puts "free spare registers, out of the chains: [llength $free_spares]"
+for {set i 0} {$i < [llength $free_spares]} {incr i 8} {
+  puts "  [lrange $free_spares $i [expr {$i + 7}]]"
+}
 set summary [lmap {chain fields} $chains {format "%d:%s:%d" $chain [dict get $fields clock] [dict get $fields length]}]
 puts "scan_shift: [dict size $chains] chains of [dict size $placed] flops ($summary) written to $bench_path"

@@ -20,7 +20,8 @@ foreach layer $track_layers {
 
 # SPARE CELLS
 # Groups stand on a grid, and a group is added at any flop that legalization left out of reach of every group.
-# Spare flops are left out: a flop with a tied clock is an unclocked register, which sign-off refuses.
+# Every input of a group is tied low, the register's clock and reset included, so the register is held in reset
+# with its output at 0 and has no clock for timing to check.
 set logic_cells 0
 foreach inst [$block getInsts] {
   foreach mterm [[$inst getMaster] getMTerms] {
@@ -162,16 +163,26 @@ for {set round 0} {$round < 3} {incr round} {
   global_connect
   detailed_placement
 }
+# The spare registers stay off dont_touch, because the tree builder stops at a dont_touch register.
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
 set spare_count 0
+set spare_registers 0
 foreach members $groups {
   incr spare_count [llength $members]
   foreach inst $members {
-    set_dont_touch [sta::db_to_sta_inst $inst]
+    if {[dict exists $registers [$inst getName]]} {
+      incr spare_registers
+    } else {
+      set_dont_touch [sta::db_to_sta_inst $inst]
+    }
   }
 }
 set_dont_touch [get_nets spare_*_low_*]
-puts [format "Spare cells: %d groups, %d cells, %.2f%% of %d logic cells; %d flops beyond %.0f um" \
-  [llength $groups] $spare_count [expr {100.0 * $spare_count / $logic_cells}] $logic_cells \
+puts [format "Spare cells: %d groups, %d cells, %d of them registers, %.2f%% of %d logic cells; %d flops beyond %.0f um" \
+  [llength $groups] $spare_count $spare_registers [expr {100.0 * $spare_count / $logic_cells}] $logic_cells \
   [llength [uncovered $flops [group_centres $groups] $spare_reach]] $spare_reach]
 
 # GLOBAL ROUTE

@@ -125,10 +125,9 @@ set routed_sram_hold_extra 0.01      ;# SRAM inputs keep 0.08 ns after routing
 set spare_pitch 180.0                ;# grid of groups, a square's centre 127 um from its corners
 set spare_reach 140.0                ;# a group is added at any flop farther than this
 set spare_share 0.01
-set spare_cells {
-  sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
-  sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_buf_2
-}
+# Cells of a group, in order. A group holds no NOR2, because with the register its 10 inputs would need a second
+# tie cell under the fanout limit of 8.
+set spare_cells {sg13g2_nand2_2 sg13g2_inv_2 sg13g2_sdfrbp_1}
 
 # ROUTING
 set antenna_cell sg13g2_antennanp
