@@ -218,6 +218,12 @@ signoff_partial = mkdir -p $(SIGNOFF_OUT) && \
      ! grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PARTIAL '; then \
     echo "sign-off run $(1) did not end on SIGNOFF PARTIAL without a failed check"; exit 1; fi
 
+# A design with a metal-only ECO also runs the ECO's function checks on its patched copy of the sources.
+ifneq ($(ECO_CONFIG),)
+ci_eco_step = $(call ci_step,ECO FUNCTION ON THE PATCHED COPY,$(CI_MAKE) eco-src && \
+  $(call signoff_partial,ci-eco-function,--only $(CI_FUNCTION_CHECKS),$(ECO_CONFIG))) &&
+endif
+
 # The base is also proved equal to release 2.2's RTL, and the project's own checks
 # are held to their bad inputs, whose names are the base's.
 ifeq ($(DESIGN),$(BASE_DESIGN))
@@ -230,6 +236,7 @@ ci:
 ifeq ($(words $(SELECTED_DESIGNS)),1)
 	@mkdir -p $(LOGS) && rm -f $(CI_TIMES) && begin=$$(date +%s) && steps=0 && \
 	$(call ci_step,FUNCTION,$(call signoff_partial,ci-function,--only $(CI_FUNCTION_CHECKS))) && \
+	$(ci_eco_step) \
 	$(call ci_step,FLOW THROUGH SCAN STITCHING,$(CI_MAKE) flow-checks) && \
 	$(call ci_step,EQUIVALENCE WITH THE RTL,$(CI_MAKE) EQUIVALENCE_STAGE=$(CI_STAGE) equivalence) && \
 	$(ci_release_step) \
@@ -273,17 +280,27 @@ include flow/eco.mk
 # every project check, in its own build folder.
 .PHONY: signoff signoff-design $(addprefix signoff-,$(DESIGNS)) handoff check-views
 
+# The hand-off of a design with a metal-only ECO is the ECO's database, with its views held to it.
+ifneq ($(if $(filter 1,$(ECO_BUILD)),,$(ECO_CONFIG)),)
+handoff: eco-handoff
+
+check-views: eco-check-views
+else
 handoff: handoff-layout
 
 check-views: check-views-layout
+endif
 
 signoff: $(addprefix signoff-,$(SELECTED_DESIGNS))
 
 $(addprefix signoff-,$(DESIGNS)): signoff-%:
 	@$(MAKE) --no-print-directory DESIGN=$* signoff-design
 
+# A design with a metal-only ECO builds and signs it off after its main line, from the main line's finished
+# layout, whatever the main line's verdict. Either verdict short of a pass fails the target.
 signoff-design: backend handoff-layout
-	@$(MAKE) --no-print-directory signoff-run
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=$$?; \
+	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory signoff-eco || status=$$?;) exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -212,7 +212,8 @@ test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests
             tests/cases/description_without_clk.json tools/synth.tcl constraints/core_period.sdc \
             tests/cases/em_grid.def tests/cases/em_grid.toml checks/em.py tests/cases/spare_without_register.tcl \
             checks/spares.tcl tests/cases/spare_register_connected.tcl tests/cases/spare_register_connected.py \
-            checks/floorplan.tcl checks/scan_shift.tcl $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_NETLIST) $(SCAN_ORDER)
+            checks/floorplan.tcl checks/scan_shift.tcl $(BUILD)/$(CHECK_STAGE_FINAL).odb $(CHECK_NETLIST) $(SCAN_ORDER) \
+            tests/cases/eco_plan_twice.tsv scripts/eco_plan.py
 	@mkdir -p $(CASES_DIR); failed=0; \
 	rm -f $(TOPMETAL2_CASE) $(CLOCK_CASE) $(SPARE_CASE) $(CASES_DIR)/$(SPARE_CHAIN_CASE).odb $(CASES_DIR)/$(SPARE_CHAIN_CASE).v; \
 	klayout -zz -r tests/cases/topmetal2_shape.py -rd output=$(TOPMETAL2_CASE); \
@@ -307,6 +308,14 @@ test-cases: base-design tests/cases/topmetal2_shape.py checks/topmetal2.py tests
 	   grep -q '^FAIL em: the current leaving the VDD taps, 2.00 mA, misses 2.20 mA (2.640 mW at 1.2 V) by -9.09%$$' $$log; then \
 	  echo "PASS  em fails on a tap sum that misses the power"; \
 	else echo "FAIL  em did not fail on tests/cases/em_power_miss"; failed=$$((failed + 1)); fi; \
+	log=$(CASES_DIR)/eco_plan_twice.log; status=0; \
+	python3 scripts/eco_plan.py --plan tests/cases/eco_plan_twice.tsv --def $(CHECK_LAYOUT_DEF) --scan-order $(SCAN_ORDER) \
+	  --out-plan $(CASES_DIR)/eco_plan.tsv --out-scan-order $(CASES_DIR)/eco_scan_order.txt \
+	  --marks $(CASES_DIR)/eco_marks.tsv --report $(CASES_DIR)/eco_plan.rpt > $$log 2>&1 || status=$$?; \
+	grep '^FAIL' $$log | sed "s/^/      /"; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL eco_plan: line 3: spare_5_0/A is connected twice, first on line 2$$' $$log; then \
+	  echo "PASS  eco_plan fails on a spare pin taken twice"; \
+	else echo "FAIL  eco_plan did not fail on tests/cases/eco_plan_twice.tsv"; failed=$$((failed + 1)); fi; \
 	echo "test-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF

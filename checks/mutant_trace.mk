@@ -20,8 +20,10 @@ trace_runs := $(shell seq $(words $(trace_entries)))
 trace_variants := original again $(MUTANT_TRACE_MUTANTS) $(MUTANT_TRACE_CASE)
 trace_case_run := $(shell printf '%s\n' $(trace_entries) | grep -nxF '$(MUTANT_TRACE_CASE_ENTRY)' | cut -d : -f 1)
 
+ifneq ($(filter mutant-trace%,$(MAKECMDGOALS)),)
 ifneq ($(filter-out rtl/%,$(RTL_FILES)),)
 $(error the mutant traces take every RTL file from rtl/, not $(filter-out rtl/%,$(RTL_FILES)))
+endif
 endif
 
 # PATCHED COPIES

@@ -13,3 +13,4 @@ SIGNOFF_CONFIG := signoff/density_engine_1k.toml
 # The single-shot trigger is built as a metal-only ECO on the finished release 3.2 layout.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG := signoff/density_engine_1k_eco1.toml
+ECO_PLAN := eco/plan.tsv

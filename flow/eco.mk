@@ -19,11 +19,11 @@ eco-src: $(ECO_SRC)/design.json
 INPUTS_eco_src := $(ECO_PATCHES) $(ECO_SOURCES)
 INPUTS_eco_synth := tools/synth.tcl $(SETTINGS_FILES) tools/tools.mk $(VIEWS) $(CONSTRAINTS) $(BUILD)/hash/versions \
                     $(INPUTS_eco_src)
-INPUTS_eco_plan = scripts/eco_map.py $(ECO_LIBERTY) $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(ECO)/1_synth.v
+INPUTS_eco_plan = scripts/eco_plan.py $(ECO_PLAN) $(FINAL)/$(DESIGN).def $(BUILD)/6_scan_chains.txt
 INPUTS_eco_stage = flow/eco.tcl $(BACKEND_INPUTS) $(BUILD)/11_finish.odb $(ECO)/plan.tsv
 
 $(BUILD)/hash/eco_synth: $(BUILD)/hash/versions $(BUILD)/hash/clocks
-$(BUILD)/hash/eco_plan: $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(ECO)/1_synth.v
+$(BUILD)/hash/eco_plan: $(FINAL)/$(DESIGN).def $(BUILD)/6_scan_chains.odb
 $(BUILD)/hash/eco_stage: $(BUILD)/11_finish.odb $(ECO)/plan.tsv
 
 # A patch that no longer applies exactly, without fuzz, stops the build.
@@ -56,16 +56,19 @@ $(ECO)/1_synth.v: $(BUILD)/hash/eco_synth | $(ECO_SRC)/design.json
 	@$(call eco_run,1_synth,RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO)/1_synth_stages \
 	  REPORTS_DIR=$(ECO_REPORTS) $(synthesize))
 
-# SPARE-GATE PLAN
-# Both netlists are simulated in functional mode, with scan and test held off and the scan outputs left out.
-ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# SPARE PLAN
+# The plan is a committed table of connections (ECO_PLAN) in terms of the finished layout: nets created, spare and
+# rewired pins with their new nets, and the registers that join a scan chain. It is held to the layout before the
+# stage runs, and gives the stage's edits, the ECO's own scan order and the marks of its picture.
+ECO_PLAN ?=
 
-$(ECO)/plan.tsv: $(BUILD)/hash/eco_plan
-	@$(call eco_run,eco_map,python3 scripts/eco_map.py --old $(FINAL)/$(DESIGN).v --old-def $(FINAL)/$(DESIGN).def \
-	  --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) --macros '$(MACRO_CELLS)' --constant scan_en=0 \
-	  --constant test_mode=0 --ignore '$(EQUIVALENCE_SCAN_OUTPUTS)*' --plan $@.new --report $(ECO_REPORTS)/eco_map.rpt \
-	  --marks $(ECO)/marks.tsv)
-	@mv $@.new $@
+$(ECO)/plan.tsv $(ECO)/scan_order.txt $(ECO)/marks.tsv &: $(BUILD)/hash/eco_plan
+	@test -n "$(ECO_PLAN)" || (echo "eco: no plan given in ECO_PLAN"; exit 1)
+	@mkdir -p $(ECO_REPORTS)
+	@$(call eco_run,eco_plan,python3 scripts/eco_plan.py --plan $(ECO_PLAN) --def $(FINAL)/$(DESIGN).def \
+	  --scan-order $(BUILD)/6_scan_chains.txt --out-plan $(ECO)/plan.tsv.new --out-scan-order $(ECO)/scan_order.txt \
+	  --marks $(ECO)/marks.tsv --report $(ECO_REPORTS)/eco_plan.rpt)
+	@mv $(ECO)/plan.tsv.new $(ECO)/plan.tsv
 
 # ECO STAGE
 # The release database takes the plan, and the changed nets are routed again. The stage writes the ECO's
@@ -80,10 +83,10 @@ $(ECO)/11_finish.odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v &: $(BU
 
 # ECO LAYOUT, VIEWS AND SIGN-OFF
 # The ECO's layout is built, viewed and checked by the flow's own rules in a make of its own, whose build folder
-# is the ECO's. There the patched RTL stands in for rtl/, the scan order is the release's (the ECO leaves the
-# chains as they are), and the sign-off configuration is the ECO's.
+# is the ECO's. There the patched RTL stands in for rtl/, the scan order is the ECO's own, and the sign-off
+# configuration is the ECO's.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES='$(ECO_RTL_FILES)' \
-           SCAN_ORDER=$(BUILD)/6_scan_chains.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds \
+           SCAN_ORDER=$(ECO)/scan_order.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds \
            SPEC_REVISION=$(ECO_SPEC_REVISION)
 ECO_SPEC_REVISION ?= $(SPEC_REVISION)
 

@@ -55,6 +55,9 @@ set touched {}
 set plan [open $::env(ECO_PLAN)]
 set edits 0
 while {[gets $plan line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
   set fields [split $line \t]
   switch [lindex $fields 0] {
     create {
@@ -81,6 +84,9 @@ while {[gets $plan line] >= 0} {
       $iterm connect $net
       dict set touched [$net getName] $net
       puts "ECO: $inst_name/$pin_name from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to $net_name"
+    }
+    scan {
+      continue
     }
     default {
       error "ECO plan: unknown line '$line'"

@@ -10,14 +10,20 @@ def = "build/density_engine_1k/eco1/final/density_engine_1k.def"
 gds = "build/density_engine_1k/eco1/final/density_engine_1k.gds"
 
 # FROZEN LAYOUT
+# Everything of the release 3.2 main line below the first metal stays: cells, places, the clock tree, fill cells
+# and decap. The netlist stays too, but for the 15 spare cells that the plan (eco/plan.tsv) wires in and the six
+# cells whose pins it moves.
 [frozen]
 start = "build/density_engine_1k/final/density_engine_1k.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "base_layers", "netlist"]
-except = []
-reason = "to be written with the plan"
+except = ["_43112_", "_43126_", "_49879_", "_49881_", "spare_28_0", "spare_33_0", "spare_34_0", "spare_34_1", "spare_39_0", "spare_39_1", "spare_40_0", "spare_40_1", "spare_40_2", "spare_45_0", "spare_45_1", "spare_46_0", "spare_51_0", "spare_51_1", "spare_52_0", "u_engine.u_control_registers.ref_level[3]$_DFF_PP0_", "u_engine.u_control_registers.u_clock_gate.u_cell"]
+reason = "revision 3 as a metal-only ECO. The spare register spare_40_2 becomes CONTROL.single_shot, a new sink of the register file's gated clock (leaf clknet_leaf_2__00889_) and of the core reset tree, and joins scan chain 1 between trigger_enable and ref_level[3], whose SCD pin moves to it. spare_34_1, spare_28_0, spare_34_0 and spare_33_0 are its hold multiplexer on CONTROL writes. spare_52_0 decodes the single-shot clear from the compare stage's raise; spare_45_0 and spare_45_1 clear the hold input of trigger_enable, whose multiplexer cells _49879_ and _49881_ take it in place of trigger_enable; spare_51_1 and spare_51_0 add the clear to the enable of the register file's clock gate u_engine.u_control_registers.u_clock_gate.u_cell, whose GATE pin moves. spare_46_0, spare_40_1 and spare_40_0 put single_shot on bit 1 of a CONTROL read through _43126_, and spare_39_1 and spare_39_0 set bit 0 of an ID read through _43112_ (revision 3). Every cell keeps its place and size"
 
 # ECO TARGETS
-# A metal-only change: no cell added, removed, resized or moved.
+# A metal-only change: no cell added, removed, resized or moved. The plan routes 36 nets again: its 15 new nets,
+# the 9 tie nets that lose spare inputs, and 12 nets that gain or lose a pin (the raise, trigger_enable, the CONTROL
+# write, write data bit 1, the gate's old enable, two read values and two address decodes, and the clock, reset and
+# scan enable leaves). No other net may be rerouted.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -33,6 +39,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 36
 
 # MODES
 # The constraints take the core period from the design description that DESIGN_DESCRIPTION names.
