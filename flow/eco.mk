@@ -47,13 +47,14 @@ eco_run = mkdir -p $(ECO_LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(ECO_LO
 # RESYNTHESIS
 # The patched RTL is synthesized with the flow's own script and settings, only to learn the new logic of the
 # changed registers. Its netlist is the reference of the sign-off's equivalence check, not a layout input.
-ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+# The patched copy is made by a recipe, so its file list is read from its description when a recipe runs.
+ECO_RTL_FILES = $$(python3 scripts/design_field.py $(ECO_SRC)/design.json files | tr ' ' '\n' | sort | tr '\n' ' ')
 ECO_REPORTS := $(ECO)/reports
 ECO_LOGS := $(ECO)/logs
 
 $(ECO)/1_synth.v: $(BUILD)/hash/eco_synth | $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	@$(call eco_run,1_synth,RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO)/1_synth_stages \
+	@$(call eco_run,1_synth,RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO)/1_synth_stages \
 	  REPORTS_DIR=$(ECO_REPORTS) $(synthesize))
 
 # SPARE PLAN
@@ -85,7 +86,7 @@ $(ECO)/11_finish.odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v &: $(BU
 # The ECO's layout is built, viewed and checked by the flow's own rules in a make of its own, whose build folder
 # is the ECO's. There the patched RTL stands in for rtl/, the scan order is the ECO's own, and the sign-off
 # configuration is the ECO's.
-ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES='$(ECO_RTL_FILES)' \
+ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" \
            SCAN_ORDER=$(ECO)/scan_order.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds \
            SPEC_REVISION=$(ECO_SPEC_REVISION)
 ECO_SPEC_REVISION ?= $(SPEC_REVISION)
@@ -111,7 +112,7 @@ $(ECO_REPORTS)/eco_spares.png: $(ECO_FINAL)/$(DESIGN).gds $(ECO)/plan.tsv script
 	@$(call eco_run,eco_picture,klayout -zz -r scripts/eco_picture.py -rd gds=$< -rd marks=$(ECO)/marks.tsv \
 	  -rd output=$@ -rd detail=$(ECO_REPORTS)/eco_spares_detail.png)
 
-eco: eco-layout $(ECO_REPORTS)/eco_paths.rpt
+eco: eco-layout $(ECO_REPORTS)/eco_paths.rpt $(ECO)/1_synth.v
 	@$(ECO_MAKE) backend
 	@$(MAKE) --no-print-directory $(ECO_REPORTS)/eco_spares.png
 
