@@ -330,3 +330,48 @@ Rows S1 to S5 were found in a review of the plan for release 3.1, which adds the
      - The derating line of the EM check's output in ``release 3.1``.
 
 The review did not check the SRAMs' internal supply networks, the chip's TopVia2 and TopMetal2 at the taps, or the dynamic drop. The solver joins each SRAM's supply pins at one node at mid-height, so the EM check lists the SRAMs' own Metal4 pin segments and does not hold them (see the release 3.1 record).
+
+Release 3.2
+-----------
+
+Rows K1 to K6 were found in a review of the plan for release 3.2, which adds a spare register to every spare group of both designs and builds revision 3 of the derivative (CONTROL.single_shot) as a metal-only ECO on its release 3.2 layout. The review found four serious faults and two minor ones, and the plan was changed as the Fix column says. ``release 3.2`` below is the release run named in the README, and the release 3.2 record in runs/ holds its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A clear taken from ``trig_hit``, four registers after the compare stage's raise, lets a second trigger through: a violation at bin 255 raises at edge e and one at bin 0 of the next spectrum, two cycles later, raises at e+2, while the clear lands at e+4.
+     - serious
+     - The clear is taken from the compare stage's raise at the same edge (``_16745_``, the D of ``stage8_hit``, in the ECO). The specification says that CONTROL can read trigger_enable as 0 up to four cycles before ``trig_hit``.
+     - The single_shot run's cases "bins 255 and 0" and "read about a clear" against the model; a design with the clear on ``trig_hit`` fails them (verification notes, Revision 3). The ECO's equivalence with the patched RTL.
+   * - K2
+     - trigger_enable is clocked by the register file's gated clock, which opens only for reset, an access or a mask transfer, so a raise with no access in progress leaves it set, and the number of triggers depends on how software polls.
+     - serious
+     - The gate's enable also takes the clear (``single_shot & raise``), so trigger_enable sees the edge. The gate ``u_engine.u_control_registers.u_clock_gate.u_cell`` is among eco1's frozen exceptions.
+     - The case "no access between" of the single_shot run, and the ECO's equivalence with the patched RTL (``equiv`` and ``rtl`` in eco1's sign-off).
+   * - K3
+     - A register added beside the NOR2 gives a group 10 tied inputs, so a second tie cell under the fanout limit of 8, and the base's spare share reaches about 1.57% against the spare check's 1.5%.
+     - serious
+     - The register takes the NOR2's place: NAND2, inverter and ``sg13g2_sdfrbp_1`` with 8 tied inputs on one tie cell. The share stays near 1.05%, and the added area is 5,400 um2 in the base and 5,109 um2 in the derivative.
+     - The spare and tie checks on both release layouts (``make check-targets``, ``make check-ties``), and the spare check's bad case in ``make test-cases``.
+   * - K4
+     - The release 1.1 mapping script stops at a register that the layout lacks, takes only inverters, NANDs and NORs, never uses a spare's output, builds circuits of at most three nets and edits only data, reset and set pins.
+     - serious
+     - The plan is a committed table of connections (``eco/plan.tsv``), held to the layout by ``scripts/eco_plan.py``, which also writes the ECO's scan order. The mapping script was removed.
+     - eco1's ``equiv``, ``rtl`` and ``frozen`` checks and its goals (no cell added, removed, resized or moved, 36 nets rerouted), and ``scripts/eco_plan.py``'s bad case in ``make test-cases``.
+   * - K5
+     - The floorplan and scan check counted every cell with a scan data pin as a scan register, so free spare registers fail "in exactly one chain" on both main lines, and the ECO's make passed the release's scan order, so the shift simulation would miss the register that joined a chain.
+     - minor
+     - Every check that counts scan registers lists free spare registers apart and holds every functional register to one chain. The ECO writes its own scan order, with the new register in chain 1.
+     - The floorplan and scan check and the scan shift simulation on both release layouts and on the ECO's netlist, and their bad cases in ``make test-cases``.
+   * - K6
+     - The plan named ten spare kinds where the route stage takes three, so there is no spare MUX2, and a new register on the gated clock without a hold multiplexer is loaded by any access.
+     - minor
+     - The groups' real contents are named, and single_shot holds through a multiplexer of three spare NAND2 and an inverter on CONTROL writes.
+     - The single_shot run's case "other addresses" and the ECO's equivalence.

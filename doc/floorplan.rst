@@ -227,6 +227,16 @@ the pins, the SRAMs and the grid are those of release 2.0.
   halo, under the middle of its pins.
 - The tie nets are marked so that no later repair buffers them. The spare
   groups keep their own tie cells.
+- Spare groups. The route stage places a group on a 180 um grid wherever a
+  flop lies in the square, and another at any flop left farther than 140 um
+  from every group. From release 3.2 a group holds a NAND2
+  (``sg13g2_nand2_2``), an inverter (``sg13g2_inv_2``) and a scan register
+  with asynchronous reset (``sg13g2_sdfrbp_1``), whose eight inputs share one
+  tie-low cell. The register's data, scan data, scan enable and clock are
+  tied low and its reset held active, so it has no clock for timing and
+  stands in no scan chain until an ECO connects it. It takes the place of
+  the NOR2 of earlier releases, since a tenth tied input would need a second
+  tie cell and push the base past 1.5% of its logic cells.
 
 Floorplan check
 ---------------

@@ -363,6 +363,74 @@ The base's survivors 7 and 11 got the same comparison in release 3.1, by ``make 
 
 So mutant 7 costs power during BIST only (about two extra mask reads a frame, estimated at 1.8 mW and not measured) and mutant 11 costs the power of bank 9's forward register loading on every bank-gate edge. ``make mutant-trace-case`` runs mutant 0 of the base's draw, which the sign-off catches, on the throughput run, and passes only if the comparison sees it change an output (``reg_rdata`` at cycle 334). That mutant passes the bench from a zero start, because the sign-off catches it from its all-ones start, which the comparison's simulator does not offer. The full comparison takes about 50 s on three threads (runs/data/release_3_1/mutant_trace.txt).
 
+Revision 3
+----------
+
+Revision 3 adds CONTROL.single_shot to the derivative alone, as its release 3.2 change eco1 (see the interface specification, Single-shot trigger). Like revision 2 in release 1.1, it lives in patches under ``eco/`` that make applies to copies of the RTL, model, bench, specification and design description in the ECO's build folder (``make DESIGN=density_engine_1k eco-src``). The committed ``rtl/``, ``model/`` and ``tb/`` stay revision 2, which the base builds. The model and bench patches were written from the patched specification, by someone other than the author of the RTL patch.
+
+The model holds CONTROL as two bits and steps each ``clk`` edge in one place: a read and the compare take the values from before the edge, the clear is decided by the single_shot value from before the write, and a CONTROL write at the edge of a clear wins. The ID's revision byte is 3 at 16 rows a bank (0x44454D03) and 2 at 8 rows.
+
+The run ``single_shot`` (seed 15) follows the trigger run in its entry (``+test=trigger +seed=2 +then=single_shot +then_seed=15``), so the derivative keeps twelve entries. Its cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+   * - One trigger per arm
+     - Three arms over runs of violating spectra, checking the ``trig_hit`` pulses, TRIGGER_COUNT, LAST_TRIGGER and CONTROL after each
+   * - Bins 255 and 0 (review row K1)
+     - Violations at bin 255 of one spectrum and bin 0 of the next, accepted 1, 2 or 3 cycles apart, with CONTROL polled throughout
+   * - No access between (K2)
+     - The same at 1 and 2 cycles apart, with no register access until two more violating spectra have passed
+   * - CONTROL write about a raise
+     - Writes of 3, 0, 1 and 2 at each ``clk`` edge from four before to four after a raise, with a second violation at the edge after the raise (36 probes)
+   * - Other addresses (K6)
+     - Reads and writes of 12 other addresses, whose data holds the complement of the CONTROL bits, after each CONTROL setting, with CONTROL read back after each
+   * - Resets while armed
+     - ``reg_rst_n`` while armed, ``reg_rst_n`` in ``reg_clk`` cycles 0 to 7 of a CONTROL write (all or nothing), ``rst_n`` alone and both together, each followed by a CONTROL access in the first cycle allowed
+   * - Re-arm
+     - A new arming write after each trigger, single_shot clear staying armed, single_shot set while armed, violations while disarmed, and an arm with no violation
+   * - CONTROL read about a clear
+     - Reads at each edge from two before to four after a raise: 3 up to and at the clear's edge, 2 after it, with ``trig_hit`` still low
+
+The timed cases need the ``clk`` edge at which the core performs an access, which no port shows. The bench learns it at the ports: with single_shot clear, a CONTROL write sets trigger_enable while one-bin spectra, each violating, reach the compare stage at every other edge, and two such trains one edge apart place the write to the edge. Every timed request is raised on a ``reg_clk`` edge at least 1.5 ns from any ``clk`` edge, and the bench checks the ``clk`` edge count at which the request is taken. The offset found is 4 ``clk`` edges, and it is learned again after the sweeps and must not move. For a write of 3 about a raise the outcomes are one trigger and CONTROL reading 2 for a write before the raise, two triggers and CONTROL 2 for a write at the raise's edge (the write re-arms, and the second violation triggers and clears again), and one trigger with CONTROL 3 for a write after it.
+
+The bench and model were run against both RTL versions. On the revision 3 RTL every entry passes (``signoff run signoff/density_engine_1k_eco1.toml --only design,bench``, 28.3 s of simulation). On the revision 2 RTL every entry fails at its first ID read, and with that check relaxed in a scratch copy each of the eight cases fails on its own, with extra ``trig_hit`` pulses or CONTROL reading 1 or 0 where 3 or 2 is due. Only the edge calibration passes there, as it uses revision 2 behaviour. Eight faulty single-shot designs written from the specification on the revision 2 RTL in a scratch copy each fail the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faulty design
+     - Cases that fail
+   * - Clear taken from ``trig_hit`` (K1)
+     - one trigger per arm, bins 255 and 0, no access between, write about a raise, re-arm, read about a clear
+   * - No clock edge for the clear (K2)
+     - all
+   * - No hold multiplexer on single_shot (K6)
+     - all
+   * - The clear wins over a CONTROL write
+     - write about a raise
+   * - The clear decided by the written single_shot
+     - write about a raise
+   * - A read returns the value after the clear
+     - read about a clear
+   * - The clear one edge late
+     - bins 255 and 0, no access between, write about a raise, re-arm, read about a clear
+   * - single_shot not reset by ``rst_n``
+     - resets while armed
+
+On the patched copy the sign-off's coverage gives 745 of 745 lines and 301 of 303 branches (the two of release 3.0), and its mutant check catches 29 of 30 and 18 of 20, with release 3.0's survivors 0, 92 and 103 (see Mutants). No mutant of the default draw falls in the single-shot logic. With ``--seed 2`` the draw held single_shot at 0, which the registers run caught (29 of 30 and 19 of 20), and ``--seed 3`` gave 28 of 30 and 19 of 20, with survivors in older bank and scheduler logic that were not traced.
+
+Readings and weaknesses of the revision 3 run:
+
+- The calibration reads "applies to bins that reach the compare stage after the write" as exact to the edge, although Settings in flight leaves the order free for bins in flight. The RTL gives it exactly.
+- The calibration and the read probes depend on the same learned edge, so a design that moved both the write's effect and the clear by the same edge could pass.
+- The write and read probes use one-bin spectra ended early by ``fft_last`` (each a framing error), not bins 255 and 0. The bins 255 and 0 cases use untimed accesses.
+- The specification does not give the edge at which TRIGGER_COUNT and LAST_TRIGGER change, so the bench checks them only after each case.
+- Not driven: ``rst_n`` between a raise and its ``trig_hit``, ``rst_n`` cutting a CONTROL write, and timed requests near a ``clk`` edge.
+- The model ties revision 3 to the 16-row depth, since only the derivative has it.
+
 Weaknesses that remain
 ----------------------
 

@@ -51,8 +51,20 @@ Each of the project's own checks was run once on an input that must fail, to see
    * - SRAM access power
      - ``tests/cases/macro_power_no_access.log``: a passing workload log without the access counter's lines
      - "FAIL macro_power: no access in tests/cases/macro_power_no_access.log", exit 1
+   * - Spare check, release 3.2's groups
+     - ``tests/cases/spare_without_register.tcl``: the final DEF with group 5's register removed
+     - "FAIL spares: 1 of 93 groups without one tie-low, a NAND2, an inverter and a register, such as group 5: no register", exit 1
+   * - Floorplan and scan check, free spare registers apart
+     - ``tests/cases/spare_register_connected.tcl``: the final database with ``test_mode`` on the D pin of group 5's register, so that it is no longer free and stands in no chain
+     - "FAIL  4419 of 4420 scan flops in exactly one chain", the same for scan enables, 2 misses, non-zero exit
+   * - Scan shift bench, free spare registers apart
+     - ``tests/cases/spare_register_connected.py``: the final netlist with the same connection
+     - "FAIL scan_shift: 1 scan flops of ... stand in no chain, such as spare_5_2", exit 1
+   * - ECO plan against the layout
+     - ``tests/cases/eco_plan_twice.tsv``: a plan that takes one spare pin in two circuits
+     - "FAIL eco_plan: line 3: spare_5_0/A is connected twice, first on line 2", exit 1
    * - Abstract held to release 1.1's
      - ``tests/cases/lef_pin_moved.py``: a LEF written from release 1.1's abstract with the ``fft_valid`` port one track (0.42 um) further north
      - "FAIL lef_frozen: 1 lines of the reference abstract differ from build/density_engine/checks/lef_pin_moved.lef (1 new)", naming the ``fft_valid`` shape on both sides
 
-Most of these runs were made while the checks were written and are not repeated in CI. Those with inputs under ``tests/cases/`` are repeated. The floorplan misses rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``. ``make test-cases`` runs the TopMetal2 check, the clock tree check and the SRAM access power check on their bad inputs, and ``make check-views-cases`` runs the abstract check on its moved pin. Each case passes only when its check fails with the line above. CI runs both targets, and ``make signoff`` runs them after the sign-off command. The three new lines above are from the sign-off run of release 2.0's layout, ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, where both targets reported 0 failed. The clock case builds its layout from the routed DEF in the build folder, so its figures follow that layout. On the layout of the commit that added it the lead was 0.479 ns.
+Most of these runs were made while the checks were written and are not repeated in CI. Those with inputs under ``tests/cases/`` are repeated. The floorplan misses rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``. ``make test-cases`` runs the TopMetal2 check, the clock tree check, the SRAM access power check, the spare, floorplan and scan shift checks and the ECO plan check on their bad inputs, and ``make check-views-cases`` runs the abstract check on its moved pin. Each case passes only when its check fails with the line above. CI runs both targets, and ``make signoff`` runs them after the sign-off command. The three new lines above are from the sign-off run of release 2.0's layout, ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, where both targets reported 0 failed. The clock case builds its layout from the routed DEF in the build folder, so its figures follow that layout. On the layout of the commit that added it the lead was 0.479 ns.
