@@ -14,3 +14,4 @@ SIGNOFF_CONFIG := signoff/density_engine_1k.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG := signoff/density_engine_1k_eco1.toml
 ECO_PLAN := eco/plan.tsv
+ECO_SPEC_REVISION := 3

@@ -84,9 +84,10 @@ $(ECO)/11_finish.odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v &: $(BU
 
 # ECO LAYOUT, VIEWS AND SIGN-OFF
 # The ECO's layout is built, viewed and checked by the flow's own rules in a make of its own, whose build folder
-# is the ECO's. There the patched RTL stands in for rtl/, the scan order is the ECO's own, and the sign-off
-# configuration is the ECO's.
+# is the ECO's. There the patched copy's description, RTL and bench stand in for the committed ones, the scan order
+# is the ECO's own, and the sign-off configuration is the ECO's.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" \
+           DESIGN_DESCRIPTION=$(ECO_SRC)/design.json \
            SCAN_ORDER=$(ECO)/scan_order.txt SIGNOFF_CONFIG=$(ECO_CONFIG) ECO_BASE_GDS=$(FINAL)/$(DESIGN).gds \
            SPEC_REVISION=$(ECO_SPEC_REVISION)
 ECO_SPEC_REVISION ?= $(SPEC_REVISION)
