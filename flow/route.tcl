@@ -185,6 +185,26 @@ puts [format "Spare cells: %d groups, %d cells, %d of them registers, %.2f%% of 
   [llength $groups] $spare_count $spare_registers [expr {100.0 * $spare_count / $logic_cells}] $logic_cells \
   [llength [uncovered $flops [group_centres $groups] $spare_reach]] $spare_reach]
 
+# SRAM EDGES
+# A macro's Metal1 obstruction is spaced by the narrow-wire rule, 0.18 um, but the SRAMs' own Metal1 runs wide
+# along their edges, where the deck wants 0.22 um (M1.e). A ring of Metal1 blockage keeps the router's wires
+# clear of every SRAM edge.
+set metal1 [$tech findLayer Metal1]
+set guard [expr {round($macro_metal1_guard * 1000)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $guard}] [expr {$y1 - $guard}] [expr {$x2 + $guard}] $y1
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $guard}] $y2 [expr {$x2 + $guard}] [expr {$y2 + $guard}]
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $guard}] $y1 $x1 $y2
+    odb::dbObstruction_create $block $metal1 $x2 $y1 [expr {$x2 + $guard}] $y2
+  }
+}
+
 # GLOBAL ROUTE
 # The router writes a congestion report only when it has something to report. Any gcell edge over its capacity
 # stops the stage before the detailed router starts.

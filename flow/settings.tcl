@@ -133,6 +133,7 @@ set spare_cells {sg13g2_nand2_2 sg13g2_inv_2 sg13g2_sdfrbp_1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 20                ;# percent below the antenna ratio
 set detail_route_iterations 64
+set macro_metal1_guard 0.3           ;# um of Metal1 routing blockage around each SRAM
 
 # DECAP
 set decap_share 0.06                 ;# of the standard-cell area, against a floor of 5%
