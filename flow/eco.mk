@@ -92,7 +92,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO) RTL_FILES="$(EC
            SPEC_REVISION=$(ECO_SPEC_REVISION)
 ECO_SPEC_REVISION ?= $(SPEC_REVISION)
 
-.PHONY: eco eco-layout eco-handoff eco-check-views signoff-eco
+.PHONY: eco eco-layout eco-target eco-handoff eco-check-views signoff-eco
 
 # The sign-off configuration names the cells that the plan connects, spare gates and the registers that they
 # feed, as exceptions of its frozen netlist. The two lists must agree, so that a new plan is not signed off
@@ -118,6 +118,11 @@ eco: eco-layout $(ECO_REPORTS)/eco_paths.rpt $(ECO)/1_synth.v
 	@$(MAKE) --no-print-directory $(ECO_REPORTS)/eco_spares.png
 
 ifneq ($(ECO_BUILD),1)
+# Any other target of the flow on the ECO's layout, such as classes-signoff or reset-tree: ECO_TARGET=NAME.
+eco-target: eco
+	@test -n "$(ECO_TARGET)" || (echo "eco-target: no target given in ECO_TARGET"; exit 1)
+	@$(ECO_MAKE) $(ECO_TARGET)
+
 eco-handoff: eco
 	@$(ECO_MAKE) handoff-layout
 
