@@ -761,7 +761,17 @@ The kit's average DC limits (``DCCURRENTDENSITY AVERAGE``) hold for 11 years at 
 - The derivative's core reset tree is clustered by reach as well as by count: a leaf reaches at most 200 um and each level above twice as far, so that no leaf spans two bank channels. Every path from the core reset synchronizer must keep +1.0 ns at the slow corner, clock gate enables and recovery included. A bank read stays the worst ``func`` path and moves with its SRAM's lead.
 - The base's grid changes with the derivative's, so its hand-off moves from release 2.2 to release 3.1 with release 1.1's pins, taps and abstract.
 
+Release 3.2
+-----------
+
+Release 3.2 keeps release 3.1's RTL, testbench, memories, clocks, outlines, pins and taps in both main lines. It gives every spare group a register, and builds revision 3 of the derivative, a single-shot trigger that needs one more bit of state, as the derivative's first metal-only ECO.
+
+- A group is a NAND2, an inverter and a scan register with asynchronous reset (``sg13g2_sdfrbp_1``) on one tie-low cell. The register takes the NOR2's place, so the group keeps 8 tied inputs and the share stays near 1.05%, where a fourth kind would need a second tie cell and take the base past the spare check's 1.5%. Every register input, clock included, is tied low and the reset held active, so the register has no clock for timing and stands in no chain. The added area is about 5,400 um2 in the base and 5,100 um2 in the derivative.
+- Every check that counts scan registers lists free spare registers apart and holds every functional register to one chain.
+- Revision 3 adds CONTROL bit 1, ``single_shot``. The compare stage's raise clears trigger_enable at its own edge, which the register file's gate must pass, so the gate's enable takes the clear as well. The ECO needs the new register with a hold multiplexer of three NAND2 and an inverter on the gated clock, a core reset leaf and a place in the nearest ``clk`` chain, and NAND2 and inverter circuits for the clear, the gate's enable, the CONTROL read and the ID's revision byte. The plan is a table of connections against the release 3.2 netlist, held to the layout by a script, and the ECO's sign-off holds everything below the first metal, the placement, the pins and the clock tree to the main line but for the listed cells.
+- The base's hand-off moves to release 3.2 with release 1.1's pins, taps and abstract; the derivative's becomes the ECO's database.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0. Release 2.2 keeps release 2.1's RTL. Release 3.0 makes the bank depth a parameter and adds the derivative's top, with the base's function unchanged (proved by equivalence against release 2.2's RTL), and freezes the derivative's outline from its first synthesis (core 3,461.76 x 2,150.82 um, in ``flow/outline_1k.tcl``). Release 3.1 changes no RTL.
+The RTL is frozen at commit 188a696, and the outline with it (core 2,736.00 x 1,697.22 um, in ``flow/outline.tcl``). From here an RTL change needs a reason from a report, a review finding or a failing test, and changes that are asked for as ECOs leave the frozen RTL and scripts as they are. Release 1.1 changed the function to revision 2 by such an ECO. Release 2.0 takes release 1.1's RTL as its own, and differs from it only by the lane copies of the decay exponent in ``bitmap_bank``, for the update loop's failing path in the class report (see Update loop). It keeps the outline and the die, and the floorplan places every signal pin from release 1.1's abstract, so the block drops into the chip's floorplan as before. Release 2.1 changes the RTL for power alone, with clock gates, the stage gates of the magnitude unit and the dropped decay write-backs of empty words (see Release 2.1). The function, the ports and the outline stay as in release 2.0. Release 2.2 keeps release 2.1's RTL. Release 3.0 makes the bank depth a parameter and adds the derivative's top, with the base's function unchanged (proved by equivalence against release 2.2's RTL), and freezes the derivative's outline from its first synthesis (core 3,461.76 x 2,150.82 um, in ``flow/outline_1k.tcl``). Release 3.1 changes no RTL, and neither does release 3.2's main line. Revision 3 of the derivative changes the RTL only in patches under ``eco/``, built as a metal-only ECO, as release 1.1 did.
