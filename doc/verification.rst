@@ -420,7 +420,7 @@ The bench and model were run against both RTL versions. On the revision 3 RTL ev
    * - single_shot not reset by ``rst_n``
      - resets while armed
 
-On the patched copy the sign-off's coverage gives 745 of 745 lines and 301 of 303 branches (the two of release 3.0), and its mutant check catches 29 of 30 and 18 of 20, with release 3.0's survivors 0, 92 and 103 (see Mutants). No mutant of the default draw falls in the single-shot logic. With ``--seed 2`` the draw held single_shot at 0, which the registers run caught (29 of 30 and 19 of 20), and ``--seed 3`` gave 28 of 30 and 19 of 20, with survivors in older bank and scheduler logic that were not traced.
+In the release 3.2 run (runs/, the release 3.2 record) the ECO's sign-off passed the bench on the patched copy in 29.1 s of simulation, gatesim 24 of 24 on both netlists of the ECO, and the unknown-output check with revision 3, while the main lines' benches took 15.0 s (base) and 27.8 s (derivative) with release 3.1's verdicts, coverage and mutants. On the patched copy the sign-off's coverage gives 745 of 745 lines and 301 of 303 branches (the two of release 3.0), and its mutant check catches 29 of 30 and 18 of 20, with release 3.0's survivors 0, 92 and 103 (see Mutants). No mutant of the default draw falls in the single-shot logic. With ``--seed 2`` the draw held single_shot at 0, which the registers run caught (29 of 30 and 19 of 20), and ``--seed 3`` gave 28 of 30 and 19 of 20, with survivors in older bank and scheduler logic that were not traced.
 
 Readings and weaknesses of the revision 3 run:
 

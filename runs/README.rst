@@ -451,3 +451,43 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 30,234 synthesized; 36,541 placed, 599,229.2 um2
      - `release_3_1.rst <release_3_1.rst>`_
+   * - Release 3.2: make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record in a clean clone of 8442d5a (spare registers), stopped
+     - 13
+     - base SIGNOFF FAIL on drc alone, 28 passed: M1.e at one place (a Metal1 wire 0.18 um from bank 8's edge) beside TM2.c; the derivative's sign-off stopped in its drc with every other check passed
+     - not kept
+     - not kept
+     - not kept
+     - none
+     - M1.e at 1 place, TM2.c
+     - 29,890 synthesized
+     - `release_3_2.rst <release_3_2.rst>`_
+   * - Release 3.2: make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record in a clean clone of 5237ad3, base
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed, EM 0.579
+     - +0.222 / +6.491
+     - 0 / 0
+     - +0.066 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,602 placed, 594,288.6 um2
+     - `release_3_2.rst <release_3_2.rst>`_
+   * - Release 3.2: the same run, derivative main line
+     - 13 (1K)
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed, EM 0.800
+     - +0.242 / +7.421
+     - 0 / 0
+     - +0.096 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,234 synthesized; 36,569 placed, 604,538.1 um2
+     - `release_3_2.rst <release_3_2.rst>`_
+   * - Release 3.2: the same run, the derivative's ECO eco1 (revision 3)
+     - 13 (1K)
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 29 passed, frozen (0 changes outside 21 listed cells) and goals (no cell added, removed, resized or moved; 36 nets rerouted) among them; every project check passed, EM 0.800
+     - +0.242 / +7.421
+     - 0 / 0
+     - +0.096 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,532 synthesized (patched RTL); 36,569 placed, none added, removed, resized or moved
+     - `release_3_2.rst <release_3_2.rst>`_
