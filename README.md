@@ -19,7 +19,7 @@ Release 3.2 adds a spare register to every spare group of both designs and build
 - Route stage: a 0.3 um ring of Metal1 blockage around every SRAM. The first release run (8442d5a) failed the base's DRC on one M1.e fault, a wire 0.18 um from bank 8's wide Metal1 edge, which `scripts/macro_metal1_spacing.py` finds on that route and on no other layout.
 - Revision 3 of the derivative: CONTROL bit 1 `single_shot` makes the compare stage's raise of a trigger clear `trigger_enable` at the same edge, so each arm gives exactly one trigger (interface specification, Single-shot trigger, in the patched copy). It lives in patches under `eco/` that make applies to copies of the RTL, model, bench, specification and design description, and the bench gained a `single_shot` run written from the specification, with 29.1 s of simulation for the derivative's twelve entries in the release run against 40 s. The change is a committed table of connections (`eco/plan.tsv`): 9 spare NAND2, 5 inverters and one spare register, clocked from a leaf of the register file's gated clock, on the core reset tree and in scan chain 1; 6 cells change a pin, 36 nets are routed again, and no cell is added, removed, resized or moved.
 - Verdicts: both main lines **SIGNOFF OPEN, 28 checks passed**, drc open on rule TM2.c alone (see TopMetal2); the ECO **SIGNOFF OPEN, 29 checks passed**, frozen (0 changes outside the 21 listed cells) and goals (no cell added, removed, resized or moved, 36 nets rerouted) among them, drc open on TM2.c alone; every project check passes in all three. The release runs on that build, with the figures that a5d368f records, each end **SIGNOFF FAIL** on the same single item (drc, TM2.c), since nothing may stay open under the release bars: base 29 passed with goals 5 of 5 and record 24 of 24 (21 min), derivative 29 passed with goals 3 of 3 and record 24 of 24 (25 min), ECO 30 passed with frozen, goals 8 of 8 and record 24 of 24 (30 min).
-- CI: `.ci/run` on a clean clone of 5d7ca23, the last commit that changes more than documents and run data, with an empty `HOME`, beside the ECO's sign-off: `ci: 13 passed, 0 failed` in 14 min 50 s (base 884 s, derivative 733 s side by side, the derivative's with the ECO's lock, design, bench, coverage and mutants on its patched copy in 308 s). CI stays within 20 minutes with the ECO's coverage and mutants in it.
+- CI: `.ci/run` on a clean clone of 5d7ca23, the last commit that changes more than documents and run data, with an empty `HOME`, beside the ECO's sign-off: `ci: 13 passed, 0 failed` in 14 min 50 s (base 884 s, derivative 733 s side by side, the derivative's with the ECO's lock, design, bench, coverage and mutants on its patched copy in 308 s). On a clean clone of 90c606a, the release record's commit, with an empty `HOME` on a quiet machine: `ci: 13 passed, 0 failed` in 16 min 6 s (base 960 s, derivative 718 s). CI stays within 20 minutes with the ECO's coverage and mutants in it.
 - Open: TM2.c (`tool:`) in all three, and the items under Open items.
 
 ## Release 3.1
