@@ -18,10 +18,13 @@
  
  Both reset scales span the same 103 to 104 dB below REF_LEVEL, so the derivative draws the same signal at twice the rows per dB. A segment then spans twice the rows, and on noise about three times as many bins need a second pass (see Throughput).
  
-@@ -289,6 +289,27 @@
+@@ -287,7 +287,28 @@
+ Mask trigger
+ ~~~~~~~~~~~~
  
- Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. That is 81.5 ns at 135 MHz and 91.7 ns at 120 MHz (Bank depth). ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
- 
+-Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. That is 81.5 ns at 135 MHz and 91.7 ns at 120 MHz (Bank depth). ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes LAST_TRIGGER.
++Mask word k holds the limits for bin k: upper in bits [31:16] and lower in bits [15:0], both in units of 1/256 dB. A bin violates the mask when dB > upper or dB < lower. The first violating bin of each spectrum that reaches the compare stage while CONTROL.trigger_enable is set raises ``trig_hit`` for one cycle with ``trig_bin`` set to its index, and later violations of the same spectrum raise nothing. A violation while the trigger is disabled does not use up the spectrum's trigger. ``trig_hit`` rises exactly 11 ``clk`` cycles after the accepting edge of the violating bin, whatever stalls the bitmap path has. That is 81.5 ns at 135 MHz and 91.7 ns at 120 MHz (Bank depth). ``trig_bin`` holds its value until the next trigger. Each trigger increments TRIGGER_COUNT and writes its bin to LAST_TRIGGER at the ``clk`` edge after the one at which ``trig_hit`` rises, the edge that ends the pulse and the 12th after the accepting edge of the violating bin. A read performed at that edge returns the values from before the trigger, and a read performed at any later edge returns the new ones. A clear (COMMAND.clear_counters) performed at that edge wins, and the trigger is not counted.
++
 +Single-shot trigger (revision 3)
 +^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 +
@@ -41,11 +44,10 @@
 +   * - Any other access
 +     - As usual. trigger_enable reads 0 from the next access on.
 +
-+A CONTROL read performed at any edge after the clear returns trigger_enable 0, while ``trig_hit`` rises only at the third edge after the clear. Counted from the read's own access, CONTROL can therefore show the engine disarmed up to four cycles before ``trig_hit`` is seen high. Software that polls CONTROL sees the engine disarmed first and ``trig_hit``, TRIGGER_COUNT and LAST_TRIGGER a few cycles later. ``rst_n`` clears single_shot and trigger_enable. ``reg_rst_n`` leaves both as they are, and a CONTROL write that reached the core completes there in full.
-+
++A CONTROL read performed at any edge after the clear returns trigger_enable 0, while ``trig_hit`` rises only at the third edge after the clear. Counted from the read's own access, CONTROL can therefore show the engine disarmed up to four cycles before ``trig_hit`` is seen high. Software that polls CONTROL sees the engine disarmed first, ``trig_hit`` at the third edge after the clear, and TRIGGER_COUNT and LAST_TRIGGER from the fourth edge on. ``rst_n`` clears single_shot and trigger_enable. ``reg_rst_n`` leaves both as they are, and a CONTROL write that reached the core completes there in full. If ``rst_n`` falls between a raise and its ``trig_hit``, the trigger is given only if ``trig_hit`` rises before the reset takes hold, within three ``clk`` edges (see Resets), and TRIGGER_COUNT, LAST_TRIGGER and CONTROL read 0 after the reset either way. The section Resets during a register write gives the outcome of a reset that meets a CONTROL write.
+ 
  The mask has no reset value. It must be written before the trigger is enabled.
  
- Persistence decay
 @@ -380,12 +401,12 @@
       - ID
       - RO
@@ -79,10 +81,52 @@
       - ``fft_ready``, ``bmp_valid``, ``trig_hit`` low; ``reg_ack`` low and new register requests refused
     * - ``reg_rst_n``
       - 80 ns (4 ``reg_clk`` cycles)
-@@ -544,3 +565,6 @@
+@@ -490,10 +511,10 @@
+ - Both together: as ``rst_n`` and ``reg_rst_n`` each alone.
+ - ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, and the first register access after either reset is acknowledged within 16 ``reg_clk`` cycles of ``reg_req`` when the core is idle.
+ 
+-Resets during a DECAY_PERIOD write or a clear
+-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++Resets during a register write
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ 
+-A reset may fall in any ``reg_clk`` cycle of a DECAY_PERIOD write or a clear (COMMAND.clear_counters), from ``reg_req`` to ``reg_ack``, while a decay sweep is pending. The rules above give each reset one outcome, whatever the cycle, apart from whether the access was performed. Where that is free, the table lists both outcomes. An access is performed in its own ``clk`` cycle as usual, so a write or a clear that is performed restarts the period count there (see Persistence decay).
++A reset may fall in any ``reg_clk`` cycle of a DECAY_PERIOD write, a CONTROL write or a clear (COMMAND.clear_counters), from ``reg_req`` to ``reg_ack``, while a decay sweep is pending. The rules above give each reset one outcome, whatever the cycle, apart from whether the access was performed. Where that is free, the table lists both outcomes. An access is performed in its own ``clk`` cycle as usual, so a write or a clear that is performed restarts the period count there (see Persistence decay).
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -501,18 +522,22 @@
+    * - Reset
+      - Pending sweep
+      - DECAY_PERIOD write
++     - CONTROL write
+      - Clear
+    * - ``rst_n`` alone
+      - Dropped, since the reset clears the scheduler
+      - A write whose ``reg_ack`` the master saw before ``rst_n`` rose was performed before the reset, and DECAY_PERIOD reads 0. Any other is served after the reset, and DECAY_PERIOD reads the written value, with the period counted from that write.
++     - A write whose ``reg_ack`` the master saw before ``rst_n`` rose was performed before the reset, and CONTROL reads 0 (disarmed, single_shot clear). Any other is served after the reset, and CONTROL reads the written value.
+      - The reset clears the counters and restarts the period count, with DECAY_PERIOD at 0. A clear that is served after the reset clears the counters again, with any event counted since the reset.
+    * - ``reg_rst_n`` alone
+      - Kept, and it runs at the next spectrum boundary
+      - Performed or not. It was performed if the master saw ``reg_ack``. Performed, DECAY_PERIOD reads the written value and the count restarts. Not performed, DECAY_PERIOD and the running count are kept.
++     - Performed or not. It was performed if the master saw ``reg_ack``. Performed, CONTROL takes the written bits at the edge of the access, and a trigger raised after that edge follows them. Not performed, CONTROL keeps its bits, and a trigger raised with single_shot set still clears trigger_enable.
+      - Performed or not, each in full. It was performed if the master saw ``reg_ack``. Performed, the counters are cleared and, in revision 2, the count restarts in the same cycle. Not performed, both are kept.
+    * - Both together
+      - Dropped
+      - DECAY_PERIOD reads 0
++     - CONTROL reads 0
+      - The counters read 0, and the period count restarts with DECAY_PERIOD at 0
+ 
+ Test
+@@ -540,7 +565,10 @@
+      - The 135 MHz grade: ``clk`` at 7.407 ns (Clocks). A grade change is not a function revision, so the function, ports, registers and ID (0x44450D02) are those of release 1.1. Times in ns that follow from the ``clk`` period are given for both rates (Mask trigger, Throughput).
+    * - 2
+      - 2.2
+-     - No change of function, ports, registers or ID (0x44450D02). The outcomes of two kinds of meeting are stated where revision 2 left them to the general rules: a periodic decay sweep and a requested one at the same boundary (Persistence decay), and a DECAY_PERIOD write or a clear cut by either reset or both (Resets during a DECAY_PERIOD write or a clear).
++     - No change of function, ports, registers or ID (0x44450D02). The outcomes of two kinds of meeting are stated where revision 2 left them to the general rules: a periodic decay sweep and a requested one at the same boundary (Persistence decay), and a DECAY_PERIOD write or a clear cut by either reset or both (Resets during a register write).
     * - 2
       - 3.0
       - The derivative ``density_engine_1k`` with 16 rows a bank at 120 MHz (Bank depth). Bits [15:14] of ID give the bank depth, and the derivative resets ROW_SCALE to 2.0. The base's function, ports, registers and ID (0x44450D02) are those of release 2.2.
 +   * - 3
 +     - 3.2, derivative (eco1)
-+     - CONTROL.single_shot (bit 1): a trigger clears trigger_enable at the edge at which the compare stage raises it (Single-shot trigger). ID reads 0x44454D03. Ports, timing, latency and every other register are as in revision 2. The base stays at revision 2.
++     - CONTROL.single_shot (bit 1): a trigger clears trigger_enable at the edge at which the compare stage raises it (Single-shot trigger). ID reads 0x44454D03. Ports, timing, latency and every other register are as in revision 2. The specification also states the edge at which TRIGGER_COUNT and LAST_TRIGGER take a trigger (Mask trigger) and the outcome of a reset that meets a CONTROL write (Resets during a register write). The base stays at revision 2.
