@@ -94,11 +94,17 @@ The first ``make -j2 signoff`` of release 3.2 (commit 8442d5a) failed the base's
 
 The router had run a 35 um Metal1 wire along the top edge of bank 8's SRAM, 0.18 um from the macro's own wide
 Metal1. The macro's LEF obstruction covers the whole SRAM on Metal1, and the router spaced the wire from it by the
-narrow-wire rule. A scan of every routed Metal1 segment against the SRAM outlines found this one in the base and
-none in the derivative, and none in release 3.1's layouts, so the new placement of the spare groups had moved the
-route there. The route stage now draws a 0.3 um ring of Metal1 blockage around every SRAM
-(``macro_metal1_guard``), and both designs routed clean with it, with no Metal1 segment left within 0.22 um of an
-SRAM edge. The run was stopped and started again on commit 5237ad3.
+narrow-wire rule. Release 3.1's layouts, with the same macro placement, passed M1.e in their release runs, so the
+new placement of the spare groups had moved the route there. The route stage now draws a 0.3 um ring of Metal1
+blockage around every SRAM (``macro_metal1_guard``). The run was stopped and started again on commit 5237ad3, and
+the sign-off's DRC of the release run passed M1.e in all three configurations, with TM2.c the only rule item::
+
+    OPEN  drc          3 of 4 items passed, 1392 s            (base)
+    OPEN  drc          3 of 4 items passed, 1840 s            (derivative main line)
+    OPEN  drc          3 of 4 items passed, 1827 s            (derivative eco1)
+
+A private script that scanned routed Metal1 against the SRAM outlines was written for this fault and removed again
+in release 3.3, since the sign-off's DRC checks M1.e on every run.
 
 Revision 3 as a metal-only ECO
 ------------------------------
@@ -303,7 +309,7 @@ What failed, and what was not run
 ---------------------------------
 
 - The first release run failed on M1.e, a fault that the router's own checker and the route stage's checks did not
-  see. ``scripts/macro_metal1_spacing.py`` now finds that kind, but runs by hand, not in ``make signoff``.
+  see. The sign-off's DRC found it, and finds that kind on every run.
 - The ECO's plan was written by hand against the release 3.2 netlist. It names synthesized nets (``_16745_`` and the
   like) and the clock, reset and scan leaves of this layout, so a new main-line layout needs the plan checked again,
   which ``scripts/eco_plan.py`` does before the stage and the equivalence and frozen checks after it.

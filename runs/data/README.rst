@@ -44,5 +44,4 @@ Release 3.2's folder holds, from the release build (``make -j2 signoff THREADS=7
 - ``spares_scan.txt``, ``spares_scan_1k.txt`` and ``spares_scan_eco1.txt``: the lines of the spare check (``checks/spares.tcl``), of the floorplan and scan check (``checks/floorplan.tcl``) on spares and chains, and of the scan shift bench (``checks/scan_shift.tcl`` and its simulation);
 - ``eco_plan.rpt``, ``eco_paths.rpt``, ``eco_fill.txt`` and ``eco_nets.txt``: ``scripts/eco_plan.py``, ``flow/eco_paths.tcl``, ``checks/eco_fill.py`` and the stage's list of rerouted nets (``flow/eco.tcl``), in the ECO's build folder;
 - ``record_verdicts.txt`` and ``release_verdicts.txt``: the check lines of the record run's and the release runs' sign-off logs;
-- ``macro_metal1_spacing_no_guard.txt``: ``scripts/macro_metal1_spacing.py`` on the base's route stage without the Metal1 guard ring (``make DESIGN=density_engine 10_route`` at 6e467cb, whose flow is that of the first release run, 8442d5a), and ``macro_metal1_spacing_guard.txt`` the same script on both final DEFs of the release build;
 - ``power_sweep.txt``, ``power_sweep_1k.txt``, ``tap_currents_sweep.txt`` and ``tap_currents_sweep_1k.txt``: ``make power-window-other OTHER_NS="103190 110775"`` (the derivative ``"211396 219929"``) ``POWER_CHECKS=power,ir`` and then ``make tap-currents`` on that run, on layouts built by ``make backend`` with the release's flow in a worktree of 7b760d5, whose final DEFs are equal to the release build's (``cmp``).
