@@ -182,5 +182,9 @@ for width, height, pitch_x, pitch_y in ACTIV_PASSES:
     count = fill("Activ", ACTIV, width, height, pitch_x, pitch_y, activ_blocked)
     print(f"fill: Activ {count} shapes of {width} x {height} um in {time.time() - started:.0f} s")
 
-layout.write(output)
+# No dates in the library and cell headers, so that a rebuild gives the same file.
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"fill: wrote {output}")

@@ -66,5 +66,9 @@ for cell_index in top.called_cells():
 if missing:
     fail(f"no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
 
-layout.write(out)
+# No dates in the library and cell headers, so that a rebuild gives the same file.
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"merge_gds: wrote {out} with top cell {design}, {len(list(top.called_cells()))} cells below it")
