@@ -228,7 +228,7 @@ endif
 # are held to their bad inputs, whose names are the base's.
 ifeq ($(DESIGN),$(BASE_DESIGN))
 ci_release_step = $(call ci_step,EQUIVALENCE WITH RELEASE 2.2,$(CI_MAKE) equivalence-release) &&
-ci_cases_step = $(call ci_step,OWN CHECKS ON BAD INPUTS,$(CI_MAKE) test-cases check-views-cases test-measure-cases mutant-trace-case \
+ci_cases_step = $(call ci_step,OWN CHECKS ON BAD INPUTS,$(CI_MAKE) test-cases check-views-cases test-measure-cases mutant-trace-case handoff-cases \
   equivalence-release-case) &&
 endif
 

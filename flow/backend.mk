@@ -20,7 +20,8 @@ export SRAM_LEAD_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit 
 
 include tools/backend_tools.mk
 
-.PHONY: cts route finish gds views backend handoff-layout handoff-proof check-views-layout check-views-cases
+.PHONY: cts route finish gds views backend handoff-layout handoff-proof check-views-layout check-views-cases \
+        compare-builds handoff-cases
 
 cts: $(BUILD)/9_cts.odb
 route: $(BUILD)/10_route.odb
@@ -113,11 +114,46 @@ HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \
                  $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
                  $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
 
-handoff-layout: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff-layout: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/MANIFEST
 
 $(HANDOFF)/%: $(FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Written on every call, since the commit can change where no view does.
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py $(SIGNOFF_CONFIG) FORCE
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --design $(DESIGN) --config $(SIGNOFF_CONFIG) \
+	  --files '$(HANDOFF_FILES)'
+
+# TWO BUILDS FILE BY FILE
+# Netlists, final DEF, GDS, SPEF of every corner, the hand-off views and manifest, and the sign-off's figures of
+# each configuration, between this build folder and another one (OTHER_BUILD).
+COMPARE_DESIGNS = $(foreach design,$(SELECTED_DESIGNS),$(design) \
+  $(if $(shell grep -l '^ECO_CONFIG *:=' designs/$(design).mk),$(design)/$(ECO_NAME):$(design)))
+
+compare-builds:
+	@test -d "$(OTHER_BUILD)" || (echo "compare-builds: no build folder OTHER_BUILD given"; exit 1)
+	python3 scripts/compare_builds.py --first $(OTHER_BUILD) --second build $(addprefix --design ,$(COMPARE_DESIGNS))
+
+# The manifest refuses a folder that holds a file out of its list, and the comparison fails on one changed file.
+handoff-cases: scripts/handoff_manifest.py scripts/compare_builds.py
+	@rm -rf $(CASES_DIR)/handoff && mkdir -p $(CASES_DIR)/handoff/folder $(CASES_DIR)/handoff/first/case/final \
+	  $(CASES_DIR)/handoff/second/case/final; failed=0; \
+	echo view > $(CASES_DIR)/handoff/folder/case.lef; echo stale > $(CASES_DIR)/handoff/folder/case_old.lef; \
+	log=$(CASES_DIR)/handoff/manifest.log; status=0; \
+	python3 scripts/handoff_manifest.py --folder $(CASES_DIR)/handoff/folder --design case --config $(SIGNOFF_CONFIG) \
+	  --files case.lef > $$log 2>&1 || status=$$?; sed "s/^/      /" $$log; \
+	if [ $$status -eq 1 ] && grep -q "missing none, not in the list \['case_old.lef'\]" $$log; then \
+	  echo "PASS  handoff_manifest fails"; \
+	else echo "FAIL  handoff_manifest did not fail on a folder with a file out of its list"; failed=$$((failed + 1)); fi; \
+	echo netlist > $(CASES_DIR)/handoff/first/case/final/case.v; echo changed > $(CASES_DIR)/handoff/second/case/final/case.v; \
+	log=$(CASES_DIR)/handoff/compare.log; status=0; \
+	python3 scripts/compare_builds.py --first $(CASES_DIR)/handoff/first --second $(CASES_DIR)/handoff/second \
+	  --design case > $$log 2>&1 || status=$$?; grep -v '^missing' $$log | sed "s/^/      /"; \
+	if [ $$status -eq 1 ] && grep -q '^differs  case/final/case.v ' $$log && grep -q ', 1 differ, ' $$log; then \
+	  echo "PASS  compare_builds fails"; \
+	else echo "FAIL  compare_builds did not fail on a changed netlist"; failed=$$((failed + 1)); fi; \
+	echo "handoff-cases: $$failed failed"; [ $$failed -eq 0 ]
 
 # VIEWS AGAINST THE LAYOUT
 # The abstract is held to the final DEF, each Liberty view to flat timing of the final netlist with that corner's
