@@ -274,6 +274,7 @@ include checks/measure.mk
 include checks/mutant_trace.mk
 include model/model.mk
 include flow/eco.mk
+include flow/readme_picture.mk
 
 # SIGN-OFF
 # Each design is built to the GDS with fill and its hand-off folder, then signed off by the whole sign-off run and
