@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, and more in a second reading of it. Rows E1 to E4 were found in a reading of revision 2 of the specification against its RTL and model patches, by someone who wrote neither, before the ECO's layout work. Rows G1 to G4, under Release 2.0, were found in a review of the faster grade, first planned at 140 MHz, by one reader who had the requirements, the plan's section on the grade and the released design's documents, RTL, constraints and run records, and who recomputed the budgets. Row G5 was found in a reading of the RTL change that the grade needed in the update loop, by one engineer who wrote none of the change. Rows P1 to P7, under Release 2.1, were found in a review of the plan for power and cell recovery. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release record). Rows G1 to G5 are covered by ``release 2.0``, which is ``make signoff THREADS=8`` from a clean checkout of commit c1c69ac, by CI, and by the path class report of the same layout (``make classes``). The figures of ``release 2.0`` below were first recorded by ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, which has the same layout inputs.
+The faults below were found in the plan before design work, and more in a second reading of it. Rows E1 to E4 were found in a reading of revision 2 of the specification against its RTL and model patches, by someone who wrote neither, before the ECO's layout work. Rows G1 to G4, under Release 2.0, were found in a review of the faster grade, first planned at 140 MHz, by one reader who had the requirements, the plan's section on the grade and the released design's documents, RTL, constraints and run records, and who recomputed the budgets. Row G5 was found in a reading of the RTL change that the grade needed in the update loop, by one engineer who wrote none of the change. Rows P1 to P7, under Release 2.1, were found in a review of the plan for power and cell recovery. Each row gives the failing case, its severity, the fix, and the test or run that now covers it. Test names are runs of the top-level testbench (``+test=NAME``). ``release`` is ``make signoff`` from a clean checkout of commit 22f204a, the run of release 1.0 (runs/, the release 1.0 record). Rows G1 to G5 are covered by ``release 2.0``, which is ``make signoff THREADS=8`` from a clean checkout of commit c1c69ac, by CI, and by the path class report of the same layout (``make classes``). The figures of ``release 2.0`` below were first recorded by ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, which has the same layout inputs.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The faults below were found in the plan before design work, and more in a second
      - Forwarding on address match alone gives slot B a stale word when slot A of the same bank is idle (rows 5, 7, 8, 8, 7 in columns 4 to 7 lose a hit).
      - serious
      - Forward only where slot A's operation in that bank writes and the word addresses match.
-     - Bank frame protocol model, and ``forwarding``.
+     - Bank frame protocol model, and ``forwarding_framing``.
    * - R5
      - Holding ``scan_en`` constant in both modes fails the sign-off constraint check and leaves its tree untimed.
      - serious
@@ -46,7 +46,7 @@ The faults below were found in the plan before design work, and more in a second
      - An engine reset while bin 100 is offered renumbers it as bin 0 and compares it with mask word 0, and every later spectrum stays shifted.
      - serious
      - The index restarts at every accepted ``fft_last``, bins are discarded after ``rst_n`` until the first ``fft_last``, and early or missing ``fft_last`` ends the spectrum and is counted.
-     - ``framing``: a reset in mid-spectrum, early, late and missing ``fft_last``.
+     - ``forwarding_framing``: a reset in mid-spectrum, early, late and missing ``fft_last``.
    * - R8
      - A BIST started in mid-spectrum mixes March operations with hits and feeds March data to the trigger compare.
      - minor
@@ -71,7 +71,7 @@ The faults below were found in the plan before design work, and more in a second
      - The first synthesis put 13 banks nearest the planned cell count, but a thirteenth SRAM has no partner. A seventh pair in a column makes the stack 1,295 + 2 x 191 + 250 = 1,927 um tall in a core of 1,697 um, and a fourth column does not fit the width.
      - serious
      - The lone bank stands mirrored at the south edge under the east column, with 171 um of rows above it for its logic and the east pins above its halo. It is also the SRAM farthest from the supply tap line (657 um), so its drop is checked.
-     - The floorplan check in CI and in ``release`` (the lone bank's place and orientation), the 13-bank placement record in runs/, and the static IR check of ``release`` (0.35% on VDD and 0.39% on VSS against 1.6%).
+     - The floorplan check in CI and in ``release`` (the lone bank's place and orientation), the 13-bank placement record in runs/, and the sign-off's static IR check with the SRAMs' access energy counted in full (row G3): 0.688% on ``VDD`` and 0.734% on ``VSS`` against 1.6% for the base in the release 3.2 run. The 0.35% and 0.39% of ``release`` left out most of the SRAM energy.
    * - E1
      - The first model patch of revision 2 restarted the period count when the bench applied the clear, after its acknowledge. It could not give the outcomes that the specification allows and the RTL gives when a clear meets a spectrum's end: that spectrum counted toward the running period while SPECTRUM_COUNT counts it after the clear, or toward no period (no sweep at DECAY_PERIOD = 1).
      - serious
@@ -121,7 +121,7 @@ The review found four serious faults in the plan of the faster grade, and the pl
      - The typical bank macro view gives 68.9 pJ a read and 80.0 pJ a write, so 13 banks busy in every cycle draw 116 mW at 120 MHz and 131 mW at 135 MHz. The release 1.0 sign-off gave 38.86 mW for the whole block on the workload run, less than the banks' own access energy over that run. Counted in full, the macros' power would bring the static drop near the 1.6% limit on VSS.
      - serious
      - Find why the sign-off's power leaves out part of the macros' energy, take the peak power again with it, and check the static drop on both rails at that power. If the drop passes 1.6%, straps go over the banks. The chip grid's share of the drop is stated again with the new figure.
-     - Per-instance macro power of the workload run compared with the access counts times the view's energies (``make macro-power``), and the sign-off's IR check at the new power (runs/, the SRAM access energy record). The sign-off takes the workload's busiest 1,024 cycles. In ``release 2.0`` it gives 159.06 mW, 130.56 mW of it in the SRAMs within 0.1% of the count, and a static drop of 0.74% on ``VDD`` and 0.85% on ``VSS`` against 1.6%, so no straps were added. The chip grid's share is stated again in the integration notes.
+     - Per-instance macro power of the sign-off's power run compared with the access counts times the view's energies (``make macro-power``), and the sign-off's IR check at the new power (runs/, the SRAM access energy record). In ``release 2.0`` the workload's busiest 1,024 cycles gave 159.06 mW, 130.56 mW of it in the SRAMs within 0.1% of the count, and a static drop of 0.74% on ``VDD`` and 0.85% on ``VSS`` against 1.6%, so no straps were added. Since release 2.2 the window is the peak run's drawing span (row V2). The chip grid's share is stated again in the integration notes.
    * - G4
      - A readout read issued in cycle t reaches the output register at t + 6 and returns its credit at t + 7, and seven credits in a 3-bit count keep one word per cycle. A stage added on the slot bus or the gather makes the loop eight cycles. The readout then sends 7 words in 8 cycles (about 7,600 cycles for 6,656 words), or, with the FIFO one deeper, eight credits wrap the count to 0 and the readout never starts. The testbench measures neither.
      - serious
@@ -130,7 +130,7 @@ The review found four serious faults in the plan of the faster grade, and the pl
    * - G5
      - The update loop failed by 0.357 ns before the flow's repair, so each bank lane got its own register copy of the decay exponent (``request_shift``). The reading of that change found no functional fault: the copies load exactly as the single register did, have no reset as it had none, and differ from it in no mode. Four minor points remained. (1) The keep attribute on the copies was not needed, since synthesis keeps equal registers apart, and it cost 311 cells. (2) With the SRAM clocks still aimed as in release 1.0, the worst bank read fell from +0.156 to +0.015 ns after routing. (3) The documents still described the loop's RTL as unchanged. (4) Flops without a functional reset become scan flops with a reset pin, which is tied off through chains of 4 to 31 repair buffers. The change made this older weakness slightly worse, with 3,957 such flops behind 1,174 buffers against 3,799 behind 1,087 before.
      - minor
-     - (1) The attribute was dropped. (2) Fixed by the SRAM clock lead of row G2, aimed per bank. (3) The plan, integration, verification and floorplan notes now describe release 2.0. (4) Listed and not fixed. The buffers hold a constant level, so they cost area and leakage.
+     - (1) The attribute was dropped. (2) Fixed by the SRAM clock lead of row G2, aimed per bank. (3) The plan, integration, verification and floorplan notes were brought up to date. (4) Listed and not fixed. The buffers hold a constant level, so they cost area and leakage.
      - The sign-off's function checks in CI and in ``release 2.0``: 12 bench runs pass, 717 of 717 lines and 311 of 312 branches covered, mutants 28 of 30 and 18 of 20 with the same four survivors, and equivalence proved. The bank reads keep +0.220 to +0.258 ns after routing in the class report. Point (4) is covered by no check.
 
 Release 2.1
@@ -156,12 +156,12 @@ One reviewer read the requirements, the whole plan with its section on release 2
      - ``held_write``, ``held_address`` and ``held_wdata`` (45 flops) load only on ``take``. Behind a gate that is open in reset, with the load enable moved into the gate, they load the port's inputs at every ``reg_clk`` edge of ``reg_rst_n``. With ``take`` at R0, ``reg_rst_n`` asserted at R0 + 6 ns for 80 ns and ``start`` capturing the held words at R0 + 20.3 ns, just after the ``reg_clk`` edge at R0 + 20 ns reloaded them, a register or mask word gets a value that was never requested. This is row R6 again.
      - serious
      - A register that the other clock samples keeps its load enable, and a gate on it opens only for that load and never in reset. The held request words stay on the free ``reg_clk`` with their load enable ``take``. ``held_rdata`` is sampled on ``reg_clk``, and its gate opens only for ``register_access | mask_done``, never in reset, with the load enable kept behind the gate.
-     - The locked bench's ``resets`` run (the written word whole, old or new) on the RTL and on both netlists, in the sign-off's bench and gate-level simulation. It passes on release 2.1's RTL.
+     - The bench's ``resets`` run (the written word whole, old or new) on the RTL and on both netlists, in the sign-off's bench and gate-level simulation. It passes on release 2.1's RTL.
    * - P3
      - Decay and readout start when no spectrum is open, while ``fft_ready`` stays credit-based, so bins accepted just before the start are still in the nine-stage magnitude pipeline. A rasterizer gated for the sweep misses their row writes, the bitmap loses segments, and the row FIFO's credit count drifts until it overflows (row R3). A mask trigger gated the same way holds a violating bin for 1,024 cycles, or 6,656 during a readout, against 12.
      - serious
      - Every new gate's enable comes from its own unit's work (a stage valid bit, a write into a FIFO entry, a pass that loads), never from the scheduler's mode.
-     - The locked bench's ``trigger`` run (violations with the row FIFO full and during a readout held by ``bmp_ready``) and its bitmap runs against the model (``throughput``, ``workload``, ``decay``, ``stalls``). On release 2.1's RTL every run passes, with ``trigger_latency`` 11 and ``spectrum_cycles`` 512.
+     - The bench's ``trigger`` run (violations with the row FIFO full and during a readout held by ``bmp_ready``) and its bitmap runs against the model (``throughput``, ``workload``, ``decay``, ``stalls``). On release 2.1's RTL every run passes, with ``trigger_latency`` 11 and ``spectrum_cycles`` 512.
    * - P4
      - The kit's Liberty gives a default maximum fanout of 8, so 3,957 flops need at least 495 tie cells, and removing the 1,174 buffers saves at most 679 cells. One tie cell per flop would add 2,783. The planned 1,000 fewer cells then rested on hold multiplexers replaced by gates, which the plan did not count.
      - serious
@@ -188,7 +188,7 @@ The review did not check the power breakdown, which was not yet measured, the em
 Release 2.2
 -----------
 
-Rows V1 to V8 were found in a review of the plan for release 2.2, which closes the listed gaps of the revision 2 bench, takes power on the specification's peak workload and trims every SRAM clock lead into its band. The review found four serious faults and four minor ones, and the plan was changed as the Fix column says. ``release 2.2`` below is ``make signoff THREADS=8`` from a clean checkout of the release commit named in the README, and the release 2.2 record in runs/ holds its figures.
+Rows V1 to V8 were found in a review of the plan for release 2.2, which closes the listed gaps of the revision 2 bench, takes power on the specification's peak workload and trims every SRAM clock lead into its band. The review found four serious faults and four minor ones, and the plan was changed as the Fix column says. ``release 2.2`` below is ``make signoff THREADS=8`` with ``--record`` from a clean checkout of 1077b0d, recorded as f5de32d, and the release 2.2 record in runs/ holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Rows V1 to V8 were found in a review of the plan for release 2.2, which closes t
      - Every run of the release 2.1 bench reads the ID first, so a revision 3 would fail all of them.
      - serious
      - At revision 3 the bench of release 2.1 runs in a scratch copy with only its ID expectation changed, and the runs expected to fail are listed. The function stayed at revision 2, so that bench runs unchanged.
-     - ``make bench-regression``, the release 2.1 bench on the release 2.2 RTL through the sign-off's design and bench checks.
+     - ``make bench-regression BENCH_COMMIT=c3c4fe4``, the release 2.1 bench on the release 2.2 RTL through the sign-off's design and bench checks.
    * - V5
      - The clear_period run already cuts a clear by ``rst_n`` in ``reg_clk`` cycles -1 to 5, so the gap was stated too wide.
      - minor
@@ -233,7 +233,7 @@ Rows V1 to V8 were found in a review of the plan for release 2.2, which closes t
      - Under noise and decay an edge-row word gains a count only rarely, so about 91% of the 128 edge-row words are zero again at each later sweep. The filled bitmap does not last.
      - minor
      - The plan and the integration notes call the filled bitmap a transient, and the full sweep an upper bound for that case.
-     - The plan's section on release 2.2 and the integration notes.
+     - The plan (Power) and the integration notes.
    * - V8
      - The power check simulates its run on the final netlist. A random fill would put the window 1.3 to 2.3 ms into the run, 30 to 55 minutes of simulation.
      - minor
@@ -245,7 +245,7 @@ The review did not check whether the rasterizer draws a segment of exactly 13 ro
 Release 3.0
 -----------
 
-Rows D1 to D6 were found in a review of the plan for release 3.0, which adds the 1K-word derivative ``density_engine_1k`` and keeps the base's hand-off at release 2.2. The review found one serious fault and five minor ones, and the plan was changed as the Fix column says. ``release 3.0`` below is ``make signoff THREADS=8`` from a clean checkout of the release commit named in the README, and the release 3.0 record in runs/ holds its figures.
+Rows D1 to D6 were found in a review of the plan for release 3.0, which adds the 1K-word derivative ``density_engine_1k`` and keeps the base's hand-off at release 2.2. The review found one serious fault and five minor ones, and the plan was changed as the Fix column says. ``release 3.0`` below is ``make -j2 signoff THREADS=7`` with ``--record`` from a clean checkout of cdcabb5, recorded as 19c0257, and the release 3.0 record in runs/ holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ Rows D1 to D6 were found in a review of the plan for release 3.0, which adds the
    * - D6
      - A main-line rebuild of the base is not the database that the chip signed.
      - minor
-     - The base's hand-off stays release 2.2 from its own commit. The main line's base build is a check by equivalence against release 2.2's RTL, release 2.2's bench, its verdict and record, and the README says whether its netlists and DEF come out byte for byte.
+     - The base's hand-off stays release 2.2 from its own commit. The main line's base build is a check by equivalence against release 2.2's RTL, release 2.2's bench, its verdict and record, and the release 3.0 and 3.1 run records say whether its netlists and DEF come out byte for byte.
      - ``make equivalence-release``, ``make bench-regression BENCH_COMMIT=f5de32d`` and the base's part of ``release 3.0``.
 
 The review did not check the clock insertion over the larger die or the bench's simulation time at the new depth, for which the plan gave no figures.
@@ -292,7 +292,7 @@ The review did not check the clock insertion over the larger die or the bench's 
 Release 3.1
 -----------
 
-Rows S1 to S5 were found in a review of the plan for release 3.1, which adds the electromigration analysis of both designs' supply grids and fixes the derivative's reset tree. The review found four serious faults and one minor one, and the plan was changed as the Fix column says. ``release 3.1`` below is ``make -j2 signoff THREADS=7`` with ``--record`` from a clean checkout of the release commit named in the README, and the release 3.1 record in runs/ holds its figures.
+Rows S1 to S5 were found in a review of the plan for release 3.1, which adds the electromigration analysis of both designs' supply grids and fixes the derivative's reset tree. The review found four serious faults and one minor one, and the plan was changed as the Fix column says. ``release 3.1`` below is ``make -j2 signoff THREADS=7`` with ``--record`` from a clean checkout of 65cc922, recorded as 2d5c3ad, and the release 3.1 record in runs/ holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,7 @@ The review did not check the SRAMs' internal supply networks, the chip's TopVia2
 Release 3.2
 -----------
 
-Rows K1 to K6 were found in a review of the plan for release 3.2, which adds a spare register to every spare group of both designs and builds revision 3 of the derivative (CONTROL.single_shot) as a metal-only ECO on its release 3.2 layout. The review found four serious faults and two minor ones, and the plan was changed as the Fix column says. ``release 3.2`` below is the release run named in the README, and the release 3.2 record in runs/ holds its figures.
+Rows K1 to K6 were found in a review of the plan for release 3.2, which adds a spare register to every spare group of both designs and builds revision 3 of the derivative (CONTROL.single_shot) as a metal-only ECO on its release 3.2 layout. The review found four serious faults and two minor ones, and the plan was changed as the Fix column says. ``release 3.2`` below is ``make -j2 signoff THREADS=7`` with ``--record`` from a clean checkout of 5237ad3, recorded as a5d368f, and the release 3.2 record in runs/ holds its figures.
 
 .. list-table::
    :header-rows: 1

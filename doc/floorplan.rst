@@ -106,6 +106,14 @@ covers it. The spines above the south band take cells at 40% density at most,
 so that the request buses up from the south band and the readout data down to
 it keep their tracks.
 
+The route stage draws a ring of Metal1 routing blockage, 0.3 um wide, around
+every SRAM (``macro_metal1_guard`` in ``flow/settings.tcl``), in both designs.
+The router spaces its wires from a macro's Metal1 obstruction by the narrow-wire
+rule, 0.18 um, but the SRAMs' own Metal1 runs wide along their edges, where the
+kit's rule M1.e wants 0.22 um. Without the ring the base's first release 3.2
+layout had one Metal1 wire 0.18 um from bank 8's edge (runs/, the release 3.2
+record). The sign-off's DRC checks M1.e on every run.
+
 Pins
 ----
 
@@ -206,15 +214,15 @@ The chip grid feeds each net at six taps on the tap line at mid-height (y =
 
 The lone bank needs no grid of its own. It is fed through the TopMetal1 straps
 that cross it, whose nearest taps (x = 2,077 and 2,540) lie about 660 um north
-of its top edge. Its drop is therefore the largest of the banks' and must be
-read in the static IR analysis.
+of its top edge. Even so, the worst drop of the release 3.2 run lies at bank
+11's read-data registers, not at the lone bank (integration notes, Power and
+static drop).
 
 Tie cells
 ---------
 
-From release 2.1 on, the tie cells are placed by the flow after global
-placement, and no buffer stands between a tie cell and its loads. The outline,
-the pins, the SRAMs and the grid are those of release 2.0.
+The tie cells are placed by the flow after global placement, and no buffer
+stands between a tie cell and its loads.
 
 - Cells. The flops without a functional reset take their reset pin from a tie
   cell among their neighbours. Pins are grouped by distance, at most 8 to a tie
@@ -235,8 +243,12 @@ the pins, the SRAMs and the grid are those of release 2.0.
   tie-low cell. The register's data, scan data, scan enable and clock are
   tied low and its reset held active, so it has no clock for timing and
   stands in no scan chain until an ECO connects it. It takes the place of
-  the NOR2 of earlier releases, since a tenth tied input would need a second
-  tie cell and push the base past 1.5% of its logic cells.
+  the NOR2 of earlier releases, since a group with both would have 10 tied
+  inputs, need a second tie cell and push the base past 1.5% of its logic
+  cells. In the release 3.2 run the base has 93 groups, all free, and the
+  derivative 88. The derivative's ECO ``eco1`` uses 15 spares of 9 groups (9 NAND2, 5
+  inverters and the register ``spare_40_2``, listed in ``eco/plan.tsv``) and
+  leaves 79 groups untouched.
 
 Floorplan check
 ---------------
@@ -249,13 +261,16 @@ rules, each as a line of its report:
   no legalized cell inside;
 - three columns of facing pairs, the lower SRAM MX with pins up and the upper R0
   with pins down, 250 um channels and 30 um gaps;
-- at most one lone bank, MX with pins up, flush with the core's south edge under
-  the east column, with at least 125 um of rows between its halo and the pairs'
-  halo;
+- at most one lone bank, either MX with pins up, flush with the core's south
+  edge under the east column, with at least 125 um of rows between its halo and
+  the pairs' halo (the base), or R0 with pins down, flush with the core's north
+  and east edges at the head of a column of its own, with at least 125 um of
+  rows below it (the derivative);
 - the mask SRAM with pins up in the south band;
 - every port on its edge and span as in the table above, on TopMetal1 or below;
 - six TopMetal1 supply pins per net at the taps, and nothing on TopMetal2;
-- the scan chains, once stitched.
+- the scan chains, once stitched, with every functional register in exactly one
+  chain and the free spare registers listed apart.
 
 Derivative
 ----------
@@ -330,8 +345,8 @@ outline, the first full layout read 34.59% of Activ against the kit's global
 35%. The floorplan now keeps 500 um of rows under bank 12's halo, more than the
 300 um that the first layout's placement used there, cuts the rows of the rest of
 the column down to the south band and covers it with a hard blockage, so the fill
-takes it. The release layout reads 38.24%. No flop lies there, so no spare group
-is needed either.
+takes it. The release 3.2 run reads 38.26%. No flop lies there, so no spare
+group is needed either.
 
 Spine tracks
 ~~~~~~~~~~~~
@@ -380,8 +395,11 @@ flow writes the pin order into the hand-off folder.
 Power grid
 ~~~~~~~~~~
 
-The grid is the base's. The six taps per net stand at x = (i + 0.5) W / 6
-with W = 3,502.08 um, 583.68 um apart against the base's 462.72 um, on the tap
-line at y = 1,098.09. The design plan derives the drop on this grid from the
-base's measured 0.766% as 0.90% to 1.13% at about 182 mW, under the 1.6% limit,
-so the strap widths stay.
+The grid is the base's, with the 6 um SRAM straps within 60 um of the tap line
+(36 straps here). The six taps per net stand at x = (i + 0.5) W / 6 with
+W = 3,502.08 um, 583.68 um apart against the base's 462.72 um, on the tap line
+at y = 1,098.09. Taps 0, 2 and 3 stand over banks 1, 5 and 9. Taps 1 and 4
+stand in spines and tap 5 over the open east column, so they carry only a few mA.
+The design plan estimated the drop on this grid from the base's measured 0.766%
+as 0.90% to 1.13% at about 182 mW. The release 3.2 run measures 0.958% on VDD
+and 0.931% on VSS at 180.89 mW, under the 1.6% limit.

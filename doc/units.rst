@@ -82,7 +82,7 @@ No kit cell or macro appears outside these wrappers. The macro or cell inside ea
 Clock gates
 -----------
 
-Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, so every gate is open while ``scan_en`` is high. A gate's enable comes from its own unit's work. The gates of release 2.0 and three of release 2.1 (``u_ref_level_gate``, ``u_row_scale_gate`` and each bank's ``u_shift_gate``) are held open while ``reset_n`` is low. Every other gate has an enable built from registers that the reset clears, so it stays shut through a reset, and its registers hold or take their asynchronous reset value. The design plan, section Release 2.1, gives the load ratio of each gate's registers and the reasons for the gates.
+Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, so every gate is open while ``scan_en`` is high. A gate's enable comes from its own unit's work. The gates of release 2.0 and three of release 2.1 (``u_ref_level_gate``, ``u_row_scale_gate`` and each bank's ``u_shift_gate``) are held open while ``reset_n`` is low. Every other gate has an enable built from registers that the reset clears, so it stays shut through a reset, and its registers hold or take their asynchronous reset value. The design plan, section Clock gates, gives the load ratio of each gate's registers and the reasons for the gates.
 
 .. list-table::
    :header-rows: 1

@@ -169,6 +169,44 @@ Sign-off counts antennas on the routed database and the kit's deck gives a gate 
 - Final GDS: 0 markers in 31 categories (rules Ant.a to Ant.i on every metal and via), 8 min 41 s on one thread, 2.6 GB.
 - A bad input, a 0.13 x 1 um gate on a 500 um Metal1 wire drawn in a scratch GDS, gave one marker on each metal's rule Ant.b, as it must.
 
+Testbench and mutants
+---------------------
+
+The first run of the bench on the integrated RTL failed in all ten runs, from two causes. The bench drove the ports from class methods, and the simulator does not re-evaluate the design's logic after a class method writes a signal, so the design saw some inputs one edge late; the bench now drives them from a module process, with no check or stimulus changed. The register port lowered ``reg_ack`` before the core's acknowledge had cleared, so an access that followed another took 8 cycles, and the RTL was fixed. On the RTL of 188a696 at 8.333 ns the ten runs, with the protocol model cases, took 5.0 s of simulation (bist 1.3 s, decay 1.3 s, stalls 0.7 s, resets 0.6 s, the others under 0.5 s each).
+
+The mutant check on the RTL of 188a696, before the tests below were added, with them, and under sign-off 1.6d (``signoff run signoff/density_engine.toml --only design,bench,coverage,mutants``), which sets aside mutant 6 (a clock gate's test enable stuck at 0, seen only when ``scan_en`` rises) and draws another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught before
+     - Caught now
+     - Caught under 1.6d
+     - Bar
+   * - All modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - Control logic
+     - 17 of 20
+     - 18 of 20
+     - 18 of 20
+     - 14
+
+Three survivors got a test each:
+
+- 9 (``reg_req`` stuck at 0 where ``served`` is held) fails registers, through a master that keeps ``reg_req`` high after ``reg_ack``.
+- 23 (``bist_lsb`` inverted, so the two words of a BIST frame swap) fails bist, through ``rst_n`` in a BIST run, which leaves every bank with three changes of background.
+- 100 (the readout's ``write_pointer`` without reset) fails resets, through ``rst_n`` while words wait for a slow receiver.
+
+Four survive. 18, 103 and 108 take away resets that act only in a reset's first cycle. 29 holds bank 7's SRAM enable at 1, and its extra reads reach a port only on ``bmp_data`` while ``bmp_valid`` is low, which the specification does not define and the design itself changes in 1 to 13 cycles of every run. These checks were tried against them and not kept:
+
+- References to the registers by hierarchical name compiled on the RTL and failed 103 and 108 on hand-made copies, but did not elaborate on the flattened netlists or the mutant check's copy.
+- A checker bound to the module types compiled everywhere but bound to no instance in the netlists or the mutant copy.
+- A checker bound to the two SRAM macro modules flagged ``A_MEN`` from the third ``clk`` edge of ``rst_n``. It failed all ten runs of mutant 29 in the mutant check's copy with no false alarm on the RTL or either netlist, but the specification does not forbid an enable in reset, and the sign-off's design check rejects a bind into the design.
+
 Not run
 -------
 

@@ -38,11 +38,13 @@ One input row of each circuit never occurs in the simulation (a DECAY_PERIOD wri
 Benches against both RTL versions
 ---------------------------------
 
-Each bench was built as the sign-off builds it and run against both RTL versions (details in the verification notes, Revision 2):
+Each bench was built as the sign-off builds it (Verilator, the same options) and run against both RTL versions:
 
 - The release 1.0 bench fails all 10 runs on the revision 2 RTL, at its first read of ID: ``BENCH FAIL decay (start): ID reads 44450d02 after reset, model 44450d01``.
 - The revision 2 bench fails all 12 runs on the release 1.0 RTL, at the same read. With only its ID expectation set back in a scratch copy, both new runs still fail, on the clear: ``BENCH FAIL clear_period (clear after 1 of 3 spectra): readout word 1826 (row 28, columns 136 to 139) is 0000000000010001, model 0000000000000001``.
 - The revision 2 bench passes all 12 runs on the revision 2 RTL, in the sign-off's bench check of ``release11`` too.
+- clear_race fails there too: ``BENCH FAIL clear_race (clear as a period of 2 ends, last bin offered 12 cycles after the request): readout word 1598 (row 24, columns 248 to 251) is 0001000100000000, model 0000000000000000``. The COMMAND = 0x9 phase of clear_period, added afterwards, fails on the release 1.0 RTL by itself (``readout word 3251 (row 50, columns 204 to 207) is 0001000000000000, model 0000000000000000``), and so does a scratch mutant whose clear cancels a decay requested in the same write.
+- The 12 runs took 9.9 s of simulation before the COMMAND = 0x9 phase (clear_period 0.8 s, clear_race 2.8 s), and 12.8 s with it in a Verilator build of our own outside the sign-off (clear_period 1.4 s). Coverage stayed at 100% of lines and 99.7% of branches, and the mutants at 28 of 30 and 18 of 20 with the same four survivors. No drawn mutant lay in the period logic. Three faults of our own in scratch copies of the RTL: a clear that cancels a pending sweep fails clear_period, a restart 24 cycles late fails clear_race, and a spectrum at the restart always counted toward the running period passes, as the specification allows.
 
 Spare mapping
 -------------

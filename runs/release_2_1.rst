@@ -77,6 +77,28 @@ Two gates were tried and taken out. A gate on the register port's held request w
 port inputs to save the clock of 45 flops at 50 MHz, and per-stage gates on the mask word delay cost 40 hold
 cells on ``mask_stage6`` through the skew between their branches, so one gate now serves the four stages.
 
+A load ratio counts changes of value, so a group that changed only when it loaded keeps its ratio behind a gate.
+The ratios moved where a group used to load in every cycle (whole workload window, RTL of each release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0
+     - Release 2.1
+   * - ``forward_data``, 13 banks
+     - 0.2985
+     - 0.1375
+   * - ``stage8_bin``, ``stage9_bin``, ``stage10_bin``
+     - 0.0855
+     - 0.0003
+   * - Magnitude tags, ``tag_pipe`` and then ``g_tag[1..7].held``
+     - 0.3783
+     - 0.0855
+
+The forward register now takes only the words of hit writes, the only ones that slot B can use, and the trigger's
+bin moves only with a hit.
+
 The SRAM access energy falls with the dropped write-backs: 67.794 mW counted over the whole window, against
 70.917 mW. The decay sweep is no longer the busiest span. The busiest 1,024 cycles are now a span of noise
 spectra, 173,240 to 180,825 ns, at 119.117 mW of counted access energy, and the sign-off configuration judges
@@ -368,6 +390,14 @@ flow's timer read +0.071 ns against its routed hold margin of 0.07 ns, so no rou
 reads were not broken out by ``make classes`` in this run. The sizing
 down resized 384 cells, 368 of them down. The two branches left uncovered are the hold branch of ``held_rdata``
 behind its gate, which opens only for a load, and the test-mode bypass of a reset synchronizer.
+
+The RTL changes the mutant check's draw, so its mutants are numbered afresh. Sign-off 1.6d set aside mutants 1
+(``stage8_hit`` held at 1 in the enable of ``u_hit_bin_gate``) and 10 (a bank gate's test enable at 0) by its
+rule and drew others. The survivors are 19, 103 and 108, the reset mutants of release 2.0 under new numbers, and
+20, bank 12's ``request_write`` stuck at 1 in ``write_back``, which adds SRAM accesses that change no count, so the
+saving of the dropped write-backs is shown by the power measurement alone. Release 2.0's survivor 29 is not in
+this draw. The registers run's slowest access was 14 ``reg_clk`` cycles (release 2.0: 5 to 7, and a mask access
+racing bins up to 16).
 
 Release 2.1 is commit c3c4fe4. Later commits change documents, run records and the pending row's reason text
 only.

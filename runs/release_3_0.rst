@@ -158,7 +158,11 @@ Bench
 One bench serves both designs. The base's runs gave the same output, line for line with ``+verbose``, before and
 after the change; the bist run's new phase adds 62,544 cycles to that run in the base and 124,118 in the derivative
 and moves no other figure. The derivative's runs took 36.5 s of simulation together in the release run, beside the
-base's sign-off, against the 40 s of the design description.
+base's sign-off, against the 40 s of the design description, and the base's 16.4 s. The derivative's longest
+entry, clear_period then clear_race, ran 1,172,490 cycles (the base's 649,124). Coverage was 741 of 741 lines
+and 300 of 302 branches in the derivative (100% and 300 of 302 in the base), and the mutant check caught 29 of 30
+and 18 of 20 in the derivative (survivors 0, 92 and 103) and 26 of 30 and 18 of 20 in the base (survivors 7, 11,
+19, 20, 103 and 108), with gatesim 24 of 24 in both.
 
 Not run
 -------

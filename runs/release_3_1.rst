@@ -56,7 +56,8 @@ Runs
    * - ``make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record``, clean clone, empty ``HOME`` (``release 3.1``)
      - 65cc922
      - both designs SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passes, EM among them (base
-       0.579, derivative 0.800); the figures recorded as 2d5c3ad; 57 min for both
+       0.579, derivative 0.800); the figures recorded as 2d5c3ad; 57 min for both; bench, coverage and mutants as in
+       release 3.0, with 27.7 s of simulation for the derivative's entries and 19.9 s for the base's
    * - ``make classes-signoff`` and ``make reset-tree`` on that build
      - 2d5c3ad
      - derivative: core reset +1.635 ns, recovery +3.042 ns, bank reads +0.239 to +0.269 ns; 130 tree cells and

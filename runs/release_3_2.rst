@@ -4,8 +4,8 @@ Release 3.2: spare registers, and revision 3 of the derivative by a metal-only E
 Release 3.2 puts a spare register into every spare group of both designs and then builds revision 3 of the
 derivative, the single-shot trigger, as the derivative's first metal-only ECO (``eco1``) on its release 3.2 layout.
 The RTL, bench, memories, clocks, outline, pins and taps of both main lines are those of release 3.1. The base's
-hand-off moves from release 3.1 to release 3.2 with its pins, pin order, taps and release 1.1's abstract kept, and
-the derivative's hand-off becomes the ECO's database.
+hand-off moves from release 3.1 to release 3.2 with its pins, pin order, taps and release 1.1's abstract kept
+(``lef_frozen`` passes in the release run), and the derivative's hand-off becomes the ECO's database.
 
 Spare groups
 ------------
@@ -302,8 +302,13 @@ Runs
      - base 144.48 mW, drop 0.661% / 0.712%; derivative 170.78 mW, 0.916% / 0.888%; below the drawing span's on both
        rails in both designs (the integration notes)
    * - ``.ci/run`` on a clean clone, empty ``HOME``, beside the ECO's sign-off
-     - 5d7ca23
-     - ``ci: 13 passed, 0 failed`` in 890 s (base 884 s, derivative 733 s with the ECO's function checks)
+     - 5d7ca23, the last commit that changes more than documents and run data
+     - ``ci: 13 passed, 0 failed`` in 890 s (base 884 s, derivative 733 s with the ECO's function checks, 308 s of
+       it)
+   * - ``.ci/run`` on a clean clone, empty ``HOME``, on a quiet machine
+     - 90c606a, the release record's commit
+     - ``ci: 13 passed, 0 failed`` in 966 s (base 960 s, derivative 718 s with the ECO's function checks, 342 s of
+       it), within CI's 20 minutes with the ECO's coverage and mutants
 
 What failed, and what was not run
 ---------------------------------
@@ -318,5 +323,13 @@ What failed, and what was not run
   CONTROL write were not driven.
 - The decay sweep was measured on the main lines, not on the ECO's layout, whose drawing-span power and drop equal
   the main line's.
+- The sign-off's ``rtl`` check passes in all three, but is not a full proof for a few compare points of the
+  magnitude unit's multipliers, which it checks on random cycles::
+
+    note: not a full proof: 52 of 17225 compare points rest on 20000 random cycles (u_magnitude.i_cross[10], ...)
+    note: not a full proof: 51 of 17371 compare points rest on 20000 random cycles (u_engine.u_magnitude.i_cross[10], ...)
+    note: not a full proof: 52 of 17374 compare points rest on 20000 random cycles (u_engine.u_magnitude.i_cross[10], ...)
+
+  (base, derivative main line and ECO, from each configuration's ``signoff_run.log`` of the release run).
 - Not run: TM2.c at the chip level, dynamic IR, the stricter antenna deck, the bench in the four-state simulator, a
   second clean rebuild at the record commit.
