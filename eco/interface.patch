@@ -44,7 +44,7 @@
 +   * - Any other access
 +     - As usual. trigger_enable reads 0 from the next access on.
 +
-+A CONTROL read performed at any edge after the clear returns trigger_enable 0, while ``trig_hit`` rises only at the third edge after the clear. Counted from the read's own access, CONTROL can therefore show the engine disarmed up to four cycles before ``trig_hit`` is seen high. Software that polls CONTROL sees the engine disarmed first, ``trig_hit`` at the third edge after the clear, and TRIGGER_COUNT and LAST_TRIGGER from the fourth edge on. ``rst_n`` clears single_shot and trigger_enable. ``reg_rst_n`` leaves both as they are, and a CONTROL write that reached the core completes there in full. If ``rst_n`` falls between a raise and its ``trig_hit``, the trigger is given only if ``trig_hit`` rises before the reset takes hold, within three ``clk`` edges (see Resets), and TRIGGER_COUNT, LAST_TRIGGER and CONTROL read 0 after the reset either way. The section Resets during a register write gives the outcome of a reset that meets a CONTROL write.
++A CONTROL read performed at any edge after the clear returns trigger_enable 0, while ``trig_hit`` rises only at the third edge after the clear. Counted from the read's own access, CONTROL can therefore show the engine disarmed up to four cycles before ``trig_hit`` is seen high. Software that polls CONTROL sees the engine disarmed first, ``trig_hit`` at the third edge after the clear, and TRIGGER_COUNT and LAST_TRIGGER from the fourth edge on. ``rst_n`` clears single_shot and trigger_enable. ``reg_rst_n`` leaves both as they are, and a CONTROL write that reached the core completes there in full. If ``rst_n`` falls between a raise and its ``trig_hit``, the trigger is given only if ``trig_hit`` rises before the reset takes hold, within three ``clk`` edges (see Resets). A ``trig_hit`` that rises at the edge at which the reset takes hold is cleared by it within that cycle, so the pulse can be shorter than a cycle. TRIGGER_COUNT, LAST_TRIGGER and CONTROL read 0 after the reset either way. The section Resets during a register write gives the outcome of a reset that meets a CONTROL write.
  
  The mask has no reset value. It must be written before the trigger is enabled.
  

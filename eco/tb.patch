@@ -1,6 +1,11 @@
 --- x/tb/density_engine_tb.sv
 +++ x/tb/density_engine_tb.sv
-@@ -187,6 +187,26 @@
+@@ -184,9 +184,31 @@
+   logic [7:0] trig_bin_seen = 0;
+   longint trigger_relax_until = -1;
+   longint triggers_seen = 0;
++  bit count_due = 0;                         // a trigger that the counters take at the next clk edge
++  int count_bin = 0;
    int latency_min = 1000;
    int latency_max = 0;
  
@@ -27,7 +32,15 @@
    // BIST INPUT STOP
    bit bist_stop_pending = 0;
    bit bist_stopped = 0;
-@@ -225,6 +245,10 @@
+@@ -208,6 +230,7 @@
+   bit access_is_read = 0;
+   int reg_cycles_since_reset = 0;            // accesses soon after a reset have their own limit
+   longint access_request_cycle = 0;
++  real access_ack_time = 0.0;                // when the master last saw reg_ack
+   int access_latency_max = 0;
+   int release_hold_max = 0;                  // reg_clk cycles that the master may keep reg_req after reg_ack
+   int ack_boundary = 0;                      // spectra accepted when the last access was acknowledged
+@@ -225,6 +248,10 @@
    // STEP TIMES
    real step_due = 0.0;                       // next clk step, once the period is measured
    real reg_step_due = 0.0;
@@ -38,7 +51,7 @@
  
    // TEST CHAINING
    bit between_tests = 0;                     // both resets held while the next test waits for its start
-@@ -280,6 +304,7 @@
+@@ -280,11 +307,18 @@
        bit ready_now;
        bit valid_now;
        cycle++;
@@ -46,7 +59,18 @@
        if (between_tests)
          return;
        if (cycle > watchdog_cycles)
-@@ -463,14 +488,25 @@
+         fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+ 
++      // TRIGGER_COUNT and LAST_TRIGGER take a trigger at the edge that ends trig_hit
++      if (count_due) begin
++        count_due = 0;
++        registers.trigger(count_bin);
++      end
++
+       // reset edges
+       if (!rst_n) begin
+         core_low_edges++;
+@@ -463,14 +497,25 @@
        if (verbose)
          $display("cycle %0d: spectrum %0d bin %0d (%0d, %0d) level %0d row %0d%s", at_cycle, spectrum_id,
                   framing.index, accepted.i, accepted.q, level, row, framing.ends ? ", last" : "");
@@ -80,7 +104,7 @@
          end
        end
        if (framing.ends) begin
-@@ -491,6 +527,47 @@
+@@ -491,6 +536,47 @@
        end
      endfunction
  
@@ -128,7 +152,20 @@
      function automatic void bist_input_stops();
        bist_stopped = 1;
        first_accept_after_stop = 0;
-@@ -659,6 +736,7 @@
+@@ -581,7 +667,11 @@
+         if (verbose)
+           $display("cycle %0d: trig_hit bin %0d", cycle, due.index);
+         spectrum_triggered[due.spectrum] = 1;
+-        registers.trigger(due.index);
++        // A trigger seen once rst_n has fallen is not counted, since the reset clears the counters
++        if (core_low_edges == 0) begin
++          count_due = 1;
++          count_bin = due.index;
++        end
+         triggers_seen++;
+         measure_latency();
+       end else begin
+@@ -659,6 +749,7 @@
        bit ack_now;
        bit [31:0] rdata_now;
        reg_cycle++;
@@ -136,7 +173,15 @@
        if (between_tests)
          return;
        port_low_reg_edges = reg_rst_n ? 0 : port_low_reg_edges + 1;
-@@ -2986,7 +3064,7 @@
+@@ -749,6 +840,7 @@
+           break;
+         if (ack_seen) begin
+           acknowledged = 1;
++          access_ack_time = $realtime;
+           ack_boundary = history.accepted();
+           break;
+         end
+@@ -2986,7 +3078,7 @@
        longint base;
        watchdog_cycles = 250000 * DEPTH_SCALE;
        start_engine();
@@ -145,7 +190,7 @@
        clear_bitmap();
        build_level_table();
        write_register(ADDR_DECAY_SHIFT, 1);
-@@ -3448,6 +3526,569 @@
+@@ -3448,6 +3540,779 @@
        expect_counters();
      endtask
  
@@ -215,26 +260,38 @@
 +      fail("testbench: no reg_clk edge clear of the clk edges");
 +    endfunction
 +
-+    task automatic timed_control_access(longint request_step, longint edges_before, bit write, bit [31:0] data,
-+                                        output bit [31:0] read_data, output longint ack_cycle);
-+      bit acknowledged;
++    task automatic wait_request_step(longint request_step);
 +      while (reg_cycle < request_step)
 +        next_reg_cycle();
 +      if (reg_cycle != request_step)
 +        fail("testbench: timed request planned too late");
++    endtask
++
++    // Runs beside the timed access, which raises reg_req at the planned step
++    task automatic watch_timed_request(longint edges_before, output longint ack_cycle);
++      next_reg_cycle();
++      if (cycle != edges_before)
++        fail($sformatf("testbench: request taken after clk edge %0d, planned after %0d", cycle, edges_before));
++      while (!ack_seen)
++        next_reg_cycle();
++      ack_cycle = cycle;
++    endtask
++
++    task automatic timed_register_access(longint request_step, longint edges_before, bit write, bit [11:0] address,
++                                         bit [31:0] data, output bit [31:0] read_data, output longint ack_cycle);
++      bit acknowledged;
++      wait_request_step(request_step);
 +      fork
-+        reg_access(write, ADDR_CONTROL, data, read_data, acknowledged);
-+        begin
-+          next_reg_cycle();
-+          if (cycle != edges_before)
-+            fail($sformatf("testbench: request taken after clk edge %0d, planned after %0d", cycle, edges_before));
-+          while (!ack_seen)
-+            next_reg_cycle();
-+          ack_cycle = cycle;
-+        end
++        reg_access(write, address, data, read_data, acknowledged);
++        watch_timed_request(edges_before, ack_cycle);
 +      join
 +      if (!acknowledged)
-+        fail("timed CONTROL access given up");
++        fail($sformatf("timed access to %03h given up", address));
++    endtask
++
++    task automatic timed_control_access(longint request_step, longint edges_before, bit write, bit [31:0] data,
++                                        output bit [31:0] read_data, output longint ack_cycle);
++      timed_register_access(request_step, edges_before, write, ADDR_CONTROL, data, read_data, ack_cycle);
 +    endtask
 +
 +    // The first bin is accepted at clk edge at and the others follow as their gaps say
@@ -595,12 +652,9 @@
 +      expect_model_register(ADDR_CONTROL);
 +    endtask
 +
-+    // rst_n clears CONTROL and reg_rst_n keeps it, and a CONTROL write cut by reg_rst_n is
-+    // performed in full or not at all. The first access after each reset is to CONTROL.
++    // rst_n clears CONTROL and reg_rst_n keeps it. The first access after each reset is to CONTROL.
 +    task automatic resets_while_armed();
 +      int none [$];
-+      bit [31:0] data;
-+      bit acknowledged;
 +      longint seen;
 +
 +      phase("reg_rst_n while armed");
@@ -615,32 +669,6 @@
 +      wait_idle();
 +      expect_triggers(seen, 1);
 +      expect_model_register(ADDR_CONTROL);
-+
-+      for (int offset = 0; offset < 8; offset++) begin
-+        phase($sformatf("reg_rst_n in reg_clk cycle %0d of a CONTROL write", offset));
-+        write_register(ADDR_CONTROL, 0);
-+        wait_reg_clock(2);
-+        fork
-+          reg_access(1, ADDR_CONTROL, ARMED, data, acknowledged, 200);
-+          begin
-+            wait (reg_req === 1'b1);
-+            wait_reg_clock(offset);
-+            #(7.0);
-+            pulse_reset(RESET_PORT);
-+          end
-+        join
-+        read_register(ADDR_CONTROL, data, FIRST_ACCESS_LIMIT);
-+        if (data !== ARMED && (data !== 0 || acknowledged))
-+          fail($sformatf("CONTROL reads %h after reg_rst_n in its write, model %h%s", data, ARMED,
-+                         acknowledged ? "" : " or 0"));
-+        registers.control = data;
-+        trigger_enable_model = data[0];
-+        seen = triggers_seen;
-+        send_trigger_spectrum('{10 + offset}, '{20 + offset});
-+        wait_idle();
-+        expect_triggers(seen, data[0]);
-+        expect_model_register(ADDR_CONTROL);
-+      end
 +
 +      phase("rst_n while armed");
 +      write_register(ADDR_CONTROL, ARMED);
@@ -671,6 +699,223 @@
 +      expect_model_register(ADDR_CONTROL);
 +    endtask
 +
++    // COUNTERS AT THE TRIGGER EDGE
++    // Bins two cycles apart from an idle engine are accepted at planned edges, so the violation
++    // at bin `violating` is accepted at a known edge A. A read of TRIGGER_COUNT or LAST_TRIGGER,
++    // or a clear, is performed at edge A + after. The counters take the trigger at A + 12, the
++    // edge that ends trig_hit: a read there returns the old values and a clear there wins.
++    localparam int COUNTED_AFTER = TRIGGER_LATENCY + 1;
++    localparam int PACED_BINS = 64;
++
++    task automatic access_meets_count(bit [11:0] address, int after, int violating, bit [31:0] control);
++      fft_bin batch [$];
++      longint request_step;
++      longint edges_before;
++      longint ack_cycle;
++      longint start;
++      longint seen = triggers_seen;
++      bit [31:0] count_before = registers.trigger_count;
++      bit [31:0] last_before = 32'(registers.last_trigger);
++      bit [31:0] expected;
++      bit [31:0] data;
++      int readout_id;
++      int decay_id;
++      bit counted;
++      string access = "clear";
++      if (address == ADDR_TRIGGER_COUNT)
++        access = "TRIGGER_COUNT read";
++      else if (address == ADDR_LAST_TRIGGER)
++        access = "LAST_TRIGGER read";
++      phase($sformatf("%s at %0d edges from the acceptance of violating bin %0d", access, after, violating));
++      if (last_before == violating)
++        fail("testbench: LAST_TRIGGER holds the bin of the timed violation already");
++      write_register(ADDR_CONTROL, control);
++      wait_settled();
++      batch = trigger_base[0:PACED_BINS - 1];
++      batch[violating] = shifted_bin(violating, -3);
++      expect_violation(batch[violating], violating);
++      foreach (batch[k]) begin
++        batch[k].idle_before = k == 0 ? 0 : 1;
++        batch[k].last = k == PACED_BINS - 1;
++      end
++      plan_request(cycle + 2 * violating + 24, request_step, edges_before);
++      start = edges_before + access_lead - after - 2 * violating;
++      accept_log.delete();
++      accept_logging = 1;
++      fork
++        offer_at(start, batch);
++        if (address == ADDR_COMMAND) begin
++          wait_request_step(request_step);
++          fork
++            command(COMMAND_CLEAR, 0, 64, readout_id, decay_id);
++            watch_timed_request(edges_before, ack_cycle);
++          join
++        end else begin
++          timed_register_access(request_step, edges_before, 0, address, 0, data, ack_cycle);
++        end
++      join
++      while (cycle <= start + 2 * violating + COUNTED_AFTER + 1)
++        next_cycle();
++      accept_logging = 0;
++      expect_accepted(violating, start + 2 * violating);
++      expect_triggers(seen, 1);
++
++      if (address == ADDR_COMMAND) begin
++        // the clear is applied by the model once acknowledged, after the trigger
++        counted = after < COUNTED_AFTER;
++        registers.trigger_count = counted ? 1 : 0;
++        registers.last_trigger = counted ? 8'(violating) : 0;
++        expect_model_register(ADDR_TRIGGER_COUNT);
++        expect_model_register(ADDR_LAST_TRIGGER);
++      end else begin
++        if (address == ADDR_TRIGGER_COUNT)
++          expected = after > COUNTED_AFTER ? count_before + 1 : count_before;
++        else
++          expected = after > COUNTED_AFTER ? violating : last_before;
++        if (data !== expected)
++          fail($sformatf("%s performed %0d edges after the violating bin's acceptance gave %0d, model %0d",
++                         access, after, data, expected));
++      end
++      wait_idle();
++      expect_counters();
++    endtask
++
++    task automatic counters_at_trigger_edge();
++      int none [$];
++      int violating = 3;
++      phase("a trigger ahead of the timed ones");
++      write_register(ADDR_CONTROL, CONTROL_TRIGGER_ENABLE);
++      send_trigger_spectrum('{1}, none, 8);
++      wait_idle();
++      for (int after = COUNTED_AFTER - 1; after <= COUNTED_AFTER + 1; after++) begin
++        access_meets_count(ADDR_TRIGGER_COUNT, after, violating++, CONTROL_TRIGGER_ENABLE);
++        access_meets_count(ADDR_LAST_TRIGGER, after, violating++, ARMED);
++        access_meets_count(ADDR_COMMAND, after, violating++, after % 2 ? ARMED : CONTROL_TRIGGER_ENABLE);
++      end
++    endtask
++
++    // rst_n of the minimum length falls 3 ns into the clk cycle that starts `position` edges
++    // after a single-shot raise: before trig_hit for positions 0 to 2, with it high at 3.
++    // The trigger may be given only where the reset has not taken hold, and the counters
++    // and CONTROL read 0 after it either way.
++    task automatic core_reset_after_raise(int position);
++      fft_bin violating [$];
++      int none [$];
++      longint start;
++      longint seen;
++      violating.push_back(one_bin_violation());
++      phase($sformatf("rst_n %0d edges after a single-shot raise", position));
++      write_register(ADDR_CONTROL, CONTROL_TRIGGER_ENABLE);
++      send_trigger_spectrum('{2 + position}, none, 8);
++      wait_settled();
++      write_register(ADDR_CONTROL, ARMED);
++      wait_settled();
++      if (registers.trigger_count == 0 || registers.last_trigger == 0)
++        fail("testbench: counters at zero before the reset");
++      seen = triggers_seen;
++      start = cycle + 4;
++      accept_log.delete();
++      accept_logging = 1;
++      offer_at(start, violating);
++      while (cycle < start + RAISE_LATENCY + position)
++        next_cycle();
++      accept_logging = 0;
++      expect_accepted(0, start);
++      #(3.0);
++      pulse_reset(RESET_CORE);
++
++      // the first access that the port takes after the reset
++      expect_register(ADDR_CONTROL, 0, FIRST_ACCESS_LIMIT);
++      expect_register(ADDR_TRIGGER_COUNT, 0);
++      expect_register(ADDR_LAST_TRIGGER, 0);
++      if (verbose)
++        $display("cycle %0d: rst_n %0d edges after a raise, %0d triggers", cycle, position, triggers_seen - seen);
++
++      phase($sformatf("arm after rst_n %0d edges after a raise", position));
++      send_sync_bin();
++      write_register(ADDR_CONTROL, ARMED);
++      seen = triggers_seen;
++      for (int s = 0; s < 3; s++)
++        send_trigger_spectrum('{1 + s}, '{5}, 8);
++      wait_settled();
++      expect_triggers(seen, 1);
++      expect_counters();
++      expect_model_register(ADDR_CONTROL);
++    endtask
++
++    // A CONTROL write that sets single_shot with trigger_enable, or clears it, cut by a reset
++    // of the minimum length that falls 7 ns after reg_clk edge `offset` from reg_req
++    task automatic control_write_cut(reset_kind kind, bit sets, int offset);
++      bit [31:0] earlier = sets ? CONTROL_TRIGGER_ENABLE : ARMED;
++      bit [31:0] written = sets ? ARMED : CONTROL_TRIGGER_ENABLE;
++      bit [31:0] data;
++      bit [31:0] expected;
++      bit acknowledged;
++      bit seen_before_release;
++      longint seen;
++      int none [$];
++      phase($sformatf("%s in reg_clk cycle %0d of a CONTROL write of %0d", kind.name(), offset, written));
++      write_register(ADDR_CONTROL, earlier);
++      wait_reg_clock(2);
++      access_ack_time = 0.0;
++      fork
++        reg_access(1, ADDR_CONTROL, written, data, acknowledged, 200);
++        begin
++          wait (reg_req === 1'b1);
++          wait_reg_clock(offset);
++          #(7.0);
++          pulse_reset(kind);
++        end
++      join
++
++      seen_before_release = acknowledged && access_ack_time < reset_release_time;
++
++      // the first access that the port takes after the reset
++      read_register(ADDR_CONTROL, data, FIRST_ACCESS_LIMIT);
++      case (kind)
++        // A write seen acknowledged before rst_n rose was performed before it, and any other after it
++        RESET_CORE: begin
++          if (!acknowledged)
++            fail("CONTROL write not served after rst_n alone");
++          expected = seen_before_release ? 0 : written;
++          if (data !== expected)
++            fail($sformatf("CONTROL reads %0d after rst_n in its write, model %0d (%s)", data, expected,
++                           expected == 0 ? "acknowledged before the release" : "served after the reset"));
++        end
++        RESET_PORT:
++          if (data !== written && (data !== earlier || acknowledged))
++            fail($sformatf("CONTROL reads %0d after reg_rst_n in its write, model %0d%s", data, written,
++                           acknowledged ? "" : $sformatf(" or %0d", earlier)));
++        RESET_BOTH:
++          if (data !== 0)
++            fail($sformatf("CONTROL reads %0d after both resets in its write, model 0", data));
++      endcase
++      if (verbose)
++        $display("cycle %0d: %s, acknowledged %0d, CONTROL %0d", cycle, phase_name, acknowledged, data);
++      registers.control = data & CONTROL_BITS;
++      trigger_enable_model = data[0];
++      if (kind != RESET_PORT)
++        send_sync_bin();
++
++      // the trigger follows the bits that CONTROL reads
++      seen = triggers_seen;
++      for (int s = 0; s < 3; s++)
++        send_trigger_spectrum('{2 + s}, none, 6);
++      wait_settled();
++      expect_triggers(seen, data[0] ? (data[1] ? 1 : 3) : 0);
++      expect_model_register(ADDR_CONTROL);
++
++      phase($sformatf("arm after %s in reg_clk cycle %0d of a CONTROL write", kind.name(), offset));
++      write_register(ADDR_CONTROL, ARMED);
++      seen = triggers_seen;
++      send_trigger_spectrum('{1}, none, 6);
++      send_trigger_spectrum('{3}, '{4}, 6);
++      wait_settled();
++      expect_triggers(seen, 1);
++      expect_model_register(ADDR_TRIGGER_COUNT);
++      expect_model_register(ADDR_CONTROL);
++    endtask
++
 +    task automatic run_single_shot();
 +      bit [31:0] values [$] = '{ARMED, 0, CONTROL_TRIGGER_ENABLE, CONTROL_SINGLE_SHOT};
 +      int rows [$];
@@ -688,7 +933,7 @@
 +      expect_model_register(ADDR_CONTROL);
 +
 +      accesses_after_control();
-+      one_trigger_per_arm(3, 4);
++      one_trigger_per_arm(1, 4);
 +      control_settings();
 +      for (int spacing = 1; spacing <= 3; spacing++)
 +        last_then_first(spacing, 1);
@@ -701,12 +946,22 @@
 +          write_meets_raise(offset, values[v]);
 +      for (int offset = -2; offset <= 4; offset++)
 +        read_meets_raise(offset);
++      counters_at_trigger_edge();
 +      learned = access_lead;
 +      learn_access_lead();
 +      if (access_lead != learned)
 +        fail($sformatf("the access edge moved from %0d to %0d clk edges after the request", learned, access_lead));
 +
 +      resets_while_armed();
++      for (int position = 0; position < 4; position++)
++        core_reset_after_raise(position);
++      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
++        for (int sets = 1; sets >= 0; sets--)
++          for (int offset = 0; offset < 8; offset++) begin
++            control_write_cut(reset_kind'(kind), sets, offset);
++            if (offset == 7)
++              expect_counters();
++          end
 +      write_register(ADDR_CONTROL, 0);
 +      wait_idle();
 +      expect_counters();
@@ -715,7 +970,7 @@
    endclass
  
    testbench bench = new;
-@@ -3478,6 +4119,7 @@
+@@ -3478,6 +4343,7 @@
      bench.clock_step();
      @(posedge clk);
      period = $realtime - first_edge;
@@ -723,7 +978,7 @@
      #(SAMPLE_DELAY_NS);
      forever begin
        bench.clock_step();
-@@ -3495,6 +4137,7 @@
+@@ -3495,6 +4361,7 @@
      bench.reg_step();
      @(posedge reg_clk);
      period = $realtime - first_edge;
@@ -731,7 +986,12 @@
      #(SAMPLE_DELAY_NS);
      forever begin
        bench.reg_step();
-@@ -3576,6 +4219,18 @@
+@@ -3573,9 +4440,23 @@
+     trig_bin_seen = 0;
+     trigger_relax_until = -1;
+     triggers_seen = 0;
++    count_due = 0;
++    count_bin = 0;
      latency_min = 1000;
      latency_max = 0;
  
@@ -750,7 +1010,15 @@
      bist_stop_pending = 0;
      bist_stopped = 0;
      first_accept_after_stop = 0;
-@@ -3633,6 +4288,7 @@
+@@ -3594,6 +4475,7 @@
+     access_is_read = 0;
+     reg_cycles_since_reset = 0;
+     access_request_cycle = 0;
++    access_ack_time = 0.0;
+     access_latency_max = 0;
+     release_hold_max = 0;
+     ack_boundary = 0;
+@@ -3633,6 +4515,7 @@
        "clear_period":       bench.run_clear_period();
        "clear_race":         bench.run_clear_race();
        "peak":               bench.run_peak();
