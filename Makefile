@@ -218,10 +218,11 @@ signoff_partial = mkdir -p $(SIGNOFF_OUT) && \
      ! grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PARTIAL '; then \
     echo "sign-off run $(1) did not end on SIGNOFF PARTIAL without a failed check"; exit 1; fi
 
-# A design with a metal-only ECO also runs the ECO's function checks on its patched copy of the sources.
+# A design with a metal-only ECO also runs the ECO's function checks on its patched copy of the sources, and sees
+# the check of faulty variants fail on a variant that changes nothing.
 ifneq ($(ECO_CONFIG),)
 ci_eco_step = $(call ci_step,ECO FUNCTION ON THE PATCHED COPY,$(CI_MAKE) eco-src && \
-  $(call signoff_partial,ci-eco-function,--only $(CI_FUNCTION_CHECKS),$(ECO_CONFIG))) &&
+  $(call signoff_partial,ci-eco-function,--only $(CI_FUNCTION_CHECKS),$(ECO_CONFIG)) && $(CI_MAKE) eco-faults-case) &&
 endif
 
 # The base is also proved equal to release 2.2's RTL, and the project's own checks
@@ -274,6 +275,7 @@ include checks/measure.mk
 include checks/mutant_trace.mk
 include model/model.mk
 include flow/eco.mk
+include checks/eco_faults.mk
 include flow/readme_picture.mk
 
 # SIGN-OFF

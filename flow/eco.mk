@@ -129,9 +129,12 @@ eco-handoff: eco
 eco-check-views: eco
 	@$(ECO_MAKE) check-views-layout
 
+# The faulty variants of the patched RTL follow the ECO's sign-off, whatever its verdict, since they need only the
+# patched copy and its bench.
 signoff-eco: eco
 	@$(ECO_MAKE) handoff-layout
-	@$(ECO_MAKE) signoff-run
+	@status=0; $(ECO_MAKE) signoff-run || status=$$?; \
+	$(MAKE) --no-print-directory eco-faults || status=$$?; exit $$status
 endif
 
 # BASE LAYERS OF THE GDS
