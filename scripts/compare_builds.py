@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 GDS_DATED_RECORDS = (0x0102, 0x0502)  # BGNLIB, BGNSTR
+# Wall-clock time of the sign-off's own simulation, which follows the machine's load, not the build.
+RUN_TIME_FIGURES = {"rtl_simulation_s"}
 
 
 def gds_records_without_dates(path):
@@ -46,7 +48,8 @@ def compare_figures(first, second):
     for name in sorted(set(figures[0]) | set(figures[1])):
         values = [table.get(name, "none") for table in figures]
         values = [value.get("value", "none") if isinstance(value, dict) else value for value in values]
-        rows.append(("equal" if values[0] == values[1] else "differs", f"{name}: {values[0]} / {values[1]}"))
+        status = "equal" if values[0] == values[1] else "time" if name in RUN_TIME_FIGURES else "differs"
+        rows.append((status, f"{name}: {values[0]} / {values[1]}"))
     return rows
 
 
@@ -62,7 +65,7 @@ arguments = parser.parse_args()
 views = ["{d}.def", "{d}.v", "{d}.gds", "{d}.lef", "{d}.pins", "{d}.spef",
          "{d}_slow.spef", "{d}_typ.spef", "{d}_fast.spef", "{d}_slow.lib", "{d}_typ.lib", "{d}_fast.lib",
          "{d}_func.sdc", "{d}_shift.sdc"]
-counts = {"equal": 0, "dates": 0, "differs": 0, "missing": 0}
+counts = {"equal": 0, "dates": 0, "time": 0, "differs": 0, "missing": 0}
 print(f"{'status':<8} {'file':<52} detail")
 for entry in arguments.design:
     folder, _, design = entry.partition(":")
@@ -80,5 +83,5 @@ for entry in arguments.design:
 
 failed = counts["differs"] + counts["missing"] + (0 if arguments.allow_gds_dates else counts["dates"])
 print(f"compare_builds: {counts['equal']} equal, {counts['dates']} equal but for GDS dates, "
-      f"{counts['differs']} differ, {counts['missing']} missing")
+      f"{counts['time']} run times apart, {counts['differs']} differ, {counts['missing']} missing")
 sys.exit(1 if failed else 0)
