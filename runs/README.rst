@@ -491,3 +491,33 @@ router's own markers; runs judged at global route carry the router's figures.
      - 0 (DRC: TM2.c only)
      - 30,532 synthesized (patched RTL); 36,569 placed, none added, removed, resized or moved
      - `release_3_2.rst <release_3_2.rst>`_
+   * - Release 3.3: make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record in a clean clone of c77f8df, base
+     - 13
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed; every file equal to the second clean build's, and to release 3.2's but for the GDS dates
+     - +0.222 / +6.491
+     - 0 / 0
+     - +0.066 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 29,890 synthesized; 35,602 placed, 594,288.6 um2
+     - `release_3_3.rst <release_3_3.rst>`_
+   * - Release 3.3: the same run, derivative main line
+     - 13 (1K)
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 28 passed; every project check passed; files as the base's
+     - +0.242 / +7.421
+     - 0 / 0
+     - +0.096 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,234 synthesized; 36,569 placed, 604,538.1 um2
+     - `release_3_3.rst <release_3_3.rst>`_
+   * - Release 3.3: the same run, the derivative's ECO eco1 (revision 3, 61 more single-shot cases)
+     - 13 (1K)
+     - full sign-off SIGNOFF OPEN on drc (TM2.c) alone, 29 passed, frozen and goals among them; every project check passed; 13 faulty variants caught; files as the base's
+     - +0.242 / +7.421
+     - 0 / 0
+     - +0.096 ns
+     - none
+     - 0 (DRC: TM2.c only)
+     - 30,532 synthesized (patched RTL); 36,569 placed, none added, removed, resized or moved
+     - `release_3_3.rst <release_3_3.rst>`_

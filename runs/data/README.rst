@@ -45,3 +45,11 @@ Release 3.2's folder holds, from the release build (``make -j2 signoff THREADS=7
 - ``eco_plan.rpt``, ``eco_paths.rpt``, ``eco_fill.txt`` and ``eco_nets.txt``: ``scripts/eco_plan.py``, ``flow/eco_paths.tcl``, ``checks/eco_fill.py`` and the stage's list of rerouted nets (``flow/eco.tcl``), in the ECO's build folder;
 - ``record_verdicts.txt`` and ``release_verdicts.txt``: the check lines of the record run's and the release runs' sign-off logs;
 - ``power_sweep.txt``, ``power_sweep_1k.txt``, ``tap_currents_sweep.txt`` and ``tap_currents_sweep_1k.txt``: ``make power-window-other OTHER_NS="103190 110775"`` (the derivative ``"211396 219929"``) ``POWER_CHECKS=power,ir`` and then ``make tap-currents`` on that run, on layouts built by ``make backend`` with the release's flow in a worktree of 7b760d5, whose final DEFs are equal to the release build's (``cmp``).
+
+Release 3.3's folder holds, from the release build (``make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record`` in a clean clone of c77f8df) unless it says otherwise:
+
+- ``MANIFEST_density_engine`` and ``MANIFEST_density_engine_1k_eco1``: the manifests of the two hand-off folders, written by ``scripts/handoff_manifest.py`` (``make handoff``, a step of ``make signoff``);
+- ``compare_release_3_2.txt``: ``scripts/compare_builds.py`` with release 3.2's build folder first and this build second, for the base, the derivative's main line and the ECO;
+- ``compare_builds.txt``: ``make compare-builds OTHER_BUILD=...`` in the second clean build of c77f8df, with this build as the other;
+- ``eco_faults.txt``: the lines of ``make eco-faults``, which ``make signoff`` runs after the ECO's sign-off;
+- ``record_verdicts.txt`` and ``release_verdicts.txt``: the check lines of the record run's and the release runs' sign-off logs.
