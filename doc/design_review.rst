@@ -284,7 +284,7 @@ Rows D1 to D6 were found in a review of the plan for release 3.0, which adds the
    * - D6
      - A main-line rebuild of the base is not the database that the chip signed.
      - minor
-     - The base's hand-off stays release 2.2 from its own commit. The main line's base build is a check by equivalence against release 2.2's RTL, release 2.2's bench, its verdict and record, and the release 3.0 and 3.1 run records say whether its netlists and DEF come out byte for byte.
+     - In release 3.0 the base's hand-off stayed release 2.2 from its own commit, and the main line's base build was checked by equivalence against release 2.2's RTL, release 2.2's bench, its verdict and record, and the release 3.0 run record says whether its netlists and DEF came out byte for byte. From release 3.1 on the hand-off is the main line's own release build, still proved against release 2.2's RTL and bench, and release 3.3 compares two clean builds of the release commit file by file.
      - ``make equivalence-release``, ``make bench-regression BENCH_COMMIT=f5de32d`` and the base's part of ``release 3.0``.
 
 The review did not check the clock insertion over the larger die or the bench's simulation time at the new depth, for which the plan gave no figures.

@@ -5,7 +5,7 @@ The density engine is one flat block in IHP SG13G2, delivered in two designs bui
 
 The chip receives two hand-offs:
 
-- The base's main line at release 3.2 (commit a5d368f), with revision 2 of the interface specification (ID 0x44450D02). Its pins, pin order, supply taps and abstract are release 1.1's, so it takes the place of any release since 1.1 in the chip's floorplan.
+- The base's main line at release 3.3 (commit c77f8df), whose layout and views are those of release 3.2 (see Layout figures), with revision 2 of the interface specification (ID 0x44450D02). Its pins, pin order, supply taps and abstract are release 1.1's, so it takes the place of any release since 1.1 in the chip's floorplan.
 - The derivative's metal-only ECO ``eco1``, which gives revision 3 of the function (a single-shot trigger, ID 0x44454D03). It was made on the derivative's release 3.2 main-line layout, which stays the ECO's frozen start.
 
 These notes describe the base, and the section The derivative ``density_engine_1k`` gives only what differs. Neither design is signed off. The full sign-off of each ends open on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's grid and fill must meet (see Chip tasks over the block), and every other check passes. Coordinates are in um from the die's lower left corner, and every figure names its run (see Layout figures).
@@ -51,7 +51,7 @@ Hand-off views
      - ``MANIFEST``
      - Every view with its size and SHA-256, and the commit and sign-off configuration it came from (``signoff/density_engine.toml``, or ``signoff/density_engine_1k_eco1.toml`` for the derivative)
 
-The manifests of the release are committed under ``runs/data/release_3_3/`` [3.3]. Two clean builds of the release commit were compared file by file, manifests included, and the release 3.3 record in runs/ gives the outcome [3.3].
+The manifests of release 3.3 are committed under ``runs/data/release_3_3/``, so a received folder can be checked view by view with ``sha256sum``. Two clean builds of the release commit gave the same manifests and the same views byte for byte (the release 3.3 record in runs/).
 
 The Liberty views model the functional mode only, so scan shift is timed at the chip flat from the netlist, the SPEF and the ``shift`` SDC. They carry the insertion of ``clk`` and ``reg_clk`` as minimum and maximum clock tree path tables for the chip's clock tree tool, and are written from the functional constraints without their driving cell. The kit gives one set of nominal extraction rules. The typical SPEF is that extraction, and the slow and fast files scale every capacitance by 1.12 and 0.88, as sign-off does.
 
@@ -601,7 +601,7 @@ Revision 3 adds a single-shot trigger for an acquisition controller that must se
 
 While single_shot is set, a raise of the trigger also clears trigger_enable at the same clock edge, three cycles before ``trig_hit`` rises. Each write that sets trigger_enable therefore lets at most one trigger through, even for violations in consecutive bins such as bin 255 of one spectrum and bin 0 of the next, and software arms the engine again by setting trigger_enable. With single_shot clear the engine behaves as revision 2. The trigger, ``trig_bin`` and the latency of 11 cycles are unchanged. ``rst_n`` clears single_shot and trigger_enable, and ``reg_rst_n`` leaves both.
 
-Software that polls sees the engine disarmed first, since a CONTROL read can return trigger_enable cleared up to four cycles before ``trig_hit`` is seen high. TRIGGER_COUNT and LAST_TRIGGER take the trigger at the edge after ``trig_hit`` rises (interface specification of revision 3, Mask trigger). That specification also gives the outcome where a CONTROL access meets the clear (Single-shot trigger), what a reset between a raise and its ``trig_hit`` leaves, and the outcome of each reset that meets a CONTROL write (Resets during a register write). ``make DESIGN=density_engine_1k eco-src`` applies the revision's patches to a copy of the sources and writes the specification into ``build/density_engine_1k/eco1/src/doc``. The ECO's bench covers these cases (the verification notes, Revision 3), the resets from release 3.3 on [3.3].
+Software that polls sees the engine disarmed first, since a CONTROL read can return trigger_enable cleared up to four cycles before ``trig_hit`` is seen high. TRIGGER_COUNT and LAST_TRIGGER take the trigger at the edge after ``trig_hit`` rises (interface specification of revision 3, Mask trigger). That specification also gives the outcome where a CONTROL access meets the clear (Single-shot trigger), what a reset between a raise and its ``trig_hit`` leaves, and the outcome of each reset that meets a CONTROL write (Resets during a register write). ``make DESIGN=density_engine_1k eco-src`` applies the revision's patches to a copy of the sources and writes the specification into ``build/density_engine_1k/eco1/src/doc``. The ECO's bench covers these cases (the verification notes, Revision 3), the resets and the counters' edge from release 3.3 on.
 
 The change was made on the finished release 3.2 database by a committed table of connections (``eco/plan.tsv``), which ``scripts/eco_plan.py`` holds to the layout before the ECO stage runs. 15 spare cells from 9 groups took the new logic, with single_shot in the register ``spare_40_2`` on leaves of the register file's gated clock, the core reset tree and the ``scan_en`` tree. 6 cells of the netlist had one pin moved to a new net, and 36 nets were routed again. No cell was added, removed, resized or moved. The release 3.2 record in runs/ tables every connection.
 
@@ -664,17 +664,17 @@ Each release is rebuilt from its own commit, and its run record tells how each c
      - a new layout from the route stage on, with a scan register in every spare group and a 0.3 um ring of Metal1 routing blockage around every SRAM
      - the metal-only ECO ``eco1`` of its release 3.2 layout, revision 3 (ID 0x44454D03)
      - every view of both. Base latency 1.740 / 1.104 / 0.739 ns, chip grid 1.14% / 1.08%, tap currents within 0.02 mA of release 3.1's. Derivative software for single_shot, 625 shift cycles, latency 1.958 / 1.235 / 0.823 ns, chip grid unchanged
-   * - 3.3, [3.3]
+   * - 3.3, c77f8df
      - release 3.2's layout rebuilt, with a ``MANIFEST`` in the hand-off folder
      - ``eco1`` rebuilt, with a ``MANIFEST``
-     - [3.3]
+     - nothing: every view equals release 3.2's byte for byte but the GDS, which differs only in its header dates
 
 A grid built to the split of release 2.0, 2.2 or 3.1 therefore meets the base's present one, and one built to release 3.0's or 3.1's derivative meets the derivative's. The base is still release 2.2's design in function. In ``release 3.2`` its synthesized netlist was proved equal to release 2.2's RTL (``make equivalence-release``), and release 2.2's bench passed on its RTL (``make bench-regression``).
 
 Layout figures
 --------------
 
-``release 3.2`` is ``make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 5237ad3 with an empty home folder. It built both designs with ``make backend`` and signed each off with the project's checks (``make release-targets`` among them), and then built the derivative's ECO on the derivative's finished layout and signed it off with its own configuration and checks. Commit a5d368f records its figures in ``runs/signoff.csv``, and ``runs/data/release_3_2/`` keeps the outputs of its project checks.
+``release 3.2`` is ``make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 5237ad3 with an empty home folder. It built both designs with ``make backend`` and signed each off with the project's checks (``make release-targets`` among them), and then built the derivative's ECO on the derivative's finished layout and signed it off with its own configuration and checks. Commit a5d368f records its figures in ``runs/signoff.csv``, and ``runs/data/release_3_2/`` keeps the outputs of its project checks. ``release 3.3``, the same command in a clean clone of c77f8df, wrote every recorded figure again unchanged and gave final DEFs, netlists, SPEF and views equal to those of ``release 3.2`` byte for byte, so its figures are those named here.
 
 ``release 3.2 sweep`` is ``make DESIGN=density_engine power-window-other OTHER_NS="103190 110775" POWER_CHECKS=power,ir POWER_THREADS=2 CHECK_THREADS=2``, then ``make DESIGN=density_engine tap-currents POWER_SIGNOFF=build/density_engine/signoff/power_other``. It ran on the layout that ``make DESIGN=density_engine backend`` built in a work tree of commit 7b760d5, whose flow and sign-off configuration are those of 5237ad3 and whose final DEF and database equal those of ``release 3.2`` byte for byte. It takes the sign-off's power and static IR checks over the peak run's full decay sweep with ``macro_mw`` derived for that span. The derivative's is the same with ``DESIGN=density_engine_1k`` and ``OTHER_NS="211396 219929"``, on its main-line layout, which also equals that of ``release 3.2``.
 

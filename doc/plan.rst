@@ -472,7 +472,7 @@ The acquisition controller arms the trigger by a register write and must see exa
 
 - The clear comes from the compare stage's raise in ``mask_trigger``, not from ``trig_hit`` three cycles later, which would let a violation at bin 0 of the next spectrum, two cycles after one at bin 255, raise a second trigger (design review, row K1).
 - trigger_enable is clocked behind the register file's gate, which opens only for an access or a mask transfer, so that gate's enable also takes the clear (design review, row K2).
-- The specification of revision 3 gives the outcome where a CONTROL access meets the clear or a reset meets a CONTROL write, that CONTROL can read trigger_enable as 0 up to four cycles before ``trig_hit`` rises, and the edge at which TRIGGER_COUNT and LAST_TRIGGER take a trigger. The bench drives each case against the model (verification notes, Revision 3) within 40 s ([3.3] s in the release 3.3 run).
+- The specification of revision 3 gives the outcome where a CONTROL access meets the clear or a reset meets a CONTROL write, that CONTROL can read trigger_enable as 0 up to four cycles before ``trig_hit`` rises, and the edge at which TRIGGER_COUNT and LAST_TRIGGER take a trigger. The bench drives each case against the model (verification notes, Revision 3) within 40 s (25.7 s in the release 3.3 run, 61 cases more than in release 3.2).
 
 Revision 3 lives in patches under ``eco/`` that make applies to copies of the RTL, model, bench, specification and design description, so the main line keeps its RTL and scripts. The change is a metal-only ECO on the derivative's finished release 3.2 database (integration notes, Revision 3). ``single_shot`` is a spare register on a leaf of the register file's gated clock, with a hold multiplexer of spare gates because that clock opens for every access, and on a leaf of the core reset tree. It joins scan chain 1, which grows from 624 to 625 registers in the ECO's own scan order. In all, the ECO uses 9 NAND2, 5 inverters and one register from 9 groups and moves one pin on each of 6 netlist cells. Its plan is a committed table of connections against the release 3.2 netlist (``eco/plan.tsv``), which ``scripts/eco_plan.py`` holds to the finished layout before the stage moves the pins and routes the changed nets again. The ECO's sign-off configuration includes the derivative's locked limits, runs every check on the patched copy and holds all but the listed cells to the main line's final DEF (``[frozen]``). Its goals allow no cell added, removed, resized or moved and at most the plan's 36 rerouted nets.
 
@@ -483,7 +483,7 @@ Hand-offs
 
 The base's hand-off is its release 3.2 main line, with release 1.1's pins, pin order, taps and abstract. Its database moved with the releases, so the chip must read its share of the drop and its tap currents again from each new one (integration notes, Release history). The derivative's hand-off is the database of ``eco1``, whose views ``make handoff DESIGN=density_engine_1k`` writes into ``build/density_engine_1k/eco1/handoff``. The main line's own views are revision 2 and are not handed off.
 
-``make handoff`` also writes a ``MANIFEST`` into each hand-off folder with every view's size and SHA-256, the commit and the sign-off configuration (integration notes, Hand-off views). The manifests of the release are committed under ``runs/data/release_3_3/``. Two clean builds of the release commit, each ``make signoff`` in its own clean checkout with an empty ``HOME`` at the same thread count, are compared file by file, the manifests, final DEFs, netlists, SPEF and recorded figures among them ([3.3]).
+``make handoff`` also writes a ``MANIFEST`` into each hand-off folder with every view's size and SHA-256, the commit and the sign-off configuration (integration notes, Hand-off views). The manifests of the release are committed under ``runs/data/release_3_3/``. Two clean builds of the release commit, each ``make signoff`` in its own clean checkout with an empty ``HOME`` at the same thread count, are compared file by file, the manifests, final DEFs, netlists, SPEF and recorded figures among them. In release 3.3 they were equal, and equal to release 3.2's but for the GDS dates that release 3.2 still wrote (the release 3.3 record in runs/).
 
 RTL freeze
 ----------

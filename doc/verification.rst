@@ -255,26 +255,71 @@ Readings and weaknesses of the single_shot run:
 - The calibration reads "applies to bins that reach the compare stage after the write" as exact to the edge, although Settings in flight leaves the order free for bins in flight. The RTL gives it exactly.
 - The calibration and the read probes rest on the same learned edge, so a design that moved both the write's effect and the clear by one edge could pass.
 - The write and read probes use one-bin spectra ended early by ``fft_last`` (each a framing error), not bins 255 and 0, whose cases use untimed accesses.
-- [3.3] The release 3.2 specification did not give the edge at which TRIGGER_COUNT and LAST_TRIGGER change, so the run checks them only after each case. The release 3.3 cases below are meant to close this.
-- [3.3] Not driven in release 3.2: ``rst_n`` between a raise and its ``trig_hit``, and ``rst_n`` cutting a CONTROL write. The release 3.3 cases below are meant to close this.
 - Not driven: timed requests near a ``clk`` edge.
 - The model ties revision 3 to the 16-row depth, since only the derivative has it.
 
 Resets and the counters' edge (release 3.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patched specification gives the ``clk`` edge at which TRIGGER_COUNT and LAST_TRIGGER take a trigger (the edge after the one at which ``trig_hit`` rises), what ``rst_n`` between a raise and its ``trig_hit`` does, and the outcome of each reset that meets a CONTROL write (Resets during a register write). The single_shot run gains cases for these, each reset case followed by an access in the first cycle after the reset ends and a re-arm:
+The patched specification gives the ``clk`` edge at which TRIGGER_COUNT and LAST_TRIGGER take a trigger (the edge after the one at which ``trig_hit`` rises, the 12th after the violating bin's accepting edge A), what ``rst_n`` between a raise and its ``trig_hit`` does, and the outcome of each reset that meets a CONTROL write (Resets during a register write). The single_shot run holds the counters to that edge everywhere, and a trigger seen once ``rst_n`` has fallen is not counted. It gains 61 cases, each reset case followed by a register access requested as ``rst_n`` rises (the earliest the port can take it) and a re-arm with exactly one trigger over three violating spectra:
 
-- [3.3] TRIGGER_COUNT and LAST_TRIGGER about the counters' edge: cases, edges and outcomes.
-- [3.3] ``rst_n`` asserted at each ``clk`` edge between a raise and its ``trig_hit``: edges driven, triggers seen, and CONTROL and the counters after the reset.
-- [3.3] ``rst_n``, ``reg_rst_n`` and both, cutting a CONTROL write that sets or clears single_shot in each ``reg_clk`` cycle of its crossing: cuts, and the outcome seen for each reset.
-- [3.3] Faulty designs that each new case catches, and any case that fails (kept as a listed miss).
-- [3.3] Entry time of the trigger entry and of the whole bench on the ECO's patched copy, against the 40 s limit.
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Driven
+     - Checked
+   * - Counters' edge, 9
+     - TRIGGER_COUNT read, LAST_TRIGGER read and COMMAND.clear_counters, each timed to edge A+11, A+12 and A+13 with the learned access edge, on 64-bin spectra with bins two cycles apart
+     - reads at A+12 return the old values and at A+13 the new; a clear at A+11 leaves the trigger counted, at A+12 or A+13 leaves 0
+   * - ``rst_n`` after a raise, 4
+     - ``rst_n`` for 80 ns, falling 3 ns into the cycle 0, 1, 2 or 3 edges after a single-shot raise (3 is one more, with ``trig_hit`` already high)
+     - ``trig_hit`` only as the specification allows (seen 0, 0, 1 and 1 times); CONTROL, TRIGGER_COUNT and LAST_TRIGGER read 0 after the reset, having been nonzero
+   * - Resets cutting a CONTROL write, 48
+     - ``rst_n`` alone, ``reg_rst_n`` alone and both, 80 ns, falling 7 ns after ``reg_clk`` edge 0 to 7 from ``reg_req``, on a write of 3 over 1 and of 1 over 3
+     - CONTROL as the table gives it (``rst_n``: 0 if the master saw ``reg_ack`` before ``rst_n`` rose, else the written value; ``reg_rst_n``: the written value if acknowledged, else either; both: 0), then the triggers over three spectra follow the CONTROL value read
+
+Every new case passes on the patched RTL, and on the release 3.2 ECO netlist at gate level (``signoff run signoff/density_engine_1k_eco1.toml --only design,bench,gatesim`` in a scratch build folder holding that netlist and DEF, 24 of 24). Thirteen faulty variants of the patched RTL under ``tests/eco_faults/`` each fail the bench (``make eco-faults``, which follows the ECO's sign-off in ``make signoff``, and which CI sees fail on a variant that changes nothing, ``make eco-faults-case``). Nine lie outside the single-shot logic and were written from the specification by the bench's author, who did not read the RTL patch. Four lie inside it. Every new case fails on at least one of them, in runs of one case from a fresh start in a scratch copy of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - New cases that fail on it
+   * - ``count_from_transport``, the counters take the trigger from the transport stage
+     - reads at A+11 and A+12, clear at A+11
+   * - ``count_at_rise``, the counters take it at ``trig_hit``'s rising edge
+     - reads at A+12, clear at A+11
+   * - ``count_late``, two edges late
+     - clear at A+12, reads and clear at A+13
+   * - ``clear_loses``, the trigger wins over a clear
+     - clear at A+12
+   * - ``pipeline_unreset``, the trigger pipeline not reset
+     - ``rst_n`` at edge 0 after a raise (``trig_hit`` after the third edge)
+   * - ``registers_on_port_reset``, the register file on ``reg_rst_n`` in place of ``rst_n``
+     - ``rst_n`` after a raise at edges 0 to 3, ``rst_n`` alone cutting at offsets 3 to 7, ``reg_rst_n`` alone at every offset
+   * - ``port_core_side_on_port_reset``, the port's core side on the port reset
+     - ``rst_n`` alone cutting at offsets 0 to 2
+   * - ``port_request_kept``, a stale request served after the port reset
+     - ``reg_rst_n`` alone and both at offsets 0 to 2
+   * - ``trigger_enable_unreset``, trigger_enable kept through ``rst_n``
+     - both resets at offsets 3 to 7
+   * - ``single_shot_unreset``, ``clear_beats_write``, ``clear_from_trig_hit``, ``gate_without_clear``
+     - the single_shot run (not split by case)
+
+The bench's author reported four readings of the specification, each listed where it stays open:
+
+- ``rst_n`` falling in the cycle before ``trig_hit`` is due takes hold at the edge at which ``trig_hit`` rises, which clears it within that cycle. The specification now says that such a pulse can be shorter than a cycle. The bench samples 0.1 ns after each edge and cannot see it.
+- The value of ``trig_bin`` after ``rst_n`` is not given, and the bench accepts any change during the reset (see Readings of the specification).
+- The earliest access after a reset is taken as a request raised as the reset rises. The specification bounds only its acknowledge.
+- ``rst_n`` after ``trig_hit`` has risen but before the counting edge lies outside "between a raise and its trig_hit", and the bench expects the general reset rule (counters 0).
+
+Weaknesses of these cases: each reset falls at one phase (3 ns into a ``clk`` cycle, or 7 ns after a ``reg_clk`` edge), so phases within a cycle are not swept. For the clears about the counters' edge, the bench sets the expected counts from the specification's rule and the model does not compute them. Three variants (``trigger_enable_unreset`` and two ``count_*``) apply with zero context lines and must be redrawn if the RTL patch changes. The cases where both resets cut the write at offsets 3 to 7 fail only on a trigger_enable fault, so a fault of single_shot alone would show only in the writes of 3. The single_shot run grew from 58,012 to 70,755 ``clk`` cycles, and the derivative's whole bench took 25.7 s of its 40 s on the ECO's patched copy in the release 3.3 run (29.1 s in release 3.2, when the old loop of eight ``reg_rst_n`` cuts and three arms of the one-trigger case still ran).
 
 Results
 -------
 
-Every entry passed on the RTL of all three configurations in the release 3.2 run. The main lines' RTL, bench and model are release 3.1's, and their bench figures, coverage and mutant results equal those of releases 3.0 and 3.1.
+Every entry passed on the RTL of all three configurations in the release 3.3 run, which gave every figure of the table as the release 3.2 run did but the simulation times, which are wall-clock and follow the machine's load (release 3.2's in brackets). The main lines' RTL, bench and model are release 3.1's, and their bench figures, coverage and mutant results equal those of releases 3.0 and 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +329,9 @@ Every entry passed on the RTL of all three configurations in the release 3.2 run
      - Derivative
      - ECO ``eco1``
    * - Entries, simulation time (40 s allowed)
-     - 12, 15.0 s
-     - 12, 27.8 s
-     - 12 with ``single_shot``, 29.1 s
+     - 12, 24.5 s (15.0 s)
+     - 12, 30.2 s (27.8 s)
+     - 12 with ``single_shot``, 25.7 s (29.1 s)
    * - ``spectrum_cycles``, ``trigger_latency``
      - 512.0, 11
      - 512.0, 11
@@ -450,7 +495,7 @@ Where the specification leaves a choice, the bench takes the reading below.
 Weaknesses and listed misses
 ----------------------------
 
-No entry fails in the release 3.2 run, so no bench case stands as a listed miss. [3.3] A release 3.3 case that fails stays in the bench and is listed here. These weaknesses are open:
+No entry fails, so no bench case stands as a listed miss. These weaknesses are open:
 
 - A DECAY_PERIOD write gives no port a sign of its cycle, so its restart is checked only against its window, and a restart a few cycles late but before the acknowledge passes. For a clear, a restart late enough to meet a third spectrum fails, and one 2 cycles late passes.
 - The outcome "toward no period" depends on timing, and a design that never gives it passes, as the specification allows.
@@ -459,15 +504,14 @@ No entry fails in the release 3.2 run, so no bench case stands as a listed miss.
 - FRAMING_ERRORS counts an error at an event that the specification does not place in time, so its bounds after a clear in traffic still span the clear's window.
 - The register model's ``period_phase`` is still updated but not read.
 - In the derivative, resets during BIST change the background only at low bank pairs, so the upper half of each bank (address bit 9) is checked only by complete BIST runs, and no directed case makes forwarding depend on address bit 9 alone.
-- The derivative's bench took 27.8 s on the main line and 29.1 s on the ECO's patched copy of the 40 s allowed, so a new run must find its time in the bench's own cost. [3.3] The time with the release 3.3 cases.
-- [3.3] The single_shot run's readings and weaknesses, two of which release 3.3 is meant to close (Revision 3).
+- The derivative's bench took 30.2 s on the main line and 25.7 s on the ECO's patched copy of the 40 s allowed in the release 3.3 run, and 40.5 s on the main line in a CI run beside a build, which the sign-off notes and passes. The time is wall-clock and follows the machine's load, so a new run must find its time in the bench's own cost.
+- The single_shot run's readings and weaknesses (Revision 3).
 - The base stands at its mutant bar of 26 of 30. Its survivors 19, 103 and 108 cannot be caught at the ports, nor 7, 11 and 20, which change only power, by a bench that compares the bitmap (Mutants).
 
 Not run
 -------
 
 - The testbench in the four-state simulator. A decay sweep over an unknown bitmap subtracts an unknown count from itself and stays unknown, so only ``make check-x`` runs from an unknown start.
-- [3.3] In release 3.2, ``rst_n`` between a raise and its ``trig_hit``, and resets cutting a CONTROL write (Revision 3).
 - Timed register requests near a ``clk`` edge, and port resets shorter than the specification's 80 ns.
 - ``make mutant-trace`` on the derivative or the ECO. The derivative's digest comparison was made on the main line's RTL in release 3.0 and has no record on the ECO's patched copy. The survivors of the ECO's seed 3 draw were not traced.
 - A fault inside an SRAM, which the bench cannot make.

@@ -1,18 +1,18 @@
 # Spectrum density and mask-trigger engine
 
-The density engine sits between the FFT and the display and acquisition logic of a real-time spectrum analyzer chip. It converts each bin of overlapped 256-bin complex spectra to a level in dB, draws every spectrum's trace into a persistence bitmap of 16-bit hit counts in 13 SRAM banks, and raises a trigger when a bin breaks a frequency mask held in a 14th SRAM. A 64-bit stream reads the bitmap out, and a register port on its own 50 MHz clock loads the mask and settings.
+The density engine sits between the FFT and the display and acquisition logic of a real-time spectrum analyzer chip. It converts each bin of 256-bin complex spectra to a level in dB, draws each spectrum's trace into a persistence bitmap of 16-bit hit counts in 13 SRAM banks, and raises a trigger when a bin breaks a frequency mask held in a 14th SRAM. A 64-bit stream reads the bitmap out, and a register port on its own 50 MHz clock loads the mask and settings.
 
 It is built in IHP SG13G2 as one flat level, in two designs from the same RTL. The base `density_engine` has 512x64 banks (256 by 104 rows), `clk` at 135 MHz, 29,890 synthesized cells and function revision 2. The derivative `density_engine_1k` has 1024x64 banks (208 rows), `clk` at 120 MHz and 30,234 cells. Its hand-off is the metal-only ECO `eco1`, which adds revision 3, the single-shot trigger (ID 0x44454D03), in spare cells.
 
 ![Final layout of the base](doc/images/layout_small.png)
 
-The base's final layout, drawn by `scripts/readme_picture.py` (`make readme-picture`) from the release 3.2 run's GDS [3.3]. The bank SRAMs stand in three columns of facing pairs, with the thirteenth under the east column and the mask SRAM in the south band. Logic cells are blue, fill and decap cells grey, TopMetal1 straps green over the Metal5 straps, and the six supply taps red.
+The base's final layout from the release 3.3 run's GDS, drawn by `scripts/readme_picture.py` (`make readme-picture`): bank SRAMs in three columns of facing pairs, the thirteenth under the east column and the mask SRAM in the south band, logic blue, TopMetal1 straps green, the six supply taps red.
 
 ## Results
 
-Neither hand-off is signed off. The sign-off command gives SIGNOFF OPEN on the base, the derivative's main line and its ECO, each on DRC rule TM2.c alone (TopMetal2 density 0.00% against the kit's 25%). The specification gives TopMetal2 to the chip grid, so the block holds no shape there. The item stands in `signoff/pending` as a `tool:` row, a fault of the command's deck, and `checks/topmetal2.py` stands in and finds no TopMetal2 shape. Under the release bars the same item makes each verdict SIGNOFF FAIL. Every other check passes in all three.
+Neither hand-off is signed off. The sign-off gives SIGNOFF OPEN on the base, the derivative's main line and its ECO, each on DRC rule TM2.c alone (TopMetal2 density 0.00% against the kit's 25%), and SIGNOFF FAIL on it under the release bars. The specification gives TopMetal2 to the chip grid, so the block holds no shape there. The item is a `tool:` row in `signoff/pending`, and `checks/topmetal2.py` stands in. Every other check passes in all three.
 
-The figures come from the release 3.2 run [3.3], `make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record` in a clean checkout of 5237ad3 with an empty `HOME`, recorded by a5d368f. Setup is at the slow corner and hold at the fast one, with extracted parasitics and 5% OCV. The ECO column gives the derivative's main line where it differs.
+The figures come from the release 3.3 run, `make -j2 signoff THREADS=7 SIGNOFF_RUN_ARGS=--record` in a clean checkout of c77f8df with an empty `HOME`. Its recorded figures equal release 3.2's (`runs/signoff.csv`, unchanged since a5d368f), and a second clean build of c77f8df gave the same files (runs/release_3_3.rst). Setup is at the slow corner, hold at the fast one. Brackets give the derivative's main line where it differs.
 
 | Target | Specification | Base | Derivative ECO `eco1` |
 |---|---|---|---|
@@ -24,8 +24,7 @@ The figures come from the release 3.2 run [3.3], `make -j2 signoff THREADS=7 SIG
 | SRAM clock lead | 0.17 to 0.23 ns | 0.195 to 0.210 ns | 0.190 to 0.210 ns |
 | Trigger latency, throughput | 12 cycles; 512 cycles a spectrum | 11; 512 | 11; 512; one trigger per arm |
 | Cells | about 31,000 | 29,890 synthesized; 35,602 placed, 55.89% | 30,532 synthesized (main line 30,234); 36,569 placed, 54.87%, none changed |
-| Outline | base: release 1.1's abstract; derivative: 53% at 1.6:1, die 7,692,000 um2 | die 2,776.32 x 1,742.58 um, abstract kept | core at 52.98%, 1.61:1; die 3,502.08 x 2,196.18 um |
-| Pin edges, layers | the specification's edges, Metal1 to TopMetal1 | floorplan check passes | passes, pins frozen |
+| Outline, pins | base: release 1.1's abstract; derivative: 53% at 1.6:1, die 7,692,000 um2 | die 2,776.32 x 1,742.58 um, abstract and pins kept | core at 52.98%, 1.61:1; die 3,502.08 x 2,196.18 um, pins frozen |
 | Power | peak workload (estimate) | 156.13 mW | 180.89 mW |
 | Static IR drop, `VDD` / `VSS` | 1.6% at peak | 0.688% / 0.734% | 0.958% / 0.931% |
 | Supply EM, 1.25 x peak, 125 C | ratio 1.0 | 0.579 | 0.800 |
@@ -34,19 +33,19 @@ The figures come from the release 3.2 run [3.3], `make -j2 signoff THREADS=7 SIG
 | Spare cells | about 1%, 150 um to a flop | 93 groups, 1.04%, 128.5 um; 8 loads a tie | 15 used, 337 free, 0.92% (main line 88 groups, 128.9 um) |
 | Scan, BIST, gating, four-state | on the final netlist | pass, 4,419 flops in 8 chains | pass, 4,460 flops |
 | Equivalence | netlists to RTL | pass, also to release 2.2's RTL | pass, to the patched RTL (see Open items) |
-| Testbench | every run, 40 s; coverage, mutants | 15.0 s; lines 100%, branches 99.34%; 26 of 30, 18 of 20 | 29.1 s (main line 27.8 s); 100%, 99.34%; 29 of 30, 18 of 20 |
+| Testbench | every run, 40 s; coverage, mutants | 24.5 s under the run's load; lines 100%, branches 99.34%; 26 of 30, 18 of 20 | 25.7 s (main line 30.2 s); 100%, 99.34%; 29 of 30, 18 of 20; 13 faulty variants caught |
 
 ## Building and testing
 
-CI runs `.ci/run`, which installs missing packages, validates the three sign-off configurations, fetches the history that holds release 2.2's RTL, and runs the test command
+CI runs `.ci/run`, which installs missing packages, validates the three sign-off configurations and runs the test command
 
     make ci
 
-For both designs side by side it runs the sign-off's function checks with coverage and mutants (the ECO's on its patched copy too), the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the project's checks on bad inputs, in 16 min 6 s on a clean clone of 90c606a [3.3]. Targets build into `build/DESIGN`, and `DESIGN=density_engine_1k` selects the derivative.
+For both designs side by side: the sign-off's function checks with coverage and mutants (the ECO's on its patched copy), the flow through scan stitching with equivalence and early sign-off, the floorplan check, and the project's checks on bad inputs, in 843 s on a clean clone of 4989c90, the last commit that changes more than documents and run data. Targets build into `build/DESIGN`; `DESIGN=density_engine_1k` selects the derivative.
 
 | Target | Does |
 |---|---|
-| `make place`, `make backend` | synthesis to placement; clock tree, routing, fill, GDS and views |
+| `make place`, `make backend` | synthesis to placement; then to GDS and views |
 | `make signoff` | every design and the ECO from a clean checkout to GDS, sign-off and project checks, passing only on SIGNOFF PASS |
 | `make handoff` | the hand-off folder with its `MANIFEST` (the derivative's in `build/density_engine_1k/eco1/handoff`) |
 | `make compare-builds OTHER_BUILD=DIR` | two builds compared file by file |
@@ -62,18 +61,17 @@ The project needs the machine's `signoff` command, whose SIGNOFF PASS alone is a
 | Item | Figure and reason |
 |---|---|
 | TM2.c, all three | `tool:`, as above |
-| SRAM access energy | the sign-off weighs it by independent pin duties, which gated enables break; `macro_mw` adds the rest (131.98 and 159.15 mW of SRAM power at peak), held within 2% of the counted accesses by `make macro-power`, for that run and window only |
+| SRAM access energy | the sign-off's pin-duty estimate misses gated enables; `macro_mw` adds the rest, held within 2% of the counted accesses by `make macro-power` |
 | `rtl` check | 52 of 17,225 (base), 51 of 17,371 (derivative) and 52 of 17,374 (ECO) compare points of the magnitude multipliers rest on 20,000 random cycles, not on proof |
-| Mutant survivors | base 7 and 11 change no output cycle by cycle (two-state from zero, where the sign-off starts from all ones), 19, 103 and 108 remove resets that act in a reset's first cycle, 20 changes power only; derivative and ECO 0, 92 and 103 change no port or SRAM access |
-| Bench weaknesses | `meeting`, `clear_period` and `clear_race` pass a DECAY_PERIOD restart a few cycles late; `reg_rst_n` never cuts a transfer before the core; FRAMING_ERRORS after a clear is bounded over its window; the derivative's upper bank halves see BIST resets only in whole runs |
-| Single-shot bench | it learns the access edge at the ports and reads "after the write" as exact to the edge; the write and read probes use one-bin spectra ended early [3.3] |
-| Derivative bench time | 29.1 s against 40 s [3.3] |
+| Mutant survivors | base 7, 11 and 20 change power only, 19, 103 and 108 resets that act in a reset's first cycle; derivative and ECO 0, 92 and 103 change no port or SRAM access |
+| Bench weaknesses | a DECAY_PERIOD restart a few cycles late passes; `reg_rst_n` never cuts a transfer before the core; FRAMING_ERRORS after a clear is bounded over its window; the derivative's upper bank halves see BIST resets only in whole runs |
+| Single-shot bench | the access edge is learned at the ports; the probes use one-bin spectra; each reset case falls at one phase of its cycle |
+| Derivative bench time | 25.7 s (ECO) and 30.2 s (main line) of the 40 s in the release 3.3 run; 40.5 s on the main line in a CI run beside a build, which the sign-off notes and passes |
 | SRAM pin metal EM | derivative 1.149, base 0.466, listed and not held, because the solver joins a macro's pins at one node; the Via4 arrays onto them are held (0.249, 0.182) |
 | Derivative's taps | 5.8 to 44.1 mA a tap at peak, most in taps 0, 2 and 3, which the chip's TopVia2 must carry |
-| Base's hand-off | moved to release 3.2; the chip reads its grid share and timing views again |
-| Estimates | power and drop from zero-delay activity at the typical corner, ideal supplies at the taps, no dynamic drop; the peak run's decay sweep is an upper bound |
-| Release 1.1's power | 38.86 mW and 0.35% / 0.39% recorded; about 83 mW and 0.66% / 0.73% at peak by scaling |
-| Not run | dynamic IR, signal and clock EM and peak or RMS limits, the chip's TopVia2 and TopMetal2, the stricter antenna deck, the SRAMs' insides, the bench in the four-state simulator [3.3] |
+| Base's hand-off | release 3.3, whose views equal release 3.2's but for the GDS dates |
+| Estimates | power and drop from zero-delay activity at the typical corner, ideal supplies at the taps |
+| Not run | dynamic IR, signal and clock EM and peak or RMS limits, the chip's TopVia2 and TopMetal2, the stricter antenna deck, the SRAMs' insides, the bench in the four-state simulator, the decay sweep on the ECO's layout |
 
 The verification notes and the integration notes give each item in full, and the run records their history.
 
@@ -81,28 +79,28 @@ The verification notes and the integration notes give each item in full, and the
 
 | Release | Commit | `clk` | Change | Verdict |
 |---|---|---|---|---|
-| 3.3 | [3.3] | 135 / 120 MHz | documents, hand-off manifest, two builds compared, single-shot bench cases | [3.3] |
+| 3.3 | c77f8df | 135 / 120 MHz | hand-off manifests, two clean builds compared, single-shot reset and counter cases, documents | OPEN (TM2.c) in all three |
 | 3.2 | a5d368f | 135 / 120 MHz | spare registers; derivative revision 3 by ECO `eco1` | OPEN (TM2.c) in all three |
 | 3.1 | 2d5c3ad | 135 / 120 MHz | supply EM, wider SRAM straps at the tap line, derivative's reset tree | OPEN (TM2.c) |
 | 3.0 | 19c0257 | 135 / 120 MHz | adds `density_engine_1k` | OPEN (TM2.c) |
 | 2.2 | f5de32d | 135 MHz | bench gaps, peak workload | OPEN (TM2.c) |
 | 2.1 | c3c4fe4 | 135 MHz | clock and data gating | OPEN (TM2.c) |
 | 2.0 | c1c69ac | 135 MHz | revision 2 | OPEN (TM2.c) |
-| 1.1 | 639ea87 | 120 MHz | metal-only ECO of 1.0 (`make signoff-1.1`) | OPEN (TM2.c) |
+| 1.1 | 639ea87 | 120 MHz | metal-only ECO of 1.0 | OPEN (TM2.c) |
 | 1.0 | 22f204a | 120 MHz | revision 1 | OPEN (TM2.c) |
 
-Each release rebuilds from its own commit with `make signoff` and has a run record under `runs/`. The base's hand-off moved from release 2.2 to 3.1 and then 3.2, keeping release 1.1's pins, pin order, taps and abstract.
+Each release rebuilds from its own commit with `make signoff` and has a run record under `runs/`. The base's hand-off moved from release 2.2 to 3.1, 3.2 and 3.3, keeping release 1.1's pins, pin order, taps and abstract.
 
 ## Documents
 
 | Document | For |
 |---|---|
-| [Design plan](doc/plan.rst) | the specification, with sizing, clocks, budgets, floorplan and power |
-| [Interface specification](doc/interface.rst) | ports, registers, resets and revisions, enough to verify from |
+| [Design plan](doc/plan.rst) | sizing, clocks, budgets, floorplan and power |
+| [Interface specification](doc/interface.rst) | ports, registers, resets and revisions |
 | [Unit interfaces](doc/units.rst) | modules, wrappers and clock gates |
 | [Floorplan](doc/floorplan.rst) | outline, banks, pins, grid and taps |
 | [Verification](doc/verification.rst) | model, testbench, runs, mutants and weaknesses |
 | [Protocol models](doc/protocol_models.rst) | the Murphi models and their findings |
 | [Design review](doc/design_review.rst) | failing cases and their fixes |
-| [Integration notes](doc/integration.rst) | the hand-offs: views, pins, clocks, resets, scan, taps and the chip's tasks |
+| [Integration notes](doc/integration.rst) | the hand-offs: views, pins, clocks, resets, scan, taps, the chip's tasks |
 | [Runs](runs/README.rst) | the run table and a record of each run |
