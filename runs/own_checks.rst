@@ -66,5 +66,14 @@ Each of the project's own checks was run once on an input that must fail, to see
    * - Abstract held to release 1.1's
      - ``tests/cases/lef_pin_moved.py``: a LEF written from release 1.1's abstract with the ``fft_valid`` port one track (0.42 um) further north
      - "FAIL lef_frozen: 1 lines of the reference abstract differ from build/density_engine/checks/lef_pin_moved.lef (1 new)", naming the ``fft_valid`` shape on both sides
+   * - Hand-off manifest
+     - a hand-off folder holding a view out of the list (``make handoff-cases``)
+     - "handoff_manifest: ...: missing none, not in the list ['case_old.lef']", exit 1
+   * - Build comparison
+     - two build folders whose netlist differs in one line (``make handoff-cases``)
+     - "differs  case/final/case.v", "1 differ", exit 1
+   * - Faulty variants of the ECO
+     - ``tests/cases/eco_fault_harmless.patch``: a variant that changes only a comment (``make eco-faults-case``)
+     - "NOT CAUGHT  eco_fault_harmless: no run of the bench failed", "eco-faults: 1 failed", non-zero exit
 
-Most of these runs were made while the checks were written and are not repeated in CI. Those with inputs under ``tests/cases/`` are repeated. The floorplan misses rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``. ``make test-cases`` runs the TopMetal2 check, the clock tree check, the SRAM access power check, the spare, floorplan and scan shift checks and the ECO plan check on their bad inputs, and ``make check-views-cases`` runs the abstract check on its moved pin. Each case passes only when its check fails with the line above. CI runs both targets, and ``make signoff`` runs them after the sign-off command. The three new lines above are from the sign-off run of release 2.0's layout, ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, where both targets reported 0 failed. The clock case builds its layout from the routed DEF in the build folder, so its figures follow that layout. On the layout of the commit that added it the lead was 0.479 ns.
+Most of these runs were made while the checks were written and are not repeated in CI. Those with inputs under ``tests/cases/`` are repeated. The floorplan misses rerun with ``make BUILD=build/flow-dev/bad SETTINGS=tests/cases/floorplan_misses.tcl check-floorplan``. ``make test-cases`` runs the TopMetal2 check, the clock tree check, the SRAM access power check, the spare, floorplan and scan shift checks and the ECO plan check on their bad inputs, and ``make check-views-cases`` runs the abstract check on its moved pin. Each case passes only when its check fails with the line above. CI runs both targets, and ``make signoff`` runs them after the sign-off command. CI also runs ``make handoff-cases`` (base) and ``make eco-faults-case`` (derivative), seen passing on their bad inputs in CI at c77f8df and 4989c90. The three new lines above are from the sign-off run of release 2.0's layout, ``make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the working tree at commit 7587805, where both targets reported 0 failed. The clock case builds its layout from the routed DEF in the build folder, so its figures follow that layout. On the layout of the commit that added it the lead was 0.479 ns.
