@@ -130,7 +130,7 @@ Each SRAM clock pin has a leaf of its own and leads the registers of the SRAM's 
 Register-port clock and crossings
 ---------------------------------
 
-``reg_clk`` and ``clk`` may come from unrelated sources, and the block keeps no phase relation between them. The register port crosses by a four-phase level handshake, in which a request level and an acknowledge level are synchronized and the words that they guard are held. An access takes 5 to 7 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+``reg_clk`` and ``clk`` may come from unrelated sources, and the block keeps no phase relation between them. The register port crosses by a four-phase level handshake, in which a request level and an acknowledge level are synchronized and the words that they guard are held. An access takes 5 to 7 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and a mask access that meets bins arriving back to back up to 17.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ Both resets are active low and asynchronous at the pins. Each is registered on a
      - the port side of the register port
      - ``reg_ack`` low
 
-The two resets need no order, and a reset of one alone leaves the other side running. A reset takes hold at the ports within three edges of the port's clock. After ``rst_n`` rises, ``fft_ready`` rises within 8 ``clk`` cycles, and the engine discards bins up to and including the first one with ``fft_last``. The first register access after either reset is acknowledged within 16 ``reg_clk`` cycles of ``reg_req`` while the core is idle. The bitmap and mask SRAMs keep their contents through a reset and the mask has no reset value, so software must write the mask before it enables the trigger. The interface specification (Resets) gives the outcome of a reset that meets a register write.
+The two resets need no order, and a reset of one alone leaves the other side running. A reset takes hold at the ports within three edges of the port's clock. After ``rst_n`` rises, ``fft_ready`` rises within 8 ``clk`` cycles, and the engine discards bins up to and including the first one with ``fft_last``. A register access after either reset keeps these bounds, counted from ``reg_req`` or from the third ``reg_clk`` edge after the reset rises, whichever is later. A master that is not reset with the port must lower ``reg_req`` while ``reg_rst_n`` is low, because a request still high after that reset is taken as a new access and performed again. The bitmap and mask SRAMs keep their contents through a reset and the mask has no reset value, so software must write the mask before it enables the trigger. The interface specification (Resets) gives the outcome of a reset that meets a register write.
 
 Registers used at bring-up
 --------------------------
@@ -222,11 +222,13 @@ Memory BIST
 The BIST runs March C- over all 14 SRAMs through their functional ports, with all-zero and all-one backgrounds. The SRAMs' own BIST ports are tied off inside the block, so the chip connects nothing for it. A run is started and read through the register port:
 
 1. Write COMMAND with bit 2 set. STATUS bit 2 reads 1 while the run is pending or running.
-2. The input stops after the next accepted ``fft_last`` (at once between spectra), the pipeline drains, and the test runs. ``trig_hit`` stays low and mask accesses wait until the end.
-3. Poll BIST_STATUS until bit 16 (done) is set. Bits 13 to 0 then hold one fail flag per SRAM, all zero on a pass.
-4. A passing run leaves every count and mask word at zero, so the mask must be loaded again before the trigger is enabled.
+2. The input stops after the next accepted bin that ends a spectrum (at once between spectra), the pipeline drains, and the test runs. ``trig_hit`` stays low and mask accesses wait until the end.
+3. Poll STATUS until bit 2 reads 0. BIST_STATUS then holds done (bit 16) and one fail flag per SRAM in bits 13 to 0, all zero on a pass.
+4. A run leaves every count and mask word at zero, so the mask must be loaded again before the trigger is enabled.
 
-While BIST_INJECT's enable bit is set, the compare of the selected SRAM expects inverse data, so that SRAM alone fails. The duration of a run is not recorded. It can be read from the testbench's ``bist`` run (``+test=bist +seed=8``) as the time from the COMMAND write to BIST_STATUS.done.
+Done alone is no sign that the run asked for has ended, because it still shows the previous run while a new one waits for the end of the spectrum under way. A mask loaded in that time is cleared by the new run.
+
+While BIST_INJECT's enable bit is set, the compare of the selected SRAM expects inverse data, so that SRAM alone fails. The March takes 768 x BANK_ROWS ``clk`` cycles. With an idle input, ``fft_ready`` is low for 6,154 to 6,157 cycles in the base (45.6 us) and 12,298 to 12,301 cycles in the derivative (102.5 us). Bins arriving add the rest of the spectrum under way and the pipeline's drain. These figures follow from the RTL's sequencer and were seen in a short simulation of the RTL at commit aa5b9d9 with a directed bench that is not kept.
 
 Test ports and scan
 -------------------
@@ -757,7 +759,7 @@ Open items and estimates
 - Antennas. The stricter form of the kit's antenna deck, which gives a gate credit only for a diode on its own net, was not run on the release layouts.
 - Extraction. The kit's rules are nominal only, and the slow and fast corners scale their capacitance.
 - Liberty views. Their ``bmp_ready`` hold figures come from the views check's log of ``release 3.2``, which is not kept in runs/.
-- BIST run time is not recorded (see Memory BIST).
+- BIST run time. The figures come from the RTL and a simulation that is not kept, and no sign-off run records them (see Memory BIST).
 - Reset paths of the ECO were taken after its sign-off by ``make eco-target ECO_TARGET=classes-signoff``, which ``make signoff`` does not run.
 - ECO plan. The plan names synthesized nets (``_16745_`` and the like) and the clock, reset and scan leaves of the release 3.2 layout. A new main-line layout of the derivative needs the plan checked again, which ``scripts/eco_plan.py`` does before the ECO stage and the equivalence and frozen checks after it.
 - Spare registers. A change that uses a free spare register must also connect its clock, reset and scan pins (see Spare cells).

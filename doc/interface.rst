@@ -43,6 +43,9 @@ Bank depth
    * - BIST, March C- words of each bank (the mask: 256)
      - 512
      - 1,024
+   * - BIST March, 768 x BANK_ROWS cycles
+     - 6,144 cycles
+     - 12,288 cycles
    * - Passes of a segment spanning every row
      - up to 8
      - up to 16
@@ -61,6 +64,9 @@ Bank depth
    * - Readout
      - 49.3 us
      - 110.9 us
+   * - BIST March
+     - 45.5 us
+     - 102.4 us
    * - REF_LEVEL after reset
      - 0x6C00 (108 dB)
      - 0x6C00 (108 dB)
@@ -248,7 +254,7 @@ The engine numbers the bins of each spectrum from 0. The bin index restarts at 0
 - A spectrum normally ends with ``fft_last`` on bin 255.
 - ``fft_last`` on a bin below 255 ends the spectrum early. The bins received are drawn and compared as usual, and FRAMING_ERRORS is incremented.
 - Bin 255 accepted without ``fft_last`` ends the spectrum as well, and FRAMING_ERRORS is incremented. The next bin is bin 0 of a new spectrum.
-- After ``rst_n`` the engine is unsynchronized. It accepts bins and discards them, including the bin that carries ``fft_last``, and becomes synchronized with the next bin, which is bin 0. Discarded bins are neither drawn nor compared, and they count in no register. STATUS.synced shows the state.
+- After ``rst_n`` the engine is unsynchronized. It accepts bins and discards them, including the bin that carries ``fft_last``, and becomes synchronized with the next bin, which is bin 0. Discarded bins are neither drawn nor compared, and they count in no register. STATUS.synced shows the state. It is set at the ``clk`` edge that accepts the first bin with ``fft_last`` after the reset.
 
 Every spectrum that is framed in this way, early or not, increments SPECTRUM_COUNT once its last bin has been drawn.
 
@@ -312,7 +318,7 @@ The bitmap banks serve one kind of work at a time: drawing, a decay sweep, a rea
 
 - A request for a decay sweep, a readout or a BIST run is held pending until it is served. A request for work that is already pending has no further effect. A request for work that is running is held and served again once it ends.
 - Pending work starts only at a spectrum boundary of the drawing: after the last row of one spectrum and before the first row of the next, or at once when no spectrum is partly drawn.
-- When several are pending at a boundary they run one after the other in the order BIST, readout, decay sweep, each to its end. A pending BIST holds back a pending readout or decay sweep until the BIST has run, so such a readout shows the cleared bitmap and the spectra drawn after the BIST.
+- When several are pending at a boundary they run one after the other in the order BIST, readout, decay sweep, each to its end. A pending BIST holds back a pending readout or decay sweep until the BIST has run, so such a readout runs right after the BIST and shows the cleared bitmap.
 - Rows of later spectra wait in the row buffer, and the input stalls once it is full. The trigger path never stalls.
 - A readout therefore shows every spectrum completed before it started and nothing of later spectra. A decay sweep likewise applies to every spectrum before it and none after.
 
@@ -347,9 +353,13 @@ The base's two grades give these rates. The derivative runs at 120 MHz, as relea
 Memory BIST
 -----------
 
-COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks of 512 or 1,024 words, and the mask of 256) through their functional ports, with solid all-zero and all-one backgrounds. The ascending elements run over each SRAM's word addresses from 0 upward and the descending ones from the last address down. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted ``fft_last`` (at once if the engine is unsynchronized or between spectra), the pipeline drains, and the test runs. ``fft_ready`` is a register, so a bin can still be accepted in the cycle in which the request reaches the input. Such a bin opens a spectrum, which is taken to its end before the input stops. While it runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes with bin 0 of the next spectrum. A passing run leaves every count and every mask word at zero, so the mask must be loaded again before the trigger is used.
+COMMAND.bist runs a March C- test over all 14 SRAMs (13 banks of 512 or 1,024 words, and the mask of 256) through their functional ports, with solid all-zero and all-one backgrounds. The ascending elements run over each SRAM's word addresses from 0 upward and the descending ones from the last address down. The run is taken at a spectrum boundary of the input: once a BIST is pending, ``fft_ready`` falls after the next accepted bin that ends a spectrum (Spectrum framing), or at once if the engine is unsynchronized or between spectra, the pipeline drains, and the test runs. ``fft_ready`` is a register, so a bin can still be accepted in the cycle in which the request reaches the input. Such a bin opens a spectrum, which is taken to its end before the input stops. While the test runs, ``trig_hit`` stays low and no register access reaches the mask. At the end BIST_STATUS.done is set with one fail flag per SRAM, and the input resumes. A synchronized engine takes the next bin as bin 0 of a spectrum. An engine that is still unsynchronized after the last bin accepted before the run stays so, and discards bins up to and including the next ``fft_last``.
 
-BIST_INJECT lets software check the fail path: while its enable bit is set, the compare of the selected SRAM expects the inverse data, so that SRAM fails and the others pass.
+The March takes 768 x BANK_ROWS ``clk`` cycles (Bank depth). With an idle input, BIST_STATUS.done is set 768 x BANK_ROWS + 9 to 768 x BANK_ROWS + 12 cycles after the edge that performs the COMMAND write, and ``fft_ready`` is low for 768 x BANK_ROWS + 10 to 768 x BANK_ROWS + 13 cycles. With bins arriving, the input also waits for the end of the spectrum under way and for the pipeline to drain.
+
+A passing run leaves every count and every mask word at zero. A run with BIST_INJECT set leaves every count and mask word at zero, as a passing run does, because every March element runs whatever its compares give. The mask must therefore be loaded again before the trigger is used.
+
+BIST_INJECT lets software check the fail path: while its enable bit is set, the compare of the selected SRAM expects the inverse data, so that SRAM fails and the others pass. It changes the compares only, never the data written, and a write during a run applies to the compares after it.
 
 Register port
 -------------
@@ -361,7 +371,7 @@ The port uses a four-phase level handshake on ``reg_clk``:
 3. The master lowers ``reg_req``. It may change the other inputs from then on.
 4. The engine lowers ``reg_ack``. The master may start the next access once it sees ``reg_ack`` low.
 
-An access takes 5 to 7 ``reg_clk`` cycles (100 to 140 ns) from ``reg_req`` to ``reg_ack`` at both ``clk`` rates. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The wait is bounded, since the row buffer limits back-to-back bins.
+An access takes 5 to 7 ``reg_clk`` cycles (100 to 140 ns) from ``reg_req`` to ``reg_ack`` at both ``clk`` rates. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The row buffer lets the engine accept at most 23 bins in consecutive cycles, and 17 while a readout holds the banks, so a mask access is acknowledged within 17 ``reg_clk`` cycles of ``reg_req`` in both designs. During a BIST run a mask access waits for the end of the run (Memory BIST).
 
 Register map
 ~~~~~~~~~~~~
@@ -445,14 +455,14 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Reser
      - BIST_INJECT
      - RW
      - 0
-     - [3:0] SRAM index (0 to 12 banks, 13 mask), [8] enable
+     - [3:0] SRAM index (0 to 12 banks, 13 mask, 14 and 15 select none), [8] enable
    * - 0x100 to 0x1FF
      - MASK
      - RW
      - none
      - [31:16] upper, [15:0] lower limit of bin (address - 0x100)
 
-COMMAND.clear_counters clears SPECTRUM_COUNT, TRIGGER_COUNT, FRAMING_ERRORS and LAST_TRIGGER, and wins over an event in the same cycle. In revision 2 it also restarts the count of the periodic decay, as a write of DECAY_PERIOD does (see Persistence decay); in revision 1 it does not. A spectrum that the clear meets may therefore count in SPECTRUM_COUNT after the clear and still toward the period that was running, or toward no period. BIST_STATUS.done and the fail flags clear when a new BIST run starts.
+COMMAND.clear_counters clears SPECTRUM_COUNT, TRIGGER_COUNT, FRAMING_ERRORS and LAST_TRIGGER, and wins over an event in the same cycle. In revision 2 it also restarts the count of the periodic decay, as a write of DECAY_PERIOD does (see Persistence decay); in revision 1 it does not. A spectrum that the clear meets may therefore count in SPECTRUM_COUNT after the clear and still toward the period that was running, or toward no period. BIST_STATUS.done and the mask's fail flag clear when a new BIST run starts, and each bank's flag at the run's first write to that bank. STATUS bit 2 falls two ``clk`` cycles after done is set, so software waits for it and not for done, which still shows the previous run while a new one is pending.
 
 Settings in flight
 ~~~~~~~~~~~~~~~~~~
@@ -485,10 +495,12 @@ Both resets are asynchronous at the pins and are taken into each clock domain by
 
 Both clocks must run while a reset is low. No port accepts a transfer while the logic behind it is in reset. Because assertion passes the synchronizers too, a reset takes hold at the ports within three edges of the clock that the port uses: ``fft_ready``, ``bmp_valid`` and ``trig_hit`` fall within three ``clk`` edges after ``rst_n`` falls, and ``reg_ack`` within three ``reg_clk`` edges after either reset falls.
 
-- ``rst_n`` alone: the core starts again unsynchronized with default registers. The bitmap and mask SRAMs keep their contents. A register access in progress is either completed or not acknowledged. The master sees ``reg_ack`` stay low until the core is out of reset and the access is then served, or, if it had been acknowledged already, sees ``reg_ack`` fall as usual. A readout in progress stops without ``bmp_last``.
-- ``reg_rst_n`` alone: the port side forgets the access in progress. A write that reached the core completes there in full, and any other access is not performed. After the reset, a new request is taken only once the acknowledge of the old one has gone low, so an acknowledge is never given for the wrong access. The core keeps running.
-- Both together: as ``rst_n`` and ``reg_rst_n`` each alone.
-- ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, and the first register access after either reset is acknowledged within 16 ``reg_clk`` cycles of ``reg_req`` when the core is idle.
+- ``rst_n`` alone: the core starts again unsynchronized with default registers. The bitmap and mask SRAMs keep their contents. A register access in progress is either completed or not acknowledged. If ``reg_ack`` was still low, the master sees it stay low until the core is out of reset, and the access is then served. If ``reg_ack`` was high, it falls, and a master that still holds ``reg_req`` sees ``reg_ack`` rise again for the same access once the core is out of reset. The access is not performed again, and a read returns the value read before the reset. A readout in progress stops without ``bmp_last``.
+- ``reg_rst_n`` alone: the port side forgets the access in progress. An access that reached the core completes there, a write in full and a read without returning its data, and any other access is not performed. After the reset, a new request is taken only once the acknowledge of the old one has gone low, so an acknowledge is never given for the wrong access. The core keeps running. The port cannot tell a ``reg_req`` held from before the reset from one raised during it, so a ``reg_req`` still high after the reset is taken as a new access and performed, a second time if it had been performed before. A master that is not reset with the port must therefore lower ``reg_req`` while ``reg_rst_n`` is low, unless it means a new access.
+- Both together: as ``rst_n`` and ``reg_rst_n`` each alone. A ``reg_req`` still high after both is a new access, as after ``reg_rst_n``.
+- ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises.
+- A register access after either reset is acknowledged within the bounds of Register port, counted from ``reg_req`` or from the third ``reg_clk`` edge after the reset rises, whichever is later.
+- A mask access that reached the core before ``reg_rst_n`` still waits there for the mask SRAM, and the core takes no other access before it. Every access raised after such a reset, a STATUS read too, is then acknowledged within those bounds counted from the end of the BIST run (``fft_ready`` rising) or of the bins that the cut access waits for, where that is later.
 
 Resets during a DECAY_PERIOD write or a clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@
  
  Bank depth
  ----------
-@@ -72,7 +72,7 @@
+@@ -78,7 +78,7 @@
       - 4.5 dB and below in row 207
     * - ID
       - 0x44450D02
@@ -18,7 +18,7 @@
  
  Both reset scales span the same 103 to 104 dB below REF_LEVEL, so the derivative draws the same signal at twice the rows per dB. A segment then spans twice the rows, and on noise about three times as many bins need a second pass (see Throughput).
  
-@@ -287,7 +287,28 @@
+@@ -293,7 +293,28 @@
  Mask trigger
  ~~~~~~~~~~~~
  
@@ -48,7 +48,7 @@
  
  The mask has no reset value. It must be written before the trigger is enabled.
  
-@@ -380,12 +401,12 @@
+@@ -390,12 +411,12 @@
       - ID
       - RO
       - 0x44450D02
@@ -63,7 +63,7 @@
     * - 0x002
       - COMMAND
       - WO
-@@ -459,7 +480,7 @@
+@@ -469,7 +490,7 @@
  
  - REF_LEVEL and ROW_SCALE are taken once per spectrum, when its bin 0 reaches the row stage. A spectrum uses one pair of values for all its bins. A write acknowledged before the accepting edge of a spectrum's bin 0 applies to that spectrum. A write acknowledged later applies from the next spectrum, or from this one if the write reached the core within 8 cycles of bin 0's acceptance. The order there is free.
  - DECAY_SHIFT is taken when a sweep starts.
@@ -72,7 +72,7 @@
  - A mask read and a mask write can meet on the mask SRAM. A bin always reads its mask word in the cycle after it is accepted, and a register access uses the next cycle that no bin needs. A bin accepted after a mask write is acknowledged uses the new word. A bin accepted while the write is in progress may use the old or the new word.
  
  Resets
-@@ -476,7 +497,7 @@
+@@ -486,7 +507,7 @@
       - Holds
     * - ``rst_n``
       - 80 ns (4 ``reg_clk`` cycles, which covers 9 ``clk`` cycles at both rates)
@@ -81,9 +81,9 @@
       - ``fft_ready``, ``bmp_valid``, ``trig_hit`` low; ``reg_ack`` low and new register requests refused
     * - ``reg_rst_n``
       - 80 ns (4 ``reg_clk`` cycles)
-@@ -490,10 +511,10 @@
- - Both together: as ``rst_n`` and ``reg_rst_n`` each alone.
- - ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, and the first register access after either reset is acknowledged within 16 ``reg_clk`` cycles of ``reg_req`` when the core is idle.
+@@ -502,10 +523,10 @@
+ - A register access after either reset is acknowledged within the bounds of Register port, counted from ``reg_req`` or from the third ``reg_clk`` edge after the reset rises, whichever is later.
+ - A mask access that reached the core before ``reg_rst_n`` still waits there for the mask SRAM, and the core takes no other access before it. Every access raised after such a reset, a STATUS read too, is then acknowledged within those bounds counted from the end of the BIST run (``fft_ready`` rising) or of the bins that the cut access waits for, where that is later.
  
 -Resets during a DECAY_PERIOD write or a clear
 -~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,7 +95,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -501,18 +522,22 @@
+@@ -513,18 +534,22 @@
     * - Reset
       - Pending sweep
       - DECAY_PERIOD write
@@ -118,7 +118,7 @@
       - The counters read 0, and the period count restarts with DECAY_PERIOD at 0
  
  Test
-@@ -540,7 +565,10 @@
+@@ -552,7 +577,10 @@
       - The 135 MHz grade: ``clk`` at 7.407 ns (Clocks). A grade change is not a function revision, so the function, ports, registers and ID (0x44450D02) are those of release 1.1. Times in ns that follow from the ``clk`` period are given for both rates (Mask trigger, Throughput).
     * - 2
       - 2.2
