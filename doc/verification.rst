@@ -43,7 +43,7 @@ These checks run in every cycle of every run:
 - From the third edge of a reset on, ``fft_ready``, ``bmp_valid`` and ``trig_hit`` are low under ``rst_n`` and ``reg_ack`` under either reset. ``fft_ready`` rises within 8 cycles after ``rst_n`` rises.
 - ``trig_hit`` is high in exactly the cycles 11 edges after the accepting edge of a spectrum's first violation with the trigger enabled, with ``trig_bin`` set to that bin. ``trig_bin`` changes only with ``trig_hit``.
 - A readout word offered and not taken stays offered with the same data and ``bmp_last``. ``bmp_valid`` is never high without a readout request, a readout has the depth's number of words, and ``bmp_last`` is on the last one only.
-- ``reg_ack`` rises only while ``reg_req`` is high and falls only after it, ``reg_rdata`` is stable while ``reg_ack`` is high, and an access away from resets takes 5 to 7 ``reg_clk`` cycles (a mask access may take longer).
+- ``reg_ack`` rises only while ``reg_req`` is high and falls only after it, ``reg_rdata`` is stable while ``reg_ack`` is high, and an access away from resets takes 5 to 7 ``reg_clk`` cycles. A mask access is held only to a limit of 64 cycles, or 400 in the registers and resets runs, not to the specification's 17.
 - Every readout word matches the model, and so does every register read made with the engine idle.
 
 The bench changes settings and the trigger enable only while the input is idle, or in the middle of a spectrum well after its bin 0, so that the outcome is defined. Each run has a watchdog in ``clk`` cycles.
@@ -311,7 +311,7 @@ The bench's author reported four readings of the specification, each listed wher
 
 - ``rst_n`` falling in the cycle before ``trig_hit`` is due takes hold at the edge at which ``trig_hit`` rises, which clears it within that cycle. The specification now says that such a pulse can be shorter than a cycle. The bench samples 0.1 ns after each edge and cannot see it.
 - The value of ``trig_bin`` after ``rst_n`` is not given, and the bench accepts any change during the reset (see Readings of the specification).
-- The earliest access after a reset is taken as a request raised as the reset rises. The specification bounds only its acknowledge.
+- The earliest access after a reset is taken as a request raised as the reset rises, and its acknowledge is held to 16 cycles (see Weaknesses and listed misses).
 - ``rst_n`` after ``trig_hit`` has risen but before the counting edge lies outside "between a raise and its trig_hit", and the bench expects the general reset rule (counters 0).
 
 Weaknesses of these cases: each reset falls at one phase (3 ns into a ``clk`` cycle, or 7 ns after a ``reg_clk`` edge), so phases within a cycle are not swept. For the clears about the counters' edge, the bench sets the expected counts from the specification's rule and the model does not compute them. Three variants (``trigger_enable_unreset`` and two ``count_*``) apply with zero context lines and must be redrawn if the RTL patch changes. The cases where both resets cut the write at offsets 3 to 7 fail only on a trigger_enable fault, so a fault of single_shot alone would show only in the writes of 3. The single_shot run grew from 58,012 to 70,755 ``clk`` cycles, and the derivative's whole bench took 25.7 s of its 40 s on the ECO's patched copy in the release 3.3 run (29.1 s in release 3.2, when the old loop of eight ``reg_rst_n`` cuts and three arms of the one-trigger case still ran).
@@ -485,11 +485,8 @@ Readings of the specification
 Where the specification leaves a choice, the bench takes the reading below.
 
 - The row FIFO depth is not stated, so the bench allows up to 40 bins between acceptance and drawing when it places bank work. The design's row FIFO holds 16 rows, and a bin spends 9 cycles in the magnitude pipeline (stages 0 to 8, which the magnitude unit counts in ``in_flight``), its row entering the FIFO in cycle 8 after the accepting edge (the plan, Throughput and latency).
-- A mask access during a BIST run waits and is performed after the run.
 - ``bmp_valid`` stays high until its word is taken, as on any valid/ready stream, unless ``rst_n`` falls.
-- Under ``rst_n`` alone, a write acknowledged before ``rst_n`` rises was performed before the reset and is cleared by it, and one acknowledged later was served after it.
 - The value of ``trig_bin`` after ``rst_n`` is not stated. The bench checks only that it holds between triggers.
-- An access within 32 ``reg_clk`` cycles of a reset is held only to the 16-cycle limit for the first access after a reset.
 - After ``rst_n`` in the middle of a BIST run each SRAM holds at most one change of background along its word addresses, which follows from the address order of the March elements (Memory BIST) and the bank word address (Bank depth). The bench cannot put a fault into an SRAM, and BIST_INJECT inverts every compare of one SRAM, so the address order is seen only through these backgrounds.
 
 Weaknesses and listed misses
@@ -506,6 +503,8 @@ No entry fails, so no bench case stands as a listed miss. These weaknesses are o
 - In the derivative, resets during BIST change the background only at low bank pairs, so the upper half of each bank (address bit 9) is checked only by complete BIST runs, and no directed case makes forwarding depend on address bit 9 alone.
 - The derivative's bench took 30.2 s on the main line and 25.7 s on the ECO's patched copy of the 40 s allowed in the release 3.3 run, and 40.5 s on the main line in a CI run beside a build, which the sign-off notes and passes. The time is wall-clock and follows the machine's load, so a new run must find its time in the bench's own cost.
 - The single_shot run's readings and weaknesses (Revision 3).
+- The first access after a reset is held to 16 ``reg_clk`` cycles from ``reg_req``, and any other access within 32 cycles of a reset only to its own limit. The specification gives the usual bounds counted from the third ``reg_clk`` edge after the reset rises, which is 10 cycles for a request raised at the release. No request is raised during a reset, and no mask access is the first after a reset with bins arriving.
+- Points of the interface specification that no run checks: STATUS bit 2 falling two cycles after BIST_STATUS.done (the bench polls STATUS every 40 cycles and then reads BIST_STATUS), done and the fail flags clearing as a run starts, the input stopping for a BIST after an early ``fft_last`` or after bin 255 without one, the BIST run's length, the bitmap and mask after a run with BIST_INJECT set (the model takes them as unknown), BIST_INJECT indices 14 and 15 and a write during a run, the edge at which STATUS.synced rises, the 17-cycle bound of a mask access and the 23 and 17 bins in consecutive cycles, ``reg_ack`` rising again for a ``reg_req`` held through ``rst_n``, a ``reg_req`` held through ``reg_rst_n`` (the bench's master lowers it during the reset), and a mask access cut by ``reg_rst_n`` during a BIST run.
 - The base stands at its mutant bar of 26 of 30. Its survivors 19, 103 and 108 cannot be caught at the ports, nor 7, 11 and 20, which change only power, by a bench that compares the bitmap (Mutants).
 
 Not run

@@ -19,7 +19,7 @@ module density_engine_tb;
   localparam int FIRST_ACCESS_LIMIT = 16;
   localparam int ACCESS_MIN = 5;             // reg_clk cycles from reg_req to reg_ack
   localparam int ACCESS_MAX = 7;
-  localparam int MASK_ACCESS_LIMIT = 400;    // bins of a whole spectrum may take the mask first
+  localparam int MASK_ACCESS_LIMIT = 400;    // loose bound, above the 17 cycles due
 
   // BANK DEPTH
   // Rows and cycle limits below are given for 8 rows a bank. The reset ROW_SCALE and the
@@ -2119,8 +2119,8 @@ module density_engine_tb;
       expect_counters();
     endtask
 
-    // Register port model, acknowledge during a core reset (design review R6). The master
-    // keeps reg_req through rst_n and must see one acknowledge, from after the reset.
+    // Register port model, acknowledge during a core reset (design review R6). The master keeps
+    // reg_req through rst_n until an acknowledge, from before the reset takes hold or after it.
     task automatic core_reset_in_read(int offset, real delay_ns);
       localparam bit [15:0] SCALE = 16'h0133;
       bit [31:0] data;
@@ -2376,7 +2376,7 @@ module density_engine_tb;
       wait_bist(0);
       wait_idle();
 
-      // No register access reaches the mask while BIST runs; we read that as the access waiting for its end
+      // A mask access waits for the end of the BIST run
       phase("mask write during BIST");
       load_mask(words);
       request(COMMAND_BIST);

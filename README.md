@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, whose SIGNOFF PASS alone is a
 | SRAM access energy | the sign-off's pin-duty estimate misses gated enables; `macro_mw` adds the rest, held within 2% of the counted accesses by `make macro-power` |
 | `rtl` check | 52 of 17,225 (base), 51 of 17,371 (derivative) and 52 of 17,374 (ECO) compare points of the magnitude multipliers rest on 20,000 random cycles, not on proof |
 | Mutant survivors | base 7, 11 and 20 change power only, 19, 103 and 108 resets that act in a reset's first cycle; derivative and ECO 0, 92 and 103 change no port or SRAM access |
-| Bench weaknesses | a DECAY_PERIOD restart a few cycles late passes; `reg_rst_n` never cuts a transfer before the core; FRAMING_ERRORS after a clear is bounded over its window; the derivative's upper bank halves see BIST resets only in whole runs |
+| Bench weaknesses | a DECAY_PERIOD restart a few cycles late passes; `reg_rst_n` never cuts a transfer before the core; FRAMING_ERRORS after a clear is bounded over its window; the derivative's upper bank halves see BIST resets only in whole runs; points of the specification on BIST timing, held requests through resets and the mask access bound are not checked |
 | Single-shot bench | the access edge is learned at the ports; the probes use one-bin spectra; each reset case falls at one phase of its cycle |
 | Derivative bench time | 25.7 s (ECO) and 30.2 s (main line) of the 40 s in the release 3.3 run; 40.5 s on the main line in a CI run beside a build, which the sign-off notes and passes |
 | SRAM pin metal EM | derivative 1.149, base 0.466, listed and not held, because the solver joins a macro's pins at one node; the Via4 arrays onto them are held (0.249, 0.182) |
