@@ -177,7 +177,7 @@ Both resets are active low and asynchronous at the pins. Each is registered on a
      - the port side of the register port
      - ``reg_ack`` low
 
-The two resets need no order, and a reset of one alone leaves the other side running. A reset takes hold at the ports within three edges of the port's clock. After ``rst_n`` rises, ``fft_ready`` rises within 8 ``clk`` cycles, and the engine discards bins up to and including the first one with ``fft_last``. A register access after either reset keeps these bounds, counted from ``reg_req`` or from the third ``reg_clk`` edge after the reset rises, whichever is later. A master that is not reset with the port must lower ``reg_req`` while ``reg_rst_n`` is low, because a request still high after that reset is taken as a new access and performed again. The bitmap and mask SRAMs keep their contents through a reset and the mask has no reset value, so software must write the mask before it enables the trigger. The interface specification (Resets) gives the outcome of a reset that meets a register write.
+The two resets need no order, and a reset of one alone leaves the other side running. A reset takes hold at the ports within three edges of the port's clock. After ``rst_n`` rises, ``fft_ready`` rises within 8 ``clk`` cycles, and the engine discards bins up to and including the first one with ``fft_last``. A register access after either reset is acknowledged within the port's usual bounds, counted from ``reg_req`` or from the third ``reg_clk`` edge after the reset rises, whichever is later. A master that is not reset with the port must lower ``reg_req`` while ``reg_rst_n`` is low, because a request still high after that reset is taken as a new access and performed again. The bitmap and mask SRAMs keep their contents through a reset and the mask has no reset value, so software must write the mask before it enables the trigger. The interface specification (Resets) gives the outcome of a reset that meets a register write.
 
 Registers used at bring-up
 --------------------------
@@ -224,7 +224,7 @@ The BIST runs March C- over all 14 SRAMs through their functional ports, with al
 1. Write COMMAND with bit 2 set. STATUS bit 2 reads 1 while the run is pending or running.
 2. The input stops after the next accepted bin that ends a spectrum (at once between spectra), the pipeline drains, and the test runs. ``trig_hit`` stays low and mask accesses wait until the end.
 3. Poll STATUS until bit 2 reads 0. BIST_STATUS then holds done (bit 16) and one fail flag per SRAM in bits 13 to 0, all zero on a pass.
-4. A run leaves every count and mask word at zero, so the mask must be loaded again before the trigger is enabled.
+4. A passing run, or one with BIST_INJECT set, leaves every count and mask word at zero, so the mask must be loaded again before the trigger is enabled.
 
 Done alone is no sign that the run asked for has ended, because it still shows the previous run while a new one waits for the end of the spectrum under way. A mask loaded in that time is cleared by the new run.
 
