@@ -228,7 +228,7 @@ The BIST runs March C- over all 14 SRAMs through their functional ports, with al
 
 Done alone is no sign that the run asked for has ended, because it still shows the previous run while a new one waits for the end of the spectrum under way. A mask loaded in that time is cleared by the new run.
 
-While BIST_INJECT's enable bit is set, the compare of the selected SRAM expects inverse data, so that SRAM alone fails. The March takes 768 x BANK_ROWS ``clk`` cycles. With an idle input, ``fft_ready`` is low for 6,154 to 6,157 cycles in the base (45.6 us) and 12,298 to 12,301 cycles in the derivative (102.5 us). Bins arriving add the rest of the spectrum under way and the pipeline's drain. These figures follow from the RTL's sequencer and were seen in a short simulation of the RTL at commit aa5b9d9 with a directed bench that is not kept.
+While BIST_INJECT's enable bit is set, the compare of the selected SRAM expects inverse data, so that SRAM alone fails. The March takes 768 x BANK_ROWS ``clk`` cycles. With an idle input, ``fft_ready`` is low for 6,154 to 6,157 cycles in the base (45.6 us) and 12,298 to 12,301 cycles in the derivative (102.5 us). Bins arriving add the rest of the spectrum under way and the pipeline's drain.
 
 Test ports and scan
 -------------------

@@ -371,7 +371,7 @@ The port uses a four-phase level handshake on ``reg_clk``:
 3. The master lowers ``reg_req``. It may change the other inputs from then on.
 4. The engine lowers ``reg_ack``. The master may start the next access once it sees ``reg_ack`` low.
 
-An access takes 5 to 7 ``reg_clk`` cycles (100 to 140 ns) from ``reg_req`` to ``reg_ack`` at both ``clk`` rates. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The row buffer lets the engine accept at most 23 bins in consecutive cycles, and 17 while a readout holds the banks, so a mask access is acknowledged within 17 ``reg_clk`` cycles of ``reg_req`` in both designs. During a BIST run a mask access waits for the end of the run (Memory BIST).
+An access takes 5 to 7 ``reg_clk`` cycles (100 to 140 ns) from ``reg_req`` to ``reg_ack`` at both ``clk`` rates. A mask access can take longer while bins arrive back to back, because each bin's mask read has the mask SRAM first and a register access waits for a free cycle. The row buffer lets the engine accept at most 23 synchronized bins in consecutive cycles, and 17 while a readout holds the banks, so a mask access is acknowledged within 17 ``reg_clk`` cycles of ``reg_req`` in both designs. Bins discarded while the engine is unsynchronized (Spectrum framing) enter no row buffer and read no mask word. They are accepted in every cycle unless a BIST stops the input (Memory BIST), and they never delay a mask access. During a BIST run a mask access waits for the end of the run (Memory BIST).
 
 Register map
 ~~~~~~~~~~~~

@@ -504,7 +504,7 @@ No entry fails, so no bench case stands as a listed miss. These weaknesses are o
 - The derivative's bench took 30.2 s on the main line and 25.7 s on the ECO's patched copy of the 40 s allowed in the release 3.3 run, and 40.5 s on the main line in a CI run beside a build, which the sign-off notes and passes. The time is wall-clock and follows the machine's load, so a new run must find its time in the bench's own cost.
 - The single_shot run's readings and weaknesses (Revision 3).
 - The first access after a reset is held to 16 ``reg_clk`` cycles from ``reg_req``, and any other access within 32 cycles of a reset only to its own limit. The specification gives the usual bounds counted from the third ``reg_clk`` edge after the reset rises, which is 10 cycles for a request raised at the release. No request is raised during a reset, and no mask access is the first after a reset with bins arriving.
-- Points of the interface specification that no run checks: STATUS bit 2 falling two cycles after BIST_STATUS.done (the bench polls STATUS every 40 cycles and then reads BIST_STATUS), done and the fail flags clearing as a run starts, the input stopping for a BIST after an early ``fft_last`` or after bin 255 without one, the BIST run's length, the bitmap and mask after a run with BIST_INJECT set (the model takes them as unknown), BIST_INJECT indices 14 and 15 and a write during a run, the edge at which STATUS.synced rises, the 17-cycle bound of a mask access and the 23 and 17 bins in consecutive cycles, ``reg_ack`` rising again for a ``reg_req`` held through ``rst_n``, a ``reg_req`` held through ``reg_rst_n`` (the bench's master lowers it during the reset), and a mask access cut by ``reg_rst_n`` during a BIST run.
+- Points of the interface specification that no run checks: STATUS bit 2 falling two cycles after BIST_STATUS.done (the bench polls STATUS every 40 cycles and then reads BIST_STATUS), done and the fail flags clearing as a run starts, the input stopping for a BIST after an early ``fft_last`` or after bin 255 without one, the BIST run's length, the bitmap and mask after a run with BIST_INJECT set (the model takes them as unknown), BIST_INJECT indices 14 and 15 and a write during a run, the edge at which STATUS.synced rises, the 17-cycle bound of a mask access and the 23 and 17 synchronized bins in consecutive cycles, ``fft_ready`` staying high for bins discarded while the engine is unsynchronized, with no delay to a mask access, ``reg_ack`` rising again for a ``reg_req`` held through ``rst_n``, a ``reg_req`` held through ``reg_rst_n`` (the bench's master lowers it during the reset), and a mask access cut by ``reg_rst_n`` during a BIST run.
 - The base stands at its mutant bar of 26 of 30. Its survivors 19, 103 and 108 cannot be caught at the ports, nor 7, 11 and 20, which change only power, by a bench that compares the bitmap (Mutants).
 
 Not run
